@@ -1,0 +1,259 @@
+Yarrow-VMU plan
+===============
+
+Yarrow-VMU is the vector-thread memory unit of one vector cluster of the
+imaging-radar processor. A 32 KB scratchpad is interleaved by doubleword
+over four slices, one per vector lane, so that slice n holds exactly what
+lane n touches in a unit-stride access. The slices sit on the switchable
+rail VDD_VX together with the lanes. The top, on VDD_AO, holds the lane
+crossbar, the vector burst unit, the DMA engine with its AXI4 slave, the
+AXI4-Lite register port, the power sequencer, the clamps and the clock
+root. The process is ASAP7 and the core clock is 1.0 GHz, closed at SS,
+0.63 V, 100 C.
+
+What is seen at the ports and registers is in the Yarrow-VMU interface
+specification. This document is the specification of the structure:
+levels, units, pipeline, clocks, power intent, floorplan and the budgets
+that follow from them. The units are described in their own documents:
+the slice, the crossbar and burst unit, the DMA engine, the power
+sequencer, the constraints and the flow.
+
+Levels
+------
+
+======================= ============ ====================== =================== =======================
+level                   module       instances              signal layers       supply layers
+======================= ============ ====================== =================== =======================
+slice (hardened block)  vmu_slice    u_slice0 to u_slice3   M1 to M6            M1 to M6
+top                     yarrow_vmu                          M1 to M7            M7 to M9
+======================= ============ ====================== =================== =======================
+
+The slice is laid out once and placed four times, mirrored. Its RTL stays
+in the top's design, instantiated with no parameter override. The sizing
+parameter is ``QUEUE_DEPTH`` in ``vmu_pkg``, planned at 8 and accepted
+from 4 to 12. Trial synthesis sets it (see the run records).
+
+Units
+-----
+
+================== ====================== =======================================================
+unit               module                 contents
+================== ====================== =======================================================
+slice              vmu_slice              microthread input register, eight per-tag queues,
+                                          store-data buffer, stream input and skid, store match,
+                                          bank arbiter with read-modify-write, four 256x64 banks
+crossbar           vmu_xbar               lane request registers, per-destination queues,
+                                          credits, epoch marks, range hold, per-lane return
+                                          buffers
+vector burst unit  vmu_burst              command register, row issue in lockstep, store
+                                          element buffers, load return, DMA share of the
+                                          stream port
+DMA engine         vmu_dma                AXI4 128-bit slave, two 128x64 staging SRAMs used as
+                                          one 128-bit buffer
+register port      vmu_csr                AXI4-Lite slave on lite_clk, status, interrupt,
+                                          performance counters
+sequencer          vmu_sequencer          park, power off, wake and start; clamps, srst, slice
+                                          clock enables, the rail request
+clock root         vmu_clock_root         slice, lane-side and DMA clock gates, lite_clk divider
+wrappers           vmu_bank_sram,         SRAMs, clock gates, clamps, reset synchronizers and
+                   vmu_stage_sram,        the two-flop synchronizer
+                   vmu_clock_gate,
+                   vmu_clamp,
+                   vmu_reset_sync,
+                   vmu_sync2
+================== ====================== =======================================================
+
+Pipeline and latency
+--------------------
+
+Both sides of the slice boundary are registered. A request spends one
+cycle in each stage below, so a result is sampled eight edges after the
+request was accepted.
+
+===== ================================= =====================================
+cycle microthread load                  vector load
+===== ================================= =====================================
+1     lane request register             command register
+2     crossbar and boundary register    burst unit issue register
+3     slice input register              slice input register, store match
+4     queue head, grant, SRAM address   skid head, grant, SRAM address
+5     SRAM read                         SRAM read
+6     slice output register             slice output register
+7     clamp and top response register   clamp and top register
+8     lane output register              lane output register
+===== ================================= =====================================
+
+The targets are 10 cycles for a microthread load and 8 for a vector
+load, so the vector path has no spare stage and the microthread path has
+two. The store match is the known critical path. It is computed in cycle
+3, from the stream request in the slice input register against every
+queue entry, into a mask of conflicting older entries that travels with
+the request. In cycle 4 the grant only reads that mask and the queue
+heads. A stale mask only holds a stream access one cycle longer, because
+the set of older entries only shrinks.
+
+Throughput
+----------
+
+A unit-stride stream moves one row, 256 bits, a cycle. Microthread loads
+beside it are limited to one a slice a cycle by the slice (one
+microthread load grant a cycle, so its response port needs no
+back-pressure) and to one a lane a cycle by the lane's response port. The
+crossbar buffers each lane's requests by destination slice, so a lane
+whose head is blocked still sends to other slices. With uniformly random
+slices, a single request register per lane would give about 2.6 accesses
+a cycle, and the per-destination queues reach the three that the
+requirements ask for.
+
+The return buffer of each lane is sized by Little's law. At 0.75 loads a
+lane a cycle and a loaded round trip from sending to delivery of about 8
+to 12 cycles, 6 to 9 loads are in flight per lane. ``RETURN_DEPTH`` is 12,
+which leaves room for bursts in which all four slices answer one lane.
+
+Clocks
+------
+
+``clk`` enters on the south edge below the vertical arm of the spine.
+Near the root it feeds the clock gates, each an ICG cell behind
+``vmu_clock_gate`` with its test enable tied to ``test_mode``:
+
+* one gate per slice, opened by the sequencer, so a parked scratchpad has
+  no clock below the root
+* one gate for the crossbar and burst unit, open while the slices run or
+  drain and during reset
+* one gate for the DMA engine, open while it has work or an AXI4 request
+  is waiting
+* the divider gate for ``lite_clk``, enabled by ``lite_phase``
+
+``lite_clk`` is a generated clock on the divider gate's output. Its pulse
+is high for half a ``clk`` period in every other period, and it rises
+with the chip's 500 MHz clock whatever the reset history, because the
+chip's phase input drives the gate's enable. Paths between ``clk`` and
+``lite_clk`` are synchronous and timed. The skew target across the
+hierarchy is 100 ps, measured flat.
+
+Resets
+------
+
+``por_n``, ``rst_n`` and ``csr_rst_n`` each go through a
+``vmu_reset_sync`` (asynchronous assertion, synchronous release). Behind
+the synchronizers every flop sees its reset only as a synchronous one, so
+a reset asserted close to a clock edge can never upset logic that stays
+out of reset. ``por_n`` resets everything. Only two registers take it
+asynchronously: the rail request ``vx_pwr_req`` and the clamp register,
+so that the clamps close in the same instant as the rail request falls.
+The slices see only ``srst``, a synchronous reset from the sequencer,
+held for 8 cycles with their clocks running on every start.
+
+Power intent
+------------
+
+Two domains share VSS: PD_AO (the top, VDD_AO) and PD_VX (``u_slice*``,
+VDD_VX). The package regulator switches VDD_VX, so there is no switch
+cell. ASAP7 has no isolation cell, so every slice output is clamped to 0
+by an AND gate in the top (``vmu_clamp``, one kit AND2 cell a bit, kept
+through synthesis), and every lane and command input, which also comes
+from VDD_VX, is clamped the same way before it reaches always-on state.
+The UPF (upf/yarrow_vmu.upf) names these gates as parent-side isolation.
+
+================================ ======= ====================================
+clamped signals                  count   enable
+================================ ======= ====================================
+slice outputs, each slice        154     sequencer clamp register
+lane inputs, each lane           154     sequencer clamp register
+command inputs                   26      sequencer clamp register
+================================ ======= ====================================
+
+Parked with the rail on, the slice clocks are stopped at the root gates
+and the lane-side gate is closed, so only the register port, the
+sequencer and the idle DMA gate's root toggle. The idle standard-cell
+power target is 15% of full load.
+
+The sequencer's timing, which is handed over, is in the interface
+specification (section Power states) and in the power sequencer
+document.
+
+Scan
+----
+
+Full scan: every flop but the reset synchronizers and the two
+power-control registers is a scan flop (ASAP7's SDFH has only QN, so
+chains invert). Each slice has 8 chains (``SLICE_CHAINS``) on ports in its
+RTL, and the top has 8 of its own, 40 chains at the top's ports, so that
+no chain holds more than about 1,000 flops. No chain ends on a
+synchronizer's first stage. ``test_mode`` opens every clock gate,
+bypasses the reset synchronizers and ``srst``, opens every clamp and holds
+``vx_pwr_req`` high, since VDD_VX is on in every test mode.
+
+Floorplan
+---------
+
+The die is a 2x2 array of slices around a cross-shaped spine. The
+top-left slice is placed as laid out and the others are mirrored about
+the vertical axis, the horizontal axis or both, so every slice's pin edge
+faces the horizontal arm.
+
+Slice outline. The first estimate is 24,000 cells (about 4,300 um2 with
+scan and repair) and four 16.72 x 42.0 um SRAMs (2,810 um2). At 54%
+utilization that is a core of about 13,200 um2, roughly 115 x 115 um. The
+four SRAMs stand upright as two facing pairs (R0 and MY) along the edge
+away from the slice pins, with a bank column of about 15 um between each
+pair for the read and write muxes. That takes about 97 um of the 115 um
+edge and 42 um of depth, and the queues lie between the macros and the
+pins. The flow derives the outline from the synthesized area and records
+it.
+
+Vertical arm. The north edge carries about 1,190 lane and command pins
+and the south edge about 470. North and south pins lie within the arm's
+span, because a pin over a slice could only reach the spine on M7 down to
+the horizontal arm and back. The north and south edges take pins on the
+vertical layers M5 (48 nm pitch) and M7 (64 nm pitch), 36 pins a um, so
+1,190 pins need 33 um, and the arm is at least that wide at its ends. Its
+routing demand is about 1,660 signals running north and south on M3, M5
+and M7; with half of those tracks usable that is about 50 um, and the
+crossbar and burst unit (about 3,100 um2 of placement at the top's
+utilization) widen it at the centre.
+
+Horizontal arm. It holds the per-slice boundary: clamps, boundary
+registers, crossbar outputs and the stream broadcast. About 325 signals
+leave each slice, and the 650 of one side run toward the centre on M4
+and M6 (36 tracks a um, half usable), about 36 um. The flow sets the arm
+widths from these counts and records them.
+
+Any channel between slices that is not spine is at most 12 um. Wires over
+a slice run on M7 only.
+
+Power grid
+----------
+
+M8 and M9 carry VDD_AO, VDD_VX and VSS from bumps at 50 um pitch, with
+VDD_VX bumps over the slices and VDD_AO bumps over the spine. The top's M7
+straps take tracks from its signal routing, so they are sized from the
+drop budget. The slice's grid ends on M6, where the top connects to it.
+
+Static IR drop adds across the levels, so the limit is shared out. The
+requirement is 3% of each supply at 1.25 times peak, which is 2.4% at
+peak, since drop is linear in current. The slice gets 0.8% and the top
+1.6% at peak. For the peak current the macros count 4 mW per 256x64 and
+3 mW per 128x64 (70 mW for 18 macros, estimates).
+
+Budgets
+-------
+
+================================ ========================================= ====================================
+budget                           value                                     note
+================================ ========================================= ====================================
+period                           1,000 ps at SS, 0.63 V, 100 C             30 ps setup uncertainty (60 ps on
+                                                                           lite_clk), 8 ps hold, 5% OCV
+slice boundary                   about 500 ps each side                    both sides registered; the
+                                                                           constraints document derives it
+SRAM read                        218 ps clock to output, 50 ps setup       typical-only views, 10% derate;
+                                                                           figures that rest on them are
+                                                                           estimates
+static IR drop at peak           slice 0.8%, top 1.6%                      3% at 1.25 times peak in all
+cells                            4 x 24,000 + 16,000                       locked ceilings are twice each
+                                                                           level's estimate
+SLVT                             at most 32% of cells                      per level and overall
+skew                             at most 100 ps across the hierarchy       measured flat
+idle standard-cell power         at most 15% of full load                  parked, rail on
+================================ ========================================= ====================================
