@@ -1,0 +1,13 @@
+# Tool names and command lines, included by the Makefile
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+SYNTH_RUN  = $(SYNTHESIS) tools/synth.tcl
+LAYOUT_RUN = $(LAYOUT) -no_splash -exit
+SIM_RUN    = $(SIMULATOR) sim
+EQUIV_RUN  = tools/equiv.sh
+
+TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) -version; $(EQUIVALENCE) --version; $(SIMULATOR) --version
