@@ -1,0 +1,187 @@
+# Yarrow-VMU build: synthesis, layout stages, checks and sign-off
+
+NUM_THREADS ?= 4
+BUILD := build
+SLICE := vmu_slice
+TOP := yarrow_vmu
+LEVELS := $(SLICE) $(TOP)
+
+include tools/tools.mk
+-include model/murphi/model.mk
+-include tb/bench.mk
+
+export NUM_THREADS
+
+# design inputs
+RTL_FILES := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SDC_$(SLICE) ?= constraints/vmu_slice.sdc
+SDC_$(TOP) ?= constraints/yarrow_vmu.sdc
+ABSTRACT_SDC ?= constraints/vmu_slice_abstract.sdc
+
+MACROS_$(SLICE) := fakeram_256x64
+MACROS_$(TOP) := fakeregfile_128x64
+BLACKBOX_$(SLICE) :=
+BLACKBOX_$(TOP) := $(SLICE)
+
+SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(BUILD)/$(SLICE)/$(SLICE)_ss.lib $(BUILD)/$(SLICE)/$(SLICE)_ff.lib
+
+EXTRA_FLOORPLAN_$(SLICE) :=
+EXTRA_FLOORPLAN_$(TOP) := $(SLICE_VIEWS)
+
+# content stamps
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when
+# that changes, so a stage runs again on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo '$(1)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# layout stage
+# $(1) level, $(2) script under flow/, $(3) log name
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "layout $(1) $(3)"
+	@LEVEL=$(1) SDC_FILE=$(SDC_$(1)) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: FORCE all synth floorplan pdn scan place abstract ci-flow ci-checks equiv \
+        check-floorplan check-floorplan-case early signoff versions clean-flow
+
+all: place
+
+# stages of one level
+define level_rules
+$(BUILD)/$(1)/stamps/synth.sha: $(RTL_FILES) $(SDC_$(1)) tools/synth.tcl FORCE
+	$$(call stamp,$(MACROS_$(1)) $(BLACKBOX_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "synthesis $(1)"
+	@rm -rf $(BUILD)/$(1)/synth_stages
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(SDC_$(1)) SYNTH_MACROS="$(MACROS_$(1))" \
+	  SYNTH_BLACKBOX="$(BLACKBOX_$(1))" RTL_DIR=rtl RTL_FILES="$(RTL_FILES)" \
+	  $(SYNTH_RUN) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	@grep '^synth:' $(BUILD)/$(1)/logs/1_synth.log
+
+$(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/synth.v $(SDC_$(1)) flow/common.tcl flow/settings/$(1).tcl \
+    flow/floorplan_$(1).tcl $(EXTRA_FLOORPLAN_$(1)) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
+	$$(call layout_stage,$(1),floorplan_$(1),2_1_floorplan)
+
+$(BUILD)/$(1)/stamps/pdn.sha: $(BUILD)/$(1)/2_1_floorplan.odb flow/common.tcl flow/settings/$(1).tcl \
+    flow/pdn_$(1).tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
+	$$(call layout_stage,$(1),pdn_$(1),2_2_pdn)
+
+$(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/2_2_pdn.odb flow/common.tcl flow/settings/$(1).tcl \
+    flow/scan_swap.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/2_3_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
+	$$(call layout_stage,$(1),scan_swap,2_3_scan)
+
+$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) flow/common.tcl flow/settings/$(1).tcl \
+    flow/place.tcl flow/scan_stitch.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
+	$$(call layout_stage,$(1),place,3_place)
+
+$(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb
+	@test -f $$@
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) equiv-$(1) ci-checks-$(1) \
+        check-floorplan-$(1) signoff-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_1_floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/2_2_pdn.odb
+scan-$(1): $(BUILD)/$(1)/2_3_scan.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+
+equiv-$(1): $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/synth.v
+	@LEVEL=$(1) SYNTH_MACROS="$(MACROS_$(1))" SYNTH_BLACKBOX="$(BLACKBOX_$(1))" RTL_FILES="$(RTL_FILES)" \
+	  $(EQUIV_RUN) $(BUILD)/$(1)/3_place.v
+
+ci-checks-$(1): $(BUILD)/$(1)/3_place.odb
+	$$(call layout_stage,$(1),ci_checks,ci_checks)
+	@grep '^ci:' $(BUILD)/$(1)/logs/ci_checks.log
+
+check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
+	@mkdir -p $(BUILD)/$(1)/logs
+	@LEVEL=$(1) $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep '^check' $(BUILD)/$(1)/logs/check_floorplan.log; exit $$$$status
+
+signoff-$(1):
+	signoff run signoff/$(1).toml
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the slice's abstract for the top
+$(BUILD)/$(SLICE)/stamps/abstract.sha: $(BUILD)/$(SLICE)/3_place.odb $(ABSTRACT_SDC) flow/common.tcl \
+    flow/settings/$(SLICE).tcl flow/abstract.tcl FORCE
+	$(call stamp)
+
+$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
+	@mkdir -p $(BUILD)/$(SLICE)/logs
+	@for corner in ss ff; do \
+	  echo "layout $(SLICE) abstract $$corner"; \
+	  LEVEL=$(SLICE) CORNER=$$corner SDC_FILE=$(ABSTRACT_SDC) $(LAYOUT_RUN) flow/abstract.tcl \
+	    > $(BUILD)/$(SLICE)/logs/4_abstract_$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(SLICE)/logs/4_abstract_$$corner.log; exit 1; }; \
+	done
+
+# stages, slice first
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+pdn: $(addprefix pdn-,$(LEVELS))
+scan: $(addprefix scan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+abstract: $(SLICE_VIEWS)
+
+# continuous integration: the slice through placement, then equivalence
+ci-flow: ci-checks-$(SLICE)
+	$(MAKE) equiv-$(SLICE)
+
+ci-checks: ci-checks-$(SLICE)
+equiv: equiv-$(SLICE)
+
+# floorplan and scan targets
+check-floorplan: check-floorplan-$(SLICE) check-floorplan-case
+
+check-floorplan-case:
+	@mkdir -p $(BUILD)/flowcheck
+	@if LEVEL=$(SLICE) CHECK_DEF=tests/cases/slice_macro_orientation.def $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(BUILD)/flowcheck/bad_orientation.log 2>&1; then \
+	  echo "check-floorplan-case: the bad orientation case passed"; exit 1; \
+	else \
+	  grep '^check.*FAIL' $(BUILD)/flowcheck/bad_orientation.log; \
+	  echo "check-floorplan-case: the bad orientation case failed as it should"; \
+	fi
+
+# sign-off, constraints and taps before routing
+EARLY_INPUT_$(SLICE) ?= $(BUILD)/$(SLICE)/3_place.def
+EARLY_INPUT_$(TOP) ?= $(BUILD)/$(TOP)/synth.v
+
+.PHONY: early-run-$(SLICE) early-run-$(TOP)
+early: early-run-$(SLICE) early-run-$(TOP)
+early-run-%: FORCE
+	$(MAKE) $(EARLY_INPUT_$*)
+	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*)
+
+signoff: $(addprefix signoff-,$(LEVELS))
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
