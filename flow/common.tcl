@@ -1,0 +1,43 @@
+# Kit views, level settings and libraries for every layout stage
+
+set level $env(LEVEL)
+set build_dir build/$level
+set platform $env(FLOW_HOME)/platforms/asap7
+set corner ss
+if {[info exists env(CORNER)]} {
+  set corner $env(CORNER)
+}
+
+source flow/settings/$level.tcl
+
+set_thread_count $env(NUM_THREADS)
+
+# physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block $block_masters {
+  read_lef build/$block/$block.lef
+}
+
+# timing views of the corner
+# The SRAM views are typical only and serve both corners.
+set lib_corner [string toupper $corner]
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_2*.lib.gz]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach block $block_masters {
+  read_liberty build/$block/${block}_$corner.lib
+}
+
+set_dont_use $dont_use_cells

@@ -1,0 +1,58 @@
+# Placement: chains by location, timing-driven placement, repair, legal rows
+
+source flow/common.tcl
+
+read_db $build_dir/2_3_scan.odb
+read_sdc $env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, for the chain order
+global_placement -density $place_density
+
+source flow/scan_stitch.tcl
+
+# timing-driven placement
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# repair on placed wires
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "place: %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps, %d cells, %.1f um2, SLVT %.1f%%" \
+  $level $setup_wns $setup_tns $hold_wns $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+write_verilog -remove_cells {TAPCELL*} $build_dir/3_place.v

@@ -1,0 +1,176 @@
+# Scan chains by location, sourced by the placement stage after a first placement
+
+set block [ord::get_db_block]
+
+proc center_x {inst} {
+  return [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+}
+
+proc center_y {inst} {
+  return [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+}
+
+proc port_x {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc first_stage {name} {
+  foreach pattern $::scan_no_chain_end {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# net of a pin or port, made when it has none
+proc ensure_net {block term name} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# scan flops in strips
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list [center_x $inst] [center_y $inst] $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set flop_count [llength $flops]
+
+# Chains are taken in the order of their ports along the edge, so strip c,
+# counted from the left, ends at the c-th port pair.
+set port_order {}
+for {set c 0} {$c < $scan_chains} {incr c} {
+  set index [expr {$scan_port_first + $c}]
+  set x [expr {([port_x $block "$scan_port_in\[$index\]"] + [port_x $block "$scan_port_out\[$index\]"]) / 2}]
+  lappend port_order [list $x $index]
+}
+set port_order [lsort -integer -index 0 $port_order]
+
+set longest 0
+for {set c 0} {$c < $scan_chains} {incr c} {
+  set first [expr {$c * $flop_count / $scan_chains}]
+  set last [expr {($c + 1) * $flop_count / $scan_chains - 1}]
+  set strip [lrange $flops $first $last]
+
+  # Each strip runs up its left half and down its right half, so that both
+  # ends lie near the ports on the bottom edge.
+  set half [expr {[llength $strip] / 2}]
+  set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set chain {}
+  foreach entry [concat $up $down] {
+    lappend chain [lindex $entry 2]
+  }
+
+  # A chain must not end on a synchronizer's first stage, whose output may
+  # be metastable in capture, so the last other flop is moved to the end.
+  for {set j [expr {[llength $chain] - 1}]} {$j >= 0} {incr j -1} {
+    if {![first_stage [[lindex $chain $j] getName]]} {
+      break
+    }
+  }
+  if {$j >= 0 && $j < [llength $chain] - 1} {
+    set chain [concat [lreplace $chain $j $j] [list [lindex $chain $j]]]
+  }
+
+  set index [lindex $port_order $c 1]
+  set in_port [$block findBTerm "$scan_port_in\[$index\]"]
+  set out_port [$block findBTerm "$scan_port_out\[$index\]"]
+
+  # stitch
+  # SDFH has only QN, so every link inverts the shifted data.
+  set previous [ensure_net $block $in_port "scan_chain_${index}_in"]
+  set link 0
+  foreach flop $chain {
+    [$flop findITerm SI] connect $previous
+    set previous [ensure_net $block [$flop findITerm QN] "scan_chain_${index}_link_$link"]
+    incr link
+  }
+
+  # The port's old driver is a tie cell or a feedthrough of the RTL.
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set others 0
+    foreach iterm [$old_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      foreach iterm [$old_net getITerms] {
+        set driver [$iterm getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_port connect $previous
+
+  set length [llength $chain]
+  set longest [expr {max($longest, $length)}]
+  puts "scan: chain $index has $length flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+}
+
+puts "scan: $level stitched $flop_count flops into $scan_chains chains, longest $longest"
+if {$longest > $scan_max_length} {
+  error "scan: a chain of $longest flops is over the limit of $scan_max_length"
+}
+
+# scan enable tree
+# Loads are taken in rows of the die and cut into groups of the set fanout,
+# each behind a buffer at its centre, until the port drives few enough.
+proc buffer_tree {block net_name cell fanout} {
+  set level 0
+  while 1 {
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        set row [expr {[center_y $inst] / 20000}]
+        set x [center_x $inst]
+        if {$row % 2} {
+          set x [expr {-$x}]
+        }
+        lappend loads [list $row $x $iterm]
+      }
+    }
+    if {[llength $loads] <= $fanout} {
+      break
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set loads [lsort -integer -index 0 $loads]
+    set group 0
+    for {set i 0} {$i < [llength $loads]} {incr i $fanout} {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry [lrange $loads $i [expr {$i + $fanout - 1}]] {
+        set iterm [lindex $entry 2]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sum_x [expr {$sum_x + [center_x [$iterm getInst]]}]
+        set sum_y [expr {$sum_y + [center_y [$iterm getInst]]}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {$sum_x / double([llength $pins]) / $dbu}] [expr {$sum_y / double([llength $pins]) / $dbu}]]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name ${net_name}_tree_${level}_$group -net_name ${net_name}_tree_${level}_$group
+      incr group
+    }
+    puts "scan: $net_name tree level $level has $group buffers"
+    incr level
+  }
+}
+
+buffer_tree $block scan_en $scan_enable_buffer $scan_enable_fanout

@@ -1,0 +1,56 @@
+# Slice partition settings, by stage
+
+# views
+set macro_masters {fakeram_256x64}
+set block_masters {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*}
+
+# floorplan
+# The core holds the synthesized cells, their growth by the scan swap and
+# the four banks at 54% utilization, as a square unless the bank row needs
+# more width.
+set core_utilization 0.54
+set core_margin 1.08
+set site_name asap7sc7p5t
+set bank_column 15.0
+set macro_halo {1.08 1.08}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+# Every port is on the bottom edge, which faces the spine's horizontal arm
+# in the top-left copy. The other copies are mirrored by the top.
+set pin_edge bottom
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing_tracks 2
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# grid
+set power_net VDD
+set ground_net VSS
+set supply_top_layer M6
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.5}
+
+# scan
+set scan_chains 8
+set scan_max_length 1000
+set scan_port_first 0
+set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_exclude {}
+set scan_no_chain_end {*.stage1}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.62
+set setup_margin 0
+set hold_margin 0
