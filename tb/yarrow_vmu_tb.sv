@@ -1,0 +1,1380 @@
+// Yarrow-VMU top-level testbench
+module yarrow_vmu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vmu_pkg::QUEUE_DEPTH;
+  import vmu_model::*;
+
+  // register offsets
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_PWR_CTRL = 8'h04;
+  localparam bit [7:0] REG_PWR_STATUS = 8'h08;
+  localparam bit [7:0] REG_IRQ_STATUS = 8'h0C;
+  localparam bit [7:0] REG_IRQ_ENABLE = 8'h10;
+  localparam bit [7:0] REG_STATUS = 8'h14;
+  localparam bit [7:0] REG_PERF_CTRL = 8'h18;
+  localparam bit [7:0] REG_PERF_CYCLES = 8'h20;
+  localparam bit [7:0] REG_PERF_ROWS = 8'h24;
+  localparam bit [7:0] REG_PERF_LOADS = 8'h28;
+  localparam bit [7:0] REG_PERF_STORES = 8'h2C;
+  localparam bit [7:0] REG_PERF_BEATS = 8'h30;
+  localparam bit [31:0] ID_VALUE = 32'h594D_5501;
+
+  // power state codes
+  localparam int ST_OFF = 0;
+  localparam int ST_WAKING = 1;
+  localparam int ST_PARKED = 2;
+  localparam int ST_STARTING = 3;
+  localparam int ST_RUNNING = 4;
+  localparam int ST_PARKING = 5;
+  localparam int ST_POWERING_OFF = 6;
+  localparam int ST_RESET_WAIT = 7;
+
+  // minimum reset lengths in clk cycles
+  localparam int POR_CYCLES = 4;
+  localparam int RST_CYCLES = 4;
+  localparam int CSR_RST_CYCLES = 8;
+
+  // DMA region of the random runs, kept apart from lane and vector traffic
+  localparam int DMA_REGION_WORD = 12'hF00;
+  localparam bit [14:0] DMA_REGION_BYTE = 15'h7800;
+
+  // ---------------------------------------------------------------------
+  // ports
+
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic lite_phase = 1'b0;
+  logic por_n = 1'b0;
+  logic rst_n = 1'b0;
+  logic csr_rst_n = 1'b0;
+
+  logic [3:0] req_valid = '0;
+  wire [3:0] req_ready;
+  logic [3:0][11:0] req_addr = '0;
+  logic [3:0][63:0] req_wdata = '0;
+  logic [3:0][7:0] req_be = '0;
+  logic [3:0] req_we = '0;
+  logic [3:0][2:0] req_tag = '0;
+  wire [3:0] rsp_valid;
+  wire [3:0][63:0] rsp_data;
+  wire [3:0][2:0] rsp_tag;
+  wire [3:0][1:0] rsp_slice;
+  logic [3:0] vst_valid = '0;
+  wire [3:0] vst_ready;
+  logic [3:0][63:0] vst_data = '0;
+  wire [3:0] vld_valid;
+  wire [3:0][63:0] vld_data;
+
+  logic cmd_valid = 1'b0;
+  wire cmd_ready;
+  logic cmd_store = 1'b0;
+  logic [9:0] cmd_row = '0;
+  logic [9:0] cmd_count = '0;
+  logic [3:0] cmd_mask = '0;
+
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [3:0] axi_awid = '0;
+  logic [14:0] axi_awaddr = '0;
+  logic [7:0] axi_awlen = '0;
+  logic [2:0] axi_awsize = '0;
+  logic [1:0] axi_awburst = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [127:0] axi_wdata = '0;
+  logic [15:0] axi_wstrb = '0;
+  logic axi_wlast = 1'b0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [3:0] axi_bid;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [3:0] axi_arid = '0;
+  logic [14:0] axi_araddr = '0;
+  logic [7:0] axi_arlen = '0;
+  logic [2:0] axi_arsize = '0;
+  logic [1:0] axi_arburst = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [3:0] axi_rid;
+  wire [127:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rlast;
+
+  logic csr_awvalid = 1'b0;
+  wire csr_awready;
+  logic [7:0] csr_awaddr = '0;
+  logic csr_wvalid = 1'b0;
+  wire csr_wready;
+  logic [31:0] csr_wdata = '0;
+  logic [3:0] csr_wstrb = '0;
+  wire csr_bvalid;
+  logic csr_bready = 1'b0;
+  wire [1:0] csr_bresp;
+  logic csr_arvalid = 1'b0;
+  wire csr_arready;
+  logic [7:0] csr_araddr = '0;
+  wire csr_rvalid;
+  logic csr_rready = 1'b0;
+  wire [31:0] csr_rdata;
+  wire [1:0] csr_rresp;
+  wire csr_irq;
+
+  wire vx_pwr_req;
+  logic vx_pwr_ack = 1'b0;
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
+
+  yarrow_vmu dut (
+    .clk(clk),
+    .lite_phase(lite_phase),
+    .por_n(por_n),
+    .rst_n(rst_n),
+    .csr_rst_n(csr_rst_n),
+    .lane0_req_valid(req_valid[0]),
+    .lane0_req_ready(req_ready[0]),
+    .lane0_req_addr(req_addr[0]),
+    .lane0_req_wdata(req_wdata[0]),
+    .lane0_req_be(req_be[0]),
+    .lane0_req_we(req_we[0]),
+    .lane0_req_tag(req_tag[0]),
+    .lane0_rsp_valid(rsp_valid[0]),
+    .lane0_rsp_data(rsp_data[0]),
+    .lane0_rsp_tag(rsp_tag[0]),
+    .lane0_rsp_slice(rsp_slice[0]),
+    .lane0_vst_valid(vst_valid[0]),
+    .lane0_vst_ready(vst_ready[0]),
+    .lane0_vst_data(vst_data[0]),
+    .lane0_vld_valid(vld_valid[0]),
+    .lane0_vld_data(vld_data[0]),
+    .lane1_req_valid(req_valid[1]),
+    .lane1_req_ready(req_ready[1]),
+    .lane1_req_addr(req_addr[1]),
+    .lane1_req_wdata(req_wdata[1]),
+    .lane1_req_be(req_be[1]),
+    .lane1_req_we(req_we[1]),
+    .lane1_req_tag(req_tag[1]),
+    .lane1_rsp_valid(rsp_valid[1]),
+    .lane1_rsp_data(rsp_data[1]),
+    .lane1_rsp_tag(rsp_tag[1]),
+    .lane1_rsp_slice(rsp_slice[1]),
+    .lane1_vst_valid(vst_valid[1]),
+    .lane1_vst_ready(vst_ready[1]),
+    .lane1_vst_data(vst_data[1]),
+    .lane1_vld_valid(vld_valid[1]),
+    .lane1_vld_data(vld_data[1]),
+    .lane2_req_valid(req_valid[2]),
+    .lane2_req_ready(req_ready[2]),
+    .lane2_req_addr(req_addr[2]),
+    .lane2_req_wdata(req_wdata[2]),
+    .lane2_req_be(req_be[2]),
+    .lane2_req_we(req_we[2]),
+    .lane2_req_tag(req_tag[2]),
+    .lane2_rsp_valid(rsp_valid[2]),
+    .lane2_rsp_data(rsp_data[2]),
+    .lane2_rsp_tag(rsp_tag[2]),
+    .lane2_rsp_slice(rsp_slice[2]),
+    .lane2_vst_valid(vst_valid[2]),
+    .lane2_vst_ready(vst_ready[2]),
+    .lane2_vst_data(vst_data[2]),
+    .lane2_vld_valid(vld_valid[2]),
+    .lane2_vld_data(vld_data[2]),
+    .lane3_req_valid(req_valid[3]),
+    .lane3_req_ready(req_ready[3]),
+    .lane3_req_addr(req_addr[3]),
+    .lane3_req_wdata(req_wdata[3]),
+    .lane3_req_be(req_be[3]),
+    .lane3_req_we(req_we[3]),
+    .lane3_req_tag(req_tag[3]),
+    .lane3_rsp_valid(rsp_valid[3]),
+    .lane3_rsp_data(rsp_data[3]),
+    .lane3_rsp_tag(rsp_tag[3]),
+    .lane3_rsp_slice(rsp_slice[3]),
+    .lane3_vst_valid(vst_valid[3]),
+    .lane3_vst_ready(vst_ready[3]),
+    .lane3_vst_data(vst_data[3]),
+    .lane3_vld_valid(vld_valid[3]),
+    .lane3_vld_data(vld_data[3]),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_store(cmd_store),
+    .cmd_row(cmd_row),
+    .cmd_count(cmd_count),
+    .cmd_mask(cmd_mask),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .csr_awvalid(csr_awvalid),
+    .csr_awready(csr_awready),
+    .csr_awaddr(csr_awaddr),
+    .csr_wvalid(csr_wvalid),
+    .csr_wready(csr_wready),
+    .csr_wdata(csr_wdata),
+    .csr_wstrb(csr_wstrb),
+    .csr_bvalid(csr_bvalid),
+    .csr_bready(csr_bready),
+    .csr_bresp(csr_bresp),
+    .csr_arvalid(csr_arvalid),
+    .csr_arready(csr_arready),
+    .csr_araddr(csr_araddr),
+    .csr_rvalid(csr_rvalid),
+    .csr_rready(csr_rready),
+    .csr_rdata(csr_rdata),
+    .csr_rresp(csr_rresp),
+    .csr_irq(csr_irq),
+    .vx_pwr_req(vx_pwr_req),
+    .vx_pwr_ack(vx_pwr_ack),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // bench state
+
+  vmu_model model = new();
+  string test_name = "latency";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  bit checking = 1'b0;
+  bit finished = 1'b0;
+
+  // What the bench knows of the power state, from its own requests and
+  // from PWR_STATUS reads. Closing means the request and command ports must
+  // be shut, closed means every lane output must be quiet too.
+  typedef enum int {PORTS_UNKNOWN, PORTS_RUNNING, PORTS_CLOSING, PORTS_CLOSED} port_view_t;
+  port_view_t port_view = PORTS_UNKNOWN;
+
+  // reset windows: from the assertion to the second edge after the release
+  bit clk_reset_window = 1'b0;
+  bit clk_reset_edge_seen = 1'b0;
+  bit lite_reset_window = 1'b0;
+  bit lite_reset_edge_seen = 1'b0;
+  int clk_epoch = 0;
+  int lite_epoch = 0;
+
+  // lane traffic
+  typedef enum int {SOURCE_NONE, SOURCE_MT_LOADS, SOURCE_MT_STORES, SOURCE_RANDOM} lane_source_t;
+  lane_source_t lane_source[4] = '{SOURCE_NONE, SOURCE_NONE, SOURCE_NONE, SOURCE_NONE};
+  int lane_gap_percent = 0;
+  lane_request req_queue[4][$];
+  lane_request req_shown[4];
+  lane_request pending_loads[4][8][4][$];
+  int loads_outstanding = 0;
+
+  // vector traffic
+  typedef enum int {COMMANDS_NONE, COMMANDS_BANK0_LOADS, COMMANDS_RANDOM} command_source_t;
+  command_source_t command_source = COMMANDS_NONE;
+  vector_command cmd_queue[$];
+  vector_command cmd_shown;
+  stream_element vld_expect[4][$];
+  bit [63:0] vst_queue[4][$];
+  bit [11:0] vst_addr_queue[4][$];
+  int vst_gap_percent = 0;
+  longint last_command_edge = -1;
+  longint first_vld_edge = -1;
+
+  // writes that a reset may cut short, with the edge they were accepted
+  int recent_word[$];
+  longint recent_edge[$];
+
+  // statistics
+  longint count_loads = 0;
+  longint count_stores = 0;
+  longint count_rows = 0;
+  longint count_beats = 0;
+  longint count_responses = 0;
+  longint count_elements = 0;
+  longint count_lane0_elements = 0;
+  longint mt_latency_max = 0;
+  longint mt_latency_last = 0;
+
+  // AXI4 and register port
+  bit axi_busy = 1'b0;
+  bit axi_wait_b = 1'b0;
+  bit axi_wait_r = 1'b0;
+  int axi_gap_percent = 0;
+  bit csr_busy = 1'b0;
+  bit csr_wait_b = 1'b0;
+  bit csr_wait_r = 1'b0;
+  bit [31:0] csr_snapshot = '0;
+  bit csr_snapshot_valid = 1'b0;
+
+  // regulator
+  int regulator_wait = 0;
+  int regulator_delay = 30;
+  bit regulator_hold = 1'b0;
+
+  // ---------------------------------------------------------------------
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL cycle %0d time %0.3f ns: %s", cycle, $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("%s: every check passed", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // clock, phase and regulator
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The chip's 500 MHz edge ends every other clk cycle.
+  always @(negedge clk) lite_phase <= ~lite_phase;
+
+  // The rail follows the request after some tens of cycles, and the
+  // acknowledge changes away from the clock edge.
+  always @(posedge clk) begin
+    if (!regulator_hold && (vx_pwr_req === 1'b0 || vx_pwr_req === 1'b1) && vx_pwr_req !== vx_pwr_ack) begin
+      if (regulator_wait == 0) regulator_delay = $urandom_range(20, 60);
+      regulator_wait++;
+      if (regulator_wait >= regulator_delay) begin
+        vx_pwr_ack <= #(period_ns * $urandom_range(5, 95) / 100.0) vx_pwr_req;
+        regulator_wait = 0;
+      end
+    end else begin
+      regulator_wait = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // random lane requests
+
+  function automatic bit [63:0] random_word();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic bit [7:0] random_enables();
+    int pick;
+    pick = $urandom_range(0, 9);
+    if (pick < 6) return 8'hff;
+    if (pick < 9) return 8'($urandom());
+    return 8'h00;
+  endfunction
+
+  // In the random runs word A[6:2] = {lane, tag} belongs to one lane and
+  // tag, so two lane accesses to a word are always ordered. The top rows of
+  // bank 3 are left to the DMA.
+  function automatic bit [11:0] owned_address(int lane, bit [2:0] tag);
+    bit [11:0] addr;
+    addr = 12'($urandom());
+    addr[6:5] = 2'(lane);
+    addr[4:2] = tag;
+    if (addr[11:8] == 4'hF) addr[11] = 1'b0;
+    return addr;
+  endfunction
+
+  function automatic lane_request make_request(int lane);
+    lane_request request;
+    bit [2:0] tag;
+    bit [11:0] addr;
+    tag = 3'($urandom());
+    case (lane_source[lane])
+      SOURCE_MT_LOADS: begin
+        addr = {2'($urandom_range(1, 3)), 8'($urandom()), 2'($urandom())};
+        request = new(lane, addr, 1'b0, '0, '0, tag);
+      end
+      SOURCE_MT_STORES: begin
+        // banks 1 to 3, clear of the DMA burst in bank 3 rows 0 to 127
+        addr = {2'($urandom_range(1, 3)), 8'($urandom()), 2'($urandom())};
+        if (addr[11:10] == 2'd3) addr[9] = 1'b1;
+        request = new(lane, addr, 1'b1, random_word(), 8'hff, tag);
+      end
+      default: begin
+        addr = owned_address(lane, tag);
+        if ($urandom_range(0, 1) == 0) request = new(lane, addr, 1'b0, '0, '0, tag);
+        else request = new(lane, addr, 1'b1, random_word(), random_enables(), tag);
+      end
+    endcase
+    if (lane_gap_percent > 0 && $urandom_range(0, 99) < lane_gap_percent) request.delay = $urandom_range(1, 4);
+    return request;
+  endfunction
+
+  function automatic vector_command make_command();
+    vector_command command;
+    int rows;
+    bit [9:0] first;
+    if (command_source == COMMANDS_BANK0_LOADS) begin
+      command = new(1'b0, 10'd0, 10'd255, 4'hF);
+      return command;
+    end
+    rows = ($urandom_range(0, 3) == 0) ? $urandom_range(17, 96) : $urandom_range(1, 16);
+    first = 10'($urandom_range(0, 10'h3BF - rows + 1));
+    command = new(1'($urandom()), first, 10'(rows - 1), 4'($urandom()));
+    if ($urandom_range(0, 4) != 0) command.mask = 4'hF;
+    if (command.store) begin
+      for (int i = 0; i < 4 * rows; i++) command.data.push_back(random_word());
+    end
+    command.delay = $urandom_range(0, 30);
+    return command;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // drivers, on the falling edge
+
+  always @(negedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (lane_source[l] != SOURCE_NONE && req_queue[l].size() == 0) req_queue[l].push_back(make_request(l));
+      req_shown[l] = null;
+      if (req_queue[l].size() > 0) begin
+        if (req_queue[l][0].delay > 0) req_queue[l][0].delay--;
+        else req_shown[l] = req_queue[l][0];
+      end
+      req_valid[l] = req_shown[l] != null;
+      if (req_shown[l] != null) begin
+        req_addr[l] = req_shown[l].addr;
+        req_wdata[l] = req_shown[l].wdata;
+        req_be[l] = req_shown[l].be;
+        req_we[l] = req_shown[l].we;
+        req_tag[l] = req_shown[l].tag;
+      end
+
+      vst_valid[l] = 1'b0;
+      if (vst_queue[l].size() > 0 && !(vst_gap_percent > 0 && $urandom_range(0, 99) < vst_gap_percent)) begin
+        vst_valid[l] = 1'b1;
+        vst_data[l] = vst_queue[l][0];
+      end
+    end
+
+    if (command_source != COMMANDS_NONE && cmd_queue.size() == 0) cmd_queue.push_back(make_command());
+    cmd_shown = null;
+    if (cmd_queue.size() > 0) begin
+      if (cmd_queue[0].delay > 0) cmd_queue[0].delay--;
+      else cmd_shown = cmd_queue[0];
+    end
+    cmd_valid = cmd_shown != null;
+    if (cmd_shown != null) begin
+      cmd_store = cmd_shown.store;
+      cmd_row = cmd_shown.row;
+      cmd_count = cmd_shown.count;
+      cmd_mask = cmd_shown.mask;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // monitors and checkers, on the rising edge
+
+  function automatic void remember_write(int addr);
+    recent_word.push_back(addr);
+    recent_edge.push_back(cycle);
+    while (recent_edge.size() > 0 && recent_edge[0] < cycle - 400) begin
+      void'(recent_word.pop_front());
+      void'(recent_edge.pop_front());
+    end
+  endfunction
+
+  function automatic void accept_lane_requests(bit dropped);
+    lane_request batch[$];
+    for (int l = 0; l < 4; l++) begin
+      lane_request request;
+      if (!(req_valid[l] && req_ready[l] === 1'b1) || req_shown[l] == null) continue;
+      request = req_shown[l];
+      request.accepted_at = cycle;
+      if (req_queue[l].size() > 0 && req_queue[l][0] == request) void'(req_queue[l].pop_front());
+      req_shown[l] = null;
+      if (request.we) begin
+        count_stores++;
+        remember_write(request.addr);
+        if (dropped) model.forget(request.addr);
+      end else begin
+        count_loads++;
+      end
+      if (!dropped) batch.push_back(request);
+    end
+    model.accept_requests(batch);
+    foreach (batch[i]) begin
+      if (batch[i].we) continue;
+      pending_loads[batch[i].lane][batch[i].tag][batch[i].addr[1:0]].push_back(batch[i]);
+      loads_outstanding++;
+    end
+  endfunction
+
+  function automatic void accept_command(bit dropped);
+    vector_command command;
+    stream_element elements[$];
+    if (!(cmd_valid && cmd_ready === 1'b1) || cmd_shown == null) return;
+    command = cmd_shown;
+    command.accepted_at = cycle;
+    if (cmd_queue.size() > 0 && cmd_queue[0] == command) void'(cmd_queue.pop_front());
+    cmd_shown = null;
+    if (dropped) return;
+    last_command_edge = cycle;
+    first_vld_edge = -1;
+    if (command.mask != 0) count_rows += command.rows();
+    if (command.store) begin
+      model.vector_store(command);
+      for (int r = 0; r < command.rows(); r++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!command.mask[lane]) continue;
+          vst_queue[lane].push_back(command.element(r, lane));
+          vst_addr_queue[lane].push_back(command.address(r, lane));
+        end
+      end
+    end else begin
+      model.vector_load(command, elements);
+      foreach (elements[i]) vld_expect[elements[i].lane].push_back(elements[i]);
+    end
+  endfunction
+
+  function automatic void check_responses(bit first_reset_edge);
+    for (int l = 0; l < 4; l++) begin
+      if (rsp_valid[l] === 1'b1 && !first_reset_edge) begin
+        lane_request request;
+        int tag;
+        int slice;
+        tag = rsp_tag[l];
+        slice = rsp_slice[l];
+        count_responses++;
+        if (pending_loads[l][tag][slice].size() == 0) begin
+          fail($sformatf("lane %0d response tag %0d slice %0d data %016h with no such load outstanding",
+                         l, tag, slice, rsp_data[l]));
+        end else begin
+          request = pending_loads[l][tag][slice].pop_front();
+          loads_outstanding--;
+          mt_latency_last = cycle - request.accepted_at;
+          if (mt_latency_last > mt_latency_max) mt_latency_max = mt_latency_last;
+          if (!request.expected.allows(rsp_data[l])) begin
+            fail($sformatf("%s accepted at cycle %0d returned %016h, expected %s",
+                           request.text(), request.accepted_at, rsp_data[l], request.expected.text()));
+          end
+        end
+      end
+
+      if (vld_valid[l] === 1'b1 && !first_reset_edge) begin
+        stream_element element;
+        count_elements++;
+        if (l == 0) count_lane0_elements++;
+        if (first_vld_edge < 0) first_vld_edge = cycle;
+        if (vld_expect[l].size() == 0) begin
+          fail($sformatf("lane %0d vector load element %016h with no vector load outstanding", l, vld_data[l]));
+        end else begin
+          element = vld_expect[l].pop_front();
+          if (!element.expected.allows(vld_data[l])) begin
+            fail($sformatf("lane %0d vector load element of word %03h (command at cycle %0d) is %016h, expected %s",
+                           l, element.addr, element.command_edge, vld_data[l], element.expected.text()));
+          end
+        end
+      end
+
+      if (vst_valid[l] && vst_ready[l] === 1'b1 && vst_queue[l].size() > 0) begin
+        void'(vst_queue[l].pop_front());
+        remember_write(vst_addr_queue[l].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void check_quiet_ports(bit clk_in_reset);
+    if (clk_in_reset || port_view == PORTS_CLOSED) begin
+      if (req_ready !== 4'b0 || cmd_ready !== 1'b0 || vst_ready !== 4'b0)
+        fail($sformatf("ready high while not running: lanes %b, vector store %b, command %b%s",
+                       req_ready, vst_ready, cmd_ready, clk_in_reset ? " (clk domain in reset)" : ""));
+      if (rsp_valid !== 4'b0 || vld_valid !== 4'b0)
+        fail($sformatf("lane output valid while not running: responses %b, vector loads %b", rsp_valid, vld_valid));
+    end else if (port_view == PORTS_CLOSING) begin
+      if (req_ready !== 4'b0 || cmd_ready !== 1'b0)
+        fail($sformatf("request or command ready high while parking: lanes %b, command %b", req_ready, cmd_ready));
+    end
+    if (clk_in_reset && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
+                         || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+      fail("AXI4 ready or valid high while the clk domain is in reset");
+  endfunction
+
+  function automatic void check_known_outputs();
+    if ($isunknown({req_ready, rsp_valid, rsp_data, rsp_tag, rsp_slice, vst_ready, vld_valid, vld_data, cmd_ready}))
+      fail("lane or command output unknown");
+    if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_bid, axi_bresp, axi_arready,
+                    axi_rvalid, axi_rid, axi_rdata, axi_rresp, axi_rlast}))
+      fail("AXI4 output unknown");
+    if ($isunknown({csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid,
+                    csr_rdata, csr_rresp, csr_irq, vx_pwr_req}))
+      fail("register port or regulator output unknown");
+  endfunction
+
+  function automatic bit [31:0] csr_outputs();
+    return {csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, csr_irq, csr_bresp, csr_rresp,
+            csr_rdata[19:0] ^ csr_rdata[31:12]};
+  endfunction
+
+  // The register port is on lite_clk, so its outputs may change only just
+  // after a clk edge that ends a cycle with lite_phase high.
+  function automatic void check_lite_edges(bit lite_edge);
+    bit [31:0] now;
+    now = csr_outputs();
+    if (!lite_edge) begin
+      csr_snapshot = now;
+      csr_snapshot_valid = 1'b1;
+    end else if (csr_snapshot_valid && now !== csr_snapshot) begin
+      fail("register port output changed after a clk edge that lite_clk does not share");
+    end
+    if (lite_edge && lite_reset_window && lite_reset_edge_seen
+        && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0 || csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
+      fail("register port ready or valid high while it is in reset");
+    if (lite_edge && csr_bvalid === 1'b1 && !csr_wait_b && !(lite_reset_window && !lite_reset_edge_seen))
+      fail("register write response with no write open");
+    if (lite_edge && csr_rvalid === 1'b1 && !csr_wait_r && !(lite_reset_window && !lite_reset_edge_seen))
+      fail("register read response with no read open");
+  endfunction
+
+  always @(posedge clk) begin
+    bit first_reset_edge;
+    bit lite_edge;
+    cycle++;
+    lite_edge = lite_phase;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+    if (checking) begin
+      first_reset_edge = clk_reset_window && !clk_reset_edge_seen;
+      check_known_outputs();
+      accept_lane_requests(first_reset_edge);
+      accept_command(first_reset_edge);
+      check_responses(first_reset_edge);
+      check_quiet_ports(clk_reset_window && !first_reset_edge);
+      check_lite_edges(lite_edge);
+      if (axi_bvalid === 1'b1 && !axi_wait_b && !first_reset_edge) fail("AXI4 write response with no write burst open");
+      if (axi_rvalid === 1'b1 && !axi_wait_r && !first_reset_edge) fail("AXI4 read data with no read burst open");
+      if (clk_reset_window) clk_reset_edge_seen = 1'b1;
+      if (lite_edge && lite_reset_window) lite_reset_edge_seen = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // waiting
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic lite_edge_wait();
+    do @(posedge clk); while (!lite_phase);
+  endtask
+
+  function automatic bit lanes_idle();
+    if (cmd_queue.size() > 0 || loads_outstanding > 0) return 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (req_queue[l].size() > 0 || vld_expect[l].size() > 0 || vst_queue[l].size() > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // every request given, answered and every element moved
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(lanes_idle() && cmd_ready === 1'b1) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain in %0d cycles: %0d loads outstanding, lane 0 expects %0d elements, %0d commands waiting",
+                     limit, loads_outstanding, vld_expect[0].size(), cmd_queue.size()));
+      report_outstanding();
+    end
+    cycles(4);
+  endtask
+
+  function automatic void report_outstanding();
+    int shown;
+    shown = 0;
+    for (int l = 0; l < 4; l++) begin
+      for (int t = 0; t < 8; t++) begin
+        for (int s = 0; s < 4; s++) begin
+          foreach (pending_loads[l][t][s][i]) begin
+            if (shown < 8) note($sformatf("  no response yet: %s accepted at cycle %0d",
+                                         pending_loads[l][t][s][i].text(), pending_loads[l][t][s][i].accepted_at));
+            shown++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drop_lane_traffic();
+    for (int l = 0; l < 4; l++) begin
+      req_queue[l].delete();
+      vld_expect[l].delete();
+      vst_queue[l].delete();
+      vst_addr_queue[l].delete();
+      for (int t = 0; t < 8; t++) begin
+        for (int s = 0; s < 4; s++) pending_loads[l][t][s].delete();
+      end
+    end
+    cmd_queue.delete();
+    loads_outstanding = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // lane and command helpers
+
+  function automatic lane_request mt_load(int lane, bit [11:0] addr, bit [2:0] tag = 3'd0, int delay = 0);
+    lane_request request;
+    request = new(lane, addr, 1'b0, '0, '0, tag);
+    request.delay = delay;
+    req_queue[lane].push_back(request);
+    return request;
+  endfunction
+
+  function automatic lane_request mt_store(int lane, bit [11:0] addr, bit [63:0] data, bit [7:0] be = 8'hff,
+                                           bit [2:0] tag = 3'd0, int delay = 0);
+    lane_request request;
+    request = new(lane, addr, 1'b1, data, be, tag);
+    request.delay = delay;
+    req_queue[lane].push_back(request);
+    return request;
+  endfunction
+
+  function automatic vector_command vector_load(int row, int rows, bit [3:0] mask = 4'hF, int delay = 0);
+    vector_command command;
+    command = new(1'b0, 10'(row), 10'(rows - 1), mask);
+    command.delay = delay;
+    cmd_queue.push_back(command);
+    return command;
+  endfunction
+
+  function automatic vector_command vector_store(int row, int rows, bit [3:0] mask = 4'hF, int delay = 0);
+    vector_command command;
+    command = new(1'b1, 10'(row), 10'(rows - 1), mask);
+    for (int i = 0; i < 4 * rows; i++) command.data.push_back(random_word());
+    command.delay = delay;
+    cmd_queue.push_back(command);
+    return command;
+  endfunction
+
+  task automatic wait_accepted_request(lane_request request, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (request.accepted_at < 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (request.accepted_at < 0) fail($sformatf("%s not accepted in %0d cycles", request.text(), limit));
+  endtask
+
+  task automatic wait_accepted_command(vector_command command, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (command.accepted_at < 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (command.accepted_at < 0) fail($sformatf("vector command at row %0d not accepted in %0d cycles", command.row, limit));
+  endtask
+
+  // fill the whole scratchpad with known data
+  task automatic fill_scratchpad();
+    void'(vector_store(0, 1024));
+    wait_quiet();
+  endtask
+
+  // read back every word through the vector port
+  task automatic check_scratchpad();
+    void'(vector_load(0, 1024));
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // AXI4 master
+
+  function automatic axi_burst dma_write_burst(bit [14:0] byte_addr, int beats, bit random_strobes = 1'b0);
+    axi_burst burst;
+    burst = new(1'b1, 4'($urandom()), byte_addr, beats);
+    for (int k = 0; k < beats; k++) begin
+      burst.data.push_back({random_word(), random_word()});
+      burst.strb.push_back(random_strobes ? 16'($urandom()) : 16'hFFFF);
+    end
+    return burst;
+  endfunction
+
+  function automatic axi_burst dma_read_burst(bit [14:0] byte_addr, int beats);
+    axi_burst burst;
+    burst = new(1'b0, 4'($urandom()), byte_addr, beats);
+    return burst;
+  endfunction
+
+  function automatic int gap();
+    if (axi_gap_percent > 0 && $urandom_range(0, 99) < axi_gap_percent) return $urandom_range(1, 3);
+    return 0;
+  endfunction
+
+  task automatic axi_write_data(axi_burst burst, int epoch);
+    for (int k = 0; k < burst.beats(); k++) begin
+      @(negedge clk);
+      axi_wvalid = 1'b0;
+      repeat (gap()) @(negedge clk);
+      axi_wvalid = 1'b1;
+      axi_wdata = burst.data[k];
+      axi_wstrb = burst.strb[k];
+      axi_wlast = k == burst.beats() - 1;
+      do @(posedge clk); while (axi_wready !== 1'b1 && epoch == clk_epoch);
+      if (epoch != clk_epoch) break;
+    end
+    @(negedge clk);
+    axi_wvalid = 1'b0;
+    axi_wlast = 1'b0;
+  endtask
+
+  task automatic axi_run(axi_burst burst);
+    int epoch;
+    int beat;
+    wait (!axi_busy);
+    axi_busy = 1'b1;
+    epoch = clk_epoch;
+    @(negedge clk);
+    if (burst.write) begin
+      axi_awvalid = 1'b1;
+      axi_awid = burst.id;
+      axi_awaddr = burst.addr;
+      axi_awlen = burst.len;
+      axi_awsize = burst.size;
+      axi_awburst = burst.kind;
+      fork
+        begin
+          do @(posedge clk); while (axi_awready !== 1'b1 && epoch == clk_epoch);
+          burst.address_edge = cycle;
+          @(negedge clk);
+          axi_awvalid = 1'b0;
+        end
+        axi_write_data(burst, epoch);
+      join
+      axi_wait_b = epoch == clk_epoch;
+      while (axi_wait_b) begin
+        @(negedge clk);
+        axi_bready = gap() == 0;
+        @(posedge clk);
+        if (epoch != clk_epoch) break;
+        if (axi_bvalid === 1'b1 && axi_bready) begin
+          burst.resp = axi_bresp;
+          burst.end_edge = cycle;
+          burst.done = 1'b1;
+          if (axi_bid !== burst.id) fail($sformatf("%s: BID %0d", burst.text(), axi_bid));
+          check_burst_response(burst);
+          if (burst.resp == RESP_OKAY) begin
+            count_beats += burst.beats();
+            for (int k = 0; k < burst.beats(); k++) model.dma_write(burst.addr, k, burst.data[k], burst.strb[k]);
+          end
+          axi_wait_b = 1'b0;
+        end
+      end
+      @(negedge clk);
+      axi_bready = 1'b0;
+    end else begin
+      axi_arvalid = 1'b1;
+      axi_arid = burst.id;
+      axi_araddr = burst.addr;
+      axi_arlen = burst.len;
+      axi_arsize = burst.size;
+      axi_arburst = burst.kind;
+      do @(posedge clk); while (axi_arready !== 1'b1 && epoch == clk_epoch);
+      burst.address_edge = cycle;
+      @(negedge clk);
+      axi_arvalid = 1'b0;
+      axi_wait_r = epoch == clk_epoch;
+      beat = 0;
+      while (axi_wait_r) begin
+        axi_rready = gap() == 0;
+        @(posedge clk);
+        if (epoch != clk_epoch) break;
+        if (axi_rvalid === 1'b1 && axi_rready) begin
+          if (beat == 0) burst.resp = axi_rresp;
+          check_read_beat(burst, beat);
+          beat++;
+          if (axi_rlast === 1'b1 || beat > burst.beats()) begin
+            burst.end_edge = cycle;
+            burst.done = 1'b1;
+            axi_wait_r = 1'b0;
+            if (beat != burst.beats()) fail($sformatf("%s: RLAST after %0d beats", burst.text(), beat));
+            check_burst_response(burst);
+            if (burst.resp == RESP_OKAY) count_beats += burst.beats();
+          end
+        end
+        @(negedge clk);
+      end
+      axi_rready = 1'b0;
+    end
+    if (epoch != clk_epoch) begin
+      burst.dropped = 1'b1;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      axi_wait_b = 1'b0;
+      axi_wait_r = 1'b0;
+    end
+    axi_busy = 1'b0;
+  endtask
+
+  function automatic void check_burst_response(axi_burst burst);
+    if (!burst.supported() && burst.resp != RESP_SLVERR)
+      fail($sformatf("%s (unsupported) answered %0d, expected SLVERR", burst.text(), burst.resp));
+    else if (burst.resp == RESP_OKAY && !burst.allow_okay)
+      fail($sformatf("%s answered OKAY while the scratchpad was not running", burst.text()));
+    else if (burst.resp == RESP_SLVERR && !burst.allow_slverr && burst.supported())
+      fail($sformatf("%s answered SLVERR while running", burst.text()));
+    else if (burst.resp != RESP_OKAY && burst.resp != RESP_SLVERR)
+      fail($sformatf("%s answered %0d", burst.text(), burst.resp));
+  endfunction
+
+  function automatic void check_read_beat(axi_burst burst, int beat);
+    if (axi_rid !== burst.id) fail($sformatf("%s beat %0d: RID %0d", burst.text(), beat, axi_rid));
+    if (axi_rresp !== burst.resp) fail($sformatf("%s beat %0d: RRESP %0d after %0d on the first beat", burst.text(), beat, axi_rresp, burst.resp));
+    if (axi_rlast === 1'b1 && beat != burst.beats() - 1) fail($sformatf("%s: RLAST on beat %0d", burst.text(), beat));
+    if (axi_rresp === RESP_SLVERR) begin
+      if (axi_rdata !== '0) fail($sformatf("%s beat %0d: SLVERR with data %032h", burst.text(), beat, axi_rdata));
+      return;
+    end
+    for (int half = 0; half < 2; half++) begin
+      int word;
+      word_values legal;
+      bit [63:0] value;
+      word = vmu_model::dma_word(burst.addr, beat, half);
+      legal = model.read(word);
+      if (burst.alternative.exists(word)) legal.join_with(burst.alternative[word]);
+      value = axi_rdata[64 * half +: 64];
+      if (!legal.allows(value))
+        fail($sformatf("%s beat %0d: word %03h is %016h, expected %s", burst.text(), beat, word, value, legal.text()));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // register port master
+
+  task automatic csr_acquire();
+    while (csr_busy) @(negedge clk);
+    csr_busy = 1'b1;
+  endtask
+
+  task automatic csr_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed);
+    int epoch;
+    int waited;
+    csr_acquire();
+    epoch = lite_epoch;
+    completed = 1'b0;
+    resp = 2'd3;
+    lite_edge_wait();
+    @(negedge clk);
+    csr_awvalid = 1'b1;
+    csr_awaddr = addr;
+    csr_wvalid = 1'b1;
+    csr_wdata = data;
+    csr_wstrb = strb;
+    waited = 0;
+    do begin
+      lite_edge_wait();
+      waited++;
+      if (csr_awready !== csr_wready) fail("csr_awready and csr_wready differ");
+    end while (!(csr_awready === 1'b1 && csr_wready === 1'b1) && epoch == lite_epoch && waited < 400);
+    @(negedge clk);
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    if (epoch == lite_epoch && waited < 400) begin
+      csr_bready = 1'b1;
+      csr_wait_b = 1'b1;
+      waited = 0;
+      do begin
+        lite_edge_wait();
+        waited++;
+      end while (csr_bvalid !== 1'b1 && epoch == lite_epoch && waited < 400);
+      if (epoch == lite_epoch && csr_bvalid === 1'b1) begin
+        resp = csr_bresp;
+        completed = 1'b1;
+      end
+      @(negedge clk);
+      csr_bready = 1'b0;
+      csr_wait_b = 1'b0;
+    end
+    if (waited >= 400) fail($sformatf("register write to %02h got no answer", addr));
+    csr_busy = 1'b0;
+  endtask
+
+  task automatic csr_read(bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed);
+    int epoch;
+    int waited;
+    csr_acquire();
+    epoch = lite_epoch;
+    completed = 1'b0;
+    resp = 2'd3;
+    data = '0;
+    lite_edge_wait();
+    @(negedge clk);
+    csr_arvalid = 1'b1;
+    csr_araddr = addr;
+    waited = 0;
+    do begin
+      lite_edge_wait();
+      waited++;
+    end while (csr_arready !== 1'b1 && epoch == lite_epoch && waited < 400);
+    @(negedge clk);
+    csr_arvalid = 1'b0;
+    if (epoch == lite_epoch && waited < 400) begin
+      csr_rready = 1'b1;
+      csr_wait_r = 1'b1;
+      waited = 0;
+      do begin
+        lite_edge_wait();
+        waited++;
+      end while (csr_rvalid !== 1'b1 && epoch == lite_epoch && waited < 400);
+      if (epoch == lite_epoch && csr_rvalid === 1'b1) begin
+        data = csr_rdata;
+        resp = csr_rresp;
+        completed = 1'b1;
+      end
+      @(negedge clk);
+      csr_rready = 1'b0;
+      csr_wait_r = 1'b0;
+    end
+    if (waited >= 400) fail($sformatf("register read of %02h got no answer", addr));
+    csr_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [1:0] resp;
+    bit completed;
+    csr_write(addr, data, strb, resp, completed);
+    if (completed && resp != RESP_OKAY) fail($sformatf("register write to %02h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_read(bit [7:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    bit completed;
+    csr_read(addr, data, resp, completed);
+    if (completed && resp != RESP_OKAY) fail($sformatf("register read of %02h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_expect(bit [7:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", addr, data, expected, mask));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // power control
+
+  function automatic void check_status_bits(bit [31:0] status);
+    int state;
+    state = status[2:0];
+    if (state inside {ST_OFF, ST_POWERING_OFF} && status[8] !== 1'b0)
+      fail($sformatf("PWR_STATUS %08h: vx_pwr_req set in state %0d", status, state));
+    if (state inside {ST_WAKING, ST_PARKED, ST_STARTING, ST_RUNNING, ST_PARKING} && status[8] !== 1'b1)
+      fail($sformatf("PWR_STATUS %08h: vx_pwr_req clear in state %0d", status, state));
+    if (state == ST_OFF && status[9] !== 1'b0)
+      fail($sformatf("PWR_STATUS %08h: acknowledge set while off", status));
+    if (state inside {ST_PARKED, ST_STARTING, ST_RUNNING, ST_PARKING} && status[9] !== 1'b1)
+      fail($sformatf("PWR_STATUS %08h: acknowledge clear in state %0d", status, state));
+    if (state inside {ST_OFF, ST_WAKING, ST_PARKED, ST_RESET_WAIT} && status[10] !== 1'b1)
+      fail($sformatf("PWR_STATUS %08h: clamps open in state %0d", status, state));
+    if (state == ST_RUNNING && status[10] !== 1'b0)
+      fail($sformatf("PWR_STATUS %08h: clamps closed while running", status));
+  endfunction
+
+  // Poll PWR_STATUS until it shows the state at the end of the path. Every
+  // code read on the way must lie on the path, in its order.
+  task automatic wait_state(int path[$], int limit = 3000);
+    bit [31:0] status;
+    int position;
+    longint start;
+    int goal;
+    goal = path[path.size() - 1];
+    position = 0;
+    start = cycle;
+    forever begin
+      int state;
+      int found;
+      reg_read(REG_PWR_STATUS, status);
+      state = status[2:0];
+      check_status_bits(status);
+      found = -1;
+      for (int i = position; i < path.size(); i++) begin
+        if (path[i] == state) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("PWR_STATUS state %0d off the expected path %p after state %0d", state, path, path[position]));
+        break;
+      end
+      position = found;
+      if (state == goal) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("power state %0d not reached in %0d cycles, still %0d", goal, limit, state));
+        break;
+      end
+    end
+    if (status[2:0] == ST_RUNNING && goal == ST_RUNNING) port_view = PORTS_RUNNING;
+    if (status[2:0] inside {ST_OFF, ST_PARKED} && goal == status[2:0]) port_view = PORTS_CLOSED;
+  endtask
+
+  task automatic set_target(int target);
+    port_view = PORTS_UNKNOWN;
+    reg_write(REG_PWR_CTRL, 32'(target));
+  endtask
+
+  task automatic park();
+    set_target(1);
+    wait_state('{ST_RUNNING, ST_PARKING, ST_PARKED});
+  endtask
+
+  task automatic start();
+    set_target(2);
+    wait_state('{ST_PARKED, ST_STARTING, ST_RUNNING});
+  endtask
+
+  task automatic power_off();
+    set_target(0);
+    wait_state('{ST_RUNNING, ST_PARKING, ST_PARKED, ST_POWERING_OFF, ST_OFF});
+    model.forget_all();
+  endtask
+
+  task automatic wake();
+    set_target(2);
+    wait_state('{ST_OFF, ST_WAKING, ST_PARKED, ST_STARTING, ST_RUNNING});
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  function automatic void forget_recent_writes();
+    foreach (recent_word[i]) model.forget(recent_word[i]);
+    for (int l = 0; l < 4; l++) begin
+      foreach (vst_addr_queue[l][i]) model.forget(vst_addr_queue[l][i]);
+    end
+  endfunction
+
+  // Assert the chosen resets now, hold them for the given clk cycles and
+  // release them just after a falling edge.
+  task automatic pulse_reset(bit por, bit rst, bit csr, int length);
+    bit clk_side;
+    clk_side = por || rst;
+    if (clk_side) begin
+      clk_epoch++;
+      clk_reset_window = 1'b1;
+      clk_reset_edge_seen = 1'b0;
+      port_view = PORTS_UNKNOWN;
+      forget_recent_writes();
+      if (por) model.forget_all();
+      drop_lane_traffic();
+    end
+    if (por || csr) begin
+      lite_epoch++;
+      lite_reset_window = 1'b1;
+      lite_reset_edge_seen = 1'b0;
+    end
+    if (por) por_n = 1'b0;
+    if (rst) rst_n = 1'b0;
+    if (csr) csr_rst_n = 1'b0;
+    if (por) begin
+      #(period_ns / 10.0);
+      if (vx_pwr_req !== 1'b0) fail("vx_pwr_req did not fall at once with por_n");
+    end
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    #(period_ns / 10.0);
+    if (por) por_n = 1'b1;
+    if (rst) rst_n = 1'b1;
+    if (csr) csr_rst_n = 1'b1;
+    fork
+      begin
+        if (clk_side) begin
+          repeat (2) @(posedge clk);
+          @(negedge clk);
+          clk_reset_window = 1'b0;
+        end
+      end
+      begin
+        if (por || csr) begin
+          repeat (2) lite_edge_wait();
+          @(negedge clk);
+          lite_reset_window = 1'b0;
+        end
+      end
+    join
+  endtask
+
+  // power-on: everything from an unknown start
+  task automatic power_on();
+    por_n = 1'b0;
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    clk_reset_window = 1'b1;
+    clk_reset_edge_seen = 1'b1;
+    lite_reset_window = 1'b1;
+    lite_reset_edge_seen = 1'b1;
+    checking = 1'b1;
+    if (vx_pwr_req !== 1'b0) fail("vx_pwr_req high during power-on reset");
+    repeat (CSR_RST_CYCLES) @(posedge clk);
+    @(negedge clk);
+    #(period_ns / 10.0);
+    por_n = 1'b1;
+    rst_n = 1'b1;
+    csr_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    clk_reset_window = 1'b0;
+    repeat (2) lite_edge_wait();
+    @(negedge clk);
+    lite_reset_window = 1'b0;
+    wait_state('{ST_RESET_WAIT, ST_OFF, ST_WAKING, ST_PARKED, ST_STARTING, ST_RUNNING});
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic run_latency();
+    vector_command command;
+    lane_request request;
+    longint vector_latency;
+    longint mt_latency;
+
+    fill_scratchpad();
+
+    // vector load, each single lane and all lanes
+    vector_latency = 0;
+    for (int mask = 1; mask <= 16; mask = (mask == 8) ? 15 : mask * 2) begin
+      command = vector_load($urandom_range(0, 1023), 1, 4'(mask));
+      wait_accepted_command(command);
+      wait_quiet();
+      if (first_vld_edge < 0) fail("vector load gave no element");
+      else if (first_vld_edge - command.accepted_at > vector_latency) vector_latency = first_vld_edge - command.accepted_at;
+      if (mask == 15) break;
+    end
+    $display("FIGURE vector_load_latency_cycles %0d", vector_latency);
+    if (vector_latency > 8) fail($sformatf("vector load latency %0d cycles, the specification allows 8", vector_latency));
+
+    // microthread load, every lane to every slice
+    mt_latency = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        request = mt_load(lane, {2'($urandom()), 8'($urandom()), 2'(slice)}, 3'($urandom()));
+        wait_quiet();
+        if (mt_latency_last != 8)
+          fail($sformatf("lane %0d load from slice %0d answered after %0d cycles, the specification gives 8",
+                         lane, slice, mt_latency_last));
+        if (mt_latency_last > mt_latency) mt_latency = mt_latency_last;
+      end
+    end
+    $display("FIGURE mt_load_latency_cycles %0d", mt_latency);
+  endtask
+
+  task automatic run_throughput();
+    vector_command command;
+    longint start_cycle;
+    longint start_elements;
+    longint end_cycle;
+    longint end_elements;
+    longint start_responses;
+    longint base;
+    longint bits;
+    longint loads;
+
+    fill_scratchpad();
+
+    // one long unit-stride load, measured between its 128th and 896th rows
+    base = count_lane0_elements;
+    command = vector_load(0, 1024);
+    wait (count_lane0_elements >= base + 128);
+    @(negedge clk);
+    start_cycle = cycle;
+    start_elements = count_elements;
+    wait (count_lane0_elements >= base + 896);
+    @(negedge clk);
+    end_cycle = cycle;
+    end_elements = count_elements;
+    wait_quiet();
+    bits = 64 * (end_elements - start_elements) / (end_cycle - start_cycle);
+    $display("FIGURE stream_bits_per_cycle %0d", bits);
+
+    // microthread loads beside back-to-back bank 0 streams
+    command_source = COMMANDS_BANK0_LOADS;
+    cycles(300);
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_MT_LOADS;
+    cycles(200);
+    start_cycle = cycle;
+    start_responses = count_responses;
+    cycles(2400);
+    end_cycle = cycle;
+    loads = 100 * (count_responses - start_responses) / (end_cycle - start_cycle);
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_NONE;
+    command_source = COMMANDS_NONE;
+    wait_quiet();
+    $display("FIGURE mt_loads_per_100_cycles %0d", loads);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "latency": run_latency();
+      "throughput": run_throughput();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    power_on();
+    run_test();
+    wait_quiet();
+    finish_run();
+  end
+
+endmodule
