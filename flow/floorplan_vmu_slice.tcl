@@ -31,8 +31,12 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set banks [lsort -dictionary [get_cells -filter "ref_name == [lindex $macro_masters 0]" *]]
-set bank_master [[$block findInst [get_full_name [lindex $banks 0]]] getMaster]
+set banks {}
+foreach cell [get_cells -filter "ref_name == [lindex $macro_masters 0]" *] {
+  lappend banks [get_full_name $cell]
+}
+set banks [lsort -dictionary $banks]
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set halo_x [lindex $macro_halo 0]
@@ -76,8 +80,7 @@ set bank_x [list \
   [expr {$core_right - $bank_width}]]
 set bank_orientation {MY R0 MY R0}
 
-foreach bank $banks x $bank_x orientation $bank_orientation {
-  set name [get_full_name $bank]
+foreach name $banks x $bank_x orientation $bank_orientation {
   place_macro -macro_name $name -location [list $x $bank_y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "floorplan: %s at %.3f %.3f %s" $name $x $bank_y $orientation]

@@ -82,6 +82,10 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   }
 
   set index [lindex $port_order $c 1]
+  if {[llength $chain] == 0} {
+    puts "scan: chain $index has no flops"
+    continue
+  }
   set in_port [$block findBTerm "$scan_port_in\[$index\]"]
   set out_port [$block findBTerm "$scan_port_out\[$index\]"]
 
@@ -166,6 +170,7 @@ proc buffer_tree {block net_name cell fanout} {
       set location [list [expr {$sum_x / double([llength $pins]) / $dbu}] [expr {$sum_y / double([llength $pins]) / $dbu}]]
       insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
         -buffer_name ${net_name}_tree_${level}_$group -net_name ${net_name}_tree_${level}_$group
+      lappend ::tree_cells [get_cells ${net_name}_tree_${level}_$group*]
       incr group
     }
     puts "scan: $net_name tree level $level has $group buffers"
@@ -173,4 +178,9 @@ proc buffer_tree {block net_name cell fanout} {
   }
 }
 
+# The timing-driven placer drops and rebuilds buffers that it finds, so the
+# tree is kept by dont_touch.
+set tree_cells {}
 buffer_tree $block scan_en $scan_enable_buffer $scan_enable_fanout
+set_dont_touch $tree_cells
+set_dont_touch [get_nets scan_en*]

@@ -55,7 +55,8 @@ foreach inst [$block getInsts] {
 
 set plain 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && ![string match SDFH* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match {[SI][DC]*} [$master getName]]} {
     incr plain
     puts "scan: not scanned [$inst getName] ([[$inst getMaster] getName])"
   }

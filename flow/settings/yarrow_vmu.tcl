@@ -1,0 +1,62 @@
+# Top level settings, by stage
+
+# views
+set macro_masters {fakeregfile_128x64}
+set block_masters {vmu_slice}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*}
+
+# floorplan
+# The arm widths follow from the pin and signal counts of the netlist, the
+# track pitches of the layers and the share of tracks that through-routes
+# may take. North ports are the lanes and the command; the rest are south.
+set site_name asap7sc7p5t
+set north_ports {lane* cmd_*}
+set edge_pin_layers {M5 M7}
+set arm_vertical_layers {M3 M5 M7}
+set arm_horizontal_layers {M4 M6}
+set arm_usable_share 0.5
+set slice_halo 1.08
+set sram_halo {1.08 1.08}
+set sram_south_offset 20.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_spacing_tracks 1
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set max_plain_channel 12.0
+
+# grid
+set ao_net VDD_AO
+set vx_net VDD_VX
+set ground_net VSS
+set supply_top_layer M9
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.5}
+set m7_strap {width 0.544 spacing 0.224 pitch 10.8 offset 1.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 16.667 offset 2.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 16.667 offset 2.0}
+set bump_pitch 50.0
+
+# scan
+set scan_chains 8
+set scan_max_length 1000
+set scan_port_first 32
+set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_exclude {}
+set scan_no_chain_end {*.stage1}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.55
+set setup_margin 0
+set hold_margin 0
