@@ -15,6 +15,10 @@ source flow/scan_stitch.tcl
 # timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# The scan_en tree was kept through placement and may now be sized by repair.
+unset_dont_touch $tree_cells
+unset_dont_touch [get_nets scan_en*]
+
 # repair on placed wires
 estimate_parasitics -placement
 repair_design
@@ -23,6 +27,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+global_connect
 
 # reports
 estimate_parasitics -placement

@@ -179,7 +179,7 @@ proc buffer_tree {block net_name cell fanout} {
 }
 
 # The timing-driven placer drops and rebuilds buffers that it finds, so the
-# tree is kept by dont_touch.
+# tree is kept by dont_touch until placement is done.
 set tree_cells {}
 buffer_tree $block scan_en $scan_enable_buffer $scan_enable_fanout
 set_dont_touch $tree_cells

@@ -63,4 +63,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $level swapped $swapped flops, $excluded excluded by name, $plain other sequential cells"
 
+# The new flops take their supplies from the grid's connection rules.
+global_connect
+
 write_db $build_dir/2_3_scan.odb
