@@ -140,6 +140,7 @@ module vmu_slice
     vmu_slice_queue u_queue (
       .clk              (clk),
       .srst             (srst),
+      .test_mode        (test_mode),
       .push             (thread_valid && thread_tag == TAG_W'(t)),
       .push_word        (thread_word),
       .push_data        (thread_data),
@@ -170,6 +171,7 @@ module vmu_slice
   vmu_slice_stream u_stream (
     .clk             (clk),
     .srst            (srst),
+    .test_mode       (test_mode),
     .st_req_valid    (st_req_valid),
     .st_req_ready    (st_req_ready),
     .st_req_we       (st_req_we),

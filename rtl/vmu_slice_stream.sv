@@ -8,6 +8,7 @@ module vmu_slice_stream
 (
   input  logic                                  clk,
   input  logic                                  srst,
+  input  logic                                  test_mode,
 
   // stream port
   input  logic                                  st_req_valid,
@@ -92,74 +93,88 @@ module vmu_slice_stream
     end
   end
 
-  // slots as they stand after this cycle's enqueue
-  logic [ST_SKID_DEPTH-1:0]                            view_write;
-  logic [ST_SKID_DEPTH-1:0]                            view_valid;
-  logic [ST_SKID_DEPTH-1:0][WADDR_W-1:0]               view_word;
-  logic [ST_SKID_DEPTH-1:0][BE_W-1:0]                  view_be;
-  logic [ST_SKID_DEPTH-1:0]                            view_we;
-  logic [ST_SKID_DEPTH-1:0][TAGS-1:0][QUEUE_DEPTH-1:0] view_mask;
+  // decode of a request's kind
+  logic [BANKS-1:0]         in_bank;
+  logic                     in_merge;
+  logic                     in_skip;
+  logic [ST_SKID_DEPTH-1:0] slot_merge;
+  logic [ST_SKID_DEPTH-1:0] slot_skip;
 
-  always_comb begin
-    for (int k = 0; k < ST_SKID_DEPTH; k++) begin
-      view_write[k] = in_valid && write_slot[k];
-      view_valid[k] = slot_valid[k] || view_write[k];
-      view_word[k] = view_write[k] ? in_word : slot_word[k];
-      view_be[k] = view_write[k] ? in_be : slot_be[k];
-      view_we[k] = view_write[k] ? in_we : slot_we[k];
-      view_mask[k] = view_write[k] ? in_mask : slot_mask[k];
-    end
-  end
+  assign in_bank = BANKS'(1) << in_word[WADDR_W-1:ROW_W];
+  assign in_merge = in_we && in_be != '1 && in_be != '0;
+  assign in_skip = in_we && in_be == '0;
 
-  // head candidates
+  logic [ST_SKID_DEPTH-1:0] slot_write;
+
+  assign slot_write = {ST_SKID_DEPTH{in_valid}} & write_slot;
+
+  // Head candidates are the same entry, or the one behind it after a pop.
+  // The request entering from the input register is switched in last, so
+  // the store match stays off the slot select.
+  logic                             stay_push;
   logic                             stay_valid;
-  logic [WADDR_W-ROW_W-1:0]         stay_bank;
-  logic [BE_W-1:0]                  stay_be;
+  logic [BANKS-1:0]                 stay_bank;
   logic                             stay_we;
+  logic                             stay_merge;
+  logic                             stay_skip;
   logic [TAGS-1:0][QUEUE_DEPTH-1:0] stay_mask;
+  logic                             advance_push;
   logic                             advance_valid;
-  logic [WADDR_W-ROW_W-1:0]         advance_bank;
-  logic [BE_W-1:0]                  advance_be;
+  logic [BANKS-1:0]                 advance_bank;
   logic                             advance_we;
+  logic                             advance_merge;
+  logic                             advance_skip;
   logic [TAGS-1:0][QUEUE_DEPTH-1:0] advance_mask;
 
   always_comb begin
     stay_valid = 1'b0;
     stay_bank = '0;
-    stay_be = '0;
     stay_we = 1'b0;
+    stay_merge = 1'b0;
+    stay_skip = 1'b0;
     stay_mask = '0;
     advance_valid = 1'b0;
     advance_bank = '0;
-    advance_be = '0;
     advance_we = 1'b0;
+    advance_merge = 1'b0;
+    advance_skip = 1'b0;
     advance_mask = '0;
     for (int k = 0; k < ST_SKID_DEPTH; k++) begin
-      stay_valid |= head_slot[k] && view_valid[k];
-      stay_bank |= {(WADDR_W-ROW_W){head_slot[k]}} & view_word[k][WADDR_W-1:ROW_W];
-      stay_be |= {BE_W{head_slot[k]}} & view_be[k];
-      stay_we |= head_slot[k] && view_we[k];
-      stay_mask |= {TAGS*QUEUE_DEPTH{head_slot[k]}} & view_mask[k];
-      advance_valid |= next_slot[k] && view_valid[k];
-      advance_bank |= {(WADDR_W-ROW_W){next_slot[k]}} & view_word[k][WADDR_W-1:ROW_W];
-      advance_be |= {BE_W{next_slot[k]}} & view_be[k];
-      advance_we |= next_slot[k] && view_we[k];
-      advance_mask |= {TAGS*QUEUE_DEPTH{next_slot[k]}} & view_mask[k];
+      stay_valid |= head_slot[k] && slot_valid[k];
+      stay_bank |= {BANKS{head_slot[k]}} & (BANKS'(1) << slot_word[k][WADDR_W-1:ROW_W]);
+      stay_we |= head_slot[k] && slot_we[k];
+      stay_merge |= head_slot[k] && slot_merge[k];
+      stay_skip |= head_slot[k] && slot_skip[k];
+      stay_mask |= {TAGS*QUEUE_DEPTH{head_slot[k]}} & slot_mask[k];
+      advance_valid |= next_slot[k] && slot_valid[k];
+      advance_bank |= {BANKS{next_slot[k]}} & (BANKS'(1) << slot_word[k][WADDR_W-1:ROW_W]);
+      advance_we |= next_slot[k] && slot_we[k];
+      advance_merge |= next_slot[k] && slot_merge[k];
+      advance_skip |= next_slot[k] && slot_skip[k];
+      advance_mask |= {TAGS*QUEUE_DEPTH{next_slot[k]}} & slot_mask[k];
     end
   end
 
-  // Only a queue's head slot can complete in a cycle, so each candidate's
-  // mask is split per tag into the head bit and the rest. The late pop then
-  // passes two gates before the register instead of a 64-input reduction.
+  assign stay_push = |(head_slot & slot_write);
+  assign advance_push = |(next_slot & slot_write);
+
+  // Only a queue's head slot can complete in a cycle, so each mask is split
+  // per tag into the head bit and the rest. The late queue pop then passes
+  // two gates before the register instead of a 64-input reduction.
+  logic [TAGS-1:0] in_rest_clear;
+  logic [TAGS-1:0] in_head_bit;
   logic [TAGS-1:0] stay_rest_clear;
   logic [TAGS-1:0] stay_head_bit;
   logic [TAGS-1:0] advance_rest_clear;
   logic [TAGS-1:0] advance_head_bit;
+  logic            in_clear;
   logic            stay_clear;
   logic            advance_clear;
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
+      in_rest_clear[t] = !(|(in_mask[t] & ~queue_head_slot[t]));
+      in_head_bit[t] = |(in_mask[t] & queue_head_slot[t]);
       stay_rest_clear[t] = !(|(stay_mask[t] & ~queue_head_slot[t]));
       stay_head_bit[t] = |(stay_mask[t] & queue_head_slot[t]);
       advance_rest_clear[t] = !(|(advance_mask[t] & ~queue_head_slot[t]));
@@ -167,19 +182,35 @@ module vmu_slice_stream
     end
   end
 
+  assign in_clear = &(in_rest_clear & (~in_head_bit | queue_pop));
   assign stay_clear = &(stay_rest_clear & (~stay_head_bit | queue_pop));
   assign advance_clear = &(advance_rest_clear & (~advance_head_bit | queue_pop));
 
   // next head fields
-  logic               next_valid;
-  logic [WADDR_W-ROW_W-1:0] next_bank;
-  logic [BE_W-1:0]    next_be;
-  logic               next_we;
+  logic             next_valid;
+  logic [BANKS-1:0] next_bank;
+  logic             next_we;
+  logic             next_merge;
+  logic             next_skip;
+  logic             next_clear;
 
-  assign next_valid = pop ? advance_valid : stay_valid;
-  assign next_bank = pop ? advance_bank : stay_bank;
-  assign next_be = pop ? advance_be : stay_be;
-  assign next_we = pop ? advance_we : stay_we;
+  always_comb begin
+    if (pop) begin
+      next_valid = advance_valid || advance_push;
+      next_bank = advance_push ? in_bank : advance_bank;
+      next_we = advance_push ? in_we : advance_we;
+      next_merge = advance_push ? in_merge : advance_merge;
+      next_skip = advance_push ? in_skip : advance_skip;
+      next_clear = advance_push ? in_clear : advance_clear;
+    end else begin
+      next_valid = stay_valid || stay_push;
+      next_bank = stay_push ? in_bank : stay_bank;
+      next_we = stay_push ? in_we : stay_we;
+      next_merge = stay_push ? in_merge : stay_merge;
+      next_skip = stay_push ? in_skip : stay_skip;
+      next_clear = stay_push ? in_clear : stay_clear;
+    end
+  end
 
   // occupancy and ready
   logic [COUNT_W-1:0] count;
@@ -200,8 +231,8 @@ module vmu_slice_stream
       st_req_ready <= 1'b0;
     end else begin
       for (int k = 0; k < ST_SKID_DEPTH; k++) begin
-        slot_valid[k] <= (slot_valid[k] && !(pop && head_slot[k])) || view_write[k];
-        slot_mask[k] <= view_mask[k] & ~queue_done_slot;
+        slot_valid[k] <= (slot_valid[k] && !(pop && head_slot[k])) || slot_write[k];
+        slot_mask[k] <= (slot_write[k] ? in_mask : slot_mask[k]) & ~queue_done_slot;
       end
       if (in_valid) begin
         write_slot <= {write_slot[ST_SKID_DEPTH-2:0], write_slot[ST_SKID_DEPTH-1]};
@@ -210,31 +241,55 @@ module vmu_slice_stream
         head_slot <= next_slot;
       end
       head_valid <= next_valid;
-      head_clear <= pop ? advance_clear : stay_clear;
+      head_clear <= next_clear;
       count <= next_count;
       st_req_ready <= 32'(next_count) + 32'(st_req_valid) <= READY_LIMIT;
     end
   end
 
-  // slot contents
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < ST_SKID_DEPTH; k++) begin
-      if (view_write[k]) begin
-        slot_word[k] <= in_word;
-        slot_be[k] <= in_be;
-        slot_we[k] <= in_we;
-        slot_data[k] <= in_data;
-        slot_src[k] <= in_src;
-      end
+  // slot contents, each slot on its own gated clock
+  for (genvar k = 0; k < ST_SKID_DEPTH; k++) begin : g_slot
+    logic               slot_clk;
+    logic [WADDR_W-1:0] word;
+    logic [BE_W-1:0]    be;
+    logic               we;
+    logic [DATA_W-1:0]  data;
+    logic               src;
+    logic               merge;
+    logic               skip;
+
+    vmu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (slot_write[k]),
+      .test_en (test_mode),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= in_word;
+      be <= in_be;
+      we <= in_we;
+      data <= in_data;
+      src <= in_src;
+      merge <= in_merge;
+      skip <= in_skip;
     end
+
+    assign slot_word[k] = word;
+    assign slot_be[k] = be;
+    assign slot_we[k] = we;
+    assign slot_data[k] = data;
+    assign slot_src[k] = src;
+    assign slot_merge[k] = merge;
+    assign slot_skip[k] = skip;
   end
 
-  // head decode
+  // head kind
   always_ff @(posedge clk) begin
-    head_bank <= BANKS'(1) << next_bank;
+    head_bank <= next_bank;
     head_we <= next_we;
-    head_merge <= next_we && next_be != '1 && next_be != '0;
-    head_skip <= next_we && next_be == '0;
+    head_merge <= next_merge;
+    head_skip <= next_skip;
   end
 
   // head data, read by slot
