@@ -53,7 +53,7 @@ module vmu_xbar
   output logic [LANES-1:0]                    perf_mt_store
 );
 
-  localparam int VOQ_DEPTH = 4;
+  localparam int VOQ_DEPTH = 3;
   localparam int PAYLOAD_W = DATA_W + BE_W + 1 + TAG_W;
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int SLOT_W = $clog2(RETURN_DEPTH);

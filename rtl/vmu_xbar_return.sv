@@ -5,6 +5,7 @@
 module vmu_xbar_return
   import vmu_pkg::*;
 #(
+  // a multiple of SLICES
   parameter int DEPTH = RETURN_DEPTH
 ) (
   input  logic                            clk,
@@ -52,10 +53,35 @@ module vmu_xbar_return
   end
 
   // tail writes
-  // Arrival s goes to the entry rank[s] places after the tail.
-  logic [DEPTH-1:0][SLICES-1:0] write_from;
+  // Arrival s goes to the entry rank[s] places after the tail. Consecutive
+  // entries sit in different write banks (entry i in bank i % SLICES), so
+  // each bank takes at most one arrival a cycle through its own port mux,
+  // and an entry needs only a write enable.
+  logic [SLICES-1:0]              tail_bank;
+  logic [SLICES-1:0][ENTRY_W-1:0] port_data;
+  logic [DEPTH-1:0]               write;
+
+  always_comb begin
+    tail_bank = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      tail_bank[i % SLICES] = tail_bank[i % SLICES] | tail[i];
+    end
+  end
+
+  for (genvar j = 0; j < SLICES; j++) begin : g_port
+    always_comb begin
+      port_data[j] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (in_valid[s] && tail_bank[(j - int'(rank[s]) + SLICES) % SLICES]) begin
+          port_data[j] = port_data[j] | arrival[s];
+        end
+      end
+    end
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_write
+    logic [SLICES-1:0] from;
+
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       logic [SLICES-1:0] at_offset;
 
@@ -63,21 +89,14 @@ module vmu_xbar_return
         assign at_offset[k] = tail[(i - k + DEPTH) % DEPTH] && rank[s] == 2'(k);
       end
 
-      assign write_from[i][s] = in_valid[s] && (|at_offset);
+      assign from[s] = in_valid[s] && (|at_offset);
     end
 
-    logic [ENTRY_W-1:0] written;
-
-    always_comb begin
-      written = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        written = written | (arrival[s] & {ENTRY_W{write_from[i][s]}});
-      end
-    end
+    assign write[i] = |from;
 
     always_ff @(posedge clk) begin
-      if (|write_from[i]) begin
-        entry[i] <= written;
+      if (write[i]) begin
+        entry[i] <= port_data[i % SLICES];
       end
     end
   end
