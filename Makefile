@@ -160,12 +160,12 @@ check-floorplan: check-floorplan-$(SLICE) check-floorplan-case
 
 check-floorplan-case:
 	@mkdir -p $(BUILD)/flowcheck
-	@if LEVEL=$(SLICE) CHECK_DEF=tests/cases/slice_macro_orientation.def $(LAYOUT_RUN) scripts/check_floorplan.tcl \
-	    > $(BUILD)/flowcheck/bad_orientation.log 2>&1; then \
-	  echo "check-floorplan-case: the bad orientation case passed"; exit 1; \
+	@LEVEL=$(SLICE) CHECK_DEF=tests/cases/slice_macro_orientation.def $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	  > $(BUILD)/flowcheck/bad_orientation.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep '^check: FAIL macro orientation' $(BUILD)/flowcheck/bad_orientation.log; then \
+	  echo "check-floorplan-case: the flipped bank is caught"; \
 	else \
-	  grep '^check.*FAIL' $(BUILD)/flowcheck/bad_orientation.log; \
-	  echo "check-floorplan-case: the bad orientation case failed as it should"; \
+	  echo "check-floorplan-case: the flipped bank was not caught"; exit 1; \
 	fi
 
 # sign-off, constraints and taps before routing
