@@ -1,0 +1,178 @@
+DMA engine
+==========
+
+The DMA engine (``vmu_dma``) is the AXI4 128-bit slave through which the
+chip's DMA fills and drains the scratchpad. It serves one burst at a
+time and moves every beat through a staging buffer of 128 entries of 128
+bits, built from two 128x64 SRAMs (``vmu_stage_sram``) side by side. The
+low SRAM holds the doubleword with ``A[0]`` = 0 of each beat and the high
+SRAM the one with ``A[0]`` = 1. Toward the scratchpad the engine uses its
+share of the stream port in the vector burst unit, one half-row a
+request. What is seen at the AXI4 port is given in the interface
+specification (section DMA and AXI4).
+
+A beat of 16 bytes is exactly one half-row: beat *k* of a burst at byte
+address *b* goes to row ``(b + 16k)[14:5]`` and half ``(b + 16k)[4]``,
+and a half-row covers the slices ``2 * half`` and ``2 * half + 1``. The
+half therefore alternates from beat to beat, so a long burst keeps both
+pairs of slices busy in turn.
+
+Bursts
+------
+
+``axi_awready`` and ``axi_arready`` are one-cycle pulses from registers.
+The engine raises one of them in the cycle after it sees the valid with
+no burst open, so an address offered in one cycle is accepted at the end
+of the next.
+When both channels wait, the one that was not served last goes first.
+The engine captures the ID, length, start address and whether the burst
+is refused, which is the case when it is not INCR with 16-byte beats or
+when ``scratch_open`` is low at the accepting edge.
+
+A write burst takes W beats while the buffer has room, writes each into
+the next buffer row with the strobes as bit mask, and reads the rows back
+in order into a two-entry output buffer, whose head drives the stream
+request. The write response is raised in the cycle after the stream port
+has accepted the request of the last beat. The engine counts
+``awlen + 1`` beats and does not look at ``WLAST``.
+
+A read burst sends half-row read requests in beat order. Each slice
+returns its answers in order on ``dma_rsp_valid[s]``, and the engine
+keeps one small FIFO a slice for them. The answers of slice *s* belong to
+beats ``(b[4] ^ s[1])``, then every second beat, so each FIFO carries
+only data and a pointer per slice gives the buffer row. A beat is
+complete once both slices of its half have written past it. Completed
+beats are read from the buffer in order into the same output buffer,
+whose head drives R.
+
+Each buffer SRAM has one write port, but two slices write into it during
+a read burst (slices 0 and 2 into the low SRAM, 1 and 3 into the high
+one). When both have an answer waiting in the same cycle they take turns,
+and the other answer waits in its FIFO. To keep the FIFOs from
+overflowing, a slice may have at most 4 reads outstanding, counted from
+the accepted request until its answer is written into the buffer, and
+each FIFO holds 4 entries.
+
+The engine reads the SRAM one cycle ahead of the output buffer. It starts
+a read only if the head, the skid entry and the read in flight leave room
+for the data after this cycle's pop, so the SRAM data never has to wait.
+
+Timing at the ports
+-------------------
+
+The figures below come from the unit testbench with an always-ready
+stream port and master, and with answers that return 6 cycles after the
+request is accepted, which is the latency of the stream path through the
+burst unit and a slice without conflicts.
+
+==================================================== ========
+interval                                             cycles
+==================================================== ========
+address offered to address accepted                  1
+write address accepted to first W beat taken         2
+W beat taken to its stream request offered           3
+last stream request accepted to ``axi_bvalid``       1
+read address accepted to first read request offered  2
+answer of both slices to R beat offered              4
+read address offered to first R beat (4-beat burst)  13
+==================================================== ========
+
+A long burst moves one beat a cycle. A 256-beat write takes 256 cycles
+from the first W beat to the last, and a 256-beat read 256 cycles from
+the first R beat to the last. Full rate on reads needs the answers within
+6 cycles. With 4 credits a slice and each slice serving every other
+beat, the credit loop of request, answer, write into the buffer and the
+next request allows 8 beats in flight, so a longer answer latency lowers
+the rate.
+
+=================== ============================
+answer latency      256-beat read, R cycles
+=================== ============================
+6                   256
+7                   287
+9                   349
+=================== ============================
+
+Write strobes
+-------------
+
+A beat whose strobes are all set needs nothing but its data. A beat with
+partial strobes, or none, also leaves an entry in a 4-entry strobe FIFO
+with its buffer row and strobes. When the row is read back, the head of
+that FIFO supplies the strobes if its row matches, and otherwise the
+request gets all 16 byte enables. A burst of only partial beats therefore
+runs at full rate while the stream port keeps up, and ``axi_wready``
+falls when four partial beats wait. A beat with no strobe set is sent
+with all enables clear, and the burst unit drops the slice access.
+
+Errors and events
+-----------------
+
+A refused write burst takes its ``awlen + 1`` beats, drops them and
+answers SLVERR. A refused read burst sends ``arlen + 1`` beats of zero
+data with SLVERR and reads neither the buffer nor the scratchpad. Once a
+burst is accepted it completes normally, even if ``scratch_open`` falls
+during it.
+
+``error`` pulses once for every SLVERR response, which is the write
+response of a refused write burst and every beat of a refused read
+burst. ``perf_beat`` pulses for every beat of a burst that is answered
+OKAY, when the W beat is taken or the R beat is accepted. Both are
+registers, and the engine keeps its clock on until they have fallen.
+
+``busy`` is high from the acceptance of a burst while ``scratch_open``
+was high until its write response or its last R beat is accepted. The
+sequencer waits for it before it closes the clamps.
+
+Clock
+-----
+
+The engine's clock is gated near the clock root. ``clk_request`` drives
+the gate's enable and is high while a burst is open, while an address
+handshake or event pulse is under way, and combinationally while
+``axi_awvalid`` or ``axi_arvalid`` is high, so an offered address gets
+the clock edge that samples it. The gate samples its enable while
+``clk`` is low, so that edge comes at the end of the same cycle. The top
+ORs its reset into the enable. The testbench runs the engine behind a
+model of this gate throughout.
+
+Ordering
+--------
+
+Bursts are served one at a time in the order of their acceptance, so two
+DMA accesses take effect in that order. The write response is raised only
+after the stream port has accepted the request of every beat, and the
+burst unit passes DMA requests on in order behind any vector row already
+issued, so every access accepted after the response sees the data. DMA
+and vector accesses to one doubleword take effect in the order in which
+they reach the stream port. Against microthread accesses the order is
+free.
+
+The burst unit gives the DMA request the stream port in any cycle that no
+vector row takes, and after 16 cycles of waiting it gives the DMA request
+the next cycle, provided that the two slices of its half are ready. A
+DMA request is therefore accepted within 17 cycles of being offered
+whenever its slices can take it, and a burst of *n* beats needs at most
+17 *n* cycles of the stream port, however busy the vector stream is.
+
+Resets
+------
+
+``rst`` drops the burst in flight without a response, empties the
+buffers and FIFOs, and holds every ready and valid output low. Data in
+the staging SRAMs is not cleared, since a new burst writes a row before
+it reads it. A write burst cut by a reset may have reached the scratchpad
+in part.
+
+Size and timing
+---------------
+
+Trial synthesis of the engine alone at SS, 0.63 V, 100 C gives about
+6,200 cells, 1,590 of them flops, and meets 1.0 GHz. The four answer
+FIFOs hold 1,024 of those flops and the output buffer with its skid
+entry 290. Every AXI4 ready and valid output comes from a register, and
+the data outputs come straight from registers. The longest paths end at
+the SRAM write pins, through the choice between W data and answers. The
+path through ``dma_req_ready`` runs from the engine's request register
+through the burst unit's choice of slice pair and back into the engine's
+credit and request logic, so it must be timed across both units.
