@@ -1,0 +1,19 @@
+# Yarrow-VMU slice: the layout flow's constraints for every stage
+
+set here [file dirname [info script]]
+set clk_period 1000
+source $here/vmu_slice_clocks.sdc
+
+set top_drivers 1
+set boundary_delay 500
+source $here/vmu_slice_ports.sdc
+
+# test controls
+# test_mode and scan_en stay free here, so that the flow repairs hold on the
+# shift paths too. They come from the top like any other boundary input.
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max 500 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+set sram_cells fakeram_256x64
+source $here/vmu_derates.sdc

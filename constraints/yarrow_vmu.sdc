@@ -1,0 +1,20 @@
+# Yarrow-VMU top: the layout flow's constraints for every stage
+
+set here [file dirname [info script]]
+set clk_period 1000
+set lite_clk_divided 1
+source $here/yarrow_vmu_clocks.sdc
+source $here/yarrow_vmu_ports.sdc
+source $here/yarrow_vmu_async.sdc
+
+# test controls and scan ports
+# test_mode and scan_en stay free here, so that the flow repairs hold on the
+# shift paths too. The scan budgets are the shift mode's 30% of the period.
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max 300 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set scan_budget 300
+source $here/yarrow_vmu_scan.sdc
+
+set sram_cells fakeregfile_128x64
+source $here/vmu_derates.sdc
