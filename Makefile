@@ -15,6 +15,9 @@ export NUM_THREADS
 # design inputs
 RTL_FILES := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The flow SDC of each level sources the other files of constraints/, so
+# every one of them counts as an input.
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SDC_$(SLICE) ?= constraints/vmu_slice.sdc
 SDC_$(TOP) ?= constraints/yarrow_vmu.sdc
 ABSTRACT_SDC ?= constraints/vmu_slice_abstract.sdc
@@ -55,7 +58,7 @@ all: place
 
 # stages of one level
 define level_rules
-$(BUILD)/$(1)/stamps/synth.sha: $(RTL_FILES) $(SDC_$(1)) tools/synth.tcl FORCE
+$(BUILD)/$(1)/stamps/synth.sha: $(RTL_FILES) $(SDC_$(1)) $(CONSTRAINTS) tools/synth.tcl FORCE
 	$$(call stamp,$(MACROS_$(1)) $(BLACKBOX_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
@@ -68,7 +71,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	  || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 	@grep '^synth:' $(BUILD)/$(1)/logs/1_synth.log
 
-$(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/synth.v $(SDC_$(1)) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/synth.v flow/common.tcl flow/settings/$(1).tcl \
     flow/floorplan_$(1).tcl $(EXTRA_FLOORPLAN_$(1)) FORCE
 	$$(call stamp)
 
@@ -89,7 +92,7 @@ $(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/2_2_pdn.odb flow/common.tcl flow/se
 $(BUILD)/$(1)/2_3_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 	$$(call layout_stage,$(1),scan_swap,2_3_scan)
 
-$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) $(CONSTRAINTS) flow/common.tcl flow/settings/$(1).tcl \
     flow/place.tcl flow/scan_stitch.tcl FORCE
 	$$(call stamp)
 
@@ -127,7 +130,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # the slice's abstract for the top
-$(BUILD)/$(SLICE)/stamps/abstract.sha: $(BUILD)/$(SLICE)/3_place.odb $(ABSTRACT_SDC) flow/common.tcl \
+$(BUILD)/$(SLICE)/stamps/abstract.sha: $(BUILD)/$(SLICE)/3_place.odb $(ABSTRACT_SDC) $(CONSTRAINTS) flow/common.tcl \
     flow/settings/$(SLICE).tcl flow/abstract.tcl FORCE
 	$(call stamp)
 

@@ -127,8 +127,10 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 }
 
 puts "scan: $level stitched $flop_count flops into $scan_chains chains, longest $longest"
+# An overlong chain is reported here and failed by the floorplan check, so
+# that placement still goes on to give its timing.
 if {$longest > $scan_max_length} {
-  error "scan: a chain of $longest flops is over the limit of $scan_max_length"
+  puts "scan: WARNING a chain of $longest flops is over the limit of $scan_max_length"
 }
 
 # scan enable tree
