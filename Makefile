@@ -172,14 +172,19 @@ check-floorplan-case:
 	fi
 
 # sign-off, constraints and taps before routing
+# CI places only the slice, so the top is judged on its synthesized netlist.
 EARLY_INPUT_$(SLICE) ?= $(BUILD)/$(SLICE)/3_place.def
 EARLY_INPUT_$(TOP) ?= $(BUILD)/$(TOP)/synth.v
 
-.PHONY: early-run-$(SLICE) early-run-$(TOP)
-early: early-run-$(SLICE) early-run-$(TOP)
-early-run-%: FORCE
-	$(MAKE) $(EARLY_INPUT_$*)
-	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*)
+define early_rule
+.PHONY: early-$(1)
+early-$(1): $(EARLY_INPUT_$(1))
+	signoff run signoff/$(1).toml --early $(EARLY_INPUT_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+
+early: $(addprefix early-,$(LEVELS))
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
