@@ -27,7 +27,8 @@ MACROS_$(TOP) := fakeregfile_128x64
 BLACKBOX_$(SLICE) :=
 BLACKBOX_$(TOP) := $(SLICE)
 
-SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(BUILD)/$(SLICE)/$(SLICE)_ss.lib $(BUILD)/$(SLICE)/$(SLICE)_ff.lib
+SLICE_CORNERS := ss tt ff
+SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib)
 
 EXTRA_FLOORPLAN_$(SLICE) :=
 EXTRA_FLOORPLAN_$(TOP) := $(SLICE_VIEWS)
@@ -136,7 +137,7 @@ $(BUILD)/$(SLICE)/stamps/abstract.sha: $(BUILD)/$(SLICE)/3_place.odb $(ABSTRACT_
 
 $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
 	@mkdir -p $(BUILD)/$(SLICE)/logs
-	@for corner in ss ff; do \
+	@for corner in $(SLICE_CORNERS); do \
 	  echo "layout $(SLICE) abstract $$corner"; \
 	  LEVEL=$(SLICE) CORNER=$$corner SDC_FILE=$(ABSTRACT_SDC) $(LAYOUT_RUN) flow/abstract.tcl \
 	    > $(BUILD)/$(SLICE)/logs/4_abstract_$$corner.log 2>&1 \
@@ -176,9 +177,11 @@ check-floorplan-case:
 EARLY_INPUT_$(SLICE) ?= $(BUILD)/$(SLICE)/3_place.def
 EARLY_INPUT_$(TOP) ?= $(BUILD)/$(TOP)/synth.v
 
+EARLY_VIEWS_$(TOP) := $(SLICE_VIEWS)
+
 define early_rule
 .PHONY: early-$(1)
-early-$(1): $(EARLY_INPUT_$(1))
+early-$(1): $(EARLY_INPUT_$(1)) $(EARLY_VIEWS_$(1))
 	signoff run signoff/$(1).toml --early $(EARLY_INPUT_$(1))
 endef
 
