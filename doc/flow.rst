@@ -1,0 +1,190 @@
+Implementation flow
+===================
+
+Yarrow-VMU is laid out in two levels. The slice (``vmu_slice``) is a
+hardened partition with four 256x64 bank SRAMs, routed on M1 to M6 with its
+supply grid ending on M6. It is laid out once and placed four times,
+mirrored, in the top (``yarrow_vmu``), which routes on M1 to M7 and carries
+VDD_AO, VDD_VX and VSS on M8 and M9 from bumps. Both levels are closed at
+SS (0.63 V, 100 C) at 1.0 GHz.
+
+Each stage is a Tcl script under ``flow/`` that reads the database of the
+stage before it and saves its own. The Makefile runs them, the slice first,
+and redoes a stage only when the sha256 of its inputs changes. Settings are
+kept per level in ``flow/settings/vmu_slice.tcl`` and
+``flow/settings/yarrow_vmu.tcl``, grouped by stage. The tools behind each
+step and their versions are listed in ``tools/README.rst``.
+
+Stages
+------
+
+========= ========================================= ================================ ===================
+stage     script                                    result (under build/LEVEL)       make target
+========= ========================================= ================================ ===================
+synthesis ``tools/synth.tcl``                       ``synth.v``                      ``synth``
+floorplan ``flow/floorplan_LEVEL.tcl``              ``2_1_floorplan.odb``, ``.def``  ``floorplan``
+grid      ``flow/pdn_LEVEL.tcl``                    ``2_2_pdn.odb``                  ``pdn``
+scan      ``flow/scan_swap.tcl``                    ``2_3_scan.odb``                 ``scan``
+placement ``flow/place.tcl``, ``flow/scan_stitch.tcl`` ``3_place.odb``, ``.def``, ``.v`` ``place``
+abstract  ``flow/abstract.tcl`` (slice only)        ``vmu_slice.lef``, ``_ss/_tt/_ff.lib`` ``abstract``
+========= ========================================= ================================ ===================
+
+Synthesis reads the SS Liberty of the R, L and SL flavours and keeps every
+register by name and polarity, so that the placed netlist can be proved
+against the RTL. The AND cells of the clamps and the ICG cells of the clock
+gates are kept as instantiated. The top is synthesized with ``vmu_slice``
+as a black box, so its netlist instantiates the four slices, and the top's
+layout reads the slice through its abstract.
+
+The scan stage turns each DFFHQN into its SDFH twin of the same drive and
+Vt, with SE on ``scan_en``. Flops with an asynchronous reset or set (the
+reset synchronizers, the sequencer's ``vx_pwr_req`` and clamp registers)
+have no scan twin and stay out of the chains.
+
+Placement first spreads the cells without timing, so that the chains can
+be stitched by location. The flops are cut into as many vertical strips as
+there are chains, from left to right in the order of the chains' ports,
+and each strip runs up its left half and down its right half, so that both
+ends lie near the scan ports on the bottom edge. Because SDFH has only QN,
+every link of a chain inverts. A chain never ends on the first stage of a
+``vmu_sync2`` synchronizer. ``scan_en`` then gets its own tree of BUFx4
+cells, each driving at most 24 loads of one region, which timing-driven
+placement keeps and repair may resize afterwards. The stage ends with
+timing-driven placement, ``repair_design``, setup repair and detailed
+placement, and reports setup and hold at SS with the flow SDC (5% derates,
+30 ps setup uncertainty, ideal clocks).
+
+The abstract stage writes the slice's LEF and one timing view per corner,
+each in a session of its own, from ``constraints/vmu_slice_abstract.sdc``,
+which has no ``set_driving_cell``.
+
+Slice floorplan
+---------------
+
+The core holds the synthesized cells, the growth of the scan swap and the
+four banks at 54% utilization, as a square. In run ``slice_place_1`` that
+was 3,891.5 um2 of cells, 588.5 um2 of scan growth (8,073 flops at
+0.073 um2 each) and 2,809 um2 of banks, so the core is
+7,289 / 0.54 = 13,498 um2, or 116.2 x 116.4 um inside a margin of 1.08 um.
+
+The four banks (16.72 x 42.0 um, pins on one 42 um side on M4) stand upright
+along the top edge, away from the pins, as two facing pairs. In each pair
+the left bank is mirrored (MY) and the right one is not (R0), so both pin
+edges face a bank column of 15 um that holds the read and write muxes and
+the hold buffers. The row of banks needs 4 x 16.72 + 3 x 15 = 111.9 um,
+which the square's width covers. The gap between the pairs takes the rest
+of the width (19.3 um in ``slice_place_1``), and the queues lie between the
+banks and the pins. Rows stop 1.08 um from each bank.
+
+All 340 ports lie on the bottom edge on M5. In the top-left copy that edge
+faces the spine's horizontal arm, and the top mirrors the other copies so
+that theirs do too.
+
+Top floorplan
+-------------
+
+The die is a 2x2 array of slices around a cross-shaped spine. The
+top-left slice is placed as laid out (R0), the top-right one mirrored about
+the vertical axis (MY), the bottom-left one about the horizontal axis (MX)
+and the bottom-right one about both (R180). The slices abut the arms, so
+there is no channel between slices outside the spine, against a limit of
+12 um.
+
+The arm widths are computed by the floorplan script from the netlist's
+counts and the layers' track pitches:
+
+- The north edge carries the lane and command ports (1,191 pins) and the
+  south edge the rest (548 pins), all within the vertical arm. On every M5
+  (48 nm) and M7 (64 nm) track that is 36.5 pins a um, so the north pins
+  need 32.7 um.
+- All 1,739 north and south signals run along the vertical arm on M3, M5
+  and M7 (64.2 tracks a um). With half of the tracks usable for these
+  routes the arm needs 54.1 um, which sets it at 54.16 um.
+- Each slice has 339 signal pins. The 678 of one side run along the
+  horizontal arm on M4 and M6 (36.5 tracks a um), half usable, which needs
+  37.3 um.
+
+With slices of 118.4 x 118.5 um this gives a die of 290.9 x 274.3 um in
+run ``top_place_1``. The two staging SRAMs (8.36 x 33.6 um) stand upright
+at the south end of the vertical arm, 20.25 um above the die edge, one
+against each side (MY on the left, R0 on the right), so their pin edges
+face the DMA logic between them.
+
+Power grid
+----------
+
+Static IR drop adds across the levels, so the limit of 3% at 1.25 times
+peak (2.4% at peak) is shared out: 0.8% of each supply at peak in the slice
+and 1.6% in the top.
+
+The slice's standard cells sit on M1 and M2 rails (0.018 um, every two
+rows). M5 straps (0.12 um) and M6 straps (0.288 um), both every 2.7 um,
+take them up to the M6 pins where the top connects. Each bank has its own
+M5 straps over it that join its M4 supply stripes to the M6 straps.
+
+In the top, the spine's rails on VDD_AO and VSS are strapped on M5 and M6
+every 5.4 um and on M7 (0.544 um) every 10.8 um. Over each slice the M7
+straps carry VDD_VX and VSS down to the slice's M6 pins. These straps use
+about 10% of the M7 tracks, which are the only top routing over a slice,
+so they are not denser than the drop needs. M8 and M9 straps of 1.6 um
+carry all three nets, each net every 16.67 um, so every bump on the 50 um
+pitch lands on a strap of its net: VDD_VX bumps over the slices and VDD_AO
+bumps over the spine. Vias between M6 and M7 use a cut pitch of 0.078 um
+and between M8 and M9 of 0.114 um, which the kit's spacing rules need.
+
+The drop itself has not been analysed yet. The sign-off's ir check
+measures it against these budgets.
+
+Checks
+------
+
+``make ci-flow`` takes the slice through placement and then runs
+``flow/ci_checks.tcl``, which fails on an SDC line that matches nothing, an
+unconstrained endpoint, a macro that is not fixed, lies outside the core,
+is off the manufacturing grid or overlaps another, and a supply pin
+without a net or a grid with a fault. It then proves the placed netlist
+against the RTL with the equivalence job.
+
+``make check-floorplan`` holds the placed slice and the flow's settings to
+the floorplan and scan targets, and shows the check failing on
+``tests/cases/slice_macro_orientation.def``, whose second bank is flipped.
+``make check-floorplan-yarrow_vmu`` checks the top.
+
+====================== ======================================================= ===============================
+target                 rule                                                    source
+====================== ======================================================= ===============================
+slice utilization      54% within 3 points, cells, taps and macros over core   plan, tolerance below
+keep-outs              no row within 1.08 um of a macro                        settings
+pin sides              slice pins on the bottom edge; top pins on the north    plan
+                       or south edge within the vertical arm
+macro orientation      banks MY, R0, MY, R0 with a 15 um column in each pair;  plan
+                       slices R0, MY, MX, R180 by quadrant
+scan chains            ``SLICE_CHAINS`` or ``TOP_CHAINS`` chains traced from   ``rtl/vmu_pkg.sv``, plan
+                       port to port, each at most 1,050 flops
+routing layers         slice M6 for signals and supply, top M7 for signals     locked limits
+channels               vertical arm at least 33 um, other gaps between slices  plan
+                       at most 12 um
+====================== ======================================================= ===============================
+
+The utilization tolerance is 3 points because the outline is fixed from
+the synthesized area, and repair and the scan_en tree add about 5% of cell
+area after it (1.5 points in ``slice_place_1``). The plan asks for chains
+of about 1,000 flops, which we hold at 1,050, because the package fixes
+eight chains for the slice's 8,073 flops.
+
+``make early`` runs the early sign-off on the placed slice and on the top's
+netlist.
+
+Known gaps
+----------
+
+- The top has 12,255 scan flops over eight top chains, so its chains are
+  1,532 flops long and the top fails the chain target (run
+  ``top_place_1``).
+- The top's synthesized cell count (48,207) is over its locked ceiling of
+  32,000.
+- The slice views come from a placed slice with ideal clocks, so boundary
+  timing at the top is an estimate until they are written from the routed
+  slice.
+- The flow stops at placement. Clock tree, routing and the drop analysis
+  are later stages.
