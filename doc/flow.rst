@@ -18,16 +18,16 @@ step and their versions are listed in ``tools/README.rst``.
 Stages
 ------
 
-========= ========================================= ================================ ===================
-stage     script                                    result (under build/LEVEL)       make target
-========= ========================================= ================================ ===================
-synthesis ``tools/synth.tcl``                       ``synth.v``                      ``synth``
-floorplan ``flow/floorplan_LEVEL.tcl``              ``2_1_floorplan.odb``, ``.def``  ``floorplan``
-grid      ``flow/pdn_LEVEL.tcl``                    ``2_2_pdn.odb``                  ``pdn``
-scan      ``flow/scan_swap.tcl``                    ``2_3_scan.odb``                 ``scan``
-placement ``flow/place.tcl``, ``flow/scan_stitch.tcl`` ``3_place.odb``, ``.def``, ``.v`` ``place``
-abstract  ``flow/abstract.tcl`` (slice only)        ``vmu_slice.lef``, ``_ss/_tt/_ff.lib`` ``abstract``
-========= ========================================= ================================ ===================
+========= =================================================== ====================================== ==========
+stage     script                                              result (under build/LEVEL)             target
+========= =================================================== ====================================== ==========
+synthesis ``tools/synth.tcl``                                 ``synth.v``                            synth
+floorplan ``flow/floorplan_LEVEL.tcl``                        ``2_1_floorplan.odb`` and ``.def``     floorplan
+grid      ``flow/pdn_LEVEL.tcl``                              ``2_2_pdn.odb``                        pdn
+scan      ``flow/scan_swap.tcl``                              ``2_3_scan.odb``                       scan
+placement ``flow/place.tcl`` and ``flow/scan_stitch.tcl``     ``3_place.odb``, ``.def`` and ``.v``   place
+abstract  ``flow/abstract.tcl`` (slice only)                  ``vmu_slice.lef`` and three ``.lib``   abstract
+========= =================================================== ====================================== ==========
 
 Synthesis reads the SS Liberty of the R, L and SL flavours and keeps every
 register by name and polarity, so that the placed netlist can be proved
