@@ -1,0 +1,100 @@
+# Yarrow-VMU top level
+include = "signoff/yarrow_vmu.limits.toml"
+design = "designs/yarrow_vmu.json"
+
+[files]
+synth = "build/yarrow_vmu/synth.v"
+def = "build/yarrow_vmu/final.def"
+gds = "build/yarrow_vmu/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/yarrow_vmu_func.sdc"]
+
+[[mode]]
+name = "vx_off"
+sdc = ["constraints/yarrow_vmu_vx_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yarrow_vmu_shift.sdc"]
+
+# ports beyond the specification's budgets
+# Clock, resets, regulator and test ports in the functional modes, and every
+# port in shift mode, where the functional ports keep their budgets.
+[[timing.port]]
+name = "*"
+modes = ["func", "vx_off"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# macros and the hardened slice
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.v"]
+
+[[macro]]
+name = "vmu_slice"
+lef = "build/vmu_slice/vmu_slice.lef"
+gds = "build/vmu_slice/final.gds"
+lib = { slow = "build/vmu_slice/vmu_slice_ss.lib", typical = "build/vmu_slice/vmu_slice_tt.lib", fast = "build/vmu_slice/vmu_slice_ff.lib" }
+
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["por_n", "rst_n", "csr_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in scan the resets reach the registers directly and the tester holds them inactive while shifting"
+
+[[crossing]]
+scheme = "other"
+from = ["vx_pwr_ack"]
+modes = ["shift"]
+reason = "in scan the synchronizer's flops shift as part of a chain, and test_mode holds the rail request high"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n", "rst_n", "csr_rst_n"]
+modes = ["func", "vx_off"]
+reason = "each reset is asserted asynchronously and released through a two-stage vmu_reset_sync on the clock it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["vx_pwr_ack"]
+modes = ["func", "vx_off"]
+reason = "the regulator's acknowledge has no clock and enters the two-flop vmu_sync2 in the sequencer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, through the slices' own chains and the top's segments"
+
+# power feeds
+# First estimate, to be replaced by the top floorplan's bump map: a 50 um
+# bump grid on a 275 um die, centred on the spine at x = y = 137.5 um.
+# Bumps over the spine carry VDD_AO and VSS, those over the slices VDD_VX
+# and VSS in a checkerboard.
+[power]
+sources.VDD_AO = [["M9", 137.5, 37.5], ["M9", 137.5, 137.5], ["M9", 137.5, 237.5], ["M9", 37.5, 137.5], ["M9", 237.5, 137.5]]
+sources.VSS = [["M9", 137.5, 87.5], ["M9", 137.5, 187.5], ["M9", 87.5, 137.5], ["M9", 187.5, 137.5],
+               ["M9", 37.5, 87.5], ["M9", 87.5, 37.5], ["M9", 187.5, 37.5], ["M9", 237.5, 87.5],
+               ["M9", 37.5, 187.5], ["M9", 87.5, 237.5], ["M9", 187.5, 237.5], ["M9", 237.5, 187.5]]
+sources.VDD_VX = [["M9", 37.5, 37.5], ["M9", 87.5, 87.5], ["M9", 187.5, 87.5], ["M9", 237.5, 37.5],
+                  ["M9", 37.5, 237.5], ["M9", 87.5, 187.5], ["M9", 187.5, 187.5], ["M9", 237.5, 237.5]]
