@@ -95,8 +95,8 @@ vx_pwr_req   out   1      request for VDD_VX to the package regulator
 vx_pwr_ack   in    1      VDD_VX is up (asynchronous)
 test_mode    in    1      test mode, 0 in operation
 scan_en      in    1      scan shift enable, 0 in operation
-scan_in      in    40     scan chain inputs
-scan_out     out   40     scan chain outputs
+scan_in      in    44     scan chain inputs
+scan_out     out   44     scan chain outputs
 ============ ===== ====== =========================================================
 
 Microthread accesses
@@ -362,9 +362,9 @@ Test mode
 
 With ``test_mode`` high every clock gate is open, the reset synchronizers
 and ``srst`` are bypassed, every clamp is open and ``vx_pwr_req`` is held
-high. ``scan_en`` selects shift. The 40 scan chains run from
+high. ``scan_en`` selects shift. The 44 scan chains run from
 ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 31 pass through the slices
-(eight a slice, chain ``8s + k`` in slice s), chains 32 to 39 cover the
+(eight a slice, chain ``8s + k`` in slice s), chains 32 to 43 cover the
 top. A chain inverts when it holds an odd number of flops, and its length
 is given in the implementation records.
 

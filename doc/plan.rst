@@ -107,8 +107,10 @@ requirements ask for.
 
 The return buffer of each lane is sized by Little's law. At 0.75 loads a
 lane a cycle and a loaded round trip from sending to delivery of about 8
-to 12 cycles, 6 to 9 loads are in flight per lane. ``RETURN_DEPTH`` is 12,
-which leaves room for bursts in which all four slices answer one lane.
+to 12 cycles, 6 to 9 loads are in flight per lane. ``RETURN_DEPTH`` is 10.
+The crossbar's own sizing runs gave 3.29 loads a cycle with 10 slots and
+3.37 with 12, and 10 slots save about 2,000 cells of a top that is over
+its estimate (see the crossbar document).
 
 Clocks
 ------
@@ -179,7 +181,7 @@ Scan
 Full scan: every flop but the reset synchronizers and the two
 power-control registers is a scan flop (ASAP7's SDFH has only QN, so
 chains invert). Each slice has 8 chains (``SLICE_CHAINS``) on ports in its
-RTL, and the top has 8 of its own, 40 chains at the top's ports, so that
+RTL, and the top has 12 of its own (``TOP_CHAINS``), 44 chains at the top's ports, so that
 no chain holds more than about 1,000 flops. No chain ends on a
 synchronizer's first stage. ``test_mode`` opens every clock gate,
 bypasses the reset synchronizers and ``srst``, opens every clamp and holds

@@ -28,7 +28,7 @@ package vmu_pkg;
   localparam int ST_READY_LAG = 4;
 
   // per-lane return buffer slots
-  localparam int RETURN_DEPTH = 12;
+  localparam int RETURN_DEPTH = 10;
 
   // vector command
   localparam int CMD_COUNT_W = 10;
@@ -44,7 +44,7 @@ package vmu_pkg;
 
   // scan
   localparam int SLICE_CHAINS = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 12;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // stream request source

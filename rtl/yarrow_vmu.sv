@@ -148,8 +148,8 @@ module yarrow_vmu
   // test
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // resets
