@@ -6,6 +6,10 @@ read_db $build_dir/3_place.odb
 
 set block [ord::get_db_block]
 set failures 0
+set log_dir $build_dir/logs
+if {[info exists env(CI_LOG_DIR)]} {
+  set log_dir $env(CI_LOG_DIR)
+}
 
 proc verdict {name faults detail} {
   if {$faults} {
@@ -19,14 +23,14 @@ proc verdict {name faults detail} {
 # constraints that match nothing
 # The SDC is read into a log of its own, so that every warning of a query
 # or command that finds no object can be counted.
-set sdc_log $build_dir/logs/ci_read_sdc.log
+set sdc_log $log_dir/ci_read_sdc.log
 log_begin $sdc_log
 read_sdc $env(SDC_FILE)
 log_end
 set channel [open $sdc_log]
 set empty_matches {}
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {WARNING|ERROR} $line] && [regexp -nocase {not found|keeps nothing|matches nothing|no objects|found nothing} $line]} {
+  if {[regexp {WARNING|ERROR} $line] && [regexp -nocase {not found|keeps nothing|matches nothing|no objects|found nothing|does nothing} $line]} {
     lappend empty_matches $line
   }
 }
@@ -39,7 +43,7 @@ verdict constraints [llength $empty_matches] "[llength $empty_matches] constrain
 # unconstrained endpoints
 source $platform/setRC.tcl
 estimate_parasitics -placement
-set setup_report $build_dir/logs/ci_check_setup.log
+set setup_report $log_dir/ci_check_setup.log
 check_setup -verbose -unconstrained_endpoints > $setup_report
 set channel [open $setup_report]
 set unconstrained [string trim [read $channel]]
