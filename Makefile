@@ -52,7 +52,7 @@ define layout_stage
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: FORCE all synth floorplan pdn scan place abstract ci-flow ci-checks equiv \
+.PHONY: FORCE all synth floorplan pdn scan place abstract ci-flow ci-checks ci-checks-case equiv \
         check-floorplan check-floorplan-case early signoff versions clean-flow
 
 all: place
@@ -153,8 +153,21 @@ place: $(addprefix place-,$(LEVELS))
 abstract: $(SLICE_VIEWS)
 
 # continuous integration: the slice through placement, then equivalence
-ci-flow: ci-checks-$(SLICE)
+ci-flow: ci-checks-$(SLICE) ci-checks-case
 	$(MAKE) equiv-$(SLICE)
+
+# The CI checks must fail on constraints that name a missing port and
+# leave an output untimed.
+ci-checks-case: $(BUILD)/$(SLICE)/3_place.odb
+	@mkdir -p $(BUILD)/flowcheck
+	@LEVEL=$(SLICE) SDC_FILE=tests/cases/slice_unmatched.sdc CI_LOG_DIR=$(BUILD)/flowcheck $(LAYOUT_RUN) flow/ci_checks.tcl \
+	  > $(BUILD)/flowcheck/ci_unmatched.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep '^ci: FAIL constraints' $(BUILD)/flowcheck/ci_unmatched.log \
+	    && grep '^ci: FAIL endpoints' $(BUILD)/flowcheck/ci_unmatched.log; then \
+	  echo "ci-checks-case: the unmatched and untimed constraints are caught"; \
+	else \
+	  echo "ci-checks-case: the bad constraints were not caught"; exit 1; \
+	fi
 
 ci-checks: ci-checks-$(SLICE)
 equiv: equiv-$(SLICE)
