@@ -1,10 +1,10 @@
-// DMA engine behind the AXI4 slave. It serves one burst at a time and moves
-// its beats through a 128-entry staging buffer built from two 128x64
+// DMA engine behind the AXI4 slave. It serves one burst at a time and
+// moves every beat through a 128-entry staging buffer made of two 128x64
 // SRAMs, the low doubleword of a beat in one and the high doubleword in the
 // other. A write burst fills the buffer from W and drains it as half-row
-// writes to the stream port; a read burst issues half-row reads, writes each
-// slice's answers into its half of the buffer as they return, and sends the
-// completed beats on R in order.
+// writes to the stream port. A read burst sends half-row reads, writes each
+// slice's answers into its half of the buffer as they return, and sends
+// the completed beats on R in order.
 module vmu_dma
   import vmu_pkg::*;
 (
