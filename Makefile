@@ -93,7 +93,7 @@ $(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/2_2_pdn.odb flow/common.tcl flow/se
 $(BUILD)/$(1)/2_3_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 	$$(call layout_stage,$(1),scan_swap,2_3_scan)
 
-$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) $(CONSTRAINTS) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) $(CONSTRAINTS) rtl/vmu_pkg.sv flow/common.tcl flow/settings/$(1).tcl \
     flow/place.tcl flow/scan_stitch.tcl FORCE
 	$$(call stamp)
 

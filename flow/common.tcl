@@ -8,6 +8,17 @@ if {[info exists env(CORNER)]} {
   set corner $env(CORNER)
 }
 
+# sizes that the RTL package fixes, such as the scan chain counts
+proc package_value {name} {
+  set channel [open rtl/vmu_pkg.sv]
+  set text [read $channel]
+  close $channel
+  if {![regexp "localparam int $name = (\[0-9\]+);" $text -> value]} {
+    error "flow: rtl/vmu_pkg.sv has no $name"
+  }
+  return $value
+}
+
 source flow/settings/$level.tcl
 
 set_thread_count $env(NUM_THREADS)

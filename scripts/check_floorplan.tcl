@@ -35,16 +35,6 @@ set chain_length_limit 1050
 set arm_pin_width 33.0
 set plain_channel_limit 12.0
 
-proc package_value {name} {
-  set channel [open rtl/vmu_pkg.sv]
-  set text [read $channel]
-  close $channel
-  if {![regexp "localparam int $name = (\[0-9\]+);" $text -> value]} {
-    error "check: rtl/vmu_pkg.sv has no $name"
-  }
-  return $value
-}
-
 proc limit_value {level key} {
   set channel [open signoff/$level.limits.toml]
   set text [read $channel]

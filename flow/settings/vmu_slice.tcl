@@ -41,7 +41,7 @@ set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.5}
 
 # scan
 # Chains are to stay under about 1,000 flops, which we hold at 1,050.
-set scan_chains 8
+set scan_chains [package_value SLICE_CHAINS]
 set scan_max_length 1050
 set scan_port_first 0
 set scan_port_in scan_in

@@ -47,9 +47,9 @@ set bump_pitch 50.0
 
 # scan
 # Chains are to stay under about 1,000 flops, which we hold at 1,050.
-set scan_chains 8
+set scan_chains [package_value TOP_CHAINS]
 set scan_max_length 1050
-set scan_port_first 32
+set scan_port_first [expr {[package_value SLICES] * [package_value SLICE_CHAINS]}]
 set scan_port_in scan_in
 set scan_port_out scan_out
 set scan_exclude {}
