@@ -94,18 +94,18 @@ The arm widths are computed by the floorplan script from the netlist's
 counts and the layers' track pitches:
 
 - The north edge carries the lane and command ports (1,191 pins) and the
-  south edge the rest (548 pins), all within the vertical arm. On every M5
+  south edge the rest (556 pins), all within the vertical arm. On every M5
   (48 nm) and M7 (64 nm) track that is 36.5 pins a um, so the north pins
   need 32.7 um.
-- All 1,739 north and south signals run along the vertical arm on M3, M5
+- All 1,747 north and south signals run along the vertical arm on M3, M5
   and M7 (64.2 tracks a um). With half of the tracks usable for these
-  routes the arm needs 54.1 um, which sets it at 54.16 um.
+  routes the arm needs 54.4 um, which sets it at 54.43 um.
 - Each slice has 339 signal pins. The 678 of one side run along the
   horizontal arm on M4 and M6 (36.5 tracks a um), half usable, which needs
   37.3 um.
 
-With slices of 118.4 x 118.5 um this gives a die of 290.9 x 274.3 um in
-run ``top_place_1``. The two staging SRAMs (8.36 x 33.6 um) stand upright
+With slices of 118.4 x 118.5 um this gives a die of 291.2 x 274.3 um in
+run ``top_place_2``. The two staging SRAMs (8.36 x 33.6 um) stand upright
 at the south end of the vertical arm, 20.25 um above the die edge, one
 against each side (MY on the left, R0 on the right), so their pin edges
 face the DMA logic between them.
@@ -178,11 +178,11 @@ netlist.
 Known gaps
 ----------
 
-- The top has 12,255 scan flops over eight top chains, so its chains are
-  1,532 flops long and the top fails the chain target (run
-  ``top_place_1``).
-- The top's synthesized cell count (48,207) is over its locked ceiling of
-  32,000.
+- The top's synthesized cell count (46,095 in ``top_place_2``) is over its
+  locked ceiling of 32,000.
+- Hold is not repaired before the clock tree, so the placed runs show
+  small hold misses on ideal clocks (-7.2 ps in the slice, -4.2 ps in the
+  top).
 - The slice views come from a placed slice with ideal clocks, so boundary
   timing at the top is an estimate until they are written from the routed
   slice.
