@@ -52,7 +52,7 @@ define layout_stage
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: FORCE all synth floorplan pdn scan place abstract ci-flow ci-checks ci-checks-case equiv \
+.PHONY: FORCE all synth floorplan pdn scan place abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
         check-floorplan check-floorplan-case early signoff versions clean-flow
 
 all: place
@@ -168,6 +168,11 @@ ci-checks-case: $(BUILD)/$(SLICE)/3_place.odb
 	else \
 	  echo "ci-checks-case: the bad constraints were not caught"; exit 1; \
 	fi
+
+# static drop of the placed slice, an estimate before the workload
+ir-estimate: $(BUILD)/$(SLICE)/3_place.odb
+	$(call layout_stage,$(SLICE),ir_estimate,ir_estimate)
+	@grep -E 'Total power|Percentage drop' $(BUILD)/$(SLICE)/logs/ir_estimate.log
 
 ci-checks: ci-checks-$(SLICE)
 equiv: equiv-$(SLICE)

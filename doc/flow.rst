@@ -132,8 +132,14 @@ pitch lands on a strap of its net: VDD_VX bumps over the slices and VDD_AO
 bumps over the spine. Vias between M6 and M7 use a cut pitch of 0.078 um
 and between M8 and M9 of 0.114 um, which the kit's spacing rules need.
 
-The drop itself has not been analysed yet. The sign-off's ir check
-measures it against these budgets.
+``make ir-estimate`` gives a first figure for the slice. On the database
+of ``slice_place_1``, with inputs toggling at 0.2 of the clock and no
+clock tree, the slice drew 29 mW at SS (11.3 mW of it in the banks, by
+their views) and dropped 0.54% on VDD and on VSS, fed at its M6 pins. The
+plan counts 16 mW for the four banks, and the clock tree is still to
+come, so at peak the drop will come near the slice's 0.8%. The top's drop
+has not been analysed. The sign-off's ir check measures both against
+these budgets.
 
 Checks
 ------
@@ -186,5 +192,7 @@ Known gaps
 - The slice views come from a placed slice with ideal clocks, so boundary
   timing at the top is an estimate until they are written from the routed
   slice.
-- The flow stops at placement. Clock tree, routing and the drop analysis
-  are later stages.
+- The flow stops at placement. Clock tree, routing and the sign-off drop
+  analysis are later stages, and the slice's drop estimate (0.54%) leaves
+  little room under 0.8% once the banks' planned power and the clock tree
+  are counted.
