@@ -25,8 +25,9 @@ orientations, routing layers and channels pass the floorplan check.
 Diagnosis
 ---------
 
-The top has 12,255 scan flops against an estimate of about 5,000, and
-``TOP_CHAINS = 8`` gives chains of 1,532 flops. The floorplan check fails
+The top has 12,255 scan flops, where the plan expected about 5,000 in the
+crossbar's queues and return buffers, and ``TOP_CHAINS = 8`` gives chains
+of 1,532 flops. The floorplan check fails
 on that, and nothing in the flow can mend it: it needs more top chains
 (13 for about 1,000 flops each, which widens ``scan_in`` and ``scan_out``)
 or fewer top registers. The top's 48,207 synthesized cells are also over
