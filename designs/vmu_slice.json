@@ -61,7 +61,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "instance": "dut.g_slice[0].u_slice"
+    "instance": "dut.u_slice0"
   },
   "spec": "doc/interface.rst",
   "model": "model/vmu_model.sv",

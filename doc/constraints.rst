@@ -206,7 +206,7 @@ pin                                                     used for
 ``g_slice[N].u_clamp.g_bit[i].u_and/B``                  slice output clamps in vx_off
 ``g_lane_clamp[N].u_clamp.g_bit[i].u_and/B``             lane input clamps in vx_off
 ``u_cmd_clamp.g_bit[i].u_and/B``                         command input clamps in vx_off
-``g_slice[N].u_slice``                                   the slices, in the UPF
+``u_slice0`` to ``u_slice3``                              the slices, in the UPF
 ======================================================= ===============================
 
 The library cells ``BUFx4_ASAP7_75t_R``, ``fakeram_256x64`` and
@@ -216,7 +216,7 @@ Power intent
 ------------
 
 The UPF has two domains. PD_AO is the top on VDD_AO, and PD_VX holds the
-four slices (``g_slice[0].u_slice`` to ``g_slice[3].u_slice``) on
+four slices (``u_slice0`` to ``u_slice3``) on
 VDD_VX. VSS is shared. The package regulator switches VDD_VX, so there is
 no switch cell. The power states are both on (BOTH_ON) and VDD_VX off
 (VX_OFF).

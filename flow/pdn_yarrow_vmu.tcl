@@ -7,7 +7,7 @@ read_db $build_dir/2_1_floorplan.odb
 # supply nets
 # The slices' VDD goes to the switched rail and every other cell is always
 # on. The first rule that matches a pin wins, so the slice rule comes first.
-add_global_connection -net $vx_net -inst_pattern {.*u_slice$} -pin_pattern {^VDD$} -power
+add_global_connection -net $vx_net -inst_pattern {^u_slice[0-3]$} -pin_pattern {^VDD$} -power
 add_global_connection -net $ao_net -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

@@ -341,53 +341,150 @@ module yarrow_vmu
   logic [SLICES-1:0][SLICE_OUT_W-1:0] slice_out;
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
+  logic [SLICES-1:0][TAGS-1:0]         raw_q_deq;
+  logic [SLICES-1:0]                   raw_rsp_valid;
+  logic [SLICES-1:0][DATA_W-1:0]       raw_rsp_data;
+  logic [SLICES-1:0][TAG_W-1:0]        raw_rsp_tag;
+  logic [SLICES-1:0][LANE_W-1:0]       raw_rsp_lane;
+  logic [SLICES-1:0]                   raw_st_ready;
+  logic [SLICES-1:0]                   raw_st_rsp_valid;
+  logic [SLICES-1:0][DATA_W-1:0]       raw_st_rsp_data;
+  logic [SLICES-1:0]                   raw_st_rsp_src;
+  logic [SLICES-1:0]                   raw_idle;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0] raw_scan_out;
+
+  vmu_slice u_slice0 (
+    .clk          (slice_clk[0]),
+    .srst         (slice_srst),
+    .mt_req_valid (mt_req_valid[0]),
+    .mt_req_addr  (mt_req_addr[0]),
+    .mt_req_wdata (mt_req_wdata[0]),
+    .mt_req_be    (mt_req_be[0]),
+    .mt_req_we    (mt_req_we[0]),
+    .mt_req_tag   (mt_req_tag[0]),
+    .mt_req_lane  (mt_req_lane[0]),
+    .mt_q_deq     (raw_q_deq[0]),
+    .mt_rsp_valid (raw_rsp_valid[0]),
+    .mt_rsp_data  (raw_rsp_data[0]),
+    .mt_rsp_tag   (raw_rsp_tag[0]),
+    .mt_rsp_lane  (raw_rsp_lane[0]),
+    .st_req_valid (st_req_valid[0]),
+    .st_req_ready (raw_st_ready[0]),
+    .st_req_we    (st_req_we[0]),
+    .st_req_addr  (st_req_addr[0]),
+    .st_req_wdata (st_req_wdata[0]),
+    .st_req_be    (st_req_be[0]),
+    .st_req_src   (st_req_src[0]),
+    .st_rsp_valid (raw_st_rsp_valid[0]),
+    .st_rsp_data  (raw_st_rsp_data[0]),
+    .st_rsp_src   (raw_st_rsp_src[0]),
+    .idle         (raw_idle[0]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out     (raw_scan_out[0])
+  );
+
+  vmu_slice u_slice1 (
+    .clk          (slice_clk[1]),
+    .srst         (slice_srst),
+    .mt_req_valid (mt_req_valid[1]),
+    .mt_req_addr  (mt_req_addr[1]),
+    .mt_req_wdata (mt_req_wdata[1]),
+    .mt_req_be    (mt_req_be[1]),
+    .mt_req_we    (mt_req_we[1]),
+    .mt_req_tag   (mt_req_tag[1]),
+    .mt_req_lane  (mt_req_lane[1]),
+    .mt_q_deq     (raw_q_deq[1]),
+    .mt_rsp_valid (raw_rsp_valid[1]),
+    .mt_rsp_data  (raw_rsp_data[1]),
+    .mt_rsp_tag   (raw_rsp_tag[1]),
+    .mt_rsp_lane  (raw_rsp_lane[1]),
+    .st_req_valid (st_req_valid[1]),
+    .st_req_ready (raw_st_ready[1]),
+    .st_req_we    (st_req_we[1]),
+    .st_req_addr  (st_req_addr[1]),
+    .st_req_wdata (st_req_wdata[1]),
+    .st_req_be    (st_req_be[1]),
+    .st_req_src   (st_req_src[1]),
+    .st_rsp_valid (raw_st_rsp_valid[1]),
+    .st_rsp_data  (raw_st_rsp_data[1]),
+    .st_rsp_src   (raw_st_rsp_src[1]),
+    .idle         (raw_idle[1]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out     (raw_scan_out[1])
+  );
+
+  vmu_slice u_slice2 (
+    .clk          (slice_clk[2]),
+    .srst         (slice_srst),
+    .mt_req_valid (mt_req_valid[2]),
+    .mt_req_addr  (mt_req_addr[2]),
+    .mt_req_wdata (mt_req_wdata[2]),
+    .mt_req_be    (mt_req_be[2]),
+    .mt_req_we    (mt_req_we[2]),
+    .mt_req_tag   (mt_req_tag[2]),
+    .mt_req_lane  (mt_req_lane[2]),
+    .mt_q_deq     (raw_q_deq[2]),
+    .mt_rsp_valid (raw_rsp_valid[2]),
+    .mt_rsp_data  (raw_rsp_data[2]),
+    .mt_rsp_tag   (raw_rsp_tag[2]),
+    .mt_rsp_lane  (raw_rsp_lane[2]),
+    .st_req_valid (st_req_valid[2]),
+    .st_req_ready (raw_st_ready[2]),
+    .st_req_we    (st_req_we[2]),
+    .st_req_addr  (st_req_addr[2]),
+    .st_req_wdata (st_req_wdata[2]),
+    .st_req_be    (st_req_be[2]),
+    .st_req_src   (st_req_src[2]),
+    .st_rsp_valid (raw_st_rsp_valid[2]),
+    .st_rsp_data  (raw_st_rsp_data[2]),
+    .st_rsp_src   (raw_st_rsp_src[2]),
+    .idle         (raw_idle[2]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out     (raw_scan_out[2])
+  );
+
+  vmu_slice u_slice3 (
+    .clk          (slice_clk[3]),
+    .srst         (slice_srst),
+    .mt_req_valid (mt_req_valid[3]),
+    .mt_req_addr  (mt_req_addr[3]),
+    .mt_req_wdata (mt_req_wdata[3]),
+    .mt_req_be    (mt_req_be[3]),
+    .mt_req_we    (mt_req_we[3]),
+    .mt_req_tag   (mt_req_tag[3]),
+    .mt_req_lane  (mt_req_lane[3]),
+    .mt_q_deq     (raw_q_deq[3]),
+    .mt_rsp_valid (raw_rsp_valid[3]),
+    .mt_rsp_data  (raw_rsp_data[3]),
+    .mt_rsp_tag   (raw_rsp_tag[3]),
+    .mt_rsp_lane  (raw_rsp_lane[3]),
+    .st_req_valid (st_req_valid[3]),
+    .st_req_ready (raw_st_ready[3]),
+    .st_req_we    (st_req_we[3]),
+    .st_req_addr  (st_req_addr[3]),
+    .st_req_wdata (st_req_wdata[3]),
+    .st_req_be    (st_req_be[3]),
+    .st_req_src   (st_req_src[3]),
+    .st_rsp_valid (raw_st_rsp_valid[3]),
+    .st_rsp_data  (raw_st_rsp_data[3]),
+    .st_rsp_src   (raw_st_rsp_src[3]),
+    .idle         (raw_idle[3]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out     (raw_scan_out[3])
+  );
+
+  // every slice output reaches the top through a clamp
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [TAGS-1:0]         raw_q_deq;
-    logic                    raw_rsp_valid;
-    logic [DATA_W-1:0]       raw_rsp_data;
-    logic [TAG_W-1:0]        raw_rsp_tag;
-    logic [LANE_W-1:0]       raw_rsp_lane;
-    logic                    raw_st_ready;
-    logic                    raw_st_rsp_valid;
-    logic [DATA_W-1:0]       raw_st_rsp_data;
-    logic                    raw_st_rsp_src;
-    logic                    raw_idle;
-    logic [SLICE_CHAINS-1:0] raw_scan_out;
-
-    vmu_slice u_slice (
-      .clk          (slice_clk[s]),
-      .srst         (slice_srst),
-      .mt_req_valid (mt_req_valid[s]),
-      .mt_req_addr  (mt_req_addr[s]),
-      .mt_req_wdata (mt_req_wdata[s]),
-      .mt_req_be    (mt_req_be[s]),
-      .mt_req_we    (mt_req_we[s]),
-      .mt_req_tag   (mt_req_tag[s]),
-      .mt_req_lane  (mt_req_lane[s]),
-      .mt_q_deq     (raw_q_deq),
-      .mt_rsp_valid (raw_rsp_valid),
-      .mt_rsp_data  (raw_rsp_data),
-      .mt_rsp_tag   (raw_rsp_tag),
-      .mt_rsp_lane  (raw_rsp_lane),
-      .st_req_valid (st_req_valid[s]),
-      .st_req_ready (raw_st_ready),
-      .st_req_we    (st_req_we[s]),
-      .st_req_addr  (st_req_addr[s]),
-      .st_req_wdata (st_req_wdata[s]),
-      .st_req_be    (st_req_be[s]),
-      .st_req_src   (st_req_src[s]),
-      .st_rsp_valid (raw_st_rsp_valid),
-      .st_rsp_data  (raw_st_rsp_data),
-      .st_rsp_src   (raw_st_rsp_src),
-      .idle         (raw_idle),
-      .test_mode    (test_mode),
-      .scan_en      (scan_en),
-      .scan_in      (scan_in[s*SLICE_CHAINS +: SLICE_CHAINS]),
-      .scan_out     (raw_scan_out)
-    );
-
-    assign slice_out_raw[s] = {raw_q_deq, raw_rsp_valid, raw_rsp_data, raw_rsp_tag, raw_rsp_lane, raw_st_ready,
-                               raw_st_rsp_valid, raw_st_rsp_data, raw_st_rsp_src, raw_idle, raw_scan_out};
+    assign slice_out_raw[s] = {raw_q_deq[s], raw_rsp_valid[s], raw_rsp_data[s], raw_rsp_tag[s], raw_rsp_lane[s], raw_st_ready[s],
+                               raw_st_rsp_valid[s], raw_st_rsp_data[s], raw_st_rsp_src[s], raw_idle[s], raw_scan_out[s]};
 
     vmu_clamp #(.WIDTH(SLICE_OUT_W)) u_clamp (
       .in   (slice_out_raw[s]),

@@ -4,7 +4,7 @@
 # Instance names are those of the top netlist, in which the four slices stay
 # as hardened blocks and everything else is flattened.
 create_power_domain PD_AO -elements {.}
-create_power_domain PD_VX -elements {g_slice[0].u_slice g_slice[1].u_slice g_slice[2].u_slice g_slice[3].u_slice}
+create_power_domain PD_VX -elements {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # slice outputs
 # ASAP7 has no isolation cells. The top's RTL already clamps every slice
