@@ -11,3 +11,7 @@ SIM_RUN    = $(SIMULATOR) sim
 EQUIV_RUN  = tools/equiv.sh
 
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) -version; $(EQUIVALENCE) --version; $(SIMULATOR) --version
+
+# netlist simulation in four states without timing
+# $(call SIM_NETLIST,file list,top module,defines) followed by plusargs
+SIM_NETLIST = $(SIMULATOR) sim -f $(1) --top $(2) $(addprefix +define+,$(3)) -nospecify --threads $(NUM_THREADS)
