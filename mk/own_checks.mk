@@ -1,0 +1,80 @@
+# Project checks beside the sign-off command
+
+OWN_DIR := $(BUILD)/own
+OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
+OWN_PYTHON ?= python3
+
+# latest layout of each level
+# The routed results take over from the placed ones as soon as they exist.
+own_latest = $(firstword $(wildcard $(BUILD)/$(1)/final.$(2)) $(BUILD)/$(1)/3_place.$(2))
+
+# Checks never name them as prerequisites, so that a check never starts a
+# layout run. A missing file fails the check that reads it.
+OWN_NETLIST_$(SLICE) ?= $(call own_latest,$(SLICE),v)
+OWN_NETLIST_$(TOP) ?= $(call own_latest,$(TOP),v)
+OWN_ODB_$(SLICE) ?= $(call own_latest,$(SLICE),odb)
+OWN_ODB_$(TOP) ?= $(call own_latest,$(TOP),odb)
+
+# kit cell models
+# The kit models only the R flavour. The L and SL cells behave alike, so
+# each model file is copied under the other flavours' names, without the
+# primitives that the R files already define.
+OWN_KIT_MODELS := $(sort $(wildcard $(OWN_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v))
+OWN_FLAVOUR_MODELS := $(foreach vt,L SL,$(patsubst %.v,$(OWN_DIR)/cells/%_$(vt).v,$(notdir $(OWN_KIT_MODELS))))
+OWN_CELL_MODELS := $(OWN_KIT_MODELS) $(OWN_FLAVOUR_MODELS)
+OWN_SRAM_MODELS := sram/fakeram_256x64.v sram/fakeregfile_128x64.v
+
+$(OWN_DIR)/cells/%_L.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+
+$(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
+
+.PHONY: own-checks own-checks-cases own-scan own-scan-case
+
+own-checks: own-scan
+own-checks-cases: own-scan-case
+
+# scan shift
+# The chains are traced from the netlist, then shifted in the simulator with
+# a random pattern, and each chain must give it back after its own length.
+OWN_SCAN_OUT ?= $(OWN_DIR)/scan
+OWN_SCAN_FILES_$(SLICE) = rtl/vmu_pkg.sv $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_NETLIST_$(SLICE))
+OWN_SCAN_FILES_$(TOP) = $(OWN_SCAN_FILES_$(SLICE)) $(OWN_NETLIST_$(TOP))
+OWN_SCAN_DEFINES_$(TOP) := SCAN_TOP
+
+define own_scan_rule
+.PHONY: own-scan-$(1)
+own-scan-$(1): $$(OWN_FLAVOUR_MODELS)
+	@mkdir -p $$(OWN_SCAN_OUT)/$(1)
+	@for file in $$(OWN_SCAN_FILES_$(1)); do \
+	  [ -f $$$$file ] || { echo "scan: FAIL $(1) no $$$$file"; exit 1; }; \
+	done
+	@$$(OWN_PYTHON) scripts/own/scan_chains.py prepare --level $(1) --slice-netlist $$(OWN_NETLIST_$(SLICE)) \
+	  --top-netlist $$(OWN_NETLIST_$(TOP)) --out $$(OWN_SCAN_OUT)/$(1)
+	@printf '%s\n' $$(OWN_SCAN_FILES_$(1)) tests/scan/scan_tb.sv > $$(OWN_SCAN_OUT)/$(1)/files.f
+	@$$(call SIM_NETLIST,$$(OWN_SCAN_OUT)/$(1)/files.f,scan_tb,$$(OWN_SCAN_DEFINES_$(1))) \
+	  +stimulus=$$(OWN_SCAN_OUT)/$(1)/stimulus.hex +cycles=$$$$(cat $$(OWN_SCAN_OUT)/$(1)/cycles.txt) \
+	  > $$(OWN_SCAN_OUT)/$(1)/sim.log 2>&1 \
+	  || { echo "scan: FAIL $(1) the simulation ended with code $$$$?, log in $$(OWN_SCAN_OUT)/$(1)/sim.log"; exit 1; }
+	@$$(OWN_PYTHON) scripts/own/scan_chains.py judge --level $(1) --out $$(OWN_SCAN_OUT)/$(1) --log $$(OWN_SCAN_OUT)/$(1)/sim.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call own_scan_rule,$(level))))
+
+own-scan: own-scan-$(SLICE) own-scan-$(TOP)
+
+# The slice of tests/cases/scan_stuck_flop.v traces like a good one, but a
+# flop of chain 5 loads D, so the shift must fail on that chain alone.
+own-scan-case:
+	@mkdir -p $(OWN_DIR)/cases
+	@$(MAKE) --no-print-directory own-scan-$(SLICE) OWN_NETLIST_$(SLICE)=tests/cases/scan_stuck_flop.v \
+	  OWN_SCAN_OUT=$(OWN_DIR)/cases/scan > $(OWN_DIR)/cases/scan.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^scan: FAIL vmu_slice chain 5:' $(OWN_DIR)/cases/scan.log \
+	    && [ $$(grep -c '^scan: FAIL' $(OWN_DIR)/cases/scan.log) -eq 1 ]; then \
+	  echo "own-scan-case: the stuck flop of chain 5 is caught"; \
+	else \
+	  echo "own-scan-case: the stuck flop was not caught, log in $(OWN_DIR)/cases/scan.log"; exit 1; \
+	fi
