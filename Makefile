@@ -9,6 +9,7 @@ LEVELS := $(SLICE) $(TOP)
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tb/bench.mk
+-include mk/own_checks.mk
 
 export NUM_THREADS
 
