@@ -273,6 +273,7 @@ module yarrow_vmu_tb;
   longint watchdog_cycles = 400000;
   bit checking = 1'b0;
   bit finished = 1'b0;
+  bit trace = 1'b0;
 
   // What the bench knows of the power state, from its own requests and
   // from PWR_STATUS reads. Closing means the request and command ports must
@@ -325,7 +326,9 @@ module yarrow_vmu_tb;
   longint mt_latency_last = 0;
 
   // AXI4 and register port
-  bit axi_busy = 1'b0;
+  bit axi_write_busy = 1'b0;
+  axi_burst axi_write_current;
+  bit axi_read_busy = 1'b0;
   bit axi_wait_b = 1'b0;
   bit axi_wait_r = 1'b0;
   int axi_gap_percent = 0;
@@ -551,6 +554,8 @@ module yarrow_vmu_tb;
     command.accepted_at = cycle;
     if (cmd_queue.size() > 0 && cmd_queue[0] == command) void'(cmd_queue.pop_front());
     cmd_shown = null;
+    if (trace) note($sformatf("command %s row %0d rows %0d mask %b%s", command.store ? "store" : "load",
+                              command.row, command.rows(), command.mask, dropped ? " dropped" : ""));
     if (dropped) return;
     last_command_edge = cycle;
     first_vld_edge = -1;
@@ -662,7 +667,8 @@ module yarrow_vmu_tb;
     end
     if (lite_edge && lite_reset_window && lite_reset_edge_seen
         && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0 || csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
-      fail("register port ready or valid high while it is in reset");
+      fail($sformatf("register port ready or valid high while it is in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                     csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
     if (lite_edge && csr_bvalid === 1'b1 && !csr_wait_b && !(lite_reset_window && !lite_reset_edge_seen))
       fail("register write response with no write open");
     if (lite_edge && csr_rvalid === 1'b1 && !csr_wait_r && !(lite_reset_window && !lite_reset_edge_seen))
@@ -871,8 +877,14 @@ module yarrow_vmu_tb;
   task automatic axi_run(axi_burst burst);
     int epoch;
     int beat;
-    wait (!axi_busy);
-    axi_busy = 1'b1;
+    if (burst.write) begin
+      while (axi_write_busy) @(negedge clk);
+      axi_write_busy = 1'b1;
+      axi_write_current = burst;
+    end else begin
+      while (axi_read_busy) @(negedge clk);
+      axi_read_busy = 1'b1;
+    end
     epoch = clk_epoch;
     @(negedge clk);
     if (burst.write) begin
@@ -907,6 +919,7 @@ module yarrow_vmu_tb;
             count_beats += burst.beats();
             for (int k = 0; k < burst.beats(); k++) model.dma_write(burst.addr, k, burst.data[k], burst.strb[k]);
           end
+          @(negedge clk);
           axi_wait_b = 1'b0;
         end
       end
@@ -936,10 +949,13 @@ module yarrow_vmu_tb;
           if (axi_rlast === 1'b1 || beat > burst.beats()) begin
             burst.end_edge = cycle;
             burst.done = 1'b1;
-            axi_wait_r = 1'b0;
             if (beat != burst.beats()) fail($sformatf("%s: RLAST after %0d beats", burst.text(), beat));
             check_burst_response(burst);
             if (burst.resp == RESP_OKAY) count_beats += burst.beats();
+            @(negedge clk);
+            axi_rready = 1'b0;
+            axi_wait_r = 1'b0;
+            break;
           end
         end
         @(negedge clk);
@@ -948,18 +964,35 @@ module yarrow_vmu_tb;
     end
     if (epoch != clk_epoch) begin
       burst.dropped = 1'b1;
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
-      axi_arvalid = 1'b0;
-      axi_bready = 1'b0;
-      axi_rready = 1'b0;
-      axi_wait_b = 1'b0;
-      axi_wait_r = 1'b0;
+      if (burst.write) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_bready = 1'b0;
+        axi_wait_b = 1'b0;
+      end else begin
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b0;
+        axi_wait_r = 1'b0;
+      end
     end
-    axi_busy = 1'b0;
+    if (burst.write) begin
+      axi_write_busy = 1'b0;
+      axi_write_current = null;
+    end else begin
+      axi_read_busy = 1'b0;
+    end
+  endtask
+
+  function automatic bit axi_idle();
+    return !axi_write_busy && !axi_read_busy;
+  endfunction
+
+  task automatic wait_axi_idle();
+    while (!axi_idle()) @(negedge clk);
   endtask
 
   function automatic void check_burst_response(axi_burst burst);
+    if (trace) note($sformatf("%s accepted at cycle %0d answered %0d", burst.text(), burst.address_edge, burst.resp));
     if (!burst.supported() && burst.resp != RESP_SLVERR)
       fail($sformatf("%s (unsupported) answered %0d, expected SLVERR", burst.text(), burst.resp));
     else if (burst.resp == RESP_OKAY && !burst.allow_okay)
@@ -1192,6 +1225,12 @@ module yarrow_vmu_tb;
 
   function automatic void forget_recent_writes();
     foreach (recent_word[i]) model.forget(recent_word[i]);
+    if (axi_write_current != null) begin
+      for (int k = 0; k < axi_write_current.beats(); k++) begin
+        model.forget(vmu_model::dma_word(axi_write_current.addr, k, 0));
+        model.forget(vmu_model::dma_word(axi_write_current.addr, k, 1));
+      end
+    end
     for (int l = 0; l < 4; l++) begin
       foreach (vst_addr_queue[l][i]) model.forget(vst_addr_queue[l][i]);
     end
@@ -1219,6 +1258,7 @@ module yarrow_vmu_tb;
     if (por) por_n = 1'b0;
     if (rst) rst_n = 1'b0;
     if (csr) csr_rst_n = 1'b0;
+    if (trace) note($sformatf("reset asserted:%s%s%s", por ? " por_n" : "", rst ? " rst_n" : "", csr ? " csr_rst_n" : ""));
     if (por) begin
       #(period_ns / 10.0);
       if (vx_pwr_req !== 1'b0) fail("vx_pwr_req did not fall at once with por_n");
@@ -1229,12 +1269,14 @@ module yarrow_vmu_tb;
     if (por) por_n = 1'b1;
     if (rst) rst_n = 1'b1;
     if (csr) csr_rst_n = 1'b1;
+    if (trace) note("reset released");
     fork
       begin
         if (clk_side) begin
           repeat (2) @(posedge clk);
           @(negedge clk);
           clk_reset_window = 1'b0;
+          counters_cleared(cycle - 4);
         end
       end
       begin
@@ -1269,6 +1311,7 @@ module yarrow_vmu_tb;
     repeat (2) @(posedge clk);
     @(negedge clk);
     clk_reset_window = 1'b0;
+    counters_cleared(cycle - 4);
     repeat (2) lite_edge_wait();
     @(negedge clk);
     lite_reset_window = 1'b0;
@@ -1358,10 +1401,877 @@ module yarrow_vmu_tb;
     $display("FIGURE mt_loads_per_100_cycles %0d", loads);
   endtask
 
+  task automatic run_workload();
+    axi_burst burst;
+    longint start_cycle;
+
+    fill_scratchpad();
+
+    // vector loads on bank 0, lane stores to banks 1 to 3 and a DMA write into bank 3
+    command_source = COMMANDS_BANK0_LOADS;
+    cycles(50);
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_MT_STORES;
+    cycles(50);
+    start_cycle = cycle;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    fork
+      begin
+        for (int b = 0; b < 2; b++) begin
+          burst = dma_write_burst(15'h6000, 256);
+          axi_run(burst);
+        end
+      end
+    join_none
+    cycles(3000);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("FIGURE workload_cycles %0d", cycle - start_cycle);
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_NONE;
+    command_source = COMMANDS_NONE;
+    wait_quiet();
+    wait_axi_idle();
+    check_scratchpad();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ordering cases
+
+  localparam int RACE_STORE_LOAD = 0;
+  localparam int RACE_PARTIAL_LOAD = 1;
+  localparam int RACE_STORE_STORE = 2;
+  localparam int RACE_PARTIAL_STORE = 3;
+  localparam int RACE_LOAD_STORE = 4;
+
+  // A lane access and a vector command on one word. The offset is the
+  // command's acceptance edge minus the lane request's.
+  task automatic race_case(int kind, int offset, int index);
+    int lane;
+    int slice;
+    int row;
+    bit [11:0] addr;
+    bit [2:0] tag;
+    lane_request request;
+    vector_command command;
+
+    lane = index % 4;
+    slice = (index / 4 + lane + 1) % 4;
+    row = 40 + (index * 7) % 900;
+    addr = {10'(row), 2'(slice)};
+    tag = 3'(index);
+    if (kind == RACE_LOAD_STORE) begin
+      request = mt_load(lane, addr, tag, (offset < 0) ? -offset : 0);
+    end else begin
+      request = mt_store(lane, addr, random_word(), (kind inside {RACE_PARTIAL_LOAD, RACE_PARTIAL_STORE}) ? 8'h5A : 8'hFF,
+                         tag, (offset < 0) ? -offset : 0);
+    end
+    if (kind inside {RACE_STORE_LOAD, RACE_PARTIAL_LOAD})
+      command = vector_load(row - index % 3, 4, 4'hF, (offset > 0) ? offset : 0);
+    else
+      command = vector_store(row - index % 3, 4, 4'hF, (offset > 0) ? offset : 0);
+    wait_quiet();
+    if (command.accepted_at - request.accepted_at != offset)
+      note($sformatf("race kind %0d: wanted offset %0d, got %0d", kind, offset, command.accepted_at - request.accepted_at));
+
+    // the final word, seen by the same lane and tag
+    void'(mt_load(lane, addr, tag));
+    wait_quiet();
+  endtask
+
+  task automatic ordering_races();
+    int index;
+    index = 0;
+    for (int kind = RACE_STORE_LOAD; kind <= RACE_LOAD_STORE; kind++) begin
+      for (int offset = -6; offset <= 6; offset++) begin
+        race_case(kind, offset, index);
+        index++;
+      end
+    end
+  endtask
+
+  // Every lane sends to one slice in the same cycle, so one of them crosses
+  // last, and a vector load of the victim's word follows 0 to 3 cycles later.
+  task automatic ordering_crossbar_hold();
+    for (int victim = 0; victim < 4; victim++) begin
+      for (int later = 0; later < 4; later++) begin
+        int slice;
+        int row;
+        slice = (victim + 2) % 4;
+        row = 700 + 8 * (4 * victim + later);
+        for (int l = 0; l < 4; l++) begin
+          if (l == victim) void'(mt_store(l, {10'(row), 2'(slice)}, random_word(), 8'hFF, 3'(l)));
+          else if (l % 2 == 0) void'(mt_store(l, {10'(row + 1 + l), 2'(slice)}, random_word(), 8'hFF, 3'(l)));
+          else void'(mt_load(l, {10'(row + 1 + l), 2'(slice)}, 3'(l)));
+        end
+        void'(vector_load(row, 5, 4'hF, later));
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // A lane store into rows of a long vector store that are not issued yet
+  // must stay over the vector data; a lane load there must see it.
+  task automatic ordering_younger_than_stream();
+    vector_command command;
+    vst_gap_percent = 60;
+    command = vector_store(200, 64);
+    void'(mt_store(1, {10'(260), 2'd2}, random_word(), 8'hFF, 3'd1, 1));
+    void'(mt_store(3, {10'(261), 2'd0}, random_word(), 8'h3C, 3'd5, 1));
+    void'(mt_load(2, {10'(250), 2'd1}, 3'd2, 2));
+    void'(mt_load(0, {10'(263), 2'd3}, 3'd7, 3));
+    wait_quiet();
+    vst_gap_percent = 0;
+    void'(vector_load(200, 64));
+    wait_quiet();
+  endtask
+
+  // While a bank 0 stream runs, all four lanes fill one tag queue of slice 1
+  // with stores to bank 0, so some wait for a credit in the crossbar when the
+  // next two commands are accepted back to back.
+  task automatic ordering_credits();
+    longint base;
+    base = count_lane0_elements;
+    void'(vector_load(0, 256));
+    wait (count_lane0_elements >= base + 100);
+    @(negedge clk);
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      for (int l = 0; l < 4; l++) void'(mt_store(l, {10'(4 * l + k % 4 + 16 * (k / 4)), 2'd1}, random_word(), 8'hFF, 3'd3));
+    end
+    void'(vector_load(0, 40));
+    void'(vector_store(0, 40));
+    void'(vector_load(0, 40));
+    wait_quiet();
+  endtask
+
+  // Lane v's loads to slices 0 to 3 go out on four edges, behind three, two,
+  // one and no loads of other lanes to the same slice, so that all four
+  // slices tend to answer lane v in one cycle. The ports cannot show that
+  // they did.
+  task automatic ordering_four_slices();
+    for (int victim = 0; victim < 4; victim++) begin
+      for (int same_tag = 0; same_tag < 2; same_tag++) begin
+        int others[$];
+        others.delete();
+        for (int l = 0; l < 4; l++) if (l != victim) others.push_back(l);
+        for (int s = 0; s < 4; s++) begin
+          bit [2:0] tag;
+          tag = same_tag ? 3'd6 : 3'(s);
+          void'(mt_load(victim, {2'($urandom()), 8'($urandom()), 2'(s)}, tag));
+          for (int o = 0; o < 3 - s; o++) void'(mt_load(others[o], {2'($urandom()), 8'($urandom()), 2'(s)}, tag));
+        end
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // Lane 0 loads with tag 2 from slice 1 behind three other lanes, then from
+  // slice 3, whose answer may come first.
+  task automatic ordering_same_tag_two_slices();
+    for (int round = 0; round < 4; round++) begin
+      for (int l = 1; l < 4; l++) void'(mt_load(l, {2'(round), 8'(16 * l), 2'd1}, 3'd2));
+      void'(mt_load(0, {2'(round), 8'(77), 2'd1}, 3'd2));
+      void'(mt_load(0, {2'(round), 8'(78), 2'd3}, 3'd2));
+      void'(mt_load(0, {2'(round), 8'(79), 2'd1}, 3'd2));
+      wait_quiet();
+    end
+  endtask
+
+  // Stores from three lanes to one word on one edge land in any order, a
+  // fourth lane's load on that edge sees any prefix, and a vector load after
+  // them sees one of the final values.
+  task automatic ordering_same_edge();
+    for (int round = 0; round < 4; round++) begin
+      bit [11:0] addr;
+      addr = {10'(900 + round), 2'(round)};
+      for (int l = 0; l < 4; l++) begin
+        if (l == round) void'(mt_load(l, addr, 3'd4));
+        else void'(mt_store(l, addr, random_word(), (l % 2) ? 8'h0F : 8'hFF, 3'd4));
+      end
+      void'(vector_load(900 + round, 1, 4'hF, 2));
+      wait_quiet();
+    end
+  endtask
+
+  // A lane access to the stream's bank must not wait for the stream to end.
+  task automatic ordering_starvation();
+    lane_request request;
+    longint base;
+    base = count_lane0_elements;
+    void'(vector_load(0, 256));
+    wait (count_lane0_elements >= base + 40);
+    @(negedge clk);
+    void'(mt_store(2, {10'(30), 2'd3}, random_word(), 8'hFF, 3'd1));
+    request = mt_load(2, {10'(30), 2'd3}, 3'd1);
+    void'(mt_load(1, {10'(31), 2'd0}, 3'd0));
+    wait_accepted_request(request);
+    while (pending_loads[2][1][3].size() > 0 && cycle - request.accepted_at < 200) @(negedge clk);
+    if (cycle - request.accepted_at > 64)
+      fail($sformatf("lane load from the stream's bank waited %0d cycles beside the stream", cycle - request.accepted_at));
+    if (count_lane0_elements >= base + 250)
+      fail("lane load from the stream's bank answered only at the end of the stream");
+    wait_quiet();
+  endtask
+
+  task automatic run_ordering();
+    fill_scratchpad();
+    note("ordering: lane access against vector command at every offset");
+    ordering_races();
+    note("ordering: store held in the crossbar, then a vector load");
+    ordering_crossbar_hold();
+    note("ordering: lane accesses younger than a long vector store");
+    ordering_younger_than_stream();
+    note("ordering: full tag queue and two commands back to back");
+    ordering_credits();
+    note("ordering: four slices answering one lane");
+    ordering_four_slices();
+    note("ordering: same tag from two slices");
+    ordering_same_tag_two_slices();
+    note("ordering: lane requests on one edge");
+    ordering_same_edge();
+    note("ordering: lane access behind a long stream");
+    ordering_starvation();
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // counters
+
+  longint base_loads = 0;
+  longint base_stores = 0;
+  longint base_rows = 0;
+  longint base_beats = 0;
+  longint clear_start = 0;
+  longint clear_end = 0;
+
+  function automatic void counters_cleared(longint start_cycle);
+    base_loads = count_loads;
+    base_stores = count_stores;
+    base_rows = count_rows;
+    base_beats = count_beats;
+    clear_start = start_cycle;
+    clear_end = cycle;
+  endfunction
+
+  task automatic clear_counters();
+    longint start_cycle;
+    start_cycle = cycle;
+    reg_write(REG_PERF_CTRL, 32'h1);
+    counters_cleared(start_cycle);
+  endtask
+
+  // with the lanes, commands and DMA quiet
+  task automatic check_counters();
+    bit [31:0] value;
+    longint before_read;
+    reg_expect(REG_PERF_LOADS, 32'(count_loads - base_loads));
+    reg_expect(REG_PERF_STORES, 32'(count_stores - base_stores));
+    reg_expect(REG_PERF_ROWS, 32'(count_rows - base_rows));
+    reg_expect(REG_PERF_BEATS, 32'(count_beats - base_beats));
+    before_read = cycle;
+    reg_read(REG_PERF_CYCLES, value);
+    if (longint'(value) < before_read - clear_end - 4 || longint'(value) > cycle - clear_start + 4)
+      fail($sformatf("PERF_CYCLES %0d, expected between %0d and %0d", value, before_read - clear_end - 4, cycle - clear_start + 4));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // DMA run
+
+  task automatic dma_round_trip(bit [14:0] addr, int beats, bit random_strobes);
+    axi_burst burst;
+    burst = dma_write_burst(addr, beats, random_strobes);
+    axi_run(burst);
+    axi_run(dma_read_burst(addr, beats));
+  endtask
+
+  task automatic dma_unsupported();
+    axi_burst burst;
+    bit [31:0] status;
+
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    for (int variant = 0; variant < 4; variant++) begin
+      burst = dma_write_burst(15'($urandom()), 3);
+      if (variant == 0) burst.kind = 2'd0;
+      if (variant == 1) burst.kind = 2'd2;
+      if (variant == 2) burst.size = 3'd3;
+      if (variant == 3) burst.size = 3'd5;
+      burst.allow_okay = 1'b0;
+      burst.allow_slverr = 1'b1;
+      axi_run(burst);
+      if (variant == 0) begin
+        cycles(8);
+        reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+        if (csr_irq !== 1'b1) fail("csr_irq low with a DMA error pending and enabled");
+        reg_write(REG_IRQ_STATUS, 32'h2);
+        cycles(4);
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
+        if (csr_irq !== 1'b0) fail("csr_irq high after the DMA error bit was cleared");
+      end
+
+      // the dropped data must not have landed
+      axi_run(dma_read_burst(burst.addr, 3));
+
+      burst = dma_read_burst(15'($urandom()), 2);
+      if (variant == 0) burst.kind = 2'd0;
+      if (variant == 1) burst.kind = 2'd2;
+      if (variant == 2) burst.size = 3'd3;
+      if (variant == 3) burst.size = 3'd5;
+      burst.allow_okay = 1'b0;
+      burst.allow_slverr = 1'b1;
+      axi_run(burst);
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[1] !== 1'b1) fail("IRQ_STATUS[1] clear after SLVERR responses");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic dma_beside_stream();
+    axi_burst write_burst;
+    axi_burst read_burst;
+    axi_burst late;
+    vector_command command;
+    longint base;
+
+    // disjoint words: exact
+    base = count_lane0_elements;
+    void'(vector_load(0, 256));
+    wait (count_lane0_elements >= base + 20);
+    @(negedge clk);
+    fork
+      axi_run(dma_write_burst(15'h4000, 16));
+      axi_run(dma_read_burst(15'h2000, 16));
+    join
+    late = dma_write_burst(15'h4800, 1);
+    axi_run(late);
+    if (late.end_edge - late.address_edge > 80)
+      fail($sformatf("one-beat DMA write beside a stream took %0d cycles", late.end_edge - late.address_edge));
+    wait_quiet();
+
+    // DMA write beside a vector store to other words
+    fork
+      void'(vector_store(500, 32, 4'b0011));
+      axi_run(dma_write_burst(15'h4C00, 4));
+    join
+    wait_quiet();
+    fork
+      void'(vector_store(540, 32));
+      axi_run(dma_write_burst(15'h4D00, 4));
+    join
+    wait_quiet();
+
+    // DMA write into rows that a vector load reads: each word old or new
+    write_burst = dma_write_burst(15'(200 * 32), 8);
+    for (int k = 0; k < 8; k++) begin
+      model.write_either(vmu_model::dma_word(write_burst.addr, k, 0), write_burst.data[k][63:0], 8'hFF);
+      model.write_either(vmu_model::dma_word(write_burst.addr, k, 1), write_burst.data[k][127:64], 8'hFF);
+    end
+    void'(vector_load(196, 16));
+    axi_run(write_burst);
+    wait_quiet();
+
+    // DMA read of rows that a vector store writes: each word old or new
+    read_burst = dma_read_burst(15'(300 * 32), 8);
+    for (int k = 0; k < 8; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        int word;
+        word = vmu_model::dma_word(read_burst.addr, k, half);
+        read_burst.alternative[word] = model.read(word);
+      end
+    end
+    command = vector_store(298, 12);
+    wait_accepted_command(command);
+    axi_run(read_burst);
+    wait_quiet();
+  endtask
+
+  task automatic run_dma();
+    int burst_lengths[4] = '{1, 2, 7, 256};
+    axi_burst write_burst;
+    axi_burst read_burst;
+
+    fill_scratchpad();
+    clear_counters();
+
+    note("dma: bursts of 1, 2, 7 and 256 beats");
+    foreach (burst_lengths[i]) dma_round_trip(15'($urandom()), burst_lengths[i], 1'b0);
+    dma_round_trip(15'h7FE0, 4, 1'b0);
+
+    note("dma: partial strobes");
+    dma_round_trip(15'h1230, 7, 1'b1);
+    write_burst = dma_write_burst(15'h0100, 2);
+    write_burst.strb[1] = 16'h0000;
+    axi_run(write_burst);
+    axi_run(dma_read_burst(15'h0100, 2));
+
+    note("dma: a write and a read waiting together");
+    for (int round = 0; round < 3; round++) begin
+      write_burst = dma_write_burst(15'h3000 + 15'(round * 512), 5);
+      read_burst = dma_read_burst(15'h5000 + 15'(round * 512), 5);
+      fork
+        axi_run(write_burst);
+        axi_run(read_burst);
+      join
+    end
+
+    note("dma: lane and vector traffic on other words");
+    dma_beside_stream();
+    check_counters();
+
+    note("dma: unsupported bursts");
+    dma_unsupported();
+
+    note("dma: park requested during a burst");
+    write_burst = dma_write_burst(15'h0800, 64);
+    fork
+      axi_run(write_burst);
+      begin
+        cycles(10);
+        park();
+      end
+    join
+    if (write_burst.resp != RESP_OKAY) fail("a burst accepted while running did not complete normally across a park");
+    dma_parked_bursts();
+    start();
+    axi_run(dma_read_burst(15'h0800, 64));
+    check_scratchpad();
+  endtask
+
+  // while not running every burst is answered SLVERR and writes nothing
+  task automatic dma_parked_bursts();
+    axi_burst burst;
+    burst = dma_write_burst(15'h0A00, 4);
+    burst.allow_okay = 1'b0;
+    burst.allow_slverr = 1'b1;
+    axi_run(burst);
+    burst = dma_read_burst(15'h0A00, 4);
+    burst.allow_okay = 1'b0;
+    burst.allow_slverr = 1'b1;
+    axi_run(burst);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // power run
+
+  task automatic expect_target_reached();
+    cycles(6);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    if (csr_irq !== 1'b1) fail("csr_irq low with target reached pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    cycles(6);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
+    if (csr_irq !== 1'b0) fail("csr_irq high after target reached was cleared");
+  endtask
+
+  task automatic power_park_with_store();
+    vector_command command;
+    command = vector_store(100, 64);
+    wait_accepted_command(command);
+    while (vst_queue[0].size() > 44) @(negedge clk);
+    park();
+    if (vst_queue[0].size() != 0 || vst_queue[3].size() != 0)
+      fail("parked before the vector store took its last element");
+    expect_target_reached();
+  endtask
+
+  // Lanes and the command port present work while parked; nothing may be
+  // taken until the block runs again.
+  task automatic power_parked_ports();
+    bit [31:0] value;
+    for (int l = 0; l < 4; l++) void'(mt_load(l, {2'($urandom()), 8'($urandom()), 2'($urandom())}, 3'(l)));
+    void'(mt_store(2, {10'(120), 2'd1}, random_word(), 8'hF0, 3'd3));
+    void'(vector_load(100, 64));
+    cycles(60);
+    dma_parked_bursts();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_PWR_CTRL, 32'h1, 32'h3);
+    reg_read(REG_PWR_STATUS, value);
+    if (value[2:0] != ST_PARKED) fail($sformatf("PWR_STATUS %08h while parked", value));
+    check_status_bits(value);
+    start();
+    expect_target_reached();
+    wait_quiet();
+  endtask
+
+  // The park request lands in every cycle of a lane load's or a vector
+  // command's life.
+  task automatic power_park_sweep(int kind);
+    for (int delay = 0; delay < 24; delay++) begin
+      fork
+        set_target(1);
+        begin
+          cycles(delay);
+          if (kind == 0) void'(mt_load(delay % 4, {2'($urandom()), 8'($urandom()), 2'($urandom())}, 3'(delay)));
+          else if (kind == 1) void'(vector_load($urandom_range(0, 1000), 4));
+          else void'(vector_store($urandom_range(0, 1000), 4));
+        end
+      join
+      wait_state('{ST_RUNNING, ST_PARKING, ST_PARKED});
+      start();
+      wait_quiet();
+    end
+  endtask
+
+  task automatic run_power();
+    bit [31:0] value;
+
+    fill_scratchpad();
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    note("power: park with a vector store in flight");
+    power_park_with_store();
+
+    note("power: ports while parked");
+    power_parked_ports();
+
+    note("power: park in every cycle of a load and of a vector command");
+    for (int kind = 0; kind < 3; kind++) power_park_sweep(kind);
+
+    note("power: power off, wake");
+    power_off();
+    expect_target_reached();
+    if (vx_pwr_req !== 1'b0 || vx_pwr_ack !== 1'b0) fail("rail request or acknowledge high while off");
+    for (int l = 0; l < 4; l++) void'(mt_load(l, 12'($urandom()), 3'd0));
+    cycles(40);
+    dma_parked_bursts();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_PWR_CTRL, 32'h0, 32'h3);
+    wake();
+    expect_target_reached();
+    wait_quiet();
+
+    note("power: parked to off to parked to running");
+    fill_scratchpad();
+    park();
+    set_target(0);
+    wait_state('{ST_PARKED, ST_POWERING_OFF, ST_OFF});
+    model.forget_all();
+    set_target(1);
+    wait_state('{ST_OFF, ST_WAKING, ST_PARKED});
+    start();
+
+    note("power: a change of target during a step waits for the next stable state");
+    fill_scratchpad();
+    set_target(1);
+    set_target(3);
+    wait_state('{ST_RUNNING, ST_PARKING, ST_PARKED, ST_STARTING, ST_RUNNING});
+    reg_read(REG_PWR_STATUS, value);
+    check_status_bits(value);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // reset runs
+
+  // poll until the goal, checking only each code's status bits
+  task automatic wait_goal(int goal, int limit = 4000);
+    bit [31:0] status;
+    longint start_cycle;
+    start_cycle = cycle;
+    do begin
+      reg_read(REG_PWR_STATUS, status);
+      check_status_bits(status);
+      if (cycle - start_cycle > limit) begin
+        fail($sformatf("power state %0d not reached in %0d cycles, still %0d", goal, limit, status[2:0]));
+        break;
+      end
+    end while (status[2:0] != goal);
+    if (goal == ST_RUNNING && status[2:0] == ST_RUNNING) port_view = PORTS_RUNNING;
+    if (goal inside {ST_OFF, ST_PARKED} && status[2:0] == goal) port_view = PORTS_CLOSED;
+  endtask
+
+  // random DMA bursts in their own region while the block runs
+  bit dma_background = 1'b0;
+
+  task automatic dma_traffic();
+    while (dma_background) begin
+      axi_burst burst;
+      int beats;
+      int first;
+      beats = ($urandom_range(0, 7) == 0) ? $urandom_range(9, 32) : $urandom_range(1, 8);
+      first = $urandom_range(0, 128 - beats);
+      if ($urandom_range(0, 1) == 0) burst = dma_write_burst(DMA_REGION_BYTE + 15'(16 * first), beats, $urandom_range(0, 2) == 0);
+      else burst = dma_read_burst(DMA_REGION_BYTE + 15'(16 * first), beats);
+      axi_run(burst);
+      cycles($urandom_range(0, 40));
+    end
+  endtask
+
+  task automatic traffic_on();
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_RANDOM;
+    command_source = COMMANDS_RANDOM;
+    if (!dma_background) begin
+      dma_background = 1'b1;
+      fork
+        dma_traffic();
+      join_none
+    end
+  endtask
+
+  task automatic traffic_off();
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_NONE;
+    command_source = COMMANDS_NONE;
+    dma_background = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      foreach (req_queue[l][i]) req_queue[l][i].delay = 0;
+    end
+    foreach (cmd_queue[i]) cmd_queue[i].delay = 0;
+    wait_axi_idle();
+    wait_quiet();
+  endtask
+
+  // vx_pwr_req must not move while the clk domain is in reset
+  task automatic reset_keeping_request(int length);
+    logic request;
+    request = vx_pwr_req;
+    fork
+      pulse_reset(1'b0, 1'b1, 1'b0, length);
+      begin
+        while (rst_n == 1'b1) @(vx_pwr_req or rst_n);
+        while (clk_reset_window) begin
+          if (vx_pwr_req !== request) begin
+            fail("vx_pwr_req changed during rst_n");
+            break;
+          end
+          @(vx_pwr_req or clk_reset_window);
+        end
+      end
+    join
+  endtask
+
+  // an access presented in the first cycle after a reset ends
+  task automatic first_cycle_access(ref logic reset_line);
+    @(posedge reset_line);
+    void'(mt_load(1, {2'($urandom()), 8'($urandom()), 2'd2}, 3'd5));
+    void'(vector_load($urandom_range(0, 900), 2));
+    fork
+      axi_run(dma_read_burst(15'h1000, 2));
+    join_none
+  endtask
+
+  task automatic reset_sweep(int step);
+    int targets[3] = '{1, 0, 2};
+    for (int delay = 0; delay < 60; delay += 6) begin
+      if (step == 0) begin
+        traffic_on();
+        cycles(30);
+      end
+      fork
+        set_target(targets[step]);
+      join
+      cycles(delay);
+      reset_keeping_request(RST_CYCLES);
+      traffic_off();
+      wait_goal(targets[step] == 2 ? ST_RUNNING : targets[step]);
+      if (step == 1) model.forget_all();
+      if (step == 0) begin
+        start();
+      end else if (step == 1) begin
+        set_target(1);
+        wait_goal(ST_PARKED);
+      end else begin
+        park();
+        set_target(0);
+        wait_goal(ST_OFF);
+      end
+    end
+  endtask
+
+  task automatic run_reset();
+    fill_scratchpad();
+
+    note("reset: rst_n alone in mid-traffic");
+    traffic_on();
+    cycles(300);
+    fork
+      reset_keeping_request(RST_CYCLES);
+      first_cycle_access(rst_n);
+    join
+    wait_goal(ST_RUNNING);
+    cycles(200);
+    traffic_off();
+    check_scratchpad();
+
+    note("reset: csr_rst_n alone");
+    park();
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    traffic_on();
+    fork
+      pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
+      begin
+        @(posedge csr_rst_n);
+        reg_expect(REG_ID, ID_VALUE);
+      end
+    join
+    reg_expect(REG_PWR_CTRL, 32'h2, 32'h3);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    wait_goal(ST_RUNNING);
+    fork
+      pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
+    join
+    cycles(100);
+    traffic_off();
+
+    note("reset: por_n alone");
+    traffic_on();
+    cycles(200);
+    fork
+      pulse_reset(1'b1, 1'b0, 1'b0, POR_CYCLES);
+      first_cycle_access(por_n);
+    join
+    wait_goal(ST_RUNNING);
+    traffic_off();
+    fill_scratchpad();
+
+    note("reset: every reset together");
+    traffic_on();
+    cycles(200);
+    fork
+      pulse_reset(1'b1, 1'b1, 1'b1, CSR_RST_CYCLES);
+      first_cycle_access(rst_n);
+    join
+    wait_goal(ST_RUNNING);
+    traffic_off();
+    fill_scratchpad();
+
+    note("reset: rst_n in every step of park");
+    reset_sweep(0);
+    note("reset: rst_n in every step of power off");
+    park();
+    reset_sweep(1);
+    note("reset: rst_n in every step of wake");
+    park();
+    set_target(0);
+    wait_goal(ST_OFF);
+    model.forget_all();
+    reset_sweep(2);
+    start();
+    fill_scratchpad();
+    check_scratchpad();
+  endtask
+
+  // Resets land in every half cycle of a register transaction and of a
+  // register read of a clk-side value.
+  task automatic run_lite_reset();
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit completed;
+
+    fill_scratchpad();
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_RANDOM;
+
+    note("lite_reset: csr_rst_n in every half cycle of a register write and read");
+    for (int offset = 0; offset < 20; offset++) begin
+      fork
+        if (offset % 2 == 0) csr_write(REG_IRQ_ENABLE, 32'h3, 4'hF, resp, completed);
+        else csr_read(REG_PERF_CYCLES, value, resp, completed);
+        begin
+          lite_edge_wait();
+          #(period_ns * (offset / 2.0) + period_ns / 10.0);
+          fork
+            pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
+            begin
+              @(posedge csr_rst_n);
+              reg_expect(REG_IRQ_ENABLE, 32'h0);
+            end
+          join
+        end
+      join
+      reg_expect(REG_PWR_CTRL, 32'h2, 32'h3);
+    end
+
+    note("lite_reset: rst_n in every half cycle of a counter and status read");
+    for (int offset = 0; offset < 20; offset++) begin
+      bit [7:0] addr;
+      addr = (offset % 3 == 0) ? REG_PERF_LOADS : (offset % 3 == 1) ? REG_PERF_CYCLES : REG_STATUS;
+      fork
+        begin
+          csr_read(addr, value, resp, completed);
+          if (!completed || resp != RESP_OKAY) fail($sformatf("register read of %02h lost across rst_n", addr));
+        end
+        begin
+          lite_edge_wait();
+          #(period_ns * (offset / 2.0) + period_ns / 10.0);
+          pulse_reset(1'b0, 1'b1, 1'b0, RST_CYCLES);
+        end
+      join
+      wait_goal(ST_RUNNING);
+    end
+
+    note("lite_reset: por_n in every half cycle of a register read");
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        csr_read(REG_PERF_STORES, value, resp, completed);
+        begin
+          lite_edge_wait();
+          #(period_ns * (offset / 2.0) + period_ns / 10.0);
+          pulse_reset(1'b1, 1'b0, 1'b0, POR_CYCLES);
+        end
+      join
+      wait_goal(ST_RUNNING);
+    end
+    for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_NONE;
+    wait_quiet();
+    fill_scratchpad();
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // random runs
+
+  task automatic run_random();
+    bit woke;
+    woke = 1'b0;
+    fill_scratchpad();
+    clear_counters();
+    lane_gap_percent = 30;
+    vst_gap_percent = 20;
+    axi_gap_percent = 20;
+    for (int phase = 0; phase < 6; phase++) begin
+      int event_kind;
+      traffic_on();
+      cycles($urandom_range(800, 1600));
+      event_kind = $urandom_range(0, 5);
+      note($sformatf("random: phase %0d, event %0d", phase, event_kind));
+      case (event_kind)
+        0: begin
+          park();
+          cycles($urandom_range(10, 100));
+          start();
+        end
+        1: pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
+        2: begin
+          reset_keeping_request(RST_CYCLES + $urandom_range(0, 4));
+          wait_goal(ST_RUNNING);
+        end
+        3: begin
+          if (!woke) begin
+            traffic_off();
+            power_off();
+            wake();
+            fill_scratchpad();
+            woke = 1'b1;
+          end
+        end
+        default: ;
+      endcase
+      traffic_off();
+      check_counters();
+    end
+    check_scratchpad();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "latency": run_latency();
       "throughput": run_throughput();
+      "workload": run_workload();
+      "ordering": run_ordering();
+      "dma": run_dma();
+      "power": run_power();
+      "reset": run_reset();
+      "lite_reset": run_lite_reset();
+      "random": run_random();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
@@ -1369,6 +2279,7 @@ module yarrow_vmu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     note($sformatf("run %s, seed %0d", test_name, seed));
     power_on();

@@ -1,0 +1,215 @@
+Yarrow-VMU verification plan
+============================
+
+The top-level testbench ``yarrow_vmu_tb`` checks the block at its ports
+against the Yarrow-VMU interface specification. It was written from that
+document alone, without the RTL's internals, and it uses no inside signal
+of ``dut``. A reference model (``vmu_model``, a package of classes) keeps
+the scratchpad image and applies every access in acceptance order as the
+specification's section Ordering states.
+
+How the bench works
+-------------------
+
+``clk`` runs at ``+period_ns`` (1.0 ns by default) and ``lite_phase`` is
+high in every other cycle. All inputs change on the falling edge of
+``clk``, and outputs are sampled on the rising edge, so the bench behaves
+the same on RTL and on a netlist without delays. A regulator model raises
+or drops ``vx_pwr_ack`` 20 to 60 cycles after ``vx_pwr_req`` changes, at a
+random point inside the cycle.
+
+For every word the model holds the set of values that a load may legally
+return. Where the specification leaves the order free, the set holds
+every outcome. Lane requests accepted on one edge by different lanes may
+land in any order, so their stores are applied in every order and a load
+among them may see any prefix. A word whose value is unknown (after power
+off, after ``por_n``, or written while a reset cut its write short)
+accepts any value until it is written again. A partial store to an
+unknown word leaves it unknown.
+
+Mostly the stimulus avoids free races instead. In the random runs a word
+with ``A[6:2] = {lane, tag}`` is touched by that lane and tag alone, so any
+two lane accesses to one word are ordered. DMA traffic stays in the top
+64 rows of bank 3 (doublewords 0xF00 to 0xFFF), which no lane or vector
+command touches in those runs. Vector commands are ordered against
+everything else and need no such care.
+
+The checkers run in every cycle after the power-on reset has acted:
+
+* every lane response is matched by lane, tag and slice to the oldest
+  outstanding load with that lane, tag and slice, and its data must be
+  one of the legal values; a response with no such load fails, and so
+  does a load that is never answered when the traffic drains
+* every vector load element is matched, in order, to the next expected
+  element of that lane
+* every AXI4 beat is checked for ID, response, ``RLAST`` and data, and a
+  write's data enters the model when its OKAY response arrives
+* register reads are checked against known values, and counters against
+  the bench's own counts
+* while the bench knows the block is parked or off, and from the first
+  edge of a ``clk`` domain reset to the second edge after its release,
+  every lane ready, ``cmd_ready``, ``laneN_rsp_valid`` and
+  ``laneN_vld_valid`` must be low; while parking, ``laneN_req_ready`` and
+  ``cmd_ready`` must be low
+* AXI4 and register port handshake outputs must be low while their
+  domain is in reset, and no write response or read data may come for a
+  transaction that is not open
+* register port outputs may change only just after a ``clk`` edge that
+  ends a cycle with ``lite_phase`` high, which ties ``lite_clk`` to the
+  phase input after every reset
+* no lane, command, AXI4, register port or regulator output may be
+  unknown
+* a watchdog ends a run that passes 400,000 cycles
+
+A run prints ``BENCH PASS`` as its last line only when no check failed.
+Each failed check prints ``BENCH FAIL`` with the cycle, the time and the
+access involved. ``+trace`` also lists commands, bursts and resets.
+
+Runs
+----
+
+The runs are, in order, the plusargs entries of the sign-off
+configuration. ``make bench`` runs them in the simulator and
+``make bench-verilator`` in Verilator, built from a random initial state.
+
+================================ ===================================================================
+run                              what it does and checks
+================================ ===================================================================
+``+test=latency``                Fills the scratchpad, then measures a vector load with each lane
+                                 alone and with all lanes, and a microthread load from every lane
+                                 to every slice, with no other traffic. Prints
+                                 ``FIGURE vector_load_latency_cycles`` and
+                                 ``FIGURE mt_load_latency_cycles`` (the largest seen). A vector
+                                 load over 8 cycles, or a microthread load that is not seen at
+                                 edge *e* + 8, fails.
+``+test=throughput``             A 1024-row load with all lanes, measured between its 128th and
+                                 896th rows (``FIGURE stream_bits_per_cycle``). Then back-to-back
+                                 256-row loads of bank 0 while every lane sends loads with random
+                                 slice and tag to banks 1 to 3, counted over 2,400 cycles
+                                 (``FIGURE mt_loads_per_100_cycles``). Every element and
+                                 response is checked.
+``+test=workload``               The peak workload for power: bank 0 vector loads on all slices,
+                                 full stores from all lanes to banks 1 to 3 and two 256-beat DMA
+                                 write bursts into bank 3 rows 0 to 127, for 3,000 cycles. Prints
+                                 ``FIGURE workload_cycles`` and the window's start and end in ns,
+                                 then reads back the whole scratchpad and the counters.
+``+test=ordering``               Every rule of the section Ordering, listed below.
+``+test=dma``                    Write and read bursts of 1, 2, 7 and 256 beats, a burst that
+                                 wraps at 32 KB, random strobes and a beat with no strobe, a
+                                 write and a read waiting together, DMA beside a vector load and
+                                 a vector store, a one-beat write beside a stream (at most 80
+                                 cycles), DMA racing a vector access to the same words,
+                                 unsupported burst types and sizes (SLVERR, zero data, nothing
+                                 written), the DMA error interrupt through IRQ_ENABLE,
+                                 IRQ_STATUS and ``csr_irq``, a park requested during a burst and
+                                 bursts while parked, and PERF_BEATS.
+``+test=power``                  Park with a 64-row vector store 20 rows in, which must finish
+                                 first. Lanes, command port and AXI4 while parked, and the
+                                 register port in every state. A park requested in each of 24
+                                 cycles around a lane load, a vector load and a vector store.
+                                 Power off and wake with traffic waiting, parked to off to
+                                 parked, and a change of target during a step. PWR_STATUS is
+                                 polled throughout, its codes must follow the expected path and
+                                 its bits must fit the state, and the target-reached interrupt is
+                                 checked after each step.
+``+test=reset``                  ``rst_n`` alone in mid-traffic, ``csr_rst_n`` alone (parked
+                                 block starts again, PWR_CTRL and IRQ_ENABLE return to reset
+                                 values, lanes go on), ``por_n`` alone (``vx_pwr_req`` must fall
+                                 within a tenth of a cycle) and all together, each at its minimum
+                                 length, with a lane load, a vector load and an AXI4 read given
+                                 in the first cycle after the release. ``rst_n`` at ten points in
+                                 each of park, power off and wake, with ``vx_pwr_req`` required
+                                 to hold through the reset, then the block must reach its target.
+                                 Data not written near the reset must be kept.
+``+test=lite_reset``             ``csr_rst_n`` at every half-cycle offset over ten cycles from a
+                                 ``lite_clk`` edge while a register write or read is open, then a
+                                 read in the first cycle after the release. ``rst_n`` at every
+                                 half-cycle offset of a read of PERF_LOADS, PERF_CYCLES and
+                                 STATUS, which must still complete, and ``por_n`` during a read.
+``+test=random +seed=1`` and 2   Six phases of random lane, vector and DMA traffic with random
+                                 gaps, each followed by one of: park and start, ``csr_rst_n``,
+                                 ``rst_n`` in mid-traffic, power off and wake (once), or nothing.
+                                 Counters are checked after each phase and the whole scratchpad
+                                 at the end.
+================================ ===================================================================
+
+Every run but latency reads the whole scratchpad back through a vector
+load at its end. All ten runs take about 25 s together in Verilator.
+
+Ordering cases
+--------------
+
+The table maps each outcome of the specification's section Ordering to
+its case in the ordering run. "Offsets" means that the lane request is
+accepted 0 to 6 cycles before the command and the command 1 to 6 cycles
+before the request, with the word in the command's first, second or third
+row.
+
+=============================================== ====================================================
+outcome                                         case
+=============================================== ====================================================
+microthread store, then vector load             races with full and partial stores, offsets;
+                                                store held in the crossbar behind three lanes
+vector load, then microthread store             races, offsets
+microthread store, then vector store            races with full and partial stores, offsets
+vector store, then microthread store            younger store in a long vector store's later rows,
+                                                full and partial
+microthread load, then vector store             races of a load against a vector store, offsets
+vector store, then microthread load             younger load in a long vector store's later rows
+same lane, tag and slice in order               every run: responses scored per lane, tag and slice;
+                                                same tag from two slices
+other microthread pairs free                    lane requests on one edge (three stores, one load)
+partial store atomic                            races with partial stores against vector loads and
+                                                stores; random runs
+DMA against other accesses free                 DMA racing a vector load and a vector store
+two DMA accesses in acceptance order            write then read of the same bursts in the DMA run
+=============================================== ====================================================
+
+The ordering run also covers a full tag queue (QUEUE_DEPTH stores from
+each of four lanes to one tag of slice 1 behind a bank 0 stream) with two
+vector commands accepted back to back while stores still wait for
+credits, loads shaped so that all four slices answer one lane in the same
+cycle, and a lane load to the stream's bank behind a 256-row stream, which
+must be answered within 64 cycles and before the stream ends.
+
+Design review findings
+----------------------
+
+================================================ ==========================================================
+finding                                          case
+================================================ ==========================================================
+1, colliding load responses                      ordering: four slices answering one lane; throughput
+2, store match missed the slice input register   ordering: races at every offset
+3, stores in the crossbar unseen by the stream   ordering: store held in the crossbar; full tag queue
+4, same tag from different slices                throughput, scored per lane, tag and slice; ordering:
+                                                 same tag from two slices
+5, queue overflow                                ordering: full tag queue from four lanes
+6, ``lite_clk`` phase                            register port output check in every run, after every
+                                                 reset in reset and lite_reset
+7, park dropping accepted requests               power: park in every cycle of a load and a command
+9, ``rst_n`` in mid-transition                   reset: ``rst_n`` in every step of park, power off, wake
+================================================ ==========================================================
+
+Findings 8 and 10 to 12 concern scan, the floorplan and synthesis and
+have no bench case.
+
+Protocol model cases
+--------------------
+
+Each counterexample that the Murphi models of the slice protocol report
+becomes a case in the ordering run and a row in the table above. None
+has been listed so far.
+
+Limits of the bench
+-------------------
+
+* The collision of four slice responses at one lane cannot be seen at
+  the ports, so the case only makes it likely.
+* The specification gives no bound on how long a lane access to the
+  stream's bank may wait. The bench asks for 64 cycles.
+* After a reset in mid-traffic the bench forgets every word written in
+  the 400 cycles before it, so data kept across the reset is checked only
+  for the other words.
+* DMA and lane accesses never meet on one word in the random runs.
+* Verilator has two states, so the unknown-output check only bites in
+  the simulator, which runs four states.
