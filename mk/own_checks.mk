@@ -32,10 +32,10 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
 
-.PHONY: own-checks own-checks-cases own-scan own-scan-case
+.PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case
 
-own-checks: own-scan
-own-checks-cases: own-scan-case
+own-checks: own-scan own-clamp
+own-checks-cases: own-scan-case own-clamp-case
 
 # scan shift
 # The chains are traced from the netlist, then shifted in the simulator with
@@ -77,4 +77,23 @@ own-scan-case:
 	  echo "own-scan-case: the stuck flop of chain 5 is caught"; \
 	else \
 	  echo "own-scan-case: the stuck flop was not caught, log in $(OWN_DIR)/cases/scan.log"; exit 1; \
+	fi
+
+# clamp structure
+own-clamp:
+	@$(OWN_PYTHON) scripts/own/clamp_structure.py --top-netlist $(OWN_NETLIST_$(TOP)) --slice-netlist $(OWN_NETLIST_$(SLICE))
+
+# tests/cases/clamp_bypass.v has a clamp on a lane input as its enable, a
+# buffer ahead of a slice output's clamp and a lane input with no clamp.
+own-clamp-case:
+	@mkdir -p $(OWN_DIR)/cases
+	@$(OWN_PYTHON) scripts/own/clamp_structure.py --top-netlist tests/cases/clamp_bypass.v \
+	  --slice-netlist tests/cases/clamp_bypass.v --slices 1 > $(OWN_DIR)/cases/clamp.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^clamp: FAIL enable: 3 of 4' $(OWN_DIR)/cases/clamp.log \
+	    && grep -q '^clamp: u_slice0/mt_rsp_valid reaches rebuffer1/A' $(OWN_DIR)/cases/clamp.log \
+	    && grep -q '^clamp: lane0_req_we reaches req_we_reg/D' $(OWN_DIR)/cases/clamp.log \
+	    && [ $$(grep -c '^clamp: FAIL' $(OWN_DIR)/cases/clamp.log) -eq 3 ]; then \
+	  echo "own-clamp-case: the three broken clamps are caught"; \
+	else \
+	  echo "own-clamp-case: the broken clamps were not all caught, log in $(OWN_DIR)/cases/clamp.log"; exit 1; \
 	fi
