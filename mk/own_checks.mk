@@ -32,10 +32,10 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
 
-.PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case
+.PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case
 
-own-checks: own-scan own-clamp
-own-checks-cases: own-scan-case own-clamp-case
+own-checks: own-scan own-xstate own-clamp
+own-checks-cases: own-scan-case own-xstate-case own-clamp-case
 
 # scan shift
 # The chains are traced from the netlist, then shifted in the simulator with
@@ -77,6 +77,43 @@ own-scan-case:
 	  echo "own-scan-case: the stuck flop of chain 5 is caught"; \
 	else \
 	  echo "own-scan-case: the stuck flop was not caught, log in $(OWN_DIR)/cases/scan.log"; exit 1; \
+	fi
+
+# four-state simulation
+# The slice netlist is read under another name behind the model of its
+# switched rail in tests/xstate, which makes its outputs unknown while the
+# rail is off.
+OWN_XSTATE_OUT ?= $(OWN_DIR)/xstate
+OWN_XSTATE_TOP ?= $(OWN_NETLIST_$(TOP))
+OWN_XSTATE_FILES = rtl/vmu_pkg.sv $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_XSTATE_OUT)/vmu_slice_core.v \
+  tests/xstate/vmu_slice_rail.sv $(OWN_XSTATE_TOP) tests/xstate/xstate_tb.sv
+
+own-xstate: $(OWN_FLAVOUR_MODELS)
+	@mkdir -p $(OWN_XSTATE_OUT)
+	@for file in $(OWN_NETLIST_$(SLICE)) $(OWN_XSTATE_TOP); do \
+	  [ -f $$file ] || { echo "xstate: FAIL no $$file"; exit 1; }; \
+	done
+	@sed 's/^module vmu_slice\b/module vmu_slice_core/' $(OWN_NETLIST_$(SLICE)) > $(OWN_XSTATE_OUT)/vmu_slice_core.v
+	@printf '%s\n' $(OWN_XSTATE_FILES) > $(OWN_XSTATE_OUT)/files.f
+	@$(call SIM_NETLIST,$(OWN_XSTATE_OUT)/files.f,xstate_tb,) > $(OWN_XSTATE_OUT)/sim.log 2>&1; status=$$?; \
+	grep '^xstate:' $(OWN_XSTATE_OUT)/sim.log; \
+	if [ $$status -ne 0 ]; then echo "xstate: FAIL the simulation ended with code $$status, log in $(OWN_XSTATE_OUT)/sim.log"; exit 1; fi; \
+	[ $$(grep -c '^xstate: PASS' $(OWN_XSTATE_OUT)/sim.log) -eq 2 ] && ! grep -q '^xstate: FAIL' $(OWN_XSTATE_OUT)/sim.log
+
+# tests/cases/xstate_open_clamps.txt ties open the clamps of slice 0, so its
+# unknown outputs must reach the top's outputs once the rail is off.
+own-xstate-case:
+	@mkdir -p $(OWN_DIR)/cases/xstate
+	@$(OWN_PYTHON) scripts/own/open_clamps.py --netlist $(OWN_NETLIST_$(TOP)) --case tests/cases/xstate_open_clamps.txt \
+	  --out $(OWN_DIR)/cases/xstate/top_open_clamps.v > $(OWN_DIR)/cases/xstate.log 2>&1 \
+	  || { echo "own-xstate-case: the case's clamps are not in the netlist"; exit 1; }
+	@$(MAKE) --no-print-directory own-xstate OWN_XSTATE_OUT=$(OWN_DIR)/cases/xstate \
+	  OWN_XSTATE_TOP=$(OWN_DIR)/cases/xstate/top_open_clamps.v >> $(OWN_DIR)/cases/xstate.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^xstate: FAIL VDD_VX off' $(OWN_DIR)/cases/xstate.log \
+	    && grep -q '^xstate: lane0_vld_data unknown' $(OWN_DIR)/cases/xstate.log; then \
+	  echo "own-xstate-case: the open clamps of slice 0 are caught"; \
+	else \
+	  echo "own-xstate-case: the open clamps were not caught, log in $(OWN_DIR)/cases/xstate.log"; exit 1; \
 	fi
 
 # clamp structure
