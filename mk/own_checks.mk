@@ -32,10 +32,21 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
 
-.PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case
+.PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case \
+        own-utilization own-channels own-slvt own-ir own-figures own-figures-cases
 
-own-checks: own-scan own-xstate own-clamp
-own-checks-cases: own-scan-case own-xstate-case own-clamp-case
+# Every check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := own-scan own-xstate own-clamp own-figures
+OWN_CASES := own-scan-case own-xstate-case own-clamp-case own-figures-cases
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi
+
+own-checks-cases: $(OWN_CASES)
 
 # scan shift
 # The chains are traced from the netlist, then shifted in the simulator with
@@ -134,3 +145,60 @@ own-clamp-case:
 	else \
 	  echo "own-clamp-case: the broken clamps were not all caught, log in $(OWN_DIR)/cases/clamp.log"; exit 1; \
 	fi
+
+# figures that the sign-off command does not judge
+OWN_SIGNOFF_REPORT_$(SLICE) ?= $(BUILD)/signoff/$(SLICE)/report.json
+OWN_SIGNOFF_REPORT_$(TOP) ?= $(BUILD)/signoff/$(TOP)/report.json
+
+own-figures:
+	@failed=""; \
+	for check in own-utilization own-channels own-slvt own-ir; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ]
+
+own-utilization:
+	@mkdir -p $(OWN_DIR)
+	@LEVEL=$(SLICE) OWN_LAYOUT=$(OWN_ODB_$(SLICE)) $(LAYOUT_RUN) scripts/own/layout_figures.tcl > $(OWN_DIR)/utilization.log 2>&1; \
+	status=$$?; grep '^figures:' $(OWN_DIR)/utilization.log || echo "figures: FAIL no result, log in $(OWN_DIR)/utilization.log"; \
+	exit $$status
+
+own-channels:
+	@mkdir -p $(OWN_DIR)
+	@LEVEL=$(TOP) OWN_LAYOUT=$(OWN_ODB_$(TOP)) $(LAYOUT_RUN) scripts/own/layout_figures.tcl > $(OWN_DIR)/channels.log 2>&1; \
+	status=$$?; grep '^figures:' $(OWN_DIR)/channels.log || echo "figures: FAIL no result, log in $(OWN_DIR)/channels.log"; \
+	exit $$status
+
+own-slvt:
+	@$(OWN_PYTHON) scripts/own/slvt_share.py --slice-netlist $(OWN_NETLIST_$(SLICE)) --top-netlist $(OWN_NETLIST_$(TOP))
+
+own-ir:
+	@$(OWN_PYTHON) scripts/own/ir_sum.py --slice-report $(OWN_SIGNOFF_REPORT_$(SLICE)) --top-report $(OWN_SIGNOFF_REPORT_$(TOP))
+
+# Each case must fail its figure: a slice core filled past 100%, a slice
+# 20 um away from the vertical arm, a level with half its cells in SLVT and
+# a VDD_VX drop that adds up to 3.4% at 1.25 times peak.
+own-figures-cases:
+	@mkdir -p $(OWN_DIR)/cases
+	@LEVEL=$(SLICE) OWN_LAYOUT=tests/cases/slice_overfull.def $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
+	  > $(OWN_DIR)/cases/utilization.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^figures: FAIL slice utilization' $(OWN_DIR)/cases/utilization.log; then \
+	  echo "own-figures-cases: the overfull slice is caught"; \
+	else echo "own-figures-cases: the overfull slice was not caught"; exit 1; fi
+	@LEVEL=$(TOP) OWN_LAYOUT=tests/cases/top_plain_channel.def $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
+	  > $(OWN_DIR)/cases/channels.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^figures: FAIL plain channels between slices at most 20.00 um' $(OWN_DIR)/cases/channels.log; then \
+	  echo "own-figures-cases: the 20 um channel is caught"; \
+	else echo "own-figures-cases: the 20 um channel was not caught"; exit 1; fi
+	@$(OWN_PYTHON) scripts/own/slvt_share.py --slice-netlist tests/cases/slvt_heavy.v --top-netlist tests/cases/slvt_heavy.v \
+	  > $(OWN_DIR)/cases/slvt.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^slvt: FAIL vmu_slice' $(OWN_DIR)/cases/slvt.log \
+	    && grep -q '^slvt: PASS yarrow_vmu' $(OWN_DIR)/cases/slvt.log; then \
+	  echo "own-figures-cases: the SLVT-heavy slice is caught"; \
+	else echo "own-figures-cases: the SLVT-heavy slice was not caught"; exit 1; fi
+	@$(OWN_PYTHON) scripts/own/ir_sum.py --slice-report tests/cases/ir_slice_report.json \
+	  --top-report tests/cases/ir_top_report.json > $(OWN_DIR)/cases/ir.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^ir: FAIL VDD_VX' $(OWN_DIR)/cases/ir.log \
+	    && [ $$(grep -c '^ir: FAIL' $(OWN_DIR)/cases/ir.log) -eq 1 ]; then \
+	  echo "own-figures-cases: the summed VDD_VX drop is caught"; \
+	else echo "own-figures-cases: the summed VDD_VX drop was not caught"; exit 1; fi
