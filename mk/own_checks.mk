@@ -33,11 +33,11 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
 
 .PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case \
-        own-utilization own-channels own-slvt own-ir own-figures own-figures-cases
+        own-utilization own-channels own-slvt own-ir own-figures own-figures-cases own-flat own-flat-case
 
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := own-scan own-xstate own-clamp own-figures
-OWN_CASES := own-scan-case own-xstate-case own-clamp-case own-figures-cases
+OWN_CHECKS := own-scan own-xstate own-clamp own-figures own-flat
+OWN_CASES := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case
 
 own-checks:
 	@failed=""; \
@@ -202,3 +202,46 @@ own-figures-cases:
 	    && [ $$(grep -c '^ir: FAIL' $(OWN_DIR)/cases/ir.log) -eq 1 ]; then \
 	  echo "own-figures-cases: the summed VDD_VX drop is caught"; \
 	else echo "own-figures-cases: the summed VDD_VX drop was not caught"; exit 1; fi
+
+# flat timing and skew
+# Each level's parasitics come from the sign-off run's extraction, else from
+# the flow's routed database. ASAP7 has one set of RC rules, so the flow's
+# single SPEF serves both corners.
+OWN_FLAT_MODES := func vx_off shift
+OWN_FLAT_CORNERS := ss ff
+OWN_FLAT_OUT ?= $(OWN_DIR)/flat
+own_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final.spef))
+OWN_SPEF_$(SLICE)_ss ?= $(call own_spef,$(SLICE),SS)
+OWN_SPEF_$(SLICE)_ff ?= $(call own_spef,$(SLICE),FF)
+OWN_SPEF_$(TOP)_ss ?= $(call own_spef,$(TOP),SS)
+OWN_SPEF_$(TOP)_ff ?= $(call own_spef,$(TOP),FF)
+
+own-flat:
+	@mkdir -p $(OWN_FLAT_OUT)
+	@failed=0; \
+	for mode in $(OWN_FLAT_MODES); do \
+	  for corner in $(OWN_FLAT_CORNERS); do \
+	    case $$corner in \
+	      ss) slice_spef="$(OWN_SPEF_$(SLICE)_ss)"; top_spef="$(OWN_SPEF_$(TOP)_ss)" ;; \
+	      ff) slice_spef="$(OWN_SPEF_$(SLICE)_ff)"; top_spef="$(OWN_SPEF_$(TOP)_ff)" ;; \
+	    esac; \
+	    log=$(OWN_FLAT_OUT)/$${mode}_$$corner.log; \
+	    OWN_MODE=$$mode OWN_CORNER=$$corner OWN_SLICE_NETLIST=$(OWN_NETLIST_$(SLICE)) OWN_TOP_NETLIST=$(OWN_NETLIST_$(TOP)) \
+	      OWN_SLICE_SPEF=$$slice_spef OWN_TOP_SPEF=$$top_spef $(LAYOUT_RUN) scripts/own/flat_timing.tcl > $$log 2>&1 \
+	      || failed=1; \
+	    grep '^flat:' $$log || { echo "flat: FAIL $$mode $$corner no result, log in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# tests/cases/flat_slice_clock_load.spef puts 50 pF on the slice's clock
+# port net, so the slice registers must set the latest clock arrival.
+own-flat-case:
+	@mkdir -p $(OWN_DIR)/cases
+	@$(MAKE) --no-print-directory own-flat OWN_FLAT_MODES=func OWN_FLAT_CORNERS=ss OWN_FLAT_OUT=$(OWN_DIR)/cases/flat \
+	  OWN_SPEF_$(SLICE)_ss=tests/cases/flat_slice_clock_load.spef > $(OWN_DIR)/cases/flat.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^flat: FAIL func ss skew of clk .* u_slice[0-3]/[^ ]* at [0-9.]*), limit' $(OWN_DIR)/cases/flat.log; then \
+	  echo "own-flat-case: the loaded slice clock is caught"; \
+	else \
+	  echo "own-flat-case: the loaded slice clock was not caught, log in $(OWN_DIR)/cases/flat.log"; exit 1; \
+	fi
