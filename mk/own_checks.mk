@@ -33,11 +33,12 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
 
 .PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case \
-        own-utilization own-channels own-slvt own-ir own-figures own-figures-cases own-flat own-flat-case
+        own-utilization own-channels own-slvt own-ir own-figures own-figures-cases own-flat own-flat-case \
+        own-slew own-slew-case
 
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := own-scan own-xstate own-clamp own-figures own-flat
-OWN_CASES := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case
+OWN_CHECKS := own-scan own-xstate own-clamp own-figures own-flat own-slew
+OWN_CASES := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case
 
 own-checks:
 	@failed=""; \
@@ -244,4 +245,46 @@ own-flat-case:
 	  echo "own-flat-case: the loaded slice clock is caught"; \
 	else \
 	  echo "own-flat-case: the loaded slice clock was not caught, log in $(OWN_DIR)/cases/flat.log"; exit 1; \
+	fi
+
+# clock-path slew
+# Only a constraint file that names -clock_path can set the limit, so
+# without one the check passes with a note and starts no session.
+OWN_SLEW_OUT ?= $(OWN_DIR)/slew
+OWN_SLEW_EXTRA_SDC ?=
+OWN_SLEW_RUNS ?= $(SLICE):func $(SLICE):shift $(TOP):func $(TOP):vx_off $(TOP):shift
+
+own-slew:
+	@mkdir -p $(OWN_SLEW_OUT)
+	@if [ -z "$(OWN_SLEW_EXTRA_SDC)" ] && ! grep -q -- '-clock_path' constraints/*.sdc; then \
+	  echo "slew: PASS note: no file under constraints/ limits clock-path slew (set_max_transition -clock_path), so nothing is measured"; \
+	  exit 0; \
+	fi; \
+	failed=0; \
+	for run in $(OWN_SLEW_RUNS); do \
+	  level=$${run%%:*}; mode=$${run#*:}; \
+	  for corner in $(OWN_FLAT_CORNERS); do \
+	    case $$corner in \
+	      ss) slice_spef="$(OWN_SPEF_$(SLICE)_ss)"; top_spef="$(OWN_SPEF_$(TOP)_ss)" ;; \
+	      ff) slice_spef="$(OWN_SPEF_$(SLICE)_ff)"; top_spef="$(OWN_SPEF_$(TOP)_ff)" ;; \
+	    esac; \
+	    log=$(OWN_SLEW_OUT)/$${level}_$${mode}_$$corner.log; \
+	    OWN_LEVEL=$$level OWN_MODE=$$mode OWN_CORNER=$$corner OWN_SLICE_NETLIST=$(OWN_NETLIST_$(SLICE)) \
+	      OWN_TOP_NETLIST=$(OWN_NETLIST_$(TOP)) OWN_SLICE_SPEF=$$slice_spef OWN_TOP_SPEF=$$top_spef \
+	      OWN_SLEW_EXTRA_SDC="$(OWN_SLEW_EXTRA_SDC)" $(LAYOUT_RUN) scripts/own/clock_slew.tcl > $$log 2>&1 || failed=1; \
+	    grep '^slew:' $$log || { echo "slew: FAIL $$level $$mode $$corner no result, log in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# tests/cases/clock_slew_limit.sdc adds a clock-path limit of 5 ps to the
+# slice's func mode, which every clock pin must break.
+own-slew-case:
+	@mkdir -p $(OWN_DIR)/cases
+	@$(MAKE) --no-print-directory own-slew OWN_SLEW_RUNS=$(SLICE):func OWN_FLAT_CORNERS=ss OWN_SLEW_OUT=$(OWN_DIR)/cases/slew \
+	  OWN_SLEW_EXTRA_SDC=tests/cases/clock_slew_limit.sdc > $(OWN_DIR)/cases/slew.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^slew: FAIL vmu_slice func ss [1-9][0-9]* of [0-9]* clock pins over 5.0 ps' $(OWN_DIR)/cases/slew.log; then \
+	  echo "own-slew-case: the 5 ps clock-path limit is broken as it must be"; \
+	else \
+	  echo "own-slew-case: the 5 ps clock-path limit was not judged, log in $(OWN_DIR)/cases/slew.log"; exit 1; \
 	fi
