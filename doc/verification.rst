@@ -59,7 +59,8 @@ The checkers run in every cycle after the power-on reset has acted:
   phase input after every reset
 * no lane, command, AXI4, register port or regulator output may be
   unknown
-* a watchdog ends a run that passes 400,000 cycles
+* a watchdog ends a run that passes 150,000 cycles, and traffic that
+  does not drain within 5,000 cycles fails
 
 A run prints ``BENCH PASS`` as its last line only when no check failed.
 Each failed check prints ``BENCH FAIL`` with the cycle, the time and the
@@ -134,7 +135,7 @@ run                              what it does and checks
 ================================ ===================================================================
 
 Every run but latency reads the whole scratchpad back through a vector
-load at its end. All ten runs take about 25 s together in Verilator.
+load at its end. A passing run takes from 1,400 to about 20,000 cycles.
 
 Ordering cases
 --------------
@@ -212,4 +213,6 @@ Limits of the bench
   for the other words.
 * DMA and lane accesses never meet on one word in the random runs.
 * Verilator has two states, so the unknown-output check only bites in
-  the simulator, which runs four states.
+  the simulator, which runs four states. Data outputs are held to known
+  values only while their valid is high, and every output while the rail
+  is off.

@@ -220,6 +220,18 @@ package vmu_model;
     endfunction
   endclass
 
+  // one register port transaction
+  class register_access;
+    bit write;
+    bit [7:0] addr;
+    bit [31:0] data;
+    bit [3:0] strb;
+    bit [31:0] rdata;
+    bit [1:0] resp;
+    bit completed;
+    bit done;
+  endclass
+
   class vmu_model;
     word_values image[WORDS];
 

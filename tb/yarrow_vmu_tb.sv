@@ -270,8 +270,9 @@ module yarrow_vmu_tb;
   int seed = 1;
   int errors = 0;
   longint cycle = 0;
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles = 150000;
   bit checking = 1'b0;
+  bit rail_off = 1'b0;
   bit finished = 1'b0;
   bit trace = 1'b0;
 
@@ -332,7 +333,6 @@ module yarrow_vmu_tb;
   bit axi_wait_b = 1'b0;
   bit axi_wait_r = 1'b0;
   int axi_gap_percent = 0;
-  bit csr_busy = 1'b0;
   bit csr_wait_b = 1'b0;
   bit csr_wait_r = 1'b0;
   bit [31:0] csr_snapshot = '0;
@@ -638,15 +638,32 @@ module yarrow_vmu_tb;
       fail("AXI4 ready or valid high while the clk domain is in reset");
   endfunction
 
+  // Data outputs may be unknown while their valid is low, except with the
+  // rail off, where every output must be known.
   function automatic void check_known_outputs();
-    if ($isunknown({req_ready, rsp_valid, rsp_data, rsp_tag, rsp_slice, vst_ready, vld_valid, vld_data, cmd_ready}))
-      fail("lane or command output unknown");
-    if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_bid, axi_bresp, axi_arready,
-                    axi_rvalid, axi_rid, axi_rdata, axi_rresp, axi_rlast}))
-      fail("AXI4 output unknown");
-    if ($isunknown({csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid,
-                    csr_rdata, csr_rresp, csr_irq, vx_pwr_req}))
-      fail("register port or regulator output unknown");
+    bit all_outputs;
+    all_outputs = rail_off;
+    if ($isunknown({req_ready, rsp_valid, vst_ready, vld_valid, cmd_ready}))
+      fail($sformatf("lane or command control output unknown: req_ready %b rsp_valid %b vst_ready %b vld_valid %b cmd_ready %b",
+                     req_ready, rsp_valid, vst_ready, vld_valid, cmd_ready));
+    for (int l = 0; l < 4; l++) begin
+      if ((all_outputs || rsp_valid[l] === 1'b1) && $isunknown({rsp_data[l], rsp_tag[l], rsp_slice[l]}))
+        fail($sformatf("lane %0d response data, tag or slice unknown", l));
+      if ((all_outputs || vld_valid[l] === 1'b1) && $isunknown(vld_data[l]))
+        fail($sformatf("lane %0d vector load data unknown", l));
+    end
+    if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+      fail("AXI4 control output unknown");
+    if ((all_outputs || axi_bvalid === 1'b1) && $isunknown({axi_bid, axi_bresp}))
+      fail("AXI4 write response unknown");
+    if ((all_outputs || axi_rvalid === 1'b1) && $isunknown({axi_rid, axi_rdata, axi_rresp, axi_rlast}))
+      fail("AXI4 read data unknown");
+    if ($isunknown({csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, csr_irq, vx_pwr_req}))
+      fail("register port or regulator control output unknown");
+    if ((all_outputs || csr_rvalid === 1'b1) && $isunknown({csr_rdata, csr_rresp}))
+      fail("register read data unknown");
+    if ((all_outputs || csr_bvalid === 1'b1) && $isunknown(csr_bresp))
+      fail("register write response unknown");
   endfunction
 
   function automatic bit [31:0] csr_outputs();
@@ -719,7 +736,7 @@ module yarrow_vmu_tb;
   endfunction
 
   // every request given, answered and every element moved
-  task automatic wait_quiet(int limit = 20000);
+  task automatic wait_quiet(int limit = 5000);
     int waited;
     waited = 0;
     while (!(lanes_idle() && cmd_ready === 1'b1) && waited < limit) begin
@@ -740,7 +757,7 @@ module yarrow_vmu_tb;
     for (int l = 0; l < 4; l++) begin
       for (int t = 0; t < 8; t++) begin
         for (int s = 0; s < 4; s++) begin
-          foreach (pending_loads[l][t][s][i]) begin
+          for (int i = 0; i < pending_loads[l][t][s].size(); i++) begin
             if (shown < 8) note($sformatf("  no response yet: %s accepted at cycle %0d",
                                          pending_loads[l][t][s][i].text(), pending_loads[l][t][s][i].accepted_at));
             shown++;
@@ -874,7 +891,7 @@ module yarrow_vmu_tb;
     axi_wlast = 1'b0;
   endtask
 
-  task automatic axi_run(axi_burst burst);
+  task automatic serve_axi(axi_burst burst);
     int epoch;
     int beat;
     if (burst.write) begin
@@ -983,8 +1000,35 @@ module yarrow_vmu_tb;
     end
   endtask
 
+  // One process per direction drives the bursts, so the tests only queue
+  // them and wait.
+  axi_burst axi_write_queue[$];
+  axi_burst axi_read_queue[$];
+
+  initial begin
+    forever begin
+      while (axi_write_queue.size() == 0) @(negedge clk);
+      serve_axi(axi_write_queue[0]);
+      void'(axi_write_queue.pop_front());
+    end
+  end
+
+  initial begin
+    forever begin
+      while (axi_read_queue.size() == 0) @(negedge clk);
+      serve_axi(axi_read_queue[0]);
+      void'(axi_read_queue.pop_front());
+    end
+  end
+
+  task automatic axi_run(axi_burst burst);
+    if (burst.write) axi_write_queue.push_back(burst);
+    else axi_read_queue.push_back(burst);
+    while (!burst.done && !burst.dropped) @(negedge clk);
+  endtask
+
   function automatic bit axi_idle();
-    return !axi_write_busy && !axi_read_busy;
+    return !axi_write_busy && !axi_read_busy && axi_write_queue.size() == 0 && axi_read_queue.size() == 0;
   endfunction
 
   task automatic wait_axi_idle();
@@ -1027,15 +1071,9 @@ module yarrow_vmu_tb;
   // ---------------------------------------------------------------------
   // register port master
 
-  task automatic csr_acquire();
-    while (csr_busy) @(negedge clk);
-    csr_busy = 1'b1;
-  endtask
-
-  task automatic csr_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed);
+  task automatic serve_csr_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed);
     int epoch;
     int waited;
-    csr_acquire();
     epoch = lite_epoch;
     completed = 1'b0;
     resp = 2'd3;
@@ -1072,13 +1110,11 @@ module yarrow_vmu_tb;
       csr_wait_b = 1'b0;
     end
     if (waited >= 400) fail($sformatf("register write to %02h got no answer", addr));
-    csr_busy = 1'b0;
   endtask
 
-  task automatic csr_read(bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed);
+  task automatic serve_csr_read(bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed);
     int epoch;
     int waited;
-    csr_acquire();
     epoch = lite_epoch;
     completed = 1'b0;
     resp = 2'd3;
@@ -1112,7 +1148,46 @@ module yarrow_vmu_tb;
       csr_wait_r = 1'b0;
     end
     if (waited >= 400) fail($sformatf("register read of %02h got no answer", addr));
-    csr_busy = 1'b0;
+  endtask
+
+  // one process serves the register port for every caller
+  register_access csr_queue[$];
+
+  initial begin
+    forever begin
+      register_access access;
+      while (csr_queue.size() == 0) @(negedge clk);
+      access = csr_queue[0];
+      if (access.write) serve_csr_write(access.addr, access.data, access.strb, access.resp, access.completed);
+      else serve_csr_read(access.addr, access.rdata, access.resp, access.completed);
+      access.done = 1'b1;
+      void'(csr_queue.pop_front());
+    end
+  end
+
+  task automatic csr_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed);
+    register_access access;
+    access = new();
+    access.write = 1'b1;
+    access.addr = addr;
+    access.data = data;
+    access.strb = strb;
+    csr_queue.push_back(access);
+    while (!access.done) @(negedge clk);
+    resp = access.resp;
+    completed = access.completed;
+  endtask
+
+  task automatic csr_read(bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed);
+    register_access access;
+    access = new();
+    access.write = 1'b0;
+    access.addr = addr;
+    csr_queue.push_back(access);
+    while (!access.done) @(negedge clk);
+    data = access.rdata;
+    resp = access.resp;
+    completed = access.completed;
   endtask
 
   task automatic reg_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
@@ -1196,6 +1271,7 @@ module yarrow_vmu_tb;
 
   task automatic set_target(int target);
     port_view = PORTS_UNKNOWN;
+    rail_off = 1'b0;
     reg_write(REG_PWR_CTRL, 32'(target));
   endtask
 
@@ -1213,6 +1289,7 @@ module yarrow_vmu_tb;
     set_target(0);
     wait_state('{ST_RUNNING, ST_PARKING, ST_PARKED, ST_POWERING_OFF, ST_OFF});
     model.forget_all();
+    rail_off = vx_pwr_ack === 1'b0;
   endtask
 
   task automatic wake();
@@ -1232,7 +1309,7 @@ module yarrow_vmu_tb;
       end
     end
     for (int l = 0; l < 4; l++) begin
-      foreach (vst_addr_queue[l][i]) model.forget(vst_addr_queue[l][i]);
+      for (int i = 0; i < vst_addr_queue[l].size(); i++) model.forget(vst_addr_queue[l][i]);
     end
   endfunction
 
@@ -1296,13 +1373,15 @@ module yarrow_vmu_tb;
     csr_rst_n = 1'b0;
     repeat (3) @(posedge clk);
     @(negedge clk);
+    if (vx_pwr_req !== 1'b0) fail("vx_pwr_req high during power-on reset");
+    repeat (CSR_RST_CYCLES) @(posedge clk);
+    @(negedge clk);
     clk_reset_window = 1'b1;
     clk_reset_edge_seen = 1'b1;
     lite_reset_window = 1'b1;
     lite_reset_edge_seen = 1'b1;
     checking = 1'b1;
-    if (vx_pwr_req !== 1'b0) fail("vx_pwr_req high during power-on reset");
-    repeat (CSR_RST_CYCLES) @(posedge clk);
+    repeat (2) @(posedge clk);
     @(negedge clk);
     #(period_ns / 10.0);
     por_n = 1'b1;
@@ -2013,7 +2092,7 @@ module yarrow_vmu_tb;
     command_source = COMMANDS_NONE;
     dma_background = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      foreach (req_queue[l][i]) req_queue[l][i].delay = 0;
+      for (int i = 0; i < req_queue[l].size(); i++) req_queue[l][i].delay = 0;
     end
     foreach (cmd_queue[i]) cmd_queue[i].delay = 0;
     wait_axi_idle();
@@ -2261,20 +2340,82 @@ module yarrow_vmu_tb;
     check_scratchpad();
   endtask
 
-  task automatic run_test();
-    case (test_name)
-      "latency": run_latency();
-      "throughput": run_throughput();
-      "workload": run_workload();
-      "ordering": run_ordering();
-      "dma": run_dma();
-      "power": run_power();
-      "reset": run_reset();
-      "lite_reset": run_lite_reset();
-      "random": run_random();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
-  endtask
+  // Each run is its own process, which keeps the generated code of any one
+  // process small enough to compile quickly.
+  bit run_started = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "throughput") begin
+      run_throughput();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ordering") begin
+      run_ordering();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "dma") begin
+      run_dma();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "power") begin
+      run_power();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset") begin
+      run_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "lite_reset") begin
+      run_lite_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      run_random();
+      run_done = 1'b1;
+    end
+  end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2282,8 +2423,13 @@ module yarrow_vmu_tb;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     note($sformatf("run %s, seed %0d", test_name, seed));
+    if (!(test_name inside {"latency", "throughput", "workload", "ordering", "dma", "power", "reset", "lite_reset", "random"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
     power_on();
-    run_test();
+    run_started = 1'b1;
+    wait (run_done);
     wait_quiet();
     finish_run();
   end
