@@ -13,5 +13,5 @@ EQUIV_RUN  = tools/equiv.sh
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) -version; $(EQUIVALENCE) --version; $(SIMULATOR) --version
 
 # netlist simulation in four states without timing
-# $(call SIM_NETLIST,file list,top module,defines) followed by plusargs
-SIM_NETLIST = $(SIMULATOR) sim -f $(1) --top $(2) $(addprefix +define+,$(3)) -nospecify --threads $(NUM_THREADS)
+# $(call SIM_NETLIST,file list,top modules,defines) followed by plusargs
+SIM_NETLIST = $(SIMULATOR) sim -f $(1) $(addprefix --top ,$(2)) $(addprefix +define+,$(3)) -nospecify --threads $(NUM_THREADS)
