@@ -29,7 +29,8 @@ BLACKBOX_$(SLICE) :=
 BLACKBOX_$(TOP) := $(SLICE)
 
 SLICE_CORNERS := ss tt ff
-SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib)
+SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib \
+  $(BUILD)/$(SLICE)/$(SLICE)_$(corner).insertion)
 
 EXTRA_FLOORPLAN_$(SLICE) :=
 EXTRA_FLOORPLAN_$(TOP) := $(SLICE_VIEWS)
@@ -45,15 +46,38 @@ define stamp
 endef
 
 # layout stage
-# $(1) level, $(2) script under flow/, $(3) log name
+# $(1) level, $(2) script under flow/, $(3) log name, $(4) more settings
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout $(1) $(3)"
-	@LEVEL=$(1) SDC_FILE=$(SDC_$(1)) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	@LEVEL=$(1) SDC_FILE=$(SDC_$(1)) $(4) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: FORCE all synth floorplan pdn scan place abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
+# From the clock tree on, SS and FF are timed together, so that hold is
+# repaired at the fast corner as well.
+TIMING_CORNERS := ss ff
+BOTH_CORNERS := CORNERS="$(TIMING_CORNERS)"
+
+# GDS merge
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_$(SLICE) := $(KIT_LEFS) $(foreach macro,$(MACROS_$(SLICE)),$(PLATFORM)/lef/$(macro).lef)
+GDS_LEFS_$(TOP) := $(KIT_LEFS) $(foreach macro,$(MACROS_$(TOP)),$(PLATFORM)/lef/$(macro).lef) $(BUILD)/$(SLICE)/$(SLICE).lef
+GDS_BLOCKS_$(SLICE) :=
+GDS_BLOCKS_$(TOP) := $(BUILD)/$(SLICE)/final.gds
+
+# The kit's fakeram and fakeregfile macros have no layout and stay empty.
+GDS_EMPTY := fake.*
+
+# sign-off
+SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR := $(BUILD)/signoff
+OWN_CHECKS := $(if $(wildcard mk/own_checks.mk),own-checks)
+
+.PHONY: FORCE all synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
         check-floorplan check-floorplan-case early signoff versions clean-flow
 
 all: place
@@ -104,13 +128,60 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
 $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb
 	@test -f $$@
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) equiv-$(1) ci-checks-$(1) \
-        check-floorplan-$(1) signoff-$(1)
+$(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(CONSTRAINTS) flow/common.tcl flow/settings/$(1).tcl \
+    flow/cts.tcl flow/arrival.tcl flow/constants.tcl flow/report.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
+	$$(call layout_stage,$(1),cts,4_cts,$(BOTH_CORNERS))
+
+$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/4_cts.odb flow/common.tcl flow/settings/$(1).tcl \
+    flow/route.tcl flow/constants.tcl flow/report.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
+	$$(call layout_stage,$(1),route,5_route,$(BOTH_CORNERS))
+
+$(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/5_2_route.odb flow/common.tcl flow/settings/$(1).tcl \
+    flow/eco.tcl flow/constants.tcl flow/report.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
+	$$(call layout_stage,$(1),eco,5_3_eco,$(BOTH_CORNERS))
+
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_3_eco.odb flow/common.tcl flow/settings/$(1).tcl \
+    flow/final.tcl flow/constants.tcl flow/report.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/final.sha
+	$$(call layout_stage,$(1),final,6_final,$(BOTH_CORNERS))
+	@grep '^final:' $(BUILD)/$(1)/logs/6_final.log
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/stamps/gds.sha: $(BUILD)/$(1)/final.def $(GDS_BLOCKS_$(1)) flow/merge_gds.py FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sha
+	@echo "gds $(1)"
+	@$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def $(BUILD)/$(1)/final.def \
+	  $(addprefix --lef ,$(GDS_LEFS_$(1))) $(addprefix --gds ,$(KIT_GDS) $(GDS_BLOCKS_$(1))) \
+	  --allow-empty '$(GDS_EMPTY)' --out $$@ > $(BUILD)/$(1)/logs/7_gds.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) \
+        gds-$(1) equiv-$(1) ci-checks-$(1) check-floorplan-$(1) signoff-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/2_2_pdn.odb
 scan-$(1): $(BUILD)/$(1)/2_3_scan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+route-$(1): $(BUILD)/$(1)/5_2_route.odb
+eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 
 equiv-$(1): $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/synth.v
 	@LEVEL=$(1) SYNTH_MACROS="$(MACROS_$(1))" SYNTH_BLACKBOX="$(BLACKBOX_$(1))" RTL_FILES="$(RTL_FILES)" \
@@ -125,15 +196,19 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
 	@LEVEL=$(1) $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
 	  status=$$$$?; grep '^check' $(BUILD)/$(1)/logs/check_floorplan.log; exit $$$$status
 
-signoff-$(1):
-	signoff run signoff/$(1).toml
+# A run empties its folder, so each level has its own.
+signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/synth.v $(SIGNOFF_VIEWS_$(1))
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1)
 endef
+
+SIGNOFF_VIEWS_$(SLICE) :=
+SIGNOFF_VIEWS_$(TOP) := $(SLICE_VIEWS)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# the slice's abstract for the top
-$(BUILD)/$(SLICE)/stamps/abstract.sha: $(BUILD)/$(SLICE)/3_place.odb $(ABSTRACT_SDC) $(CONSTRAINTS) flow/common.tcl \
-    flow/settings/$(SLICE).tcl flow/abstract.tcl FORCE
+# the slice's abstract for the top, from the routed slice
+$(BUILD)/$(SLICE)/stamps/abstract.sha: $(BUILD)/$(SLICE)/final.odb $(ABSTRACT_SDC) $(CONSTRAINTS) flow/common.tcl \
+    flow/settings/$(SLICE).tcl flow/abstract.tcl flow/arrival.tcl FORCE
 	$(call stamp)
 
 $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
@@ -141,8 +216,8 @@ $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
 	@for corner in $(SLICE_CORNERS); do \
 	  echo "layout $(SLICE) abstract $$corner"; \
 	  LEVEL=$(SLICE) CORNER=$$corner SDC_FILE=$(ABSTRACT_SDC) $(LAYOUT_RUN) flow/abstract.tcl \
-	    > $(BUILD)/$(SLICE)/logs/4_abstract_$$corner.log 2>&1 \
-	    || { tail -n 30 $(BUILD)/$(SLICE)/logs/4_abstract_$$corner.log; exit 1; }; \
+	    > $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
 
 # stages, slice first
@@ -151,6 +226,11 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 pdn: $(addprefix pdn-,$(LEVELS))
 scan: $(addprefix scan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+eco: $(addprefix eco-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
 abstract: $(SLICE_VIEWS)
 
 # continuous integration: the slice through placement, then equivalence
@@ -208,7 +288,14 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 early: $(addprefix early-,$(LEVELS))
 
-signoff: $(addprefix signoff-,$(LEVELS))
+# Every level is built and judged, slice first, even when one fails, and
+# the target fails at the end if any run or check did.
+signoff:
+	@status=0; \
+	for target in $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS); do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -8,6 +8,13 @@ if {[info exists env(CORNER)]} {
   set corner $env(CORNER)
 }
 
+# Stages from the clock tree on time SS and FF together, so that hold is
+# repaired at the fast corner too. Every other stage loads one corner.
+set corners [list $corner]
+if {[info exists env(CORNERS)]} {
+  set corners $env(CORNERS)
+}
+
 # sizes that the RTL package fixes, such as the scan chain counts
 proc package_value {name} {
   set channel [open rtl/vmu_pkg.sv]
@@ -35,20 +42,29 @@ foreach block $block_masters {
   read_lef build/$block/$block.lef
 }
 
-# timing views of the corner
-# The SRAM views are typical only and serve both corners.
-set lib_corner [string toupper $corner]
-foreach vt {R L SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_2*.lib.gz]
+# timing views of each corner
+# The SRAM views are typical only and serve every corner.
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view_corner $corners {
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $view_corner]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach block $block_masters {
-  read_liberty build/$block/${block}_$corner.lib
+  set lib_corner [string toupper $view_corner]
+  foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_2*.lib.gz]
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $block_masters {
+    read_liberty {*}$corner_option build/$block/${block}_$view_corner.lib
+  }
 }
 
 set_dont_use $dont_use_cells

@@ -12,6 +12,14 @@ global_placement -density $place_density
 
 source flow/scan_stitch.tcl
 
+# port buffers
+# Sign-off wants a buffer between every switching port and the logic.
+# Setup repair takes some of them out again, so they are kept by dont_touch.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
+puts "place: $level has [llength $port_buffers] port buffers"
+
 # timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
 

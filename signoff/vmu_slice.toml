@@ -37,6 +37,11 @@ load_ff = 6.0
 name = "fakeram_256x64"
 model = ["sram/fakeram_256x64.v"]
 
+# The bench is the top's, whose DMA engine holds the staging SRAMs.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

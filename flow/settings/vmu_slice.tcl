@@ -53,5 +53,36 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 0
-set hold_margin 0
+
+# clock tree
+# The clock pin slew limit is 60 ps at typical, and the tree is held to
+# 50 ps at SS, which is the slower corner.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_leaf_slew 50
+set clock_pin_slew 60
+set clock_max_skew 30
+set clock_ndr half
+set macro_clock_pins {clk}
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+# The banks hang on the nearest leaf, which clocks them later than the
+# registers and gives the arbiter's paths into the address pins that time.
+set macro_clock_aim nearest
+
+# hold
+# Hold inside the slice reads a few ps worse in flat timing than alone, so
+# the slice keeps 10 ps in hand at every corner.
+set hold_margin 10
+set hold_buffer_percent 20
+
+# routing
+set routing_adjustment 0.25
+
+# fill
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# constants from the clock tree on
+set flow_constants {}

@@ -1,0 +1,33 @@
+# Fill, final database, DEF, netlist and parasitics
+
+source flow/common.tcl
+
+read_db $build_dir/5_3_eco.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+source flow/constants.tcl
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# fill
+# Plain fillers only, because decap cells put in after routing can break
+# spacing to the wires beside them.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+detailed_route -check_only
+
+# The DEF is written ahead of extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [list TAPCELL* FILLER*] $build_dir/final.v
+
+# reports on extracted wires
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+write_spef $build_dir/final.spef
+source flow/report.tcl
+stage_report final
+report_clock_skew
+report_power -corner ss
