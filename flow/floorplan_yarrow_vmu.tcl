@@ -53,14 +53,14 @@ set north_count [llength $north_pins]
 set south_count [llength $south_pins]
 
 # arm widths
-# The vertical arm must hold the north pins on every M5 and M7 track of its
-# ends, and carry the north and south signals on the usable share of its
+# The vertical arm must hold the north pins on the M5 and M7 tracks of its
+# ends at the pin spacing, and carry the north and south signals on the usable share of its
 # vertical tracks. The horizontal arm carries the signals of the two slices
 # of one side toward the centre on its horizontal tracks.
 set edge_density [tracks_per_um $tech $edge_pin_layers]
 set vertical_density [expr {[tracks_per_um $tech $arm_vertical_layers] * $arm_usable_share}]
 set horizontal_density [expr {[tracks_per_um $tech $arm_horizontal_layers] * $arm_usable_share}]
-set arm_for_pins [expr {max($north_count, $south_count) / $edge_density}]
+set arm_for_pins [expr {max($north_count, $south_count) * $pin_spacing_tracks / $edge_density}]
 set arm_for_routes [expr {($north_count + $south_count) / $vertical_density}]
 set vertical_arm [snap_up [expr {max($arm_for_pins, $arm_for_routes)}] 0.054]
 set horizontal_arm [snap_up [expr {2 * $slice_signals / $horizontal_density}] 0.27]
@@ -95,8 +95,19 @@ set slice_places [list \
   [list 0 0 MX] \
   [list $arm_right 0 R180]]
 
+# A copy mirrored about the vertical axis has its M5 pins half a track off
+# the top's tracks, so it moves toward the arm by that much.
+set pin_grid [$block findTrackGrid [$tech findLayer $slice_pin_layer]]
+set track_x [lrange [$pin_grid getGridX] 0 1]
+set track_origin [expr {[lindex $track_x 0] / double($dbu)}]
+set track_pitch [expr {([lindex $track_x 1] - [lindex $track_x 0]) / double($dbu)}]
+
 foreach name $slices place $slice_places {
   lassign $place x y orientation
+  if {$orientation in {MY R180}} {
+    set off_track [expr {fmod($x + $slice_width - 2 * $track_origin, $track_pitch)}]
+    set x [expr {round(($x - $off_track) * $dbu) / double($dbu)}]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orientation]

@@ -57,4 +57,82 @@ foreach net [list $ao_net $vx_net $ground_net] {
   check_power_grid -net $net
 }
 
+# bump map
+# Bumps stand on a 50 um grid centred on the crossing of the spine's arms.
+# Those over the spine carry VDD_AO or VSS and those over a slice VDD_VX or
+# VSS, in a checkerboard. Each is moved onto the nearest M9 strap of its
+# net, which is at most a third of the pitch away. Sign-off takes these
+# places as the supplies' sources.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set arm_left 1e9
+set arm_right -1e9
+set arm_bottom 1e9
+set arm_top -1e9
+foreach cell [get_cells -filter "ref_name == [lindex $block_masters 0]" *] {
+  set box [[$block findInst [get_full_name $cell]] getBBox]
+  set arm_left [expr {min($arm_left, [$box xMax] / double($dbu))}]
+  set arm_right [expr {max($arm_right, [$box xMin] / double($dbu))}]
+  set arm_bottom [expr {min($arm_bottom, [$box yMax] / double($dbu))}]
+  set arm_top [expr {max($arm_top, [$box yMin] / double($dbu))}]
+}
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set center_x [expr {($arm_left + $arm_right) / 2}]
+set center_y [expr {($arm_bottom + $arm_top) / 2}]
+
+proc strap_centres {block net_name layer_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  return $centres
+}
+
+set straps {}
+foreach net [list $ao_net $vx_net $ground_net] {
+  dict set straps $net [strap_centres $block $net M9]
+}
+
+set reach_x [expr {int(floor($center_x / $bump_pitch))}]
+set reach_y [expr {int(floor($center_y / $bump_pitch))}]
+for {set i [expr {-$reach_x}]} {$i <= $reach_x} {incr i} {
+  for {set j [expr {-$reach_y}]} {$j <= $reach_y} {incr j} {
+    set x [expr {$center_x + $i * $bump_pitch}]
+    set y [expr {$center_y + $j * $bump_pitch}]
+    if {$x < 0 || $x > $die_width || $y < 0 || $y > $die_height} {
+      continue
+    }
+    set spine [expr {($x >= $arm_left && $x <= $arm_right) || ($y >= $arm_bottom && $y <= $arm_top)}]
+    if {($i + $j) % 2} {
+      set net $ground_net
+    } elseif {$spine} {
+      set net $ao_net
+    } else {
+      set net $vx_net
+    }
+    set best ""
+    foreach strap [dict get $straps $net] {
+      lassign $strap strap_x low high
+      if {$y < $low || $y > $high} {
+        continue
+      }
+      if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+        set best $strap_x
+      }
+    }
+    if {$best ne ""} {
+      puts [format "bump: %s M9 %.3f %.3f" $net $best $y]
+    }
+  }
+}
+
 write_db $build_dir/2_2_pdn.odb

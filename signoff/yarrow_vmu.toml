@@ -87,14 +87,14 @@ stage = "layout"
 reason = "the chains are stitched after placement, through the slices' own chains and the top's segments"
 
 # power feeds
-# First estimate, to be replaced by the top floorplan's bump map: a 50 um
-# bump grid on a 275 um die, centred on the spine at x = y = 137.5 um.
-# Bumps over the spine carry VDD_AO and VSS, those over the slices VDD_VX
-# and VSS in a checkerboard.
+# The bump map of the top's grid stage: a 50 um grid centred on the
+# crossing of the spine's arms, VDD_AO and VSS over the spine, VDD_VX and
+# VSS over the slices, each bump on the nearest M9 strap of its net.
 [power]
-sources.VDD_AO = [["M9", 137.5, 37.5], ["M9", 137.5, 137.5], ["M9", 137.5, 237.5], ["M9", 37.5, 137.5], ["M9", 237.5, 137.5]]
-sources.VSS = [["M9", 137.5, 87.5], ["M9", 137.5, 187.5], ["M9", 87.5, 137.5], ["M9", 187.5, 137.5],
-               ["M9", 37.5, 87.5], ["M9", 87.5, 37.5], ["M9", 187.5, 37.5], ["M9", 237.5, 87.5],
-               ["M9", 37.5, 187.5], ["M9", 87.5, 237.5], ["M9", 187.5, 237.5], ["M9", 237.5, 187.5]]
-sources.VDD_VX = [["M9", 37.5, 37.5], ["M9", 87.5, 87.5], ["M9", 187.5, 87.5], ["M9", 237.5, 37.5],
-                  ["M9", 37.5, 237.5], ["M9", 87.5, 187.5], ["M9", 187.5, 187.5], ["M9", 237.5, 237.5]]
+sources.VDD_AO = [["M9", 52.001, 137.160], ["M9", 152.003, 37.160], ["M9", 152.003, 137.160], ["M9", 152.003, 237.160],
+                  ["M9", 252.005, 137.160]]
+sources.VSS = [["M9", 40.534, 87.160], ["M9", 40.534, 187.160], ["M9", 90.535, 37.160], ["M9", 90.535, 137.160],
+               ["M9", 90.535, 237.160], ["M9", 140.536, 87.160], ["M9", 140.536, 187.160], ["M9", 190.537, 37.160],
+               ["M9", 190.537, 137.160], ["M9", 190.537, 237.160], ["M9", 240.538, 87.160], ["M9", 240.538, 187.160]]
+sources.VDD_VX = [["M9", 37.934, 37.160], ["M9", 37.934, 237.160], ["M9", 87.935, 87.160], ["M9", 87.935, 187.160],
+                  ["M9", 187.937, 87.160], ["M9", 187.937, 187.160], ["M9", 237.938, 37.160], ["M9", 237.938, 237.160]]

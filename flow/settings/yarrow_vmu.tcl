@@ -16,6 +16,7 @@ set arm_vertical_layers {M3 M5 M7}
 set arm_horizontal_layers {M4 M6}
 set arm_usable_share 0.5
 set slice_halo 1.08
+set slice_pin_layer M5
 set sram_halo {1.08 1.08}
 set sram_south_offset 20.0
 set tap_master TAPCELL_ASAP7_75t_R
@@ -23,7 +24,10 @@ set tap_distance 25
 
 # pins
 set pin_layer_horizontal M4
-set pin_spacing_tracks 1
+# A pin on every track left about 200 router violations at the north and
+# south edges, where the escapes of neighbouring pins meet, so pins keep a
+# free track between them.
+set pin_spacing_tracks 2
 
 # routing
 set signal_layers M2-M7
@@ -59,5 +63,42 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 0
 set hold_margin 0
+
+# clock tree
+# The tree is balanced to the slices' insertion delay, which their timing
+# views give. The clock pin slew limit is 60 ps at typical, and the tree is
+# held to 50 ps at SS.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_leaf_slew 50
+set clock_pin_slew 60
+set clock_max_skew 30
+set clock_ndr half
+set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+# The staging SRAMs take inputs straight from the AXI4 ports, so they are
+# clocked at the registers' mean arrival, where the port budgets count from.
+set macro_clock_aim 0
+set macro_clock_reach 60
+set macro_clock_buffer_delay 45
+set block_clock_pin clk
+set block_delay_buffer BUFx4_ASAP7_75t_R
+set block_delay_step 25
+set block_delay_limit 16
+
+# constants from the clock tree on
+set flow_constants {test_mode 0}
+
+# hold
+set hold_margin 5
+set hold_buffer_percent 20
+
+# routing
+set routing_adjustment 0.25
+
+# fill
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
