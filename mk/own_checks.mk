@@ -33,7 +33,7 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 	@awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
 
 .PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case \
-        own-utilization own-channels own-slvt own-ir own-figures own-figures-cases own-flat own-flat-case \
+        own-utilization own-channels own-slvt own-ir own-idle-power own-figures own-figures-cases own-flat own-flat-case \
         own-slew own-slew-case
 
 # Every check runs, and the target fails at the end if any of them failed.
@@ -98,7 +98,7 @@ own-scan-case:
 OWN_XSTATE_OUT ?= $(OWN_DIR)/xstate
 OWN_XSTATE_TOP ?= $(OWN_NETLIST_$(TOP))
 OWN_XSTATE_FILES = rtl/vmu_pkg.sv $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_XSTATE_OUT)/vmu_slice_core.v \
-  tests/xstate/vmu_slice_rail.sv $(OWN_XSTATE_TOP) tests/xstate/xstate_tb.sv
+  tests/xstate/vmu_rail.sv tests/xstate/vmu_slice_rail.sv $(OWN_XSTATE_TOP) tests/xstate/xstate_tb.sv
 
 own-xstate: $(OWN_FLAVOUR_MODELS)
 	@mkdir -p $(OWN_XSTATE_OUT)
@@ -153,7 +153,7 @@ OWN_SIGNOFF_REPORT_$(TOP) ?= $(BUILD)/signoff/$(TOP)/report.json
 
 own-figures:
 	@failed=""; \
-	for check in own-utilization own-channels own-slvt own-ir; do \
+	for check in own-utilization own-channels own-slvt own-ir own-idle-power; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ]
@@ -176,9 +176,60 @@ own-slvt:
 own-ir:
 	@$(OWN_PYTHON) scripts/own/ir_sum.py --slice-report $(OWN_SIGNOFF_REPORT_$(SLICE)) --top-report $(OWN_SIGNOFF_REPORT_$(TOP))
 
+# idle power
+# Parked activity comes from the four-state bench, parked with the rail on.
+# Full-load activity comes from the testbench's workload run on the same
+# netlists, between 300 and 500 cycles into its workload window. Both
+# simulations dump nets only, which scripts/own/vcd_pins.py turns into pin
+# activity for the power analysis at TT.
+OWN_POWER_OUT ?= $(OWN_DIR)/power
+OWN_POWER_WINDOW_CYCLES := 300 500
+OWN_POWER_CELLS = rtl/vmu_pkg.sv $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_POWER_OUT)/vmu_slice.v
+OWN_POWER_SESSION = OWN_SLICE_NETLIST=$(OWN_POWER_OUT)/vmu_slice.v OWN_TOP_NETLIST=$(OWN_POWER_OUT)/yarrow_vmu.v \
+  OWN_SLICE_SPEF="$(OWN_SPEF_$(SLICE)_ss)" OWN_TOP_SPEF="$(OWN_SPEF_$(TOP)_ss)"
+OWN_POWER_CONVERT = $(OWN_PYTHON) scripts/own/vcd_pins.py --top-netlist $(OWN_POWER_OUT)/yarrow_vmu.v \
+  --slice-netlist $(OWN_POWER_OUT)/vmu_slice.v
+
+own-idle-power: $(OWN_FLAVOUR_MODELS)
+	@mkdir -p $(OWN_POWER_OUT)
+	@for file in $(OWN_NETLIST_$(SLICE)) $(OWN_NETLIST_$(TOP)); do \
+	  [ -f $$file ] || { echo "power: FAIL no $$file"; exit 1; }; \
+	done
+	@cp $(OWN_NETLIST_$(SLICE)) $(OWN_POWER_OUT)/vmu_slice.v
+	@cp $(OWN_NETLIST_$(TOP)) $(OWN_POWER_OUT)/yarrow_vmu.v
+	@printf '%s\n' $(OWN_POWER_CELLS) tests/xstate/vmu_rail.sv $(OWN_POWER_OUT)/yarrow_vmu.v tests/xstate/xstate_tb.sv \
+	  > $(OWN_POWER_OUT)/parked.f
+	@$(call SIM_NETLIST,$(OWN_POWER_OUT)/parked.f,xstate_tb,) +park_vcd=$(OWN_POWER_OUT)/parked_nets.vcd \
+	  > $(OWN_POWER_OUT)/parked_sim.log 2>&1 \
+	  || { echo "power: FAIL the parked simulation ended with code $$?, log in $(OWN_POWER_OUT)/parked_sim.log"; exit 1; }
+	@grep '^xstate: note parked' $(OWN_POWER_OUT)/parked_sim.log | sed 's/^xstate: note/power: note/'
+	@printf '%s\n' $(OWN_POWER_CELLS) $(OWN_POWER_OUT)/yarrow_vmu.v $(BENCH_FILES) tests/power/activity_window.sv \
+	  > $(OWN_POWER_OUT)/full.f
+	@$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP),) +test=workload +period_ns=1 \
+	  > $(OWN_POWER_OUT)/full_first.log 2>&1; \
+	start=$$(sed -n 's/^FIGURE workload_start_ns \([0-9]*\)$$/\1/p' $(OWN_POWER_OUT)/full_first.log); \
+	[ -n "$$start" ] || { echo "power: FAIL the workload run gives no workload_start_ns, log in $(OWN_POWER_OUT)/full_first.log"; exit 1; }; \
+	set -- $(OWN_POWER_WINDOW_CYCLES); from=$$((start + $$1)); to=$$((start + $$2)); \
+	echo "$$from $$to" > $(OWN_POWER_OUT)/window.txt; \
+	echo "power: note full-load activity from the bench's test=workload run, $$from to $$to ns"; \
+	$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP) activity_window,) +test=workload +period_ns=1 \
+	  +activity_from_ns=$$from +activity_to_ns=$$to +activity_vcd=$(OWN_POWER_OUT)/full_nets.vcd \
+	  > $(OWN_POWER_OUT)/full_sim.log 2>&1; \
+	grep -q '^activity: dumped' $(OWN_POWER_OUT)/full_sim.log \
+	  || { echo "power: FAIL the workload run dumped no activity, log in $(OWN_POWER_OUT)/full_sim.log"; exit 1; }
+	@$(OWN_POWER_CONVERT) --vcd $(OWN_POWER_OUT)/parked_nets.vcd --scope xstate_tb/dut --out $(OWN_POWER_OUT)/parked.vcd
+	@$(OWN_POWER_CONVERT) --vcd $(OWN_POWER_OUT)/full_nets.vcd --scope $(BENCH_TOP)/dut --out $(OWN_POWER_OUT)/full.vcd
+	@$(OWN_POWER_SESSION) OWN_ACTIVITY=parked OWN_VCD=$(OWN_POWER_OUT)/parked.vcd OWN_VCD_SCOPE=xstate_tb/dut \
+	  $(LAYOUT_RUN) scripts/own/power_activity.tcl > $(OWN_POWER_OUT)/parked_power.log 2>&1 || true
+	@$(OWN_POWER_SESSION) OWN_ACTIVITY=full OWN_VCD=$(OWN_POWER_OUT)/full.vcd OWN_VCD_SCOPE=$(BENCH_TOP)/dut \
+	  $(LAYOUT_RUN) scripts/own/power_activity.tcl > $(OWN_POWER_OUT)/full_power.log 2>&1 || true
+	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked $(OWN_POWER_OUT)/parked_power.log --full $(OWN_POWER_OUT)/full_power.log \
+	  --bench-log $(OWN_POWER_OUT)/full_sim.log --window $$(cat $(OWN_POWER_OUT)/window.txt)
+
 # Each case must fail its figure: a slice core filled past 100%, a slice
-# 20 um away from the vertical arm, a level with half its cells in SLVT and
-# a VDD_VX drop that adds up to 3.4% at 1.25 times peak.
+# 20 um away from the vertical arm, a level with half its cells in SLVT,
+# a VDD_VX drop that adds up to 3.4% at 1.25 times peak, and an idle power
+# of 20% whose full-load run reports an error inside its window.
 own-figures-cases:
 	@mkdir -p $(OWN_DIR)/cases
 	@LEVEL=$(SLICE) OWN_LAYOUT=tests/cases/slice_overfull.def $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
@@ -203,6 +254,12 @@ own-figures-cases:
 	    && [ $$(grep -c '^ir: FAIL' $(OWN_DIR)/cases/ir.log) -eq 1 ]; then \
 	  echo "own-figures-cases: the summed VDD_VX drop is caught"; \
 	else echo "own-figures-cases: the summed VDD_VX drop was not caught"; exit 1; fi
+	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked tests/cases/power_parked.log --full tests/cases/power_full.log \
+	  --bench-log tests/cases/power_bench.log --window 1512 1712 > $(OWN_DIR)/cases/power.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^power: FAIL idle standard-cell power 20.0%' $(OWN_DIR)/cases/power.log \
+	    && grep -q '^power: FAIL the bench reports an error at 1599.5 ns' $(OWN_DIR)/cases/power.log; then \
+	  echo "own-figures-cases: the idle power and the failing workload are caught"; \
+	else echo "own-figures-cases: the idle power case was not caught"; exit 1; fi
 
 # flat timing and skew
 # Each level's parasitics come from the sign-off run's extraction, else from

@@ -40,18 +40,29 @@ if {$level eq "yarrow_vmu"} {
 }
 
 # parasitics
-# Each slice copy reads the one slice SPEF under its own instance.
+# Each slice copy reads the one slice SPEF under its own instance. Power
+# analysis goes on without a missing SPEF and says so.
 set complete 1
+if {![info exists spef_optional]} {
+  set spef_optional 0
+}
+proc missing_spef {text} {
+  if {$::spef_optional} {
+    puts "note: $text"
+  } else {
+    result 0 $text
+  }
+}
 if {$level eq "yarrow_vmu"} {
   if {$env(OWN_TOP_SPEF) eq "" || ![file exists $env(OWN_TOP_SPEF)]} {
-    result 0 "$mode $corner no SPEF for yarrow_vmu"
+    missing_spef "$mode $corner no SPEF for yarrow_vmu"
     set complete 0
   } else {
     read_spef $env(OWN_TOP_SPEF)
   }
 }
 if {$env(OWN_SLICE_SPEF) eq "" || ![file exists $env(OWN_SLICE_SPEF)]} {
-  result 0 "$mode $corner no SPEF for vmu_slice"
+  missing_spef "$mode $corner no SPEF for vmu_slice"
   set complete 0
 } elseif {$level eq "yarrow_vmu"} {
   foreach slice $slices {

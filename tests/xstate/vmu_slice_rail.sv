@@ -1,9 +1,5 @@
 // Slice on a switchable rail: its outputs are unknown while the rail is off
 
-package vmu_rail;
-  logic vx_off = 1'b1;
-endpackage
-
 // The slice's netlist is read with its module renamed to vmu_slice_core.
 module vmu_slice
   import vmu_pkg::*;

@@ -9,6 +9,7 @@ module xstate_tb;
   localparam int SETTLE_CYCLES = 8;
   localparam int RESET_WINDOW = 300;
   localparam int OFF_WINDOW = 300;
+  localparam int PARK_WINDOW = 200;
   localparam int TIMEOUT_CYCLES = 5000;
   localparam logic [7:0] PWR_CTRL = 8'h04;
   localparam logic [7:0] PWR_STATUS = 8'h08;
@@ -424,6 +425,7 @@ module xstate_tb;
   // sequence
   initial begin
     logic [CSR_DATA_W-1:0] status;
+    string park_vcd;
 
     // reset, then the block wakes and starts on its own
     repeat (RESET_CYCLES) @(posedge clk);
@@ -437,6 +439,29 @@ module xstate_tb;
     reset_checked = 1'b0;
     csr_read(PWR_STATUS, status);
     $display("xstate: note PWR_STATUS reads %h %0d cycles after reset", status, cycle - RESET_CYCLES);
+
+    // parked activity for power analysis
+    // With +park_vcd the block is parked with the rail on, and the nets of
+    // the top and of each slice are dumped while it stays there.
+    if ($value$plusargs("park_vcd=%s", park_vcd)) begin
+      csr_write(PWR_CTRL, 32'd1);
+      do csr_read(PWR_STATUS, status); while (status[2:0] != 3'd2 && cycle < TIMEOUT_CYCLES / 2);
+      if (status[2:0] != 3'd2) begin
+        $display("xstate: FAIL the block did not park, PWR_STATUS %h", status);
+        $fatal(1, "xstate: not parked");
+      end
+      repeat (SETTLE_CYCLES) @(posedge clk);
+      $display("xstate: note parked in cycle %0d, dumping %0d cycles from %0t", cycle, PARK_WINDOW, $realtime);
+      $dumpfile(park_vcd);
+      $dumpvars(1, dut);
+      $dumpvars(1, dut.u_slice0);
+      $dumpvars(1, dut.u_slice1);
+      $dumpvars(1, dut.u_slice2);
+      $dumpvars(1, dut.u_slice3);
+      repeat (PARK_WINDOW) @(posedge clk);
+      $dumpoff;
+      $finish;
+    end
 
     // power off, then keep the register port and the DMA slave busy
     csr_write(PWR_CTRL, 32'd0);
