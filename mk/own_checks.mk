@@ -37,17 +37,17 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
         own-slew own-slew-case
 
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := own-scan own-xstate own-clamp own-figures own-flat own-slew
-OWN_CASES := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case
+OWN_CHECK_TARGETS := own-scan own-xstate own-clamp own-figures own-flat own-slew
+OWN_CASE_TARGETS := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case
 
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi
 
-own-checks-cases: $(OWN_CASES)
+own-checks-cases: $(OWN_CASE_TARGETS)
 
 # scan shift
 # The chains are traced from the netlist, then shifted in the simulator with
