@@ -37,7 +37,9 @@ def drops(path, level):
             return None
         found[name[len("drop/"):]] = float(value.group(1))
     if not found:
-        print("ir: FAIL %s the ir check of %s gives no drop" % (level, path))
+        print("ir: FAIL %s the ir check of %s gives no drop (%s)" % (level, path, check.get("status", "no status")))
+        for item in check.get("items", [])[:3]:
+            print("ir: %s %s: %s" % (level, item.get("name", ""), item.get("text", "")))
         return None
     return found
 
