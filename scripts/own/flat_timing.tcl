@@ -25,6 +25,9 @@ set level yarrow_vmu
 source scripts/own/timing_design.tcl
 
 # constraints of the mode
+# With the tree built, the port budgets count from the registers' mean
+# clock arrival, as in sign-off.
+set ::clock_tree_built 1
 source constraints/yarrow_vmu_$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -49,7 +52,7 @@ if {$hold < 0} {
 
 # clock skew
 # The spread of the late clock arrival over every flop of both levels, for
-# each clock. Macros and clock gates are no registers here.
+# each clock. Macros and clock gates are left out.
 if {$mode eq "func"} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -57,8 +60,7 @@ if {$mode eq "func"} {
     set latest ""
     set count 0
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-      set inst [$pin instance]
-      if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} {
+      if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
