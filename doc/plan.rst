@@ -107,10 +107,12 @@ requirements ask for.
 
 The return buffer of each lane is sized by Little's law. At 0.75 loads a
 lane a cycle and a loaded round trip from sending to delivery of about 8
-to 12 cycles, 6 to 9 loads are in flight per lane. ``RETURN_DEPTH`` is 10.
-The crossbar's own sizing runs gave 3.29 loads a cycle with 10 slots and
-3.37 with 12, and 10 slots save about 2,000 cells of a top that is over
-its estimate (see the crossbar document).
+to 12 cycles, 6 to 9 loads are in flight per lane. ``RETURN_DEPTH`` is 12,
+which gave 3.37 loads a cycle in the crossbar's own sizing runs (see the
+crossbar document). It must be a multiple of four: the up to four
+responses of a cycle are written into consecutive entries, one per write
+bank, and with 10 slots the entries after the wrap share a bank, so a
+response was lost and an all-zero one delivered in its place.
 
 Clocks
 ------

@@ -27,8 +27,8 @@ package vmu_pkg;
   localparam int ST_SKID_DEPTH = 8;
   localparam int ST_READY_LAG = 4;
 
-  // per-lane return buffer slots
-  localparam int RETURN_DEPTH = 10;
+  // per-lane return buffer slots, a multiple of SLICES
+  localparam int RETURN_DEPTH = 12;
 
   // vector command
   localparam int CMD_COUNT_W = 10;
