@@ -457,7 +457,8 @@ module yarrow_vmu_tb;
     end
     rows = ($urandom_range(0, 3) == 0) ? $urandom_range(17, 96) : $urandom_range(1, 16);
     first = 10'($urandom_range(0, 10'h3BF - rows + 1));
-    command = new(1'($urandom()), first, 10'(rows - 1), 4'($urandom()));
+    // a comparison, not 1'($urandom()), which Verilator hands to new() unreduced
+    command = new($urandom_range(0, 1) == 1, first, 10'(rows - 1), 4'($urandom()));
     if ($urandom_range(0, 4) != 0) command.mask = 4'hF;
     if (command.store) begin
       for (int i = 0; i < 4 * rows; i++) command.data.push_back(random_word());
