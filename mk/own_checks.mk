@@ -52,6 +52,8 @@ own-checks-cases: $(OWN_CASE_TARGETS)
 # scan shift
 # The chains are traced from the netlist, then shifted in the simulator with
 # a random pattern, and each chain must give it back after its own length.
+# A chain that can't be traced fails in the judgement, after the others
+# have been shifted.
 OWN_SCAN_OUT ?= $(OWN_DIR)/scan
 OWN_SCAN_FILES_$(SLICE) = rtl/vmu_pkg.sv $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_NETLIST_$(SLICE))
 OWN_SCAN_FILES_$(TOP) = $(OWN_SCAN_FILES_$(SLICE)) $(OWN_NETLIST_$(TOP))
@@ -65,13 +67,16 @@ own-scan-$(1): $$(OWN_FLAVOUR_MODELS)
 	  [ -f $$$$file ] || { echo "scan: FAIL $(1) no $$$$file"; exit 1; }; \
 	done
 	@$$(OWN_PYTHON) scripts/own/scan_chains.py prepare --level $(1) --slice-netlist $$(OWN_NETLIST_$(SLICE)) \
-	  --top-netlist $$(OWN_NETLIST_$(TOP)) --out $$(OWN_SCAN_OUT)/$(1)
-	@printf '%s\n' $$(OWN_SCAN_FILES_$(1)) tests/scan/scan_tb.sv > $$(OWN_SCAN_OUT)/$(1)/files.f
-	@$$(call SIM_NETLIST,$$(OWN_SCAN_OUT)/$(1)/files.f,scan_tb,$$(OWN_SCAN_DEFINES_$(1))) \
+	  --top-netlist $$(OWN_NETLIST_$(TOP)) --out $$(OWN_SCAN_OUT)/$(1) > $$(OWN_SCAN_OUT)/$(1)/trace.log 2>&1; \
+	status=$$$$?; grep -v '^scan: FAIL .* chain [0-9]* can.t be traced' $$(OWN_SCAN_OUT)/$(1)/trace.log; \
+	[ -f $$(OWN_SCAN_OUT)/$(1)/cycles.txt ] || exit 1; \
+	printf '%s\n' $$(OWN_SCAN_FILES_$(1)) tests/scan/scan_tb.sv > $$(OWN_SCAN_OUT)/$(1)/files.f; \
+	$$(call SIM_NETLIST,$$(OWN_SCAN_OUT)/$(1)/files.f,scan_tb,$$(OWN_SCAN_DEFINES_$(1))) \
 	  +stimulus=$$(OWN_SCAN_OUT)/$(1)/stimulus.hex +cycles=$$$$(cat $$(OWN_SCAN_OUT)/$(1)/cycles.txt) \
 	  > $$(OWN_SCAN_OUT)/$(1)/sim.log 2>&1 \
-	  || { echo "scan: FAIL $(1) the simulation ended with code $$$$?, log in $$(OWN_SCAN_OUT)/$(1)/sim.log"; exit 1; }
-	@$$(OWN_PYTHON) scripts/own/scan_chains.py judge --level $(1) --out $$(OWN_SCAN_OUT)/$(1) --log $$(OWN_SCAN_OUT)/$(1)/sim.log
+	  || { echo "scan: FAIL $(1) the simulation ended with code $$$$?, log in $$(OWN_SCAN_OUT)/$(1)/sim.log"; exit 1; }; \
+	$$(OWN_PYTHON) scripts/own/scan_chains.py judge --level $(1) --out $$(OWN_SCAN_OUT)/$(1) \
+	  --log $$(OWN_SCAN_OUT)/$(1)/sim.log && [ $$$$status -eq 0 ]
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call own_scan_rule,$(level))))

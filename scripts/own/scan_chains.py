@@ -132,7 +132,7 @@ def prepare(args):
                 print("scan: FAIL %s chain %d can't be traced: %s" % (args.level, index, fault))
                 faults += 1
 
-    longest = max(length for length, _, _, _ in chains)
+    longest = max(length for length, _, fault, _ in chains)
     cycles = longest + PATTERN_CYCLES
     generator = random.Random(args.seed)
     with open(os.path.join(args.out, "stimulus.hex"), "w") as handle:
@@ -140,8 +140,9 @@ def prepare(args):
             handle.write("%016x\n" % generator.getrandbits(len(chains)))
     with open(os.path.join(args.out, "cycles.txt"), "w") as handle:
         handle.write("%d\n" % cycles)
-    print("scan: %s %d chains traced, %d to %d flops, %d shift cycles" %
-          (args.level, len(chains), min(c[0] for c in chains), longest, cycles))
+    traced = [c[0] for c in chains if not c[2]]
+    print("scan: %s %d of %d chains traced, %d to %d flops, %d shift cycles" %
+          (args.level, len(traced), len(chains), min(traced, default=0), max(traced, default=0), cycles))
     return 1 if faults else 0
 
 
