@@ -234,7 +234,8 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 # Each case must fail its figure: a slice core filled past 100%, a slice
 # 20 um away from the vertical arm, a level with half its cells in SLVT,
 # a VDD_VX drop that adds up to 3.4% at 1.25 times peak, and an idle power
-# of 20% whose full-load run reports an error inside its window.
+# of 20% whose full-load run reports an error inside its window and whose
+# full-load activity runs the clock 22 times too slowly.
 own-figures-cases:
 	@mkdir -p $(OWN_DIR)/cases
 	@LEVEL=$(SLICE) OWN_LAYOUT=tests/cases/slice_overfull.def $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
@@ -262,7 +263,8 @@ own-figures-cases:
 	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked tests/cases/power_parked.log --full tests/cases/power_full.log \
 	  --bench-log tests/cases/power_bench.log --window 1512 1712 > $(OWN_DIR)/cases/power.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^power: FAIL idle standard-cell power 20.0%' $(OWN_DIR)/cases/power.log \
-	    && grep -q '^power: FAIL the bench reports an error at 1599.5 ns' $(OWN_DIR)/cases/power.log; then \
+	    && grep -q '^power: FAIL the bench reports an error at 1599.5 ns' $(OWN_DIR)/cases/power.log \
+	    && grep -q '^power: FAIL the full-load activity gives clk a mean period of 22653' $(OWN_DIR)/cases/power.log; then \
 	  echo "own-figures-cases: the idle power and the failing workload are caught"; \
 	else echo "own-figures-cases: the idle power case was not caught"; exit 1; fi
 

@@ -51,6 +51,12 @@ def main():
     full, full_wires = cells_mw(args.full, "full")
     if parked is None or full is None:
         return 1
+
+    # At full load the core clock must run at its period over the window.
+    with open(args.full) as handle:
+        for period in re.findall(r"clock clk has a mean period of ([0-9.]+) .* but ([0-9.]+) in the constraints", handle.read()):
+            print("power: FAIL the full-load activity gives clk a mean period of %s ps, not %s ps" % period)
+            failures += 1
     print("power: note parked %.4f mW and full load %.4f mW of standard cells at TT, %s" % (parked, full, full_wires))
     ratio = 100.0 * parked / full if full > 0 else float("inf")
     ok = full > 0 and ratio <= args.limit

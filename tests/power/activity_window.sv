@@ -21,8 +21,11 @@ module activity_window;
     $dumpvars(1, yarrow_vmu_tb.dut.u_slice2);
     $dumpvars(1, yarrow_vmu_tb.dut.u_slice3);
     #(to_ns - from_ns);
-    $dumpoff;
     $display("activity: dumped %0.1f to %0.1f ns into %s", from_ns, to_ns, vcd_file);
+
+    // The run ends with the window, because the power analysis takes the
+    // VCD's last time as the end of the activity.
+    $finish;
   end
 
 endmodule

@@ -459,7 +459,6 @@ module xstate_tb;
       $dumpvars(1, dut.u_slice2);
       $dumpvars(1, dut.u_slice3);
       repeat (PARK_WINDOW) @(posedge clk);
-      $dumpoff;
       $finish;
     end
 
