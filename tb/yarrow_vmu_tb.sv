@@ -46,9 +46,19 @@ module yarrow_vmu_tb;
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic lite_phase = 1'b0;
+  // The bench's processes wait on por_n, rst_n and csr_rst_n; the chip's
+  // reset pins are copies that no process waits on, always written together
+  // with them by drive_resets. In Verilator a process that starts waiting on
+  // an edge of a signal first records the signal's current value as its last
+  // value, and the chip's asynchronous reset edges are found from that same
+  // last value: a reset driven low in the same time step as another process
+  // starting @(posedge csr_rst_n) never reached the chip's reset flops.
   logic por_n = 1'b0;
   logic rst_n = 1'b0;
   logic csr_rst_n = 1'b0;
+  logic por_n_pin = 1'b0;
+  logic rst_n_pin = 1'b0;
+  logic csr_rst_n_pin = 1'b0;
 
   logic [3:0] req_valid = '0;
   wire [3:0] req_ready;
@@ -134,9 +144,9 @@ module yarrow_vmu_tb;
   yarrow_vmu dut (
     .clk(clk),
     .lite_phase(lite_phase),
-    .por_n(por_n),
-    .rst_n(rst_n),
-    .csr_rst_n(csr_rst_n),
+    .por_n(por_n_pin),
+    .rst_n(rst_n_pin),
+    .csr_rst_n(csr_rst_n_pin),
     .lane0_req_valid(req_valid[0]),
     .lane0_req_ready(req_ready[0]),
     .lane0_req_addr(req_addr[0]),
@@ -1314,6 +1324,23 @@ module yarrow_vmu_tb;
     end
   endfunction
 
+  // Set the chosen reset lines to level, the bench's line and the chip's pin
+  // in the same statement.
+  function automatic void drive_resets(bit por, bit rst, bit csr, logic level);
+    if (por) begin
+      por_n = level;
+      por_n_pin = level;
+    end
+    if (rst) begin
+      rst_n = level;
+      rst_n_pin = level;
+    end
+    if (csr) begin
+      csr_rst_n = level;
+      csr_rst_n_pin = level;
+    end
+  endfunction
+
   // Assert the chosen resets now, hold them for the given clk cycles and
   // release them just after a falling edge.
   task automatic pulse_reset(bit por, bit rst, bit csr, int length);
@@ -1333,9 +1360,7 @@ module yarrow_vmu_tb;
       lite_reset_window = 1'b1;
       lite_reset_edge_seen = 1'b0;
     end
-    if (por) por_n = 1'b0;
-    if (rst) rst_n = 1'b0;
-    if (csr) csr_rst_n = 1'b0;
+    drive_resets(por, rst, csr, 1'b0);
     if (trace) note($sformatf("reset asserted:%s%s%s", por ? " por_n" : "", rst ? " rst_n" : "", csr ? " csr_rst_n" : ""));
     if (por) begin
       #(period_ns / 10.0);
@@ -1344,9 +1369,7 @@ module yarrow_vmu_tb;
     repeat (length) @(posedge clk);
     @(negedge clk);
     #(period_ns / 10.0);
-    if (por) por_n = 1'b1;
-    if (rst) rst_n = 1'b1;
-    if (csr) csr_rst_n = 1'b1;
+    drive_resets(por, rst, csr, 1'b1);
     if (trace) note("reset released");
     fork
       begin
@@ -1369,9 +1392,7 @@ module yarrow_vmu_tb;
 
   // power-on: everything from an unknown start
   task automatic power_on();
-    por_n = 1'b0;
-    rst_n = 1'b0;
-    csr_rst_n = 1'b0;
+    drive_resets(1'b1, 1'b1, 1'b1, 1'b0);
     repeat (3) @(posedge clk);
     @(negedge clk);
     if (vx_pwr_req !== 1'b0) fail("vx_pwr_req high during power-on reset");
@@ -1385,9 +1406,7 @@ module yarrow_vmu_tb;
     repeat (2) @(posedge clk);
     @(negedge clk);
     #(period_ns / 10.0);
-    por_n = 1'b1;
-    rst_n = 1'b1;
-    csr_rst_n = 1'b1;
+    drive_resets(1'b1, 1'b1, 1'b1, 1'b1);
     repeat (2) @(posedge clk);
     @(negedge clk);
     clk_reset_window = 1'b0;
