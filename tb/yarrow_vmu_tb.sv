@@ -926,6 +926,7 @@ module yarrow_vmu_tb;
         begin
           do @(posedge clk); while (axi_awready !== 1'b1 && epoch == clk_epoch);
           burst.address_edge = cycle;
+          if (port_view != PORTS_RUNNING) burst.allow_slverr = 1'b1;
           @(negedge clk);
           axi_awvalid = 1'b0;
         end
@@ -962,6 +963,7 @@ module yarrow_vmu_tb;
       axi_arburst = burst.kind;
       do @(posedge clk); while (axi_arready !== 1'b1 && epoch == clk_epoch);
       burst.address_edge = cycle;
+      if (port_view != PORTS_RUNNING) burst.allow_slverr = 1'b1;
       @(negedge clk);
       axi_arvalid = 1'b0;
       axi_wait_r = epoch == clk_epoch;
