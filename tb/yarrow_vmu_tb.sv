@@ -1359,6 +1359,7 @@ module yarrow_vmu_tb;
     end
     if (por || csr) begin
       lite_epoch++;
+      port_view = PORTS_UNKNOWN;
       lite_reset_window = 1'b1;
       lite_reset_edge_seen = 1'b0;
     end
