@@ -2163,11 +2163,12 @@ module yarrow_vmu_tb;
       join
       cycles(delay);
       reset_keeping_request(RST_CYCLES);
-      traffic_off();
-      wait_goal(targets[step] == 2 ? ST_RUNNING : targets[step]);
+      wait_goal(targets[step] == 2 ? ST_RUNNING : targets[step] == 1 ? ST_PARKED : ST_OFF);
       if (step == 1) model.forget_all();
       if (step == 0) begin
+        // traffic given during the park drains once the block runs again
         start();
+        traffic_off();
       end else if (step == 1) begin
         set_target(1);
         wait_goal(ST_PARKED);
@@ -2247,7 +2248,7 @@ module yarrow_vmu_tb;
     wait_goal(ST_OFF);
     model.forget_all();
     reset_sweep(2);
-    start();
+    wake();
     fill_scratchpad();
     check_scratchpad();
   endtask
