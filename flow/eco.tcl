@@ -10,19 +10,30 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# extracted wires
 set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/5_3_route.spef
+read_spef $build_dir/5_3_route.spef
 source flow/report.tcl
 stage_report route
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -hold_args [list -max_buffer_percent $hold_buffer_percent]
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+check_placement
 global_connect
 
-detailed_route -check_only
-check_wiring
-extract_parasitics -for_timing -ext_model_file $rules
+# reroute
+detailed_route -output_drc $build_dir/logs/5_3_eco_drc.rpt -verbose 1
+
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/5_3_eco.spef
+read_spef $build_dir/5_3_eco.spef
 stage_report eco
 
 write_db $build_dir/5_3_eco.odb

@@ -16,17 +16,15 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-detailed_route -check_only
-
 # The DEF is written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [list TAPCELL* FILLER*] $build_dir/final.v
 
 # reports on extracted wires
-set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 source flow/report.tcl
 stage_report final
 report_clock_skew

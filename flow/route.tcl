@@ -34,7 +34,5 @@ write_db $build_dir/5_1_global_route.odb
 
 # detailed route
 detailed_route -output_drc $build_dir/logs/5_2_route_drc.rpt -verbose 1
-detailed_route -check_only
-check_wiring
 
 write_db $build_dir/5_2_route.odb
