@@ -74,10 +74,12 @@ GDS_EMPTY := fake.*
 
 # sign-off
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := $(if $(wildcard mk/own_checks.mk),own-checks)
 
-.PHONY: FORCE all synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
+.PHONY: FORCE all picture synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
         check-floorplan check-floorplan-case early signoff versions clean-flow
 
 all: place
@@ -128,28 +130,28 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
 $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(CONSTRAINTS) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/3_place.odb $(EXTRA_FLOORPLAN_$(1)) $(SDC_$(1)) $(CONSTRAINTS) flow/common.tcl flow/settings/$(1).tcl \
     flow/cts.tcl flow/arrival.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	$$(call layout_stage,$(1),cts,4_cts,$(BOTH_CORNERS))
 
-$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/4_cts.odb flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/4_cts.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
     flow/route.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	$$(call layout_stage,$(1),route,5_route,$(BOTH_CORNERS))
 
-$(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/5_2_route.odb flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/5_2_route.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
     flow/eco.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
 	$$(call layout_stage,$(1),eco,5_3_eco,$(BOTH_CORNERS))
 
-$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_3_eco.odb flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_3_eco.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
     flow/final.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
@@ -198,7 +200,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
 
 # A run empties its folder, so each level has its own.
 signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/synth.v $(SIGNOFF_VIEWS_$(1))
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) $(SIGNOFF_FLAGS)
 endef
 
 SIGNOFF_VIEWS_$(SLICE) :=
@@ -296,6 +298,12 @@ signoff:
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
+
+# layout picture for the documents, from the routed top
+doc/layout.png: $(BUILD)/$(TOP)/final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --gds $< --layers $(PLATFORM)/KLayout/asap7.lyp --out $@ --width 1000
+
+picture: doc/layout.png
 
 versions:
 	@$(TOOL_VERSIONS)

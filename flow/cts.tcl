@@ -46,9 +46,9 @@ foreach inst [$block getInsts] {
 puts "cts: $level took [llength $held_pins] SRAM clock pins off the tree"
 
 # tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_leaf_slew -max_sink_slew $clock_pin_slew -max_skew $clock_max_skew \
-  -apply_ndr $clock_ndr
+# The leaf slew aim is held at SS, the slower corner, for the whole tree.
+set_max_transition $clock_leaf_slew -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr
 
 # SRAM clock pins back on the tree
 # A net of the tree serves an SRAM if only tree buffers lie between it and

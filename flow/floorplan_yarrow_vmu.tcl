@@ -60,7 +60,7 @@ set south_count [llength $south_pins]
 set edge_density [tracks_per_um $tech $edge_pin_layers]
 set vertical_density [expr {[tracks_per_um $tech $arm_vertical_layers] * $arm_usable_share}]
 set horizontal_density [expr {[tracks_per_um $tech $arm_horizontal_layers] * $arm_usable_share}]
-set arm_for_pins [expr {max($north_count, $south_count) * $pin_spacing_tracks / $edge_density}]
+set arm_for_pins [expr {max($north_count, $south_count) * $pin_spacing_tracks * $pin_slot_reserve / $edge_density}]
 set arm_for_routes [expr {($north_count + $south_count) / $vertical_density}]
 set vertical_arm [snap_up [expr {max($arm_for_pins, $arm_for_routes)}] 0.054]
 set horizontal_arm [snap_up [expr {2 * $slice_signals / $horizontal_density}] 0.27]
@@ -143,8 +143,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set span [format "%.3f-%.3f" $arm_left $arm_right]
 set_io_pin_constraint -region top:$span -pin_names $north_pins
 set_io_pin_constraint -region bottom:$span -pin_names $south_pins
+
+# The spine's M5 supply straps run out to the north and south edges, and
+# a pin beside a strap's end breaks its end-of-line rules, so the pins
+# stay clear of each strap pair by a margin.
+set strap_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set exclusions {}
+for {set x [dict get $m5_strap offset]} {$x < $arm_right} {set x [expr {$x + [dict get $m5_strap pitch]}]} {
+  set low [expr {$x - $strap_pin_clearance}]
+  set high [expr {$x + $strap_pair + $strap_pin_clearance}]
+  if {$high < $arm_left} {
+    continue
+  }
+  foreach edge {top bottom} {
+    lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+  }
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $edge_pin_layers \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$exclusions
 
 write_db $build_dir/2_1_floorplan.odb
 write_def $build_dir/2_1_floorplan.def

@@ -1,6 +1,7 @@
 """GDS of a routed level: its DEF streamed with the platform's layer map, cell layouts merged in."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -19,7 +20,9 @@ technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = args.lef
+# The reader looks for relative LEF paths beside the DEF, so every path is
+# made absolute first.
+lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.read_lef_with_def = False
 
 # Every cell is left empty here and takes its layout from the GDS files,

@@ -93,8 +93,11 @@ reason = "the chains are stitched after placement, through the slices' own chain
 [power]
 sources.VDD_AO = [["M9", 52.001, 137.160], ["M9", 152.003, 37.160], ["M9", 152.003, 137.160], ["M9", 152.003, 237.160],
                   ["M9", 252.005, 137.160]]
-sources.VSS = [["M9", 40.534, 87.160], ["M9", 40.534, 187.160], ["M9", 90.535, 37.160], ["M9", 90.535, 137.160],
-               ["M9", 90.535, 237.160], ["M9", 140.536, 87.160], ["M9", 140.536, 187.160], ["M9", 190.537, 37.160],
-               ["M9", 190.537, 137.160], ["M9", 190.537, 237.160], ["M9", 240.538, 87.160], ["M9", 240.538, 187.160]]
-sources.VDD_VX = [["M9", 37.934, 37.160], ["M9", 37.934, 237.160], ["M9", 87.935, 87.160], ["M9", 87.935, 187.160],
-                  ["M9", 187.937, 87.160], ["M9", 187.937, 187.160], ["M9", 237.938, 37.160], ["M9", 237.938, 237.160]]
+sources.VSS = [["M9", 7.200, 37.160], ["M9", 7.200, 137.160], ["M9", 7.200, 237.160], ["M9", 57.201, 87.160],
+               ["M9", 57.201, 187.160], ["M9", 107.202, 37.160], ["M9", 107.202, 137.160], ["M9", 107.202, 237.160],
+               ["M9", 157.203, 87.160], ["M9", 157.203, 187.160], ["M9", 207.204, 37.160], ["M9", 207.204, 137.160],
+               ["M9", 207.204, 237.160], ["M9", 257.205, 87.160], ["M9", 257.205, 187.160], ["M9", 307.206, 37.160],
+               ["M9", 307.206, 137.160], ["M9", 307.206, 237.160]]
+sources.VDD_VX = [["M9", 4.600, 87.160], ["M9", 4.600, 187.160], ["M9", 54.601, 37.160], ["M9", 54.601, 237.160],
+                  ["M9", 104.602, 87.160], ["M9", 104.602, 187.160], ["M9", 204.604, 87.160], ["M9", 204.604, 187.160],
+                  ["M9", 254.605, 37.160], ["M9", 254.605, 237.160], ["M9", 304.606, 87.160], ["M9", 304.606, 187.160]]

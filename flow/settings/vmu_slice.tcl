@@ -63,8 +63,6 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_leaf_slew 50
-set clock_pin_slew 60
-set clock_max_skew 30
 set clock_ndr half
 set macro_clock_pins {clk}
 set macro_clock_buffer BUFx8_ASAP7_75t_R

@@ -28,6 +28,11 @@ set pin_layer_horizontal M4
 # south edges, where the escapes of neighbouring pins meet, so pins keep a
 # free track between them.
 set pin_spacing_tracks 2
+# The pin placer leaves a few slots at the ends of a span unused, and the
+# pins keep clear of the M5 strap ends, which takes about a tenth of the
+# edge.
+set pin_slot_reserve 1.14
+set strap_pin_clearance 0.1
 
 # routing
 set signal_layers M2-M7
@@ -65,7 +70,6 @@ set scan_enable_fanout 24
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 0
-set hold_margin 0
 
 # clock tree
 # The tree is balanced to the slices' insertion delay, which their timing
@@ -75,8 +79,6 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_leaf_slew 50
-set clock_pin_slew 60
-set clock_max_skew 30
 set clock_ndr half
 set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_R
