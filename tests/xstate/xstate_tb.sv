@@ -468,9 +468,20 @@ module xstate_tb;
     lanes_unknown();
     rail_checked = 1'b1;
     $display("xstate: note VDD_VX off in cycle %0d", cycle);
-    csr_read(PWR_STATUS, status);
-    $display("xstate: note PWR_STATUS reads %h with the rail off", status);
-    axi_read(15'h0100);
+    // An unknown that leaks into the ports can stall a handshake, so each
+    // transfer gets a bound and the outputs are judged in any case.
+    fork
+      begin
+        csr_read(PWR_STATUS, status);
+        $display("xstate: note PWR_STATUS reads %h with the rail off", status);
+        axi_read(15'h0100);
+      end
+      begin
+        repeat (OFF_WINDOW) @(posedge clk);
+        $display("xstate: note the register and AXI4 reads did not finish with the rail off");
+      end
+    join_any
+    disable fork;
     repeat (OFF_WINDOW) @(posedge clk);
 
     // results
