@@ -27,12 +27,13 @@ off, after ``por_n``, or written while a reset cut its write short)
 accepts any value until it is written again. A partial store to an
 unknown word leaves it unknown.
 
-Mostly the stimulus avoids free races instead. In the random runs a word
-with ``A[6:2] = {lane, tag}`` is touched by that lane and tag alone, so any
-two lane accesses to one word are ordered. DMA traffic stays in the top
-64 rows of bank 3 (doublewords 0xF00 to 0xFFF), which no lane or vector
-command touches in those runs. Vector commands are ordered against
-everything else and need no such care.
+Mostly the stimulus avoids free races instead. In the random runs, and
+for the workload run's lane stores, a word with ``A[6:2] = {lane, tag}`` is
+touched by that lane and tag alone, so any two lane accesses to one word
+are ordered. DMA traffic stays in the top 64 rows of bank 3 (doublewords
+0xF00 to 0xFFF), which no lane or vector command touches in those runs.
+Vector commands are ordered against everything else and need no such
+care.
 
 The checkers run in every cycle after the power-on reset has acted:
 

@@ -442,9 +442,13 @@ module yarrow_vmu_tb;
         request = new(lane, addr, 1'b0, '0, '0, tag);
       end
       SOURCE_MT_STORES: begin
-        // banks 1 to 3, clear of the DMA burst in bank 3 rows 0 to 127
+        // banks 1 to 3, clear of the DMA burst in bank 3 rows 0 to 127, on
+        // words of this lane and tag alone, since other lanes' and tags'
+        // stores to one word may land in either order
         addr = {2'($urandom_range(1, 3)), 8'($urandom()), 2'($urandom())};
         if (addr[11:10] == 2'd3) addr[9] = 1'b1;
+        addr[6:5] = 2'(lane);
+        addr[4:2] = tag;
         request = new(lane, addr, 1'b1, random_word(), 8'hff, tag);
       end
       default: begin
