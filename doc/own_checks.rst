@@ -1,0 +1,322 @@
+Project checks
+==============
+
+The sign-off command judges most of what the block must meet. The checks
+here cover the rest: scan shift through every chain, four-state
+simulation after reset and with VDD_VX off, the clamp structure, flat
+timing and skew across the hierarchy, clock-path slew, and the targets
+that the command measures at no level or judges against no limit
+(slice utilization, plain channels, SLVT share, the summed static drop
+and idle power). None of them repeats a check of the sign-off command.
+
+``make own-checks`` runs all of them and fails if any one fails, after
+running the rest. ``make own-checks-cases`` runs each check on its bad
+input under ``tests/cases`` and fails unless the check fails there, on the
+fault that the input holds. Each check prints one line per figure,
+beginning with its name and PASS or FAIL, and a check that can't run
+(a missing file, report or section, a crash, an undecided result) fails.
+
+Inputs
+------
+
+Every check reads the latest results of the layout through make
+variables, so that a run can be pointed at other files. As soon as the
+router writes ``final.v``, ``final.odb`` or ``final.spef`` for a level,
+those take over from the placed ``3_place.*`` files. The checks never
+start a layout run themselves.
+
+=============================== ===================================================== =====================================
+variable                        default                                               read by
+=============================== ===================================================== =====================================
+``OWN_NETLIST_vmu_slice``       ``build/vmu_slice/final.v``, else ``3_place.v``       scan, four-state, clamps, SLVT, flat
+``OWN_NETLIST_yarrow_vmu``      ``build/yarrow_vmu/final.v``, else ``3_place.v``      scan, four-state, clamps, SLVT, flat
+``OWN_ODB_vmu_slice``           ``build/vmu_slice/final.odb``, else ``3_place.odb``   utilization
+``OWN_ODB_yarrow_vmu``          ``build/yarrow_vmu/final.odb``, else ``3_place.odb``  channels
+``OWN_SPEF_LEVEL_ss``, ``_ff``  the sign-off run's ``parasitics/SS.spef`` (or         flat timing, slew, idle power
+                                ``FF.spef``), else ``build/LEVEL/final.spef``
+``OWN_SIGNOFF_REPORT_LEVEL``    ``build/signoff/LEVEL/report.json``                   summed drop
+=============================== ===================================================== =====================================
+
+ASAP7 has one set of extraction rules, so the flow's single SPEF serves
+both corners until the sign-off run has written its own.
+
+The simulations use the kit's cell models. The kit models the R flavour
+only, and the L and SL cells behave the same, so the make include writes
+copies of the model files under the other flavours' names into
+``build/own/cells`` at run time. The bank and staging SRAMs use the
+project's own models under ``sram/``.
+
+Scan shift
+----------
+
+``make own-scan`` traces every chain of each level in the netlist, from
+``scan_in[c]`` along SI and QN, through buffers, inverters and (at the
+top) the clamp, to ``scan_out[c]``. At the top a chain that enters a
+slice continues with that slice chain's length and inversion. This gives
+each chain's length and whether it inverts (every SDFH inverts, and so does
+every inverter on the way).
+
+The simulator then runs the netlist with ``test_mode`` and ``scan_en``
+high at the 10 ns shift clock, and shifts a random pattern into all
+chains at once for the longest chain's length plus 96 cycles
+(``tests/scan/scan_tb.sv``). The inputs are unknown before the pattern
+starts, so each chain's output stays unknown until its own first flop's
+value arrives.
+
+A chain passes when its first known bit comes out exactly its traced
+length after the pattern started, and every bit after that equals the
+input of that many cycles before, inverted where the chain inverts. At the
+top, ``vx_pwr_req`` must be high in every shift cycle.
+
+The bad input ``tests/cases/scan_stuck_flop.v`` is a slice of 8 chains of
+2 flops in which one flop of chain 5 has SE tied low. It traces like a
+good chain, and the check must fail on chain 5 alone.
+
+Four-state simulation
+---------------------
+
+``make own-xstate`` runs the top's netlist from an unknown start in the
+simulator's four states (``tests/xstate/xstate_tb.sv``). The bench drives
+every port as the interface specification says: ``clk`` at 1 ns,
+``lite_phase`` high in every other cycle, the three resets low for 20
+cycles and then released together, ``test_mode`` and ``scan_en`` low,
+idle lanes, command, AXI4 and register port, and a regulator that
+follows ``vx_pwr_req`` with the rail after 10 ns and ``vx_pwr_ack`` after
+20 ns. The slices are their netlists behind a model of the switched rail
+(``tests/xstate/vmu_slice_rail.sv``), which drives every slice output
+unknown while the rail is off, so also before the first wake. The lanes
+and the command source are on VDD_VX too, so their inputs are driven
+unknown once the rail drops.
+
+After reset, from the eighth cycle after the release, no control output
+may be unknown in 300 cycles. The control outputs are every valid and
+ready, ``axi_rlast``, ``csr_irq`` and ``vx_pwr_req``. After por_n the
+block wakes and starts by itself, so the window covers the wake and the
+start.
+
+The bench then writes 0 to PWR_CTRL, waits until the regulator has
+dropped the rail, reads PWR_STATUS and makes a one-beat AXI4 read. No
+output of the top, data and scan outputs included, may be unknown in any
+of the 300 cycles that follow.
+
+The bad input ``tests/cases/xstate_open_clamps.txt`` names the clamps of
+slice 0. ``scripts/own/open_clamps.py`` ties their enable high in a copy
+of the netlist, and the check must then fail with slice 0's vector load
+data unknown at the top's outputs.
+
+Clamp structure
+---------------
+
+``make own-clamp`` reads the top's netlist as a graph
+(``scripts/own/clamp_structure.py``). A clamp is an AND2 cell of a
+``vmu_clamp`` instance (``g_slice[N].u_clamp``, ``g_lane_clamp[N].u_clamp``
+or ``u_cmd_clamp``).
+
+============================ ===========================================================================
+rule                         pass when
+============================ ===========================================================================
+enable                       every clamp takes one input, through buffers at most, from the same source,
+                             which is a cell and not a port. The router may swap an AND's inputs, so the
+                             other input is the data input.
+slice outputs                every load of every output pin of the four slices is a clamp's data input.
+                             A buffer in between also fails, because it sits on VDD_AO with a floating
+                             input while VDD_VX is off.
+lane and command inputs      following each lane and command input bit through any logic, a clamp's data
+                             input is met before any register, macro, slice or output port
+============================ ===========================================================================
+
+The bad input ``tests/cases/clamp_bypass.v`` is a small top with a clamp
+enabled from a port, a buffer ahead of a slice output's clamp and a lane
+input that reaches a register directly. Each rule must fail once.
+
+Figures
+-------
+
+``make own-figures`` measures five targets.
+
+=================== ============================================ ==========================================
+figure              how                                          pass rule
+=================== ============================================ ==========================================
+slice utilization   cells, taps and macros over the core of the  54% within 3 points, the flow document's
+                    slice database, without fill and decap       tolerance for an outline fixed at synthesis
+plain channels      the arms are the gaps that both rows (or     every further gap between a slice and an
+                    both columns) of slices leave between them   arm at most 12 um
+SLVT share          cells by Vt suffix in both netlists, each    at most 32% in the slice, in the top and
+                    slice counted four times overall             overall
+summed static drop  the top's drop on each supply plus the       at most 3% of the supply at 1.25 times peak
+                    slice's on the supply that feeds it, from    (2.4% at peak)
+                    the sign-off runs' ``ir`` checks
+idle power          standard-cell power parked with the rail on  at most 15% of full load
+                    against full load, at TT
+=================== ============================================ ==========================================
+
+The slice's own nets map onto the top's supplies as VDD to VDD_VX and VSS
+to VSS. An early sign-off report has no drop analysis and fails the
+summed drop.
+
+For idle power the two activities come from the netlists in the
+simulator. The parked one is the four-state bench, parked with the rail on
+through PWR_CTRL, over 200 cycles once PWR_STATUS reads parked. The
+full-load one is the testbench's ``test=workload`` run, the peak workload
+of the plan, between 300 and 500 cycles after its ``workload_start_ns``
+(``tests/power/activity_window.sv``). The simulator dumps the nets of the
+top and of each slice, and ``scripts/own/vcd_pins.py`` names every cell
+pin on each net with that net's value codes, because the power analysis
+takes activity only from leaf pins. OpenROAD's ``read_vcd`` and
+``report_power`` then give the power of each activity on the flat top.
+Standard-cell power is the total less the macros and pads. The check also
+fails when the workload run reports an error inside its window.
+
+The bad inputs are ``tests/cases/slice_overfull.def``,
+``top_plain_channel.def`` (a slice 20 um off the vertical arm),
+``slvt_heavy.v``, the two drop reports ``ir_slice_report.json`` and
+``ir_top_report.json`` (3.4% on VDD_VX at 1.25 times peak), and the power
+reports ``power_parked.log`` and ``power_full.log`` (20%) with
+``power_bench.log``, whose error lies inside the window.
+
+Flat timing and skew
+--------------------
+
+``make own-flat`` links the top's netlist with the slice's netlist, keeps
+each slice copy as hierarchy, reads the top's SPEF and the slice's SPEF
+under each copy (``read_spef -path u_sliceN``), and reads the top's mode
+file with clocks propagated. It runs one session per mode (func, vx_off,
+shift) and corner (SS, FF) and reports setup and hold WNS, which must not
+be negative. A missing SPEF fails the check (``no SPEF for LEVEL``), and
+the slack of such a session is printed only as a hint.
+
+In func mode it also reports, per clock and corner, the spread of the
+late clock arrival over every flop of both levels, which must be at most
+100 ps. The SRAMs and clock gates are left out.
+
+In shift mode the constraints hold ``test_mode`` at 1, and OpenSTA then
+passes no clock through the ICG cells, so most registers would be
+untimed. The check leaves ``test_mode`` free in that mode, so every gated
+register keeps its clock, and paths through ``test_mode`` are timed as
+well.
+
+The mode files are read with the clock tree taken as built, so that the
+port budgets count from the registers' mean clock arrival, as they do in
+sign-off. Without that they count from the ideal clock, and the clock
+latency of about 500 ps then shows up as 400 ps of false setup and hold
+misses at the ports.
+
+The bad input ``tests/cases/flat_slice_clock_load.spef`` puts 50 pF on
+the slice's clock port net, and the latest clock arrival must then lie in
+a slice.
+
+Clock-path slew
+---------------
+
+No file under ``constraints/`` sets ``set_max_transition -clock_path``,
+so ``make own-slew`` passes with that note and measures nothing. Once a
+mode file sets such a limit, the check reads each level in each of its
+modes and corners (the top flat with its slices, the slice alone),
+catches every clock-path value that the mode's files set, and compares
+the worst of rise and fall slew at every clock pin (tree buffers and
+inverters, gates and the clock pins of registers and macros) with the
+smallest of them. The bad input ``tests/cases/clock_slew_limit.sdc``
+adds a limit of 5 ps to the slice's func mode, which every clock pin
+breaks.
+
+Results
+-------
+
+Two runs are recorded. Run ``own_checks_1`` read the placed top
+(``build/yarrow_vmu/3_place.*``) with the routed slice. Run
+``own_checks_2`` read a copy of the routed databases of both levels
+(``final.*`` of each), taken at one moment so that all checks saw the
+same files. Neither is a signed-off database, and the figures of run 1
+are placed figures, not final ones.
+
+==================================== =============================== ================================= ======
+figure                               run 1, placed top               run 2, routed top                 target
+==================================== =============================== ================================= ======
+scan, slice                          8 of 8 chains, 1,009 to 1,010   8 of 8 chains, 1,009 to 1,010     all
+                                     flops, pass                     flops, pass
+scan, top                            44 of 44 chains, 973 to 1,010   31 of 44 chains pass, 13 can't    all
+                                     flops, pass                     be traced, fail
+vx_pwr_req during shift              high in 1,106 of 1,106 cycles   high in 1,106 of 1,106 cycles     high
+unknown control outputs after reset  0 in 300 cycles, pass           0 in 300 cycles, pass             0
+unknown outputs with VDD_VX off      scan_out[33], [41], [42], fail  scan_out[33], [41], [42], fail    0
+clamps on the shared enable          1,080 of 1,080, pass            1,016 of 1,016, pass              all
+slice-output loads ahead of a clamp  61, fail                        110, fail                         0
+unclamped lane and command bits      147 of 642, fail                180 of 642, fail                  0
+slice utilization                    61.1% (routed slice), fail      60.5%, fail                       54%
+plain channels between slices        0.00 um, pass                   0.00 um, pass                     12 um
+SLVT slice, top, overall             0.7%, 3.8%, 1.6%, pass          0.8%, 9.4%, 3.8%, pass            32%
+summed static drop                   no sign-off report, fail        no sign-off report, fail          3%
+idle standard-cell power             not valid, see below            1.3% (0.83 against 64.2 mW), pass 15%
+flat setup and hold WNS              not run                         all modes and corners met, pass   0 ps
+clock skew across the hierarchy      not run                         51.3 ps SS, 30.7 ps FF, pass      100 ps
+clock-path slew                      no limit set, pass              no limit set, pass
+==================================== =============================== ================================= ======
+
+Flat timing of run 2, in ps, with the port budgets counted from the mean
+clock arrival:
+
+====== ====== ============ ===========
+mode   corner setup WNS    hold WNS
+====== ====== ============ ===========
+func   SS     12.0         31.4
+func   FF     201.7        10.1
+vx_off SS     17.9         36.2
+vx_off FF     205.0        12.9
+shift  SS     111.3        31.4
+shift  FF     377.7        10.1
+====== ====== ============ ===========
+
+The clock skew of ``lite_clk`` over its 53 flops was 2.2 ps at SS and
+2.1 ps at FF.
+
+Synthesis kept all 1,258 clamps, and the clamp check passes on the
+synthesized top. Repair in placement and routing then buffered slice
+outputs ahead of their clamps, remapped some clamps into AND2 and AND3
+cells named ``remap*`` together with the logic behind them, and removed
+others. The 13 chains that can't be traced in run 2 pass through such a
+remapped clamp. The clamp cells need to be kept through placement and
+routing.
+
+The unknown outputs with VDD_VX off are scan outputs whose chains end on
+DMA skid and crossbar payload flops, which no reset clears. Which chains
+these are changes with each placement, since the chains are stitched by
+location. Every functional output was known.
+
+In run 2 the flow's final SPEF of each level served both corners,
+because the sign-off run had written none. At full load the whole block
+drew 121 mW at TT, 56.8 mW of it in the macros by the simulated activity.
+
+The idle power of run 1 (18.4%) is not given as a result. Its full-load
+dump ended its window with ``$dumpoff`` while the simulation went on, so
+the power analysis spread the window's transitions over the whole rest of
+the run, 22.6 times too long. The check now ends each simulation with its
+window and fails if the full-load activity does not run ``clk`` at its
+period.
+
+Every bad input failed its check as it must, in one run of
+``make own-checks-cases``.
+
+Pending
+-------
+
+These rows stand in ``signoff/pending`` under keys without a colon, each
+with its figure and cause: ``own_clamp_structure``, ``own_scan_shift``,
+``own_xstate_vx_off``, ``own_slice_utilization`` and ``own_ir_sum``. A
+row is removed once its check passes.
+
+Limits of these checks
+----------------------
+
+- The SLVT share counts cells by the suffix of their names, so a macro or
+  a slice is not counted at all.
+- The clamp check judges structure only. It can't tell whether a repair
+  cell that replaced a clamp still clamps, so it fails on any such cell.
+- Idle power rests on 200 cycles of each activity at TT, and the parked
+  activity is the four-state bench's, not the testbench's. The
+  testbench's workload run reports an error in the simulator about 4,000
+  cycles after the window, both on the netlist and on the RTL. Its
+  Verilator run did not report it.
+- The skew figure is the spread of the late arrival only, and leaves the
+  SRAM clock pins out.
+- Flat timing uses one SPEF for both corners until the sign-off run has
+  written its own.
