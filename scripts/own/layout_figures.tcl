@@ -3,6 +3,7 @@
 set level $env(LEVEL)
 set layout $env(OWN_LAYOUT)
 set platform $env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
 
 if {![file exists $layout]} {
   puts "figures: FAIL $level no layout $layout"

@@ -4,6 +4,7 @@
 # views are loaded, and at the top the link keeps each slice copy as
 # hierarchy, which read_spef -path needs.
 set platform $env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
 set lib_corner [string toupper $corner]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
