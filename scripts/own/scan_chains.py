@@ -60,7 +60,6 @@ def trace(graph, chain_count, slice_chains=None):
         start = graph.find("scan_in[%d]" % chain)
         length = 0
         parity = 0
-        slices = []
         net = start
         fault = None
         while True:
@@ -85,7 +84,6 @@ def trace(graph, chain_count, slice_chains=None):
                     break
                 length += slice_chains[index][0]
                 parity ^= slice_chains[index][1]
-                slices.append("%s.%d" % (name, index))
                 net = graph.net_of(name, "scan_out[%d]" % index)
             if net is None:
                 fault = "open after %d flops" % length
@@ -93,7 +91,7 @@ def trace(graph, chain_count, slice_chains=None):
             if length > 100000:
                 fault = "loops"
                 break
-        chains.append((length, parity, fault, slices))
+        chains.append((length, parity, fault))
     return chains
 
 
@@ -126,13 +124,13 @@ def prepare(args):
     os.makedirs(args.out, exist_ok=True)
     faults = 0
     with open(os.path.join(args.out, "chains.txt"), "w") as handle:
-        for index, (length, parity, fault, slices) in enumerate(chains):
+        for index, (length, parity, fault) in enumerate(chains):
             handle.write("%d %d %d %s\n" % (index, length, parity, fault or "-"))
             if fault:
                 print("scan: FAIL %s chain %d can't be traced: %s" % (args.level, index, fault))
                 faults += 1
 
-    longest = max(length for length, _, fault, _ in chains)
+    longest = max(length for length, _, _ in chains)
     cycles = longest + PATTERN_CYCLES
     generator = random.Random(args.seed)
     with open(os.path.join(args.out, "stimulus.hex"), "w") as handle:
