@@ -465,14 +465,18 @@ module yarrow_vmu_tb;
     vector_command command;
     int rows;
     bit [9:0] first;
+    bit store;
+    bit [3:0] mask;
     if (command_source == COMMANDS_BANK0_LOADS) begin
       command = new(1'b0, 10'd0, 10'd255, 4'hF);
       return command;
     end
     rows = ($urandom_range(0, 3) == 0) ? $urandom_range(17, 96) : $urandom_range(1, 16);
     first = 10'($urandom_range(0, 10'h3BF - rows + 1));
-    // a comparison, not 1'($urandom()), which Verilator hands to new() unreduced
-    command = new($urandom_range(0, 1) == 1, first, 10'(rows - 1), 4'($urandom()));
+    // drawn apart, as Verilator gets casts of $urandom() wrong among the arguments of new()
+    store = 1'($urandom());
+    mask = 4'($urandom());
+    command = new(store, first, 10'(rows - 1), mask);
     if ($urandom_range(0, 4) != 0) command.mask = 4'hF;
     if (command.store) begin
       for (int i = 0; i < 4 * rows; i++) command.data.push_back(random_word());
