@@ -578,7 +578,7 @@ module yarrow_vmu_tb;
     if (dropped) return;
     last_command_edge = cycle;
     first_vld_edge = -1;
-    if (command.mask != 0) count_rows += command.rows();
+    count_rows += command.rows();
     if (command.store) begin
       model.vector_store(command);
       for (int r = 0; r < command.rows(); r++) begin
