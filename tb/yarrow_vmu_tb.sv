@@ -138,8 +138,8 @@ module yarrow_vmu_tb;
 
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [39:0] scan_in = '0;
-  wire [39:0] scan_out;
+  logic [43:0] scan_in = '0;
+  wire [43:0] scan_out;
 
   yarrow_vmu dut (
     .clk(clk),
