@@ -230,6 +230,7 @@ package vmu_model;
     bit [1:0] resp;
     bit completed;
     bit done;
+    int epoch;  // the register port's reset count when the access was asked for
   endclass
 
   class vmu_model;

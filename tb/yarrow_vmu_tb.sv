@@ -1092,10 +1092,8 @@ module yarrow_vmu_tb;
   // ---------------------------------------------------------------------
   // register port master
 
-  task automatic serve_csr_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed);
-    int epoch;
+  task automatic serve_csr_write(int epoch, bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed);
     int waited;
-    epoch = lite_epoch;
     completed = 1'b0;
     resp = 2'd3;
     lite_edge_wait();
@@ -1133,10 +1131,8 @@ module yarrow_vmu_tb;
     if (waited >= 400) fail($sformatf("register write to %02h got no answer", addr));
   endtask
 
-  task automatic serve_csr_read(bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed);
-    int epoch;
+  task automatic serve_csr_read(int epoch, bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed);
     int waited;
-    epoch = lite_epoch;
     completed = 1'b0;
     resp = 2'd3;
     data = '0;
@@ -1171,7 +1167,10 @@ module yarrow_vmu_tb;
     if (waited >= 400) fail($sformatf("register read of %02h got no answer", addr));
   endtask
 
-  // one process serves the register port for every caller
+  // One process serves the register port for every caller. An access is
+  // ended by a register port reset that lands after its caller asked for it,
+  // even while it still waits in the queue: which of this process and the
+  // caller runs first on a shared falling edge is the simulator's choice.
   register_access csr_queue[$];
 
   initial begin
@@ -1179,8 +1178,8 @@ module yarrow_vmu_tb;
       register_access access;
       while (csr_queue.size() == 0) @(negedge clk);
       access = csr_queue[0];
-      if (access.write) serve_csr_write(access.addr, access.data, access.strb, access.resp, access.completed);
-      else serve_csr_read(access.addr, access.rdata, access.resp, access.completed);
+      if (access.write) serve_csr_write(access.epoch, access.addr, access.data, access.strb, access.resp, access.completed);
+      else serve_csr_read(access.epoch, access.addr, access.rdata, access.resp, access.completed);
       access.done = 1'b1;
       void'(csr_queue.pop_front());
     end
@@ -1190,6 +1189,7 @@ module yarrow_vmu_tb;
     register_access access;
     access = new();
     access.write = 1'b1;
+    access.epoch = lite_epoch;
     access.addr = addr;
     access.data = data;
     access.strb = strb;
@@ -1203,6 +1203,7 @@ module yarrow_vmu_tb;
     register_access access;
     access = new();
     access.write = 1'b0;
+    access.epoch = lite_epoch;
     access.addr = addr;
     csr_queue.push_back(access);
     while (!access.done) @(negedge clk);
