@@ -144,6 +144,18 @@ def prepare(args):
     return 1 if faults else 0
 
 
+def shift_seen(samples, stimulus, index):
+    """For a chain that the netlist can't confirm, the length at which the simulation gives the pattern back."""
+    known = [cycle for cycle in sorted(samples) if index < len(samples[cycle]) and samples[cycle][index] in "01"]
+    if not known:
+        return ", and its output stays unknown"
+    length = known[0]
+    for parity in (0, 1):
+        if all(int(samples[cycle][index]) == ((stimulus[cycle - length] >> index) & 1) ^ parity for cycle in known):
+            return ", though the simulation gives the pattern back after %d cycles%s" % (length, ", inverted" if parity else "")
+    return ", and the simulation does not give the pattern back"
+
+
 def judge(args):
     chains = []
     with open(os.path.join(args.out, "chains.txt")) as handle:
@@ -174,7 +186,7 @@ def judge(args):
 
     for index, (length, parity, fault) in enumerate(chains):
         if fault != "-":
-            print("scan: FAIL %s chain %d not traced (%s)" % (args.level, index, fault))
+            print("scan: FAIL %s chain %d not traced (%s)%s" % (args.level, index, fault, shift_seen(samples, stimulus, index)))
             failures += 1
             continue
         wrong = []
