@@ -66,7 +66,9 @@ value arrives.
 A chain passes when its first known bit comes out exactly its traced
 length after the pattern started, and every bit after that equals the
 input of that many cycles before, inverted where the chain inverts. At the
-top, ``vx_pwr_req`` must be high in every shift cycle.
+top, ``vx_pwr_req`` must be high in every shift cycle. A chain that can't
+be traced fails, and the check then says after how many cycles the
+simulation gave its pattern back, if it did.
 
 The bad input ``tests/cases/scan_stuck_flop.v`` is a slice of 8 chains of
 2 flops in which one flop of chain 5 has SE tied low. It traces like a
@@ -274,8 +276,10 @@ synthesized top. Repair in placement and routing then buffered slice
 outputs ahead of their clamps, remapped some clamps into AND2 and AND3
 cells named ``remap*`` together with the logic behind them, and removed
 others. The 13 chains that can't be traced in run 2 pass through such a
-remapped clamp. The clamp cells need to be kept through placement and
-routing.
+remapped clamp. In the simulation they still give the pattern back after
+their slice chain's length (1,009 or 1,010 cycles), inverted, but the
+netlist no longer confirms that length. The clamp cells need to be kept
+through placement and routing.
 
 The unknown outputs with VDD_VX off are scan outputs whose chains end on
 DMA skid and crossbar payload flops, which no reset clears. Which chains
