@@ -277,7 +277,8 @@ outputs ahead of their clamps, remapped some clamps into AND2 and AND3
 cells named ``remap*`` together with the logic behind them, and removed
 others. The 13 chains that can't be traced in run 2 pass through such a
 remapped clamp. In the simulation they still give the pattern back after
-their slice chain's length (1,009 or 1,010 cycles), inverted, but the
+their slice chain's length (1,009 or 1,010 cycles), inverted where that
+length is odd, but the
 netlist no longer confirms that length. The clamp cells need to be kept
 through placement and routing.
 
