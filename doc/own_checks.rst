@@ -278,9 +278,8 @@ cells named ``remap*`` together with the logic behind them, and removed
 others. The 13 chains that can't be traced in run 2 pass through such a
 remapped clamp. In the simulation they still give the pattern back after
 their slice chain's length (1,009 or 1,010 cycles), inverted where that
-length is odd, but the
-netlist no longer confirms that length. The clamp cells need to be kept
-through placement and routing.
+length is odd, but the netlist no longer confirms that length. The clamp
+cells need to be kept through placement and routing.
 
 The unknown outputs with VDD_VX off are scan outputs whose chains end on
 DMA skid and crossbar payload flops, which no reset clears. Which chains
