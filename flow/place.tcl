@@ -20,6 +20,32 @@ set port_buffers [get_cells -quiet {input* output*}]
 set_dont_touch $port_buffers
 puts "place: $level has [llength $port_buffers] port buffers"
 
+# clamps
+# Repair would remap the clamp cells and buffer the slice outputs ahead of
+# them, which puts always-on logic on a switched net. The clamps and the
+# nets from the blocks' outputs are kept as they are from here on, after
+# the port buffers, which would otherwise not be put in front of a clamp.
+set block [ord::get_db_block]
+set kept_cells 0
+set kept_nets 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp $clamp_cell_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_cells
+  }
+  if {[$master isBlock] && [lsearch -exact $macro_masters [$master getName]] < 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+        incr kept_nets
+      }
+    }
+  }
+}
+puts "place: $level keeps $kept_cells clamp cells and $kept_nets block output nets"
+
+
 # timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
 

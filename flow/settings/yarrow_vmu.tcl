@@ -69,6 +69,8 @@ set scan_enable_fanout 24
 # placement
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
+# Names in the database keep the netlist's escapes, as in g_bit\[3\].
+set clamp_cell_names {clamp\.g_bit\\?\[[0-9]+\\?\]\.u_and$}
 set setup_margin 0
 
 # clock tree
