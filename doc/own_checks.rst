@@ -167,14 +167,16 @@ pin on each net with that net's value codes, because the power analysis
 takes activity only from leaf pins. OpenROAD's ``read_vcd`` and
 ``report_power`` then give the power of each activity on the flat top.
 Standard-cell power is the total less the macros and pads. The check also
-fails when the workload run reports an error inside its window.
+fails when the workload run reports an error inside its window, and when
+the full-load activity does not run ``clk`` at its period.
 
 The bad inputs are ``tests/cases/slice_overfull.def``,
 ``top_plain_channel.def`` (a slice 20 um off the vertical arm),
 ``slvt_heavy.v``, the two drop reports ``ir_slice_report.json`` and
 ``ir_top_report.json`` (3.4% on VDD_VX at 1.25 times peak), and the power
-reports ``power_parked.log`` and ``power_full.log`` (20%) with
-``power_bench.log``, whose error lies inside the window.
+reports ``power_parked.log`` and ``power_full.log`` (20%, with a clock 22
+times too slow) with ``power_bench.log``, whose error lies inside the
+window.
 
 Flat timing and skew
 --------------------
