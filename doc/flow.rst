@@ -26,8 +26,18 @@ floorplan ``flow/floorplan_LEVEL.tcl``                        ``2_1_floorplan.od
 grid      ``flow/pdn_LEVEL.tcl``                              ``2_2_pdn.odb``                        pdn
 scan      ``flow/scan_swap.tcl``                              ``2_3_scan.odb``                       scan
 placement ``flow/place.tcl`` and ``flow/scan_stitch.tcl``     ``3_place.odb``, ``.def`` and ``.v``   place
-abstract  ``flow/abstract.tcl`` (slice only)                  ``vmu_slice.lef`` and three ``.lib``   abstract
+clock     ``flow/cts.tcl``                                    ``4_cts.odb``                          cts
+routing   ``flow/route.tcl``                                  ``5_1_global_route.odb``,              route
+                                                              ``5_2_route.odb``
+ECO       ``flow/eco.tcl``                                    ``5_3_eco.odb``                        eco
+final     ``flow/final.tcl``                                  ``final.odb``, ``.def``, ``.v``,       final
+                                                              ``.spef``
+GDS       ``flow/merge_gds.py``                               ``final.gds``                          gds
+abstract  ``flow/abstract.tcl`` (slice only)                  ``vmu_slice.lef``, three ``.lib`` and  abstract
+                                                              three ``.insertion``
 ========= =================================================== ====================================== ==========
+
+Each target takes a level as a suffix too (``make route-vmu_slice``).
 
 Synthesis reads the SS Liberty of the R, L and SL flavours and keeps every
 register by name and polarity, so that the placed netlist can be proved
@@ -54,9 +64,52 @@ timing-driven placement, ``repair_design``, setup repair and detailed
 placement, and reports setup and hold at SS with the flow SDC (5% derates,
 30 ps setup uncertainty, ideal clocks).
 
-The abstract stage writes the slice's LEF and one timing view per corner,
-each in a session of its own, from ``constraints/vmu_slice_abstract.sdc``,
-which has no ``set_driving_cell``.
+Placement also puts a BUFx4 on every port once the chains are stitched,
+because sign-off wants a buffer between each switching port and the
+logic. The port buffers are kept by dont_touch, since setup repair would
+take some of them out again.
+
+From the clock tree on, every stage loads the SS and FF views together,
+so that repair sees setup at SS and hold at FF in one session.
+
+The clock tree stage builds the tree with the clock wires valued as M5,
+which they are routed on, and a slew aim of 50 ps at SS on the whole
+clock path, so that the clock pins stay under the kit's 60 ps at
+typical. The SRAM clock pins are taken off before the tree is built,
+because the tree builder would give them a tree of their own that clocks
+them well ahead of the registers. Afterwards each is hung, through a BUFx8
+at its pin, on a net of the tree below its old clock driver, so that it
+keeps its clock gate. In the slice that is the nearest leaf that reaches
+registers. In the top it is the net whose arrival comes nearest the
+registers' mean, within 60 um, because the staging SRAMs take inputs
+straight from the AXI4 ports, whose budgets count from that mean. The
+stage then sets ``clock_tree_built``, reads the SDC again, so that the
+port budgets follow the tree, and repairs setup and hold with a hold
+margin of 10 ps in the slice and 5 ps in the top.
+
+Routing uses M2 to M6 in the slice and M2 to M7 in the top, with M1 for
+pin access. Global routing is followed by repair on the routed estimates,
+an incremental global route and detailed routing. The ECO stage extracts
+the routed wires, repairs the last setup, hold and limit misses on them,
+and routes the changed nets again. The final stage fills the rows with
+plain fillers (decap cells put in after routing can break spacing to the
+wires beside them), writes the database, the DEF, the netlist and the
+SPEF, and reports timing on extracted wires. The GDS is merged with
+KLayout from the final DEF with the platform's layer map. Every cell stays
+an instance of the kit's own layout, the fakeram and fakeregfile cells
+stay empty, and the top takes the slice from the slice's own GDS.
+
+The abstract stage writes the slice's LEF and one timing view per corner
+from the routed slice, each in a session of its own, from
+``constraints/vmu_slice_abstract.sdc``, which has no
+``set_driving_cell``. Beside each view it writes the mean clock arrival
+at the slice's registers (``vmu_slice_CORNER.insertion``), which the top's
+tree balances against.
+
+In the top, ``test_mode`` is held at 0 from the clock tree on. The flow
+SDC leaves it free so that placement repairs the shift paths, but it is
+constant in every sign-off mode, and its own paths to the outputs would
+only cost buffers.
 
 Slice floorplan
 ---------------
@@ -95,17 +148,26 @@ counts and the layers' track pitches:
 
 - The north edge carries the lane and command ports (1,191 pins) and the
   south edge the rest (556 pins), all within the vertical arm. On every M5
-  (48 nm) and M7 (64 nm) track that is 36.5 pins a um, so the north pins
-  need 32.7 um.
+  (48 nm) and M7 (64 nm) track that would be 36.5 pins a um and 32.7 um
+  for the north pins. A pin on every track left 199 router markers at the
+  edges (``top_route_2``), so the pins keep a free track between them. The
+  spine's M5 straps run out to the edges, and a pin beside a strap's end
+  broke its end-of-line rules (``top_route_3``), so pins also stay 0.1 um
+  clear of each strap pair, a tenth of the edge. With 2% more for the
+  slots that the pin placer leaves at a span's ends, the north pins need
+  74.5 um.
 - All 1,747 north and south signals run along the vertical arm on M3, M5
   and M7 (64.2 tracks a um). With half of the tracks usable for these
-  routes the arm needs 54.4 um, which sets it at 54.43 um.
+  routes the arm needs 54.4 um, so the pins set it at 74.52 um.
 - Each slice has 339 signal pins. The 678 of one side run along the
   horizontal arm on M4 and M6 (36.5 tracks a um), half usable, which needs
   37.3 um.
 
-With slices of 118.4 x 118.5 um this gives a die of 291.2 x 274.3 um in
-run ``top_place_2``. The two staging SRAMs (8.36 x 33.6 um) stand upright
+With slices of 118.4 x 118.5 um this gives a die of 311.3 x 274.3 um in
+run ``top_route_4``. The slice pins lie on M5 tracks, so a copy mirrored
+about the vertical axis would have them half a track off the top's
+tracks, where the router finds no access (``top_route_1``). Those copies
+move toward the arm by 0.024 um. The two staging SRAMs (8.36 x 33.6 um) stand upright
 at the south end of the vertical arm, 20.25 um above the die edge, one
 against each side (MY on the left, R0 on the right), so their pin edges
 face the DMA logic between them.
@@ -127,10 +189,16 @@ every 5.4 um and on M7 (0.544 um) every 10.8 um. Over each slice the M7
 straps carry VDD_VX and VSS down to the slice's M6 pins. These straps use
 about 10% of the M7 tracks, which are the only top routing over a slice,
 so they are not denser than the drop needs. M8 and M9 straps of 1.6 um
-carry all three nets, each net every 16.67 um, so every bump on the 50 um
-pitch lands on a strap of its net: VDD_VX bumps over the slices and VDD_AO
-bumps over the spine. Vias between M6 and M7 use a cut pitch of 0.078 um
-and between M8 and M9 of 0.114 um, which the kit's spacing rules need.
+carry all three nets in groups every 16.67 um. Vias between M6 and M7 use
+a cut pitch of 0.078 um and between M8 and M9 of 0.114 um, which the
+kit's spacing rules need.
+
+The grid stage also lays out the bumps and prints them. They stand on a
+50 um grid centred on the crossing of the arms (155.6, 137.2 um in
+``top_route_4``), VDD_AO or VSS over the spine and VDD_VX or VSS over the
+slices, in a checkerboard. Each is moved onto the nearest M9 strap of its
+net, at most 3.7 um away. The 35 places (5 VDD_AO, 12 VDD_VX, 18 VSS) are
+the supplies' sources in ``signoff/yarrow_vmu.toml``.
 
 ``make ir-estimate`` gives a first figure for the slice. On the database
 of ``slice_place_1``, with inputs toggling at 0.2 of the clock and no

@@ -1,10 +1,14 @@
 Runs
 ====
 
-Each run that decided something, with its record. Timing is setup and hold
-at SS on placed wires with ideal clocks, in ps. Overflow is the global
-placer's final density overflow. No run has reached routing, so the DRC
-count is not available.
+Each run that decided something, with its record. Timing is in ps: setup
+WNS and TNS at SS and the worst hold over SS and FF. The placed runs give
+them on placed wires with ideal clocks, the routed runs on the flow's own
+extraction, and a run that reached sign-off on the sign-off command's.
+Overflow is the global placer's final density overflow for placed runs
+and the global router's overflow beyond real capacity for routed runs.
+DRC is the router's marker count, and for a run that reached sign-off
+the sign-off DRC result as well.
 
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 run              level      stage     WNS     TNS   hold   overflow DRC   cell area (um2)     record
@@ -13,4 +17,14 @@ trial synthesis  both       synthesis                                     see re
 slice_place_1    vmu_slice  placement 51.1    0.0   -7.2   0.099    n/a   4,665               ``slice_place_1.rst``
 top_place_1      yarrow_vmu placement 13.6    0.0   -6.0   0.100    n/a   8,611               ``top_place_1.rst``
 top_place_2      yarrow_vmu placement 18.4    0.0   -4.2   0.098    n/a   8,208               ``top_place_2.rst``
+slice_route_1    vmu_slice  timing    28.9    0.0   10.2   0        0     5,352               ``slice_route_1.rst``
+slice_route_2    vmu_slice  sign-off  64.6    0.0   9.8    0        0     5,312               ``slice_route_2.rst``
+top_route_1      yarrow_vmu routing   -154.0  -3467 7.0    0        n/a   9,470               ``top_route_1.rst``
+top_route_2      yarrow_vmu routing   -59.1   -545  9.0    0        199   9,453               ``top_route_2.rst``
+top_route_3      yarrow_vmu routing   2.9     0.0   8.8    0        77    9,093               ``top_route_3.rst``
+top_route_4      yarrow_vmu routing   14.3    0.0   11.7   0        0     9,541               ``top_route_4.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
+
+``slice_route_1`` reached the sign-off command's timing group only, and
+``top_route_1`` stopped at detailed routing, so its timing is the clock
+tree stage's. The sign-off run of ``top_route_4`` is in its record.
