@@ -19,6 +19,9 @@ def drops(path, level):
     except (OSError, ValueError) as error:
         print("ir: FAIL %s no readable sign-off report %s (%s)" % (level, path, error))
         return None
+    if report.get("name") != level:
+        print("ir: FAIL %s %s is the report of %s" % (level, path, report.get("name")))
+        return None
     if report.get("early"):
         print("ir: FAIL %s %s comes from an early run, which has no drop analysis" % (level, path))
         return None
