@@ -288,6 +288,10 @@ DMA skid and crossbar payload flops, which no reset clears. Which chains
 these are changes with each placement, since the chains are stitched by
 location. Every functional output was known.
 
+After run 2 the slice's sign-off run gave a static drop of 0.142% on
+VDD and on VSS, which the summed drop will add to the top's once the top
+has a sign-off report.
+
 In run 2 the flow's final SPEF of each level served both corners,
 because the sign-off run had written none. At full load the whole block
 drew 121 mW at TT, 56.8 mW of it in the macros by the simulated activity.
