@@ -15,5 +15,10 @@ set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
+# Each scan output leaves through an AND gate on test_mode, so that it is 0
+# outside test. test_mode is static in every mode, and sign-off holds it by
+# case analysis, so the flow leaves that gate's enable path untimed.
+set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
+
 set sram_cells fakeram_256x64
 source $here/vmu_derates.sdc

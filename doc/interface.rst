@@ -366,7 +366,8 @@ high. ``scan_en`` selects shift. The 44 scan chains run from
 ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 31 pass through the slices
 (eight a slice, chain ``8s + k`` in slice s), chains 32 to 43 cover the
 top. A chain inverts when it holds an odd number of flops, and its length
-is given in the implementation records.
+is given in the implementation records. Every ``scan_out`` bit is 0 while ``test_mode`` is
+low.
 
 Performance
 -----------

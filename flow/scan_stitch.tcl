@@ -119,7 +119,15 @@ for {set c 0} {$c < $scan_chains} {incr c} {
       odb::dbNet_destroy $old_net
     }
   }
-  $out_port connect $previous
+  # Outside test mode the port is held at 0 through an AND gate on
+  # test_mode, since the last flop of a chain may have no reset and would
+  # otherwise show an unknown value at the port while VDD_VX is off.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_cell] "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+  set gated [odb::dbNet_create $block "scan_chain_${index}_out"]
+  [$gate findITerm Y] connect $gated
+  $out_port connect $gated
 
   set length [llength $chain]
   set longest [expr {max($longest, $length)}]

@@ -230,7 +230,11 @@ proc next_link {net} {
         if {$pin eq "SI"} {
           return [list flop $inst]
         }
-        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set through [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
+        if {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+          set through 1
+        }
+        if {$through && [$iterm isInputSignal]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [$out getNet]

@@ -64,6 +64,7 @@ set scan_port_out scan_out
 set scan_exclude {}
 set scan_no_chain_end {*.stage1}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_out_gate_cell AND2x2_ASAP7_75t_R
 set scan_enable_fanout 24
 
 # placement

@@ -20,7 +20,7 @@ def pass_through(master, instance):
         return 0
     if re.match(r"^(INV|CKINV)", cell):
         return 1
-    if cell.startswith("AND2") and ".u_clamp." in instance:
+    if cell.startswith("AND2") and (".u_clamp." in instance or instance.startswith("scan_out_gate_")):
         return 0
     return None
 
