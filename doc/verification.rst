@@ -100,7 +100,10 @@ run                              what it does and checks
                                  wraps at 32 KB, random strobes and a beat with no strobe, a
                                  write and a read waiting together, DMA beside a vector load and
                                  a vector store, a one-beat write beside a stream (at most 80
-                                 cycles), DMA racing a vector access to the same words,
+                                 cycles), a 32-beat read whose first word in every slice waits
+                                 for an older lane store (which writes the bytes already held)
+                                 so that every slice answers late and then all at once, DMA
+                                 racing a vector access to the same words,
                                  unsupported burst types and sizes (SLVERR, zero data, nothing
                                  written), the DMA error interrupt through IRQ_ENABLE,
                                  IRQ_STATUS and ``csr_irq``, a park requested during a burst and
@@ -151,8 +154,12 @@ row.
 outcome                                         case
 =============================================== ====================================================
 microthread store, then vector load             races with full and partial stores, offsets;
-                                                store held in the crossbar behind three lanes
-vector load, then microthread store             races, offsets
+                                                store held in the crossbar behind three lanes;
+                                                partial stores still queued when the load's rows
+                                                arrive, every pairing of stream and queue slots
+vector load, then microthread store             races, offsets; full store of another tag waiting
+                                                in its queue for a held row, every pairing of
+                                                slots
 microthread store, then vector store            races with full and partial stores, offsets
 vector store, then microthread store            younger store in a long vector store's later rows,
                                                 full and partial
@@ -162,8 +169,11 @@ same lane, tag and slice in order               every run: responses scored per 
                                                 same tag from two slices
 other microthread pairs free                    lane requests on one edge (three stores, one load)
 partial store atomic                            races with partial stores against vector loads and
-                                                stores; random runs
-DMA against other accesses free                 DMA racing a vector load and a vector store
+                                                stores; partial stores in every slot of every tag
+                                                queue, every byte; random runs
+DMA against other accesses free                 DMA racing a vector load and a vector store; a
+                                                read burst behind older lane stores that write
+                                                the bytes already held
 two DMA accesses in acceptance order            write then read of the same bursts in the DMA run
 =============================================== ====================================================
 
@@ -173,6 +183,20 @@ vector commands accepted back to back while stores still wait for
 credits, loads shaped so that all four slices answer one lane in the same
 cycle, and a lane load to the stream's bank behind a 256-row stream, which
 must be answered within 64 cycles and before the stream ends.
+
+Two cases reach every slot of the slices' queues and skid. In the first,
+each lane sends QUEUE_DEPTH partial stores of every tag, each tag to
+another slice, so that every slot of every tag queue in every slice holds
+a partial store in turn, twice with complementary byte enables, and a
+vector load reads them back. In the
+second, in every slice eight partial stores of one tag wait behind
+partial stores of three other tags to the same bank, a 25-row vector load
+whose first eight rows are their words arrives while they are queued, and
+a full store of a fifth tag to the eighth word follows the load. The load
+must return the partial stores' bytes and not the full store's. Each of
+64 rounds moves the stream one skid slot on, and a load of each tag every
+eighth round moves the queues, so every pairing of skid slot and queue
+slot is met for both tags.
 
 Design review findings
 ----------------------
@@ -213,6 +237,9 @@ Limits of the bench
   the 400 cycles before it, so data kept across the reset is checked only
   for the other words.
 * DMA and lane accesses never meet on one word in the random runs.
+* Beyond the latency and throughput figures and the bounds named above,
+  the bench checks no timing, so a change that only costs cycles (a queue
+  head that loses a cycle, DMA read requests sent later) passes.
 * Verilator has two states, so the unknown-output check only bites in
   the simulator, which runs four states. Data outputs are held to known
   values only while their valid is high, and every output while the rail

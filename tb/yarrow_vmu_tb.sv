@@ -1722,6 +1722,68 @@ module yarrow_vmu_tb;
     wait_quiet();
   endtask
 
+  // Each lane sends QUEUE_DEPTH partial stores of every tag, each tag to
+  // another slice, so that every slot of every tag queue in every slice
+  // holds a partial store in turn, then a vector load reads their words.
+  // The second pass sets the bytes that the first left clear.
+  task automatic ordering_partial_every_slot();
+    bit [7:0] enables[8][QUEUE_DEPTH][4];
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < 8; t++) begin
+        for (int k = 0; k < QUEUE_DEPTH; k++) begin
+          for (int l = 0; l < 4; l++) begin
+            if (pass == 0) enables[t][k][l] = 8'($urandom_range(1, 254));
+            else enables[t][k][l] = ~enables[t][k][l];
+            void'(mt_store(l, {10'(512 + 8 * t + k % 8 + 64 * (k / 8)), 2'((l + t) % 4)}, random_word(), enables[t][k][l], 3'(t)));
+          end
+        end
+      end
+      wait_quiet();
+      void'(vector_load(512, 64 * ((QUEUE_DEPTH + 7) / 8)));
+      wait_quiet();
+    end
+  endtask
+
+  // In every slice eight partial stores of one tag, behind partial stores
+  // of three other tags to the same bank, are still queued when a vector
+  // load whose first eight rows are their words arrives, so those rows wait
+  // for older stores. A full store of a fifth tag to the eighth word follows
+  // the load and must wait for it. The load takes 25 rows, so the stream
+  // moves one slot on each round, the queues of the two tags move eight
+  // and one slots on, and every eighth round a load of each tag moves its
+  // queues one more, so every pairing of stream and queue slots is met for
+  // both tags in 64 rounds.
+  task automatic ordering_stream_waits();
+    for (int round = 0; round < 64; round++) begin
+      int base;
+      vector_command command;
+      lane_request last[4];
+      base = 256 + 32 * (round % 8);
+      if (round % 8 == 7) begin
+        for (int l = 0; l < 4; l++) begin
+          void'(mt_load(l, {10'(base + 28), 2'(l)}, 3'((l + 7) % 8)));
+          void'(mt_load(l, {10'(base + 29), 2'(l)}, 3'((l + 6) % 8)));
+        end
+        wait_quiet();
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < 4; l++) begin
+          for (int f = 0; f < 3; f++)
+            void'(mt_store(l, {10'(base + 25 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'((l + 1 + f) % 8)));
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < 4; l++)
+          last[l] = mt_store(l, {10'(base + i), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'((l + 7) % 8));
+      end
+      for (int l = 0; l < 4; l++) wait_accepted_request(last[l]);
+      command = vector_load(base, 25);
+      wait_accepted_command(command);
+      for (int l = 0; l < 4; l++) void'(mt_store(l, {10'(base + 7), 2'(l)}, random_word(), 8'hFF, 3'((l + 6) % 8)));
+      wait_quiet();
+    end
+  endtask
+
   task automatic run_ordering();
     fill_scratchpad();
     note("ordering: lane access against vector command at every offset");
@@ -1740,6 +1802,10 @@ module yarrow_vmu_tb;
     ordering_same_edge();
     note("ordering: lane access behind a long stream");
     ordering_starvation();
+    note("ordering: partial stores in every queue slot");
+    ordering_partial_every_slot();
+    note("ordering: stream accesses waiting for older stores at every slot");
+    ordering_stream_waits();
     check_scratchpad();
   endtask
 
@@ -1894,6 +1960,37 @@ module yarrow_vmu_tb;
     wait_quiet();
   endtask
 
+  // A read burst whose first word in every slice has an older partial lane
+  // store, the last of eight of its tag and behind partial stores of three
+  // other tags to the same bank, so that every slice answers late and then
+  // all at once. The store writes the bytes the word already holds, so
+  // either order gives the same data.
+  task automatic dma_slow_answers();
+    for (int round = 0; round < 4; round++) begin
+      int row;
+      lane_request blocker[4];
+      axi_burst burst;
+      row = 640 + 32 * round;
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < 4; l++) begin
+          for (int f = 0; f < 4; f++) begin
+            if (f == 3 && i == 7) begin
+              word_values held;
+              held = model.read({row, 2'(l)});
+              blocker[l] = mt_store(l, {10'(row), 2'(l)}, held.any ? '0 : held.values[0], held.any ? 8'h00 : 8'h0F, 3'd3);
+            end else begin
+              void'(mt_store(l, {10'(row + 20 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'(f)));
+            end
+          end
+        end
+      end
+      for (int l = 0; l < 4; l++) wait_accepted_request(blocker[l]);
+      burst = dma_read_burst(15'(32 * row), 32);
+      axi_run(burst);
+      wait_quiet();
+    end
+  endtask
+
   task automatic run_dma();
     int burst_lengths[4] = '{1, 2, 7, 256};
     axi_burst write_burst;
@@ -1922,6 +2019,9 @@ module yarrow_vmu_tb;
         axi_run(read_burst);
       join
     end
+
+    note("dma: read answers held back in every slice");
+    dma_slow_answers();
 
     note("dma: lane and vector traffic on other words");
     dma_beside_stream();
