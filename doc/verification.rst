@@ -164,7 +164,9 @@ microthread store, then vector store            races with full and partial stor
 vector store, then microthread store            younger store in a long vector store's later rows,
                                                 full and partial
 microthread load, then vector store             races of a load against a vector store, offsets
-vector store, then microthread load             younger load in a long vector store's later rows
+vector store, then microthread load             younger load in a long vector store's later rows;
+                                                one lane's loads waiting in three slices for held
+                                                rows and then answered together
 same lane, tag and slice in order               every run: responses scored per lane, tag and slice;
                                                 same tag from two slices
 other microthread pairs free                    lane requests on one edge (three stores, one load)
@@ -197,6 +199,14 @@ must return the partial stores' bytes and not the full store's. Each of
 64 rounds moves the stream one skid slot on, and a load of each tag every
 eighth round moves the queues, so every pairing of skid slot and queue
 slot is met for both tags.
+
+A last case holds one lane's loads in three slices: a vector store's
+first row waits for an older partial store behind the same kind of queue,
+and the lane sends 24 loads to the words of the store's next rows, twice
+the slots of its return buffer, between 16 loads to the fourth slice,
+which are answered at once. When the partial store completes the three
+slices answer together. Every load must be answered once, the held ones
+with the vector data. Each lane takes each slice as the free one.
 
 Design review findings
 ----------------------

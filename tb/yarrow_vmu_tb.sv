@@ -1784,6 +1784,50 @@ module yarrow_vmu_tb;
     end
   endtask
 
+  // One lane's loads wait in three slices for the rows of a vector store,
+  // whose first row waits for an older partial store behind partial stores
+  // of three other tags to the same bank, while its loads to the fourth
+  // slice are answered at once. The lane sends more loads than its return
+  // buffer has slots, the three slices answer together once that store
+  // completes, and each load must be answered once, with the vector data.
+  // Every lane takes every slice as the free one.
+  task automatic ordering_held_loads();
+    for (int round = 0; round < 16; round++) begin
+      int row;
+      int victim;
+      int free;
+      lane_request blocker[4];
+      vector_command command;
+      row = 772 + 14 * round;
+      victim = round / 4;
+      free = round % 4;
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < 4; l++) begin
+          for (int f = 0; f < 4; f++) begin
+            if (f == 3 && i == 7)
+              blocker[l] = mt_store(l, {10'(row), 2'(l)}, random_word(), 8'h3C, 3'd3);
+            else
+              void'(mt_store(l, {10'(row + 4 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'(f)));
+          end
+        end
+      end
+      for (int l = 0; l < 4; l++) wait_accepted_request(blocker[l]);
+      command = vector_store(row, 3);
+      wait_accepted_command(command);
+      for (int k = 0; k < 8; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (s == free) begin
+            void'(mt_load(victim, {10'(row + 8), 2'(s)}, 3'(4 + k % 4)));
+            void'(mt_load(victim, {10'(row + 9), 2'(s)}, 3'(4 + (k + 2) % 4)));
+          end else begin
+            void'(mt_load(victim, {10'(row + 1 + k % 2), 2'(s)}, 3'(4 + k % 4)));
+          end
+        end
+      end
+      wait_quiet();
+    end
+  endtask
+
   task automatic run_ordering();
     fill_scratchpad();
     note("ordering: lane access against vector command at every offset");
@@ -1806,6 +1850,8 @@ module yarrow_vmu_tb;
     ordering_partial_every_slot();
     note("ordering: stream accesses waiting for older stores at every slot");
     ordering_stream_waits();
+    note("ordering: one lane's loads held in every slice and answered together");
+    ordering_held_loads();
     check_scratchpad();
   endtask
 
