@@ -253,14 +253,17 @@ Known gaps
 ----------
 
 - The top's synthesized cell count (46,095 in ``top_place_2``) is over its
-  locked ceiling of 32,000.
-- Hold is not repaired before the clock tree, so the placed runs show
-  small hold misses on ideal clocks (-7.2 ps in the slice, -4.2 ps in the
-  top).
-- The slice views come from a placed slice with ideal clocks, so boundary
-  timing at the top is an estimate until they are written from the routed
-  slice.
-- The flow stops at placement. Clock tree, routing and the sign-off drop
-  analysis are later stages, and the slice's drop estimate (0.54%) leaves
-  little room under 0.8% once the banks' planned power and the clock tree
-  are counted.
+  locked ceiling of 32,000, and routing takes it to 66,408 cells in
+  ``top_route_4``. 8,123 of them are buffers that repair put on 7,187
+  nets into and over the slices at global routing.
+- The slice's routed netlist fails three bench tests in the sign-off's
+  netlist simulation that its synthesized netlist passes, with responses
+  one load early, although it passes equivalence (``slice_route_2``). The
+  cause is not found.
+- The top's drop was not computed, because the sign-off's workload fails
+  on the top's netlists, so the bump map is untested against the top's
+  1.6%.
+- The sign-off runs of ``slice_route_2`` and ``top_route_4`` were made on
+  layouts built before the scan outputs were gated by ``test_mode``. A
+  rebuild from that later commit reached GDS at both levels with no
+  router markers, and was not signed off.
