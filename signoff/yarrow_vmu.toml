@@ -54,18 +54,37 @@ lef = "build/vmu_slice/vmu_slice.lef"
 gds = "build/vmu_slice/final.gds"
 lib = { slow = "build/vmu_slice/vmu_slice_ss.lib", typical = "build/vmu_slice/vmu_slice_tt.lib", fast = "build/vmu_slice/vmu_slice_ff.lib" }
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "the byte offset within a 16-byte AXI4 beat, which the DMA engine ignores (interface specification, section DMA and AXI4)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the DMA engine counts awlen + 1 beats and does not check WLAST (interface specification, section DMA and AXI4)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]",
+         "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]",
+         "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+         "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[1]", "csr_wstrb[2]",
+         "csr_wstrb[3]"]
+reason = "no register has a writable bit above bit 1, so the upper write data and its strobes are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so the low response bit is always 0"
+
 # crossings
 [[crossing]]
 scheme = "other"
 from = ["por_n", "rst_n", "csr_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in scan the resets reach the registers directly and the tester holds them inactive while shifting"
-
-[[crossing]]
-scheme = "other"
-from = ["vx_pwr_ack"]
-modes = ["shift"]
-reason = "in scan the synchronizer's flops shift as part of a chain, and test_mode holds the rail request high"
 
 [[crossing]]
 scheme = "reset"
