@@ -92,6 +92,37 @@ the request. In cycle 4 the grant only reads that mask and the queue
 heads. A stale mask only holds a stream access one cycle longer, because
 the set of older entries only shrinks.
 
+Slice ordering
+--------------
+
+Inside a slice, age is fixed by arrival at its pins: a microthread request
+that reaches the pins in an earlier cycle than a stream request is older,
+and one in the same cycle or later is younger. The epoch bit and the range
+hold make this equal to acceptance order at the top's ports, because every
+older request reaches the slice at least two cycles before the row and
+every younger one at least one cycle after it. The slice then keeps five
+rules.
+
+1. A stream load or store is held while an older queued microthread store
+   to the same word has not written.
+2. A stream store is held while an older queued microthread load to the
+   same word has not read.
+3. A queue head is not granted while an older stream access to its word
+   is still in the slice, whether that access waits on its own store
+   match or only behind the stream head, when either of the two is a
+   store.
+4. Within one tag, accesses complete in queue order. Between tags, order
+   is free.
+5. A read-modify-write is atomic against every other access to its word.
+
+Rule 3 first read "an older held stream access". The protocol model
+showed a younger microthread store overtaking an older stream load that
+had a clear match but waited behind the stream head, so the rule now
+covers every older stream access in the slice (Protocol models of the
+slice ordering rules, section Counterexamples). The slice keeps, for each queue entry, a
+wait bit for every older stream access of a conflicting kind to its word,
+set when the entry arrives and cleared when that access completes.
+
 Throughput
 ----------
 

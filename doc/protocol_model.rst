@@ -7,7 +7,7 @@ vector command reach it through the stream port and wait in the stream request
 register and its skid buffer. Age between the two is set by acceptance at the
 top's ports and carried to the slice by the epoch bit and the range hold. The
 slice then keeps that age with the store match and the ordering rules 1 to 5
-of the Yarrow-VMU specification, section Slice. We checked these rules with two
+of the Yarrow-VMU plan, section Slice ordering. We checked these rules with two
 small Murphi models before the bank arbiter RTL was written. Both live in
 ``model/murphi/`` and are checked with rumur.
 
