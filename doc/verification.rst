@@ -156,10 +156,13 @@ outcome                                         case
 microthread store, then vector load             races with full and partial stores, offsets;
                                                 store held in the crossbar behind three lanes;
                                                 partial stores still queued when the load's rows
-                                                arrive, every pairing of stream and queue slots
+                                                arrive, every pairing of stream and queue slots;
+                                                stores queued to every other word of a load, none
+                                                to a neighbour word
 vector load, then microthread store             races, offsets; full store of another tag waiting
                                                 in its queue for a held row, every pairing of
-                                                slots
+                                                slots; a full store of every free tag to a held
+                                                row, every tag in every slot
 microthread store, then vector store            races with full and partial stores, offsets
 vector store, then microthread store            younger store in a long vector store's later rows,
                                                 full and partial
@@ -184,7 +187,9 @@ each of four lanes to one tag of slice 1 behind a bank 0 stream) with two
 vector commands accepted back to back while stores still wait for
 credits, loads shaped so that all four slices answer one lane in the same
 cycle, and a lane load to the stream's bank behind a 256-row stream, which
-must be answered within 64 cycles and before the stream ends.
+must be answered within 64 cycles and before the stream ends: once in
+slice 3, then once for each tag in slice 0, behind three stores of that
+tag to the same bank.
 
 Two cases reach every slot of the slices' queues and skid. In the first,
 each lane sends QUEUE_DEPTH partial stores of every tag, each tag to
@@ -199,6 +204,16 @@ must return the partial stores' bytes and not the full store's. Each of
 64 rounds moves the stream one skid slot on, and a load of each tag every
 eighth round moves the queues, so every pairing of skid slot and queue
 slot is met for both tags.
+
+A third case is built like the second, but the queued partial stores
+(full stores in every other round) go to every other word of the load,
+the even words for eight rounds and then the odd ones, and no store is
+queued to a neighbour word, so each held row must wait for the store to
+its own word. After the load, each lane sends a full store of every tag
+that has no store queued, tag *t* to the load's row *t*. The queued tags
+change every eight rounds, so in 24 rounds every tag meets every skid
+slot. The load must return the queued stores' bytes and not the full
+stores'.
 
 A last case holds one lane's loads in three slices: a vector store's
 first row waits for an older partial store behind the same kind of queue,

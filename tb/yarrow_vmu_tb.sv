@@ -1703,18 +1703,25 @@ module yarrow_vmu_tb;
   endtask
 
   // A lane access to the stream's bank must not wait for the stream to end.
+  // Lane 2 with tag 1 in slice 3, then every tag in slice 0 behind three
+  // stores of the same tag to that bank.
   task automatic ordering_starvation();
+    ordering_starvation_one(2, 3, 3'd1, 1);
+    for (int t = 0; t < 8; t++) ordering_starvation_one(t % 4, 0, 3'(t), 3);
+  endtask
+
+  task automatic ordering_starvation_one(int lane, int slice, bit [2:0] tag, int stores);
     lane_request request;
     longint base;
     base = count_lane0_elements;
     void'(vector_load(0, 256));
     wait (count_lane0_elements >= base + 40);
     @(negedge clk);
-    void'(mt_store(2, {10'(30), 2'd3}, random_word(), 8'hFF, 3'd1));
-    request = mt_load(2, {10'(30), 2'd3}, 3'd1);
-    void'(mt_load(1, {10'(31), 2'd0}, 3'd0));
+    for (int k = stores - 1; k >= 0; k--) void'(mt_store(lane, {10'(30 - 2 * k), 2'(slice)}, random_word(), 8'hFF, tag));
+    request = mt_load(lane, {10'(30), 2'(slice)}, tag);
+    void'(mt_load((lane + 3) % 4, {10'(31), 2'((slice + 1) % 4)}, 3'(tag + 7)));
     wait_accepted_request(request);
-    while (pending_loads[2][1][3].size() > 0 && cycle - request.accepted_at < 200) @(negedge clk);
+    while (pending_loads[lane][tag][slice].size() > 0 && cycle - request.accepted_at < 200) @(negedge clk);
     if (cycle - request.accepted_at > 64)
       fail($sformatf("lane load from the stream's bank waited %0d cycles beside the stream", cycle - request.accepted_at));
     if (count_lane0_elements >= base + 250)
@@ -1780,6 +1787,45 @@ module yarrow_vmu_tb;
       command = vector_load(base, 25);
       wait_accepted_command(command);
       for (int l = 0; l < 4; l++) void'(mt_store(l, {10'(base + 7), 2'(l)}, random_word(), 8'hFF, 3'((l + 6) % 8)));
+      wait_quiet();
+    end
+  endtask
+
+  // As above, but the queued stores go to every other word of the load,
+  // with no store queued to a neighbour word, so each row must wait for the
+  // store to its own word. After the load, each lane sends a full store of
+  // every tag that has no store queued, tag t to the load's row t, which
+  // must wait for the row. The stream moves one slot on each round, and the
+  // queued tags change every eight rounds, so every tag meets every slot in
+  // 24 rounds.
+  task automatic ordering_stream_waits_spread();
+    for (int round = 0; round < 24; round++) begin
+      int base;
+      int shift;
+      vector_command command;
+      lane_request last[4];
+      base = 256 + 32 * (round % 8);
+      shift = 3 * (round / 8);
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < 4; l++) begin
+          for (int f = 0; f < 3; f++)
+            void'(mt_store(l, {10'(base + 25 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'((l + shift + 1 + f) % 8)));
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < 4; l++)
+          last[l] = mt_store(l, {10'(base + 2 * i + (round / 8) % 2), 2'(l)}, random_word(),
+                             (round % 2) ? 8'hFF : 8'($urandom_range(1, 254)), 3'((l + shift + 7) % 8));
+      end
+      for (int l = 0; l < 4; l++) wait_accepted_request(last[l]);
+      command = vector_load(base, 25);
+      wait_accepted_command(command);
+      for (int t = 0; t < 8; t++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (((t - l - shift + 16) % 8) inside {0, 4, 5, 6})
+            void'(mt_store(l, {10'(base + t), 2'(l)}, random_word(), 8'hFF, 3'(t)));
+        end
+      end
       wait_quiet();
     end
   endtask
@@ -1850,6 +1896,8 @@ module yarrow_vmu_tb;
     ordering_partial_every_slot();
     note("ordering: stream accesses waiting for older stores at every slot");
     ordering_stream_waits();
+    note("ordering: stream accesses waiting for stores to every other word");
+    ordering_stream_waits_spread();
     note("ordering: one lane's loads held in every slice and answered together");
     ordering_held_loads();
     check_scratchpad();
