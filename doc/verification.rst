@@ -209,7 +209,8 @@ A third case is built like the second, but the queued partial stores
 (full stores in every other round) go to every other word of the load,
 the even words for eight rounds and then the odd ones, and no store is
 queued to a neighbour word, so each held row must wait for the store to
-its own word. After the load, each lane sends a full store of every tag
+its own word. Each lane queues them from the last word to the first, so
+the first row waits longest and holds the rows behind it. After the load, each lane sends a full store of every tag
 that has no store queued, tag *t* to the load's row *t*. The queued tags
 change every eight rounds, so in 24 rounds every tag meets every skid
 slot. The load must return the queued stores' bytes and not the full

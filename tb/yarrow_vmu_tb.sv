@@ -1793,7 +1793,9 @@ module yarrow_vmu_tb;
 
   // As above, but the queued stores go to every other word of the load,
   // with no store queued to a neighbour word, so each row must wait for the
-  // store to its own word. After the load, each lane sends a full store of
+  // store to its own word. Each lane queues them from the last word to the
+  // first, so the first row waits longest and holds the rows behind it in
+  // the skid. After the load, each lane sends a full store of
   // every tag that has no store queued, tag t to the load's row t, which
   // must wait for the row. The stream moves one slot on each round, and the
   // queued tags change every eight rounds, so every tag meets every slot in
@@ -1812,7 +1814,7 @@ module yarrow_vmu_tb;
             void'(mt_store(l, {10'(base + 25 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'((l + shift + 1 + f) % 8)));
         end
       end
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 7; i >= 0; i--) begin
         for (int l = 0; l < 4; l++)
           last[l] = mt_store(l, {10'(base + 2 * i + (round / 8) % 2), 2'(l)}, random_word(),
                              (round % 2) ? 8'hFF : 8'($urandom_range(1, 254)), 3'((l + shift + 7) % 8));
