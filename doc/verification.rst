@@ -210,8 +210,10 @@ A third case is built like the second, but the queued partial stores
 the even words for eight rounds and then the odd ones, and no store is
 queued to a neighbour word, so each held row must wait for the store to
 its own word. Each lane queues them from the last word to the first, so
-the first row waits longest and holds the rows behind it. After the load, each lane sends a full store of every tag
-that has no store queued, tag *t* to the load's row *t*. The queued tags
+the first row waits longest and holds the rows behind it. After the load,
+each lane sends two full stores of every tag that has no store queued,
+the first to the load's row *t* for tag *t*, the second to a row of the
+first eight that no other of these stores takes. The queued tags
 change every eight rounds, so in 24 rounds every tag meets every skid
 slot. The load must return the queued stores' bytes and not the full
 stores'.

@@ -1795,12 +1795,14 @@ module yarrow_vmu_tb;
   // with no store queued to a neighbour word, so each row must wait for the
   // store to its own word. Each lane queues them from the last word to the
   // first, so the first row waits longest and holds the rows behind it in
-  // the skid. After the load, each lane sends a full store of
-  // every tag that has no store queued, tag t to the load's row t, which
-  // must wait for the row. The stream moves one slot on each round, and the
+  // the skid. After the load, each lane sends two full stores of every tag
+  // that has no store queued, the first to the load's row t for tag t and
+  // the second to a row that no other of these stores takes, and each must
+  // wait for its row. The stream moves one slot on each round, and the
   // queued tags change every eight rounds, so every tag meets every slot in
   // 24 rounds.
   task automatic ordering_stream_waits_spread();
+    int second_row[8] = '{1, 0, 0, 0, 2, 3, 7, 0};
     for (int round = 0; round < 24; round++) begin
       int base;
       int shift;
@@ -1822,10 +1824,14 @@ module yarrow_vmu_tb;
       for (int l = 0; l < 4; l++) wait_accepted_request(last[l]);
       command = vector_load(base, 25);
       wait_accepted_command(command);
-      for (int t = 0; t < 8; t++) begin
-        for (int l = 0; l < 4; l++) begin
-          if (((t - l - shift + 16) % 8) inside {0, 4, 5, 6})
-            void'(mt_store(l, {10'(base + t), 2'(l)}, random_word(), 8'hFF, 3'(t)));
+      for (int k = 0; k < 2; k++) begin
+        for (int t = 0; t < 8; t++) begin
+          for (int l = 0; l < 4; l++) begin
+            int free;
+            free = (t - l - shift + 16) % 8;
+            if (free inside {0, 4, 5, 6})
+              void'(mt_store(l, {10'(base + (k ? (l + shift + second_row[free]) % 8 : t)), 2'(l)}, random_word(), 8'hFF, 3'(t)));
+          end
         end
       end
       wait_quiet();
