@@ -22,7 +22,7 @@ slice_route_2    vmu_slice  sign-off  64.6    0.0   9.8    0        0     5,312 
 top_route_1      yarrow_vmu routing   -154.0  -3467 7.0    0        n/a   9,470               ``top_route_1.rst``
 top_route_2      yarrow_vmu routing   -59.1   -545  9.0    0        199   9,453               ``top_route_2.rst``
 top_route_3      yarrow_vmu routing   2.9     0.0   8.8    0        77    9,093               ``top_route_3.rst``
-top_route_4      yarrow_vmu routing   14.3    0.0   11.7   0        0     9,541               ``top_route_4.rst``
+top_route_4      yarrow_vmu sign-off  19.2    0.0   11.4   0        0     9,541               ``top_route_4.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and

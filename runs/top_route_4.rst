@@ -42,6 +42,9 @@ Sign-off
   ERROR power        0 of 1 items passed
   ERROR ir           0 of 1 items passed
   FAIL  gatesim      8 of 20 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 180 of the die's 896 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed
 
 ========= ========== ========== ========== ==========
 mode      corner     setup (ps) hold (ps)  TNS (ps)
@@ -59,3 +62,19 @@ shift     FF         376.5      11.4       0
 
 The slack figures are the worst of the sign-off's setup and hold reports
 for each mode and corner.
+
+Every failing check is a pending row. The misses in structure and
+crossings come from the RTL's ports and its reset and sequencer
+registers, and the netlist runs fail the same six tests on the
+synthesized and the routed netlist, which leaves the power and drop
+checks without a workload.
+
+Not checked
+-----------
+
+At 08:05 the run had not ended. Its timing audit of shift mode at SS was
+still running, so the clocks, exceptions, constrained and sdc groups, the
+levels check and the verdict are not recorded here. The top's drop was
+not computed, and the SRAM arcs rest on typical-only views, so paths
+through them are estimates. This layout predates the gating of the scan
+outputs by ``test_mode``.
