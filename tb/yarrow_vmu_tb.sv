@@ -874,7 +874,9 @@ module yarrow_vmu_tb;
 
   function automatic axi_burst dma_write_burst(bit [14:0] byte_addr, int beats, bit random_strobes = 1'b0);
     axi_burst burst;
-    burst = new(1'b1, 4'($urandom()), byte_addr, beats);
+    bit [3:0] id;
+    id = 4'($urandom());
+    burst = new(1'b1, id, byte_addr, beats);
     for (int k = 0; k < beats; k++) begin
       burst.data.push_back({random_word(), random_word()});
       burst.strb.push_back(random_strobes ? 16'($urandom()) : 16'hFFFF);
@@ -884,7 +886,9 @@ module yarrow_vmu_tb;
 
   function automatic axi_burst dma_read_burst(bit [14:0] byte_addr, int beats);
     axi_burst burst;
-    burst = new(1'b0, 4'($urandom()), byte_addr, beats);
+    bit [3:0] id;
+    id = 4'($urandom());
+    burst = new(1'b0, id, byte_addr, beats);
     return burst;
   endfunction
 
