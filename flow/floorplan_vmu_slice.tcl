@@ -42,7 +42,7 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set halo_x [lindex $macro_halo 0]
 set halo_y [lindex $macro_halo 1]
 
-set core_area [expr {($std_area + $scan_growth + $macro_area) / $core_utilization}]
+set core_area [expr {($std_area + $scan_growth + $macro_area) * (1.0 + $core_growth) / $core_utilization}]
 set bank_row_width [expr {4 * $bank_width + 3 * $bank_column}]
 set core_width [expr {max(sqrt($core_area), $bank_row_width)}]
 set core_height [expr {$core_area / $core_width}]

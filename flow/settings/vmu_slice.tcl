@@ -8,8 +8,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHLx
 # floorplan
 # The core holds the synthesized cells, their growth by the scan swap and
 # the four banks at 54% utilization, as a square unless the bank row needs
-# more width.
+# more width. Placement, the clock tree and hold repair add about 8% of
+# cell area after the outline is fixed (7,575 um2 placed and 8,181 um2
+# routed at commit 9e09dff), so the outline allows 9% for them and the
+# routed slice lands near 54%.
 set core_utilization 0.54
+set core_growth 0.09
 set core_margin 1.08
 set site_name asap7sc7p5t
 set bank_column 15.0

@@ -72,7 +72,7 @@ set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 # Names in the database keep the netlist's escapes, as in g_bit\[3\].
 set clamp_cell_names {clamp\.g_bit\\?\[[0-9]+\\?\]\.u_and$}
-set setup_margin 0
+set setup_margin 30
 
 # clock tree
 # The tree is balanced to the slices' insertion delay, which their timing
