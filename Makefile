@@ -79,7 +79,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := $(if $(wildcard mk/own_checks.mk),own-checks)
 
-.PHONY: FORCE all picture synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
+.PHONY: FORCE all bump-sources picture synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
         check-floorplan check-floorplan-case early signoff versions clean-flow
 
 all: place
@@ -298,6 +298,10 @@ signoff:
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
+
+# The top's sign-off sources are its bumps, which the grid stage prints.
+bump-sources: $(BUILD)/$(TOP)/2_2_pdn.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py --log $(BUILD)/$(TOP)/logs/2_2_pdn.log --config signoff/$(TOP).toml
 
 # layout picture for the documents, from the routed top
 doc/layout.png: $(BUILD)/$(TOP)/final.gds flow/layout_picture.py

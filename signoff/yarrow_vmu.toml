@@ -87,6 +87,13 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in scan the resets reach the registers directly and the tester holds them inactive while shifting"
 
 [[crossing]]
+scheme = "other"
+from = ["por_n"]
+to = ["u_sequencer.clamp_q", "u_sequencer.req_q"]
+modes = ["func", "vx_off"]
+reason = "the clamp register and vx_pwr_req are reset asynchronously by the synchronized por_n, so the clamps close and the rail request falls as por_n asserts; both release on the synchronizer's clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["por_n", "rst_n", "csr_rst_n"]
 modes = ["func", "vx_off"]
@@ -108,15 +115,16 @@ reason = "the chains are stitched after placement, through the slices' own chain
 # power feeds
 # The bump map of the top's grid stage: a 50 um grid centred on the
 # crossing of the spine's arms, VDD_AO and VSS over the spine, VDD_VX and
-# VSS over the slices, each bump on the nearest M9 strap of its net.
+# VSS over the slices, each bump on the nearest M9 strap of its net. The
+# source lines are written by 'make bump-sources' (scripts/bump_sources.py).
 [power]
-sources.VDD_AO = [["M9", 52.001, 137.160], ["M9", 152.003, 37.160], ["M9", 152.003, 137.160], ["M9", 152.003, 237.160],
-                  ["M9", 252.005, 137.160]]
-sources.VSS = [["M9", 7.200, 37.160], ["M9", 7.200, 137.160], ["M9", 7.200, 237.160], ["M9", 57.201, 87.160],
-               ["M9", 57.201, 187.160], ["M9", 107.202, 37.160], ["M9", 107.202, 137.160], ["M9", 107.202, 237.160],
-               ["M9", 157.203, 87.160], ["M9", 157.203, 187.160], ["M9", 207.204, 37.160], ["M9", 207.204, 137.160],
-               ["M9", 207.204, 237.160], ["M9", 257.205, 87.160], ["M9", 257.205, 187.160], ["M9", 307.206, 37.160],
-               ["M9", 307.206, 137.160], ["M9", 307.206, 237.160]]
-sources.VDD_VX = [["M9", 4.600, 87.160], ["M9", 4.600, 187.160], ["M9", 54.601, 37.160], ["M9", 54.601, 237.160],
-                  ["M9", 104.602, 87.160], ["M9", 104.602, 187.160], ["M9", 204.604, 87.160], ["M9", 204.604, 187.160],
-                  ["M9", 254.605, 37.160], ["M9", 254.605, 237.160], ["M9", 304.606, 87.160], ["M9", 304.606, 187.160]]
+sources.VDD_AO = [["M9", 68.668, 142.290], ["M9", 168.670, 42.290], ["M9", 168.670, 142.290], ["M9", 168.670, 242.290],
+                  ["M9", 268.672, 142.290]]
+sources.VDD_VX = [["M9", 4.600, 92.290], ["M9", 4.600, 192.290], ["M9", 54.601, 42.290], ["M9", 54.601, 242.290],
+                  ["M9", 104.602, 92.290], ["M9", 104.602, 192.290], ["M9", 204.604, 92.290], ["M9", 204.604, 192.290],
+                  ["M9", 254.605, 42.290], ["M9", 254.605, 242.290], ["M9", 304.606, 92.290], ["M9", 304.606, 192.290]]
+sources.VSS = [["M9", 7.200, 42.290], ["M9", 7.200, 142.290], ["M9", 7.200, 242.290], ["M9", 57.201, 92.290],
+               ["M9", 57.201, 192.290], ["M9", 107.202, 42.290], ["M9", 107.202, 142.290], ["M9", 107.202, 242.290],
+               ["M9", 157.203, 92.290], ["M9", 157.203, 192.290], ["M9", 207.204, 42.290], ["M9", 207.204, 142.290],
+               ["M9", 207.204, 242.290], ["M9", 257.205, 92.290], ["M9", 257.205, 192.290], ["M9", 307.206, 42.290],
+               ["M9", 307.206, 142.290], ["M9", 307.206, 242.290]]
