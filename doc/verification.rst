@@ -5,8 +5,8 @@ The top-level testbench ``yarrow_vmu_tb`` checks the block at its ports
 against the Yarrow-VMU interface specification. It was written from that
 document alone, without the RTL's internals, and it uses no inside signal
 of ``dut``. A reference model (``vmu_model``, a package of classes) keeps
-the scratchpad image and applies every access in acceptance order as the
-specification's section Ordering states.
+the scratchpad image and applies every access in each order that the
+specification's section Ordering allows.
 
 How the bench works
 -------------------
@@ -20,12 +20,20 @@ random point inside the cycle.
 
 For every word the model holds the set of values that a load may legally
 return. Where the specification leaves the order free, the set holds
-every outcome. Lane requests accepted on one edge by different lanes may
-land in any order, so their stores are applied in every order and a load
-among them may see any prefix. A word whose value is unknown (after power
-off, after ``por_n``, or written while a reset cut its write short)
-accepts any value until it is written again. A partial store to an
-unknown word leaves it unknown.
+every outcome. Lane stores of different lanes or tags to one word may
+land in any order, so the model keeps every lane store open until a
+vector store writes its word, and builds each order of the open stores
+in which every lane and tag keeps its own acceptance order and a store
+accepted after a vector load of the word lands after every store
+accepted before that load. A vector load sees every open store landed. A
+lane load sees the older stores of its own lane and tag, none of its
+younger ones, and any set of the other open stores that may have landed,
+including stores of other lanes and tags accepted after it and before
+its response. Stores accepted on one edge by different lanes are the
+simplest case. A word with more than 4,096 such sets accepts any value.
+A word whose value is unknown (after power off, after ``por_n``, or
+written while a reset cut its write short) accepts any value until it is
+written again. A partial store to an unknown word leaves it unknown.
 
 Mostly the stimulus avoids free races instead. In the random runs, and
 for the workload run's lane stores, a word with ``A[6:2] = {lane, tag}`` is
@@ -172,7 +180,9 @@ vector store, then microthread load             younger load in a long vector st
                                                 rows and then answered together
 same lane, tag and slice in order               every run: responses scored per lane, tag and slice;
                                                 same tag from two slices
-other microthread pairs free                    lane requests on one edge (three stores, one load)
+other microthread pairs free                    lane requests on one edge (three stores, one load);
+                                                two full stores of different tags from one lane
+                                                to a word held by a vector load
 partial store atomic                            races with partial stores against vector loads and
                                                 stores; partial stores in every slot of every tag
                                                 queue, every byte; random runs
@@ -216,7 +226,11 @@ the first to the load's row *t* for tag *t*, the second to a row of the
 first eight that no other of these stores takes. The queued tags
 change every eight rounds, so in 24 rounds every tag meets every skid
 slot. The load must return the queued stores' bytes and not the full
-stores'.
+stores'. The case then runs again with the second store of tag *t* sent to
+row *t* + 4, where the first store of tag *t* + 4 already waits, so two
+full stores of different tags from one lane meet on a held word about 20
+cycles apart. Either may land last, and in the seed 1 run the older one
+does on 20 words.
 
 A last case holds one lane's loads in three slices: a vector store's
 first row waits for an older partial store behind the same kind of queue,
@@ -265,6 +279,14 @@ Limits of the bench
   the 400 cycles before it, so data kept across the reset is checked only
   for the other words.
 * DMA and lane accesses never meet on one word in the random runs.
+* The specification gives no time after which a lane store must be seen
+  by the accesses of other lanes and tags. Where lane accesses of
+  different lanes or tags meet on a word with no vector store between
+  them, the bench accepts every order however far apart they were
+  accepted. In the ordering run 1,166 of 28,310 checked values have more
+  than one legal value for this reason or another, and 112 accept any
+  value, among them the 96 words that the stream-wait cases store to
+  outside their loads' rows, which the closing read-back cannot check.
 * Beyond the latency and throughput figures and the bounds named above,
   the bench checks no timing, so a change that only costs cycles (a queue
   head that loses a cycle, DMA read requests sent later) passes.

@@ -8,6 +8,9 @@ package vmu_model;
   // values. Past this many we give up and accept anything at that word.
   localparam int MAX_VALUES = 16;
 
+  // the same for the sets of a word's open lane stores that may have landed
+  localparam int MAX_LANDINGS = 4096;
+
   function automatic bit [63:0] merge_bytes(bit [63:0] old_value, bit [63:0] data, bit [7:0] be);
     bit [63:0] result;
     result = old_value;
@@ -101,6 +104,7 @@ package vmu_model;
     int delay;
     longint accepted_at;
     word_values expected;
+    bit answered;
 
     function new(int lane_index, bit [11:0] address, bit write, bit [63:0] data, bit [7:0] enables, bit [2:0] tag_value);
       lane = lane_index;
@@ -111,11 +115,151 @@ package vmu_model;
       tag = tag_value;
       delay = 0;
       accepted_at = -1;
+      answered = 1'b0;
+    endfunction
+
+    function bit same_thread(lane_request other);
+      return lane == other.lane && tag == other.tag;
     endfunction
 
     function string text();
       if (we) return $sformatf("lane %0d store tag %0d addr %03h be %02h data %016h", lane, tag, addr, be, wdata);
       return $sformatf("lane %0d load tag %0d addr %03h", lane, tag, addr);
+    endfunction
+  endclass
+
+  // The values of one word after each set of its open lane stores that may
+  // have landed. The stores of one lane and tag form a chain that lands in
+  // acceptance order. A store's epoch counts the vector loads of the word
+  // accepted before it, and it lands after every store of a lower epoch.
+  // A set is indexed by how many stores of each chain it holds, with chain
+  // j counting in steps of stride[j].
+  class store_landings;
+    int chain_key[$];
+    int chain_length[$];
+    int stride[$];
+    lane_request member[int];
+    int member_epoch[int];
+    word_values values[];
+    bit too_many;
+
+    function new(word_values base, lane_request stores[$], int epochs[$]);
+      int states;
+      foreach (stores[i]) begin
+        int key;
+        int chain;
+        key = 8 * stores[i].lane + int'(stores[i].tag);
+        chain = -1;
+        foreach (chain_key[j]) begin
+          if (chain_key[j] == key) chain = j;
+        end
+        if (chain < 0) begin
+          chain_key.push_back(key);
+          chain_length.push_back(0);
+          chain = chain_key.size() - 1;
+        end
+        member[slot(chain, chain_length[chain])] = stores[i];
+        member_epoch[slot(chain, chain_length[chain])] = epochs[i];
+        chain_length[chain]++;
+      end
+
+      states = 1;
+      too_many = 1'b0;
+      foreach (chain_length[j]) begin
+        stride.push_back(states);
+        states *= chain_length[j] + 1;
+        if (states > MAX_LANDINGS) begin
+          too_many = 1'b1;
+          return;
+        end
+      end
+
+      // Each set is built from the sets one store smaller whose missing
+      // store may land last, which is one with the latest epoch in the set.
+      values = new[states];
+      values[0] = base.copy();
+      for (int index = 1; index < states; index++) begin
+        int latest;
+        word_values landed;
+        if (!possible(index)) continue;
+        latest = latest_epoch(index);
+        landed = new(1'b0);
+        foreach (chain_length[j]) begin
+          int held;
+          lane_request last;
+          held = position(index, j);
+          if (held == 0 || member_epoch[slot(j, held - 1)] != latest) continue;
+          last = member[slot(j, held - 1)];
+          landed.join_with(values[index - stride[j]].stored(last.wdata, last.be));
+        end
+        values[index] = landed;
+      end
+    endfunction
+
+    static function int slot(int chain, int position);
+      return 4096 * chain + position;
+    endfunction
+
+    function int position(int index, int chain);
+      return (index / stride[chain]) % (chain_length[chain] + 1);
+    endfunction
+
+    function int latest_epoch(int index);
+      int latest;
+      latest = -1;
+      foreach (chain_length[j]) begin
+        int held;
+        held = position(index, j);
+        if (held > 0 && member_epoch[slot(j, held - 1)] > latest) latest = member_epoch[slot(j, held - 1)];
+      end
+      return latest;
+    endfunction
+
+    // no store in the set is younger than a vector load that a missing store is older than
+    function bit possible(int index);
+      int latest;
+      latest = latest_epoch(index);
+      foreach (chain_length[j]) begin
+        int held;
+        held = position(index, j);
+        if (held < chain_length[j] && member_epoch[slot(j, held)] < latest) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // every open store landed
+    function word_values all_landed();
+      word_values unknown;
+      if (too_many) begin
+        unknown = new(1'b1);
+        return unknown;
+      end
+      return values[values.size() - 1];
+    endfunction
+
+    // A lane load sees its own lane and tag's older stores and no younger
+    // ones, and any set of the other stores that may have landed.
+    function word_values seen_by(lane_request load);
+      word_values result;
+      int own;
+      int older;
+      result = new(1'b1);
+      if (too_many) return result;
+      own = -1;
+      foreach (chain_key[j]) begin
+        if (chain_key[j] == 8 * load.lane + int'(load.tag)) own = j;
+      end
+      older = 0;
+      if (own >= 0) begin
+        while (older < chain_length[own] && member[slot(own, older)].accepted_at < load.accepted_at) older++;
+      end
+      result = new(1'b0);
+      foreach (values[index]) begin
+        if (values[index] == null) continue;
+        if (own >= 0 && position(index, own) != older) continue;
+        result.join_with(values[index]);
+      end
+      return result;
     endfunction
   endclass
 
@@ -234,85 +378,103 @@ package vmu_model;
   endclass
 
   class vmu_model;
+    // values before the open lane stores
     word_values image[WORDS];
+
+    // Lane stores to each word since its last vector store, with the number
+    // of vector loads of the word accepted before each, and the lane loads
+    // that a younger store of another lane or tag may still reach.
+    lane_request open_stores[WORDS][$];
+    int store_epoch[WORDS][$];
+    int epoch[WORDS];
+    lane_request open_loads[WORDS][$];
 
     function new();
       forget_all();
     endfunction
 
     function void forget_all();
-      for (int a = 0; a < WORDS; a++) image[a] = new(1'b1);
+      for (int a = 0; a < WORDS; a++) forget(a);
     endfunction
 
     function void forget(int addr);
       image[addr] = new(1'b1);
+      foreach (open_loads[addr][i]) open_loads[addr][i].expected = new(1'b1);
+      open_loads[addr].delete();
+      open_stores[addr].delete();
+      store_epoch[addr].delete();
+      epoch[addr] = 0;
+    endfunction
+
+    function store_landings landings(int addr);
+      store_landings landing;
+      landing = new(image[addr], open_stores[addr], store_epoch[addr]);
+      return landing;
     endfunction
 
     function word_values read(int addr);
-      return image[addr].copy();
+      store_landings landing;
+      landing = landings(addr);
+      return landing.all_landed().copy();
+    endfunction
+
+    // every open store landed, in any order it may land in
+    function void settle(int addr);
+      image[addr] = read(addr);
+      open_stores[addr].delete();
+      store_epoch[addr].delete();
+      epoch[addr] = 0;
     endfunction
 
     function void write(int addr, bit [63:0] data, bit [7:0] be);
+      settle(addr);
       image[addr] = image[addr].stored(data, be);
     endfunction
 
     // a write that may or may not have taken effect
     function void write_either(int addr, bit [63:0] data, bit [7:0] be);
       word_values after;
+      settle(addr);
       after = image[addr].stored(data, be);
       image[addr].join_with(after);
     endfunction
 
-    // Requests accepted at one edge by different lanes are unordered, so a
-    // word that several of them touch may end in any order of their stores,
-    // and a load among them may see any prefix of any such order.
+    // Lane requests of different lanes or tags land in any order, so every
+    // store is kept open until a vector store of its word, and every load
+    // until then may see any younger store of another lane or tag.
     function void accept_requests(lane_request batch[$]);
-      bit [11:0] seen[$];
       foreach (batch[i]) begin
-        bit [11:0] addr;
-        lane_request stores[$];
-        lane_request loads[$];
-        word_values old_values;
-        word_values visible;
-        word_values final_values;
-        int order[$];
-
-        addr = batch[i].addr;
-        if (addr inside {seen}) continue;
-        seen.push_back(addr);
-        foreach (batch[j]) begin
-          if (batch[j].addr != addr) continue;
-          if (batch[j].we) stores.push_back(batch[j]);
-          else loads.push_back(batch[j]);
-        end
-
-        old_values = image[addr].copy();
-        visible = old_values.copy();
-        final_values = new(1'b0);
-        order.delete();
-        permute(stores, order, old_values, visible, final_values);
-        if (stores.size() == 0) final_values = old_values.copy();
-        foreach (loads[k]) loads[k].expected = visible.copy();
-        image[addr] = final_values;
+        if (batch[i].we) accept_store(batch[i]);
+      end
+      foreach (batch[i]) begin
+        if (!batch[i].we) accept_load(batch[i]);
       end
     endfunction
 
-    function void permute(lane_request stores[$], int order[$], word_values current,
-                          word_values visible, word_values final_values);
-      if (order.size() == stores.size()) begin
-        if (stores.size() > 0) final_values.join_with(current);
-        return;
+    function void accept_store(lane_request store);
+      int addr;
+      lane_request still_open[$];
+      store_landings landing;
+      addr = store.addr;
+      open_stores[addr].push_back(store);
+      store_epoch[addr].push_back(epoch[addr]);
+      foreach (open_loads[addr][i]) begin
+        lane_request load;
+        load = open_loads[addr][i];
+        if (load.answered) continue;
+        still_open.push_back(load);
+        if (load.same_thread(store)) continue;
+        if (landing == null) landing = landings(addr);
+        load.expected.join_with(landing.seen_by(load));
       end
-      foreach (stores[s]) begin
-        word_values next;
-        int longer[$];
-        if (s inside {order}) continue;
-        next = current.stored(stores[s].wdata, stores[s].be);
-        visible.join_with(next);
-        longer = order;
-        longer.push_back(s);
-        permute(stores, longer, next, visible, final_values);
-      end
+      open_loads[addr] = still_open;
+    endfunction
+
+    function void accept_load(lane_request load);
+      store_landings landing;
+      landing = landings(load.addr);
+      load.expected = landing.seen_by(load);
+      open_loads[load.addr].push_back(load);
     endfunction
 
     // vector commands act at their acceptance edge, after the lane requests of that edge
@@ -326,6 +488,7 @@ package vmu_model;
           element.addr = command.address(r, lane);
           element.command_edge = command.accepted_at;
           element.expected = read(element.addr);
+          epoch[element.addr]++;
           expected.push_back(element);
         end
       end
@@ -334,7 +497,14 @@ package vmu_model;
     function void vector_store(vector_command command);
       for (int r = 0; r < command.rows(); r++) begin
         for (int lane = 0; lane < 4; lane++) begin
-          if (command.mask[lane]) write(command.address(r, lane), command.element(r, lane), 8'hff);
+          int addr;
+          if (!command.mask[lane]) continue;
+          addr = command.address(r, lane);
+          image[addr] = word_values::exactly(command.element(r, lane));
+          open_stores[addr].delete();
+          store_epoch[addr].delete();
+          epoch[addr] = 0;
+          open_loads[addr].delete();
         end
       end
     endfunction

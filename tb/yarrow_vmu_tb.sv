@@ -608,6 +608,7 @@ module yarrow_vmu_tb;
                          l, tag, slice, rsp_data[l]));
         end else begin
           request = pending_loads[l][tag][slice].pop_front();
+          request.answered = 1'b1;
           loads_outstanding--;
           mt_latency_last = cycle - request.accepted_at;
           if (mt_latency_last > mt_latency_max) mt_latency_max = mt_latency_last;
@@ -1804,8 +1805,10 @@ module yarrow_vmu_tb;
   // the second to a row that no other of these stores takes, and each must
   // wait for its row. The stream moves one slot on each round, and the
   // queued tags change every eight rounds, so every tag meets every slot in
-  // 24 rounds.
-  task automatic ordering_stream_waits_spread();
+  // 24 rounds. With shared_rows the second store of tag t goes to row t + 4
+  // instead, where the first store of tag t + 4 waits, so two full stores of
+  // different tags from one lane meet on a held word and either may land last.
+  task automatic ordering_stream_waits_spread(bit shared_rows);
     int second_row[8] = '{1, 0, 0, 0, 2, 3, 7, 0};
     for (int round = 0; round < 24; round++) begin
       int base;
@@ -1833,8 +1836,12 @@ module yarrow_vmu_tb;
           for (int l = 0; l < 4; l++) begin
             int free;
             free = (t - l - shift + 16) % 8;
-            if (free inside {0, 4, 5, 6})
-              void'(mt_store(l, {10'(base + (k ? (l + shift + second_row[free]) % 8 : t)), 2'(l)}, random_word(), 8'hFF, 3'(t)));
+            if (free inside {0, 4, 5, 6}) begin
+              int row;
+              if (shared_rows) row = (t + 4 * k) % 8;
+              else row = k ? (l + shift + second_row[free]) % 8 : t;
+              void'(mt_store(l, {10'(base + row), 2'(l)}, random_word(), 8'hFF, 3'(t)));
+            end
           end
         end
       end
@@ -1909,7 +1916,9 @@ module yarrow_vmu_tb;
     note("ordering: stream accesses waiting for older stores at every slot");
     ordering_stream_waits();
     note("ordering: stream accesses waiting for stores to every other word");
-    ordering_stream_waits_spread();
+    ordering_stream_waits_spread(1'b0);
+    note("ordering: two full stores of different tags from one lane to a held word");
+    ordering_stream_waits_spread(1'b1);
     note("ordering: one lane's loads held in every slice and answered together");
     ordering_held_loads();
     check_scratchpad();
