@@ -1893,6 +1893,70 @@ module yarrow_vmu_tb;
     end
   endtask
 
+  // A queue head or a skid row is released while an access that it or the
+  // entry behind it waits for is still pending. Each lane works in its own
+  // slice with tags T and U, and the rounds meet every pairing of tag, queue
+  // slot and skid slot.
+  task automatic ordering_wait_release();
+    for (int round = 0; round < 128; round++) begin
+      int held;
+      int filler;
+      int late;
+      lane_request blocker[4];
+      lane_request last[4];
+      vector_command command;
+      held = 512 + 4 * (round % 32);
+      filler = 768 + 4 * (round % 32);
+      late = 256 + 8 * (round % 32);
+
+      // The last store of the fourth tag holds the vector store's second
+      // row in the skid, and the row behind it.
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < 4; l++) begin
+          for (int f = 0; f < 4; f++) begin
+            bit [2:0] tag;
+            tag = 3'(2 * l + round / 64 + 2 + f);
+            if (f == 3 && i == 7)
+              blocker[l] = mt_store(l, {10'(held + 1), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), tag);
+            else
+              void'(mt_store(l, {10'(filler + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), tag));
+          end
+        end
+      end
+      for (int l = 0; l < 4; l++) wait_accepted_request(blocker[l]);
+      command = vector_store(held, 3);
+      wait_accepted_command(command);
+
+      // Tag T's load of the held row becomes the head while the row waits.
+      // Tag U's load of it is not the head when the row completes, and the
+      // vector load waits for tag U's store while tag U's head is blocked.
+      for (int l = 0; l < 4; l++) begin
+        bit [2:0] tag_t;
+        bit [2:0] tag_u;
+        tag_t = 3'(2 * l + round / 64);
+        tag_u = 3'(2 * l + round / 64 + 1);
+        void'(mt_store(l, {10'(held), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), tag_t));
+        void'(mt_load(l, {10'(held + 1), 2'(l)}, tag_t));
+        void'(mt_load(l, {10'(held + 2), 2'(l)}, tag_u));
+        void'(mt_load(l, {10'(held + 1), 2'(l)}, tag_u));
+        last[l] = mt_store(l, {10'(late), 2'(l)}, random_word(), 8'hFF, tag_u);
+      end
+      for (int l = 0; l < 4; l++) wait_accepted_request(last[l]);
+      void'(vector_load(late, 6));
+      wait_quiet();
+
+      // A round moves the skid one slot and tags T and U two and three
+      // queue slots. These loads move them one more every eighth round.
+      if (round % 8 == 7) begin
+        for (int l = 0; l < 4; l++) begin
+          void'(mt_load(l, {10'(held), 2'(l)}, 3'(2 * l + round / 64)));
+          void'(mt_load(l, {10'(late), 2'(l)}, 3'(2 * l + round / 64 + 1)));
+        end
+        wait_quiet();
+      end
+    end
+  endtask
+
   task automatic run_ordering();
     fill_scratchpad();
     note("ordering: lane access against vector command at every offset");
@@ -1921,6 +1985,8 @@ module yarrow_vmu_tb;
     ordering_stream_waits_spread(1'b1);
     note("ordering: one lane's loads held in every slice and answered together");
     ordering_held_loads();
+    note("ordering: queue heads and stream rows released while others still wait");
+    ordering_wait_release();
     check_scratchpad();
   endtask
 
