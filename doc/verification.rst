@@ -147,7 +147,8 @@ run                              what it does and checks
 ================================ ===================================================================
 
 Every run but latency reads the whole scratchpad back through a vector
-load at its end. A passing run takes from 1,400 to about 20,000 cycles.
+load at its end. A passing run takes from 1,400 to about 30,000 cycles
+(the ordering run).
 
 Ordering cases
 --------------
@@ -214,6 +215,16 @@ must return the partial stores' bytes and not the full store's. Each of
 64 rounds moves the stream one skid slot on, and a load of each tag every
 eighth round moves the queues, so every pairing of skid slot and queue
 slot is met for both tags.
+
+A third case releases a queue head or a skid row while another wait is
+still pending. A vector store's second row is held in the skid by an older
+partial store, the last of eight of its tag behind partial stores of
+three other tags. Then each lane queues, for one tag, a partial store and
+a load of the held row, and for another tag a load of the third row, a
+load of the held row and a full store that a following vector load must
+wait for. Over 128 rounds every tag meets every pairing of queue slot and
+skid slot. A wait bit that is not cleared hangs the run, and one that is
+cleared early returns data from before a store.
 
 A third case is built like the second, but the queued partial stores
 (full stores in every other round) go to every other word of the load,
@@ -287,6 +298,14 @@ Limits of the bench
   than one legal value for this reason or another, and 112 accept any
   value, among them the 96 words that the stream-wait cases store to
   outside their loads' rows, which the closing read-back cannot check.
+* The case that releases a queue head or skid row while another wait is
+  pending provokes its faults only while the holding store keeps its row
+  for about 30 cycles, which leaves about 20 cycles in hand. Faster
+  queues would let it pass without reaching those waits.
+* A slice that reports idle while its skid still holds full stores cannot
+  be seen at the ports. The sequencer waits 8 idle cycles before ``srst``,
+  the skid holds at most 8 stores and drains one a cycle, so every store is
+  written and only the park ends a few cycles sooner.
 * Beyond the latency and throughput figures and the bounds named above,
   the bench checks no timing, so a change that only costs cycles (a queue
   head that loses a cycle, DMA read requests sent later) passes.
