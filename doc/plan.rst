@@ -238,6 +238,12 @@ edge and 42 um of depth, and the queues lie between the macros and the
 pins. The flow derives the outline from the synthesized area and records
 it.
 
+Placement, the clock tree and hold repair add about 8% of cell area after
+the outline is fixed, so the flow sizes the core for 9% more than
+synthesis gives. For the frozen RTL that is a 121.3 x 121.5 um core and a
+123.5 x 123.7 um slice, in which the routed slice uses 55.5%. The four
+slices and the spine then make a die of 321.5 x 284.6 um.
+
 Vertical arm. The north edge carries about 1,190 lane and command pins
 and the south edge about 470. North and south pins lie within the arm's
 span, because a pin over a slice could only reach the spine on M7 down to
@@ -271,6 +277,35 @@ requirement is 3% of each supply at 1.25 times peak, which is 2.4% at
 peak, since drop is linear in current. The slice gets 0.8% and the top
 1.6% at peak. For the peak current the macros count 4 mW per 256x64 and
 3 mW per 128x64 (70 mW for 18 macros, estimates).
+
+RTL freeze
+----------
+
+The RTL (``rtl/`` and the SRAM models in ``sram/``) is frozen at commit
+d843c8a. Every layout and sign-off figure from then on comes from that
+RTL. The last changes before the freeze, each with the report or test
+that called for it:
+
+======== ============================================ ==============================================
+commit   change                                       reason
+======== ============================================ ==============================================
+f354223  slot clock gates in the slice queues and     trial synthesis at 33,200 cells a slice against
+         skid, enqueued entry joined last             24,000 planned; 21,100 after
+e24a0ee  three-entry lane queues, banked return       crossbar and burst unit at 44,300 cells; 38,400
+         buffer writes                                after, with 3.4 loads a cycle kept
+e8c1cb7  12 top scan chains                           12,000 top flops at about 1,000 a chain
+5421b61  explicit slice instances ``u_slice0`` to     the power domain, the slice's bench instance and
+         ``u_slice3``                                 the VDD_VX connection name them
+d843c8a  return buffer back to 12 slots               10 slots broke the buffer's bank mapping; the
+                                                      throughput, ordering and reset runs failed
+======== ============================================ ==============================================
+
+The layout and sign-off runs after the freeze called for no RTL change.
+The ordering failures of a bench variant with two full stores of
+different tags to one word came from the reference model, which accepted
+only one order where the section Ordering of the interface specification
+leaves it free, and the slice's surviving mutants were answered by new
+bench cases.
 
 Budgets
 -------
