@@ -131,6 +131,88 @@ The bad input ``tests/cases/clamp_bypass.v`` is a small top with a clamp
 enabled from a port, a buffer ahead of a slice output's clamp and a lane
 input that reaches a register directly. Each rule must fail once.
 
+Reset structure
+---------------
+
+``make own-resets`` follows the three raw resets (``por_n``, ``rst_n`` and
+``csr_rst_n``) through the top's netlist in modes func and vx_off
+(``scripts/own/reset_structure.py``). A raw reset may only enter the clear
+and data pins of its two-stage synchronizers (``u_por_sync``,
+``u_rst_sync``, ``u_csr_rst_sync`` and ``u_por_lite_sync``). The sign-off
+command's reset crossing check gives a reading in vx_off that we can't use
+(see ``yarrow_vmu:crossings:reset/por_n`` in ``signoff/pending``), and this
+check stands in for it there.
+
+Each mode holds the ``set_case_analysis`` values of its own mode file under
+``constraints/``. In func these are ``test_mode`` and ``scan_en`` at 0, and
+vx_off also holds the B pins of the clamps and the ENA pins of the slice
+clock gates at 0. Only the lines of the mode file itself are read, not the
+files that it sources. The logic of every cell comes from the ``function``
+attributes of the kit's RVT Liberty files at TT, which the L and SL cells
+share. A cell with an ``ff``, ``latch`` or ``statetable`` group, or a clock
+gate, is sequential. The slices stay black boxes, and their netlist gives
+only their ports.
+
+The check first carries the held values and the tie cells through the
+combinational cells. It then walks forward from each raw reset and crosses a
+cell from an input to an output only where that input can still change the
+output, with every other input net free. Pins on the same net are toggled
+together. This matters in the routed top, where the test bypasses of
+``u_por_sync`` and ``u_rst_sync`` are OA222 cells with a consensus term
+that take the raw reset on two pins. The walk stops at every pin of a
+register, latch or clock gate, at macro and slice pins and at output ports.
+A held pin stops it too, and does not count as reached.
+
+================ ==========================================================================
+rule             pass when
+================ ==========================================================================
+reach            every pin that a raw reset reaches is a data or asynchronous pin of a
+                 synchronizer flop, and at least one synchronizer is reached
+first stage      the output of each synchronizer's first stage reaches, through buffers and
+                 inverters only, exactly one load, the data pin of its own second stage
+names            both stages of all four synchronizers are found, and every held pattern
+                 matches a port or pin
+================ ==========================================================================
+
+A failing port lists up to five of the pins that it reaches elsewhere, each
+with the cells on the shortest path to it. A netlist, Liberty or mode file
+that can't be read, a Liberty function that can't be parsed and a standard
+cell with no Liberty cell all fail the check.
+
+The bad inputs are ``tests/cases/reset_nand_register.v``, in which
+``rst_n`` also reaches the D pin of an ordinary register through a NAND
+beside its synchronizer, and ``tests/cases/reset_split_first_stage.v``, in
+which the first stage of ``u_csr_rst_sync`` also feeds a second register
+through a buffer. Both hold ``test_mode`` and ``scan_en`` at 0, and each
+must fail on that one port alone.
+
+The last run read the routed top in ``build/yarrow_vmu/final.v``, whose
+synthesis started from commit bda2258, and passed in both modes.
+
+====== =========== ============= ========================================= ======
+mode   raw reset   pins reached  synchronizers                             result
+====== =========== ============= ========================================= ======
+func   por_n       4             ``u_por_sync``, ``u_por_lite_sync``       pass
+func   rst_n       2             ``u_rst_sync``                            pass
+func   csr_rst_n   2             ``u_csr_rst_sync``                        pass
+vx_off por_n       4             ``u_por_sync``, ``u_por_lite_sync``       pass
+vx_off rst_n       2             ``u_rst_sync``                            pass
+vx_off csr_rst_n   2             ``u_csr_rst_sync``                        pass
+====== =========== ============= ========================================= ======
+
+Every pin reached is the RESETN pin of a synchronizer stage, and each first
+stage reaches its second stage alone. The holds covered 2 ports in func
+and 1,264 ports and pins in vx_off, which left 1,030 and 5,477 nets
+constant. A run by hand with the shift mode file, which holds
+``test_mode`` at 1, failed all three resets with the registers that they
+clear through the open bypasses (5,882 pins beyond the synchronizers for
+``por_n``), so the walk does see through a bypass when it is open. Both bad
+inputs failed as they must.
+
+The check is structural. It can't tell whether a reset path also meets
+timing, and a clamp that repair has renamed or remapped is not held in
+vx_off, which can only add pins to the walk.
+
 Figures
 -------
 

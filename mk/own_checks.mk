@@ -34,11 +34,12 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 
 .PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case \
         own-utilization own-channels own-slvt own-ir own-idle-power own-figures own-figures-cases own-flat own-flat-case \
-        own-slew own-slew-case
+        own-slew own-slew-case own-resets own-resets-case
 
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECK_TARGETS := own-scan own-xstate own-clamp own-figures own-flat own-slew
-OWN_CASE_TARGETS := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case
+OWN_CHECK_TARGETS := own-scan own-xstate own-clamp own-figures own-flat own-slew own-resets
+OWN_CASE_TARGETS := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case \
+  own-resets-case
 
 own-checks:
 	@failed=""; \
@@ -150,6 +151,52 @@ own-clamp-case:
 	  echo "own-clamp-case: the three broken clamps are caught"; \
 	else \
 	  echo "own-clamp-case: the broken clamps were not all caught, log in $(OWN_DIR)/cases/clamp.log"; exit 1; \
+	fi
+
+# reset structure
+# Each mode holds the set_case_analysis values of its own mode file. The
+# cells' logic comes from the kit's RVT Liberty files at TT, and the L and
+# SL cells share it. The slice netlist gives only its ports.
+OWN_RESETS_OUT ?= $(OWN_DIR)/resets
+OWN_RESETS_MODES := func vx_off
+OWN_RESETS_LIBERTY := $(wildcard $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*)
+OWN_RESETS_RUN = $(OWN_PYTHON) scripts/own/reset_structure.py --liberty $(OWN_RESETS_LIBERTY)
+
+own-resets:
+	@mkdir -p $(OWN_RESETS_OUT)
+	@failed=0; \
+	for mode in $(OWN_RESETS_MODES); do \
+	  $(OWN_RESETS_RUN) --netlist $(OWN_NETLIST_$(TOP)) --blackbox $(OWN_SRAM_MODELS) $(OWN_NETLIST_$(SLICE)) \
+	    --mode $$mode --sdc constraints/$(TOP)_$$mode.sdc > $(OWN_RESETS_OUT)/$$mode.log 2>&1 || failed=1; \
+	  cat $(OWN_RESETS_OUT)/$$mode.log; \
+	done; \
+	exit $$failed
+
+# tests/cases/reset_nand_register.v lets rst_n reach an ordinary register
+# through a NAND beside its synchronizer, and reset_split_first_stage.v lets
+# the first stage of u_csr_rst_sync feed a second register. Each must fail
+# on that port alone.
+own-resets-case:
+	@mkdir -p $(OWN_RESETS_OUT)
+	@$(OWN_RESETS_RUN) --netlist tests/cases/reset_nand_register.v --mode func --hold test_mode=0 --hold scan_en=0 \
+	  > $(OWN_RESETS_OUT)/case_nand_register.log 2>&1; status=$$?; \
+	log=$(OWN_RESETS_OUT)/case_nand_register.log; \
+	if [ $$status -ne 0 ] && grep -q '^resets: FAIL func rst_n reaches 3 pins, 2 of them on 1 synchronizer (u_rst_sync), 1 elsewhere$$' $$log \
+	    && grep -qF 'resets: func rst_n reaches u_burst.start_q$$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R, data) through rst_n, u_burst.start_gate (A to Y)' $$log \
+	    && [ $$(grep -c '^resets: FAIL' $$log) -eq 1 ]; then \
+	  echo "own-resets-case: rst_n reaching a register through a NAND is caught"; \
+	else \
+	  echo "own-resets-case: rst_n reaching a register through a NAND was not caught, log in $$log"; exit 1; \
+	fi
+	@$(OWN_RESETS_RUN) --netlist tests/cases/reset_split_first_stage.v --mode func --hold test_mode=0 --hold scan_en=0 \
+	  > $(OWN_RESETS_OUT)/case_split_first_stage.log 2>&1; status=$$?; \
+	log=$(OWN_RESETS_OUT)/case_split_first_stage.log; \
+	if [ $$status -ne 0 ] && grep -q '^resets: FAIL func csr_rst_n .* with a faulty first stage in u_csr_rst_sync$$' $$log \
+	    && grep -q '^resets: func u_csr_rst_sync first stage reaches 2 loads, .*u_csr.early_q' $$log \
+	    && [ $$(grep -c '^resets: FAIL' $$log) -eq 1 ]; then \
+	  echo "own-resets-case: the first stage of u_csr_rst_sync feeding two registers is caught"; \
+	else \
+	  echo "own-resets-case: the split first stage was not caught, log in $$log"; exit 1; \
 	fi
 
 # figures that the sign-off command does not judge
