@@ -51,11 +51,11 @@ read_rtl -top $top -include $env(RTL_DIR) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # instantiated cells stay as written
-set kept [get_cells -quiet -filter "ref_name =~ AND2x2_ASAP7_75t_* || ref_name =~ ICG*" *]
+set kept [get_cells -quiet -filter "ref_name =~ AND2x2_ASAP7_75t_* || ref_name =~ OR2x2_ASAP7_75t_* || ref_name =~ ICG*" *]
 set_dont_touch $kept
-puts "synth: $top keeps [llength $kept] instantiated clamp and clock gate cells"
+puts "synth: $top keeps [llength $kept] instantiated clamp, reset bypass and clock gate cells"
 
-synthesize -effort medium -stages $out_dir/synth_stages
+synthesize -effort medium -goal $env(SYNTH_GOAL) -stages $out_dir/synth_stages
 report_results
 report_cell_usage > $out_dir/synth_stat.txt
 report_estimate > $out_dir/synth_estimate.txt
