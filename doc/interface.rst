@@ -369,6 +369,11 @@ top. A chain inverts when it holds an odd number of flops, and its length
 is given in the implementation records. Every ``scan_out`` bit is 0 while ``test_mode`` is
 low.
 
+``test_mode`` may change only while ``por_n``, ``rst_n`` and
+``csr_rst_n`` are asserted. The bypass selects between the raw reset and
+the synchronizer, and a change with a reset released can pulse the reset
+behind it, which would also pulse ``vx_pwr_req``.
+
 Performance
 -----------
 

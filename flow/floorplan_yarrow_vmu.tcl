@@ -60,7 +60,7 @@ set south_count [llength $south_pins]
 set edge_density [tracks_per_um $tech $edge_pin_layers]
 set vertical_density [expr {[tracks_per_um $tech $arm_vertical_layers] * $arm_usable_share}]
 set horizontal_density [expr {[tracks_per_um $tech $arm_horizontal_layers] * $arm_usable_share}]
-set arm_for_pins [expr {max($north_count, $south_count) * $pin_spacing_tracks * $pin_slot_reserve / $edge_density}]
+set arm_for_pins [expr {max($north_count, $south_count) * $pin_spacing_tracks * $pin_slot_reserve / $edge_density + 2 * $pin_end_clearance}]
 set arm_for_routes [expr {($north_count + $south_count) / $vertical_density}]
 set vertical_arm [snap_up [expr {max($arm_for_pins, $arm_for_routes)}] 0.054]
 set horizontal_arm [snap_up [expr {2 * $slice_signals / $horizontal_density}] 0.27]
@@ -139,8 +139,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # pins
-# North and south pins stay within the span of the vertical arm.
-set span [format "%.3f-%.3f" $arm_left $arm_right]
+# North and south pins stay within the span of the vertical arm, clear of
+# its ends, since a wire to a pin at the very end touches the slice's
+# obstruction beside it.
+set span [format "%.3f-%.3f" [expr {$arm_left + $pin_end_clearance}] [expr {$arm_right - $pin_end_clearance}]]
 set_io_pin_constraint -region top:$span -pin_names $north_pins
 set_io_pin_constraint -region bottom:$span -pin_names $south_pins
 

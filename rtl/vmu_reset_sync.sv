@@ -7,6 +7,9 @@ module vmu_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic test_mode_n;
+  logic bypass_n;
+  logic held_n;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -19,6 +22,28 @@ module vmu_reset_sync (
   end
 
   // scan controls the reset directly
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // The bypass is built from kit cells that synthesis keeps, so that the
+  // raw reset enters exactly one gate, which test_mode closes, and is never
+  // merged into the logic behind the synchronizer. The select has no
+  // consensus term, so test_mode may change only while the reset is asserted.
+  assign test_mode_n = !test_mode;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (rst_in_n),
+    .Y (bypass_n)
+  );
+
+  AND2x2_ASAP7_75t_R u_hold (
+    .A (test_mode_n),
+    .B (stage2_n),
+    .Y (held_n)
+  );
+
+  OR2x2_ASAP7_75t_R u_select (
+    .A (bypass_n),
+    .B (held_n),
+    .Y (rst_out_n)
+  );
 
 endmodule

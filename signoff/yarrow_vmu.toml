@@ -87,13 +87,6 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in scan the resets reach the registers directly and the tester holds them inactive while shifting"
 
 [[crossing]]
-scheme = "other"
-from = ["por_n"]
-to = ["u_sequencer.clamp_q", "u_sequencer.req_q"]
-modes = ["func", "vx_off"]
-reason = "the clamp register and vx_pwr_req are reset asynchronously by the synchronized por_n, so the clamps close and the rail request falls as por_n asserts; both release on the synchronizer's clock"
-
-[[crossing]]
 scheme = "reset"
 from = ["por_n", "rst_n", "csr_rst_n"]
 modes = ["func", "vx_off"]

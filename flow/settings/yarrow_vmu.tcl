@@ -33,6 +33,7 @@ set pin_spacing_tracks 2
 # edge.
 set pin_slot_reserve 1.14
 set strap_pin_clearance 0.1
+set pin_end_clearance 1.0
 
 # routing
 set signal_layers M2-M7
