@@ -282,7 +282,7 @@ RTL freeze
 ----------
 
 The RTL (``rtl/`` and the SRAM models in ``sram/``) is frozen at commit
-d843c8a. Every layout and sign-off figure from then on comes from that
+8379bc7. Every layout and sign-off figure from then on comes from that
 RTL. The last changes before the freeze, each with the report or test
 that called for it:
 
@@ -298,10 +298,14 @@ e8c1cb7  12 top scan chains                           12,000 top flops at about 
          ``u_slice3``                                 the VDD_VX connection name them
 d843c8a  return buffer back to 12 slots               10 slots broke the buffer's bank mapping; the
                                                       throughput, ordering and reset runs failed
+8379bc7  reset bypass of kept kit cells               the sign-off crossing check failed the resets in
+                                                      mode vx_off, since synthesis had merged the
+                                                      bypass into a gate with a consensus term through
+                                                      which the raw reset passed
 ======== ============================================ ==============================================
 
-The layout and sign-off runs after the freeze called for no RTL change.
-The ordering failures of a bench variant with two full stores of
+The other layout and sign-off runs called for no RTL change. The
+ordering failures of a bench variant with two full stores of
 different tags to one word came from the reference model, which accepted
 only one order where the section Ordering of the interface specification
 leaves it free, and the slice's surviving mutants were answered by new
