@@ -32,7 +32,7 @@ foreach macro $env(SYNTH_MACROS) {
 # SDFH twin, so flops without a twin are barred. DFFASRHQNx1 stays usable for
 # the asynchronous resets of the reset synchronizers and the rail request,
 # which are not in any chain.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*}
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*} $env(SYNTH_BARRED)]
 
 # Vt mix
 # Every Vt is offered. The leakage price keeps SLVT to the late paths, and
