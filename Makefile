@@ -29,9 +29,13 @@ BLACKBOX_$(SLICE) :=
 BLACKBOX_$(TOP) := $(SLICE)
 
 # The top is synthesized for fewest cells at its clock, since it stands
-# near its cell ceiling. The slice keeps the balanced goal.
+# near its cell ceiling. The slice keeps the balanced goal. For fewest
+# cells synthesis builds counters as ripple chains of full-adder cells,
+# which missed the clock after layout, so the top bars that cell.
 SYNTH_GOAL_$(SLICE) := balanced
 SYNTH_GOAL_$(TOP) := area
+SYNTH_BARRED_$(SLICE) :=
+SYNTH_BARRED_$(TOP) := FAx1_ASAP7*
 
 SLICE_CORNERS := ss tt ff
 SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib \
@@ -92,14 +96,14 @@ all: place
 # stages of one level
 define level_rules
 $(BUILD)/$(1)/stamps/synth.sha: $(RTL_FILES) $(SDC_$(1)) $(CONSTRAINTS) tools/synth.tcl FORCE
-	$$(call stamp,$(MACROS_$(1)) $(BLACKBOX_$(1)) $(SYNTH_GOAL_$(1)))
+	$$(call stamp,$(MACROS_$(1)) $(BLACKBOX_$(1)) $(SYNTH_GOAL_$(1)) $(SYNTH_BARRED_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "synthesis $(1)"
 	@rm -rf $(BUILD)/$(1)/synth_stages
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(SDC_$(1)) SYNTH_MACROS="$(MACROS_$(1))" \
-	  SYNTH_BLACKBOX="$(BLACKBOX_$(1))" SYNTH_GOAL=$(SYNTH_GOAL_$(1)) RTL_DIR=rtl RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_BLACKBOX="$(BLACKBOX_$(1))" SYNTH_GOAL=$(SYNTH_GOAL_$(1)) SYNTH_BARRED="$(SYNTH_BARRED_$(1))" RTL_DIR=rtl RTL_FILES="$(RTL_FILES)" \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 	@grep '^synth:' $(BUILD)/$(1)/logs/1_synth.log
