@@ -3,7 +3,9 @@ Project checks
 
 The sign-off command judges most of what the block must meet. The checks
 here cover the rest: scan shift through every chain, four-state
-simulation after reset and with VDD_VX off, the clamp structure, flat
+simulation after reset and with VDD_VX off, the clamp structure, the
+reset structure (which stands in for the command's reset crossing check
+where it cannot serve), flat
 timing and skew across the hierarchy, clock-path slew, and the targets
 that the command measures at no level or judges against no limit
 (slice utilization, plain channels, SLVT share, the summed static drop
@@ -29,7 +31,8 @@ start a layout run themselves.
 variable                        default                                               read by
 =============================== ===================================================== =====================================
 ``OWN_NETLIST_vmu_slice``       ``build/vmu_slice/final.v``, else ``3_place.v``       scan, four-state, clamps, SLVT, flat
-``OWN_NETLIST_yarrow_vmu``      ``build/yarrow_vmu/final.v``, else ``3_place.v``      scan, four-state, clamps, SLVT, flat
+``OWN_NETLIST_yarrow_vmu``      ``build/yarrow_vmu/final.v``, else ``3_place.v``      scan, four-state, clamps, resets,
+                                                                                      SLVT, flat
 ``OWN_ODB_vmu_slice``           ``build/vmu_slice/final.odb``, else ``3_place.odb``   utilization
 ``OWN_ODB_yarrow_vmu``          ``build/yarrow_vmu/final.odb``, else ``3_place.odb``  channels
 ``OWN_SPEF_LEVEL_ss``, ``_ff``  the sign-off run's ``parasitics/SS.spef`` (or         flat timing, slew, idle power
@@ -138,10 +141,9 @@ Reset structure
 ``csr_rst_n``) through the top's netlist in modes func and vx_off
 (``scripts/own/reset_structure.py``). A raw reset may only enter the clear
 and data pins of its two-stage synchronizers (``u_por_sync``,
-``u_rst_sync``, ``u_csr_rst_sync`` and ``u_por_lite_sync``). The sign-off
-command's reset crossing check gives a reading in vx_off that we can't use
-(see ``yarrow_vmu:crossings:reset/por_n`` in ``signoff/pending``), and this
-check stands in for it there.
+``u_rst_sync``, ``u_csr_rst_sync`` and ``u_por_lite_sync``). It was
+written while the sign-off command's reset crossing check failed the top
+in vx_off, and it stays as a second reading of the same structure.
 
 Each mode holds the ``set_case_analysis`` values of its own mode file under
 ``constraints/``. In func these are ``test_mode`` and ``scan_en`` at 0, and
@@ -157,9 +159,10 @@ The check first carries the held values and the tie cells through the
 combinational cells. It then walks forward from each raw reset and crosses a
 cell from an input to an output only where that input can still change the
 output, with every other input net free. Pins on the same net are toggled
-together. This matters in the routed top, where the test bypasses of
-``u_por_sync`` and ``u_rst_sync`` are OA222 cells with a consensus term
-that take the raw reset on two pins. The walk stops at every pin of a
+together. This mattered in the routed top before the RTL built the test
+bypass from kept cells: synthesis had merged the bypasses of
+``u_por_sync`` and ``u_rst_sync`` into OA222 cells with a consensus term
+that took the raw reset on two pins. The walk stops at every pin of a
 register, latch or clock gate, at macro and slice pins and at output ports.
 A held pin stops it too, and does not count as reached.
 
