@@ -240,7 +240,14 @@ module vmu_sequencer
 
   // test overrides
   assign vx_pwr_req = req_q || test_mode;
-  assign clamp_pass = clamp_q || test_mode;
+
+  // The clamp enable is one kit cell that synthesis keeps, so that every
+  // clamp hangs on a single driver and synthesis cannot clone the gate.
+  OR2x2_ASAP7_75t_R u_clamp_enable (
+    .A (clamp_q),
+    .B (test_mode),
+    .Y (clamp_pass)
+  );
   assign slice_srst = srst_q && !test_mode;
 
   assign slice_clk_en = clk_en_q;
