@@ -23,8 +23,15 @@ def is_buffer(instance):
     return re.match(r"^(BUF|HB\dx)", netlist.base_cell(instance.master)) is not None
 
 
+def is_inverter(instance):
+    return netlist.base_cell(instance.master).startswith("INV")
+
+
 def enable_root(graph, net):
-    """The first driver behind buffers on a clamp's enable net."""
+    """The first driver behind buffers and inverters on a clamp's enable net,
+    with the count of inverters on the way, since synthesis may drive the
+    enable through inverter pairs."""
+    inverters = 0
     for _ in range(64):
         drivers = graph.drivers.get(net, [])
         if len(drivers) != 1:
@@ -33,8 +40,9 @@ def enable_root(graph, net):
         if name == "":
             return "port %s" % pin
         instance = graph.instances[name]
-        if not is_buffer(instance):
-            return "%s/%s" % (name, pin)
+        if not is_buffer(instance) and not is_inverter(instance):
+            return "%s/%s%s" % (name, pin, " inverted" if inverters % 2 else "")
+        inverters += is_inverter(instance)
         net = graph.net_of(name, "A")
     return "a buffer chain from %s" % net
 
