@@ -282,7 +282,7 @@ RTL freeze
 ----------
 
 The RTL (``rtl/`` and the SRAM models in ``sram/``) is frozen at commit
-8379bc7. Every layout and sign-off figure from then on comes from that
+c776290. Every layout and sign-off figure from then on comes from that
 RTL. The last changes before the freeze, each with the report or test
 that called for it:
 
@@ -302,6 +302,9 @@ d843c8a  return buffer back to 12 slots               10 slots broke the buffer'
                                                       mode vx_off, since synthesis had merged the
                                                       bypass into a gate with a consensus term through
                                                       which the raw reset passed
+c776290  clamp enable from one kept kit cell          synthesis cloned the enable gate, and the
+                                                      clamp structure check found 321 of 1,258
+                                                      clamps off the shared enable
 ======== ============================================ ==============================================
 
 The other layout and sign-off runs called for no RTL change. The
