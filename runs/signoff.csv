@@ -7,15 +7,15 @@ vmu_slice,bench_vector_load_latency_cycles,8
 vmu_slice,bench_workload_cycles,3000
 vmu_slice,bench_workload_end_ns,4237
 vmu_slice,bench_workload_start_ns,1237
-vmu_slice,cell_area_um2,5312.25
-vmu_slice,core_area_um2,13523.1
-vmu_slice,die_area_um2,14030.2
+vmu_slice,cell_area_um2,5308.53
+vmu_slice,core_area_um2,14742.6
+vmu_slice,die_area_um2,15271.8
 vmu_slice,excepted_endpoints,0
 vmu_slice,exceptions,4
-vmu_slice,hold_slack_ns,0.009754
+vmu_slice,hold_slack_ns,0.009383
 vmu_slice,period_ns,1
-vmu_slice,power_mw,32.6185
-vmu_slice,setup_slack_ns,0.064579
+vmu_slice,power_mw,32.5596
+vmu_slice,setup_slack_ns,0.053617
 vmu_slice,synth_cells,21307
-vmu_slice,timed_endpoints,33320
-vmu_slice,wire_length_um,250336
+vmu_slice,timed_endpoints,33312
+vmu_slice,wire_length_um,251582

@@ -46,6 +46,18 @@ result [expr {$hold >= 0}] [format "%s %s hold WNS %.1f ps, %s" $mode $corner $h
 if {$setup < 0} {
   report_checks -path_delay max -group_path_count 3 -format end
 }
+
+# The port budgets count from the mean clock arrival of every register in
+# this session, the slices' too, while sign-off reads the top with the
+# slices as views and takes the top's registers alone. Paths that begin at
+# a register carry no such reference, so they are given apart.
+set internal [lindex [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -path_delay max -group_path_count 1 -sort_by_slack] 0]
+if {$internal ne ""} {
+  puts [format "flat: note %s %s register-to-register setup WNS %.1f ps, %s to %s" $mode $corner \
+    [get_property $internal slack] [get_full_name [get_property $internal startpoint]] \
+    [get_full_name [get_property $internal endpoint]]]
+}
 if {$hold < 0} {
   report_checks -path_delay min -group_path_count 3 -format end
 }
