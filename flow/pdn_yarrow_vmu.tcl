@@ -60,9 +60,9 @@ foreach net [list $ao_net $vx_net $ground_net] {
 # bump map
 # Bumps stand on a 50 um grid centred on the crossing of the spine's arms.
 # Those over the spine carry VDD_AO or VSS and those over a slice VDD_VX or
-# VSS, in a checkerboard. Each is moved onto the nearest M9 strap of its
-# net, which is at most a third of the pitch away. Sign-off takes these
-# places as the supplies' sources.
+# VSS, in a checkerboard. A bump's pad feeds every M9 strap of its net that
+# lies under it, so each bump gives points spread along those straps over
+# the pad's length. Sign-off takes these places as the supplies' sources.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set arm_left 1e9
@@ -119,18 +119,22 @@ for {set i [expr {-$reach_x}]} {$i <= $reach_x} {incr i} {
     } else {
       set net $vx_net
     }
-    set best ""
+    set half [expr {$bump_pad / 2.0}]
+    set reach [expr {$half - [dict get $m9_strap width] / 2.0}]
+    set fed 0
     foreach strap [dict get $straps $net] {
       lassign $strap strap_x low high
-      if {$y < $low || $y > $high} {
+      if {abs($strap_x - $x) > $reach || $y - $half < $low || $y + $half > $high} {
         continue
       }
-      if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
-        set best $strap_x
+      for {set k 0} {$k < $bump_pad_points} {incr k} {
+        set point_y [expr {$y - $half + $bump_pad * ($k + 0.5) / $bump_pad_points}]
+        puts [format "bump: %s M9 %.3f %.3f" $net $strap_x $point_y]
       }
+      incr fed
     }
-    if {$best ne ""} {
-      puts [format "bump: %s M9 %.3f %.3f" $net $best $y]
+    if {$fed == 0} {
+      puts [format "bump: none for %s at %.3f %.3f" $net $x $y]
     }
   }
 }

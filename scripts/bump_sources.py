@@ -47,4 +47,4 @@ if not new_text.endswith("\n"):
     new_text += "\n"
 with open(args.config, "w") as config:
     config.write(new_text)
-print(f"bump_sources: {sum(len(points) for points in bumps.values())} bumps on {len(bumps)} nets into {args.config}")
+print(f"bump_sources: {sum(len(points) for points in bumps.values())} source points on {len(bumps)} nets into {args.config}")

@@ -108,16 +108,89 @@ reason = "the chains are stitched after placement, through the slices' own chain
 # power feeds
 # The bump map of the top's grid stage: a 50 um grid centred on the
 # crossing of the spine's arms, VDD_AO and VSS over the spine, VDD_VX and
-# VSS over the slices, each bump on the nearest M9 strap of its net. The
-# source lines are written by 'make bump-sources' (scripts/bump_sources.py).
+# VSS over the slices. Each bump's 16 um pad feeds the M9 straps of its net
+# under it, given as five points along each. The source lines are written
+# by 'make bump-sources' (scripts/bump_sources.py).
 [power]
-sources.VDD_AO = [["M9", 68.668, 142.290], ["M9", 168.670, 42.290], ["M9", 168.670, 142.290], ["M9", 168.670, 242.290],
-                  ["M9", 268.672, 142.290]]
-sources.VDD_VX = [["M9", 4.600, 92.290], ["M9", 4.600, 192.290], ["M9", 54.601, 42.290], ["M9", 54.601, 242.290],
-                  ["M9", 104.602, 92.290], ["M9", 104.602, 192.290], ["M9", 204.604, 92.290], ["M9", 204.604, 192.290],
-                  ["M9", 254.605, 42.290], ["M9", 254.605, 242.290], ["M9", 304.606, 92.290], ["M9", 304.606, 192.290]]
-sources.VSS = [["M9", 7.200, 42.290], ["M9", 7.200, 142.290], ["M9", 7.200, 242.290], ["M9", 57.201, 92.290],
-               ["M9", 57.201, 192.290], ["M9", 107.202, 42.290], ["M9", 107.202, 142.290], ["M9", 107.202, 242.290],
-               ["M9", 157.203, 92.290], ["M9", 157.203, 192.290], ["M9", 207.204, 42.290], ["M9", 207.204, 142.290],
-               ["M9", 207.204, 242.290], ["M9", 257.205, 92.290], ["M9", 257.205, 192.290], ["M9", 307.206, 42.290],
-               ["M9", 307.206, 142.290], ["M9", 307.206, 242.290]]
+sources.VDD_AO = [["M9", 60.800, 135.890], ["M9", 60.800, 139.090], ["M9", 60.800, 142.290], ["M9", 60.800, 145.490],
+                  ["M9", 60.800, 148.690], ["M9", 161.600, 35.890], ["M9", 161.600, 39.090], ["M9", 161.600, 42.290],
+                  ["M9", 161.600, 45.490], ["M9", 161.600, 48.690], ["M9", 161.600, 135.890], ["M9", 161.600, 139.090],
+                  ["M9", 161.600, 142.290], ["M9", 161.600, 145.490], ["M9", 161.600, 148.690], ["M9", 161.600, 235.890],
+                  ["M9", 161.600, 239.090], ["M9", 161.600, 242.290], ["M9", 161.600, 245.490], ["M9", 161.600, 248.690],
+                  ["M9", 262.400, 135.890], ["M9", 262.400, 139.090], ["M9", 262.400, 142.290], ["M9", 262.400, 145.490],
+                  ["M9", 262.400, 148.690]]
+sources.VDD_VX = [["M9", 13.200, 85.890], ["M9", 13.200, 89.090], ["M9", 13.200, 92.290], ["M9", 13.200, 95.490],
+                  ["M9", 13.200, 98.690], ["M9", 4.800, 85.890], ["M9", 4.800, 89.090], ["M9", 4.800, 92.290],
+                  ["M9", 4.800, 95.490], ["M9", 4.800, 98.690], ["M9", 13.200, 185.890], ["M9", 13.200, 189.090],
+                  ["M9", 13.200, 192.290], ["M9", 13.200, 195.490], ["M9", 13.200, 198.690], ["M9", 4.800, 185.890],
+                  ["M9", 4.800, 189.090], ["M9", 4.800, 192.290], ["M9", 4.800, 195.490], ["M9", 4.800, 198.690],
+                  ["M9", 63.600, 35.890], ["M9", 63.600, 39.090], ["M9", 63.600, 42.290], ["M9", 63.600, 45.490],
+                  ["M9", 63.600, 48.690], ["M9", 55.200, 35.890], ["M9", 55.200, 39.090], ["M9", 55.200, 42.290],
+                  ["M9", 55.200, 45.490], ["M9", 55.200, 48.690], ["M9", 63.600, 235.890], ["M9", 63.600, 239.090],
+                  ["M9", 63.600, 242.290], ["M9", 63.600, 245.490], ["M9", 63.600, 248.690], ["M9", 55.200, 235.890],
+                  ["M9", 55.200, 239.090], ["M9", 55.200, 242.290], ["M9", 55.200, 245.490], ["M9", 55.200, 248.690],
+                  ["M9", 114.000, 85.890], ["M9", 114.000, 89.090], ["M9", 114.000, 92.290], ["M9", 114.000, 95.490],
+                  ["M9", 114.000, 98.690], ["M9", 105.600, 85.890], ["M9", 105.600, 89.090], ["M9", 105.600, 92.290],
+                  ["M9", 105.600, 95.490], ["M9", 105.600, 98.690], ["M9", 114.000, 185.890], ["M9", 114.000, 189.090],
+                  ["M9", 114.000, 192.290], ["M9", 114.000, 195.490], ["M9", 114.000, 198.690], ["M9", 105.600, 185.890],
+                  ["M9", 105.600, 189.090], ["M9", 105.600, 192.290], ["M9", 105.600, 195.490], ["M9", 105.600, 198.690],
+                  ["M9", 214.800, 85.890], ["M9", 214.800, 89.090], ["M9", 214.800, 92.290], ["M9", 214.800, 95.490],
+                  ["M9", 214.800, 98.690], ["M9", 206.400, 85.890], ["M9", 206.400, 89.090], ["M9", 206.400, 92.290],
+                  ["M9", 206.400, 95.490], ["M9", 206.400, 98.690], ["M9", 214.800, 185.890], ["M9", 214.800, 189.090],
+                  ["M9", 214.800, 192.290], ["M9", 214.800, 195.490], ["M9", 214.800, 198.690], ["M9", 206.400, 185.890],
+                  ["M9", 206.400, 189.090], ["M9", 206.400, 192.290], ["M9", 206.400, 195.490], ["M9", 206.400, 198.690],
+                  ["M9", 265.200, 35.890], ["M9", 265.200, 39.090], ["M9", 265.200, 42.290], ["M9", 265.200, 45.490],
+                  ["M9", 265.200, 48.690], ["M9", 256.800, 35.890], ["M9", 256.800, 39.090], ["M9", 256.800, 42.290],
+                  ["M9", 256.800, 45.490], ["M9", 256.800, 48.690], ["M9", 265.200, 235.890], ["M9", 265.200, 239.090],
+                  ["M9", 265.200, 242.290], ["M9", 265.200, 245.490], ["M9", 265.200, 248.690], ["M9", 256.800, 235.890],
+                  ["M9", 256.800, 239.090], ["M9", 256.800, 242.290], ["M9", 256.800, 245.490], ["M9", 256.800, 248.690],
+                  ["M9", 315.600, 85.890], ["M9", 315.600, 89.090], ["M9", 315.600, 92.290], ["M9", 315.600, 95.490],
+                  ["M9", 315.600, 98.690], ["M9", 307.200, 85.890], ["M9", 307.200, 89.090], ["M9", 307.200, 92.290],
+                  ["M9", 307.200, 95.490], ["M9", 307.200, 98.690], ["M9", 315.600, 185.890], ["M9", 315.600, 189.090],
+                  ["M9", 315.600, 192.290], ["M9", 315.600, 195.490], ["M9", 315.600, 198.690], ["M9", 307.200, 185.890],
+                  ["M9", 307.200, 189.090], ["M9", 307.200, 192.290], ["M9", 307.200, 195.490], ["M9", 307.200, 198.690]]
+sources.VSS = [["M9", 16.000, 35.890], ["M9", 16.000, 39.090], ["M9", 16.000, 42.290], ["M9", 16.000, 45.490],
+               ["M9", 16.000, 48.690], ["M9", 7.600, 35.890], ["M9", 7.600, 39.090], ["M9", 7.600, 42.290],
+               ["M9", 7.600, 45.490], ["M9", 7.600, 48.690], ["M9", 16.000, 135.890], ["M9", 16.000, 139.090],
+               ["M9", 16.000, 142.290], ["M9", 16.000, 145.490], ["M9", 16.000, 148.690], ["M9", 7.600, 135.890],
+               ["M9", 7.600, 139.090], ["M9", 7.600, 142.290], ["M9", 7.600, 145.490], ["M9", 7.600, 148.690],
+               ["M9", 16.000, 235.890], ["M9", 16.000, 239.090], ["M9", 16.000, 242.290], ["M9", 16.000, 245.490],
+               ["M9", 16.000, 248.690], ["M9", 7.600, 235.890], ["M9", 7.600, 239.090], ["M9", 7.600, 242.290],
+               ["M9", 7.600, 245.490], ["M9", 7.600, 248.690], ["M9", 66.400, 85.890], ["M9", 66.400, 89.090],
+               ["M9", 66.400, 92.290], ["M9", 66.400, 95.490], ["M9", 66.400, 98.690], ["M9", 58.000, 85.890],
+               ["M9", 58.000, 89.090], ["M9", 58.000, 92.290], ["M9", 58.000, 95.490], ["M9", 58.000, 98.690],
+               ["M9", 66.400, 185.890], ["M9", 66.400, 189.090], ["M9", 66.400, 192.290], ["M9", 66.400, 195.490],
+               ["M9", 66.400, 198.690], ["M9", 58.000, 185.890], ["M9", 58.000, 189.090], ["M9", 58.000, 192.290],
+               ["M9", 58.000, 195.490], ["M9", 58.000, 198.690], ["M9", 116.800, 35.890], ["M9", 116.800, 39.090],
+               ["M9", 116.800, 42.290], ["M9", 116.800, 45.490], ["M9", 116.800, 48.690], ["M9", 108.400, 35.890],
+               ["M9", 108.400, 39.090], ["M9", 108.400, 42.290], ["M9", 108.400, 45.490], ["M9", 108.400, 48.690],
+               ["M9", 116.800, 135.890], ["M9", 116.800, 139.090], ["M9", 116.800, 142.290], ["M9", 116.800, 145.490],
+               ["M9", 116.800, 148.690], ["M9", 108.400, 135.890], ["M9", 108.400, 139.090], ["M9", 108.400, 142.290],
+               ["M9", 108.400, 145.490], ["M9", 108.400, 148.690], ["M9", 116.800, 235.890], ["M9", 116.800, 239.090],
+               ["M9", 116.800, 242.290], ["M9", 116.800, 245.490], ["M9", 116.800, 248.690], ["M9", 108.400, 235.890],
+               ["M9", 108.400, 239.090], ["M9", 108.400, 242.290], ["M9", 108.400, 245.490], ["M9", 108.400, 248.690],
+               ["M9", 167.200, 85.890], ["M9", 167.200, 89.090], ["M9", 167.200, 92.290], ["M9", 167.200, 95.490],
+               ["M9", 167.200, 98.690], ["M9", 158.800, 85.890], ["M9", 158.800, 89.090], ["M9", 158.800, 92.290],
+               ["M9", 158.800, 95.490], ["M9", 158.800, 98.690], ["M9", 167.200, 185.890], ["M9", 167.200, 189.090],
+               ["M9", 167.200, 192.290], ["M9", 167.200, 195.490], ["M9", 167.200, 198.690], ["M9", 158.800, 185.890],
+               ["M9", 158.800, 189.090], ["M9", 158.800, 192.290], ["M9", 158.800, 195.490], ["M9", 158.800, 198.690],
+               ["M9", 217.600, 35.890], ["M9", 217.600, 39.090], ["M9", 217.600, 42.290], ["M9", 217.600, 45.490],
+               ["M9", 217.600, 48.690], ["M9", 209.200, 35.890], ["M9", 209.200, 39.090], ["M9", 209.200, 42.290],
+               ["M9", 209.200, 45.490], ["M9", 209.200, 48.690], ["M9", 217.600, 135.890], ["M9", 217.600, 139.090],
+               ["M9", 217.600, 142.290], ["M9", 217.600, 145.490], ["M9", 217.600, 148.690], ["M9", 209.200, 135.890],
+               ["M9", 209.200, 139.090], ["M9", 209.200, 142.290], ["M9", 209.200, 145.490], ["M9", 209.200, 148.690],
+               ["M9", 217.600, 235.890], ["M9", 217.600, 239.090], ["M9", 217.600, 242.290], ["M9", 217.600, 245.490],
+               ["M9", 217.600, 248.690], ["M9", 209.200, 235.890], ["M9", 209.200, 239.090], ["M9", 209.200, 242.290],
+               ["M9", 209.200, 245.490], ["M9", 209.200, 248.690], ["M9", 268.000, 85.890], ["M9", 268.000, 89.090],
+               ["M9", 268.000, 92.290], ["M9", 268.000, 95.490], ["M9", 268.000, 98.690], ["M9", 259.600, 85.890],
+               ["M9", 259.600, 89.090], ["M9", 259.600, 92.290], ["M9", 259.600, 95.490], ["M9", 259.600, 98.690],
+               ["M9", 268.000, 185.890], ["M9", 268.000, 189.090], ["M9", 268.000, 192.290], ["M9", 268.000, 195.490],
+               ["M9", 268.000, 198.690], ["M9", 259.600, 185.890], ["M9", 259.600, 189.090], ["M9", 259.600, 192.290],
+               ["M9", 259.600, 195.490], ["M9", 259.600, 198.690], ["M9", 318.400, 35.890], ["M9", 318.400, 39.090],
+               ["M9", 318.400, 42.290], ["M9", 318.400, 45.490], ["M9", 318.400, 48.690], ["M9", 310.000, 35.890],
+               ["M9", 310.000, 39.090], ["M9", 310.000, 42.290], ["M9", 310.000, 45.490], ["M9", 310.000, 48.690],
+               ["M9", 318.400, 135.890], ["M9", 318.400, 139.090], ["M9", 318.400, 142.290], ["M9", 318.400, 145.490],
+               ["M9", 318.400, 148.690], ["M9", 310.000, 135.890], ["M9", 310.000, 139.090], ["M9", 310.000, 142.290],
+               ["M9", 310.000, 145.490], ["M9", 310.000, 148.690], ["M9", 318.400, 235.890], ["M9", 318.400, 239.090],
+               ["M9", 318.400, 242.290], ["M9", 318.400, 245.490], ["M9", 318.400, 248.690], ["M9", 310.000, 235.890],
+               ["M9", 310.000, 239.090], ["M9", 310.000, 242.290], ["M9", 310.000, 245.490], ["M9", 310.000, 248.690]]

@@ -51,9 +51,16 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.5}
 set m7_strap {width 0.544 spacing 0.224 pitch 10.8 offset 1.0}
-set m8_strap {width 1.6 spacing 1.0 pitch 16.667 offset 2.0}
-set m9_strap {width 1.6 spacing 1.0 pitch 16.667 offset 2.0}
+# M8 and M9 carry only supplies, and M9 is thin, so their straps stand as
+# close as the spacing rule lets three nets of straps just under the 2 um
+# width limit stand.
+set m8_strap {width 1.8 spacing 1.0 pitch 8.4 offset 2.0}
+set m9_strap {width 1.8 spacing 1.0 pitch 8.4 offset 2.0}
 set bump_pitch 50.0
+# Each bump's pad is 16 um across, and it feeds every strap of its net
+# under it along that length.
+set bump_pad 16.0
+set bump_pad_points 5
 
 # scan
 # Chains are to stay under about 1,000 flops, which we hold at 1,050.
