@@ -115,10 +115,12 @@ Slice floorplan
 ---------------
 
 The core holds the synthesized cells, the growth of the scan swap and the
-four banks at 54% utilization, as a square. In run ``slice_place_1`` that
-was 3,891.5 um2 of cells, 588.5 um2 of scan growth (8,073 flops at
+four banks at 54% utilization, with 9% more for the cells that placement,
+the clock tree and hold repair add, as a square. For the frozen RTL that
+is 3,891.5 um2 of cells, 588.5 um2 of scan growth (8,073 flops at
 0.073 um2 each) and 2,809 um2 of banks, so the core is
-7,289 / 0.54 = 13,498 um2, or 116.2 x 116.4 um inside a margin of 1.08 um.
+7,289 x 1.09 / 0.54 = 14,713 um2, or 121.3 x 121.5 um on the site grid,
+inside a margin of 1.08 um.
 
 The four banks (16.72 x 42.0 um, pins on one 42 um side on M4) stand upright
 along the top edge, away from the pins, as two facing pairs. In each pair
@@ -188,17 +190,22 @@ In the top, the spine's rails on VDD_AO and VSS are strapped on M5 and M6
 every 5.4 um and on M7 (0.544 um) every 10.8 um. Over each slice the M7
 straps carry VDD_VX and VSS down to the slice's M6 pins. These straps use
 about 10% of the M7 tracks, which are the only top routing over a slice,
-so they are not denser than the drop needs. M8 and M9 straps of 1.6 um
-carry all three nets in groups every 16.67 um. Vias between M6 and M7 use
-a cut pitch of 0.078 um and between M8 and M9 of 0.114 um, which the
-kit's spacing rules need.
+so they are not denser than the drop needs. M8 and M9 carry no signals,
+and M9 is thin, so their straps of 1.8 um carry all three nets in groups
+every 8.4 um, as close as the kit's width limit (2 um) and spacing (1 um)
+allow. Vias between M6 and M7 use a cut pitch of
+0.078 um and between M8 and M9 of 0.114 um, which the kit's spacing rules
+need.
 
 The grid stage also lays out the bumps and prints them. They stand on a
-50 um grid centred on the crossing of the arms (155.6, 137.2 um in
-``top_route_4``), VDD_AO or VSS over the spine and VDD_VX or VSS over the
-slices, in a checkerboard. Each is moved onto the nearest M9 strap of its
-net, at most 3.7 um away. The 35 places (5 VDD_AO, 12 VDD_VX, 18 VSS) are
-the supplies' sources in ``signoff/yarrow_vmu.toml``.
+50 um grid centred on the crossing of the arms, VDD_AO or VSS over the
+spine and VDD_VX or VSS over the slices, in a checkerboard (5 VDD_AO, 12
+VDD_VX and 18 VSS bumps). Each bump's pad is 16 um across and feeds every
+M9 strap of its net under it, so the stage prints five points along each
+such strap over the pad's length, 325 points in all. ``make bump-sources``
+writes them into ``signoff/yarrow_vmu.toml`` as the supplies' sources.
+With one point a bump on the earlier 1.6 um straps every 16.7 um the drop
+read 8.3% on VDD_AO and 10.2% on VDD_VX (``top_route_7``).
 
 ``make ir-estimate`` gives a first figure for the slice. On the database
 of ``slice_place_1``, with inputs toggling at 0.2 of the clock and no
@@ -241,8 +248,9 @@ channels               vertical arm at least 33 um, other gaps between slices  p
 ====================== ======================================================= ===============================
 
 The utilization tolerance is 3 points because the outline is fixed from
-the synthesized area, and repair and the scan_en tree add about 5% of cell
-area after it (1.5 points in ``slice_place_1``). The plan asks for chains
+the synthesized area before repair, the clock tree and hold buffers add
+their cells. The floorplan allows 9% for them, so the placed slice sits at
+51.4% and the routed one at 55.5% (``slice_route_3``). The plan asks for chains
 of about 1,000 flops, which we hold at 1,050, because the package fixes
 eight chains for the slice's 8,073 flops.
 
@@ -252,18 +260,13 @@ netlist.
 Known gaps
 ----------
 
-- The top's synthesized cell count (46,095 in ``top_place_2``) is over its
-  locked ceiling of 32,000, and routing takes it to 66,408 cells in
-  ``top_route_4``. 8,123 of them are buffers that repair put on 7,187
-  nets into and over the slices at global routing.
-- The slice's routed netlist fails three bench tests in the sign-off's
-  netlist simulation that its synthesized netlist passes, with responses
-  one load early, although it passes equivalence (``slice_route_2``). The
-  cause is not found.
-- The top's drop was not computed, because the sign-off's workload fails
-  on the top's netlists, so the bump map is untested against the top's
-  1.6%.
-- The sign-off runs of ``slice_route_2`` and ``top_route_4`` were made on
-  layouts built before the scan outputs were gated by ``test_mode``. A
-  rebuild from that later commit reached GDS at both levels with no
-  router markers, and was not signed off.
+- The top's synthesized cell count (47,522 at commit e21e82b) stands
+  just under its ceiling of 48,000, which is 1.5 times the locked 32,000.
+  The top is synthesized for fewest cells to stay there, with the
+  full-adder cell barred so that its counters stay fast enough.
+- The top's static drop is over its share of 1.6% on VDD_AO (2.12%) and
+  VSS (1.96%), worst at the staging SRAMs (``top_route_8``). Denser M5
+  straps over them brought VDD_AO to 1.68% in a trial, still over.
+- Flat timing misses by 1.1 ps at func SS on a port path, because the
+  port budgets in a flat session count from a mean clock arrival that the
+  slices' registers move later (``doc/own_checks.rst``).

@@ -268,9 +268,12 @@ Power grid
 ----------
 
 M8 and M9 carry VDD_AO, VDD_VX and VSS from bumps at 50 um pitch, with
-VDD_VX bumps over the slices and VDD_AO bumps over the spine. The top's M7
-straps take tracks from its signal routing, so they are sized from the
-drop budget. The slice's grid ends on M6, where the top connects to it.
+VDD_VX bumps over the slices and VDD_AO bumps over the spine. They carry
+no signals, and M9 is thin, so their straps stand as close as the kit's
+rules allow (1.8 um every 8.4 um for the three nets), and each bump's
+16 um pad feeds every strap of its net under it. The top's M7 straps take
+tracks from its signal routing, so they are sized from the drop budget.
+The slice's grid ends on M6, where the top connects to it.
 
 Static IR drop adds across the levels, so the limit is shared out. The
 requirement is 3% of each supply at 1.25 times peak, which is 2.4% at

@@ -306,6 +306,11 @@ Limits of the bench
   be seen at the ports. The sequencer waits 8 idle cycles before ``srst``,
   the skid holds at most 8 stores and drains one a cycle, so every store is
   written and only the park ends a few cycles sooner.
+* The top's mutant draw leaves ``u_por_sync.test_mode_n`` stuck at 1
+  alive. It cannot change an output: with ``test_mode`` low the term is 1
+  anyway, and with it high the bypass gives ``rst_in_n`` or ``stage2_n``,
+  and ``stage2_n`` is never high while ``rst_in_n`` is low, so the result
+  is ``rst_in_n`` as without the mutant.
 * Beyond the latency and throughput figures and the bounds named above,
   the bench checks no timing, so a change that only costs cycles (a queue
   head that loses a cycle, DMA read requests sent later) passes.
