@@ -311,82 +311,55 @@ breaks.
 Results
 -------
 
-Two runs are recorded. Run ``own_checks_1`` read the placed top
-(``build/yarrow_vmu/3_place.*``) with the routed slice. Run
-``own_checks_2`` read a copy of the routed databases of both levels
-(``final.*`` of each), taken at one moment so that all checks saw the
-same files. Neither is a signed-off database, and the figures of run 1
-are placed figures, not final ones.
+The last run, ``own_checks_3``, read the routed databases of
+``slice_route_3`` and ``top_route_8`` (commit e21e82b), with the
+parasitics of their sign-off runs for both corners. The earlier runs read
+layouts that are superseded, and their results are in the history of
+this file.
 
-==================================== =============================== ================================= ======
-figure                               run 1, placed top               run 2, routed top                 target
-==================================== =============================== ================================= ======
-scan, slice                          8 of 8 chains, 1,009 to 1,010   8 of 8 chains, 1,009 to 1,010     all
-                                     flops, pass                     flops, pass
-scan, top                            44 of 44 chains, 973 to 1,010   31 of 44 chains pass, 13 can't    all
-                                     flops, pass                     be traced, fail
-vx_pwr_req during shift              high in 1,106 of 1,106 cycles   high in 1,106 of 1,106 cycles     high
-unknown control outputs after reset  0 in 300 cycles, pass           0 in 300 cycles, pass             0
-unknown outputs with VDD_VX off      scan_out[33], [41], [42], fail  scan_out[33], [41], [42], fail    0
-clamps on the shared enable          1,080 of 1,080, pass            1,016 of 1,016, pass              all
-slice-output loads ahead of a clamp  61, fail                        110, fail                         0
-unclamped lane and command bits      147 of 642, fail                180 of 642, fail                  0
-slice utilization                    61.1% (routed slice), fail      60.5%, fail                       54%
-plain channels between slices        0.00 um, pass                   0.00 um, pass                     12 um
-SLVT slice, top, overall             0.7%, 3.8%, 1.6%, pass          0.8%, 9.4%, 3.8%, pass            32%
-summed static drop                   no sign-off report, fail        no sign-off report, fail          3%
-idle standard-cell power             not valid, see below            1.3% (0.83 against 64.2 mW), pass 15%
-flat setup and hold WNS              not run                         all modes and corners met, pass   0 ps
-clock skew across the hierarchy      not run                         51.3 ps SS, 30.7 ps FF, pass      100 ps
-clock-path slew                      no limit set, pass              no limit set, pass
-==================================== =============================== ================================= ======
+==================================== ============================================ ======
+figure                               own_checks_3                                 target
+==================================== ============================================ ======
+scan, slice                          8 of 8 chains, 1,009 to 1,010 flops, pass    all
+scan, top                            44 of 44 chains, 1,009 to 1,022 flops, pass  all
+vx_pwr_req during shift              high in 1,118 of 1,118 cycles, pass          high
+unknown control outputs after reset  0 in 300 cycles, pass                        0
+unknown outputs with VDD_VX off      0 in 314 cycles, pass                        0
+clamps on the shared enable          1,258 of 1,258, pass                         all
+slice-output loads ahead of a clamp  0 on 616 output pins, pass                   0
+unclamped lane and command bits      0 of 642, pass                               0
+raw resets past their synchronizers  none in func and vx_off, pass                none
+slice utilization                    55.5% of a 14,743 um2 core, pass             54%
+plain channels between slices        0.00 um, pass                                12 um
+SLVT slice, top, overall             0.5%, 8.0%, 3.2%, pass                       32%
+summed static drop at peak           not run: no top report yet, fail             2.4%
+idle standard-cell power             1.3% of full load, pass                      15%
+flat setup WNS, func SS              -1.1 ps, fail (see below)                    0 ps
+clock skew across the hierarchy      51.3 ps SS, 29.3 ps FF, pass                 100 ps
+clock-path slew                      no limit set, pass
+==================================== ============================================ ======
 
-Flat timing of run 2, in ps, with the port budgets counted from the mean
-clock arrival:
+Flat timing, in ps, with the port budgets counted from the mean clock
+arrival of every register in the session:
 
-====== ====== ============ ===========
-mode   corner setup WNS    hold WNS
-====== ====== ============ ===========
-func   SS     12.0         31.4
-func   FF     201.7        10.1
-vx_off SS     17.9         36.2
-vx_off FF     205.0        12.9
-shift  SS     111.3        31.4
-shift  FF     377.7        10.1
-====== ====== ============ ===========
+====== ====== ============ =========== ==========================
+mode   corner setup WNS    hold WNS    register-to-register setup
+====== ====== ============ =========== ==========================
+func   SS     -1.1         32.5        49.8
+func   FF     208.6        9.5         460.8
+vx_off SS     14.2         33.2        66.5
+vx_off FF     216.2        12.0        469.4
+shift  SS     209.9        32.5        9,049.8
+shift  FF     420.3        10.4        9,460.8
+====== ====== ============ =========== ==========================
 
-The clock skew of ``lite_clk`` over its 53 flops was 2.2 ps at SS and
-2.1 ps at FF.
-
-Synthesis kept all 1,258 clamps, and the clamp check passes on the
-synthesized top. Repair in placement and routing then buffered slice
-outputs ahead of their clamps, remapped some clamps into AND2 and AND3
-cells named ``remap*`` together with the logic behind them, and removed
-others. The 13 chains that can't be traced in run 2 pass through such a
-remapped clamp. In the simulation they still give the pattern back after
-their slice chain's length (1,009 or 1,010 cycles), inverted where that
-length is odd, but the netlist no longer confirms that length. The clamp
-cells need to be kept through placement and routing.
-
-The unknown outputs with VDD_VX off are scan outputs whose chains end on
-DMA skid and crossbar payload flops, which no reset clears. Which chains
-these are changes with each placement, since the chains are stitched by
-location. Every functional output was known.
-
-After run 2 the slice's sign-off run gave a static drop of 0.142% on
-VDD and on VSS, which the summed drop will add to the top's once the top
-has a sign-off report.
-
-In run 2 the flow's final SPEF of each level served both corners,
-because the sign-off run had written none. At full load the whole block
-drew 121 mW at TT, 56.8 mW of it in the macros by the simulated activity.
-
-The idle power of run 1 (18.4%) is not given as a result. Its full-load
-dump ended its window with ``$dumpoff`` while the simulation went on, so
-the power analysis spread the window's transitions over the whole rest of
-the run, 22.6 times too long. The check now ends each simulation with its
-window and fails if the full-load activity does not run ``clk`` at its
-period.
+The one miss is a port path into the write mask of the staging SRAM
+``u_dma.g_stage[0]``. Its input budget counts from the mean clock arrival
+of the registers in the session. In a flat session the slices' 32,000
+registers, clocked up to 51 ps after the top's, move that mean later than
+in the top's own sign-off run, which reads the slices as views and meets
+the same path. Every path that starts at a register meets, the slice
+boundary included.
 
 Every bad input failed its check as it must, in one run of
 ``make own-checks-cases``.
@@ -394,10 +367,10 @@ Every bad input failed its check as it must, in one run of
 Pending
 -------
 
-These rows stand in ``signoff/pending`` under keys without a colon, each
-with its figure and cause: ``own_clamp_structure``, ``own_scan_shift``,
-``own_xstate_vx_off``, ``own_slice_utilization`` and ``own_ir_sum``. A
-row is removed once its check passes.
+The rows that stand in ``signoff/pending`` under keys without a colon
+(``own_flat_timing`` and ``own_ir_sum``) give each figure and its cause.
+The summed drop reads the top's ``report.json``, which the sign-off run
+of ``top_route_8`` had not written yet. A row is removed once its check passes.
 
 Limits of these checks
 ----------------------

@@ -23,8 +23,19 @@ top_route_1      yarrow_vmu routing   -154.0  -3467 7.0    0        n/a   9,470 
 top_route_2      yarrow_vmu routing   -59.1   -545  9.0    0        199   9,453               ``top_route_2.rst``
 top_route_3      yarrow_vmu routing   2.9     0.0   8.8    0        77    9,093               ``top_route_3.rst``
 top_route_4      yarrow_vmu sign-off  19.2    0.0   11.4   0        0     9,541               ``top_route_4.rst``
+slice_route_3    vmu_slice  sign-off  53.6    0.0   9.4    0        0     5,309               ``slice_route_3.rst``
+top_route_5      yarrow_vmu routing   24.1    0.0   12.4   0        2     9,505               ``top_route_5.rst``
+top_crossings_1  yarrow_vmu crossings                                                         ``top_crossings_1.rst``
+top_route_6      yarrow_vmu routing   -13.1   -19.7 11.2   0        0     9,355               ``top_route_6.rst``
+top_route_7      yarrow_vmu sign-off  8.1     0.0   10.5   0        0     9,389               ``top_route_7.rst``
+top_route_8      yarrow_vmu sign-off  14.6    0.0   11.3   0        0     9,416               ``top_route_8.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
 ``top_route_1`` stopped at detailed routing, so its timing is the clock
-tree stage's. The sign-off run of ``top_route_4`` is in its record.
+tree stage's. The sign-off run of ``top_route_4`` is in its record. The
+sign-off run of ``top_route_7`` was stopped before its DRC deck, mutant
+draws and level check ended, so its row gives the flow's figures.
+``top_crossings_1`` is a set of crossing checks on one netlist.
+``runs/signoff.csv`` holds the main figures of the last full sign-off run
+of each level, as the sign-off command writes them with ``--record``.
