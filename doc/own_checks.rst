@@ -332,7 +332,7 @@ raw resets past their synchronizers  none in func and vx_off, pass              
 slice utilization                    55.5% of a 14,743 um2 core, pass             54%
 plain channels between slices        0.00 um, pass                                12 um
 SLVT slice, top, overall             0.5%, 8.0%, 3.2%, pass                       32%
-summed static drop at peak           not run: no top report yet, fail             2.4%
+summed static drop at peak           2.12%, 1.51%, 2.10% (AO, VX, VSS), pass      2.4%
 idle standard-cell power             1.3% of full load, pass                      15%
 flat setup WNS, func SS              -1.1 ps, fail (see below)                    0 ps
 clock skew across the hierarchy      51.3 ps SS, 29.3 ps FF, pass                 100 ps
@@ -367,10 +367,8 @@ Every bad input failed its check as it must, in one run of
 Pending
 -------
 
-The rows that stand in ``signoff/pending`` under keys without a colon
-(``own_flat_timing`` and ``own_ir_sum``) give each figure and its cause.
-The summed drop reads the top's ``report.json``, which the sign-off run
-of ``top_route_8`` had not written yet. A row is removed once its check passes.
+The row ``own_flat_timing`` in ``signoff/pending`` gives the flat timing
+figure and its cause. A row is removed once its check passes.
 
 Limits of these checks
 ----------------------

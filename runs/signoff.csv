@@ -19,3 +19,20 @@ vmu_slice,setup_slack_ns,0.053617
 vmu_slice,synth_cells,21307
 vmu_slice,timed_endpoints,33312
 vmu_slice,wire_length_um,251582
+yarrow_vmu,bench_cycles,6063
+yarrow_vmu,bench_mt_load_latency_cycles,8
+yarrow_vmu,bench_mt_loads_per_100_cycles,336
+yarrow_vmu,bench_stream_bits_per_cycle,256
+yarrow_vmu,bench_vector_load_latency_cycles,8
+yarrow_vmu,bench_workload_cycles,3000
+yarrow_vmu,bench_workload_end_ns,4237
+yarrow_vmu,bench_workload_start_ns,1237
+yarrow_vmu,cell_area_um2,9415.55
+yarrow_vmu,core_area_um2,92065.6
+yarrow_vmu,die_area_um2,92065.6
+yarrow_vmu,hold_slack_ns,0.01133
+yarrow_vmu,period_ns,1
+yarrow_vmu,power_mw,168.397
+yarrow_vmu,setup_slack_ns,0.014581
+yarrow_vmu,synth_cells,47522
+yarrow_vmu,wire_length_um,660876

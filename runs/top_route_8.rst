@@ -47,11 +47,23 @@ Sign-off
   PASS  drc          3 of 3 items passed, 6602 s
         note: the deck ran on 192 of the die's 957 windows; --seed draws others
 
-The clocks, sdc, exceptions and constrained groups (the timer's audits,
-the one for shift at SS over 45 minutes alone) and the level check had
-not ended when this record was written, 2 h 20 min into the run, so the
-run has no verdict here and ``runs/signoff.csv`` holds no top figures
-from it.
+The timer's audit timed out, which failed four groups, and the run ended
+after 2 h 33 min:
+
+::
+
+  ERROR sdc          0 of 1 items passed, 9149 s
+        error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+  ERROR exceptions   0 of 1 items passed, 9149 s
+  ERROR constrained  0 of 1 items passed, 9149 s
+  ERROR clocks       0 of 1 items passed, 9149 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL yarrow_vmu (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; open: ir
+
+The configuration now sets a patience of 6, and the four checks stand in
+``signoff/pending`` until they are run again.
 
 ================ ========== =========
 mode and corner  setup (ps) hold (ps)

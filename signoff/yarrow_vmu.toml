@@ -1,6 +1,8 @@
 # Yarrow-VMU top level
 include = "signoff/yarrow_vmu.limits.toml"
 design = "designs/yarrow_vmu.json"
+# The timer audits of the top ran past 60 minutes at the default patience.
+patience = 6
 
 [files]
 synth = "build/yarrow_vmu/synth.v"
