@@ -1,7 +1,9 @@
 # Yarrow-VMU top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size from trial synthesis: 48,000 cells, most of them in the
+# crossbar's lane queues and return buffers; the setting is twice that.
+cells = 96000
 
 [limits]
 ir_drop_pct = 1.6
@@ -105,3 +107,8 @@ max = 8
 [[goal]]
 figure = "bench_mt_load_latency_cycles"
 max = 10
+
+# Outline at RTL freeze, from the slice outline at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 92500
