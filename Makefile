@@ -312,11 +312,15 @@ signoff:
 bump-sources: $(BUILD)/$(TOP)/2_2_pdn.odb scripts/bump_sources.py
 	python3 scripts/bump_sources.py --log $(BUILD)/$(TOP)/logs/2_2_pdn.log --config signoff/$(TOP).toml
 
-# layout picture for the documents, from the routed top
-doc/layout.png: $(BUILD)/$(TOP)/final.gds flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py --gds $< --layers $(PLATFORM)/KLayout/asap7.lyp --out $@ --width 1000
+# floorplan pictures for the documents, from the routed levels
+doc/layout.png: $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.def flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $< --block $(BUILD)/$(SLICE)/final.def \
+	  $(addprefix --lef ,$(sort $(GDS_LEFS_$(TOP)) $(GDS_LEFS_$(SLICE)))) --out $@ --width 1000
 
-picture: doc/layout.png
+doc/slice_layout.png: $(BUILD)/$(SLICE)/final.def flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $< $(addprefix --lef ,$(GDS_LEFS_$(SLICE))) --out $@ --width 900
+
+picture: doc/layout.png doc/slice_layout.png
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -106,6 +106,12 @@ from the routed slice, each in a session of its own, from
 at the slice's registers (``vmu_slice_CORNER.insertion``), which the top's
 tree balances against.
 
+``make picture`` draws the floorplan pictures below from the routed DEF of
+each level. A cell takes its unit from its hierarchical name, and a gate
+that synthesis left without one takes the unit of most of its nearest
+named neighbours. Buffers and clock cells that the flow put in are shown
+as other.
+
 In the top, ``test_mode`` is held at 0 from the clock tree on. The flow
 SDC leaves it free so that placement repairs the shift paths, but it is
 constant in every sign-off mode, and its own paths to the outputs would
@@ -134,6 +140,14 @@ banks and the pins. Rows stop 1.08 um from each bank.
 All 340 ports lie on the bottom edge on M5. In the top-left copy that edge
 faces the spine's horizontal arm, and the top mirrors the other copies so
 that theirs do too.
+
+.. figure:: slice_layout.png
+   :width: 640
+   :alt: routed slice: four banks along the top edge, queues below them, the stream logic near the pins
+
+   The routed slice of run ``slice_route_3``, its cells coloured by unit and
+   its pins along the bottom edge. The store match has no registers, so its
+   gates take the colour of the registers beside them.
 
 Top floorplan
 -------------
@@ -173,6 +187,14 @@ move toward the arm by 0.024 um. The two staging SRAMs (8.36 x 33.6 um) stand up
 at the south end of the vertical arm, 20.25 um above the die edge, one
 against each side (MY on the left, R0 on the right), so their pin edges
 face the DMA logic between them.
+
+.. figure:: layout.png
+   :width: 640
+   :alt: routed top: four mirrored slices around the cross-shaped spine
+
+   The routed top of run ``top_route_9``, with the spine's cells coloured by
+   unit, each slice drawn as its outline and banks, and the pins on the
+   north and south edges.
 
 Power grid
 ----------
