@@ -28,14 +28,13 @@ MACROS_$(TOP) := fakeregfile_128x64
 BLACKBOX_$(SLICE) :=
 BLACKBOX_$(TOP) := $(SLICE)
 
-# The top is synthesized for fewest cells at its clock, since it stands
-# near its cell ceiling. The slice keeps the balanced goal. For fewest
-# cells synthesis builds counters as ripple chains of full-adder cells,
-# which missed the clock after layout, so the top bars that cell.
+# Both levels are synthesized for the balanced goal. For the top it gave
+# 5 ps more setup slack after layout than the fewest-cells goal, for 1.2%
+# more power and 0.4% more area (runs/top_synth_1.rst).
 SYNTH_GOAL_$(SLICE) := balanced
-SYNTH_GOAL_$(TOP) := area
+SYNTH_GOAL_$(TOP) := balanced
 SYNTH_BARRED_$(SLICE) :=
-SYNTH_BARRED_$(TOP) := FAx1_ASAP7*
+SYNTH_BARRED_$(TOP) :=
 
 SLICE_CORNERS := ss tt ff
 SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib \

@@ -29,6 +29,7 @@ top_crossings_1  yarrow_vmu crossings                                           
 top_route_6      yarrow_vmu routing   -13.1   -19.7 11.2   0        0     9,355               ``top_route_6.rst``
 top_route_7      yarrow_vmu sign-off  8.1     0.0   10.5   0        0     9,389               ``top_route_7.rst``
 top_route_8      yarrow_vmu sign-off  14.6    0.0   11.3   0        0     9,416               ``top_route_8.rst``
+top_synth_1      yarrow_vmu routing   24.9    0.0   6.7    0        0     9,453               ``top_synth_1.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
