@@ -18,7 +18,8 @@ RTL_FILES := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.
 
 # The flow SDC of each level sources the other files of constraints/, so
 # every one of them counts as an input.
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The top's view constraints are read only when its views are written.
+CONSTRAINTS := $(filter-out constraints/yarrow_vmu_abstract_%,$(sort $(wildcard constraints/*.sdc)))
 SDC_$(SLICE) ?= constraints/vmu_slice.sdc
 SDC_$(TOP) ?= constraints/yarrow_vmu.sdc
 ABSTRACT_SDC ?= constraints/vmu_slice_abstract.sdc
@@ -230,6 +231,9 @@ $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
 	    || { tail -n 30 $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
 
+# hand-off views of the top
+include mk/views.mk
+
 # stages, slice first
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -298,11 +302,12 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 early: $(addprefix early-,$(LEVELS))
 
-# Every level is built and judged, slice first, even when one fails, and
-# the target fails at the end if any run or check did.
+# Every level is built and judged, slice first, even when one fails, then
+# the top's views are written and the project's own checks run. The target
+# fails at the end if any run or check did.
 signoff:
 	@status=0; \
-	for target in $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS); do \
+	for target in $(addprefix signoff-,$(LEVELS)) views $(OWN_CHECKS); do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

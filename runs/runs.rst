@@ -30,6 +30,7 @@ top_route_6      yarrow_vmu routing   -13.1   -19.7 11.2   0        0     9,355 
 top_route_7      yarrow_vmu sign-off  8.1     0.0   10.5   0        0     9,389               ``top_route_7.rst``
 top_route_8      yarrow_vmu sign-off  14.6    0.0   11.3   0        0     9,416               ``top_route_8.rst``
 top_synth_1      yarrow_vmu routing   24.9    0.0   6.7    0        0     9,453               ``top_synth_1.rst``
+top_views_1      yarrow_vmu views     19.7    0.0                          9,416               ``top_views_1.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -37,6 +38,8 @@ top_synth_1      yarrow_vmu routing   24.9    0.0   6.7    0        0     9,453 
 tree stage's. The sign-off run of ``top_route_4`` is in its record. The
 sign-off run of ``top_route_7`` was stopped before its DRC deck, mutant
 draws and level check ended, so its row gives the flow's figures.
-``top_crossings_1`` is a set of crossing checks on one netlist.
+``top_crossings_1`` is a set of crossing checks on one netlist. ``top_views_1``
+built the hand-off views from a copy of the database of ``top_route_8``,
+and its timing is that of the views read back at SS.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.

@@ -1,0 +1,434 @@
+Yarrow-VMU integration notes
+============================
+
+Yarrow-VMU is placed in the chip as one hard block, ``yarrow_vmu``, once
+for each vector cluster. The block holds four scratchpad slices on the
+switched rail VDD_VX and a spine on the always-on rail VDD_AO, and it
+takes its supplies from bumps over its M9 straps. Its signal pins lie on
+the north edge (lanes and vector command) and the south edge (the rest),
+both within the spine's vertical arm. These notes give what the chip team
+needs to place and time the block. What is seen at the ports and registers
+is in the Yarrow-VMU interface specification, which these notes point to
+by section rather than repeat.
+
+Each figure names the run that made it. Most come from the routed
+databases of ``top_route_8`` and ``slice_route_3`` (commit e21e82b), and
+from ``top_views_1``, which built the views from copies of those
+databases. The layout will be rebuilt before the hand-off, so each table
+of figures has a column *final run*, to be filled from that run together
+with the views.
+
+Views
+-----
+
+``make views`` writes the top's views into ``build/yarrow_vmu/views/``
+from the routed databases that ``make gds`` leaves, and checks each one.
+It never starts a layout run, and it fails when a database or a view is
+missing or a check fails. The slice's views stay where ``make abstract``
+writes them, since the top's layout reads them there.
+
+====================================== ============================ ========== ======= ==================
+file                                   contents                     corner     VDD_VX  target
+====================================== ============================ ========== ======= ==================
+``yarrow_vmu.gds``                     merged layout with the       all        both    ``make views``
+                                       slices and SRAM cells
+``yarrow_vmu.lef``                     abstract, obstructions on    all        both    ``make views``
+                                       M1 to M9
+``yarrow_vmu_ss_func.lib``             timing view                  SS         on      ``make views``
+``yarrow_vmu_tt_func.lib``             timing view                  TT         on      ``make views``
+``yarrow_vmu_ff_func.lib``             timing view                  FF         on      ``make views``
+``yarrow_vmu_ss_vx_off.lib``           timing view                  SS         off     ``make views``
+``yarrow_vmu_tt_vx_off.lib``           timing view                  TT         off     ``make views``
+``yarrow_vmu_ff_vx_off.lib``           timing view                  FF         off     ``make views``
+``yarrow_vmu.v``                       netlist                      all        both    ``make views``
+``yarrow_vmu_pg.v``                    netlist with VDD_AO, VDD_VX  all        both    ``make views``
+                                       and VSS
+``yarrow_vmu_ss.spef``                 parasitics of the top        SS         both    ``make views``
+``yarrow_vmu_tt.spef``                 parasitics of the top        TT         both    ``make views``
+``yarrow_vmu_ff.spef``                 parasitics of the top        FF         both    ``make views``
+``yarrow_vmu_func.sdc``                constraints, mode func       SS         on      ``make views``
+``yarrow_vmu_vx_off.sdc``              constraints, mode vx_off     SS         off     ``make views``
+``yarrow_vmu_shift.sdc``               constraints, scan shift      SS         on      ``make views``
+``yarrow_vmu.upf``                     power intent                 all        both    ``make views``
+``build/vmu_slice/vmu_slice.lef``      slice abstract               all        on      ``make abstract``
+``build/vmu_slice/vmu_slice_ss.lib``   slice timing view            SS         on      ``make abstract``
+``build/vmu_slice/vmu_slice_tt.lib``   slice timing view            TT         on      ``make abstract``
+``build/vmu_slice/vmu_slice_ff.lib``   slice timing view            FF         on      ``make abstract``
+====================================== ============================ ========== ======= ==================
+
+The timing views are written one corner to a session, because with
+several corners loaded each view takes the slow clock-to-output. They
+carry no driving cell and no derate, which the chip adds itself. Their
+average clock-to-output is 778.0 ps at SS, 546.0 ps at TT and 415.2 ps at
+FF with the rail on (``top_views_1``). The vx_off views hold the clamps
+closed and the slice clocks stopped, as mode vx_off does, so their lane
+and command inputs and the scan ports of chains 0 to 31 have no arc and
+no path runs through a slice.
+
+A few things that Liberty can't carry matter when timing against the
+views:
+
+* ``por_n``, ``rst_n``, ``csr_rst_n`` and ``vx_pwr_ack`` show setup and
+  hold arcs to ``clk``. They are asynchronous, and the SDCs bound them
+  with a maximum delay instead (section Port budgets).
+* The register port's arcs refer to ``clk``, while its registers capture
+  on ``lite_clk``, which rises on every second ``clk`` edge.
+* ``scan_out[0]`` to ``[31]`` show clock-to-output arcs in the func
+  views, although they stay 0 while ``test_mode`` is low, because the
+  slice's views can't pass that constant on.
+* The cell's ``area`` is the sum of its instances' areas (42,207.7 um2),
+  not the outline's 92,065.6 um2.
+
+The SDCs are the sign-off mode files, resolved on the routed top at SS
+into one plain file each. Each port budget refers to the clock pin of one
+register near the mean clock arrival (for ``clk`` in func and vx_off, that
+of ``u_dma.answered[10]``), so the SDCs go with the netlist and the SPEF,
+not with the Liberty views. They keep the driving cells, loads and
+derates of the mode files. ASAP7 has one set of extraction rules, so the
+three SPEF files are the same extraction. They hold the same nets with
+the same total capacitance, and differ only in the last digits inside a
+few ``scan_en`` tree nets, since the extraction does not repeat exactly
+(``top_views_1``).
+
+Outline and pins
+----------------
+
+The block is a rectangle of 323.514 x 284.580 um (``top_route_8``). The
+LEF blocks the layers M1 to M9 over the whole outline, so the chip routes
+around the block and not over it. The supply straps and their vias reach
+23 nm past the north and south edges, which the chip's keep-out around
+the block must cover (``top_views_1``).
+
+===== ===================== ===== ===== ===== ================== =============== =========
+edge  ports                 pins  M5    M7    x span (um)        source          final run
+===== ===================== ===== ===== ===== ================== =============== =========
+north ``lane*``, ``cmd_*``  1,191 680   511   124.944 to 198.976 ``top_views_1``
+south the rest              556   312   244   124.944 to 198.976 ``top_views_1``
+===== ===================== ===== ===== ===== ================== =============== =========
+
+The pins sit on every second track. M5 pins are 0.024 x 0.084 um at a
+0.096 um pitch and M7 pins 0.032 x 0.069 um at 0.128 um, with gaps where
+the spine's M5 straps end. ``clk`` enters on M5 at x = 153.744 um on the
+south edge, and the resets, ``lite_phase``, the regulator handshake and
+``test_mode`` lie between x = 168.5 and 172.2 um. The LEF gives the place
+of each pin.
+
+Supplies, straps and bumps
+--------------------------
+
+====== ====== ===================== ========= ========= ===== =============== =========
+net    domain feeds                 M9 straps M8 straps bumps source          final run
+====== ====== ===================== ========= ========= ===== =============== =========
+VDD_AO PD_AO  spine, staging SRAMs  39        34        5     ``top_views_1``
+VDD_VX PD_VX  the four slices       38        34        12    ``top_views_1``
+VSS    both   all cells and macros  38        33        18    ``top_views_1``
+====== ====== ===================== ========= ========= ===== =============== =========
+
+Both supplies run at the corner's core voltage (0.63 V at SS, 0.70 V at
+TT, 0.77 V at FF), so no signal needs a level shifter. The supply pins
+are the M9 straps (vertical) and the M8 straps (horizontal) across the
+block. They are 1.8 um wide and 1.0 um apart, in groups of the three nets
+every 8.4 um, centred at 2.0 + 8.4k um (VDD_AO), 4.8 + 8.4k um (VDD_VX)
+and 7.6 + 8.4k um (VSS), in x for M9 and in y for M8. Below them the
+spine is strapped on M7 every 10.8 um and on M5 and M6 every 5.4 um, and
+each slice's grid ends on M6, where M7 straps of VDD_VX and VSS join it.
+
+The drop analysis of ``top_route_8`` fed the grid from 35 bumps on a
+50 um grid centred on the crossing of the spine's arms (161.748,
+142.290 um), each a 16 um pad that feeds the M9 straps of its net under
+it. The GDS holds no bump or pad, so the chip's bumps must stand at these
+places, or the drop must be analysed again. Rows are y and columns x, in
+um:
+
+======= ======= ======= ======= ======= ======= ======= =======
+y, x    11.748  61.748  111.748 161.748 211.748 261.748 311.748
+======= ======= ======= ======= ======= ======= ======= =======
+242.290 VSS     VDD_VX  VSS     VDD_AO  VSS     VDD_VX  VSS
+192.290 VDD_VX  VSS     VDD_VX  VSS     VDD_VX  VSS     VDD_VX
+142.290 VSS     VDD_AO  VSS     VDD_AO  VSS     VDD_AO  VSS
+92.290  VDD_VX  VSS     VDD_VX  VSS     VDD_VX  VSS     VDD_VX
+42.290  VSS     VDD_VX  VSS     VDD_AO  VSS     VDD_VX  VSS
+======= ======= ======= ======= ======= ======= ======= =======
+
+Power domains and clamps
+------------------------
+
+The UPF has two domains that share VSS: PD_AO, the top on VDD_AO, and
+PD_VX, the slices ``u_slice0`` to ``u_slice3`` on VDD_VX. The package
+regulator switches VDD_VX, so the block has no switch cell. ASAP7 has no
+isolation cell, so the isolation is 1,258 kit AND2 gates in the top's
+RTL, all enabled by the sequencer's clamp register (``clamp_pass``). The
+UPF names them in two strategies, ISO_VX_OUT for the slice outputs and
+ISO_LANE_IN for the lane and command inputs, whose drivers it puts on
+VDD_VX, where the chip has the lanes and the cluster's command logic.
+Timing constraints and power intent, section Power intent, says how much
+of the file OpenROAD reads.
+
+While VDD_VX is off, each clamp holds its output at 0:
+
+============================== ====== ============================================
+clamps                         bits   what the always-on logic sees
+============================== ====== ============================================
+``g_slice[N].u_clamp``         154    from slice N: no queue release, no response,
+                                      stream port not ready, no stream data,
+                                      ``idle`` low, scan outputs 0
+``g_lane_clamp[N].u_clamp``    154    from lane N: no request and no vector store
+                                      element, with address and data at 0
+``u_cmd_clamp``                26     no command (``cmd_valid`` and the fields
+                                      at 0)
+============================== ====== ============================================
+
+The top's outputs to the lanes and the command port come from VDD_AO.
+Their valid and ready outputs stay low while the block is not running
+(interface specification, section Power states), and an unpowered lane
+input draws no current from them, so they need no isolation on the
+chip's side. ``por_n`` closes the clamps at once, together with the fall
+of ``vx_pwr_req``, and ``test_mode`` opens them.
+
+Power sequencing
+----------------
+
+Software moves the block between off, parked and running through
+PWR_CTRL, and the sequencer runs the steps between them (interface
+specification, section Power states, and Power sequencer, section Steps
+and timing). Edge 0 of a step is the ``clk`` edge at which the sequencer
+leaves the stable state, and one cycle is 1 ns at 1.0 GHz.
+
+========== ============================================= ============================== ===================
+step       event                                         cycles after edge 0            ns
+========== ============================================= ============================== ===================
+park       ``cmd_ready`` and ``laneN_req_ready`` fall    0                              0
+park       ``laneN_vst_ready`` falls                     once no vector store waits     as the stores drain
+park       clamps close, ``srst`` rises                  8th idle edge in a row, 8      8 and more
+                                                         with no traffic
+park       slice clocks stop, state parked               4 after the clamps, 12 with    12 and more
+                                                         no traffic
+power off  ``vx_pwr_req`` falls                          0                              0
+power off  state off                                     regulator's fall, then 3 to 4  regulator + 3 to 4
+wake       ``vx_pwr_req`` rises                          0                              0
+wake       state parked                                  regulator's rise, then 18 to   regulator + 18 to 19
+                                                         19
+start      slice clocks run, ``srst`` held               0                              0
+start      ``srst`` falls                                8                              8
+start      clamps open                                   10                             10
+start      ports open, state running                     11                             11
+========== ============================================= ============================== ===================
+
+Running to off takes a park, one cycle in parked and a power off, and off
+to running a wake, one cycle in parked and a start. With a regulator that
+answers 20 ns after each change of the request, the example in Power
+sequencer, section Example, parks in 18 cycles with traffic, powers off
+in 23 and wakes in 38.
+
+The regulator handshake is asynchronous:
+
+* ``vx_pwr_req`` leaves a register of the sequencer. Only ``por_n``
+  clears it, ``rst_n`` leaves it alone, and ``test_mode`` holds it high.
+* ``vx_pwr_ack`` enters a two-flop synchronizer, which passes a change at
+  the pin on 2 to 3 ``clk`` edges later. Both wires are bounded to
+  1,000 ps between the pin and the register, with no hold check.
+* The regulator must raise the rail before it raises ``vx_pwr_ack``,
+  drop the rail before it lowers ``vx_pwr_ack``, and hold ``vx_pwr_ack``
+  steady until ``vx_pwr_req`` changes again.
+* The sequencer waits 16 cycles (16 ns) after the synchronized
+  acknowledge before the slices may start. A rail that needs longer to
+  settle within its tolerance at the slices must delay its acknowledge.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz, with 30 ps of setup and 8 ps of hold uncertainty
+in the constraints. The register port runs on ``lite_clk``, a 500 MHz
+clock that the block makes from ``clk`` by passing one high phase in
+two, so it is high for 500 ps in each 2 ns (60 ps of setup uncertainty).
+
+The chip sets the phase of ``lite_clk`` with ``lite_phase``. It drives
+``lite_phase`` high for one ``clk`` cycle in two, in the cycle that begins
+on a rising edge of its 500 MHz clock. The block registers ``lite_phase``
+on ``clk``, and ``lite_clk`` rises on the ``clk`` edge that ends the
+following cycle, which is again a rising edge of the 500 MHz clock. So
+``lite_clk`` keeps in phase with the chip's 500 MHz clock after any
+reset. No reset touches ``lite_clk``.
+
+.. note::
+
+   The layout of ``top_route_8`` predates the register on ``lite_phase``.
+   There ``lite_phase`` drives the divider gate's enable directly, so its
+   arcs in the views and its budget below are those of the gate.
+
+Clock arrival from the ``clk`` pin, in ps:
+
+=============================================== ============== ============== ============== =============== =========
+figure                                          SS             TT             FF             source          final run
+=============================================== ============== ============== ============== =============== =========
+registers of both levels, flat, earliest to     559.1 to 612.3 not run        309.2 to 340.7 ``top_views_1``
+latest
+skew across the hierarchy (limit 100)           53.3           not run        31.5           ``top_views_1``
+skew, on the sign-off parasitics                51.3           not run        29.3           ``top_route_8``
+``lite_clk`` registers, earliest to latest      569.9 to 571.2 not run        316.8 to 318.0 ``top_views_1``
+mean of the top's registers, no derate          531.9          382.0          297.2          ``top_views_1``
+clock tree in the func views, min to max        496.7 to 633.2 358.3 to 451.4 279.4 to 349.0 ``top_views_1``
+=============================================== ============== ============== ============== =============== =========
+
+The flat figures come from the project's skew check with the 5% derate
+of the mode files, and the others carry no derate. Since the port budgets
+count from the mean arrival at the block's registers, they hold as given
+when the chip's registers at the other end of a port path see their
+clock about as late.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer on the clock it resets (interface specification,
+section Clocks and resets, which also says what a reset of one domain
+alone does).
+
+============= ================================================ ================================
+reset         scope                                            minimum length
+============= ================================================ ================================
+``por_n``     everything, including ``vx_pwr_req`` and the     4 ``clk`` cycles with ``clk``
+              clamps, which close at once                      running
+``rst_n``     the ``clk`` domain: ports, crossbar, burst       4 ``clk`` cycles
+              unit, DMA engine, sequencer, counters,
+              IRQ_STATUS, but not ``vx_pwr_req``
+``csr_rst_n`` the register port: PWR_CTRL, IRQ_ENABLE, the     4 ``lite_clk`` cycles (8 ``clk``
+              AXI4-Lite handshake                              cycles)
+============= ================================================ ================================
+
+Each reset is bounded to 1,000 ps from its pin, with no hold check.
+``test_mode`` may change only while all three resets are asserted.
+
+Port budgets
+------------
+
+A budget is the share of the period that the chip takes outside the
+block, as input or output delay, counted from the mean clock arrival at
+the block's registers. The minimum delay is 0 on each port, so each port
+keeps its hold check. The constraints assume a ``BUFx4_ASAP7_75t_R``
+driving each input and 4 fF on each output. The period is 1,000 ps in
+func and vx_off and 10,000 ps in shift, and that of ``lite_clk`` is
+2,000 ps.
+
+================================ ============ ============ ============ ===================
+ports                            clock        func         vx_off       shift
+================================ ============ ============ ============ ===================
+``lane*`` and ``cmd_*`` inputs   ``clk``      350 ps       clamped      350 ps
+``lane*`` and ``cmd_*`` outputs  ``clk``      350 ps       350 ps       350 ps
+``lite_phase``                   ``clk``      350 ps       350 ps       350 ps
+``axi_*``                        ``clk``      500 ps       500 ps       500 ps
+``csr_*`` but ``csr_rst_n``      ``lite_clk`` 900 ps       900 ps       900 ps, on ``clk``
+``scan_in*``, ``scan_out*``      ``clk``      300 ps       300 ps       3,000 ps
+resets and regulator handshake   none         1,000 ps     1,000 ps     1,000 ps
+                                              maximum      maximum      maximum
+``test_mode``, ``scan_en``       none         held at 0    held at 0    held at 1
+================================ ============ ============ ============ ===================
+
+The resets are ``por_n``, ``rst_n`` and ``csr_rst_n``, and the handshake
+is ``vx_pwr_ack`` and ``vx_pwr_req``. In vx_off the lane and command
+inputs end at closed clamps and are not timed. Timing constraints and
+power intent, section Top port budgets, gives the reasons for each
+budget.
+
+Scan
+----
+
+The block has 44 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 31 run through the slices, eight a slice (chain 8s + k in
+slice s), and chains 32 to 43 cover the top. Each link inverts, because
+ASAP7's scan flop has only QN, so a chain with an odd number of flops
+inverts.
+
+============================== ====== ======= =============== =========
+chains                         flops  inverts source          final run
+============================== ====== ======= =============== =========
+8s + 0 to 8s + 6 of slice s    1,009  yes     ``top_views_1``
+8s + 7 of slice s              1,010  no      ``top_views_1``
+32, 34 to 40, 42               1,021  yes     ``top_views_1``
+33, 41, 43                     1,022  no      ``top_views_1``
+============================== ====== ======= =============== =========
+
+The tester holds ``test_mode`` high for the whole test and changes it
+only while ``por_n``, ``rst_n`` and ``csr_rst_n`` are asserted. With
+``test_mode`` high the clock gates and clamps are open, the reset
+synchronizers and ``srst`` are bypassed, the register port runs on
+``clk``, and ``vx_pwr_req`` is held high, so VDD_VX must be on. The
+tester holds the resets inactive while it shifts, since they then reach
+the registers directly. ``scan_en`` high selects shift, which is
+constrained at 100 MHz, and no capture mode is constrained. Each
+``scan_out`` bit is 0 while ``test_mode`` is low. All 44 chains gave back
+a random pattern in netlist simulation, with ``vx_pwr_req`` high in each
+shift cycle (``top_views_1``).
+
+Power and static drop
+---------------------
+
+============================================== ========= ============================ =========
+figure                                         value     source                       final run
+============================================== ========= ============================ =========
+full load, whole block, TT (note 1)            168.4 mW  ``top_route_8``
+full load, standard cells of the flat top, TT  64.5 mW   ``top_views_1``
+parked with the rail on, standard cells, TT    0.855 mW  ``top_views_1``
+idle standard-cell power (limit 15%)           1.3%      ``top_views_1``,
+                                                         ``top_route_8``
+parked with the rail on, SRAM leakage, TT      2.32 mW   ``top_views_1``
+============================================== ========= ============================ =========
+
+Note 1: the sign-off command's power of the testbench's workload, with
+each slice at its own run's 32.6 mW and each staging SRAM at 3 mW. The
+SRAM leakage comes from the SRAMs' views.
+
+Static drop at peak power adds across the two levels. The requirement is
+3% of each supply at 1.25 times peak, which is 2.4% at peak, and the top
+was given 1.6% of it and the slice 0.8%.
+
+======== ====== ======== ====== ====== ============================= =========
+supply   top    slice    summed limit  source                        final run
+======== ====== ======== ====== ====== ============================= =========
+VDD_AO   2.12%  none     2.12%  2.4%   ``top_route_8``
+VDD_VX   1.36%  0.147%   1.51%  2.4%   ``top_route_8``,
+                                       ``slice_route_3``
+VSS      1.96%  0.147%   2.10%  2.4%   ``top_route_8``,
+                                       ``slice_route_3``
+======== ====== ======== ====== ====== ============================= =========
+
+The worst drop on VDD_AO (14.8 mV) and VSS (13.7 mV) lies at the staging
+SRAM ``u_dma.g_stage[0]``.
+
+Estimates
+---------
+
+The SRAMs (``fakeregfile_128x64`` in the top, ``fakeram_256x64`` in the
+slices) come with a typical view only, which each corner uses with a 10%
+derate, and they have no layout in the GDS. The figures that rest on them
+are estimates:
+
+* the timing of paths into and out of the SRAMs at each corner, among
+  them the worst setup paths of the top, which run from the AXI4 write
+  ports into the staging SRAMs, and so the ``axi_*`` arcs of the views;
+* the power of the SRAMs, which the drop analysis takes as 3 mW for each
+  staging SRAM and 4 mW for each bank, and the power check of
+  ``top_views_1`` takes from their views;
+* the static drop, and the full-load and parked power figures above;
+* DRC and LVS inside the SRAMs, which the empty cells leave unchecked.
+
+Open items
+----------
+
+============================================= ============================================== =================
+item                                          figure                                         source
+============================================= ============================================== =================
+the top's share of the static drop            VDD_AO 2.12%, VSS 1.96% against 1.6%           ``top_route_8``
+flat setup into the staging SRAM write mask   -1.1 ps at func SS on port paths, -3.4 ps on   ``top_route_8``,
+                                              the flow's parasitics                          ``top_views_1``
+timer audit of the top                        clocks, sdc, exceptions and constrained not    ``top_route_8``
+                                              finished within 60 minutes, not run again
+``lite_phase`` registered on ``clk``          not yet in the layout
+BUFx2 cells ``_081452_`` to ``_081463_``      12 cells with no output net, left from         ``top_views_1``
+                                              synthesis's drivers of ``scan_out[32]`` to
+                                              ``[43]`` when the scan stage took those ports
+supply shapes past the die                    23 nm at the north and south edges             ``top_views_1``
+============================================= ============================================== =================
+
+The block is not signed off until these are closed and a full sign-off
+run of both levels passes.

@@ -1,0 +1,89 @@
+# Hand-off views of the top, from the routed databases of both levels
+
+VIEWS_DIR := $(BUILD)/$(TOP)/views
+VIEW_CORNERS := ss tt ff
+VIEW_STATES := func vx_off
+VIEW_MODES := func vx_off shift
+
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(foreach state,$(VIEW_STATES),$(VIEWS_DIR)/$(TOP)_$(corner)_$(state).lib))
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_NETLISTS) $(VIEW_SDCS) \
+  $(VIEWS_DIR)/$(TOP).upf
+
+# The views read the routed databases that make gds leaves but never name
+# them as prerequisites, so that this target starts no layout run. Their
+# content goes into the stamp, and a missing one stops the target.
+VIEW_INPUTS := $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.gds $(SLICE_VIEWS)
+VIEW_SCRIPTS := flow/common.tcl flow/settings/$(TOP).tcl flow/arrival.tcl flow/views_lef.tcl flow/views_netlist.tcl \
+  flow/views_timing.tcl flow/views_sdc.tcl upf/$(TOP).upf
+VIEW_STAMP := $(BUILD)/$(TOP)/stamps/views.sha
+
+.PHONY: views
+
+$(VIEW_STAMP): $(VIEW_SCRIPTS) $(CONSTRAINTS) $(wildcard constraints/$(TOP)_abstract_*.sdc) FORCE
+	@for file in $(VIEW_INPUTS); do \
+	  [ -f $$file ] || { echo "views: FAIL no $$file, which make gds writes"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_INPUTS) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# GDS and UPF
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_STAMP)
+	@mkdir -p $(@D)
+	cp $(BUILD)/$(TOP)/final.gds $@
+
+$(VIEWS_DIR)/$(TOP).upf: $(VIEW_STAMP)
+	@mkdir -p $(@D)
+	cp upf/$(TOP).upf $@
+
+# LEF and netlists
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_STAMP)
+	$(call layout_stage,$(TOP),views_lef,8_views_lef)
+
+$(VIEW_NETLISTS) &: $(VIEW_STAMP)
+	$(call layout_stage,$(TOP),views_netlist,8_views_netlist)
+
+# Liberty and SPEF
+# The func session of a corner extracts its SPEF, which the vx_off session
+# then reads.
+define view_corner_rules
+$(VIEWS_DIR)/$(TOP)_$(1)_func.lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(VIEW_STAMP)
+	$$(call layout_stage,$(TOP),views_timing,8_views_$(1)_func,CORNER=$(1) VIEW_STATE=func \
+	  SDC_FILE=constraints/$(TOP)_abstract_func.sdc)
+
+$(VIEWS_DIR)/$(TOP)_$(1)_vx_off.lib: $(VIEWS_DIR)/$(TOP)_$(1).spef
+	$$(call layout_stage,$(TOP),views_timing,8_views_$(1)_vx_off,CORNER=$(1) VIEW_STATE=vx_off \
+	  SDC_FILE=constraints/$(TOP)_abstract_vx_off.sdc)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(corner))))
+
+# SDC of each mode, resolved at SS
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_STAMP)
+	$(call layout_stage,$(TOP),views_sdc,8_views_sdc_$*,VIEW_MODE=$* SDC_FILE=constraints/$(TOP)_$*.sdc)
+
+# checks
+# Every check runs, and the target fails at the end if any of them failed.
+# The GDS must place the four slices and the two staging SRAMs.
+VIEW_BLOCKS := $(SLICE):4 $(addsuffix :2,$(MACROS_$(TOP)))
+VIEW_DIE = $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;$$/\1 \2/p' $(VIEWS_DIR)/$(TOP).lef)
+
+views: $(VIEW_FILES)
+	@failed=0; \
+	for mode in $(VIEW_MODES); do \
+	  log=$(BUILD)/$(TOP)/logs/8_views_readback_$$mode.log; \
+	  LEVEL=$(TOP) VIEW_MODE=$$mode $(LAYOUT_RUN) flow/views_readback.tcl > $$log 2>&1 || failed=1; \
+	  grep '^views:' $$log || { echo "views: FAIL $$mode no result, log in $$log"; failed=1; }; \
+	done; \
+	log=$(BUILD)/$(TOP)/logs/8_views_check.log; \
+	LEVEL=$(TOP) $(LAYOUT_RUN) flow/views_check.tcl > $$log 2>&1 || failed=1; \
+	grep '^views:' $$log || { echo "views: FAIL no result, log in $$log"; failed=1; }; \
+	cmp -s $(VIEWS_DIR)/$(TOP).gds $(BUILD)/$(TOP)/final.gds \
+	  && echo "views: PASS gds: the same as $(BUILD)/$(TOP)/final.gds" \
+	  || { echo "views: FAIL gds: not the same as $(BUILD)/$(TOP)/final.gds"; failed=1; }; \
+	$(PYTHON_EXE) flow/views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --top $(TOP) --die $(VIEW_DIE) \
+	  $(addprefix --block ,$(VIEW_BLOCKS)) || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "views: failed, logs in $(BUILD)/$(TOP)/logs"; exit 1; fi
