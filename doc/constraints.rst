@@ -8,25 +8,27 @@ period, holds the test controls by case analysis and then sources the
 parts that the modes share. The layout flow reads one further file per
 level in every stage. The power intent is in ``upf/yarrow_vmu.upf``.
 
-============================== ===================================================
-file                           contents
-============================== ===================================================
-``yarrow_vmu_func.sdc``        top, mode func (both rails on)
-``yarrow_vmu_vx_off.sdc``      top, mode vx_off (VDD_VX off)
-``yarrow_vmu_shift.sdc``       top, mode shift (scan shift at 100 MHz)
-``yarrow_vmu.sdc``             top, layout flow
-``yarrow_vmu_clocks.sdc``      ``clk`` and ``lite_clk`` with their uncertainty
-``yarrow_vmu_ports.sdc``       drivers, loads and functional port budgets
-``yarrow_vmu_async.sdc``       regulator handshake and resets
-``yarrow_vmu_scan.sdc``        scan port budgets
-``vmu_slice_func.sdc``         slice, mode func
-``vmu_slice_shift.sdc``        slice, mode shift
-``vmu_slice.sdc``              slice, layout flow
-``vmu_slice_abstract.sdc``     slice, timing views for the top
-``vmu_slice_clocks.sdc``       the slice's ``clk``
-``vmu_slice_ports.sdc``        drivers, loads and boundary budgets
-``vmu_derates.sdc``            on-chip variation, both levels
-============================== ===================================================
+=================================== ===================================================
+file                                contents
+=================================== ===================================================
+``yarrow_vmu_func.sdc``             top, mode func (both rails on)
+``yarrow_vmu_vx_off.sdc``           top, mode vx_off (VDD_VX off)
+``yarrow_vmu_shift.sdc``            top, mode shift (scan shift at 100 MHz)
+``yarrow_vmu.sdc``                  top, layout flow
+``yarrow_vmu_abstract_func.sdc``    top, timing views with both rails on
+``yarrow_vmu_abstract_vx_off.sdc``  top, timing views with VDD_VX off
+``yarrow_vmu_clocks.sdc``           ``clk`` and ``lite_clk`` with their uncertainty
+``yarrow_vmu_ports.sdc``            drivers, loads and functional port budgets
+``yarrow_vmu_async.sdc``            regulator handshake and resets
+``yarrow_vmu_scan.sdc``             scan port budgets
+``vmu_slice_func.sdc``              slice, mode func
+``vmu_slice_shift.sdc``             slice, mode shift
+``vmu_slice.sdc``                   slice, layout flow
+``vmu_slice_abstract.sdc``          slice, timing views for the top
+``vmu_slice_clocks.sdc``            the slice's ``clk``
+``vmu_slice_ports.sdc``             drivers, loads and boundary budgets
+``vmu_derates.sdc``                 on-chip variation, both levels
+=================================== ===================================================
 
 The sign-off configurations (``signoff/yarrow_vmu.toml`` and
 ``signoff/vmu_slice.toml``) list the mode files, and the design
@@ -190,6 +192,10 @@ constraints with ``test_mode`` and ``scan_en`` left free and timed like
 any other input, so that the flow also repairs hold on the shift paths.
 The slice's abstract file has no driving cells and no derates, because the
 top adds its own drivers and derates the slice's arcs in its own timing.
+The top's two abstract files serve its hand-off timing views in the same
+way. They hold only the clocks and the case analysis of func and of
+vx_off, since a timing model takes its arcs from the ports and the port
+budgets would change nothing in it.
 
 Names that the constraints use
 ------------------------------

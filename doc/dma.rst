@@ -32,9 +32,12 @@ when ``scratch_open`` is low at the accepting edge.
 A write burst takes W beats while the buffer has room, writes each into
 the next buffer row with the strobes as bit mask, and reads the rows back
 in order into a two-entry output buffer, whose head drives the stream
-request. The write response is raised in the cycle after the stream port
-has accepted the request of the last beat. The engine counts
-``awlen + 1`` beats and does not look at ``WLAST``.
+request. A beat is held for one cycle in a register (write enable, row,
+data and strobes) and written into the buffer from there, in the cycle
+after it is taken, so that no AXI4 input reaches an SRAM write pin. The write
+response is raised in the cycle after the stream port has accepted the
+request of the last beat. The engine counts ``awlen + 1`` beats and does
+not look at ``WLAST``.
 
 A read burst sends half-row read requests in beat order. Each slice
 returns its answers in order on ``dma_rsp_valid[s]``, and the engine
@@ -70,7 +73,7 @@ interval                                             cycles
 ==================================================== ========
 address offered to address accepted                  1
 write address accepted to first W beat taken         2
-W beat taken to its stream request offered           3
+W beat taken to its stream request offered           4
 last stream request accepted to ``axi_bvalid``       1
 read address accepted to first read request offered  2
 answer of both slices to R beat offered              4
@@ -93,17 +96,34 @@ answer latency      256-beat read, R cycles
 9                   349
 =================== ============================
 
+Write buffer
+------------
+
+The buffer's fill count and the strobe FIFO take a beat at the edge at
+which it is written into the SRAM, not when it is taken, so a row is read
+back only once its data is there. The test that raises ``axi_wready``
+adds the beat waiting in the register to the fill and to the strobe
+count, so the buffer still holds up to 128 beats and the strobe FIFO up
+to 4. A write never lands in the row being read, since that would take
+129 beats in the buffer.
+
+For example, a beat taken at edge *e* is written into row *r* at edge
+*e* + 1, which is also when the fill counts it. The engine reads row *r*
+at *e* + 2 at the earliest, and the beat's stream request is first seen
+at *e* + 4.
+
 Write strobes
 -------------
 
 A beat whose strobes are all set needs nothing but its data. A beat with
 partial strobes, or none, also leaves an entry in a 4-entry strobe FIFO
-with its buffer row and strobes. When the row is read back, the head of
-that FIFO supplies the strobes if its row matches, and otherwise the
-request gets all 16 byte enables. A burst of only partial beats therefore
-runs at full rate while the stream port keeps up, and ``axi_wready``
-falls when four partial beats wait. A beat with no strobe set is sent
-with all enables clear, and the burst unit drops the slice access.
+with its buffer row and strobes, written together with the row. When the
+row is read back, the head of that FIFO supplies the strobes if its row
+matches, and otherwise the request gets all 16 byte enables. A burst of
+only partial beats therefore runs at full rate while the stream port
+keeps up, and ``axi_wready`` falls when four partial beats wait. A beat
+with no strobe set is sent with all enables clear, and the burst unit
+drops the slice access.
 
 Errors and events
 -----------------
@@ -133,8 +153,11 @@ handshake or event pulse is under way, and combinationally while
 ``axi_awvalid`` or ``axi_arvalid`` is high, so an offered address gets
 the clock edge that samples it. The gate samples its enable while
 ``clk`` is low, so that edge comes at the end of the same cycle. The top
-ORs its reset into the enable. The testbench runs the engine behind a
-model of this gate throughout.
+ORs its reset into the enable. A taken W beat waits in its register only
+inside an open write burst, whose write response needs the beat read
+back from the buffer, so the clock is never stopped with a write
+pending. The testbench runs the engine behind a model of this gate
+throughout.
 
 Ordering
 --------
@@ -168,11 +191,14 @@ Size and timing
 ---------------
 
 Trial synthesis of the engine alone at SS, 0.63 V, 100 C gives about
-6,200 cells, 1,590 of them flops, and meets 1.0 GHz. The four answer
-FIFOs hold 1,024 of those flops and the output buffer with its skid
-entry 290. Every AXI4 ready and valid output comes from a register, and
-the data outputs come straight from registers. The longest paths end at
-the SRAM write pins, through the choice between W data and answers. The
-path through ``dma_req_ready`` runs from the engine's request register
-through the burst unit's choice of slice pair and back into the engine's
-credit and request logic, so it must be timed across both units.
+6,200 cells, 1,740 of them flops, and meets 1.0 GHz. The four answer
+FIFOs hold 1,024 of those flops, the output buffer with its skid entry
+290 and the W beat register 153. Every AXI4 ready and valid output comes from a register, and
+the data outputs come straight from registers. The paths into the SRAM
+write pins start at the W beat register or at an answer FIFO and pass the
+choice between the two, so no port path ends at an SRAM write pin.
+``axi_rready`` still reaches both SRAMs' read enable, because a beat is
+fetched in the cycle in which the output buffer frees a slot. The path through
+``dma_req_ready`` runs from the engine's request register through the
+burst unit's choice of slice pair and back into the engine's credit and
+request logic, so it must be timed across both units.

@@ -315,7 +315,9 @@ Clocks and resets
 ``lite_phase`` is high. The chip drives ``lite_phase`` high in every
 other cycle, in the cycle that ends on a 500 MHz rising edge, so
 ``lite_clk`` rises together with the chip's 500 MHz clock whatever the
-reset history. No reset touches ``lite_clk``. The register port's
+reset history. ``lite_phase`` is a data input, timed against ``clk`` with
+the lane ports' 350 ps budget, so the chip drives it from a register on
+``clk``. No reset touches ``lite_clk``. The register port's
 signals are sampled and driven on ``lite_clk``.
 
 Every reset is active low and asserted asynchronously. Each goes through

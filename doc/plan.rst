@@ -242,7 +242,8 @@ Placement, the clock tree and hold repair add about 8% of cell area after
 the outline is fixed, so the flow sizes the core for 9% more than
 synthesis gives. For the frozen RTL that is a 121.3 x 121.5 um core and a
 123.5 x 123.7 um slice, in which the routed slice uses 55.5%. The four
-slices and the spine then make a die of 321.5 x 284.6 um.
+slices and the 76.5 um vertical arm then make a die of 323.5 x 284.6 um
+(run ``top_route_9``).
 
 Vertical arm. The north edge carries about 1,190 lane and command pins
 and the south edge about 470. North and south pins lie within the arm's
@@ -285,9 +286,9 @@ RTL freeze
 ----------
 
 The RTL (``rtl/`` and the SRAM models in ``sram/``) is frozen at commit
-c776290. Every layout and sign-off figure from then on comes from that
-RTL. The last changes before the freeze, each with the report or test
-that called for it:
+c776290. Every layout and sign-off figure up to run ``top_route_8``
+comes from that RTL. The last changes before the freeze, each with the
+report or test that called for it:
 
 ======== ============================================ ==============================================
 commit   change                                       reason
@@ -316,6 +317,26 @@ different tags to one word came from the reference model, which accepted
 only one order where the section Ordering of the interface specification
 leaves it free, and the slice's surviving mutants were answered by new
 bench cases.
+
+The top's sign-off run ``top_route_8`` and the flat timing of both
+levels on the frozen RTL then called for one change in the top, made
+after the freeze:
+
+============================================ =====================================================
+change                                       reason
+============================================ =====================================================
+AXI4 W beat registered before the staging    the paths from the W ports to the SRAM write pins
+SRAMs' write port, and written one cycle     were the top's worst at sign-off in func at SS
+after it is taken                            (+14.6 ps, against +53.6 ps in the slice) and missed
+                                             by 1.1 ps in flat timing, and a port path that ends
+                                             at an SRAM pin keeps no margin for integration
+============================================ =====================================================
+
+A register of ``lite_phase`` ahead of the divider gate was tried as
+well, on the suspicion that the timer's audit of the top stalled on that
+input, which drives a clock gate. The audit's log and our own timing
+sessions refuted it (``top_audit_1``), so that change was withdrawn and
+the interface keeps its frozen ``lite_phase`` contract.
 
 Budgets
 -------

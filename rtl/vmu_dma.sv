@@ -1,10 +1,10 @@
 // DMA engine behind the AXI4 slave. It serves one burst at a time and
 // moves every beat through a 128-entry staging buffer made of two 128x64
 // SRAMs, the low doubleword of a beat in one and the high doubleword in the
-// other. A write burst fills the buffer from W and drains it as half-row
-// writes to the stream port. A read burst sends half-row reads, writes each
-// slice's answers into its half of the buffer as they return, and sends
-// the completed beats on R in order.
+// other. A write burst fills the buffer from W, one cycle after each beat is
+// taken, and drains it as half-row writes to the stream port. A read burst
+// sends half-row reads, writes each slice's answers into its half of the
+// buffer as they return, and sends the completed beats on R in order.
 module vmu_dma
   import vmu_pkg::*;
 (
@@ -100,6 +100,11 @@ module vmu_dma
   logic [ROW_BITS-1:0]    w_row;
   logic [ROW_BITS:0]      fill;
   logic                   stage_write;
+  logic                   pending_write;
+  logic [ROW_BITS-1:0]    pending_row;
+  logic [AXI_DATA_W-1:0]  pending_data;
+  logic [AXI_STRB_W-1:0]  pending_strb;
+  logic                   pending_partial;
   logic                   b_valid;
   logic                   b_fire;
 
@@ -248,10 +253,12 @@ module vmu_dma
         end
       end
 
-      // The buffer test uses last cycle's fill, which is one beat behind at
-      // most, so a beat is taken only into a free row.
+      // The fill and strobe counts miss the beat in the register and the one
+      // taken this cycle. The test adds the first and keeps room for the
+      // second, so a beat is taken only into a free row and strobe entry.
       w_ready <= write_active && !b_valid && ((w_left > BEAT_W'(1)) || (w_left == BEAT_W'(1) && !w_fire))
-                 && (burst_error || (fill < 8'd127 && strobe_count < 3'(STROBE_DEPTH - 1)));
+                 && (burst_error || (fill + 8'(pending_write) < 8'd127
+                                     && strobe_count + 3'(strobe_push) < 3'(STROBE_DEPTH - 1)));
 
       // Write response once every beat has its stream request, or once the
       // last beat of a refused burst is taken.
@@ -265,15 +272,33 @@ module vmu_dma
     end
   end
 
+  // taken beat, written into the buffer in the next cycle
+  // No port reaches the SRAM write pins. A pending write belongs to an open
+  // write burst, whose write_active keeps the clock running until it lands.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_write <= 1'b0;
+    end else begin
+      pending_write <= stage_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_row <= w_row;
+    pending_data <= axi_wdata;
+    pending_strb <= axi_wstrb;
+    pending_partial <= axi_wstrb != '1;
+  end
+
   // strobe FIFO
-  assign strobe_push = stage_write && (axi_wstrb != '1);
+  assign strobe_push = pending_write && pending_partial;
   assign strobe_match = (strobe_count != '0) && (strobe_row[strobe_read_ptr] == fetched[ROW_BITS-1:0]);
   assign strobe_pop = fetch_write && strobe_match;
 
   always_ff @(posedge clk) begin
     if (strobe_push) begin
-      strobe_row[strobe_write_ptr] <= w_row;
-      strobe_bits[strobe_write_ptr] <= axi_wstrb;
+      strobe_row[strobe_write_ptr] <= pending_row;
+      strobe_bits[strobe_write_ptr] <= pending_strb;
     end
   end
 
@@ -298,7 +323,7 @@ module vmu_dma
     if (rst) begin
       fill <= '0;
     end else begin
-      fill <= fill + 8'(stage_write) - 8'(fetch_write);
+      fill <= fill + 8'(pending_write) - 8'(fetch_write);
     end
   end
 
@@ -406,11 +431,11 @@ module vmu_dma
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       if (write_active) begin
-        stage_wen[p] = stage_write;
-        stage_waddr[p] = w_row;
-        stage_wdata[p] = axi_wdata[p*DATA_W +: DATA_W];
+        stage_wen[p] = pending_write;
+        stage_waddr[p] = pending_row;
+        stage_wdata[p] = pending_data[p*DATA_W +: DATA_W];
         for (int b = 0; b < 8; b++) begin
-          stage_wmask[p][b*8 +: 8] = {8{axi_wstrb[p*8 + b]}};
+          stage_wmask[p][b*8 +: 8] = {8{pending_strb[p*8 + b]}};
         end
       end else begin
         stage_wen[p] = port_write[p];
