@@ -24,16 +24,16 @@ Review of the plan
 3   A microthread store still in the       serious  Crossbar entries carry an epoch bit. A command's    ``test=ordering`` (store held behind
     crossbar was invisible to a vector              rows are issued only once no older entry remains    three lanes, then a vector load);
     load accepted after it.                         in the crossbar or boundary registers.              protocol model
-4   Responses with one tag from two        serious  The response carries the slice (``laneN_rsp_       ``test=throughput`` and
-    slices could not be told apart.                 slice``); order is kept per lane, tag and slice.    ``test=random``, scored per lane,
-                                                                                                        tag and slice
+4   Responses with one tag from two        serious  The response carries the slice                      ``test=throughput`` and
+    slices could not be told apart.                 (``laneN_rsp_slice``), and order is kept per lane,  ``test=random``, scored per lane,
+                                                    tag and slice.                                      tag and slice
 5   A registered queue-ready overflowed    serious  Credits per slice and tag in the crossbar, and      ``test=ordering`` (one tag queue
     a tag queue when four lanes sent to             one dequeue pulse a tag from the slice              filled from four lanes)
     it at once.                                     (``mt_q_deq``).
-6   ``lite_clk`` had no phase relation     serious  ``lite_phase`` drives the divider gate's enable,    ``test=reset`` (``lite_clk`` edges
-    to the chip's 500 MHz clock after a             and no reset touches ``lite_clk``.                  against ``lite_phase`` after every
-    reset, so register-port budgets                                                                     reset); timing of ``lite_phase``
-    could not be met.
+6   ``lite_clk`` had no phase relation     serious  A register of ``lite_phase`` on ``clk`` drives the  Register port edge check in every
+    to the chip's 500 MHz clock after a             divider gate's enable, and no reset touches         run, ``test=lite_reset`` (register
+    reset, so register-port budgets                 ``lite_clk``.                                       port phase after a reset of each
+    could not be met.                                                                                   domain); timing of ``lite_phase``
 7   Parking dropped requests already       serious  Park closes the ports, drains every accepted        ``test=power`` (park in every cycle
     accepted, and a command's remaining             transfer in the top, then needs every slice idle    of a microthread load and of a
     rows.                                           for 8 cycles before the clamps close.               vector command)
@@ -82,4 +82,126 @@ written.
     ``csr_rst_n`` or ``rst_n`` could                as a synchronous reset. Only the rail request and   cycle of a register transaction);
     upset clk-domain registers that stay            the clamp register take ``por_n`` asynchronously.   the crossing check at sign-off
     out of reset.
+=== ====================================== ======== =================================================== ======================================
+
+Review of the changes after RTL freeze
+--------------------------------------
+
+Two changes were tried in the top after the freeze (plan, section RTL
+freeze): a register of ``lite_phase`` on ``clk`` ahead of the divider
+gate, and a register that holds each AXI4 W beat for one cycle before the
+DMA engine writes it into the staging buffer. Both were reviewed by
+working concrete cases through the RTL and the changed sections cycle by
+cycle, with short simulations of the clock root and of the DMA engine
+beside its frozen version, which are not kept in the repository. Rows 18
+to 24 are faults and rows 25 to 37 cases that held.
+
+The register of ``lite_phase`` was withdrawn. Its reason, a suspected
+stall of the timer's audit on that input, was refuted (run
+``top_audit_1``), and row 18 shows that its change of contract would go
+unnoticed at chip level. Rows 18, 19 and 25 to 30 are kept as the record
+of that review. Row 20's fix stands: the interface specification now
+says that ``lite_phase`` comes from a register on ``clk``. The W beat
+register stays, and rows 21 to 24 and 31 to 37 apply to the design.
+
+=== ====================================== ======== =================================================== ======================================
+#   case                                   severity finding and fix                                     covered by
+=== ====================================== ======== =================================================== ======================================
+18  A chip drives ``lite_phase`` as        serious  ``lite_clk`` then rises one ``clk`` cycle after the Edge check in every run, against the
+    specified at the freeze, high in the            chip's 500 MHz edge. Each register port path gets   bench's own 500 MHz edges (a
+    cycle that ends on a 500 MHz rising             1,000 ps instead of 2,000 ps, so after the chip's   ``lite_clk`` one cycle late fails at
+    edge.                                           900 ps and the 60 ps uncertainty 40 ps are left in  the first register access). Not
+                                                    the block instead of 1,040 ps. Block timing, the    covered at chip level.
+                                                    views and a chip simulation without delays would
+                                                    all pass. Fix: enable the gate from the inverse of
+                                                    ``lite_phase_q``, which keeps the frozen contract
+                                                    while ``lite_phase`` toggles (held low, it then
+                                                    runs ``lite_clk`` at 1 GHz), or mark the change of
+                                                    contract in the interface specification and the
+                                                    integration notes.
+19  A chip uses the netlist and views of   minor    That netlist predates the register, so ``lite_clk`` Not covered.
+    ``top_views_1`` with ``lite_phase`` as          rises one cycle late, as in row 18. Fix: the note
+    the integration notes give it.                  in the integration notes' section Clocks must give
+                                                    the phase that this netlist takes until the layout
+                                                    is rebuilt.
+20  A chip wires its 500 MHz clock net to  minor    ``lite_phase`` then falls on the ``clk`` edge that  Not covered.
+    ``lite_phase``, whose waveform it now           samples it. Fix: the interface specification must
+    matches.                                        say that ``lite_phase`` comes from a register on
+                                                    ``clk`` within its 350 ps budget.
+21  The last W beat of a write burst to    minor    The response comes 5 cycles after the beat, one     Not covered, since the bench checks no
+    ``axi_bvalid``, with the stream port            more than at the freeze. The interface              DMA timing. Seen in a simulation of
+    free.                                           specification gives no figure and the DMA engine's  the engine alone beside its frozen
+                                                    table agrees, but the verification plan says that   version.
+                                                    the change leaves the ports as they were. Fix: name
+                                                    the later response and row 22 there.
+22  A burst of 256 partial-strobe beats    minor    Each partial beat holds its strobe entry one cycle  Not covered. Seen in the same
+    back to back while the stream port              longer, so one refused stream cycle already lowers  simulation as row 21.
+    refuses now and then.                           ``axi_wready``. With the stream port ready in 95%
+                                                    and 90% of cycles the last beat is taken 6 and 8
+                                                    cycles later than at the freeze. Full-strobe bursts
+                                                    are unchanged. Fix: say so in the DMA engine's
+                                                    section Write strobes, or add a fifth strobe entry.
+23  Port paths into the staging SRAMs      minor    ``axi_rready`` still reaches the read enable of     Sign-off timing of the next layout.
+    after the change.                               both SRAMs through the output buffer's pop and the
+                                                    fetch, although the DMA engine's section Size and
+                                                    timing says that no port path ends at an SRAM. A
+                                                    synthesis of the engine alone gives it 149 ps of
+                                                    slack at a 500 ps input delay (an estimate without
+                                                    wires). Fix: limit the text to the W ports, or
+                                                    register the read enable.
+24  Status and size figures in the         minor    The README still calls the RTL frozen at c776290,   Next layout and sign-off run.
+    documents.                                      and the integration notes' open items miss the W
+                                                    beat register. The DMA engine's section Size and
+                                                    timing keeps about 6,200 cells after adding 153
+                                                    flops, where a synthesis of the engine alone grows
+                                                    by about 135 cells. Fix: name both changes in the
+                                                    README's status and in the open items, and take the
+                                                    size from a new synthesis.
+25  ``lite_phase`` high from 0 to 1 ns and none     The register holds 1 from 1 to 2 ns, and            Edge check in every run.
+    from 2 to 3 ns, with 500 MHz rising             ``lite_clk`` rises at 2 and 4 ns with the 500 MHz
+    edges at 0, 2 and 4 ns.                         clock, as in the interface specification's example.
+                                                    A simulation of the clock root with the kit's gate
+                                                    model agrees.
+26  Power-up, with the phase register      none     The gate passes an unknown pulse in the first       Four-state check after reset, which
+    unknown before the first ``clk`` edge.          cycle, or in the first two while ``lite_phase`` is  passes on the RTL. Not yet run on a
+                                                    unknown. ``por_n`` holds the synchronizers on       netlist.
+                                                    ``lite_clk`` asynchronously for at least 4 ``clk``
+                                                    cycles, so nothing leaves reset on these pulses.
+27  ``por_n``, ``rst_n`` and               none     No reset reaches the register or the gate, so       ``test=lite_reset`` (register port
+    ``csr_rst_n``, alone and together, in           ``lite_clk`` keeps its phase through every reset.   phase after a reset of each domain),
+    each half cycle of the 500 MHz period.                                                              ``test=reset``
+28  Scan, with ``test_mode`` high.         none     The gate's test enable opens it, so ``lite_clk`` is Scan shift simulation of the next
+                                                    ``clk``. The register is a scan flop in a top       layout.
+                                                    chain. With the W beat register the top chains grow
+                                                    from about 1,022 to about 1,035 flops, within the
+                                                    limit of 1,050.
+29  VDD_VX off.                            none     The register and the gate are on VDD_AO, so         ``test=power`` (register port in every
+                                                    ``lite_clk`` runs as before.                        state)
+30  The new timing of ``lite_phase``, a    none     The port has 1,000 - 350 - 30 = 620 ps to the       Sign-off timing of the next layout.
+    350 ps input budget to one register.            register and keeps its hold check, and the gate's
+                                                    enable now comes from a register beside it.
+31  A W beat taken at edge *e*, followed   none     The beat is written and counted in the fill at *e*  ``test=dma`` (read after write), which
+    to its stream request.                          + 1, its row can be read at *e* + 2, and its stream fails when the fill counts a beat as
+                                                    request is first sampled at *e* + 4, as in the DMA  it is taken
+                                                    engine's section Write buffer.
+32  A write burst whose last beat is       none     The read address is taken only after the write      ``test=dma`` (read after write)
+    followed at once by a read burst of             response, which waits for every stream request.
+    the same addresses.
+33  Partial-strobe beats back to back,     none     The entry is pushed with the SRAM write and matched ``test=dma`` (partial strobes back to
+    with the strobe FIFO and its row                when its row is fetched. The limit counts the entry back), which stalls when the limit
+    match.                                          in the register, so four are never exceeded. A      misses the register's entry
+                                                    wrong row match would need 129 beats in the buffer.
+34  A 256-beat burst with the stream port  none     The buffer holds 128 beats and 130 are taken before ``test=dma`` (longest write burst),
+    held off, so that the 128-row buffer            W waits, as at the freeze, and no beat lands in the which fails when the limit misses the
+    fills.                                          row being read.                                     register's beat or allows one row more
+35  A burst refused with SLVERR.           none     No beat enters the register, and the response still ``test=dma`` (refused bursts beside
+                                                    comes one cycle after the last beat.                accepted ones)
+36  A park or power-off requested while    none     The open burst keeps ``busy`` and the DMA clock     ``test=dma`` (park and power-off at
+    the last beat waits in the register.            request high until its response, which needs that   every offset, seven parks starting
+                                                    beat, so the sequencer waits and the clock runs.    with a beat in the register)
+37  ``rst_n`` while a beat waits in the    none     The beat is written into the SRAM at the reset's    Not covered, since none of the 34
+    register.                                       first edge, but the fill and the strobe FIFO are    resets of ``test=reset`` meets a beat
+                                                    cleared and a new burst writes each row before      in the register. A simulation of the
+                                                    reading it. The interface specification lets a      engine alone passes.
+                                                    write cut by a reset take effect in part.
 === ====================================== ======== =================================================== ======================================

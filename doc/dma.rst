@@ -75,6 +75,7 @@ address offered to address accepted                  1
 write address accepted to first W beat taken         2
 W beat taken to its stream request offered           4
 last stream request accepted to ``axi_bvalid``       1
+last W beat taken to ``axi_bvalid``, stream free   5
 read address accepted to first read request offered  2
 answer of both slices to R beat offered              4
 read address offered to first R beat (4-beat burst)  13
@@ -121,7 +122,10 @@ with its buffer row and strobes, written together with the row. When the
 row is read back, the head of that FIFO supplies the strobes if its row
 matches, and otherwise the request gets all 16 byte enables. A burst of
 only partial beats therefore runs at full rate while the stream port
-keeps up, and ``axi_wready`` falls when four partial beats wait. A beat
+keeps up, and ``axi_wready`` falls when four partial beats wait. Each
+partial beat holds its entry one cycle longer than at the freeze, since
+the entry is pushed when the beat is written, so a burst of partial beats
+loses a cycle to each refused stream request sooner than before. A beat
 with no strobe set is sent with all enables clear, and the burst unit
 drops the slice access.
 

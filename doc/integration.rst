@@ -243,18 +243,11 @@ clock that the block makes from ``clk`` by passing one high phase in
 two, so it is high for 500 ps in each 2 ns (60 ps of setup uncertainty).
 
 The chip sets the phase of ``lite_clk`` with ``lite_phase``. It drives
-``lite_phase`` high for one ``clk`` cycle in two, in the cycle that begins
-on a rising edge of its 500 MHz clock. The block registers ``lite_phase``
-on ``clk``, and ``lite_clk`` rises on the ``clk`` edge that ends the
-following cycle, which is again a rising edge of the 500 MHz clock. So
-``lite_clk`` keeps in phase with the chip's 500 MHz clock after any
-reset. No reset touches ``lite_clk``.
-
-.. note::
-
-   The layout of ``top_route_8`` predates the register on ``lite_phase``.
-   There ``lite_phase`` drives the divider gate's enable directly, so its
-   arcs in the views and its budget below are those of the gate.
+``lite_phase`` high for one ``clk`` cycle in two, in the cycle that ends
+on a rising edge of its 500 MHz clock, from a register on ``clk``.
+``lite_phase`` enables the divider gate, so ``lite_clk`` rises on the
+``clk`` edge that ends that cycle, together with the 500 MHz clock, after
+any reset. No reset touches ``lite_clk``.
 
 Clock arrival from the ``clk`` pin, in ps:
 
@@ -423,7 +416,6 @@ flat setup into the staging SRAM write mask   -1.1 ps at func SS on port paths, 
                                               the flow's parasitics                          ``top_views_1``
 timer audit of the top                        clocks, sdc, exceptions and constrained not    ``top_route_8``
                                               finished within 60 minutes, not run again
-``lite_phase`` registered on ``clk``          not yet in the layout
 BUFx2 cells ``_081452_`` to ``_081463_``      12 cells with no output net, left from         ``top_views_1``
                                               synthesis's drivers of ``scan_out[32]`` to
                                               ``[43]`` when the scan stage took those ports

@@ -11,12 +11,16 @@ specification's section Ordering allows.
 How the bench works
 -------------------
 
-``clk`` runs at ``+period_ns`` (1.0 ns by default) and ``lite_phase`` is
-high in every other cycle. All inputs change on the falling edge of
-``clk``, and outputs are sampled on the rising edge, so the bench behaves
-the same on RTL and on a netlist without delays. A regulator model raises
-or drops ``vx_pwr_ack`` 20 to 60 cycles after ``vx_pwr_req`` changes, at a
-random point inside the cycle.
+``clk`` runs at ``+period_ns`` (1.0 ns by default). The bench keeps its
+own 500 MHz phase, which marks every other rising edge of ``clk`` as a
+500 MHz rising edge, and drives ``lite_phase`` high in the cycle that ends
+on such an edge, so ``lite_clk`` must rise on it. The register port master
+and the checks of register port timing work from the bench's 500 MHz
+edges and never from ``lite_phase`` itself. All inputs change on the
+falling edge of ``clk``, and outputs are sampled on the rising edge, so the
+bench behaves the same on RTL and on a netlist without delays. A regulator
+model raises or drops ``vx_pwr_ack`` 20 to 60 cycles after ``vx_pwr_req``
+changes, at a random point inside the cycle.
 
 For every word the model holds the set of values that a load may legally
 return. Where the specification leaves the order free, the set holds
@@ -63,9 +67,10 @@ The checkers run in every cycle after the power-on reset has acted:
 * AXI4 and register port handshake outputs must be low while their
   domain is in reset, and no write response or read data may come for a
   transaction that is not open
-* register port outputs may change only just after a ``clk`` edge that
-  ends a cycle with ``lite_phase`` high, which ties ``lite_clk`` to the
-  phase input after every reset
+* register port outputs may change only just after a 500 MHz rising edge.
+  A ``lite_clk`` that rises one ``clk`` cycle late (``lite_phase``
+  registered before the divider gate) or one cycle early moves them after
+  the other edges and fails every run at its first register access
 * no lane, command, AXI4, register port or regulator output may be
   unknown
 * a watchdog ends a run that passes 150,000 cycles, and traffic that
@@ -114,8 +119,9 @@ run                              what it does and checks
                                  racing a vector access to the same words,
                                  unsupported burst types and sizes (SLVERR, zero data, nothing
                                  written), the DMA error interrupt through IRQ_ENABLE,
-                                 IRQ_STATUS and ``csr_irq``, a park requested during a burst and
-                                 bursts while parked, and PERF_BEATS.
+                                 IRQ_STATUS and ``csr_irq``, the write path cases listed below,
+                                 a park requested during a burst and bursts while parked, and
+                                 PERF_BEATS.
 ``+test=power``                  Park with a 64-row vector store 20 rows in, which must finish
                                  first. Lanes, command port and AXI4 while parked, and the
                                  register port in every state. A park requested in each of 24
@@ -139,6 +145,7 @@ run                              what it does and checks
                                  read in the first cycle after the release. ``rst_n`` at every
                                  half-cycle offset of a read of PERF_LOADS, PERF_CYCLES and
                                  STATUS, which must still complete, and ``por_n`` during a read.
+                                 Then the register port phase case below.
 ``+test=random +seed=1`` and 2   Six phases of random lane, vector and DMA traffic with random
                                  gaps, each followed by one of: park and start, ``csr_rst_n``,
                                  ``rst_n`` in mid-traffic, power off and wake (once), or nothing.
@@ -147,8 +154,75 @@ run                              what it does and checks
 ================================ ===================================================================
 
 Every run but latency reads the whole scratchpad back through a vector
-load at its end. A passing run takes from 1,400 to about 30,000 cycles
-(the ordering run).
+load at its end. A passing run takes from 1,400 to about 32,000 cycles
+(the ordering run), and the DMA run about 16,000.
+
+Register port phase
+-------------------
+
+The edge check runs in every run, but a ``lite_clk`` that keeps its phase
+after power-on and loses it after a later reset would only be met by
+chance. The lite_reset run therefore ends with a case that resets each
+domain in turn (``csr_rst_n``, ``rst_n``, ``por_n`` and all three
+together). Each reset is asserted at each of the four half cycles of the
+500 MHz period and held for an even and an odd number of ``clk`` cycles,
+so it is released at both 500 MHz phases. Six register reads (ID and
+PWR_STATUS in turn) are asked for at the release and run back to back.
+Every read must complete with OKAY, ID must read 0x594D5501, and the
+register port outputs must be seen to change at least twice a read
+(``csr_rvalid`` rising and falling), so that the edge check had changes
+to judge.
+
+DMA write path cases
+--------------------
+
+The DMA engine holds each W beat for one cycle in a register before it
+writes the staging buffer. This changes nothing at the ports, so these
+cases look for its faults through the data: a beat that lands late, into
+the wrong row, with the wrong strobes, or after the block parks. Every
+write is read back through AXI4 and checked against the model, and W
+beats are back to back unless stated. "Read at once" means that the read
+of the same words waits on AR from the edge that accepts the write's
+address, so the engine takes it as soon as the write is answered (two
+cycles after the write response on the current RTL).
+
+================================= ================================================= ==============================================
+case                              stimulus                                          what it catches
+================================= ================================================= ==============================================
+read after write                  bursts of 1, 2, 3, 5, 16 and 129 beats at random  a row read from the buffer before its beat
+                                  addresses, full and mixed strobes, read at once   has landed, a response before the last beat
+                                                                                    reached its slice
+partial strobes back to back      32 partial beats, then their complements over     strobe entries taken at the wrong edge or
+                                  the same words, then full, partial and empty      paired with the wrong row, the strobe limit
+                                  beats in turn, each read at once; alone and       off by the beat in the register
+                                  beside a 768-row vector load of banks 0 to 2
+longest write burst               256 beats into bank 3, beside a 768-row vector    the fill limit off by the beat in the
+                                  load (the buffer fills to 128 rows and W waits),  register, which overwrites a row not yet
+                                  then alone, each read at once                     sent
+wvalid gaps across the end        150 beats from 0x7C00 with random gaps of 1 to    a beat lost or repeated when W pauses, at
+                                  4 cycles (wraps at 32 KB and passes buffer row    the address wrap and at the buffer's end
+                                  127), a gap before every beat, and a gap of 1
+                                  to 4 cycles before the last beat alone
+refused bursts beside accepted    refused write then write then read, write then    data of a refused burst written into the
+ones                              refused write then read, write then refused       buffer or counted in its fill; the DMA error
+                                  read then read, on the same words                 bit must be set
+park at every offset              4-beat write, the park request placed so that     the block parked, or the burst answered,
+                                  the park starts anywhere from 6 cycles before     before the last beat reached its slice
+                                  the address to 16 after it (the response comes
+                                  10 cycles after the address); read back after
+                                  the start
+power off at every offset         2-beat write with power off requested, the        the same, and PERF_BEATS not counting the
+                                  park starting from 2 cycles before the address    beats of a burst answered OKAY
+                                  to 14 after it; PERF_BEATS after the wake
+================================= ================================================= ==============================================
+
+A burst whose address is accepted after the park has started is refused,
+and its words must read back unchanged. One answered OKAY must be answered
+before PWR_STATUS first reads parked. The sweeps place the park from the
+bench's own timing of the register write (the park starts about six
+cycles after PWR_CTRL is written), so a change of that latency moves the
+window. Each sweep prints how many of its bursts were accepted (16 of 23
+for the park, 14 of 17 for the power off).
 
 Ordering cases
 --------------
@@ -264,7 +338,8 @@ finding                                          case
                                                  same tag from two slices
 5, queue overflow                                ordering: full tag queue from four lanes
 6, ``lite_clk`` phase                            register port output check in every run, after every
-                                                 reset in reset and lite_reset
+                                                 reset in reset and lite_reset; lite_reset: register
+                                                 port phase after a reset of each domain
 7, park dropping accepted requests               power: park in every cycle of a load and a command
 9, ``rst_n`` in mid-transition                   reset: ``rst_n`` in every step of park, power off, wake
 ================================================ ==========================================================
@@ -313,7 +388,15 @@ Limits of the bench
   is ``rst_in_n`` as without the mutant.
 * Beyond the latency and throughput figures and the bounds named above,
   the bench checks no timing, so a change that only costs cycles (a queue
-  head that loses a cycle, DMA read requests sent later) passes.
+  head that loses a cycle, DMA read requests sent later) passes. The same
+  holds for the W beat register: a beat held one cycle longer, or a fill
+  or strobe limit one entry too low, passes.
+* The register port phase is judged only where its outputs change. A
+  ``lite_clk`` that stops while the port is idle, or runs on both phases
+  while no transaction is open, is not seen.
+* The park and power-off sweeps place the park from the current latency
+  of a PWR_CTRL write. If that latency changes by more than a few cycles,
+  the window moves and the printed count of accepted bursts shows it.
 * Verilator has two states, so the unknown-output check only bites in
   the simulator, which runs four states. Data outputs are held to known
   values only while their valid is high, and every output while the rail

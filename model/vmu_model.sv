@@ -322,6 +322,9 @@ package vmu_model;
     bit [15:0] strb[$];
     bit [127:0] rdata[$];
 
+    // cycles with wvalid low before each beat, or empty for random gaps
+    int gap_before[$];
+
     // expected response: OKAY, SLVERR, or either when the power state is not known
     bit allow_okay;
     bit allow_slverr;

@@ -347,6 +347,7 @@ module yarrow_vmu_tb;
   bit csr_wait_r = 1'b0;
   bit [31:0] csr_snapshot = '0;
   bit csr_snapshot_valid = 1'b0;
+  longint csr_changes = 0;
 
   // regulator
   int regulator_wait = 0;
@@ -386,8 +387,17 @@ module yarrow_vmu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The chip's 500 MHz edge ends every other clk cycle.
-  always @(negedge clk) lite_phase <= ~lite_phase;
+  // The chip's 500 MHz clock rises on every other clk edge. slow_rise is
+  // set in the cycles that end on such an edge, and lite_phase is driven
+  // high in the same cycles. The register port is checked against
+  // slow_rise and never against lite_phase, so a block that takes
+  // lite_phase a cycle late is caught.
+  bit slow_rise = 1'b0;
+
+  always @(negedge clk) begin
+    slow_rise <= ~slow_rise;
+    lite_phase <= ~slow_rise;
+  end
 
   // The rail follows the request after some tens of cycles, and the
   // acknowledge changes away from the clock edge.
@@ -692,16 +702,18 @@ module yarrow_vmu_tb;
   endfunction
 
   // The register port is on lite_clk, so its outputs may change only just
-  // after a clk edge that ends a cycle with lite_phase high.
+  // after a 500 MHz rising edge. What is sampled on an edge was driven after
+  // the edge before it, so a change seen on a 500 MHz rising edge came one
+  // edge too early or too late.
   function automatic void check_lite_edges(bit lite_edge);
     bit [31:0] now;
     now = csr_outputs();
-    if (!lite_edge) begin
-      csr_snapshot = now;
-      csr_snapshot_valid = 1'b1;
-    end else if (csr_snapshot_valid && now !== csr_snapshot) begin
-      fail("register port output changed after a clk edge that lite_clk does not share");
+    if (csr_snapshot_valid && now !== csr_snapshot) begin
+      if (lite_edge) fail("register port output changed after a clk edge that is not a 500 MHz rising edge");
+      else csr_changes++;
     end
+    csr_snapshot = now;
+    csr_snapshot_valid = 1'b1;
     if (lite_edge && lite_reset_window && lite_reset_edge_seen
         && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0 || csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
       fail($sformatf("register port ready or valid high while it is in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -716,7 +728,7 @@ module yarrow_vmu_tb;
     bit first_reset_edge;
     bit lite_edge;
     cycle++;
-    lite_edge = lite_phase;
+    lite_edge = slow_rise;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
       finish_run();
@@ -744,7 +756,7 @@ module yarrow_vmu_tb;
   endtask
 
   task automatic lite_edge_wait();
-    do @(posedge clk); while (!lite_phase);
+    do @(posedge clk); while (!slow_rise);
   endtask
 
   function automatic bit lanes_idle();
@@ -902,7 +914,7 @@ module yarrow_vmu_tb;
     for (int k = 0; k < burst.beats(); k++) begin
       @(negedge clk);
       axi_wvalid = 1'b0;
-      repeat (gap()) @(negedge clk);
+      repeat ((k < burst.gap_before.size()) ? burst.gap_before[k] : gap()) @(negedge clk);
       axi_wvalid = 1'b1;
       axi_wdata = burst.data[k];
       axi_wstrb = burst.strb[k];
@@ -2172,6 +2184,240 @@ module yarrow_vmu_tb;
     end
   endtask
 
+  // every beat's strobes drawn as empty, partial (never full or empty) or full
+  function automatic void set_strobes(axi_burst burst, int partial_percent, int empty_percent);
+    foreach (burst.strb[k]) begin
+      int pick;
+      pick = $urandom_range(0, 99);
+      if (pick < empty_percent) burst.strb[k] = 16'h0000;
+      else if (pick < empty_percent + partial_percent) burst.strb[k] = 16'($urandom_range(1, 16'hFFFE));
+      else burst.strb[k] = 16'hFFFF;
+    end
+  endfunction
+
+  function automatic void set_gaps(axi_burst burst, int gap_cycles);
+    burst.gap_before.delete();
+    for (int k = 0; k < burst.beats(); k++) burst.gap_before.push_back(gap_cycles);
+  endfunction
+
+  // Each burst is queued once the address of the one before it has been
+  // accepted, so it waits on its channel while that one is served and the
+  // engine takes it as soon as that one is answered.
+  task automatic dma_in_turn(axi_burst bursts[$]);
+    foreach (bursts[k]) begin
+      if (k > 0) begin
+        while (bursts[k - 1].address_edge < 0 && !bursts[k - 1].dropped) @(negedge clk);
+      end
+      if (bursts[k].write) axi_write_queue.push_back(bursts[k]);
+      else axi_read_queue.push_back(bursts[k]);
+    end
+    foreach (bursts[k]) begin
+      while (!bursts[k].done && !bursts[k].dropped) @(negedge clk);
+    end
+  endtask
+
+  // a write burst, then a read of its words at once
+  task automatic dma_write_read(axi_burst write_burst);
+    axi_burst read_burst;
+    read_burst = dma_read_burst(write_burst.addr, write_burst.beats());
+    dma_in_turn('{write_burst, read_burst});
+    if (trace) note($sformatf("read accepted %0d cycles after the write's response",
+                              read_burst.address_edge - write_burst.end_edge));
+  endtask
+
+  // Bursts of 1 to 129 beats with W back to back, with full and with mixed
+  // strobes, each read back as soon as it is answered.
+  task automatic dma_read_after_write();
+    int lengths[6] = '{1, 2, 3, 5, 16, 129};
+    foreach (lengths[i]) begin
+      for (int mixed = 0; mixed < 2; mixed++) begin
+        axi_burst burst;
+        burst = dma_write_burst(15'($urandom()), lengths[i]);
+        set_gaps(burst, 0);
+        if (mixed) set_strobes(burst, 60, 10);
+        dma_write_read(burst);
+      end
+    end
+  endtask
+
+  // Partial beats back to back: 32 partial beats, then their complements
+  // over the same words, then full, partial and empty beats in turn. The
+  // second pass runs beside a vector load of other rows, which keeps the
+  // buffer and its strobe entries from draining.
+  task automatic dma_partial_strobes();
+    for (int beside = 0; beside < 2; beside++) begin
+      axi_burst first;
+      axi_burst second;
+      axi_burst third;
+      bit [14:0] addr;
+      addr = beside ? 15'h6800 : 15'h2400;
+      if (beside) void'(vector_load(0, 768));
+      first = dma_write_burst(addr, 32);
+      set_gaps(first, 0);
+      set_strobes(first, 100, 0);
+      dma_write_read(first);
+      second = dma_write_burst(addr, 32);
+      set_gaps(second, 0);
+      foreach (second.strb[k]) second.strb[k] = ~first.strb[k];
+      dma_write_read(second);
+      third = dma_write_burst(addr + 15'h0200, 24);
+      set_gaps(third, 0);
+      foreach (third.strb[k]) third.strb[k] = (k % 3 == 0) ? 16'hFFFF : (k % 3 == 1) ? 16'($urandom_range(1, 16'hFFFE)) : 16'h0000;
+      dma_write_read(third);
+      wait_quiet();
+    end
+  endtask
+
+  // A 256-beat write with W back to back, first beside a vector load of
+  // banks 0 to 2, so that the buffer fills and W waits for free rows, then
+  // alone. Beside the load only the last 32 beats have mixed strobes, since
+  // partial beats earlier would fill the strobe entries first and stop W
+  // before the buffer is full. Each is read back at once.
+  task automatic dma_longest_write();
+    for (int beside = 1; beside >= 0; beside--) begin
+      axi_burst burst;
+      burst = dma_write_burst(15'h6000, 256);
+      set_gaps(burst, 0);
+      set_strobes(burst, 15, 5);
+      if (beside) begin
+        for (int k = 0; k < 224; k++) burst.strb[k] = 16'hFFFF;
+        void'(vector_load(0, 768));
+      end
+      dma_write_read(burst);
+      wait_quiet();
+    end
+  endtask
+
+  // Writes across the top of the 32 KB space with wvalid gaps: 150 beats
+  // from 0x7C00 with random gaps, which also pass the end of the staging
+  // buffer, a gap before every beat, and a gap of 1 to 4 cycles before the
+  // last beat alone. Each is read back at once.
+  task automatic dma_gaps_across_end();
+    axi_burst burst;
+    burst = dma_write_burst(15'h7C00, 150);
+    set_strobes(burst, 20, 5);
+    for (int k = 0; k < burst.beats(); k++) burst.gap_before.push_back(($urandom_range(0, 2) == 0) ? $urandom_range(1, 4) : 0);
+    dma_write_read(burst);
+    burst = dma_write_burst(15'h7FC0, 8);
+    set_gaps(burst, 1);
+    dma_write_read(burst);
+    for (int last_gap = 1; last_gap <= 4; last_gap++) begin
+      burst = dma_write_burst(15'h7FD0, 5);
+      set_gaps(burst, 0);
+      burst.gap_before[4] = last_gap;
+      set_strobes(burst, 30, 0);
+      dma_write_read(burst);
+    end
+  endtask
+
+  function automatic axi_burst refused_write(bit [14:0] addr, int beats, bit wrong_size);
+    axi_burst burst;
+    burst = dma_write_burst(addr, beats);
+    set_gaps(burst, 0);
+    set_strobes(burst, 50, 0);
+    if (wrong_size) burst.size = 3'd3;
+    else burst.kind = 2'd2;
+    burst.allow_okay = 1'b0;
+    burst.allow_slverr = 1'b1;
+    return burst;
+  endfunction
+
+  // Refused bursts next to accepted ones on the same words, each taken as
+  // soon as the one before is answered: refused write, write, read; write,
+  // refused write, read; write, refused read, read.
+  task automatic dma_refused_neighbours();
+    bit [31:0] status;
+    for (int variant = 0; variant < 2; variant++) begin
+      axi_burst good;
+      axi_burst refused_read;
+      bit [14:0] addr;
+      addr = 15'h1800 + 15'(variant * 15'h0400);
+      good = dma_write_burst(addr, 6);
+      set_gaps(good, 0);
+      set_strobes(good, 50, 0);
+      dma_in_turn('{refused_write(addr, 6, variant), good, dma_read_burst(addr, 6)});
+      good = dma_write_burst(addr, 6);
+      set_gaps(good, 0);
+      dma_in_turn('{good, refused_write(addr, 6, !variant), dma_read_burst(addr, 6)});
+      good = dma_write_burst(addr + 15'h0100, 6);
+      set_gaps(good, 0);
+      refused_read = dma_read_burst(addr + 15'h0100, 6);
+      if (variant) refused_read.size = 3'd5;
+      else refused_read.kind = 2'd0;
+      refused_read.allow_okay = 1'b0;
+      refused_read.allow_slverr = 1'b1;
+      dma_in_turn('{good, refused_read, dma_read_burst(addr + 15'h0100, 6)});
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[1] !== 1'b1) fail("IRQ_STATUS[1] clear after refused bursts");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+  endtask
+
+  // Poll PWR_STATUS until the block is seen past running and parking, and
+  // give the cycle of that read.
+  task automatic wait_past_parking(output longint seen);
+    bit [31:0] status;
+    longint start_cycle;
+    start_cycle = cycle;
+    do begin
+      reg_read(REG_PWR_STATUS, status);
+      check_status_bits(status);
+    end while (status[2:0] inside {ST_RUNNING, ST_PARKING} && cycle - start_cycle < 3000);
+    seen = cycle;
+    if (status[2:0] inside {ST_RUNNING, ST_PARKING}) fail("the block did not park in 3000 cycles");
+  endtask
+
+  // A write burst with W back to back meets a park or power-off request
+  // sent 12 cycles after a 500 MHz rising edge. The park starts about six
+  // cycles after the request, so bursts started 0 to 22 cycles after that
+  // edge see it land anywhere from after their response to before their
+  // address. A burst answered OKAY must be answered before PWR_STATUS shows
+  // the block parked. After a park its words are read back once the block
+  // runs again, and after a power off PERF_BEATS must count its beats.
+  task automatic dma_park_after_write(bit power, int first_delay, int last_delay, int beats);
+    int accepted;
+    accepted = 0;
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      axi_burst burst;
+      longint seen;
+      burst = dma_write_burst(15'h0C00 + 15'(16 * beats * (delay % 8)), beats);
+      set_gaps(burst, 0);
+      set_strobes(burst, 30, 0);
+      lite_edge_wait();
+      @(negedge clk);
+      fork
+        begin
+          cycles(delay);
+          axi_run(burst);
+        end
+        begin
+          cycles(12);
+          set_target(power ? 0 : 1);
+          wait_past_parking(seen);
+        end
+      join
+      if (burst.resp == RESP_OKAY) begin
+        accepted++;
+        if (burst.end_edge > seen)
+          fail($sformatf("%s answered at cycle %0d, after PWR_STATUS showed the block parked at cycle %0d",
+                         burst.text(), burst.end_edge, seen));
+      end
+      if (power) begin
+        wait_state('{ST_PARKED, ST_POWERING_OFF, ST_OFF});
+        model.forget_all();
+        rail_off = vx_pwr_ack === 1'b0;
+        wake();
+      end else begin
+        wait_state('{ST_PARKED});
+        start();
+        axi_run(dma_read_burst(burst.addr, beats));
+      end
+    end
+    if (power) note($sformatf("dma: %0d of %0d bursts accepted across the power off", accepted, last_delay - first_delay + 1));
+    else note($sformatf("dma: %0d of %0d bursts accepted across the park", accepted, last_delay - first_delay + 1));
+    if (power) check_counters();
+  endtask
+
   task automatic run_dma();
     int burst_lengths[4] = '{1, 2, 7, 256};
     axi_burst write_burst;
@@ -2211,6 +2457,20 @@ module yarrow_vmu_tb;
     note("dma: unsupported bursts");
     dma_unsupported();
 
+    note("dma: read after write, W back to back");
+    dma_read_after_write();
+    note("dma: partial strobes back to back");
+    dma_partial_strobes();
+    note("dma: longest write burst");
+    dma_longest_write();
+    note("dma: wvalid gaps across the end of the space");
+    dma_gaps_across_end();
+    note("dma: refused bursts beside accepted ones");
+    dma_refused_neighbours();
+    check_counters();
+    note("dma: park at every offset of a write burst");
+    dma_park_after_write(1'b0, 0, 22, 4);
+
     note("dma: park requested during a burst");
     write_burst = dma_write_burst(15'h0800, 64);
     fork
@@ -2224,6 +2484,11 @@ module yarrow_vmu_tb;
     dma_parked_bursts();
     start();
     axi_run(dma_read_burst(15'h0800, 64));
+    check_scratchpad();
+
+    note("dma: power off at every offset of a write burst");
+    dma_park_after_write(1'b1, 2, 18, 2);
+    fill_scratchpad();
     check_scratchpad();
   endtask
 
@@ -2543,6 +2808,61 @@ module yarrow_vmu_tb;
     check_scratchpad();
   endtask
 
+  // After a reset of each domain, asserted at each half cycle of the 500 MHz
+  // period and held for an even and an odd number of clk cycles, register
+  // reads are asked for at the release and run back to back.
+  // The edge check holds their outputs to the 500 MHz rising edges. Every
+  // read must complete, and its rvalid must be seen to rise and fall, so
+  // that the edge check had something to judge.
+  task automatic lite_phase_reads(string reset_name, int offset);
+    longint changes_before;
+    int reads_done;
+    changes_before = csr_changes;
+    reads_done = 0;
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] value;
+      bit [1:0] resp;
+      bit completed;
+      csr_read((k % 2) ? REG_PWR_STATUS : REG_ID, value, resp, completed);
+      if (!completed || resp != RESP_OKAY)
+        fail($sformatf("register read %0d after %s at offset %0d not completed", k, reset_name, offset));
+      else if (k % 2 == 0 && value !== ID_VALUE)
+        fail($sformatf("ID reads %08h after %s at offset %0d", value, reset_name, offset));
+      else reads_done++;
+    end
+    if (csr_changes - changes_before < 2 * reads_done)
+      fail($sformatf("register port outputs moved %0d times in %0d reads after %s at offset %0d",
+                     csr_changes - changes_before, reads_done, reset_name, offset));
+  endtask
+
+  task automatic lite_phase_after_resets();
+    string names[4] = '{"csr_rst_n", "rst_n", "por_n", "every reset"};
+    for (int domain = 0; domain < 4; domain++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        bit por;
+        bit rst;
+        bit csr;
+        int length;
+        por = domain >= 2;
+        rst = domain == 1 || domain == 3;
+        csr = domain == 0 || domain == 3;
+        length = ((por || csr) ? CSR_RST_CYCLES : RST_CYCLES) + offset / 4;
+        lite_edge_wait();
+        #(period_ns * ((offset % 4) / 2.0) + period_ns / 10.0);
+        fork
+          pulse_reset(por, rst, csr, length);
+          begin
+            if (por) @(posedge por_n);
+            else if (csr) @(posedge csr_rst_n);
+            else @(posedge rst_n);
+            lite_phase_reads(names[domain], offset);
+          end
+        join
+        if (por || rst) wait_goal(ST_RUNNING);
+      end
+    end
+  endtask
+
   // Resets land in every half cycle of a register transaction and of a
   // register read of a clk-side value.
   task automatic run_lite_reset();
@@ -2605,6 +2925,9 @@ module yarrow_vmu_tb;
     end
     for (int l = 0; l < 4; l++) lane_source[l] = SOURCE_NONE;
     wait_quiet();
+
+    note("lite_reset: register port phase after a reset of each domain");
+    lite_phase_after_resets();
     fill_scratchpad();
     check_scratchpad();
   endtask
