@@ -35,6 +35,8 @@ final     ``flow/final.tcl``                                  ``final.odb``, ``.
 GDS       ``flow/merge_gds.py``                               ``final.gds``                          gds
 abstract  ``flow/abstract.tcl`` (slice only)                  ``vmu_slice.lef``, three ``.lib`` and  abstract
                                                               three ``.insertion``
+views     ``flow/views_*.tcl`` (top only)                     ``views/``: GDS, LEF, six ``.lib``,    views
+                                                              three ``.spef``, netlists, SDCs, UPF
 ========= =================================================== ====================================== ==========
 
 Each target takes a level as a suffix too (``make route-vmu_slice``).
@@ -112,6 +114,12 @@ that synthesis left without one takes the unit of most of its nearest
 named neighbours. Buffers and clock cells that the flow put in are shown
 as other.
 
+The views stage writes the top's hand-off views from its routed database
+in the same way, each Liberty in a session of its own corner, and checks
+them against the netlist, the database and the kit. It reads the routed
+databases without naming them as prerequisites, so it never starts a
+layout run. The Yarrow-VMU integration notes list the views.
+
 In the top, ``test_mode`` is held at 0 from the clock tree on. The flow
 SDC leaves it free so that placement repairs the shift paths, but it is
 constant in every sign-off mode, and its own paths to the outputs would
@@ -170,23 +178,27 @@ counts and the layers' track pitches:
   spine's M5 straps run out to the edges, and a pin beside a strap's end
   broke its end-of-line rules (``top_route_3``), so pins also stay 0.1 um
   clear of each strap pair, a tenth of the edge. With 2% more for the
-  slots that the pin placer leaves at a span's ends, the north pins need
-  74.5 um.
+  slots that the pin placer leaves at a span's ends, and 1 um kept free at
+  each end of the span (``top_route_5``), the north pins need 76.5 um.
 - All 1,747 north and south signals run along the vertical arm on M3, M5
   and M7 (64.2 tracks a um). With half of the tracks usable for these
-  routes the arm needs 54.4 um, so the pins set it at 74.52 um.
+  routes the arm needs 54.4 um, so the pins set it at 76.52 um.
 - Each slice has 339 signal pins. The 678 of one side run along the
-  horizontal arm on M4 and M6 (36.5 tracks a um), half usable, which needs
-  37.3 um.
+  horizontal arm on M4 and M6 (36.5 tracks a um), half usable, which gives
+  37.26 um.
 
-With slices of 118.4 x 118.5 um this gives a die of 311.3 x 274.3 um in
-run ``top_route_4``. The slice pins lie on M5 tracks, so a copy mirrored
+With slices of 123.5 x 123.7 um this gives a die of 323.5 x 284.6 um
+(323.514 x 284.580 um in run ``top_route_9``). The slice pins lie on M5 tracks, so a copy mirrored
 about the vertical axis would have them half a track off the top's
 tracks, where the router finds no access (``top_route_1``). Those copies
 move toward the arm by 0.024 um. The two staging SRAMs (8.36 x 33.6 um) stand upright
 at the south end of the vertical arm, 20.25 um above the die edge, one
 against each side (MY on the left, R0 on the right), so their pin edges
-face the DMA logic between them.
+face the DMA logic between them. Each lies between a VSS bump over the
+slice beside it and the VDD_AO bump on the arm's centre line. Placed back
+to back under that VDD_AO bump instead, they took VDD_AO down to 1.0% but
+VSS up to 1.6%, because both SRAMs then drew their ground current at one
+spot far from every VSS bump (``top_ir_1``).
 
 .. figure:: layout.png
    :width: 640
@@ -219,6 +231,15 @@ allow. Vias between M6 and M7 use a cut pitch of
 0.078 um and between M8 and M9 of 0.114 um, which the kit's spacing rules
 need.
 
+Each staging SRAM takes its supply on M4 stripes of 0.096 um across its
+width, one every 0.768 um for each net. With only the spine's straps over
+it, its current climbed through one M5 strap and the M6 straps at its
+edges, and the SRAM read 2.12% on VDD_AO and 1.96% on VSS, 7 mV more than
+the cells beside it (``top_route_8``). Over the SRAMs the grid therefore
+has its own straps, M5 every 1.08 um, M6 every 2.16 um and M7 every
+5.4 um, joined to the spine's M8 straps. That took the drop to 1.43% on
+VDD_AO and 1.36% on VSS (``top_ir_1``).
+
 The grid stage also lays out the bumps and prints them. They stand on a
 50 um grid centred on the crossing of the arms, VDD_AO or VSS over the
 spine and VDD_VX or VSS over the slices, in a checkerboard (5 VDD_AO, 12
@@ -234,9 +255,8 @@ of ``slice_place_1``, with inputs toggling at 0.2 of the clock and no
 clock tree, the slice drew 29 mW at SS (11.3 mW of it in the banks, by
 their views) and dropped 0.54% on VDD and on VSS, fed at its M6 pins. The
 plan counts 16 mW for the four banks, and the clock tree is still to
-come, so at peak the drop will come near the slice's 0.8%. The top's drop
-has not been analysed. The sign-off's ir check measures both against
-these budgets.
+come, so at peak the drop will come near the slice's 0.8%. The sign-off's
+ir check measures both levels against these budgets.
 
 Checks
 ------

@@ -46,10 +46,19 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # staging SRAMs
+# Each SRAM takes its supply on thin M4 stripes across its width, so the
+# straps over it stand closer than the spine's, up to M7, to shorten the
+# path from every stripe up to M8. With the spine's M7 alone, an SRAM
+# that no VDD_AO strap of the spine crossed drew its supply through one
+# M6 strap at its edge.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters -halo {0 0 0 0}
-strap srams M5 $m5_strap [list $ao_net $ground_net]
+strap srams M5 $sram_m5_strap [list $ao_net $ground_net]
+strap srams M6 $sram_m6_strap [list $ao_net $ground_net]
+strap srams M7 $sram_m7_strap [list $ao_net $ground_net]
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
 

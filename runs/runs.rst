@@ -31,6 +31,8 @@ top_route_7      yarrow_vmu sign-off  8.1     0.0   10.5   0        0     9,389 
 top_route_8      yarrow_vmu sign-off  14.6    0.0   11.3   0        0     9,416               ``top_route_8.rst``
 top_synth_1      yarrow_vmu routing   24.9    0.0   6.7    0        0     9,453               ``top_synth_1.rst``
 top_views_1      yarrow_vmu views     19.7    0.0                          9,416               ``top_views_1.rst``
+top_audit_1      yarrow_vmu audit                                                             ``top_audit_1.rst``
+top_ir_1         yarrow_vmu ir                                                                ``top_ir_1.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and

@@ -51,6 +51,11 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.5}
 set m7_strap {width 0.544 spacing 0.224 pitch 10.8 offset 1.0}
+# Over the staging SRAMs the M5, M6 and M7 straps stand closer, because each
+# SRAM takes its supply on thin M4 stripes.
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set sram_m6_strap {width 0.288 spacing 0.096 pitch 2.16 offset 0.5}
+set sram_m7_strap {width 0.544 spacing 0.224 pitch 5.4 offset 1.0}
 # M8 and M9 carry only supplies, and M9 is thin, so their straps stand as
 # close as the spacing rule lets three nets of straps just under the 2 um
 # width limit stand.
@@ -93,8 +98,8 @@ set clock_leaf_slew 50
 set clock_ndr half
 set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_R
-# The staging SRAMs take inputs straight from the AXI4 ports, so they are
-# clocked at the registers' mean arrival, where the port budgets count from.
+# The staging SRAMs are clocked at the registers' mean arrival, like the
+# registers that feed them.
 set macro_clock_aim 0
 set macro_clock_reach 60
 set macro_clock_buffer_delay 45
