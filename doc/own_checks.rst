@@ -290,6 +290,18 @@ sign-off. Without that they count from the ideal clock, and the clock
 latency of about 500 ps then shows up as 400 ps of false setup and hold
 misses at the ports.
 
+In the flat session that mean is taken over every register of both
+levels, the slices' included. The specification counts a block's port
+budgets from the mean clock arrival at its registers, and the chip sees
+``yarrow_vmu`` as one block whose registers are those of the spine and of
+the four slices, so this is the definition applied to the block as it is
+delivered. The top's own sign-off run reads the slices as timing views,
+which hold no registers, so its mean covers the spine's registers alone.
+The two means differ by the slices' later clock arrival, a few ps.
+
+Each session also prints its twenty worst setup and hold endpoints
+(``flat: path``), which the run records quote.
+
 The bad input ``tests/cases/flat_slice_clock_load.spef`` puts 50 pF on
 the slice's clock port net, and the latest clock arrival must then lie in
 a slice.

@@ -62,6 +62,23 @@ if {$hold < 0} {
   report_checks -path_delay min -group_path_count 3 -format end
 }
 
+# worst paths
+# The twenty worst setup and hold endpoints of the session, for the record.
+foreach {delay kind} {max setup min hold} {
+  set rows {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    lappend rows [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+    lassign $row slack from to
+    puts [format "flat: path %s %s %s %.1f ps, %s to %s" $mode $corner $kind $slack $from $to]
+  }
+}
+
 # clock skew
 # The spread of the late clock arrival over every flop of both levels, for
 # each clock. Macros and clock gates are left out.
