@@ -49,7 +49,9 @@ set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 result [expr {$clocks eq [lsort $expected]}] "$mode sdc: clocks $clocks"
 
 # parasitics
-# A driver whose output has no net needs no parasitics and is only listed.
+# A driver whose output has no net, or a net with no load, has no wire
+# and needs no parasitics, so it is only listed. Full adders leave their
+# unused carry output on such a net.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 set dangling {}
@@ -58,7 +60,8 @@ foreach line [split $annotation \n] {
   if {[regexp {^Found} $name] || $name eq ""} {
     continue
   }
-  if {[[get_pins $name] net] eq "NULL"} {
+  set net [[get_pins $name] net]
+  if {$net eq "NULL" || [llength [get_pins -of_objects [get_nets [get_full_name $net]] -filter "direction == input"]] == 0} {
     lappend dangling $name
   } else {
     lappend unannotated $name
@@ -68,7 +71,7 @@ set reported [regexp {Found \d+ unannotated drivers} $annotation]
 result [expr {$reported && [llength $unannotated] == 0}] \
   "$mode spef $corner: [llength $unannotated] unannotated drivers [lrange $unannotated 0 4]"
 if {[llength $dangling]} {
-  puts "views: note $mode [llength $dangling] drivers without a net, such as [lrange $dangling 0 2]"
+  puts "views: note $mode [llength $dangling] drivers without a net or a load, such as [lrange $dangling 0 2]"
 }
 
 # slack
