@@ -84,7 +84,11 @@ set scan_enable_fanout 24
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 # Names in the database keep the netlist's escapes, as in g_bit\[3\].
-set clamp_cell_names {clamp\.g_bit\\?\[[0-9]+\\?\]\.u_and$}
+# The reset bypass gates of the synchronizers and the clamp enable are kept
+# with the clamps. Timing repair had merged the bypass of two register-port
+# synchronizers into the logic behind them, so that por_n reached register
+# port flops past its synchronizer (run release_1_0).
+set clamp_cell_names {(clamp\.g_bit\\?\[[0-9]+\\?\]\.u_and|_sync\.u_(bypass|hold|select)|\.u_clamp_enable)$}
 set setup_margin 30
 
 # clock tree
