@@ -188,7 +188,7 @@ counts and the layers' track pitches:
   37.26 um.
 
 With slices of 123.5 x 123.7 um this gives a die of 323.5 x 284.6 um
-(323.514 x 284.580 um in run ``top_route_9``). The slice pins lie on M5 tracks, so a copy mirrored
+(323.514 x 284.580 um in run ``top_route_10``). The slice pins lie on M5 tracks, so a copy mirrored
 about the vertical axis would have them half a track off the top's
 tracks, where the router finds no access (``top_route_1``). Those copies
 move toward the arm by 0.024 um. The two staging SRAMs (8.36 x 33.6 um) stand upright
@@ -204,7 +204,7 @@ spot far from every VSS bump (``top_ir_1``).
    :width: 640
    :alt: routed top: four mirrored slices around the cross-shaped spine
 
-   The routed top of run ``top_route_9``, with the spine's cells coloured by
+   The routed top of run ``top_route_10``, with the spine's cells coloured by
    unit, each slice drawn as its outline and banks, and the pins on the
    north and south edges.
 

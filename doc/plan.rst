@@ -243,7 +243,7 @@ the outline is fixed, so the flow sizes the core for 9% more than
 synthesis gives. For the frozen RTL that is a 121.3 x 121.5 um core and a
 123.5 x 123.7 um slice, in which the routed slice uses 55.5%. The four
 slices and the 76.5 um vertical arm then make a die of 323.5 x 284.6 um
-(run ``top_route_9``).
+(run ``top_route_10``).
 
 Vertical arm. The north edge carries about 1,190 lane and command pins
 and the south edge about 470. North and south pins lie within the arm's

@@ -59,3 +59,9 @@ the func audit needs a little over an hour, just past the time-out of
 patience 3. The configuration now gives patience 6. A register of
 ``lite_phase`` ahead of the gate, tried in the RTL on the suspicion, was
 withdrawn, and the interface keeps its frozen contract.
+
+Four more runs, one for each of the four checks on a layout with the
+registered ``lite_phase``, were started together and stopped
+before their audits: together with the drop trials they loaded the
+machine past its memory, and that layout was then withdrawn. The four
+checks run again in the full sign-off run of the release (``release_1_0``).
