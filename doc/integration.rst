@@ -11,12 +11,13 @@ needs to place and time the block. What is seen at the ports and registers
 is in the Yarrow-VMU interface specification, which these notes point to
 by section rather than repeat.
 
-Each figure names the run that made it. Most come from the routed
-databases of ``top_route_8`` and ``slice_route_3`` (commit e21e82b), and
-from ``top_views_1``, which built the views from copies of those
-databases. The layout will be rebuilt before the hand-off, so each table
-of figures has a column *final run*, to be filled from that run together
-with the views.
+Each figure names the run that made it. The layout is that of the
+release, ``top_route_10`` (commit 4c1c969) with the slice of
+``slice_route_3``. The views and most measured figures come from
+``top_views_2``, which built the views from copies of those routed
+databases, and the sign-off figures from the release's sign-off run
+``release_1_0``. A figure that still comes from an older layout says so
+in its source.
 
 Views
 -----
@@ -59,11 +60,12 @@ file                                   contents                     corner     V
 The timing views are written one corner to a session, because with
 several corners loaded each view takes the slow clock-to-output. They
 carry no driving cell and no derate, which the chip adds itself. Their
-average clock-to-output is 778.0 ps at SS, 546.0 ps at TT and 415.2 ps at
-FF with the rail on (``top_views_1``). The vx_off views hold the clamps
-closed and the slice clocks stopped, as mode vx_off does, so their lane
-and command inputs and the scan ports of chains 0 to 31 have no arc and
-no path runs through a slice.
+average clock-to-output is 799.5 ps at SS, 559.0 ps at TT and 424.1 ps at
+FF with the rail on, and 790.2, 552.1 and 418.5 ps in the vx_off views
+(``top_views_2``). The vx_off views hold the clamps closed and the slice
+clocks stopped, as mode vx_off does, so their lane and command inputs and
+the scan ports of chains 0 to 31 have no arc and no path runs through a
+slice.
 
 A few things that Liberty can't carry matter when timing against the
 views:
@@ -76,53 +78,60 @@ views:
 * ``scan_out[0]`` to ``[31]`` show clock-to-output arcs in the func
   views, although they stay 0 while ``test_mode`` is low, because the
   slice's views can't pass that constant on.
-* The cell's ``area`` is the sum of its instances' areas (42,207.7 um2),
+* The cell's ``area`` is the sum of its instances' areas (42,252.7 um2),
   not the outline's 92,065.6 um2.
 
 The SDCs are the sign-off mode files, resolved on the routed top at SS
 into one plain file each. Each port budget refers to the clock pin of one
-register near the mean clock arrival (for ``clk`` in func and vx_off, that
-of ``u_dma.answered[10]``), so the SDCs go with the netlist and the SPEF,
-not with the Liberty views. They keep the driving cells, loads and
+register near the mean clock arrival (for ``clk`` in func and vx_off,
+that of ``u_burst.rsp_data_q[193]``), so the SDCs go with the netlist and
+the SPEF, not with the Liberty views. They keep the driving cells, loads and
 derates of the mode files. ASAP7 has one set of extraction rules, so the
-three SPEF files are the same extraction. They hold the same nets with
-the same total capacitance, and differ only in the last digits inside a
-few ``scan_en`` tree nets, since the extraction does not repeat exactly
-(``top_views_1``).
+three SPEF files are the same extraction. They hold the same 66,904 nets
+with the same total capacitance, and differ only in the last digits of
+about 100 lines inside eight nets (two clock tree nets and a ``scan_en``
+tree net among them), since the extraction does not repeat exactly
+(``top_views_2``).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 323.514 x 284.580 um (``top_route_8``). The
+The block is a rectangle of 323.514 x 284.580 um (``top_route_10``). The
 LEF blocks the layers M1 to M9 over the whole outline, so the chip routes
-around the block and not over it. The supply straps and their vias reach
+around the block and not over it. Some shapes of the GDS reach up to
 23 nm past the north and south edges, which the chip's keep-out around
-the block must cover (``top_views_1``).
+the block must cover. The farthest are the spine's VSS straps on M5 and
+the vias at their ends (23 nm), the gate cut of the cells in the edge
+rows (22 nm) and M3 (17 nm). The M9 straps, which are the LEF's supply
+pins, and the cells' rails reach 9 nm past (``top_views_2``).
 
-===== ===================== ===== ===== ===== ================== =============== =========
-edge  ports                 pins  M5    M7    x span (um)        source          final run
-===== ===================== ===== ===== ===== ================== =============== =========
-north ``lane*``, ``cmd_*``  1,191 680   511   124.944 to 198.976 ``top_views_1``
-south the rest              556   312   244   124.944 to 198.976 ``top_views_1``
-===== ===================== ===== ===== ===== ================== =============== =========
+===== ===================== ===== ===== ===== ================== ================
+edge  ports                 pins  M5    M7    x span (um)        source
+===== ===================== ===== ===== ===== ================== ================
+north ``lane*``, ``cmd_*``  1,191 677   514   124.944 to 199.008 ``top_views_2``
+south the rest              556   321   235   124.944 to 199.008 ``top_views_2``
+===== ===================== ===== ===== ===== ================== ================
 
 The pins sit on every second track. M5 pins are 0.024 x 0.084 um at a
 0.096 um pitch and M7 pins 0.032 x 0.069 um at 0.128 um, with gaps where
-the spine's M5 straps end. ``clk`` enters on M5 at x = 153.744 um on the
+the spine's M5 straps end. ``clk`` enters on M5 at x = 157.776 um on the
 south edge, and the resets, ``lite_phase``, the regulator handshake and
-``test_mode`` lie between x = 168.5 and 172.2 um. The LEF gives the place
+``test_mode`` lie between x = 175.1 and 179.3 um. The LEF gives the place
 of each pin.
 
 Supplies, straps and bumps
 --------------------------
 
-====== ====== ===================== ========= ========= ===== =============== =========
-net    domain feeds                 M9 straps M8 straps bumps source          final run
-====== ====== ===================== ========= ========= ===== =============== =========
-VDD_AO PD_AO  spine, staging SRAMs  39        34        5     ``top_views_1``
-VDD_VX PD_VX  the four slices       38        34        12    ``top_views_1``
-VSS    both   all cells and macros  38        33        18    ``top_views_1``
-====== ====== ===================== ========= ========= ===== =============== =========
+====== ====== ===================== ========= ========= =====
+net    domain feeds                 M9 straps M8 straps bumps
+====== ====== ===================== ========= ========= =====
+VDD_AO PD_AO  spine, staging SRAMs  39        34        5
+VDD_VX PD_VX  the four slices       38        34        12
+VSS    both   all cells and macros  38        33        18
+====== ====== ===================== ========= ========= =====
+
+The straps are counted on the LEF of ``top_views_2`` and the bumps in
+the grid stage of ``top_route_10``.
 
 Both supplies run at the corner's core voltage (0.63 V at SS, 0.70 V at
 TT, 0.77 V at FF), so no signal needs a level shifter. The supply pins
@@ -132,8 +141,13 @@ every 8.4 um, centred at 2.0 + 8.4k um (VDD_AO), 4.8 + 8.4k um (VDD_VX)
 and 7.6 + 8.4k um (VSS), in x for M9 and in y for M8. Below them the
 spine is strapped on M7 every 10.8 um and on M5 and M6 every 5.4 um, and
 each slice's grid ends on M6, where M7 straps of VDD_VX and VSS join it.
+The two staging SRAMs stay at the sides of the spine's vertical arm, and
+each has straps of its own over it, on M5 every 1.08 um, on M6 every
+2.16 um and on M7 every 5.4 um, joined to the M8 straps. An SRAM takes
+its supply on thin M4 stripes, and with the spine's straps alone its
+current had to reach the grid through a single M5 strap.
 
-The drop analysis of ``top_route_8`` fed the grid from 35 bumps on a
+The drop analysis of ``release_1_0`` fed the grid from 35 bumps on a
 50 um grid centred on the crossing of the spine's arms (161.748,
 142.290 um), each a 16 um pad that feeds the M9 straps of its net under
 it. The GDS holds no bump or pad, so the chip's bumps must stand at these
@@ -251,23 +265,27 @@ any reset. No reset touches ``lite_clk``.
 
 Clock arrival from the ``clk`` pin, in ps:
 
-=============================================== ============== ============== ============== =============== =========
-figure                                          SS             TT             FF             source          final run
-=============================================== ============== ============== ============== =============== =========
-registers of both levels, flat, earliest to     559.1 to 612.3 not run        309.2 to 340.7 ``top_views_1``
+=============================================== ============== ============== ==============
+figure                                          SS             TT             FF
+=============================================== ============== ============== ==============
+registers of both levels, flat, earliest to     571.9 to 654.1 not run        313.1 to 362.7
 latest
-skew across the hierarchy (limit 100)           53.3           not run        31.5           ``top_views_1``
-skew, on the sign-off parasitics                51.3           not run        29.3           ``top_route_8``
-``lite_clk`` registers, earliest to latest      569.9 to 571.2 not run        316.8 to 318.0 ``top_views_1``
-mean of the top's registers, no derate          531.9          382.0          297.2          ``top_views_1``
-clock tree in the func views, min to max        496.7 to 633.2 358.3 to 451.4 279.4 to 349.0 ``top_views_1``
-=============================================== ============== ============== ============== =============== =========
+skew across the hierarchy (limit 100)           82.2           not run        49.5
+skew, on the sign-off parasitics                79.9           not run        48.0
+``lite_clk`` registers, earliest to latest      584.2 to 585.8 not run        321.2 to 323.0
+mean of the top's registers, no derate          547.4          391.2          303.3
+clock tree in the func views, min to max        509.3 to 672.8 366.4 to 479.0 284.4 to 369.9
+=============================================== ============== ============== ==============
 
-The flat figures come from the project's skew check with the 5% derate
-of the mode files, and the others carry no derate. Since the port budgets
-count from the mean arrival at the block's registers, they hold as given
-when the chip's registers at the other end of a port path see their
-clock about as late.
+All figures come from ``top_views_2``. The flat figures come from the
+project's skew check in mode func with the 5% derate of the mode files,
+on the flow's parasitics of both levels, except the row on the sign-off
+parasitics, which reads the extraction of ``release_1_0``. The others
+carry no derate. The latest registers are those of the slices' queues,
+and the earliest those of the DMA engine and the register block. Since
+the port budgets count from the mean arrival at the block's registers,
+they hold as given when the chip's registers at the other end of a port
+path see their clock about as late.
 
 Resets
 ------
@@ -332,14 +350,15 @@ slice s), and chains 32 to 43 cover the top. Each link inverts, because
 ASAP7's scan flop has only QN, so a chain with an odd number of flops
 inverts.
 
-============================== ====== ======= =============== =========
-chains                         flops  inverts source          final run
-============================== ====== ======= =============== =========
-8s + 0 to 8s + 6 of slice s    1,009  yes     ``top_views_1``
-8s + 7 of slice s              1,010  no      ``top_views_1``
-32, 34 to 40, 42               1,021  yes     ``top_views_1``
-33, 41, 43                     1,022  no      ``top_views_1``
-============================== ====== ======= =============== =========
+============================== ====== =======
+chains                         flops  inverts
+============================== ====== =======
+8s + 0 to 8s + 6 of slice s    1,009  yes
+8s + 7 of slice s              1,010  no
+32 to 43                       1,034  no
+============================== ====== =======
+
+The lengths are traced from the netlist of ``top_views_2``.
 
 The tester holds ``test_mode`` high for the whole test and changes it
 only while ``por_n``, ``rst_n`` and ``csr_rst_n`` are asserted. With
@@ -351,42 +370,39 @@ the registers directly. ``scan_en`` high selects shift, which is
 constrained at 100 MHz, and no capture mode is constrained. Each
 ``scan_out`` bit is 0 while ``test_mode`` is low. All 44 chains gave back
 a random pattern in netlist simulation, with ``vx_pwr_req`` high in each
-shift cycle (``top_views_1``).
+of the 1,130 shift cycles (``top_views_2``).
 
 Power and static drop
 ---------------------
 
-============================================== ========= ============================ =========
-figure                                         value     source                       final run
-============================================== ========= ============================ =========
-full load, whole block, TT (note 1)            168.4 mW  ``top_route_8``
-full load, standard cells of the flat top, TT  64.5 mW   ``top_views_1``
-parked with the rail on, standard cells, TT    0.855 mW  ``top_views_1``
-idle standard-cell power (limit 15%)           1.3%      ``top_views_1``,
-                                                         ``top_route_8``
-parked with the rail on, SRAM leakage, TT      2.32 mW   ``top_views_1``
-============================================== ========= ============================ =========
+============================================== ========= ============================
+figure                                         value     source
+============================================== ========= ============================
+full load, whole block, TT (note 1)            168.4 mW  ``top_route_8``, an older
+                                                         layout
+full load, standard cells of the flat top, TT  64.9 mW   ``top_views_2``
+parked with the rail on, standard cells, TT    0.804 mW  ``top_views_2``
+idle standard-cell power (limit 15%)           1.2%      ``top_views_2``
+parked with the rail on, SRAM leakage, TT      2.32 mW   ``top_views_2``
+============================================== ========= ============================
 
 Note 1: the sign-off command's power of the testbench's workload, with
-each slice at its own run's 32.6 mW and each staging SRAM at 3 mW. The
-SRAM leakage comes from the SRAMs' views.
+each slice at the 32.6 mW of its own sign-off, which ``release_1_0``
+gives again, and each staging SRAM at 3 mW. The SRAM leakage comes from
+the SRAMs' views.
 
 Static drop at peak power adds across the two levels. The requirement is
 3% of each supply at 1.25 times peak, which is 2.4% at peak, and the top
-was given 1.6% of it and the slice 0.8%.
+was given 1.6% of it and the slice 0.8%. All figures come from the ir
+check of ``release_1_0`` at TT.
 
-======== ====== ======== ====== ====== ============================= =========
-supply   top    slice    summed limit  source                        final run
-======== ====== ======== ====== ====== ============================= =========
-VDD_AO   2.12%  none     2.12%  2.4%   ``top_route_8``
-VDD_VX   1.36%  0.147%   1.51%  2.4%   ``top_route_8``,
-                                       ``slice_route_3``
-VSS      1.96%  0.147%   2.10%  2.4%   ``top_route_8``,
-                                       ``slice_route_3``
-======== ====== ======== ====== ====== ============================= =========
-
-The worst drop on VDD_AO (14.8 mV) and VSS (13.7 mV) lies at the staging
-SRAM ``u_dma.g_stage[0]``.
+======== ====== ======== ====== ====== ===============================
+supply   top    slice    summed limit  worst point of the top
+======== ====== ======== ====== ====== ===============================
+VDD_AO   1.43%  none     1.43%  2.4%   10.0 mV at ``u_dma.g_stage[0]``
+VDD_VX   1.36%  0.147%   1.51%  2.4%   9.5 mV at ``u_slice0``
+VSS      1.36%  0.147%   1.51%  2.4%   9.5 mV at ``u_slice3``
+======== ====== ======== ====== ====== ===============================
 
 Estimates
 ---------
@@ -397,11 +413,12 @@ derate, and they have no layout in the GDS. The figures that rest on them
 are estimates:
 
 * the timing of paths into and out of the SRAMs at each corner, among
-  them the worst setup paths of the top, which run from the AXI4 write
-  ports into the staging SRAMs, and so the ``axi_*`` arcs of the views;
+  them the worst setup paths of the top, which run from ``axi_rready``
+  into the read enables of the staging SRAMs (26.5 ps of slack at SS in
+  ``top_views_2``), and so the ``axi_*`` arcs of the views;
 * the power of the SRAMs, which the drop analysis takes as 3 mW for each
   staging SRAM and 4 mW for each bank, and the power check of
-  ``top_views_1`` takes from their views;
+  ``top_views_2`` takes from their views;
 * the static drop, and the full-load and parked power figures above;
 * DRC and LVS inside the SRAMs, which the empty cells leave unchecked.
 
@@ -411,16 +428,14 @@ Open items
 ============================================= ============================================== =================
 item                                          figure                                         source
 ============================================= ============================================== =================
-the top's share of the static drop            VDD_AO 2.12%, VSS 1.96% against 1.6%           ``top_route_8``
-flat setup into the staging SRAM write mask   -1.1 ps at func SS on port paths, -3.4 ps on   ``top_route_8``,
-                                              the flow's parasitics                          ``top_views_1``
-timer audit of the top                        clocks, sdc, exceptions and constrained not    ``top_route_8``
-                                              finished within 60 minutes, not run again
-BUFx2 cells ``_081452_`` to ``_081463_``      12 cells with no output net, left from         ``top_views_1``
-                                              synthesis's drivers of ``scan_out[32]`` to
-                                              ``[43]`` when the scan stage took those ports
-supply shapes past the die                    23 nm at the north and south edges             ``top_views_1``
+BUFx2 cells ``_081918_`` to ``_081929_``      12 cells with no output net, fed by the tie    ``top_views_2``
+                                              cell ``_081908_``, left from synthesis's
+                                              drivers of ``scan_out[32]`` to ``[43]`` when
+                                              the scan stage took those ports
+shapes past the die                           23 nm at the north and south edges (VSS        ``top_views_2``
+                                              straps on M5 and their vias)
+release_1_0 sign-off verdict of the top       see ``runs/release_1_0.rst``                   ``release_1_0``
 ============================================= ============================================== =================
 
-The block is not signed off until these are closed and a full sign-off
-run of both levels passes.
+The slice passed its full sign-off in ``release_1_0``. The block is not
+signed off until these items are closed and the top passes its own.
