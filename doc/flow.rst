@@ -302,13 +302,14 @@ netlist.
 Known gaps
 ----------
 
-- The top's synthesized cell count (47,522 at commit e21e82b) stands
-  just under its ceiling of 48,000, which is 1.5 times the locked 32,000.
-  The top is synthesized for fewest cells to stay there, with the
-  full-adder cell barred so that its counters stay fast enough.
-- The top's static drop is over its share of 1.6% on VDD_AO (2.12%) and
-  VSS (1.96%), worst at the staging SRAMs (``top_route_8``). Denser M5
-  straps over them brought VDD_AO to 1.68% in a trial, still over.
-- Flat timing misses by 1.1 ps at func SS on a port path, because the
-  port budgets in a flat session count from a mean clock arrival that the
-  slices' registers move later (``doc/own_checks.rst``).
+- The scan stage leaves twelve BUFx2 cells that synthesis had put in to
+  drive ``scan_out[32]`` to ``[43]`` from a tie cell. They drive nothing
+  once the stage takes those ports over, and stay in the layout
+  (``top_views_2``).
+- The spine's VSS M5 straps and their end vias reach 23 nm past the north
+  and south edges of the die (``top_views_2``).
+- Timing repair rebuilds logic cones, and nothing but ``dont_touch`` keeps
+  a kit cell that the RTL instantiates. The clamps, the synchronizers'
+  bypass gates and the clamp enable are kept that way at the top
+  (``top_route_9``). The slice's clamps are kept as well, and the slice
+  has no such gates.

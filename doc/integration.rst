@@ -378,11 +378,10 @@ Power and static drop
 ============================================== ========= ============================
 figure                                         value     source
 ============================================== ========= ============================
-full load, whole block, TT (note 1)            168.4 mW  ``top_route_8``, an older
-                                                         layout
+full load, whole block, TT (note 1)            168.6 mW  ``release_1_0``
 full load, standard cells of the flat top, TT  64.9 mW   ``top_views_2``
 parked with the rail on, standard cells, TT    0.804 mW  ``top_views_2``
-idle standard-cell power (limit 15%)           1.2%      ``top_views_2``
+idle standard-cell power (limit 15%)           1.3%      ``release_1_0``
 parked with the rail on, SRAM leakage, TT      2.32 mW   ``top_views_2``
 ============================================== ========= ============================
 
@@ -434,8 +433,8 @@ BUFx2 cells ``_081918_`` to ``_081929_``      12 cells with no output net, fed b
                                               the scan stage took those ports
 shapes past the die                           23 nm at the north and south edges (VSS        ``top_views_2``
                                               straps on M5 and their vias)
-release_1_0 sign-off verdict of the top       see ``runs/release_1_0.rst``                   ``release_1_0``
 ============================================= ============================================== =================
 
-The slice passed its full sign-off in ``release_1_0``. The block is not
-signed off until these items are closed and the top passes its own.
+Both levels passed their full sign-off in ``release_1_0``
+(``SIGNOFF PASS``, 28 checks at the slice and 29 at the top). The items
+above are known and do not fail a check.

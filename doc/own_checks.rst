@@ -323,18 +323,19 @@ breaks.
 Results
 -------
 
-The last run, ``own_checks_3``, read the routed databases of
-``slice_route_3`` and ``top_route_8`` (commit e21e82b), with the
-parasitics of their sign-off runs for both corners. The earlier runs read
-layouts that are superseded, and their results are in the history of
+The last run of these checks was part of the full sign-off run
+``release_1_0``. It read the routed databases of that run (the slice as
+in ``slice_route_3``, the top of ``top_route_10``, commit 4c1c969), with
+the parasitics of their sign-off runs for both corners. The earlier runs
+read layouts that are superseded, and their results are in the history of
 this file.
 
 ==================================== ============================================ ======
-figure                               own_checks_3                                 target
+figure                               ``release_1_0``                              target
 ==================================== ============================================ ======
 scan, slice                          8 of 8 chains, 1,009 to 1,010 flops, pass    all
-scan, top                            44 of 44 chains, 1,009 to 1,022 flops, pass  all
-vx_pwr_req during shift              high in 1,118 of 1,118 cycles, pass          high
+scan, top                            44 of 44 chains, 1,009 to 1,034 flops, pass  all
+vx_pwr_req during shift              high in 1,130 of 1,130 cycles, pass          high
 unknown control outputs after reset  0 in 300 cycles, pass                        0
 unknown outputs with VDD_VX off      0 in 314 cycles, pass                        0
 clamps on the shared enable          1,258 of 1,258, pass                         all
@@ -343,11 +344,11 @@ unclamped lane and command bits      0 of 642, pass                             
 raw resets past their synchronizers  none in func and vx_off, pass                none
 slice utilization                    55.5% of a 14,743 um2 core, pass             54%
 plain channels between slices        0.00 um, pass                                12 um
-SLVT slice, top, overall             0.5%, 8.0%, 3.2%, pass                       32%
-summed static drop at peak           2.12%, 1.51%, 2.10% (AO, VX, VSS), pass      2.4%
+SLVT slice, top, overall             0.5%, 11.3%, 4.4%, pass                      32%
+summed static drop at peak           1.43%, 1.51%, 1.50% (AO, VX, VSS), pass      2.4%
 idle standard-cell power             1.3% of full load, pass                      15%
-flat setup WNS, func SS              -1.1 ps, fail (see below)                    0 ps
-clock skew across the hierarchy      51.3 ps SS, 29.3 ps FF, pass                 100 ps
+flat setup WNS, func SS              +30.6 ps, pass                               0 ps
+clock skew across the hierarchy      79.9 ps SS, 48.0 ps FF, pass                 100 ps
 clock-path slew                      no limit set, pass
 ==================================== ============================================ ======
 
@@ -357,30 +358,31 @@ arrival of every register in the session:
 ====== ====== ============ =========== ==========================
 mode   corner setup WNS    hold WNS    register-to-register setup
 ====== ====== ============ =========== ==========================
-func   SS     -1.1         32.5        49.8
-func   FF     208.6        9.5         460.8
-vx_off SS     14.2         33.2        66.5
-vx_off FF     216.2        12.0        469.4
-shift  SS     209.9        32.5        9,049.8
-shift  FF     420.3        10.4        9,460.8
+func   SS     30.6         32.9        49.8
+func   FF     216.7        10.4        460.8
+vx_off SS     45.9         32.9        72.2
+vx_off FF     225.1        5.2         458.1
+shift  SS     183.5        32.9        9,049.8
+shift  FF     395.0        10.4        9,460.8
 ====== ====== ============ =========== ==========================
 
-The one miss is a port path into the write mask of the staging SRAM
-``u_dma.g_stage[0]``. Its input budget counts from the mean clock arrival
-of the registers in the session. In a flat session the slices' 32,000
-registers, clocked up to 51 ps after the top's, move that mean later than
-in the top's own sign-off run, which reads the slices as views and meets
-the same path. Every path that starts at a register meets, the slice
-boundary included.
+The worst setup paths at func SS run from ``axi_rready`` to the staging
+SRAMs' read enables (30.6 and 35.3 ps), since a beat is fetched in the
+cycle in which the output buffer frees a slot. The W ports no longer
+reach an SRAM pin. The twenty worst endpoints of each session are in the
+record of ``release_1_0``.
 
-Every bad input failed its check as it must, in one run of
-``make own-checks-cases``.
+Every bad input failed its check as it must in the last run of ``make
+own-checks-cases`` (``own_checks_3``). ``make signoff`` does not repeat
+those cases, and the flat check's printing of its worst paths came after
+that run.
 
 Pending
 -------
 
-The row ``own_flat_timing`` in ``signoff/pending`` gives the flat timing
-figure and its cause. A row is removed once its check passes.
+A check of ours that fails gets a row of its own in ``signoff/pending``
+with its figure and cause, and the row is removed once the check passes.
+No row is open.
 
 Limits of these checks
 ----------------------

@@ -386,6 +386,14 @@ Limits of the bench
   anyway, and with it high the bypass gives ``rst_in_n`` or ``stage2_n``,
   and ``stage2_n`` is never high while ``rst_in_n`` is low, so the result
   is ``rst_in_n`` as without the mutant.
+* The mutant draws of run ``release_1_0`` left five more survivors at the
+  top that no bench case kills yet: ``read_active && req_fire`` inverted
+  in ``u_dma.credit_take`` (10), ``next_slot[s] && slot_valid[s]`` stuck
+  at 0 in a slice queue's ``advance_valid`` (23), the stream's
+  ``advance_skip`` and ``head_slot[k] && slot_skip[k]`` stuck at 0 (93,
+  101), and bit 2 of a crossbar queue's ``head_payload`` stuck at 0 in the
+  credit choice (107). Each still needs a case that reaches it. The draws
+  pass their bars (27 of 30 and 17 of 20).
 * Beyond the latency and throughput figures and the bounds named above,
   the bench checks no timing, so a change that only costs cycles (a queue
   head that loses a cycle, DMA read requests sent later) passes. The same

@@ -14,7 +14,7 @@ vmu_slice,excepted_endpoints,0
 vmu_slice,exceptions,4
 vmu_slice,hold_slack_ns,0.009383
 vmu_slice,period_ns,1
-vmu_slice,power_mw,32.5596
+vmu_slice,power_mw,32.5594
 vmu_slice,setup_slack_ns,0.053617
 vmu_slice,synth_cells,21307
 vmu_slice,timed_endpoints,33312
@@ -27,12 +27,16 @@ yarrow_vmu,bench_vector_load_latency_cycles,8
 yarrow_vmu,bench_workload_cycles,3000
 yarrow_vmu,bench_workload_end_ns,4237
 yarrow_vmu,bench_workload_start_ns,1237
-yarrow_vmu,cell_area_um2,9415.55
+yarrow_vmu,cell_area_um2,9460.58
 yarrow_vmu,core_area_um2,92065.6
 yarrow_vmu,die_area_um2,92065.6
-yarrow_vmu,hold_slack_ns,0.01133
+yarrow_vmu,excepted_endpoints,11840
+yarrow_vmu,exceptions,16
+yarrow_vmu,hold_slack_ns,0.009597
+yarrow_vmu,max_delays_ns,1
 yarrow_vmu,period_ns,1
-yarrow_vmu,power_mw,168.397
-yarrow_vmu,setup_slack_ns,0.014581
-yarrow_vmu,synth_cells,47522
-yarrow_vmu,wire_length_um,660876
+yarrow_vmu,power_mw,168.621
+yarrow_vmu,setup_slack_ns,0.046065
+yarrow_vmu,synth_cells,47777
+yarrow_vmu,timed_endpoints,78452
+yarrow_vmu,wire_length_um,656101
