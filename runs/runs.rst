@@ -34,6 +34,8 @@ top_views_1      yarrow_vmu views     19.7    0.0                          9,416
 top_audit_1      yarrow_vmu audit                                                             ``top_audit_1.rst``
 top_ir_1         yarrow_vmu ir                                                                ``top_ir_1.rst``
 top_route_9      yarrow_vmu routing   44.7    0.0   10.4   0        0     9,418               ``top_route_9.rst``
+top_route_10     yarrow_vmu sign-off  46.1    0.0   9.6    0        0     9,461               ``release_1_0.rst``
+release_1_0      both       sign-off                                                          ``release_1_0.rst``
 top_views_2      yarrow_vmu views                                                             ``top_views_2.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
