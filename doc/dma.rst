@@ -31,13 +31,13 @@ when ``scratch_open`` is low at the accepting edge.
 
 A write burst takes W beats while the buffer has room, writes each into
 the next buffer row with the strobes as bit mask, and reads the rows back
-in order into a two-entry output buffer, whose head drives the stream
-request. A beat is held for one cycle in a register (write enable, row,
-data and strobes) and written into the buffer from there, in the cycle
-after it is taken, so that no AXI4 input reaches an SRAM write pin. The write
-response is raised in the cycle after the stream port has accepted the
-request of the last beat. The engine counts ``awlen + 1`` beats and does
-not look at ``WLAST``.
+in order into a three-entry output buffer (a head and two skid entries),
+whose head drives the stream request. A beat is held for one cycle in a
+register (write enable, row, data and strobes) and written into the
+buffer from there, in the cycle after it is taken, so that no AXI4 input
+reaches an SRAM write pin. The write response is raised in the cycle
+after the stream port has accepted the request of the last beat. The
+engine counts ``awlen + 1`` beats and does not look at ``WLAST``.
 
 A read burst sends half-row read requests in beat order. Each slice
 returns its answers in order on ``dma_rsp_valid[s]``, and the engine
@@ -57,8 +57,18 @@ the accepted request until its answer is written into the buffer, and
 each FIFO holds 4 entries.
 
 The engine reads the SRAM one cycle ahead of the output buffer. It starts
-a read only if the head, the skid entry and the read in flight leave room
-for the data after this cycle's pop, so the SRAM data never has to wait.
+a read while the head, the two skid entries and the read in flight hold
+at most two beats. That count comes from registers and does not include
+this cycle's pop, so neither ``axi_rready`` nor ``dma_req_ready`` reaches
+the SRAM read enable, and the data of a read always finds a free entry.
+In a back-to-back burst the head and the read in flight hold two beats,
+so a read is started in every cycle. When the master holds ``axi_rready``
+low, the beat in flight goes into a skid entry and the reads stop for as
+long as the buffer is full. For example, with ``axi_rready`` low in one
+cycle of a long read, the head, the first skid entry and the read in
+flight count three beats in the next cycle, so no read is started there,
+and R still sends a beat in every following cycle. The write drain side uses the same rule with
+``dma_req_ready``.
 
 Timing at the ports
 -------------------
@@ -196,13 +206,19 @@ Size and timing
 
 Trial synthesis of the engine alone at SS, 0.63 V, 100 C gives about
 6,200 cells, 1,740 of them flops, and meets 1.0 GHz. The four answer
-FIFOs hold 1,024 of those flops, the output buffer with its skid entry
-290 and the W beat register 153. Every AXI4 ready and valid output comes from a register, and
-the data outputs come straight from registers. The paths into the SRAM
-write pins start at the W beat register or at an answer FIFO and pass the
-choice between the two, so no port path ends at an SRAM write pin.
-``axi_rready`` still reaches both SRAMs' read enable, because a beat is
-fetched in the cycle in which the output buffer frees a slot. The path through
-``dma_req_ready`` runs from the engine's request register through the
-burst unit's choice of slice pair and back into the engine's credit and
-request logic, so it must be timed across both units.
+FIFOs hold 1,024 of those flops, the output buffer with its first skid
+entry 290 and the W beat register 153. The second skid entry adds 146
+flops (data, byte enables, last and valid), counted from the RTL, which
+no synthesis has included yet.
+
+Every AXI4 ready and valid output comes from a register, and the data
+outputs come straight from registers. No port path ends at an SRAM pin.
+The read enable and read address come from the fetch counter, the burst
+registers, the buffer fill, the answer pointers and the output buffer's
+valid bits, all of them registers. The paths into the SRAM write pins
+start at the W beat register or at an answer FIFO and pass the choice
+between the two. ``axi_rready`` and ``dma_req_ready`` end at the output
+buffer's registers. The path through ``dma_req_ready`` runs from the
+engine's request register through the burst unit's choice of slice pair
+and back into the engine's credit, request and output buffer registers,
+so it must be timed across both units.

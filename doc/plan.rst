@@ -319,8 +319,9 @@ leaves it free, and the slice's surviving mutants were answered by new
 bench cases.
 
 The top's sign-off run ``top_route_8`` and the flat timing of both
-levels on the frozen RTL then called for one change in the top, made
-after the freeze:
+levels on the frozen RTL then called for a change in the top, made after
+the freeze, and the flat timing of ``release_1_0`` called for a second
+one:
 
 ============================================ =====================================================
 change                                       reason
@@ -330,6 +331,14 @@ SRAMs' write port, and written one cycle     were the top's worst at sign-off in
 after it is taken                            (+14.6 ps, against +53.6 ps in the slice) and missed
                                              by 1.1 ps in flat timing, and a port path that ends
                                              at an SRAM pin keeps no margin for integration
+staging SRAMs' read enable and read address  ``axi_rready`` reached both read enables through the
+from registers only, with a second skid      output buffer's pop and the fetch. In the flat timing
+entry in the DMA engine's output buffer to   of ``release_1_0`` these were the top's worst setup
+keep one beat a cycle                        paths in func at SS (+30.6 ps) and its worst hold
+                                             path in vx_off at FF (+5.2 ps), against the DMA
+                                             engine's section Size and timing, and the design
+                                             review (section Review of the changes after RTL
+                                             freeze, row 23) asked for the fix
 ============================================ =====================================================
 
 A register of ``lite_phase`` ahead of the divider gate was tried as

@@ -163,19 +163,19 @@ module vmu_dma
   logic [AXI_STRB_W-1:0]  in_be;
   logic [AXI_DATA_W-1:0]  in_data;
 
-  // output buffer: head and skid
+  // output buffer: head and two skid entries
   logic                   head_valid;
   logic [AXI_DATA_W-1:0]  head_data;
   logic [AXI_STRB_W-1:0]  head_be;
   logic                   head_last;
-  logic                   skid_valid;
-  logic [AXI_DATA_W-1:0]  skid_data;
-  logic [AXI_STRB_W-1:0]  skid_be;
-  logic                   skid_last;
+  logic [1:0]             skid_valid;
+  logic [1:0][AXI_DATA_W-1:0] skid_data;
+  logic [1:0][AXI_STRB_W-1:0] skid_be;
+  logic [1:0]             skid_last;
   logic                   head_pop;
-  logic                   head_load;
+  logic                   advance;
   logic                   space;
-  logic [1:0]             held;
+  logic [2:0]             held;
   logic                   r_fire;
 
   // events
@@ -462,9 +462,8 @@ module vmu_dma
   // fetch into the output buffer
   // A read beat is complete once both slices of its half have answered
   // past it. A refused read burst fetches nothing and sends zero beats.
-  assign held = 2'(head_valid) + 2'(skid_valid) + 2'(in_valid);
-  assign head_pop = head_valid && (write_active ? dma_req_ready : axi_rready);
-  assign space = head_pop ? (held <= 2'd2) : (held <= 2'd1);
+  assign held = 3'(head_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(in_valid);
+  assign space = held <= 3'd2;
   assign fetch_half = first_half ^ fetched[0];
   assign beat_complete = fetch_half ? (answered[2] != fetched && answered[3] != fetched)
                                     : (answered[0] != fetched && answered[1] != fetched);
@@ -497,9 +496,14 @@ module vmu_dma
   assign in_data = {stage_rdata[1], stage_rdata[0]} & {AXI_DATA_W{!in_zero}};
 
   // output buffer
-  // A fetch is started only when the head, the skid and the fetch in flight
-  // leave room for it after this cycle's pop, so the SRAM data never waits.
-  assign head_load = (head_pop || !head_valid) && (skid_valid || in_valid);
+  // The head, the two skid entries and the fetch in flight form a queue in
+  // that order. A fetch is started only when the queue has room for it
+  // before this cycle's pop, so that neither ready input reaches the SRAM
+  // read enable. The second skid entry holds the beat that this leaves
+  // over, so a back-to-back burst still moves one beat a cycle and the SRAM
+  // data never waits.
+  assign head_pop = head_valid && (write_active ? dma_req_ready : axi_rready);
+  assign advance = head_pop || !head_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -507,27 +511,35 @@ module vmu_dma
       head_data <= '0;
       head_be <= '0;
       head_last <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_valid <= '0;
     end else begin
-      if (head_pop || !head_valid) begin
-        head_valid <= skid_valid || in_valid;
-        skid_valid <= skid_valid && in_valid;
-      end else if (in_valid) begin
-        skid_valid <= 1'b1;
+      if (advance) begin
+        head_valid <= skid_valid[0] || in_valid;
+        skid_valid[0] <= skid_valid[1] || (skid_valid[0] && in_valid);
+        skid_valid[1] <= skid_valid[1] && in_valid;
+      end else begin
+        skid_valid[0] <= skid_valid[0] || in_valid;
+        skid_valid[1] <= skid_valid[1] || (skid_valid[0] && in_valid);
       end
-      if (head_load) begin
-        head_data <= skid_valid ? skid_data : in_data;
-        head_be <= skid_valid ? skid_be : in_be;
-        head_last <= skid_valid ? skid_last : in_last;
+      if (advance && (skid_valid[0] || in_valid)) begin
+        head_data <= skid_valid[0] ? skid_data[0] : in_data;
+        head_be <= skid_valid[0] ? skid_be[0] : in_be;
+        head_last <= skid_valid[0] ? skid_last[0] : in_last;
       end
     end
   end
 
+  // skid entries
   always_ff @(posedge clk) begin
-    if (in_valid && (skid_valid || (head_valid && !head_pop))) begin
-      skid_data <= in_data;
-      skid_be <= in_be;
-      skid_last <= in_last;
+    if (advance ? (skid_valid[1] || (skid_valid[0] && in_valid)) : (!skid_valid[0] && in_valid)) begin
+      skid_data[0] <= skid_valid[1] ? skid_data[1] : in_data;
+      skid_be[0] <= skid_valid[1] ? skid_be[1] : in_be;
+      skid_last[0] <= skid_valid[1] ? skid_last[1] : in_last;
+    end
+    if (in_valid && (advance ? skid_valid[1] : (skid_valid[0] && !skid_valid[1]))) begin
+      skid_data[1] <= in_data;
+      skid_be[1] <= in_be;
+      skid_last[1] <= in_last;
     end
   end
 
