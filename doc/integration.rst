@@ -103,7 +103,10 @@ around the block and not over it. Some shapes of the GDS reach up to
 the block must cover. The farthest are the spine's VSS straps on M5 and
 the vias at their ends (23 nm), the gate cut of the cells in the edge
 rows (22 nm) and M3 (17 nm). The M9 straps, which are the LEF's supply
-pins, and the cells' rails reach 9 nm past (``top_views_2``).
+pins, and the cells' rails reach 9 nm past (``top_views_2``). The views'
+GDS check allows no shape past the die, so it fails the release's GDS on
+these 16 layers until they are drawn inside (Project checks, section GDS
+outline).
 
 ===== ===================== ===== ===== ===== ================== ================
 edge  ports                 pins  M5    M7    x span (um)        source

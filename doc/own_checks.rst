@@ -6,10 +6,12 @@ here cover the rest: scan shift through every chain, four-state
 simulation after reset and with VDD_VX off, the clamp structure, the
 reset structure (which stands in for the command's reset crossing check
 where it cannot serve), flat
-timing and skew across the hierarchy, clock-path slew, and the targets
+timing and skew across the hierarchy, clock-path slew, the targets
 that the command measures at no level or judges against no limit
 (slice utilization, plain channels, SLVT share, the summed static drop
-and idle power). None of them repeats a check of the sign-off command.
+and idle power), the outline of each level's GDS and the standard-cell
+outputs that drive nothing. None of them repeats a check of the sign-off
+command.
 
 ``make own-checks`` runs all of them and fails if any one fails, after
 running the rest. ``make own-checks-cases`` runs each check on its bad
@@ -251,9 +253,25 @@ top and of each slice, and ``scripts/own/vcd_pins.py`` names every cell
 pin on each net with that net's value codes, because the power analysis
 takes activity only from leaf pins. OpenROAD's ``read_vcd`` and
 ``report_power`` then give the power of each activity on the flat top.
-Standard-cell power is the total less the macros and pads. The check also
-fails when the workload run reports an error inside its window, and when
-the full-load activity does not run ``clk`` at its period.
+Standard-cell power is the total less the macros and pads.
+
+The netlist must pass the whole workload, not only the window, so the
+check reads both simulations of the workload run (``full_first.log``,
+which finds the start of the workload, and ``full_sim.log``, which dumps
+the window). Either one fails the check with any of these:
+
+- a ``BENCH FAIL`` line, wherever it lies, which the check places before,
+  inside or after the window
+- a line that the simulator marks as an error or fatal (a line that begins
+  with ``error`` or ``fatal`` in any case, or holds ``: error:``)
+- an exit code other than 0
+- a last line other than ``BENCH PASS``. The second simulation stops at
+  the end of the window, because the power analysis takes the last time
+  of the VCD as the end of the activity, so its last line must be the
+  dump's ``activity: dumped``.
+
+The check also fails when the full-load activity does not run ``clk`` at
+its period.
 
 The bad inputs are ``tests/cases/slice_overfull.def``,
 ``top_plain_channel.def`` (a slice 20 um off the vertical arm),
@@ -261,7 +279,25 @@ The bad inputs are ``tests/cases/slice_overfull.def``,
 ``ir_top_report.json`` (3.4% on VDD_VX at 1.25 times peak), and the power
 reports ``power_parked.log`` and ``power_full.log`` (20%, with a clock 22
 times too slow) with ``power_bench.log``, whose error lies inside the
-window.
+window. A second power case has passing figures (1.3%), and its workload
+run ``power_late_bench.log`` fails 4,160 ns after the window while the
+windowed run ``power_late_window.log`` is clean. That case must fail on
+the late error and on the last line alone:
+
+::
+
+  power: FAIL the workload run ended with code 1, log in tests/cases/power_late_bench.log
+  power: FAIL the workload run reports an error at 5873.5 ns, 4159.5 ns after the activity window: BENCH FAIL cycle 5874 ...
+  power: FAIL the workload run reports BENCH FAIL workload: 1 errors
+  power: FAIL the workload run ends with 'BENCH FAIL workload: 1 errors', not 'BENCH PASS'
+  power: PASS idle standard-cell power 1.3% of full load, limit 15%
+
+Its error is the one that the four-state simulator once reported on the
+netlist and on the RTL, before the workload's lane stores were kept on
+words of their own lane and tag (commit 442c080). Two lanes had stored to
+one word in the same few cycles, which the interface specification leaves
+unordered, while the model applied the stores in acceptance order. The
+release's RTL and netlist pass the whole workload in the simulator.
 
 Flat timing and skew
 --------------------
@@ -319,6 +355,100 @@ inverters, gates and the clock pins of registers and macros) with the
 smallest of them. The bad input ``tests/cases/clock_slew_limit.sdc``
 adds a limit of 5 ps to the slice's func mode, which every clock pin
 breaks.
+
+GDS outline
+-----------
+
+``make views`` checks the GDS of both levels with ``flow/views_gds.py``,
+the top's merged GDS against the top's die and the slice's own
+``final.gds`` against the slice's die. Each die is the DIEAREA of the
+level's ``final.def``. No shape of any layer may reach past the die, with
+no tolerance, so a shape that ends on the edge passes and one that ends
+1 nm beyond fails. The check takes the bounding box of each layer over
+the whole hierarchy, and for each layer past the die it prints a note with
+the overhang at each edge and the cell that holds the deepest shape. The
+fail line lists every such layer with its worst overhang and edge, the
+deepest first. The layer names come from the kit's KLayout layer
+properties. The top's GDS must still place the four slices and the two
+staging SRAMs.
+
+The GDS files of ``release_1_0`` fail the top and pass the slice, whose
+shapes all lie inside its 123.498 x 123.660 um die. At the top every
+overhang lies at the north and south edges, by the same amount at both,
+and none at the east or west edge:
+
+============== ================ ========================================
+layer          past north/south worst shapes in
+============== ================ ========================================
+M5 (50/0)      23 nm            the spine's VSS straps
+GCut (10/0)    22 nm            edge-row cells (``FILLER_ASAP7_75t_R``)
+M3 (30/0)      17 nm            VIA34 arrays centred on the edge, fill
+M4, V3, V4     12 nm            the same VIA34 arrays and VIA45 arrays
+M9, M9 pin     9 nm             the M9 straps, which are the LEF's pins
+M1, M2         9 nm             the cells' rails
+V0, V1, V2     9 nm             edge-row cells and rail vias
+LIG (16/0)     8 nm             edge-row cells
+Gate (7/0)     5 nm             edge-row cells
+M1 pin         1 nm (south)     ``BUFx12f_ASAP7_75t_R`` in the south row
+============== ================ ========================================
+
+The bad input ``tests/cases/outline_overhang.gds`` is a 5 um die with one
+M5 shape 10 nm past its north edge. ``tests/cases/outline_overhang.py``
+writes it and its ``outline_overhang.def`` with KLayout's Python module,
+and ``make views-gds-case`` must see this one fail:
+
+::
+
+  views: FAIL gds outline_overhang: shapes outside the die 0.000 0.000 5.000 5.000 on 1 layer: 50/0 (M5 drawing) 0.010 um top
+
+Unloaded outputs
+----------------
+
+``flow/unloaded_outputs.tcl`` defines ``check_unloaded_outputs``, which
+the final stage calls on the loaded database. It lists every output pin
+of a standard cell whose net has no load, or that has no net at all, and
+raises an error if any is found. A load is an input pin of another
+instance or an output port of the block. These are never judged:
+
+- instances whose names begin with ``spare_``
+- fill, tap and decap cells (``FILLER*``, ``TAPCELL*``, ``DECAP*``)
+- the outputs in the allow list, given to the proc as entries of
+  ``{master pin reason}``, where the master may be a pattern
+
+A tie cell is judged like any other cell, so it passes only while it
+drives something. The file also sets ``unloaded_outputs_allowed``, which
+holds the one entry that the release needs: the inverted carry ``CON`` of
+``FAx1``, which synthesis leaves open where a full adder forms the top bit
+of an adder or counter and only its sum is used. The proc prints one line
+that begins with ``unloaded:``, with the count of judged outputs, every
+offender with its master and fault, and the allowed outputs per entry.
+
+Run on the final databases of ``release_1_0`` with that allow list, it
+fails both levels:
+
+========== =============================================== ==================================
+level      outputs that drive nothing                      allowed
+========== =============================================== ==================================
+vmu_slice  8 BUFx2 (``_34568_`` to ``_34575_``), no net    1 ``FAx1`` CON
+yarrow_vmu 12 BUFx2 (``_081918_`` to ``_081929_``), no net 18 ``FAx1`` CON, 4 of them no net
+========== =============================================== ==================================
+
+Synthesis ties each scan output to 0 through a BUFx2 fed from a TIELO
+cell, on the slice's ``scan_out[0]`` to ``[7]`` and the top's
+``scan_out[32]`` to ``[43]``. The scan stage disconnects the port,
+deletes the old net and deletes a tie cell that drove it directly, but not
+a buffer, so the buffer stays with its input on the tie net. At the slice
+that TIELO feeds these eight buffers alone.
+
+The bad input ``tests/cases/unloaded_buffer.v`` holds one BUFx2 that drives
+nothing, beside an ``FAx1`` with an unused carry, a spare buffer and a tie
+cell with a load. ``tests/cases/unloaded_outputs_case.tcl`` reads it with
+the kit's LEF and Liberty and calls the proc with the allow list, and
+``make own-unloaded-case`` passes only if this line and an error come out:
+
+::
+
+  unloaded: FAIL 1 of 7 outputs drive nothing: u_dangling/Y (BUFx2_ASAP7_75t_R, no load on dangling); allowed 1 on FAx1_ASAP7_75t_* CON (top-bit carry of an adder)
 
 Results
 -------
@@ -392,10 +522,18 @@ Limits of these checks
 - The clamp check judges structure only. It can't tell whether a repair
   cell that replaced a clamp still clamps, so it fails on any such cell.
 - Idle power rests on 200 cycles of each activity at TT, and the parked
-  activity is the four-state bench's, not the testbench's. The
-  testbench's workload run reports an error in the simulator about 4,000
-  cycles after the window, both on the netlist and on the RTL. Its
-  Verilator run did not report it.
+  activity is the four-state bench's, not the testbench's. The windowed
+  simulation stops with the window, so the workload's end is judged on the
+  first simulation alone, which runs the same seed.
+- No bad input holds a simulator error line or a non-zero exit with an
+  otherwise clean log. Both failed the idle power check only in a run by
+  hand.
+- The GDS outline check takes each layer's bounding box, so it names the
+  cell of the deepest shape past the worst edge but not every shape past
+  the die.
+- The unloaded-output check reads connectivity alone. An output that
+  feeds only an input of its own instance counts as unloaded, and a spare
+  cell is known by its name only.
 - The skew figure is the spread of the late arrival only, and leaves the
   SRAM clock pins out.
 - Flat timing uses one SPEF for both corners until the sign-off run has

@@ -34,12 +34,12 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 
 .PHONY: own-checks own-checks-cases own-scan own-scan-case own-clamp own-clamp-case own-xstate own-xstate-case \
         own-utilization own-channels own-slvt own-ir own-idle-power own-figures own-figures-cases own-flat own-flat-case \
-        own-slew own-slew-case own-resets own-resets-case
+        own-slew own-slew-case own-resets own-resets-case own-unloaded-case
 
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECK_TARGETS := own-scan own-xstate own-clamp own-figures own-flat own-slew own-resets
 OWN_CASE_TARGETS := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case \
-  own-resets-case
+  own-resets-case own-unloaded-case views-gds-case
 
 own-checks:
 	@failed=""; \
@@ -199,6 +199,20 @@ own-resets-case:
 	  echo "own-resets-case: the split first stage was not caught, log in $$log"; exit 1; \
 	fi
 
+# unloaded outputs
+# The final stage calls the check of flow/unloaded_outputs.tcl. In
+# tests/cases/unloaded_buffer.v one buffer drives nothing, beside an adder's
+# unused carry, a spare cell and a tie cell with a load, which must pass.
+own-unloaded-case:
+	@mkdir -p $(OWN_DIR)/cases
+	@$(LAYOUT_RUN) tests/cases/unloaded_outputs_case.tcl > $(OWN_DIR)/cases/unloaded.log 2>&1; status=$$?; \
+	log=$(OWN_DIR)/cases/unloaded.log; \
+	if [ $$status -ne 0 ] && grep -q '^unloaded: FAIL 1 of 7 outputs drive nothing: u_dangling/Y (BUFx2_ASAP7_75t_R, no load on dangling); allowed 1 on FAx1' $$log; then \
+	  echo "own-unloaded-case: the buffer that drives nothing is caught"; \
+	else \
+	  echo "own-unloaded-case: the buffer that drives nothing was not caught, log in $$log"; exit 1; \
+	fi
+
 # figures that the sign-off command does not judge
 OWN_SIGNOFF_REPORT_$(SLICE) ?= $(BUILD)/signoff/$(SLICE)/report.json
 OWN_SIGNOFF_REPORT_$(TOP) ?= $(BUILD)/signoff/$(TOP)/report.json
@@ -244,6 +258,7 @@ OWN_POWER_CONVERT = $(OWN_PYTHON) scripts/own/vcd_pins.py --top-netlist $(OWN_PO
 
 own-idle-power: $(OWN_FLAVOUR_MODELS)
 	@mkdir -p $(OWN_POWER_OUT)
+	@rm -f $(OWN_POWER_OUT)/full_first.status $(OWN_POWER_OUT)/full_sim.status
 	@for file in $(OWN_NETLIST_$(SLICE)) $(OWN_NETLIST_$(TOP)); do \
 	  [ -f $$file ] || { echo "power: FAIL no $$file"; exit 1; }; \
 	done
@@ -258,7 +273,7 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 	@printf '%s\n' $(OWN_POWER_CELLS) $(OWN_POWER_OUT)/yarrow_vmu.v $(BENCH_FILES) tests/power/activity_window.sv \
 	  > $(OWN_POWER_OUT)/full.f
 	@$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP),) +test=workload +period_ns=1 \
-	  > $(OWN_POWER_OUT)/full_first.log 2>&1; \
+	  > $(OWN_POWER_OUT)/full_first.log 2>&1; echo $$? > $(OWN_POWER_OUT)/full_first.status; \
 	start=$$(sed -n 's/^FIGURE workload_start_ns \([0-9]*\)$$/\1/p' $(OWN_POWER_OUT)/full_first.log); \
 	[ -n "$$start" ] || { echo "power: FAIL the workload run gives no workload_start_ns, log in $(OWN_POWER_OUT)/full_first.log"; exit 1; }; \
 	set -- $(OWN_POWER_WINDOW_CYCLES); from=$$((start + $$1)); to=$$((start + $$2)); \
@@ -266,7 +281,7 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 	echo "power: note full-load activity from the bench's test=workload run, $$from to $$to ns"; \
 	$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP) activity_window,) +test=workload +period_ns=1 \
 	  +activity_from_ns=$$from +activity_to_ns=$$to +activity_vcd=$(OWN_POWER_OUT)/full_nets.vcd \
-	  > $(OWN_POWER_OUT)/full_sim.log 2>&1; \
+	  > $(OWN_POWER_OUT)/full_sim.log 2>&1; echo $$? > $(OWN_POWER_OUT)/full_sim.status; \
 	grep -q '^activity: dumped' $(OWN_POWER_OUT)/full_sim.log \
 	  || { echo "power: FAIL the workload run dumped no activity, log in $(OWN_POWER_OUT)/full_sim.log"; exit 1; }
 	@$(OWN_POWER_CONVERT) --vcd $(OWN_POWER_OUT)/parked_nets.vcd --scope xstate_tb/dut --out $(OWN_POWER_OUT)/parked.vcd
@@ -276,13 +291,16 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 	@$(OWN_POWER_SESSION) OWN_ACTIVITY=full OWN_VCD=$(OWN_POWER_OUT)/full.vcd OWN_VCD_SCOPE=$(BENCH_TOP)/dut \
 	  $(LAYOUT_RUN) scripts/own/power_activity.tcl > $(OWN_POWER_OUT)/full_power.log 2>&1 || true
 	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked $(OWN_POWER_OUT)/parked_power.log --full $(OWN_POWER_OUT)/full_power.log \
-	  --bench-log $(OWN_POWER_OUT)/full_sim.log --window $$(cat $(OWN_POWER_OUT)/window.txt)
+	  --bench-log $(OWN_POWER_OUT)/full_first.log --bench-status "$$(cat $(OWN_POWER_OUT)/full_first.status)" \
+	  --window-log $(OWN_POWER_OUT)/full_sim.log --window-status "$$(cat $(OWN_POWER_OUT)/full_sim.status)" \
+	  --window $$(cat $(OWN_POWER_OUT)/window.txt)
 
 # Each case must fail its figure: a slice core filled past 100%, a slice
 # 20 um away from the vertical arm, a level with half its cells in SLVT,
-# a VDD_VX drop that adds up to 3.4% at 1.25 times peak, and an idle power
-# of 20% whose full-load run reports an error inside its window and whose
-# full-load activity runs the clock 22 times too slowly.
+# a VDD_VX drop that adds up to 3.4% at 1.25 times peak, an idle power of
+# 20% whose full-load run reports an error inside its window and whose
+# full-load activity runs the clock 22 times too slowly, and an idle power
+# that passes while the workload run fails 4,160 ns after the window.
 own-figures-cases:
 	@mkdir -p $(OWN_DIR)/cases
 	@LEVEL=$(SLICE) OWN_LAYOUT=tests/cases/slice_overfull.def $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
@@ -308,12 +326,22 @@ own-figures-cases:
 	  echo "own-figures-cases: the summed VDD_VX drop is caught"; \
 	else echo "own-figures-cases: the summed VDD_VX drop was not caught"; exit 1; fi
 	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked tests/cases/power_parked.log --full tests/cases/power_full.log \
-	  --bench-log tests/cases/power_bench.log --window 1512 1712 > $(OWN_DIR)/cases/power.log 2>&1; status=$$?; \
+	  --bench-log tests/cases/power_bench.log --bench-status 1 --window-log tests/cases/power_bench.log --window-status 1 \
+	  --window 1512 1712 > $(OWN_DIR)/cases/power.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^power: FAIL idle standard-cell power 20.0%' $(OWN_DIR)/cases/power.log \
-	    && grep -q '^power: FAIL the bench reports an error at 1599.5 ns' $(OWN_DIR)/cases/power.log \
+	    && grep -q '^power: FAIL the workload run reports an error at 1599.5 ns, inside the activity window' $(OWN_DIR)/cases/power.log \
 	    && grep -q '^power: FAIL the full-load activity gives clk a mean period of 22653' $(OWN_DIR)/cases/power.log; then \
 	  echo "own-figures-cases: the idle power and the failing workload are caught"; \
 	else echo "own-figures-cases: the idle power case was not caught"; exit 1; fi
+	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked tests/cases/power_late_parked.log --full tests/cases/power_late_full.log \
+	  --bench-log tests/cases/power_late_bench.log --bench-status 1 --window-log tests/cases/power_late_window.log \
+	  --window-status 0 --window 1514 1714 > $(OWN_DIR)/cases/power_late.log 2>&1; status=$$?; \
+	log=$(OWN_DIR)/cases/power_late.log; \
+	if [ $$status -ne 0 ] && grep -q '^power: FAIL the workload run reports an error at 5873.5 ns, 4159.5 ns after the activity window' $$log \
+	    && grep -q "^power: FAIL the workload run ends with 'BENCH FAIL workload: 1 errors', not 'BENCH PASS'" $$log \
+	    && grep -q '^power: PASS idle standard-cell power 1.3%' $$log && ! grep -q '^power: FAIL the windowed' $$log; then \
+	  echo "own-figures-cases: the workload error after the activity window is caught"; \
+	else echo "own-figures-cases: the workload error after the activity window was not caught, log in $$log"; exit 1; fi
 
 # flat timing and skew
 # Each level's parasitics come from the sign-off run's extraction, else from

@@ -20,7 +20,7 @@ VIEW_SCRIPTS := flow/common.tcl flow/settings/$(TOP).tcl flow/arrival.tcl flow/v
   flow/views_timing.tcl flow/views_sdc.tcl upf/$(TOP).upf
 VIEW_STAMP := $(BUILD)/$(TOP)/stamps/views.sha
 
-.PHONY: views
+.PHONY: views views-gds-case
 
 $(VIEW_STAMP): $(VIEW_SCRIPTS) $(CONSTRAINTS) $(wildcard constraints/$(TOP)_abstract_*.sdc) FORCE
 	@for file in $(VIEW_INPUTS); do \
@@ -67,9 +67,11 @@ $(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_STAMP)
 
 # checks
 # Every check runs, and the target fails at the end if any of them failed.
-# The GDS must place the four slices and the two staging SRAMs.
+# The top's GDS must place the four slices and the two staging SRAMs. No
+# shape of either level's GDS may reach past that level's die.
 VIEW_BLOCKS := $(SLICE):4 $(addsuffix :2,$(MACROS_$(TOP)))
-VIEW_DIE = $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;$$/\1 \2/p' $(VIEWS_DIR)/$(TOP).lef)
+VIEW_LAYERS := $(PLATFORM)/KLayout/asap7.lyp
+VIEW_GDS_RUN = $(PYTHON_EXE) flow/views_gds.py --layers $(VIEW_LAYERS)
 
 views: $(VIEW_FILES)
 	@failed=0; \
@@ -84,6 +86,21 @@ views: $(VIEW_FILES)
 	cmp -s $(VIEWS_DIR)/$(TOP).gds $(BUILD)/$(TOP)/final.gds \
 	  && echo "views: PASS gds: the same as $(BUILD)/$(TOP)/final.gds" \
 	  || { echo "views: FAIL gds: not the same as $(BUILD)/$(TOP)/final.gds"; failed=1; }; \
-	$(PYTHON_EXE) flow/views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --top $(TOP) --die $(VIEW_DIE) \
+	$(VIEW_GDS_RUN) --gds $(VIEWS_DIR)/$(TOP).gds --top $(TOP) --def $(BUILD)/$(TOP)/final.def \
 	  $(addprefix --block ,$(VIEW_BLOCKS)) || failed=1; \
+	$(VIEW_GDS_RUN) --gds $(BUILD)/$(SLICE)/final.gds --top $(SLICE) --def $(BUILD)/$(SLICE)/final.def || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "views: failed, logs in $(BUILD)/$(TOP)/logs"; exit 1; fi
+
+# tests/cases/outline_overhang.gds, written by the script beside it, has one
+# M5 shape 10 nm past the top edge of its 5 um die.
+views-gds-case:
+	@mkdir -p $(BUILD)/flowcheck
+	@$(VIEW_GDS_RUN) --gds tests/cases/outline_overhang.gds --top outline_overhang --def tests/cases/outline_overhang.def \
+	  > $(BUILD)/flowcheck/outline_overhang.log 2>&1; status=$$?; \
+	log=$(BUILD)/flowcheck/outline_overhang.log; \
+	if [ $$status -ne 0 ] && grep -q '^views: FAIL gds outline_overhang: shapes outside the die .* on 1 layer: 50/0 (M5 drawing) 0.010 um top$$' $$log \
+	    && [ $$(grep -c '^views: FAIL' $$log) -eq 1 ]; then \
+	  echo "views-gds-case: the M5 shape 10 nm past the die is caught"; \
+	else \
+	  echo "views-gds-case: the M5 shape past the die was not caught, log in $$log"; exit 1; \
+	fi

@@ -21,31 +21,64 @@ def cells_mw(path, activity):
     return float(found.group(1)), found.group(4)
 
 
+# Simulator messages of any severity error or fatal, at the start of a line
+# or after a file and line number
+SIMULATOR_ERROR = re.compile(r"^\s*%?(error|fatal)\b|:\s*(error|fatal)\s*:", re.I)
+
+
+def bench_failures(label, path, status, ending, window):
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle]
+    except OSError:
+        return ["no log %s of the %s" % (path, label)]
+    failures = []
+    if status != 0:
+        failures.append("the %s ended with code %d, log in %s" % (label, status, path))
+    for line in lines:
+        if line.startswith("BENCH FAIL"):
+            found = re.search(r" time ([0-9.]+) ns", line)
+            if found:
+                moment = float(found.group(1))
+                if moment < window[0]:
+                    where = "before the activity window"
+                elif moment <= window[1]:
+                    where = "inside the activity window"
+                else:
+                    where = "%.1f ns after the activity window" % (moment - window[1])
+                failures.append("the %s reports an error at %.1f ns, %s: %s" % (label, moment, where, line))
+            else:
+                failures.append("the %s reports %s" % (label, line))
+        elif SIMULATOR_ERROR.search(line):
+            failures.append("the %s has a simulator error: %s" % (label, line.strip()))
+    last = next((line for line in reversed(lines) if line.strip()), "")
+    if not last.startswith(ending):
+        failures.append("the %s ends with '%s', not '%s'" % (label, last, ending))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--parked", required=True, help="power report of the parked activity")
     parser.add_argument("--full", required=True, help="power report of the full-load activity")
-    parser.add_argument("--bench-log", required=True, help="the full-load run of the bench")
+    parser.add_argument("--bench-log", required=True, help="the whole workload run of the bench")
+    parser.add_argument("--bench-status", required=True, type=int, help="exit code of that run")
+    parser.add_argument("--window-log", required=True, help="the workload run that dumps the activity window")
+    parser.add_argument("--window-status", required=True, type=int, help="exit code of that run")
     parser.add_argument("--window", required=True, nargs=2, type=float, metavar=("FROM_NS", "TO_NS"))
     parser.add_argument("--limit", type=float, default=15.0)
     args = parser.parse_args()
 
     failures = 0
 
-    # The bench must hold the netlist correct through the window.
-    try:
-        with open(args.bench_log) as handle:
-            bench = handle.read()
-    except OSError:
-        print("power: FAIL no bench log %s" % args.bench_log)
-        return 1
-    errors = [float(t) for t in re.findall(r"^BENCH FAIL .* time ([0-9.]+) ns", bench, re.M)]
-    early = [t for t in errors if t <= args.window[1]]
-    if early:
-        print("power: FAIL the bench reports an error at %.1f ns, within the activity window" % early[0])
-        failures += 1
-    elif errors:
-        print("power: note the bench reports an error at %.1f ns, after the activity window" % errors[0])
+    # The netlist must pass the whole workload, not only the window. The
+    # second run stops at the end of the window, so it ends with the dump.
+    for label, path, status, ending in (("workload run", args.bench_log, args.bench_status, "BENCH PASS"),
+                                        ("windowed workload run", args.window_log, args.window_status,
+                                         "activity: dumped")):
+        for text in bench_failures(label, path, status, ending, args.window):
+            print("power: FAIL %s" % text)
+            failures += 1
 
     parked, parked_wires = cells_mw(args.parked, "parked")
     full, full_wires = cells_mw(args.full, "full")
