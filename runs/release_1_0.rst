@@ -1,6 +1,10 @@
 release_1_0: the full sign-off run of Release 1.0
 =================================================
 
+Release 1.0 is commit 4e96b57. The figures below come from the slice at
+commit 7f504a5 and the top at commit 4c1c969, and the commits after them
+up to 4e96b57 change documents only.
+
 ``make signoff`` from a clean clone with an empty build folder, with
 ``SIGNOFF_FLAGS=--record``, ``SIGNOFF_JOBS=8`` and ``NUM_THREADS=8``. It
 built both levels from the RTL, judged each with the sign-off command,
@@ -104,3 +108,14 @@ A clean clone of commit 7f504a5 passed ``.ci/run`` (6 of 6) in 19 minutes
 18 s beside the full run, and one of commit 47038b9, whose changes since
 are a setting of the top and documents, in 20 minutes 49 s beside the
 top's ``--release`` run at a lower priority.
+
+Building this release
+---------------------
+
+A clean checkout of commit 4e96b57 rebuilds Release 1.0. The build folder
+must be empty, and the sign-off limits must stand beside the checkout as
+for any run::
+
+  git clone <repository> yarrow-vmu-1.0 && cd yarrow-vmu-1.0
+  git checkout 4e96b57
+  make signoff SIGNOFF_JOBS=8 NUM_THREADS=8
