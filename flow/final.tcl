@@ -10,16 +10,21 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # fill
-# Plain fillers only, because decap cells put in after routing can break
-# spacing to the wires beside them.
+# Decap went in before routing. The rest is plain filler, because decap
+# cells put in after routing can break spacing to the wires beside them.
 filler_placement $filler_cells
 global_connect
 check_placement
 
+# Every output of a standard cell drives something, spare cells and the
+# settings' list aside, before any final view is written.
+source flow/unloaded_outputs.tcl
+check_unloaded_outputs $unloaded_outputs_allowed
+
 # The DEF is written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [list TAPCELL* FILLER*] $build_dir/final.v
+write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $build_dir/final.v
 
 # reports on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -81,8 +81,11 @@ set arm_top [expr {$slice_height + $horizontal_arm}]
 
 puts [format "floorplan: %s die %.3f x %.3f um" $level $die_width $die_height]
 
+# The rows stop one row short of the north and south edges, because the
+# cells of an edge row draw their gate cut and rails past their boundary,
+# and the grid's vias on the outer rail would cross the edge.
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $edge_row_margin $die_width [expr {$die_height - $edge_row_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 # slices
@@ -108,8 +111,12 @@ foreach name $slices place $slice_places {
     set off_track [expr {fmod($x + $slice_width - 2 * $track_origin, $track_pitch)}]
     set x [expr {round(($x - $off_track) * $dbu) / double($dbu)}]
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  [$block findInst $name] setPlacementStatus FIRM
+  # The slices reach the die's edges, past the core, where place_macro
+  # won't put them.
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orientation]
 }
 
@@ -161,8 +168,34 @@ for {set x [dict get $m5_strap offset]} {$x < $arm_right} {set x [expr {$x + [di
     lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $low $high]
   }
 }
+set_pin_length -hor_length $pin_depth -ver_length $pin_depth
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $edge_pin_layers \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$exclusions
+
+# edge strips
+# The router reached a few pins at their outer end, where the via's
+# enclosure on the layer below crossed the edge. A thin blockage along each
+# arm's end, on every layer up to M6 but the pins' own, keeps vias inside.
+set strip [expr {round($edge_strip * $dbu)}]
+set low_x [expr {round($arm_left * $dbu)}]
+set high_x [expr {round($arm_right * $dbu)}]
+set low_y [expr {round($arm_bottom * $dbu)}]
+set high_y [expr {round($arm_top * $dbu)}]
+set die_x [expr {round($die_width * $dbu)}]
+set die_y [expr {round($die_height * $dbu)}]
+set edge_strips [list \
+  [list $edge_pin_layers $low_x 0 $high_x $strip] \
+  [list $edge_pin_layers $low_x [expr {$die_y - $strip}] $high_x $die_y] \
+  [list $pin_layer_horizontal 0 $low_y $strip $high_y] \
+  [list $pin_layer_horizontal [expr {$die_x - $strip}] $low_y $die_x $high_y]]
+foreach edge $edge_strips {
+  lassign $edge pin_layers x1 y1 x2 y2
+  foreach name $edge_strip_layers {
+    if {[lsearch -exact $pin_layers $name] < 0} {
+      odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
+    }
+  }
+}
 
 write_db $build_dir/2_1_floorplan.odb
 write_def $build_dir/2_1_floorplan.def

@@ -55,6 +55,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 set port_order [lsort -integer -index 0 $port_order]
 
 set longest 0
+set removed_drivers 0
 for {set c 0} {$c < $scan_chains} {incr c} {
   set first [expr {$c * $flop_count / $scan_chains}]
   set last [expr {($c + 1) * $flop_count / $scan_chains - 1}]
@@ -99,7 +100,9 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     incr link
   }
 
-  # The port's old driver is a tie cell or a feedthrough of the RTL.
+  # The port's old driver is a tie cell, or a buffer that synthesis put
+  # between a tie cell or a feedthrough and the port. Both go, and so does a
+  # tie cell that is left driving nothing.
   set old_net [$out_port getNet]
   $out_port disconnect
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
@@ -110,13 +113,33 @@ for {set c 0} {$c < $scan_chains} {incr c} {
       }
     }
     if {$others == 0} {
+      set input_nets {}
       foreach iterm [$old_net getITerms] {
         set driver [$iterm getInst]
-        if {[string match TIE* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
+        foreach pin [$driver getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend input_nets [$pin getNet]
+          }
         }
+        odb::dbInst_destroy $driver
+        incr removed_drivers
       }
       odb::dbNet_destroy $old_net
+      foreach net [lsort -unique $input_nets] {
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            incr loads
+          }
+        }
+        set drivers [$net getITerms]
+        if {$loads == 0 && [llength [$net getBTerms]] == 0 && [llength $drivers] == 1
+            && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [[lindex $drivers 0] getInst]
+          odb::dbNet_destroy $net
+          incr removed_drivers
+        }
+      }
     }
   }
   # Outside test mode the port is held at 0 through an AND gate on
@@ -134,7 +157,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   puts "scan: chain $index has $length flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
 
-puts "scan: $level stitched $flop_count flops into $scan_chains chains, longest $longest"
+puts "scan: $level stitched $flop_count flops into $scan_chains chains, longest $longest, and removed $removed_drivers old port drivers"
 # An overlong chain is reported here and failed by the floorplan check, so
 # that placement still goes on to give its timing.
 if {$longest > $scan_max_length} {

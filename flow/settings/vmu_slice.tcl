@@ -29,6 +29,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_spacing_tracks 2
 
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
@@ -63,6 +64,26 @@ set port_buffer BUFx4_ASAP7_75t_R
 set clamp_cell_names {clamp\.g_bit\\?\[[0-9]+\\?\]\.u_and$}
 set setup_margin 0
 
+
+# spare cells
+# Groups of 18 cells (the mix below and a tie cell of each kind) at the
+# centres of clusters of each unit's registers. The kit has no mux, so
+# AO22 and a spare inverter build one. The queues are interleaved, so they
+# share one set of clusters.
+set spare_units [list \
+  [list queue registers {^g_queue\\\[[0-7]\\\]\.} 8] \
+  [list stream registers {^u_stream\.} 4] \
+  [list arbiter registers {^u_arbiter\.} 1] \
+  [list response registers {^u_response\.} 2] \
+  [list bank macros {^g_bank\\\[[0-3]\\\]\.} 2]]
+set spare_mix {
+  INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 2 DFFASRHQNx1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+
 # clock tree
 # The clock pin slew limit is 60 ps at typical, and the tree is held to
 # 50 ps at SS, which is the slower corner.
@@ -73,15 +94,32 @@ set clock_leaf_slew 50
 set clock_ndr half
 set macro_clock_pins {clk}
 set macro_clock_buffer BUFx8_ASAP7_75t_R
-# The banks hang on the nearest leaf, which clocks them later than the
-# registers and gives the arbiter's paths into the address pins that time.
-set macro_clock_aim nearest
+# The banks are clocked 25 ps after the registers' mean arrival. That
+# gives the arbiter's paths into the address and data pins some time, and
+# keeps the banks within the skew limit across the hierarchy, which counts
+# their clock pins. The nearest leaf clocked them up to 63 ps late.
+set macro_clock_aim 25
+set macro_clock_reach 100
+set macro_clock_buffer_delay 45
+set macro_clock_wire_delay 0.8
+set macro_clock_tries 8
 
 # hold
 # Hold inside the slice reads a few ps worse in flat timing than alone, so
 # the slice keeps 10 ps in hand at every corner.
 set hold_margin 10
 set hold_buffer_percent 20
+
+# decap
+# Half of each free gap within 5 um of the stream's registers and the banks'
+# pins takes decap, widest cell first. The kit's Liberty has no decap, so
+# its capacitance is counted as 0.62 fF for each step of strength, an
+# INVx1's input.
+set decap_units [list [list stream registers {^u_stream\.}] [list bank macros {^g_bank\\\[[0-3]\\\]\.}]]
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+set decap_reach 5.0
+set decap_share 0.5
+set decap_unit_cap 0.62
 
 # routing
 set routing_adjustment 0.25

@@ -34,6 +34,11 @@ set pin_spacing_tracks 2
 set pin_slot_reserve 1.14
 set strap_pin_clearance 0.1
 set pin_end_clearance 1.0
+set pin_depth 0.216
+set edge_strip 0.06
+set edge_strip_layers {M3 M4 M5 M6}
+set edge_row_margin 0.27
+
 
 # routing
 set signal_layers M2-M7
@@ -91,6 +96,26 @@ set port_buffer BUFx4_ASAP7_75t_R
 set clamp_cell_names {(clamp\.g_bit\\?\[[0-9]+\\?\]\.u_and|_sync\.u_(bypass|hold|select)|\.u_clamp_enable)$}
 set setup_margin 30
 
+
+# spare cells
+# Groups of 18 cells (the mix below and a tie cell of each kind) at the
+# centres of clusters of each unit's registers. The kit has no mux, so
+# AO22 and a spare inverter build one.
+set spare_units {
+  {xbar registers {^u_xbar\.} 20}
+  {burst registers {^u_burst\.} 8}
+  {dma registers {^u_dma\.} 4}
+  {csr registers {^u_csr(_rst_sync)?\.} 2}
+  {seq registers {^u_sequencer\.} 1}
+}
+set spare_mix {
+  INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 2 DFFASRHQNx1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+
 # clock tree
 # The tree is balanced to the slices' insertion delay, which their timing
 # views give. The clock pin slew limit is 60 ps at typical, and the tree is
@@ -107,10 +132,19 @@ set macro_clock_buffer BUFx8_ASAP7_75t_R
 set macro_clock_aim 0
 set macro_clock_reach 60
 set macro_clock_buffer_delay 45
+set macro_clock_wire_delay 0.8
+set macro_clock_tries 8
+# The blocks' clock gates stand 4 um off the centre in x and y, and each
+# drives three buffers spread over the 150 um to its block's clock pin,
+# which keeps the slew at the pin within the limit.
 set block_clock_pin clk
+set block_gate_offset 4.0
+set block_root_buffer BUFx8_ASAP7_75t_R
 set block_delay_buffer BUFx4_ASAP7_75t_R
-set block_delay_step 25
-set block_delay_limit 16
+set block_chain_buffers 3
+set root_delay_buffer BUFx4_ASAP7_75t_R
+set root_delay_step 25
+set root_delay_limit 16
 
 # constants from the clock tree on
 set flow_constants {test_mode 0}
@@ -118,6 +152,17 @@ set flow_constants {test_mode 0}
 # hold
 set hold_margin 5
 set hold_buffer_percent 20
+
+# decap
+# Half of each free gap within 5 um of the crossbar's and the DMA engine's
+# registers takes decap, widest cell first. The kit's Liberty has no decap,
+# so its capacitance is counted as 0.62 fF for each step of strength, an
+# INVx1's input.
+set decap_units {{xbar registers {^u_xbar\.}} {dma registers {^u_dma\.}}}
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+set decap_reach 5.0
+set decap_share 0.5
+set decap_unit_cap 0.62
 
 # routing
 set routing_adjustment 0.25
