@@ -130,7 +130,7 @@ $(BUILD)/$(1)/2_3_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 	$$(call layout_stage,$(1),scan_swap,2_3_scan)
 
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) $(CONSTRAINTS) rtl/vmu_pkg.sv flow/common.tcl flow/settings/$(1).tcl \
-    flow/place.tcl flow/scan_stitch.tcl FORCE
+    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
@@ -147,7 +147,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	$$(call layout_stage,$(1),cts,4_cts,$(BOTH_CORNERS))
 
 $(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/4_cts.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
-    flow/route.tcl flow/constants.tcl flow/report.tcl FORCE
+    flow/route.tcl flow/decap.tcl flow/spares.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
@@ -161,7 +161,7 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
 	$$(call layout_stage,$(1),eco,5_3_eco,$(BOTH_CORNERS))
 
 $(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_3_eco.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
-    flow/final.tcl flow/constants.tcl flow/report.tcl FORCE
+    flow/final.tcl flow/unloaded_outputs.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/final.sha

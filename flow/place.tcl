@@ -53,6 +53,12 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 unset_dont_touch $tree_cells
 unset_dont_touch [get_nets scan_en*]
 
+# spare cells
+# The groups go in ahead of repair, so that repair and legalisation work
+# around them.
+source flow/spares.tcl
+place_spare_cells $spare_units $spare_mix $spare_tie_low $spare_tie_high
+
 # repair on placed wires
 estimate_parasitics -placement
 repair_design

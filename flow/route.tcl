@@ -25,6 +25,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_1_congestion_repair.rpt
+
+# decap
+# Decap goes into the gaps beside the units that switch most, before
+# detailed routing, so that the router sees it.
+source flow/decap.tcl
+place_decap_cells $decap_units $decap_cells $decap_reach $decap_share $decap_unit_cap
 check_placement
 global_connect
 

@@ -5,7 +5,7 @@ source flow/common.tcl
 read_db $build_dir/final.odb
 file mkdir $build_dir/views
 
-# Taps and fillers hold no logic and stay out of both, as in the final netlist.
-set physical_cells [list TAPCELL* FILLER*]
+# Taps, fillers and decap hold no logic and stay out of both, as in the final netlist.
+set physical_cells [list TAPCELL* FILLER* DECAP*]
 write_verilog -remove_cells $physical_cells $build_dir/views/$level.v
 write_verilog -include_pwr_gnd -remove_cells $physical_cells $build_dir/views/${level}_pg.v
