@@ -12,6 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins off the tree
 # The tree builder gives macros a tree of their own and clocks them well
@@ -44,6 +45,43 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $level took [llength $held_pins] SRAM clock pins off the tree"
+
+# block clock gates
+# Each hardened block's clock comes from a clock gate of its own. The
+# placer puts the gates wherever their enable pulls them, so the blocks'
+# branches differ in length. The gates move to mirrored places around the
+# die's centre and come off the tree now, and after it each block gets a
+# branch of the same depth and length from one buffer at the centre.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set block_branches {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $macro_masters [$master getName]] >= 0} {
+    continue
+  }
+  set block_pin [$inst findITerm $block_clock_pin]
+  set gate [[[$block_pin getNet] getFirstOutput] getInst]
+  lassign [$block_pin getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set pin_y [expr {$pin_y / double($dbu)}]
+  set side_x [expr {$pin_x < $centre_x ? -1 : 1}]
+  set side_y [expr {$pin_y < $centre_y ? -1 : 1}]
+  set gate_x [expr {$centre_x + $side_x * $block_gate_offset - ($side_x < 0 ? [[$gate getMaster] getWidth] / double($dbu) : 0)}]
+  set gate_y [expr {$centre_y + $side_y * $block_gate_offset}]
+  $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set gate_clock [$gate findITerm CLK]
+  set root_net [$gate_clock getNet]
+  $gate_clock disconnect
+  lappend block_branches [list $inst $gate $pin_x $pin_y]
+}
+if {[llength $block_branches] > 0} {
+  detailed_placement
+}
+puts [format "cts: %s moved %d block clock gates around the centre %.3f %.3f and took them off the tree" \
+  $level [llength $block_branches] $centre_x $centre_y]
 
 # tree
 # The leaf slew aim is held at SS, the slower corner, for the whole tree.
@@ -104,10 +142,12 @@ foreach net [$block getNets] {
   lappend candidates [list $net $x $y [tree_root $net] $arrival]
 }
 
-set dbu [$block getDbUnitsPerMicron]
-foreach held $held_pins {
-  lassign $held iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# The first choice prices the wire from the chosen net's driver to the
+# SRAM at a fixed delay for each um. Once every SRAM hangs on the tree,
+# its real arrival corrects that price, and the nets that then come
+# nearest its aim are tried on the SRAM one by one.
+proc macro_clock_choice {candidates root pin_x pin_y correction} {
+  global macro_clock_aim macro_clock_reach macro_clock_buffer_delay macro_clock_wire_delay mean_arrival dbu
   set best ""
   set best_cost 0
   foreach candidate $candidates {
@@ -116,24 +156,32 @@ foreach held $held_pins {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_wire_delay * $distance + $correction}]
     if {$macro_clock_aim eq "nearest"} {
       set cost $distance
     } elseif {$distance > $macro_clock_reach} {
       continue
     } else {
-      set cost [expr {abs($arrival + $macro_clock_buffer_delay - $mean_arrival - $macro_clock_aim)}]
+      set cost [expr {abs($estimate - $mean_arrival - $macro_clock_aim)}]
     }
     if {$best eq "" || $cost < $best_cost} {
-      set best $net
+      set best [list $net $distance $arrival $estimate]
       set best_cost $cost
-      set best_distance $distance
-      set best_arrival $arrival
     }
   }
+  return $best
+}
+
+set macro_buffers {}
+foreach held $held_pins {
+  lassign $held iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best [macro_clock_choice $candidates $root $pin_x $pin_y 0]
   if {$best eq ""} {
     error "cts: no net of the tree below the clock of [[$iterm getInst] getName]"
   }
-  $iterm connect $best
+  lassign $best net distance arrival estimate
+  $iterm connect $net
 
   # The chosen net can lie far from the SRAM's pin edge, so a buffer at
   # the pin keeps the slew there within the clock pin limit.
@@ -141,41 +189,148 @@ foreach held $held_pins {
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
     -location $location -buffer_name macro_clock_buffer -net_name macro_clock
+  lappend macro_buffers [list $iterm [[[$iterm getNet] getFirstOutput] getInst] $root $pin_x $pin_y $estimate]
   puts [format "cts: %s on %s through a buffer, %.1f um from its driver, which the clock reaches at %.1f ps" \
-    $pin_name [$best getName] $best_distance $best_arrival]
+    $pin_name [$net getName] $distance $arrival]
 }
 
-# hardened blocks
-# The tree builder leaves a block's clock pin on its gate's net without
-# buffers, so the block's registers run early by the depth of the top's
-# tree. Buffers go in front of each block's clock pin until its registers,
-# at the insertion delay that the block's SS view was written with, reach
-# the top registers' mean arrival.
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [lsearch -exact $macro_masters [$master getName]] >= 0} {
-    continue
+if {$macro_clock_aim ne "nearest" && [llength $macro_buffers] > 0} {
+  set wanted [expr {$mean_arrival + $macro_clock_aim}]
+  foreach entry $macro_buffers {
+    lassign $entry iterm buffer root pin_x pin_y
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set input [$buffer findITerm A]
+    estimate_parasitics -placement
+    set actual [get_property [get_pins $pin_name] arrival_max_rise]
+    set correction [expr {$actual - [lindex $entry 5]}]
+
+    # The nets whose corrected estimate comes nearest the aim are tried in
+    # turn, and the SRAM keeps the one whose real arrival does.
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net x y candidate_root arrival
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$candidate_root ne $root || $distance > $macro_clock_reach} {
+        continue
+      }
+      set estimate [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_wire_delay * $distance + $correction}]
+      lappend ranked [list [expr {abs($estimate - $wanted)}] $net]
+    }
+    set best_net [$input getNet]
+    set best_miss [expr {abs($actual - $wanted)}]
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
+      set net [lindex $item 1]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set miss [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $wanted)}]
+      if {$miss < $best_miss} {
+        set best_net $net
+        set best_miss $miss
+      }
+    }
+    $input disconnect
+    $input connect $best_net
   }
-  set channel [open build/[$master getName]/[$master getName]_ss.insertion]
+  estimate_parasitics -placement
+  foreach entry $macro_buffers {
+    set iterm [lindex $entry 0]
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "cts: %s clocked at %.1f ps against the registers' %.1f ps and an aim of %+.0f ps" \
+      $pin_name [get_property [get_pins $pin_name] arrival_max_rise] $mean_arrival $macro_clock_aim]
+  }
+}
+
+# block clock branches
+# One buffer at the centre drives the blocks' clock gates, fed from the
+# clock port's net ahead of the tree, and each gate drives a chain of the
+# same number of buffers, spread evenly over the same length of path to its
+# block's clock pin. The four branches then match.
+if {[llength $block_branches] > 0} {
+  set block_master [[[lindex [lindex $block_branches 0] 0] getMaster] getName]
+  set channel [open build/$block_master/${block_master}_ss.insertion]
   set insertion [string trim [read $channel]]
   close $channel
-  set pin [get_pins [$inst getName]/$block_clock_pin]
-  lassign [[$inst findITerm $block_clock_pin] getAvgXY] found pin_x pin_y
-  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+
+  set tree_pins {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] root_x root_y
+    }
+  }
+  set gate_pins {}
+  foreach branch $block_branches {
+    set gate [lindex $branch 1]
+    [$gate findITerm CLK] connect $root_net
+    lappend gate_pins [get_pins [$gate getName]/CLK]
+  }
+  insert_buffer -buffer_cell $block_root_buffer -load_pins $gate_pins -location [list $centre_x $centre_y] \
+    -buffer_name block_clock_root -net_name block_clock_root
+  set root_inst [[[[[lindex [lindex $block_branches 0] 1] findITerm CLK] getNet] getFirstOutput] getInst]
+  set port_box [[lindex [$root_net getBTerms] 0] getBBox]
+  set feed_x [expr {(([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu + $centre_x) / 2}]
+  set feed_y [expr {(([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu + $centre_y) / 2}]
+  insert_buffer -buffer_cell $block_root_buffer -load_pins [get_pins [$root_inst getName]/A] \
+    -location [list $feed_x $feed_y] -buffer_name block_clock_feed -net_name block_clock_feed
+
+  foreach branch $block_branches {
+    lassign $branch inst gate pin_x pin_y
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_x [expr {$gate_x / double($dbu)}]
+    set gate_y [expr {$gate_y / double($dbu)}]
+    set load [$inst findITerm $block_clock_pin]
+    for {set step $block_chain_buffers} {$step >= 1} {incr step -1} {
+      if {$step == $block_chain_buffers} {
+        set location [list $pin_x [expr {$pin_y + ($pin_y < $centre_y ? 1.0 : -1.0)}]]
+      } else {
+        set location [list [expr {$gate_x + ($pin_x - $gate_x) * $step / double($block_chain_buffers)}] $gate_y]
+      }
+      insert_buffer -buffer_cell $block_delay_buffer -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -location $location -buffer_name block_clock_delay -net_name block_clock_delay
+      set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+    }
+  }
+  detailed_placement
+
+  estimate_parasitics -placement
+  set pin_arrivals {}
+  foreach branch $block_branches {
+    set inst [lindex $branch 0]
+    set arrival [get_property [get_pins [$inst getName]/$block_clock_pin] arrival_max_rise]
+    lappend pin_arrivals $arrival
+    puts [format "cts: %s clock pin at %.1f ps after %d buffers, registers at %.1f ps" \
+      [$inst getName] $arrival [expr {$block_chain_buffers + 2}] [expr {$arrival + $insertion}]]
+  }
+  set block_arrival [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $insertion}]
+
+  # top tree delay
+  # The top's own tree is shorter than a block's branch and insertion
+  # delay, so buffers go in ahead of the tree's root until the top
+  # registers' mean arrival meets the blocks' registers.
+  set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+  # Each buffer's own delay, once measured, replaces the first guess.
   set added 0
+  set step_delay $root_delay_step
+  set mean_arrival [mean_register_arrival]
   while 1 {
     estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
-    set gap [expr {$mean_arrival - $arrival - $insertion}]
-    if {$gap < $block_delay_step / 2 || $added >= $block_delay_limit} {
+    set previous $mean_arrival
+    set mean_arrival [mean_register_arrival]
+    if {$added > 0} {
+      set step_delay [expr {$mean_arrival - $previous}]
+    }
+    set gap [expr {$block_arrival - $mean_arrival}]
+    if {$gap < $step_delay / 2 || $added >= $root_delay_limit} {
       break
     }
-    insert_buffer -buffer_cell $block_delay_buffer -load_pins $pin -location $location \
-      -buffer_name block_clock_delay -net_name block_clock_delay
+    insert_buffer -buffer_cell $root_delay_buffer -load_pins $tree_pins -location $root_location \
+      -buffer_name tree_root_delay -net_name tree_root_delay
     incr added
   }
-  puts [format "cts: %s clock pin at %.1f ps after %d buffers, registers at %.1f ps against the top's %.1f ps" \
-    [$inst getName] $arrival $added [expr {$arrival + $insertion}] $mean_arrival]
+  detailed_placement
+  puts [format "cts: %s tree delayed by %d buffers, registers' mean at %.1f ps against the blocks' %.1f ps" \
+    $level $added $mean_arrival $block_arrival]
 }
 
 # Port budgets count from the mean clock arrival at the registers, which
