@@ -142,17 +142,15 @@ foreach net [$block getNets] {
   lappend candidates [list $net $x $y [tree_root $net] $arrival]
 }
 
-# The first choice prices the wire from the chosen net's driver to the
-# SRAM at a fixed delay for each um. Once every SRAM hangs on the tree,
-# its real arrival corrects that price, and the nets that then come
-# nearest its aim are tried on the SRAM one by one.
-proc macro_clock_choice {candidates root pin_x pin_y correction} {
-  global macro_clock_aim macro_clock_reach macro_clock_buffer_delay macro_clock_wire_delay mean_arrival dbu
+# A first choice prices the wire from the chosen net's driver to the
+# SRAM at a fixed delay for each um.
+proc macro_clock_choice {candidates root pin_x pin_y correction owner} {
+  global macro_clock_aim macro_clock_reach macro_clock_buffer_delay macro_clock_wire_delay mean_arrival dbu macro_taps
   set best ""
   set best_cost 0
   foreach candidate $candidates {
     lassign $candidate net x y candidate_root arrival
-    if {$candidate_root ne $root} {
+    if {$candidate_root ne $root || ([dict exists $macro_taps $net] && [dict get $macro_taps $net] ne $owner)} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
@@ -172,16 +170,22 @@ proc macro_clock_choice {candidates root pin_x pin_y correction} {
   return $best
 }
 
+# An aimed net serves the clock pins of one SRAM only.
 set macro_buffers {}
+set macro_taps [dict create]
 foreach held $held_pins {
   lassign $held iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best [macro_clock_choice $candidates $root $pin_x $pin_y 0]
+  set owner [[$iterm getInst] getName]
+  set best [macro_clock_choice $candidates $root $pin_x $pin_y 0 $owner]
   if {$best eq ""} {
     error "cts: no net of the tree below the clock of [[$iterm getInst] getName]"
   }
   lassign $best net distance arrival estimate
   $iterm connect $net
+  if {$macro_clock_aim ne "nearest"} {
+    dict set macro_taps $net $owner
+  }
 
   # The chosen net can lie far from the SRAM's pin edge, so a buffer at
   # the pin keeps the slew there within the clock pin limit.
@@ -194,44 +198,54 @@ foreach held $held_pins {
     $pin_name [$net getName] $distance $arrival]
 }
 
+# An aimed SRAM's buffer moves to the driver of the net that it hangs
+# on, so that the net sees one buffer input and not the long wire, which
+# would slow its registers. The nets whose estimate comes nearest the aim
+# are tried in turn, and the SRAM keeps the one whose real arrival does.
 if {$macro_clock_aim ne "nearest" && [llength $macro_buffers] > 0} {
   set wanted [expr {$mean_arrival + $macro_clock_aim}]
   foreach entry $macro_buffers {
     lassign $entry iterm buffer root pin_x pin_y
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set input [$buffer findITerm A]
-    estimate_parasitics -placement
-    set actual [get_property [get_pins $pin_name] arrival_max_rise]
-    set correction [expr {$actual - [lindex $entry 5]}]
-
-    # The nets whose corrected estimate comes nearest the aim are tried in
-    # turn, and the SRAM keeps the one whose real arrival does.
+    set owner [[$iterm getInst] getName]
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate net x y candidate_root arrival
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      if {$candidate_root ne $root || $distance > $macro_clock_reach} {
+      if {$candidate_root ne $root || $distance > $macro_clock_reach
+          || ([dict exists $macro_taps $net] && [dict get $macro_taps $net] ne $owner)} {
         continue
       }
-      set estimate [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_wire_delay * $distance + $correction}]
-      lappend ranked [list [expr {abs($estimate - $wanted)}] $net]
+      set estimate [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_wire_delay * $distance}]
+      lappend ranked [list [expr {abs($estimate - $wanted)}] $net $x $y]
     }
-    set best_net [$input getNet]
-    set best_miss [expr {abs($actual - $wanted)}]
+    set best ""
     foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
-      set net [lindex $item 1]
+      lassign $item estimate_miss net x y
       $input disconnect
       $input connect $net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
       estimate_parasitics -placement
       set miss [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $wanted)}]
-      if {$miss < $best_miss} {
-        set best_net $net
-        set best_miss $miss
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $x $y]
       }
     }
-    $input disconnect
-    $input connect $best_net
+    if {$best ne ""} {
+      lassign $best miss net x y
+      $input disconnect
+      $input connect $net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      dict for {taken_net taken} $macro_taps {
+        if {$taken eq $owner} {
+          dict unset macro_taps $taken_net
+        }
+      }
+      dict set macro_taps $net $owner
+    }
   }
+  detailed_placement
   estimate_parasitics -placement
   foreach entry $macro_buffers {
     set iterm [lindex $entry 0]
@@ -279,12 +293,13 @@ if {[llength $block_branches] > 0} {
     lassign [$gate getLocation] gate_x gate_y
     set gate_x [expr {$gate_x / double($dbu)}]
     set gate_y [expr {$gate_y / double($dbu)}]
+    # The first buffer stands beside the gate and the last at the pin.
     set load [$inst findITerm $block_clock_pin]
     for {set step $block_chain_buffers} {$step >= 1} {incr step -1} {
       if {$step == $block_chain_buffers} {
         set location [list $pin_x [expr {$pin_y + ($pin_y < $centre_y ? 1.0 : -1.0)}]]
       } else {
-        set location [list [expr {$gate_x + ($pin_x - $gate_x) * $step / double($block_chain_buffers)}] $gate_y]
+        set location [list [expr {$gate_x + ($pin_x - $gate_x) * ($step - 1) / double($block_chain_buffers - 1)}] $gate_y]
       }
       insert_buffer -buffer_cell $block_delay_buffer -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
         -location $location -buffer_name block_clock_delay -net_name block_clock_delay
@@ -292,6 +307,31 @@ if {[llength $block_branches] > 0} {
     }
   }
   detailed_placement
+
+  # Repair would buffer the four branches each its own way, so every net
+  # and cell from the feed buffer to the blocks' pins is kept as built.
+  foreach branch $block_branches {
+    set iterm [[lindex $branch 0] findITerm $block_clock_pin]
+    while 1 {
+      set net [$iterm getNet]
+      $net setDoNotTouch 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      $cell setDoNotTouch 1
+      set iterm "NULL"
+      foreach pin [$cell getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "ENA" && [[$pin getMTerm] getName] ne "SE"} {
+          set iterm $pin
+        }
+      }
+      if {$iterm eq "NULL" || [string match block_clock_feed* [$cell getName]]} {
+        break
+      }
+    }
+  }
 
   estimate_parasitics -placement
   set pin_arrivals {}

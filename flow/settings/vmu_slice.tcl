@@ -102,7 +102,7 @@ set macro_clock_aim 25
 set macro_clock_reach 100
 set macro_clock_buffer_delay 45
 set macro_clock_wire_delay 0.8
-set macro_clock_tries 8
+set macro_clock_tries 16
 
 # hold
 # Hold inside the slice reads a few ps worse in flat timing than alone, so

@@ -135,13 +135,14 @@ set macro_clock_buffer_delay 45
 set macro_clock_wire_delay 0.8
 set macro_clock_tries 8
 # The blocks' clock gates stand 4 um off the centre in x and y, and each
-# drives three buffers spread over the 150 um to its block's clock pin,
-# which keeps the slew at the pin within the limit.
+# drives five buffers, the first beside it and the rest spread over the
+# 150 um to its block's clock pin, so that no wire of the branch needs
+# repair.
 set block_clock_pin clk
 set block_gate_offset 4.0
 set block_root_buffer BUFx8_ASAP7_75t_R
-set block_delay_buffer BUFx4_ASAP7_75t_R
-set block_chain_buffers 3
+set block_delay_buffer BUFx8_ASAP7_75t_R
+set block_chain_buffers 5
 set root_delay_buffer BUFx4_ASAP7_75t_R
 set root_delay_step 25
 set root_delay_limit 16
