@@ -226,8 +226,9 @@ Figures
 =================== ============================================ ==========================================
 figure              how                                          pass rule
 =================== ============================================ ==========================================
-slice utilization   cells, taps and macros over the core of the  54% within 3 points, the flow document's
-                    slice database, without fill and decap       tolerance for an outline fixed at synthesis
+slice utilization   cells (spare cells among them) and macros    54% within 3 points, the flow document's
+                    over the core of the slice database, without tolerance for an outline fixed at synthesis
+                    fill, decap and taps
 plain channels      the arms are the gaps that both rows (or     every further gap between a slice and an
                     both columns) of slices leave between them   arm at most 12 um
 SLVT share          cells by Vt suffix in both netlists, each    at most 32% in the slice, in the top and
@@ -311,8 +312,12 @@ be negative. A missing SPEF fails the check (``no SPEF for LEVEL``), and
 the slack of such a session is printed only as a hint.
 
 In func mode it also reports, per clock and corner, the spread of the
-late clock arrival over every flop of both levels, which must be at most
-100 ps. The SRAMs and clock gates are left out.
+late clock arrival over every sequential clock pin of both levels, which
+must be at most 100 ps. That counts the flops and the clock pins of the 18
+SRAMs (20 pins, since each staging SRAM has a read and a write clock), and
+leaves the clock gates and the spare flops out, since the spare flops sit
+on a tie net. Beside it the check gives the spread over the flops alone,
+held to the same limit.
 
 In shift mode the constraints hold ``test_mode`` at 1, and OpenSTA then
 passes no clock through the ICG cells, so most registers would be
@@ -534,7 +539,8 @@ Limits of these checks
 - The unloaded-output check reads connectivity alone. An output that
   feeds only an input of its own instance counts as unloaded, and a spare
   cell is known by its name only.
-- The skew figure is the spread of the late arrival only, and leaves the
-  SRAM clock pins out.
+- The skew figure is the spread of the late arrival only. An SRAM's
+  clock pin counts like a flop's, although the SRAM's own clock path and
+  setup differ from a flop's.
 - Flat timing uses one SPEF for both corners until the sign-off run has
   written its own.

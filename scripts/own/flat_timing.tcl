@@ -80,37 +80,64 @@ foreach {delay kind} {max setup min hold} {
 }
 
 # clock skew
-# The spread of the late clock arrival over every flop of both levels, for
-# each clock. Macros and clock gates are left out.
-if {$mode eq "func"} {
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set earliest ""
-    set latest ""
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-      if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
-        continue
-      }
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq "" || ![string is double $arrival]} {
-        continue
-      }
-      incr count
-      if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-        set earliest [list $arrival [get_full_name $pin]]
-      }
-      if {$latest eq "" || $arrival > [lindex $latest 0]} {
-        set latest [list $arrival [get_full_name $pin]]
-      }
-    }
-    if {$count == 0} {
-      result 0 "$mode $corner skew of $name: no clocked register"
+# The spread of the late clock arrival over every sequential clock pin of
+# both levels, for each clock: flops and the SRAMs' clock pins. The flops
+# alone are judged too. Clock gates are left out.
+proc spread_of {pins} {
+  set earliest ""
+  set latest ""
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
       continue
     }
-    set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    result [expr {$spread <= $skew_limit}] [format "%s %s skew of %s %.1f ps over %d registers (%s at %.1f, %s at %.1f), limit %.0f ps, %s" \
-      $mode $corner $name $spread $count [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0] $skew_limit $wires]
+    incr count
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [get_full_name $pin]]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+  }
+  return [list $count $earliest $latest]
+}
+
+if {$mode eq "func"} {
+  set sram_pins {}
+  foreach sram [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -quiet -of_objects $sram -filter "direction == input"] {
+      if {[string match *clk [get_name $pin]]} {
+        lappend sram_pins $pin
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set flops {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      if {[regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
+        lappend flops $pin
+      }
+    }
+    set srams {}
+    foreach pin $sram_pins {
+      set clocks [get_property $pin clocks]
+      if {[lsearch -exact [get_name $clocks] $name] >= 0} {
+        lappend srams $pin
+      }
+    }
+    foreach {kind pins} [list "every clock pin" [concat $flops $srams] "flops only" $flops] {
+      lassign [spread_of $pins] count earliest latest
+      if {$count == 0} {
+        result 0 "$mode $corner skew of $name over $kind: no clocked pin"
+        continue
+      }
+      set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+      result [expr {$spread <= $skew_limit}] [format "%s %s skew of %s over %s %.1f ps, %d pins (%s at %.1f, %s at %.1f), limit %.0f ps, %s" \
+        $mode $corner $name $kind $spread $count [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0] $skew_limit $wires]
+    }
+    puts [format "flat: note %s %s clock %s reaches %d SRAM clock pins" $mode $corner $name [llength $srams]]
   }
 }
 

@@ -40,7 +40,8 @@ proc result {ok text} {
 }
 
 # slice utilization
-# Cells, taps and macros over the core, without fill and decap cells. The
+# Cells (spare cells among them) and macros over the core, without fill,
+# decap and tap cells. The
 # tolerance of 3 points is the flow document's, since the outline is fixed
 # before repair and the clock tree add their cells.
 if {$level eq "vmu_slice"} {
@@ -50,7 +51,7 @@ if {$level eq "vmu_slice"} {
   set counted 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
       continue
     }
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
