@@ -92,7 +92,7 @@ run                              what it does and checks
 ================================ ===================================================================
 ``+test=latency``                Fills the scratchpad, then measures a vector load with each lane
                                  alone and with all lanes, and a microthread load from every lane
-                                 to every slice, with no other traffic. Prints
+                                 to every slice with every tag, with no other traffic. Prints
                                  ``FIGURE vector_load_latency_cycles`` and
                                  ``FIGURE mt_load_latency_cycles`` (the largest seen). A vector
                                  load over 8 cycles, or a microthread load that is not seen at
@@ -102,7 +102,8 @@ run                              what it does and checks
                                  256-row loads of bank 0 while every lane sends loads with random
                                  slice and tag to banks 1 to 3, counted over 2,400 cycles
                                  (``FIGURE mt_loads_per_100_cycles``). Every element and
-                                 response is checked.
+                                 response is checked. Then the stream and the tag queues after a
+                                 hold (section Timing cases), and a read-back.
 ``+test=workload``               The peak workload for power: bank 0 vector loads on all slices,
                                  full stores from all lanes to banks 1 to 3 and two 256-beat DMA
                                  write bursts into bank 3 rows 0 to 127, for 3,000 cycles. Prints
@@ -120,8 +121,9 @@ run                              what it does and checks
                                  unsupported burst types and sizes (SLVERR, zero data, nothing
                                  written), the DMA error interrupt through IRQ_ENABLE,
                                  IRQ_STATUS and ``csr_irq``, the write path cases listed below,
-                                 a park requested during a burst and bursts while parked, and
-                                 PERF_BEATS.
+                                 the write response, partial beats beside vector rows and the R
+                                 channel (section Timing cases), a park requested during a burst
+                                 and bursts while parked, and PERF_BEATS.
 ``+test=power``                  Park with a 64-row vector store 20 rows in, which must finish
                                  first. Lanes, command port and AXI4 while parked, and the
                                  register port in every state. A park requested in each of 24
@@ -139,7 +141,9 @@ run                              what it does and checks
                                  in the first cycle after the release. ``rst_n`` at ten points in
                                  each of park, power off and wake, with ``vx_pwr_req`` required
                                  to hold through the reset, then the block must reach its target.
-                                 Data not written near the reset must be kept.
+                                 Data not written near the reset must be kept. Then ``rst_n`` at
+                                 each cycle of an 8-beat write and at three points of a 64-beat
+                                 read (section Timing cases).
 ``+test=lite_reset``             ``csr_rst_n`` at every half-cycle offset over ten cycles from a
                                  ``lite_clk`` edge while a register write or read is open, then a
                                  read in the first cycle after the release. ``rst_n`` at every
@@ -154,8 +158,8 @@ run                              what it does and checks
 ================================ ===================================================================
 
 Every run but latency reads the whole scratchpad back through a vector
-load at its end. A passing run takes from 1,400 to about 32,000 cycles
-(the ordering run), and the DMA run about 16,000.
+load at its end. A passing run takes from about 2,800 cycles (the latency
+run) to about 34,000 (the ordering run), and the DMA run about 20,000.
 
 Register port phase
 -------------------
@@ -177,9 +181,10 @@ DMA write path cases
 --------------------
 
 The DMA engine holds each W beat for one cycle in a register before it
-writes the staging buffer. This changes nothing at the ports, so these
-cases look for its faults through the data: a beat that lands late, into
-the wrong row, with the wrong strobes, or after the block parks. Every
+writes the staging buffer. At the ports this only moves the write
+response one cycle later, which the timing cases check. These cases look
+for its other faults through the data: a beat that lands late, into the
+wrong row, with the wrong strobes, or after the block parks. Every
 write is read back through AXI4 and checked against the model, and W
 beats are back to back unless stated. "Read at once" means that the read
 of the same words waits on AR from the edge that accepts the write's
@@ -223,6 +228,70 @@ bench's own timing of the register write (the park starts about six
 cycles after PWR_CTRL is written), so a change of that latency moves the
 window. Each sweep prints how many of its bursts were accepted (16 of 23
 for the park, 14 of 17 for the power off).
+
+Timing cases
+------------
+
+Most checks judge data, but some faults only cost cycles. These cases
+hold the block to the cycle counts of the DMA engine document (section
+Timing at the ports) and of the slice document, with no other traffic
+unless stated. The last column names the bad input that each was seen to
+fail on, a mutant of the sign-off draw or a copy of the RTL changed by
+hand in a build folder outside the repository.
+
+=================== ========== ============================================ =================================
+case                run        what must hold                               fails on
+=================== ========== ============================================ =================================
+every tag           latency    a microthread load from every lane to every  slice mutant 108, 9 cycles with
+                               slice with each of the 8 tags is seen at     tag 4
+                               edge *e* + 8
+stream after a      throughput a 512-row load whose row 8 waits about 60    slice mutant 95, 128 bits a
+held row                       cycles in every slice for an older partial   cycle
+                               store gives 256 bits a cycle between its
+                               128th and 384th rows
+tag queue after a   throughput each lane sends 48 stores of one tag to its  top mutant 23, 50 cycles for tag
+held head                      own slice, the first partial, and all are    1 in slice 2
+                               accepted on consecutive cycles (47 cycles
+                               from the first to the last); eight rounds
+                               cover every tag of every slice
+write response      dma        with the stream port free, ``axi_bvalid``    a copy that raises the response
+                               comes 5 cycles after the last W beat, for    a cycle later, 6 cycles
+                               1, 2, 5, 16 and 64 beats, full and mixed
+                               strobes
+partial beats       dma        256 beats with W back to back beside         a copy with the strobe limit one
+beside vector rows             single-row vector loads in about one cycle   entry lower, 427 cycles beside
+                               in 20 and one in 10: full beats are all      20 rows
+                               taken 257 cycles after the address, partial
+                               ones within 257 + 2 *r* + 4 for *r* rows
+                               accepted meanwhile
+R channel           dma        reads of 1, 4, 16 and 256 beats alone, four  top mutant 10, 2 or 3 cycles
+                               back to back, ``axi_rready`` low for one     between beats; a copy whose
+                               cycle before five beats and for 9 to 200     output buffer fetches only into
+                               cycles before others, and a park during a    an empty slot
+                               64-beat read: each beat after the first
+                               comes one cycle after the one before, plus
+                               the stall
+``rst_n`` with a W  reset      ``rst_n`` at each of 12 cycles from the      a copy whose ``rst_n`` leaves the
+beat in the                    address of an 8-beat write, then a full and  buffer's fill count as it was
+register                       a partial write of the same words, each
+                               read back at once; at least one reset's
+                               first edge must meet a beat in the register
+``rst_n`` in a read reset      ``rst_n`` after 10, 30 and 50 beats of a     a copy whose ``rst_n`` leaves the
+                               64-beat read, a read of other words given    output buffer's head valid
+                               at the release and another once the block
+                               runs again, both one beat a cycle
+=================== ========== ============================================ =================================
+
+Every R beat is also checked for data, order, RID, RRESP and RLAST, and
+"one beat a cycle" applies only while the answers are quick, so it is not
+asked for beside lane or vector traffic. In ``test=dma`` in the simulator
+(seed 1) the partial beats took 285 cycles from the address to the last
+beat beside 14 vector rows and 297 beside 27, and the full beats 257
+beside 12 and 24. A partial beat keeps one of the four strobe entries
+until its stream request is accepted, so each refused request stops W
+for up to two cycles. The DMA engine document gives no figure for it,
+and the bound of two cycles a row is the bench's own. In ``test=reset``
+8 of the 12 resets met a beat in the register.
 
 Ordering cases
 --------------
@@ -270,7 +339,9 @@ two DMA accesses in acceptance order            write then read of the same burs
 The ordering run also covers a full tag queue (QUEUE_DEPTH stores from
 each of four lanes to one tag of slice 1 behind a bank 0 stream) with two
 vector commands accepted back to back while stores still wait for
-credits, loads shaped so that all four slices answer one lane in the same
+credits, then the same with a tag of the upper half in every slice (tag
+4 + ((*s* + 1) mod 4) in slice *s*) while the tags of the lower half have
+every credit free, loads shaped so that all four slices answer one lane in the same
 cycle, and a lane load to the stream's bank behind a 256-row stream, which
 must be answered within 64 cycles and before the stream ends: once in
 slice 3, then once for each tag in slice 0, behind three stores of that
@@ -325,6 +396,57 @@ which are answered at once. When the partial store completes the three
 slices answer together. Every load must be answered once, the held ones
 with the vector data. Each lane takes each slice as the free one.
 
+Surviving mutants
+-----------------
+
+The mutant draws of run ``release_1_0`` left mutant 11 (section Limits of
+the bench) and seven more survivors, five at the top and three at the
+slice. Each mutation was applied by hand to a copy of the RTL, and the
+bench was run on it in Verilator with the arguments of the sign-off
+command's mutant check and in the simulator. Where the sign-off netlist
+changes one term of an unrolled loop, the copy changes that term alone:
+slot 6 for mutants 23 and 101 and slice 1's credit for mutant 10. The
+slice's mutants were applied to all four slices.
+
+========= ============================================== =============================== ==========
+mutant    change                                         killed by                       run
+========= ============================================== =============================== ==========
+top 10    ``read_active && req_fire`` inverted in the    R channel: beats 2 or 3 cycles  dma
+          DMA engine's ``credit_take`` of slice 1        apart
+top 23    ``next_slot[s] && slot_valid[s]`` stuck at 0   tag queue after a held head: 50 throughput
+          in ``advance_valid`` of slice 2's tag 1 queue  cycles for 48 stores
+top 107   bit 2 of lane 3's head tag stuck at 0 in the   full tag queue of every slice:  ordering
+          crossbar's credit check for slice 0            the tag 5 queue of slice 0
+                                                         overflows and stores are lost
+slice 95  the skid's ``advance_valid`` stuck at 0        stream after a held row: 128    throughput
+                                                         bits a cycle
+slice 108 ``push_blocked`` of the tag 4 queue stuck at 1 every tag: 9 cycles             latency
+top 93    the skid's ``advance_skip`` stuck at 0 in      cannot change an output         none
+          ``next_skip`` (slice 2)
+top 101   ``head_slot[k] && slot_skip[k]`` stuck at 0 in cannot change an output         none
+          ``stay_skip`` (slice 3)
+slice 6   ``|skid_valid`` stuck at 0 in ``idle``         survives, see below             none
+========= ============================================== =============================== ==========
+
+Mutants 93 and 101 touch only the skip bit of the skid head. That bit is
+set for a stream store whose byte enables are all clear, and no such
+store reaches a slice: vector stores set all eight enables, and the burst
+unit sends a DMA write half-row to a slice only when one of its eight
+strobes is set. Every valid skid slot therefore holds a clear skip bit,
+and the head's skip register is 0 whenever ``head_valid`` is set, with or
+without either mutant. A stale bit of a free slot can differ, but the
+arbiter reads the skip register only together with ``head_valid``. Scan
+can load any state, but ``test_mode`` changes only under reset and
+``srst`` clears every valid bit before operation.
+
+Mutant 6 lets a slice report idle while its skid still holds stores and
+nothing else. The skid holds at most 8 and writes one a cycle, and the
+sequencer waits for 8 idle cycles before ``srst``, so every store is
+written and the park only ends up to 7 cycles sooner. The specification
+gives no cycle count from a store's acceptance to its slice, so the bench
+has no lower bound for the park to check against, and the mutant
+survives.
+
 Design review findings
 ----------------------
 
@@ -342,10 +464,16 @@ finding                                          case
                                                  port phase after a reset of each domain
 7, park dropping accepted requests               power: park in every cycle of a load and a command
 9, ``rst_n`` in mid-transition                   reset: ``rst_n`` in every step of park, power off, wake
+21, write response one cycle later               dma: write response 5 cycles after the last W beat
+22, partial beats beside a refusing stream port  dma: partial beats beside vector rows
+37, ``rst_n`` with a beat in the W register      reset: ``rst_n`` at each cycle of an 8-beat write
 ================================================ ==========================================================
 
 Findings 8 and 10 to 12 concern scan, the floorplan and synthesis and
-have no bench case.
+have no bench case. Finding 19 no longer applies, since the register of
+``lite_phase`` was withdrawn, and finding 20 is a matter of the chip's
+wiring, which the bench meets only in that it changes ``lite_phase`` once
+a cycle between ``clk`` edges, as a register would.
 
 Protocol model cases
 --------------------
@@ -377,28 +505,28 @@ Limits of the bench
   pending provokes its faults only while the holding store keeps its row
   for about 30 cycles, which leaves about 20 cycles in hand. Faster
   queues would let it pass without reaching those waits.
-* A slice that reports idle while its skid still holds full stores cannot
-  be seen at the ports. The sequencer waits 8 idle cycles before ``srst``,
-  the skid holds at most 8 stores and drains one a cycle, so every store is
-  written and only the park ends a few cycles sooner.
+* A slice that reports idle while its skid still holds stores only ends
+  the park sooner (slice mutant 6, section Surviving mutants), which the
+  bench cannot bound.
 * The top's mutant draw leaves ``u_por_sync.test_mode_n`` stuck at 1
   alive. It cannot change an output: with ``test_mode`` low the term is 1
   anyway, and with it high the bypass gives ``rst_in_n`` or ``stage2_n``,
   and ``stage2_n`` is never high while ``rst_in_n`` is low, so the result
   is ``rst_in_n`` as without the mutant.
-* The mutant draws of run ``release_1_0`` left five more survivors at the
-  top that no bench case kills yet: ``read_active && req_fire`` inverted
-  in ``u_dma.credit_take`` (10), ``next_slot[s] && slot_valid[s]`` stuck
-  at 0 in a slice queue's ``advance_valid`` (23), the stream's
-  ``advance_skip`` and ``head_slot[k] && slot_skip[k]`` stuck at 0 (93,
-  101), and bit 2 of a crossbar queue's ``head_payload`` stuck at 0 in the
-  credit choice (107). Each still needs a case that reaches it. The draws
-  pass their bars (27 of 30 and 17 of 20).
-* Beyond the latency and throughput figures and the bounds named above,
-  the bench checks no timing, so a change that only costs cycles (a queue
-  head that loses a cycle, DMA read requests sent later) passes. The same
-  holds for the W beat register: a beat held one cycle longer, or a fill
-  or strobe limit one entry too low, passes.
+* Beyond the latency and throughput figures, the timing cases and the
+  bounds named above, the bench checks no timing. The time to the first R
+  beat of a burst (13 cycles in the DMA engine's table) is not checked, so
+  read requests sent later pass, and so does a fill limit one row too low,
+  which a copy of the RTL was seen to pass. The bound on partial beats
+  beside vector rows is the bench's own and allows two cycles a row.
+* In the simulator the two random runs repeat one sequence (the same
+  events and 11,715 cycles), so ``+seed`` does not reach the stimulus
+  there. The bench seeds only the process that reads the plusarg, and the
+  simulator's command line gives no seed of its own. In Verilator the two
+  seeds differ.
+* No case reads or writes a register address outside the map, so the
+  SLVERR answer of the register port is unchecked, and the sign-off
+  coverage report lists those branches as uncovered.
 * The register port phase is judged only where its outputs change. A
   ``lite_clk`` that stops while the port is idle, or runs on both phases
   while no transaction is open, is not seen.

@@ -332,11 +332,18 @@ package vmu_model;
     // Words that another access races freely get their other legal values here.
     word_values alternative[int];
 
+    // cycles with rready low before the given beat, and whether R must then
+    // keep one beat a cycle
+    int rready_low[int];
+    bit check_rate;
+
     bit done;
     bit dropped;
     bit [1:0] resp;
     longint address_edge;
     longint end_edge;
+    longint last_w_edge;
+    longint r_edges[$];
 
     function new(bit is_write, bit [3:0] burst_id, bit [14:0] byte_addr, int beats);
       write = is_write;
@@ -351,6 +358,8 @@ package vmu_model;
       dropped = 1'b0;
       address_edge = -1;
       end_edge = -1;
+      last_w_edge = -1;
+      check_rate = 1'b0;
     endfunction
 
     function int beats();

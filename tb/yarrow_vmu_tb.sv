@@ -349,6 +349,11 @@ module yarrow_vmu_tb;
   bit csr_snapshot_valid = 1'b0;
   longint csr_changes = 0;
 
+  // A W beat taken on the edge before a reset's first edge waits in the DMA
+  // engine's register when the reset arrives.
+  bit w_taken_last_edge = 1'b0;
+  int resets_meeting_w_beat = 0;
+
   // regulator
   int regulator_wait = 0;
   int regulator_delay = 30;
@@ -743,6 +748,8 @@ module yarrow_vmu_tb;
       check_lite_edges(lite_edge);
       if (axi_bvalid === 1'b1 && !axi_wait_b && !first_reset_edge) fail("AXI4 write response with no write burst open");
       if (axi_rvalid === 1'b1 && !axi_wait_r && !first_reset_edge) fail("AXI4 read data with no read burst open");
+      if (first_reset_edge && w_taken_last_edge) resets_meeting_w_beat++;
+      w_taken_last_edge = axi_wvalid && axi_wready === 1'b1 && !clk_reset_window;
       if (clk_reset_window) clk_reset_edge_seen = 1'b1;
       if (lite_edge && lite_reset_window) lite_reset_edge_seen = 1'b1;
     end
@@ -921,6 +928,7 @@ module yarrow_vmu_tb;
       axi_wlast = k == burst.beats() - 1;
       do @(posedge clk); while (axi_wready !== 1'b1 && epoch == clk_epoch);
       if (epoch != clk_epoch) break;
+      if (k == burst.beats() - 1) burst.last_w_edge = cycle;
     end
     @(negedge clk);
     axi_wvalid = 1'b0;
@@ -930,6 +938,7 @@ module yarrow_vmu_tb;
   task automatic serve_axi(axi_burst burst);
     int epoch;
     int beat;
+    int stalled;
     if (burst.write) begin
       while (axi_write_busy) @(negedge clk);
       axi_write_busy = 1'b1;
@@ -993,13 +1002,21 @@ module yarrow_vmu_tb;
       axi_arvalid = 1'b0;
       axi_wait_r = epoch == clk_epoch;
       beat = 0;
+      stalled = -1;
       while (axi_wait_r) begin
+        if (burst.rready_low.exists(beat) && stalled != beat) begin
+          stalled = beat;
+          axi_rready = 1'b0;
+          repeat (burst.rready_low[beat]) @(negedge clk);
+        end
         axi_rready = gap() == 0;
         @(posedge clk);
         if (epoch != clk_epoch) break;
         if (axi_rvalid === 1'b1 && axi_rready) begin
           if (beat == 0) burst.resp = axi_rresp;
           check_read_beat(burst, beat);
+          burst.r_edges.push_back(cycle);
+          if (burst.check_rate && beat > 0) check_read_rate(burst, beat);
           beat++;
           if (axi_rlast === 1'b1 || beat > burst.beats()) begin
             burst.end_edge = cycle;
@@ -1104,6 +1121,16 @@ module yarrow_vmu_tb;
       if (!legal.allows(value))
         fail($sformatf("%s beat %0d: word %03h is %016h, expected %s", burst.text(), beat, word, value, legal.text()));
     end
+  endfunction
+
+  // With the master ready and the answers quick, a read burst's beats after
+  // the first come one a cycle, and a stall of rready only adds its own length.
+  function automatic void check_read_rate(axi_burst burst, int beat);
+    longint expected;
+    expected = 1 + (burst.rready_low.exists(beat) ? burst.rready_low[beat] : 0);
+    if (burst.r_edges[beat] - burst.r_edges[beat - 1] != expected)
+      fail($sformatf("%s beat %0d came %0d cycles after beat %0d, expected %0d",
+                     burst.text(), beat, burst.r_edges[beat] - burst.r_edges[beat - 1], beat - 1, expected));
   endfunction
 
   // ---------------------------------------------------------------------
@@ -1470,16 +1497,18 @@ module yarrow_vmu_tb;
     $display("FIGURE vector_load_latency_cycles %0d", vector_latency);
     if (vector_latency > 8) fail($sformatf("vector load latency %0d cycles, the specification allows 8", vector_latency));
 
-    // microthread load, every lane to every slice
+    // microthread load, every lane to every slice with every tag
     mt_latency = 0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int slice = 0; slice < 4; slice++) begin
-        request = mt_load(lane, {2'($urandom()), 8'($urandom()), 2'(slice)}, 3'($urandom()));
-        wait_quiet();
-        if (mt_latency_last != 8)
-          fail($sformatf("lane %0d load from slice %0d answered after %0d cycles, the specification gives 8",
-                         lane, slice, mt_latency_last));
-        if (mt_latency_last > mt_latency) mt_latency = mt_latency_last;
+        for (int tag = 0; tag < 8; tag++) begin
+          request = mt_load(lane, {2'($urandom()), 8'($urandom()), 2'(slice)}, 3'(tag));
+          wait_quiet();
+          if (mt_latency_last != 8)
+            fail($sformatf("lane %0d load from slice %0d with tag %0d answered after %0d cycles, the specification gives 8",
+                           lane, slice, tag, mt_latency_last));
+          if (mt_latency_last > mt_latency) mt_latency = mt_latency_last;
+        end
       end
     end
     $display("FIGURE mt_load_latency_cycles %0d", mt_latency);
@@ -1527,6 +1556,81 @@ module yarrow_vmu_tb;
     command_source = COMMANDS_NONE;
     wait_quiet();
     $display("FIGURE mt_loads_per_100_cycles %0d", loads);
+
+    stream_after_hold();
+    queue_after_hold();
+    check_scratchpad();
+  endtask
+
+  // In every slice, lane l queues eight partial stores of each of four tags
+  // to one bank of slice l, the last of tag 3 to the word in the given row.
+  // The bank takes one partial store every two cycles, so that store waits
+  // about 60 cycles, and any stream access to its word waits with it.
+  function automatic void hold_word_in_every_slice(int row, output lane_request blocker[4]);
+    for (int i = 0; i < 8; i++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int f = 0; f < 4; f++) begin
+          if (f == 3 && i == 7) blocker[l] = mt_store(l, {10'(row), 2'(l)}, random_word(), 8'h0F, 3'd3);
+          else void'(mt_store(l, {10'(row + 20 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'(f)));
+        end
+      end
+    end
+  endfunction
+
+  // A 512-row load whose row 8 waits in every slice for an older partial
+  // store. Once that store is written the stream must run at full rate
+  // again, measured between the 128th and the 384th rows.
+  task automatic stream_after_hold();
+    longint base;
+    longint start_cycle;
+    longint start_elements;
+    longint bits;
+    lane_request blocker[4];
+    hold_word_in_every_slice(108, blocker);
+    for (int l = 0; l < 4; l++) wait_accepted_request(blocker[l]);
+    base = count_lane0_elements;
+    void'(vector_load(100, 512));
+    wait (count_lane0_elements >= base + 128);
+    @(negedge clk);
+    start_cycle = cycle;
+    start_elements = count_elements;
+    wait (count_lane0_elements >= base + 384);
+    @(negedge clk);
+    bits = 64 * (count_elements - start_elements) / (cycle - start_cycle);
+    note($sformatf("throughput: %0d bits a cycle after a held row", bits));
+    if (bits < 256) fail($sformatf("stream at %0d bits a cycle after a held row, expected 256", bits));
+    wait_quiet();
+  endtask
+
+  // Each lane sends one tag's stores to its own slice, a partial store
+  // first, so that the queue head is held for a cycle and the stores behind
+  // it are queued. The queue must then take one store a cycle, so the lane
+  // has all 48 accepted on consecutive cycles. Over eight rounds every tag
+  // queue of every slice is met, and each store passes every slot.
+  task automatic queue_after_hold();
+    lane_request first[4];
+    lane_request last[4];
+    longint longest;
+    longest = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        bit [2:0] tag;
+        tag = 3'(round + l);
+        for (int k = 0; k < 48; k++) begin
+          last[l] = mt_store(l, {2'(round % 4), 8'(k + 64 * (round / 4)), 2'(l)}, random_word(), (k == 0) ? 8'hF0 : 8'hFF, tag);
+          if (k == 0) first[l] = last[l];
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        wait_accepted_request(last[l]);
+        if (last[l].accepted_at - first[l].accepted_at > longest) longest = last[l].accepted_at - first[l].accepted_at;
+        if (last[l].accepted_at - first[l].accepted_at > 47)
+          fail($sformatf("lane %0d: 48 stores of tag %0d to slice %0d accepted over %0d cycles, expected one a cycle",
+                         l, last[l].tag, l, last[l].accepted_at - first[l].accepted_at));
+      end
+      wait_quiet();
+    end
+    note($sformatf("throughput: 48 stores of one tag accepted over at most %0d cycles", longest));
   endtask
 
   task automatic run_workload();
@@ -1654,15 +1758,22 @@ module yarrow_vmu_tb;
 
   // While a bank 0 stream runs, all four lanes fill one tag queue of slice 1
   // with stores to bank 0, so some wait for a credit in the crossbar when the
-  // next two commands are accepted back to back.
+  // next two commands are accepted back to back. The same follows for a tag
+  // of the upper half in every slice, while the tags of the lower half keep
+  // their credits.
   task automatic ordering_credits();
+    ordering_credits_one(1, 3'd3);
+    for (int s = 0; s < 4; s++) ordering_credits_one(s, 3'(4 + (s + 1) % 4));
+  endtask
+
+  task automatic ordering_credits_one(int slice, bit [2:0] tag);
     longint base;
     base = count_lane0_elements;
     void'(vector_load(0, 256));
     wait (count_lane0_elements >= base + 100);
     @(negedge clk);
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      for (int l = 0; l < 4; l++) void'(mt_store(l, {10'(4 * l + k % 4 + 16 * (k / 4)), 2'd1}, random_word(), 8'hFF, 3'd3));
+      for (int l = 0; l < 4; l++) void'(mt_store(l, {10'(4 * l + k % 4 + 16 * (k / 4)), 2'(slice)}, random_word(), 8'hFF, tag));
     end
     void'(vector_load(0, 40));
     void'(vector_store(0, 40));
@@ -2418,6 +2529,131 @@ module yarrow_vmu_tb;
     if (power) check_counters();
   endtask
 
+  // With the stream port free, the write response comes 5 cycles after the
+  // last W beat is taken (DMA engine, Timing at the ports).
+  task automatic dma_response_timing();
+    int lengths[5] = '{1, 2, 5, 16, 64};
+    foreach (lengths[i]) begin
+      for (int mixed = 0; mixed < 2; mixed++) begin
+        axi_burst burst;
+        burst = dma_write_burst(15'($urandom()), lengths[i]);
+        set_gaps(burst, 0);
+        if (mixed) set_strobes(burst, 50, 10);
+        axi_run(burst);
+        if (burst.end_edge - burst.last_w_edge != 5)
+          fail($sformatf("%s: write response %0d cycles after the last W beat, expected 5",
+                         burst.text(), burst.end_edge - burst.last_w_edge));
+      end
+      axi_run(dma_read_burst(15'($urandom()), lengths[i]));
+    end
+  endtask
+
+  // 256 beats with W back to back while single-row vector loads take the
+  // stream port in about one cycle in 20 and one in 10. Full beats wait in
+  // the buffer, so the last is still taken 257 cycles after the address.
+  // A partial beat holds one of the four strobe entries until its request is
+  // accepted, so a refused request stops W for up to two cycles: the bench
+  // allows two cycles for every row accepted meanwhile and 4 more for the
+  // rows in flight.
+  task automatic dma_partial_beside_rows();
+    int spacing[2] = '{20, 10};
+    for (int run = 0; run < 4; run++) begin
+      axi_burst burst;
+      vector_command commands[$];
+      bit stop;
+      bit full;
+      int i;
+      int rows;
+      longint span;
+      i = run / 2;
+      full = run % 2;
+      burst = dma_write_burst(15'h6000, 256);
+      set_gaps(burst, 0);
+      if (!full) set_strobes(burst, 100, 0);
+      stop = 1'b0;
+      fork
+        begin
+          while (!stop) begin
+            vector_command command;
+            command = vector_load($urandom_range(0, 767), 1, 4'hF, $urandom_range(spacing[i] / 2, 3 * spacing[i] / 2));
+            commands.push_back(command);
+            while (command.accepted_at < 0 && !stop) @(negedge clk);
+          end
+        end
+        begin
+          axi_run(burst);
+          stop = 1'b1;
+        end
+      join
+      foreach (cmd_queue[k]) cmd_queue[k].delay = 0;
+      wait_quiet();
+      rows = 0;
+      foreach (commands[k]) begin
+        if (commands[k].accepted_at >= burst.address_edge && commands[k].accepted_at <= burst.last_w_edge) rows++;
+      end
+      span = burst.last_w_edge - burst.address_edge;
+      if (full) note($sformatf("dma: 256 full beats taken %0d cycles after the address, beside %0d vector rows", span, rows));
+      else note($sformatf("dma: 256 partial beats taken %0d cycles after the address, beside %0d vector rows", span, rows));
+      if (full && span != 257)
+        fail($sformatf("256 full beats took %0d cycles beside %0d vector rows, expected 257", span, rows));
+      if (!full && span > 257 + 2 * rows + 4)
+        fail($sformatf("256 partial beats took %0d cycles beside %0d vector rows, expected at most %0d", span, rows, 257 + 2 * rows + 4));
+      axi_run(dma_read_burst(15'h6000, 256));
+    end
+  endtask
+
+  // R beats: bursts alone and back to back, rready low for one cycle before
+  // some beats and for many before others, and a park during a burst. Every
+  // burst keeps one beat a cycle apart from the stalls, and its data, order,
+  // RID, RRESP and RLAST are checked beat by beat.
+  task automatic dma_read_channel();
+    int lengths[4] = '{1, 4, 16, 256};
+    axi_burst bursts[$];
+    axi_burst burst;
+
+    foreach (lengths[i]) begin
+      burst = dma_read_burst(15'($urandom()), lengths[i]);
+      burst.check_rate = 1'b1;
+      axi_run(burst);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      burst = dma_read_burst(15'($urandom()), (k == 1) ? 1 : 8 * k + 8);
+      burst.check_rate = 1'b1;
+      bursts.push_back(burst);
+    end
+    dma_in_turn(bursts);
+
+    burst = dma_read_burst(15'h2800, 64);
+    burst.check_rate = 1'b1;
+    burst.rready_low[1] = 1;
+    burst.rready_low[2] = 1;
+    burst.rready_low[5] = 1;
+    burst.rready_low[17] = 1;
+    burst.rready_low[63] = 1;
+    axi_run(burst);
+
+    burst = dma_read_burst(15'h4000, 256);
+    burst.check_rate = 1'b1;
+    burst.rready_low[0] = 30;
+    burst.rready_low[8] = 40;
+    burst.rready_low[100] = 200;
+    burst.rready_low[255] = 9;
+    axi_run(burst);
+
+    burst = dma_read_burst(15'h3400, 64);
+    burst.check_rate = 1'b1;
+    fork
+      axi_run(burst);
+      begin
+        cycles(6);
+        park();
+      end
+    join
+    if (burst.resp != RESP_OKAY) fail("a read burst accepted while running did not complete normally across a park");
+    start();
+  endtask
+
   task automatic run_dma();
     int burst_lengths[4] = '{1, 2, 7, 256};
     axi_burst write_burst;
@@ -2467,6 +2703,13 @@ module yarrow_vmu_tb;
     dma_gaps_across_end();
     note("dma: refused bursts beside accepted ones");
     dma_refused_neighbours();
+    check_counters();
+    note("dma: write response timing");
+    dma_response_timing();
+    note("dma: partial beats beside vector rows");
+    dma_partial_beside_rows();
+    note("dma: R channel");
+    dma_read_channel();
     check_counters();
     note("dma: park at every offset of a write burst");
     dma_park_after_write(1'b0, 0, 22, 4);
@@ -2735,6 +2978,80 @@ module yarrow_vmu_tb;
     end
   endtask
 
+  // rst_n asserted at each cycle of an 8-beat write with W back to back, so
+  // that some resets meet a beat waiting in the DMA engine's register on
+  // their first edge. The cut burst gets no response and its words become
+  // unknown. A full write and then a partial one over the same words, each
+  // read back at once, must then find the buffer and its strobe entries
+  // empty.
+  task automatic reset_during_write();
+    int met;
+    int errors_before;
+    met = resets_meeting_w_beat;
+    errors_before = errors;
+    for (int offset = 0; offset < 12; offset++) begin
+      axi_burst burst;
+      bit [14:0] addr;
+      addr = 15'h5000 + 15'(offset * 256);
+      burst = dma_write_burst(addr, 8);
+      set_gaps(burst, 0);
+      set_strobes(burst, 50, 10);
+      fork
+        axi_run(burst);
+        begin
+          while (burst.address_edge < 0) @(negedge clk);
+          cycles(offset);
+          reset_keeping_request(RST_CYCLES);
+        end
+      join
+      wait_goal(ST_RUNNING);
+      burst = dma_write_burst(addr, 8);
+      set_gaps(burst, 0);
+      dma_write_read(burst);
+      burst = dma_write_burst(addr, 8);
+      set_gaps(burst, 0);
+      set_strobes(burst, 60, 10);
+      dma_write_read(burst);
+    end
+    note($sformatf("reset: %0d of 12 resets met a W beat in the DMA engine's register", resets_meeting_w_beat - met));
+    if (resets_meeting_w_beat == met) fail("no reset met a W beat in the DMA engine's register");
+    if (errors > errors_before) note($sformatf("reset: %0d checks failed in the write cases", errors - errors_before));
+  endtask
+
+  // rst_n in the middle of a 64-beat read, at three points, with a read of
+  // other words given in the first cycle after the release and another once
+  // the block runs again. Both must keep one beat a cycle.
+  task automatic reset_during_read();
+    int errors_before;
+    errors_before = errors;
+    for (int point = 0; point < 3; point++) begin
+      axi_burst burst;
+      axi_burst after;
+      burst = dma_read_burst(15'h2000, 64);
+      after = dma_read_burst(15'h3000 + 15'(point * 1024), 16);
+      after.check_rate = 1'b1;
+      fork
+        axi_run(burst);
+        begin
+          while (burst.r_edges.size() < 10 + 20 * point) @(negedge clk);
+          fork
+            reset_keeping_request(RST_CYCLES);
+            begin
+              @(posedge rst_n);
+              axi_read_queue.push_back(after);
+            end
+          join
+        end
+      join
+      while (!after.done && !after.dropped) @(negedge clk);
+      wait_goal(ST_RUNNING);
+      after = dma_read_burst(15'h3000 + 15'(point * 1024), 16);
+      after.check_rate = 1'b1;
+      axi_run(after);
+    end
+    if (errors > errors_before) note($sformatf("reset: %0d checks failed in the read cases", errors - errors_before));
+  endtask
+
   task automatic run_reset();
     fill_scratchpad();
 
@@ -2805,6 +3122,11 @@ module yarrow_vmu_tb;
     reset_sweep(2);
     wake();
     fill_scratchpad();
+
+    note("reset: rst_n with a W beat in the DMA engine's register");
+    reset_during_write();
+    note("reset: rst_n in the middle of a read burst");
+    reset_during_read();
     check_scratchpad();
   endtask
 
