@@ -119,31 +119,33 @@ register stays, and rows 21 to 24 and 31 to 37 apply to the design.
                                                     runs ``lite_clk`` at 1 GHz), or mark the change of
                                                     contract in the interface specification and the
                                                     integration notes.
-19  A chip uses the netlist and views of   minor    That netlist predates the register, so ``lite_clk`` Not covered.
-    ``top_views_1`` with ``lite_phase`` as          rises one cycle late, as in row 18. Fix: the note
-    the integration notes give it.                  in the integration notes' section Clocks must give
-                                                    the phase that this netlist takes until the layout
+19  A chip uses the netlist and views of   minor    That netlist predates the register, so ``lite_clk`` No longer applies. The register was
+    ``top_views_1`` with ``lite_phase`` as          rises one cycle late, as in row 18. Fix: the note   withdrawn, so that netlist and the
+    the integration notes give it.                  in the integration notes' section Clocks must give  current design take ``lite_phase``
+                                                    the phase that this netlist takes until the layout  alike.
                                                     is rebuilt.
-20  A chip wires its 500 MHz clock net to  minor    ``lite_phase`` then falls on the ``clk`` edge that  Not covered.
-    ``lite_phase``, whose waveform it now           samples it. Fix: the interface specification must
-    matches.                                        say that ``lite_phase`` comes from a register on
-                                                    ``clk`` within its 350 ps budget.
-21  The last W beat of a write burst to    minor    The response comes 5 cycles after the beat, one     Not covered, since the bench checks no
-    ``axi_bvalid``, with the stream port            more than at the freeze. The interface              DMA timing. Seen in a simulation of
-    free.                                           specification gives no figure and the DMA engine's  the engine alone beside its frozen
-                                                    table agrees, but the verification plan says that   version.
+20  A chip wires its 500 MHz clock net to  minor    ``lite_phase`` then falls on the ``clk`` edge that  Edge check in every run, with
+    ``lite_phase``, whose waveform it now           samples it. Fix: the interface specification must   ``lite_phase`` changing once a cycle
+    matches.                                        say that ``lite_phase`` comes from a register on    between ``clk`` edges, as from a
+                                                    ``clk`` within its 350 ps budget.                   register, and sign-off timing of its
+                                                                                                        350 ps budget. Not covered at chip
+                                                                                                        level.
+21  The last W beat of a write burst to    minor    The response comes 5 cycles after the beat, one     ``test=dma`` (write response 5 cycles
+    ``axi_bvalid``, with the stream port            more than at the freeze. The interface              after the last W beat with the stream
+    free.                                           specification gives no figure and the DMA engine's  port free).
+                                                    table agrees, but the verification plan says that
                                                     the change leaves the ports as they were. Fix: name
                                                     the later response and row 22 there.
-22  A burst of 256 partial-strobe beats    minor    Each partial beat holds its strobe entry one cycle  Not covered. Seen in the same
-    back to back while the stream port              longer, so one refused stream cycle already lowers  simulation as row 21.
-    refuses now and then.                           ``axi_wready``. With the stream port ready in 95%
-                                                    and 90% of cycles the last beat is taken 6 and 8
+22  A burst of 256 partial-strobe beats    minor    Each partial beat holds its strobe entry one cycle  ``test=dma`` (partial beats beside
+    back to back while the stream port              longer, so one refused stream cycle already lowers  vector rows, 285 and 297 cycles beside
+    refuses now and then.                           ``axi_wready``. With the stream port ready in 95%   14 and 27 rows, bounded at two cycles
+                                                    and 90% of cycles the last beat is taken 6 and 8    a row).
                                                     cycles later than at the freeze. Full-strobe bursts
                                                     are unchanged. Fix: say so in the DMA engine's
                                                     section Write strobes, or add a fifth strobe entry.
-23  Port paths into the staging SRAMs      minor    ``axi_rready`` still reaches the read enable of     Sign-off timing of the next layout.
-    after the change.                               both SRAMs through the output buffer's pop and the
-                                                    fetch, although the DMA engine's section Size and
+23  Port paths into the staging SRAMs      minor    ``axi_rready`` still reaches the read enable of     Section Review of the registered read
+    after the change.                               both SRAMs through the output buffer's pop and the  enable, rows 38 to 49. Timing by the
+                                                    fetch, although the DMA engine's section Size and   sign-off of the next layout (row 48).
                                                     timing says that no port path ends at an SRAM. A
                                                     synthesis of the engine alone gives it 149 ps of
                                                     slack at a 500 ps input delay (an estimate without
@@ -199,9 +201,118 @@ register stays, and rows 21 to 24 and 31 to 37 apply to the design.
 36  A park or power-off requested while    none     The open burst keeps ``busy`` and the DMA clock     ``test=dma`` (park and power-off at
     the last beat waits in the register.            request high until its response, which needs that   every offset, seven parks starting
                                                     beat, so the sequencer waits and the clock runs.    with a beat in the register)
-37  ``rst_n`` while a beat waits in the    none     The beat is written into the SRAM at the reset's    Not covered, since none of the 34
-    register.                                       first edge, but the fill and the strobe FIFO are    resets of ``test=reset`` meets a beat
-                                                    cleared and a new burst writes each row before      in the register. A simulation of the
-                                                    reading it. The interface specification lets a      engine alone passes.
+37  ``rst_n`` while a beat waits in the    none     The beat is written into the SRAM at the reset's    ``test=reset`` (``rst_n`` at 12 points
+    register.                                       first edge, but the fill and the strobe FIFO are    of an 8-beat write, 8 of them with a
+                                                    cleared and a new burst writes each row before      beat in the register).
+                                                    reading it. The interface specification lets a
                                                     write cut by a reset take effect in part.
+=== ====================================== ======== =================================================== ======================================
+
+Review of the registered read enable
+------------------------------------
+
+The staging SRAMs' read enable and read address now come from registers
+alone, as row 23 asked (plan, section RTL freeze). The output buffer has a
+second skid entry, and a read is started while the head, the two skid
+entries and the read in flight hold at most two beats, without looking at
+this cycle's pop. The change was reviewed by working the cases below
+through the RTL cycle by cycle, against the interface specification, the
+DMA engine document and the previous RTL, with a short simulation of the
+engine alone beside its previous version, which is not kept in the
+repository. In each of its 339 read bursts R gave the same beats in the
+same cycles as before, with the same data, RID, RRESP and RLAST. Only the
+W side and the stream requests differ, and never to the engine's loss. The
+runs dma and reset of the testbench pass on the changed RTL. No row is a
+fault of the design. Rows 46, 48 and 49 name figures and texts elsewhere
+that the change leaves out of date.
+
+=== ====================================== ======== =================================================== ======================================
+#   case                                   severity finding and fix                                     covered by
+=== ====================================== ======== =================================================== ======================================
+38  Read bursts of 1, 4, 16 and 256 beats, none     The head and the read in flight hold two beats, so  ``test=dma`` (R channel, bursts alone
+    alone and back to back.                         a read is started in every cycle and R moves one    and four back to back, each beat one
+                                                    beat a cycle from the first beat on. The first beat cycle after the one before)
+                                                    comes in the same cycle as before.
+39  ``axi_rready`` low for one cycle in a  none     Before, no read was started in the low cycle. Now   ``test=dma`` (R channel,
+    long read.                                      one is, since the head and the read in flight count ``axi_rready`` low for one cycle
+                                                    two beats, and in the next cycle the head, the      before five beats, rate checked)
+                                                    first skid entry and the read in flight count
+                                                    three, so no read is started there. R sends a beat
+                                                    in every cycle after the stall, and each stall adds
+                                                    exactly its own length, as before.
+40  ``axi_rready`` low for many cycles,    none     Reads stop once the head and both skid entries hold ``test=dma`` (R channel,
+    from before the first beat and in               three beats, one more than before. In the cycle in  ``axi_rready`` low for 30 cycles
+    mid-burst (30, 40, 200 and 9 cycles in          which ``axi_rready`` rises no read is started, but  before the first beat and for 9 to 200
+    a 256-beat read).                               the skid entries cover the next two beats, so R     cycles before others)
+                                                    again runs one beat a cycle. Held low from the
+                                                    first beat, that beat waits at the head in the same
+                                                    way. During a long stall one more buffer row is
+                                                    free, so one more read request goes to the stream
+                                                    port during the stall (141 cycles earlier in a
+                                                    200-cycle stall), which the AXI4 port does not see.
+41  ``axi_rready`` toggling: every other   none     R gave the same beats in the same cycles as before  ``test=random`` (``axi_rready`` low in
+    cycle, two cycles in three, and at              in every pattern, and the queue never held more     about 20% of cycles at random), which
+    random.                                         than three beats.                                   checks data, order and RLAST but not
+                                                                                                        the rate
+42  A park or power-off requested while a  none     The accepted burst completes and keeps ``busy``     ``test=dma`` (R channel, park during a
+    read burst is open.                             high, so the sequencer waits, and ``read_active``   64-beat read)
+                                                    keeps the clock request high. At the last beat's
+                                                    edge the head and both skid entries are empty and
+                                                    no read is in flight, so the clock never stops with
+                                                    a beat held, which the simulation checked in every
+                                                    cycle behind a model of the clock gate.
+43  ``rst_n`` in mid-burst.                none     The first reset edge clears the head, both skid     ``test=reset`` (``rst_n`` after 10, 30
+                                                    valid bits and the read in flight. The skid data,   and 50 beats of a 64-beat read, then
+                                                    like the head data, has no reset and is taken only  reads one beat a cycle)
+                                                    with its valid bit. A read may still start in the
+                                                    first reset cycle, and its data is dropped. A reset
+                                                    at each of 30 cycles of a 16-beat read, followed by
+                                                    a 3-beat read, gave the same beats as before.
+44  First cycle after reset, with a read   none     Every count and valid bit is zero, so the first     ``test=reset`` (a 2-beat read offered
+    address already offered.                        read starts once the first beat is complete, in the in the first cycle after each reset)
+                                                    same cycle as before.
+45  A refused read burst (SLVERR), with    none     Its beats of zero data pass through the same queue  ``test=dma`` (unsupported bursts,
+    ``axi_rready`` low in places.                   without an SRAM read, so ``arlen + 1`` beats come   refused bursts beside accepted ones)
+                                                    with SLVERR, and RLAST on the last, in the same
+                                                    cycles as before.
+46  A write burst's drain with             minor    The drain uses the same rule and moves one beat a   ``test=dma`` (longest write burst,
+    ``dma_req_ready`` low for one cycle             cycle again after each stall. With the stream port  partial beats beside vector rows)
+    and for many.                                   held off the engine holds one beat more, so a
+                                                    256-beat write takes 131 beats before W waits,
+                                                    where row 34 gives 130. Each read of the buffer
+                                                    frees its row and strobe entry, so partial-strobe
+                                                    beats are taken up to 3 cycles earlier, never
+                                                    later. With the stream port ready in 90% of cycles
+                                                    the last of 256 partial beats came 2 cycles earlier
+                                                    than with the previous RTL, and in ``test=dma`` in
+                                                    the simulator (seed 1, beside 27 vector rows) 297
+                                                    cycles after the address instead of 301. Fix: take
+                                                    the figures of rows 22 and 34 again from the
+                                                    changed RTL.
+47  The last beat, RLAST, the return to    none     The read counter stops at ``arlen + 1``, so the     ``test=dma`` (R channel, bursts back
+    idle and the next burst's first read.           queue is empty when the last beat leaves the head,  to back, RLAST, RID and RRESP checked
+                                                    and ``read_active`` falls at that edge as before.   on every beat)
+                                                    The next address is accepted and its first read
+                                                    started in the same cycles as before, also with
+                                                    ``axi_arvalid`` held high during the burst before.
+48  Port paths into the staging SRAMs (row minor    The read enable and read address depend only on     Sign-off timing of the next layout
+    23).                                            registers, so neither ready input reaches an SRAM
+                                                    pin, and a trial synthesis of the engine alone
+                                                    finds no path from either one to a read enable.
+                                                    ``axi_rready`` now drives the enables of the head
+                                                    and both skid entries, one net of 148 loads in that
+                                                    synthesis. The release's flat timing no longer
+                                                    describes the RTL, and the README's open items and
+                                                    the integration notes still give its paths. Fix:
+                                                    time the next layout flat, hold into the output
+                                                    buffer in vx_off at FF included, and update both
+                                                    documents from it.
+49  Size and scan of the top.              minor    The second skid entry adds 146 flops, and the trial Chain lengths traced from the netlist
+                                                    synthesis of the engine alone grows by 146          of the next layout
+                                                    registers and about 600 cells. The top's chains 32
+                                                    to 43 hold 1,034 flops each (``top_views_2``), so
+                                                    spread over the twelve chains the new flops give
+                                                    about 1,047, 3 below the limit of 1,050, and the
+                                                    top has room for about 46 more flops in its chains.
+                                                    Fix: check the chain lengths in the next layout.
 === ====================================== ======== =================================================== ======================================
