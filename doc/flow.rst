@@ -64,7 +64,9 @@ cells, each driving at most 24 loads of one region, which timing-driven
 placement keeps and repair may resize afterwards. The stage ends with
 timing-driven placement, ``repair_design``, setup repair and detailed
 placement, and reports setup and hold at SS with the flow SDC (5% derates,
-30 ps setup uncertainty, ideal clocks).
+30 ps setup uncertainty, ideal clocks). The spare-cell groups (section
+Spare cells and decap) go in after timing-driven placement and ahead of
+repair, so that repair and legalisation work around them.
 
 Placement also puts a BUFx4 on every port once the chains are stitched,
 because sign-off wants a buffer between each switching port and the
@@ -79,24 +81,54 @@ which they are routed on, and a slew aim of 50 ps at SS on the whole
 clock path, so that the clock pins stay under the kit's 60 ps at
 typical. The SRAM clock pins are taken off before the tree is built,
 because the tree builder would give them a tree of their own that clocks
-them well ahead of the registers. Afterwards each is hung, through a BUFx8
-at its pin, on a net of the tree below its old clock driver, so that it
-keeps its clock gate. In the slice that is the nearest leaf that reaches
-registers. In the top it is the net whose arrival comes nearest the
-registers' mean, within 60 um, because the staging SRAMs take inputs
-straight from the AXI4 ports, whose budgets count from that mean. The
-stage then sets ``clock_tree_built``, reads the SDC again, so that the
+them well ahead of the registers. Afterwards each hangs, through a BUFx8,
+on a net of the tree below its old clock driver, so that it keeps its
+clock gate. The net is the one whose arrival brings the SRAM's clock pin
+nearest an aim over the registers' mean arrival: 0 ps in the top, where
+the staging SRAMs take inputs straight from the AXI4 ports, whose budgets
+count from that mean, and +25 ps in the slice, which gives the arbiter's
+paths into the bank pins some time. The sixteen nets whose estimate comes
+nearest are tried on each SRAM in the slice (eight in the top), and the
+SRAM keeps the one whose arrival comes nearest. The buffer stands at that
+net's driver, so the net carries one more input and not the long wire to
+the SRAM, which had made the registers of one slice leaf 50 ps late
+(``slice_route_4``).
+
+In the top, each slice's clock comes from a clock gate of its own. The
+gates move to mirrored places 4 um off the die's centre and come off the
+tree before it is built. Afterwards one BUFx8 at the centre, fed by a
+BUFx8 halfway from the ``clk`` port, drives the four gates, and each gate
+drives five BUFx8 cells, the first beside it and the rest spread along
+its arm to the slice's clock pin. The four branches thus have the same
+cells and the same lengths of wire, and repair is kept off them, since it
+had buffered two of them differently (``top_route_11``). The top's own
+tree is shorter than a branch and the slice's insertion delay, so BUFx4
+cells go in ahead of the tree's root until the top registers' mean
+arrival meets the slices' registers. In Release 1.0 each slice pin had
+instead taken BUFx4 cells at the pin, one at a time, until its registers
+came within half a buffer's delay of the mean. In ``top_route_8`` all
+four took three buffers, within 1.4 ps. In ``top_route_10`` the top's
+mean arrival had grown to 606.6 ps, which put ``u_slice2`` 13.5 ps short
+after three, so it took a fourth and ended 31 ps after the others, and
+the skew across the hierarchy grew from 51.3 to 79.9 ps.
+
+The stage then sets ``clock_tree_built``, reads the SDC again, so that the
 port budgets follow the tree, and repairs setup and hold with a hold
 margin of 10 ps in the slice and 5 ps in the top.
 
 Routing uses M2 to M6 in the slice and M2 to M7 in the top, with M1 for
 pin access. Global routing is followed by repair on the routed estimates,
-an incremental global route and detailed routing. The ECO stage extracts
+an incremental global route, the decap cells and detailed routing. The ECO stage extracts
 the routed wires, repairs the last setup, hold and limit misses on them,
-and routes the changed nets again. The final stage fills the rows with
-plain fillers (decap cells put in after routing can break spacing to the
-wires beside them), writes the database, the DEF, the netlist and the
-SPEF, and reports timing on extracted wires. The GDS is merged with
+and routes the changed nets again. The final stage fills the rest of the
+rows with plain fillers (decap cells put in after routing can break
+spacing to the wires beside them) and fails if the output of any
+standard cell drives nothing, spare cells and a listed full adder's
+unused carry aside (``flow/unloaded_outputs.tcl``). It then writes the
+database, the DEF, the netlist and the SPEF, and reports timing on
+extracted wires. The scan stage removes the cells that drove the scan
+outputs before it took them over (a buffer and the tie cell behind it),
+which Release 1.0 had left in place. The GDS is merged with
 KLayout from the final DEF with the platform's layer map. Every cell stays
 an instance of the kit's own layout, the fakeram and fakeregfile cells
 stay empty, and the top takes the slice from the slice's own GDS.
@@ -188,7 +220,23 @@ counts and the layers' track pitches:
   37.26 um.
 
 With slices of 123.5 x 123.7 um this gives a die of 323.5 x 284.6 um
-(323.514 x 284.580 um in run ``top_route_10``). The slice pins lie on M5 tracks, so a copy mirrored
+(323.514 x 284.580 um in run ``top_route_10``).
+
+Nothing of the top's GDS may cross that outline, so that the chip needs no
+keep-out around the block. The cells of an edge row draw their gate cut
+22 nm and their rails 9 nm past their boundary, and the grid's vias on a
+rail at the edge reached 23 nm past it (``top_views_2``). The core
+therefore stops one row (0.27 um) short of the north and south edges,
+which keeps the rows' pattern on the M2 tracks, and the grid's straps end
+at the core. The slices reach the die's edges, past the core, so they are
+placed through the database rather than by the macro placer, which keeps
+macros inside the core. The router had reached a few pins at their outer
+end, where the via's enclosure on M3 and M4 crossed the edge, so the pins
+are 0.216 um deep and a blockage 0.06 um wide runs along the ends of both
+arms on M3 to M6, leaving out the layers of that edge's pins. The die
+area stays 92,066 um2 (goal 92,500), and the rows lose 2 x 0.27 x 76.5 um
+of the vertical arm. The slice's GDS lies inside its outline as it is,
+because its rows stand 1.08 um inside it. The slice pins lie on M5 tracks, so a copy mirrored
 about the vertical axis would have them half a track off the top's
 tracks, where the router finds no access (``top_route_1``). Those copies
 move toward the arm by 0.024 um. The two staging SRAMs (8.36 x 33.6 um) stand upright
@@ -258,6 +306,64 @@ plan counts 16 mW for the four banks, and the clock tree is still to
 come, so at peak the drop will come near the slice's 0.8%. The sign-off's
 ir check measures both levels against these budgets.
 
+Spare cells and decap
+---------------------
+
+Both levels hold groups of spare cells for metal-only changes after
+tapeout. A group has 18 cells: two each of INVx2, BUFx2, NAND2x1, NOR2x1
+and DFFHQNx1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1 and
+DFFASRHQNx1, and a TIELO and a TIEHI that tie every input. The kit has no
+mux cell, so AO22 and a spare inverter build one. The x1 sizes are the
+smallest that the flow allows. The spare flops are plain flops and not
+scan flops, since the scan swap runs before they are placed. Their D and
+CLK sit on the group's tie-low net, so they are no clock sinks, and their
+set and reset on the tie-high net. A fix that uses one cuts the ties,
+hangs CLK on a nearby leaf of the tree and wires D; the flop then has no
+scan. Every spare cell is named ``spare_GROUP_CELL_N``, the tie nets
+``spare_GROUP_tie_low`` and ``_tie_high``, and all of them are kept by
+dont_touch through repair, the clock tree, routing and fill.
+
+The groups sit at the centres of clusters of each unit's registers (for
+the banks, of their signal pins), which a k-means from a fixed start
+finds, so a rebuild gives the same places. Each group is on the rail of
+its region: VDD_AO in the spine and the slice's own supply, VDD_VX at the
+top, in the slice. One percent of a level's cells, in groups of 18, gives
+the counts below.
+
+=========== ================================================ ====== ===== ==============================
+level       groups by unit                                   groups cells farthest register from a group
+=========== ================================================ ====== ===== ==============================
+vmu_slice   queues 8, stream 4, arbiter 1, response 2,       17     306   26.3 um (stream)
+            banks 2
+yarrow_vmu  crossbar 20, burst unit 8, DMA engine 4,         35     630   35.2 um (burst unit)
+            register port 2, sequencer 1
+=========== ================================================ ====== ===== ==============================
+
+The counts are those of the placed databases of ``slice_route_4`` and
+``top_route_11``: 306 of 29,300 routed cells in the slice (1.0%) and 630
+of 66,400 in the top (0.95%).
+
+Decap goes in before detailed routing, so that the router sees it. Half
+of each free gap of a row within 5 um of the registers of the units that
+switch most at peak takes decap cells, widest first (DECAPx10, x6 and
+x4): the crossbar and the DMA engine in the top, and the stream logic
+and the banks' pins in the slice. Plain filler fills the rest at the
+final stage. The kit's Liberty has no decap cells, so their capacitance is
+counted as 0.62 fF for each step of strength (the input of an INVx1), and
+their leakage does not enter the power analysis. A simulation of a
+DECAPx10 at TT gave about 16 pW, which puts the top's decap at about
+0.15 uW, against about 10 uW of standard-cell leakage in each slice.
+
+=========== ====== =========== ===================== ===========================================
+level       cells  area        capacitance (est.)    where
+=========== ====== =========== ===================== ===========================================
+vmu_slice   1,923  439.0 um2   8.1 pF                stream 7.4 pF, banks' pins 0.8 pF
+yarrow_vmu  13,041 3,122.7 um2 58.3 pF               crossbar about 44 pF, DMA engine about 14 pF
+=========== ====== =========== ===================== ===========================================
+
+Utilization counts the logic's cells and the spare cells, but not decap,
+filler or taps.
+
 Checks
 ------
 
@@ -302,12 +408,6 @@ netlist.
 Known gaps
 ----------
 
-- The scan stage leaves twelve BUFx2 cells that synthesis had put in to
-  drive ``scan_out[32]`` to ``[43]`` from a tie cell. They drive nothing
-  once the stage takes those ports over, and stay in the layout
-  (``top_views_2``).
-- The spine's VSS M5 straps and their end vias reach 23 nm past the north
-  and south edges of the die (``top_views_2``).
 - Timing repair rebuilds logic cones, and nothing but ``dont_touch`` keeps
   a kit cell that the RTL instantiates. The clamps, the synchronizers'
   bypass gates and the clamp enable are kept that way at the top
