@@ -254,7 +254,13 @@ top and of each slice, and ``scripts/own/vcd_pins.py`` names every cell
 pin on each net with that net's value codes, because the power analysis
 takes activity only from leaf pins. OpenROAD's ``read_vcd`` and
 ``report_power`` then give the power of each activity on the flat top.
-Standard-cell power is the total less the macros and pads.
+Standard-cell power is the total less the macros and pads. The kit's
+Liberty has no decap cells, so the check adds their leakage to both
+activities: each DECAPxN holds the fins of N INVx1 cells, and each step
+of strength counts with the mean leakage of INVx1 at TT (51.2 pW), taken
+over the decap cells of both final DEFs, the slice's four times. A DEF
+that can't be read fails the check (``tests/cases/no_such_layout.def``,
+which does not exist).
 
 The netlist must pass the whole workload, not only the window, so the
 check reads both simulations of the workload run (``full_first.log``,

@@ -256,6 +256,8 @@ OWN_POWER_SESSION = OWN_SLICE_NETLIST=$(OWN_POWER_OUT)/vmu_slice.v OWN_TOP_NETLI
 OWN_POWER_CONVERT = $(OWN_PYTHON) scripts/own/vcd_pins.py --top-netlist $(OWN_POWER_OUT)/yarrow_vmu.v \
   --slice-netlist $(OWN_POWER_OUT)/vmu_slice.v
 
+OWN_DECAP_LIB = $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
 own-idle-power: $(OWN_FLAVOUR_MODELS)
 	@mkdir -p $(OWN_POWER_OUT)
 	@rm -f $(OWN_POWER_OUT)/full_first.status $(OWN_POWER_OUT)/full_sim.status
@@ -293,7 +295,8 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked $(OWN_POWER_OUT)/parked_power.log --full $(OWN_POWER_OUT)/full_power.log \
 	  --bench-log $(OWN_POWER_OUT)/full_first.log --bench-status "$$(cat $(OWN_POWER_OUT)/full_first.status)" \
 	  --window-log $(OWN_POWER_OUT)/full_sim.log --window-status "$$(cat $(OWN_POWER_OUT)/full_sim.status)" \
-	  --window $$(cat $(OWN_POWER_OUT)/window.txt)
+	  --window $$(cat $(OWN_POWER_OUT)/window.txt) \
+	  --decap-def $(BUILD)/$(SLICE)/final.def:4 --decap-def $(BUILD)/$(TOP)/final.def:1 --leakage-lib $(OWN_DECAP_LIB)
 
 # Each case must fail its figure: a slice core filled past 100%, a slice
 # 20 um away from the vertical arm, a level with half its cells in SLVT,
@@ -342,6 +345,14 @@ own-figures-cases:
 	    && grep -q '^power: PASS idle standard-cell power 1.3%' $$log && ! grep -q '^power: FAIL the windowed' $$log; then \
 	  echo "own-figures-cases: the workload error after the activity window is caught"; \
 	else echo "own-figures-cases: the workload error after the activity window was not caught, log in $$log"; exit 1; fi
+	@$(OWN_PYTHON) scripts/own/power_ratio.py --parked tests/cases/power_late_parked.log --full tests/cases/power_late_full.log \
+	  --bench-log tests/cases/power_late_window.log --bench-status 0 --window-log tests/cases/power_late_window.log \
+	  --window-status 0 --window 1514 1714 --decap-def tests/cases/no_such_layout.def:4 --leakage-lib $(OWN_DECAP_LIB) \
+	  > $(OWN_DIR)/cases/power_decap.log 2>&1; status=$$?; \
+	log=$(OWN_DIR)/cases/power_decap.log; \
+	if [ $$status -ne 0 ] && grep -q '^power: FAIL no DEF tests/cases/no_such_layout.def' $$log; then \
+	  echo "own-figures-cases: a layout without its DEF for the decap leakage is caught"; \
+	else echo "own-figures-cases: a layout without its DEF for the decap leakage was not caught, log in $$log"; exit 1; fi
 
 # flat timing and skew
 # Each level's parasitics come from the sign-off run's extraction, else from

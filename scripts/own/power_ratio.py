@@ -2,6 +2,7 @@
 # Idle standard-cell power, parked with the rail on, against full load
 
 import argparse
+import gzip
 import re
 import sys
 
@@ -57,6 +58,39 @@ def bench_failures(label, path, status, ending, window):
     return failures
 
 
+# decap leakage
+# The kit's Liberty has no decap cells. A DECAPxN holds the fins of N
+# INVx1 cells, so each step of strength counts with INVx1's mean leakage.
+def unit_leakage_pw(path):
+    try:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+    except OSError:
+        print("power: FAIL no Liberty %s" % path)
+        return None
+    cell = re.search(r"cell \(INVx1_ASAP7_75t_R\) \{(.*?)\n  cell \(", text, re.S)
+    values = re.findall(r"leakage_power \(\) \{\s*value : ([0-9.eE+-]+);\s*when : \"[^\"]*\";\s*related_pg_pin : VDD;",
+                        cell.group(1) if cell else "")
+    if not values:
+        print("power: FAIL %s gives no leakage for INVx1_ASAP7_75t_R" % path)
+        return None
+    return sum(float(value) for value in values) / len(values)
+
+
+def decap_steps(spec):
+    path, _, copies = spec.rpartition(":")
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError:
+        print("power: FAIL no DEF %s" % path)
+        return None, 0
+    steps = sum(int(size) for size in re.findall(r"^\s*- \S+ DECAPx([0-9]+)_ASAP7_75t_\w+", text, re.M))
+    cells = len(re.findall(r"^\s*- \S+ DECAPx[0-9]+_ASAP7_75t_\w+", text, re.M))
+    return steps * int(copies), cells * int(copies)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--parked", required=True, help="power report of the parked activity")
@@ -66,6 +100,9 @@ def main():
     parser.add_argument("--window-log", required=True, help="the workload run that dumps the activity window")
     parser.add_argument("--window-status", required=True, type=int, help="exit code of that run")
     parser.add_argument("--window", required=True, nargs=2, type=float, metavar=("FROM_NS", "TO_NS"))
+    parser.add_argument("--decap-def", action="append", default=[], metavar="DEF:COPIES",
+                        help="a level's final DEF and how many copies the block holds")
+    parser.add_argument("--leakage-lib", help="TT Liberty that holds INVx1_ASAP7_75t_R")
     parser.add_argument("--limit", type=float, default=15.0)
     args = parser.parse_args()
 
@@ -84,6 +121,27 @@ def main():
     full, full_wires = cells_mw(args.full, "full")
     if parked is None or full is None:
         return 1
+
+    # Decap leaks at rest and at full load alike.
+    if args.decap_def:
+        unit = unit_leakage_pw(args.leakage_lib) if args.leakage_lib else None
+        if args.leakage_lib is None:
+            print("power: FAIL decap DEFs given without a Liberty for their leakage")
+        if unit is None:
+            return 1
+        steps = 0
+        cells = 0
+        for spec in args.decap_def:
+            level_steps, level_cells = decap_steps(spec)
+            if level_steps is None:
+                return 1
+            steps += level_steps
+            cells += level_cells
+        decap = steps * unit * 1e-9
+        parked += decap
+        full += decap
+        print("power: note %d decap cells, %d steps of strength at %.1f pW, add %.4f mW of leakage to both activities"
+              % (cells, steps, unit, decap))
 
     # At full load the core clock must run at its period over the window.
     with open(args.full) as handle:
