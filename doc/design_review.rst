@@ -316,3 +316,16 @@ that the change leaves out of date.
                                                     top has room for about 46 more flops in its chains.
                                                     Fix: check the chain lengths in the next layout.
 === ====================================== ======== =================================================== ======================================
+
+Rows 22 and 34 give the figures of the design before the registered read
+enable. With the second skid entry, a 256-beat write with the stream port
+held off takes 131 beats before W waits, three of them in the output
+buffer, and still no beat lands in the row being read. Partial-strobe
+beats are taken no later than with a single skid entry, so the delays
+that row 22 gives against the freeze are now upper bounds. In
+``test=dma`` in the simulator (seed 1), 256 partial beats were taken 285
+cycles after the address beside 14 vector rows and 297 beside 27, and
+full beats 257 cycles after it. The 3 cycles of row 46 are what its cases
+gave and are no bound, since the gain grows with the share of refused
+stream cycles. The DMA engine document gives the current figures in its
+sections Write buffer, Write strobes and Size and timing.

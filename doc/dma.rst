@@ -116,7 +116,10 @@ back only once its data is there. The test that raises ``axi_wready``
 adds the beat waiting in the register to the fill and to the strobe
 count, so the buffer still holds up to 128 beats and the strobe FIFO up
 to 4. A write never lands in the row being read, since that would take
-129 beats in the buffer.
+129 beats in the buffer. A row is free again once it has been read into
+the output buffer, so with the stream port held off a 256-beat write
+takes 131 beats before W waits, 128 in the buffer and three in the
+head and skid entries of the output buffer.
 
 For example, a beat taken at edge *e* is written into row *r* at edge
 *e* + 1, which is also when the fill counts it. The engine reads row *r*
@@ -130,14 +133,24 @@ A beat whose strobes are all set needs nothing but its data. A beat with
 partial strobes, or none, also leaves an entry in a 4-entry strobe FIFO
 with its buffer row and strobes, written together with the row. When the
 row is read back, the head of that FIFO supplies the strobes if its row
-matches, and otherwise the request gets all 16 byte enables. A burst of
-only partial beats therefore runs at full rate while the stream port
-keeps up, and ``axi_wready`` falls when four partial beats wait. Each
-partial beat holds its entry one cycle longer than at the freeze, since
-the entry is pushed when the beat is written, so a burst of partial beats
-loses a cycle to each refused stream request sooner than before. A beat
-with no strobe set is sent with all enables clear, and the burst unit
-drops the slice access.
+matches, and otherwise the request gets all 16 byte enables. That read
+also frees the entry, so beats in the output buffer hold none. A burst
+of only partial beats runs at full rate while the stream port keeps up,
+and ``axi_wready`` falls when four partial beats wait in the buffer,
+counting the one in the W beat register. With the stream port held off,
+a burst of partial beats takes 7 beats before W waits, four in the buffer
+and three in the output buffer.
+
+A refused stream request can hold up the reads of the buffer by a cycle,
+and with them the release of strobe entries, so in a burst of partial
+beats it stops W for up to two cycles. The verification plan (section
+Timing cases) gives the testbench's figures beside vector rows. The entry
+is pushed when the beat is written, one cycle later than at the freeze,
+so partial beats beside a refusing stream port can be taken later than
+at the freeze. The second skid entry lets the reads run one beat further
+ahead of the stream port, so partial beats are taken no later than with
+a single skid entry, and often earlier. A beat with no strobe set is
+sent with all enables clear, and the burst unit drops the slice access.
 
 Errors and events
 -----------------
@@ -204,12 +217,21 @@ in part.
 Size and timing
 ---------------
 
-Trial synthesis of the engine alone at SS, 0.63 V, 100 C gives about
-6,200 cells, 1,740 of them flops, and meets 1.0 GHz. The four answer
-FIFOs hold 1,024 of those flops, the output buffer with its first skid
-entry 290 and the W beat register 153. The second skid entry adds 146
-flops (data, byte enables, last and valid), counted from the RTL, which
-no synthesis has included yet.
+Trial synthesis of the engine alone at SS, 0.63 V, 100 C gave about
+6,200 cells, 1,740 of them flops, before the second skid entry, and met
+1.0 GHz. The four answer FIFOs hold 1,024 of those flops, the output
+buffer with its first skid entry 290 and the W beat register 153. The
+second skid entry adds 146 flops (data, byte enables, last and valid).
+In the trial synthesis of the design review (section Review of the
+registered read enable, row 49) the engine grew by those 146 registers
+and about 600 cells. No total for the engine alone with the second skid
+entry has been recorded.
+
+Synthesis of the whole top gives 49,322 cells in the layout runs
+``top_route_11`` to ``top_route_13``, against 47,777 in ``release_1_0``,
+and the engine is the only unit whose RTL differs between them. The top
+grew by 1,545 cells, more than the engine did in that trial synthesis,
+and the difference has not been traced.
 
 Every AXI4 ready and valid output comes from a register, and the data
 outputs come straight from registers. No port path ends at an SRAM pin.

@@ -181,15 +181,17 @@ DMA write path cases
 --------------------
 
 The DMA engine holds each W beat for one cycle in a register before it
-writes the staging buffer. At the ports this only moves the write
-response one cycle later, which the timing cases check. These cases look
-for its other faults through the data: a beat that lands late, into the
-wrong row, with the wrong strobes, or after the block parks. Every
-write is read back through AXI4 and checked against the model, and W
-beats are back to back unless stated. "Read at once" means that the read
-of the same words waits on AR from the edge that accepts the write's
-address, so the engine takes it as soon as the write is answered (two
-cycles after the write response on the current RTL).
+writes the staging buffer. At the ports this moves the write response
+one cycle later and changes when partial beats are taken beside a
+refusing stream port (DMA engine document, section Write strobes), which
+the timing cases check. These cases look for its other faults through
+the data: a beat that lands late, into the wrong row, with the wrong
+strobes, or after the block parks. Every write is read back through
+AXI4 and checked against the model, and W beats are back to back unless
+stated. "Read at once" means that the read of the same words waits on AR
+from the edge that accepts the write's address, so the engine takes it
+as soon as the write is answered (two cycles after the write response on
+the current RTL).
 
 ================================= ================================================= ==============================================
 case                              stimulus                                          what it catches
@@ -288,10 +290,11 @@ asked for beside lane or vector traffic. In ``test=dma`` in the simulator
 (seed 1) the partial beats took 285 cycles from the address to the last
 beat beside 14 vector rows and 297 beside 27, and the full beats 257
 beside 12 and 24. A partial beat keeps one of the four strobe entries
-until its stream request is accepted, so each refused request stops W
-for up to two cycles. The DMA engine document gives no figure for it,
-and the bound of two cycles a row is the bench's own. In ``test=reset``
-8 of the 12 resets met a beat in the register.
+until its row is read into the output buffer, and a refused stream
+request stops W for up to two cycles (DMA engine document, section Write
+strobes). The bench counts vector rows rather than refused requests, so
+its bound of two cycles a row, with 4 more for the rows in flight, is its
+own. In ``test=reset`` 8 of the 12 resets met a beat in the register.
 
 Ordering cases
 --------------

@@ -37,6 +37,13 @@ top_route_9      yarrow_vmu routing   44.7    0.0   10.4   0        0     9,418 
 top_route_10     yarrow_vmu sign-off  46.1    0.0   9.6    0        0     9,461               ``release_1_0.rst``
 release_1_0      both       sign-off                                                          ``release_1_0.rst``
 top_views_2      yarrow_vmu views                                                             ``top_views_2.rst``
+slice_route_4    vmu_slice  final     40.9    0.0   10.3   n/r      0     5,349               ``slice_route_4.rst``
+slice_route_5    vmu_slice  final     31.8    0.0   12.3   n/r      0     5,342               ``slice_route_4.rst``
+slice_route_6    vmu_slice  final     44.8    0.0   10.1   n/r      0     5,338               ``slice_route_4.rst``
+top_route_11     yarrow_vmu final     30.3    0.0   10.3   n/r      0     9,581               ``top_route_11.rst``
+top_route_12     yarrow_vmu final     48.4    0.0   10.3   n/r      0     9,583               ``top_route_11.rst``
+top_route_13     yarrow_vmu final     59.4    0.0   10.5   n/r      0     9,593               ``top_route_11.rst``
+drc_windows_1    both       drc                                                               ``drc_windows_1.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -47,5 +54,9 @@ draws and level check ended, so its row gives the flow's figures.
 ``top_crossings_1`` is a set of crossing checks on one netlist. ``top_views_1``
 built the hand-off views from a copy of the database of ``top_route_8``,
 and its timing is that of the views read back at SS.
+The runs from ``slice_route_4`` and ``top_route_11`` on give the final
+stage's figures on the flow's own extraction, and their global router's
+overflow was not read (n/r). ``drc_windows_1`` runs the DRC deck on the
+release layout with further seeds.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.
