@@ -335,30 +335,33 @@ level       groups by unit                                   groups cells farthe
 =========== ================================================ ====== ===== ==============================
 vmu_slice   queues 8, stream 4, arbiter 1, response 2,       17     306   26.3 um (stream)
             banks 2
-yarrow_vmu  crossbar 20, burst unit 8, DMA engine 4,         35     630   35.2 um (burst unit)
+yarrow_vmu  crossbar 20, burst unit 8, DMA engine 4,         35     630   33.1 um (burst unit)
             register port 2, sequencer 1
 =========== ================================================ ====== ===== ==============================
 
-The counts are those of the placed databases of ``slice_route_4`` and
-``top_route_11``: 306 of 29,300 routed cells in the slice (1.0%) and 630
-of 66,400 in the top (0.95%).
+The counts and distances are those of ``release_1_1``: 306 of 29,285
+routed cells in the slice (1.0%) and 630 of 66,864 in the top (0.94%).
+The farthest register of each unit from its nearest group lies 12.6 to
+26.3 um away in the slice and 20.4 to 33.1 um away in the top.
 
-Decap goes in before detailed routing, so that the router sees it. Half
+Decap goes in before detailed routing, so that the router sees it
+(figures of ``release_1_1`` below). Half
 of each free gap of a row within 5 um of the registers of the units that
 switch most at peak takes decap cells, widest first (DECAPx10, x6 and
 x4): the crossbar and the DMA engine in the top, and the stream logic
 and the banks' pins in the slice. Plain filler fills the rest at the
 final stage. The kit's Liberty has no decap cells, so their capacitance is
 counted as 0.62 fF for each step of strength (the input of an INVx1), and
-their leakage does not enter the power analysis. A simulation of a
-DECAPx10 at TT gave about 16 pW, which puts the top's decap at about
-0.15 uW, against about 10 uW of standard-cell leakage in each slice.
+their leakage is not in the power analysis. The idle power check adds it
+by estimate, each step of strength at the leakage of INVx1 at TT
+(51.2 pW), which gives 0.0076 mW for the block's 20,918 decap cells in
+``release_1_1`` (Project checks, section Figures).
 
 =========== ====== =========== ===================== ===========================================
 level       cells  area        capacitance (est.)    where
 =========== ====== =========== ===================== ===========================================
-vmu_slice   1,923  439.0 um2   8.1 pF                stream 7.4 pF, banks' pins 0.8 pF
-yarrow_vmu  13,041 3,122.7 um2 58.3 pF               crossbar about 44 pF, DMA engine about 14 pF
+vmu_slice   1,994  462.7 um2   8.6 pF                stream 7.8 pF, banks' pins 0.8 pF
+yarrow_vmu  12,942 3,115.4 um2 58.2 pF               crossbar 44.0 pF, DMA engine 14.2 pF
 =========== ====== =========== ===================== ===========================================
 
 Utilization counts the logic's cells and the spare cells, but not decap,

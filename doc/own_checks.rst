@@ -403,6 +403,10 @@ Gate (7/0)     5 nm             edge-row cells
 M1 pin         1 nm (south)     ``BUFx12f_ASAP7_75t_R`` in the south row
 ============== ================ ========================================
 
+The layouts of ``release_1_1`` pass at both levels, with every shape
+inside the die (``views: PASS gds yarrow_vmu: every shape inside the die
+0.000 0.000 323.514 284.580``, and the same for the slice).
+
 The bad input ``tests/cases/outline_overhang.gds`` is a 5 um die with one
 M5 shape 10 nm past its north edge. ``tests/cases/outline_overhang.py``
 writes it and its ``outline_overhang.def`` with KLayout's Python module,
