@@ -11,13 +11,12 @@ needs to place and time the block. What is seen at the ports and registers
 is in the Yarrow-VMU interface specification, which these notes point to
 by section rather than repeat.
 
-Each figure names the run that made it. The layout is that of the
-release, ``top_route_10`` (commit 4c1c969) with the slice of
-``slice_route_3``. The views and most measured figures come from
-``top_views_2``, which built the views from copies of those routed
-databases, and the sign-off figures from the release's sign-off run
-``release_1_0``. A figure that still comes from an older layout says so
-in its source.
+Each figure names the run that made it. The layout is that of Release
+1.1, both levels built from the RTL in the full sign-off run
+``release_1_1`` (commit 32f84cf). The views come from ``top_views_3``,
+the views stage of that run, and the measured and sign-off figures from
+its own checks and sign-off reports. A figure that still comes from an
+older run says so in its source.
 
 Views
 -----
@@ -60,9 +59,9 @@ file                                   contents                     corner     V
 The timing views are written one corner to a session, because with
 several corners loaded each view takes the slow clock-to-output. They
 carry no driving cell and no derate, which the chip adds itself. Their
-average clock-to-output is 799.5 ps at SS, 559.0 ps at TT and 424.1 ps at
-FF with the rail on, and 790.2, 552.1 and 418.5 ps in the vx_off views
-(``top_views_2``). The vx_off views hold the clamps closed and the slice
+average clock-to-output is 822.2 ps at SS, 572.7 ps at TT and 432.0 ps at
+FF with the rail on, and 813.9, 566.4 and 426.8 ps in the vx_off views
+(``top_views_3``). The vx_off views hold the clamps closed and the slice
 clocks stopped, as mode vx_off does, so their lane and command inputs and
 the scan ports of chains 0 to 31 have no arc and no path runs through a
 slice.
@@ -78,49 +77,54 @@ views:
 * ``scan_out[0]`` to ``[31]`` show clock-to-output arcs in the func
   views, although they stay 0 while ``test_mode`` is low, because the
   slice's views can't pass that constant on.
-* The cell's ``area`` is the sum of its instances' areas (42,252.7 um2),
-  not the outline's 92,065.6 um2.
+* The cell's ``area`` is the sum of its instances' areas (42,541.9 um2
+  in ``top_views_3``), not the outline's 92,065.6 um2.
+* The views hold 571 drivers without a load (``top_views_3``). They are
+  the open outputs of the top's 560 spare cells other than the ties (16
+  in each of its 35 groups) and 11 unused carry outputs (``CON``) of full adders. Nine
+  of these carries drive a net with no load, and two are left
+  unconnected.
 
 The SDCs are the sign-off mode files, resolved on the routed top at SS
 into one plain file each. Each port budget refers to the clock pin of one
-register near the mean clock arrival (for ``clk`` in func and vx_off,
-that of ``u_burst.rsp_data_q[193]``), so the SDCs go with the netlist and
-the SPEF, not with the Liberty views. They keep the driving cells, loads and
-derates of the mode files. ASAP7 has one set of extraction rules, so the
-three SPEF files are the same extraction. They hold the same 66,904 nets
-with the same total capacitance, and differ only in the last digits of
-about 100 lines inside eight nets (two clock tree nets and a ``scan_en``
-tree net among them), since the extraction does not repeat exactly
-(``top_views_2``).
+register near the mean clock arrival (for ``clk`` in every mode, that
+of ``u_dma.g_answer[1].u_fifo.entries[107]`` in ``top_views_3``), so the
+SDCs go with the netlist and the SPEF, not with the Liberty views. They
+keep the driving cells, loads and derates of the mode files. ASAP7 has one set of extraction rules, so the
+three SPEF files are the same extraction. They hold the same 68,101 nets
+with the same total capacitance, and differ only in the order and last
+digits of 67 lines (TT) and 77 lines (FF) inside five nets (a clock tree
+net and a ``scan_en`` tree net among them), since the extraction does not
+repeat exactly (``top_views_3``).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 323.514 x 284.580 um (``top_route_10``). The
+The block is a rectangle of 323.514 x 284.580 um (``release_1_1``). The
 LEF blocks the layers M1 to M9 over the whole outline, so the chip routes
-around the block and not over it. Some shapes of the GDS reach up to
-23 nm past the north and south edges, which the chip's keep-out around
-the block must cover. The farthest are the spine's VSS straps on M5 and
-the vias at their ends (23 nm), the gate cut of the cells in the edge
-rows (22 nm) and M3 (17 nm). The M9 straps, which are the LEF's supply
-pins, and the cells' rails reach 9 nm past (``top_views_2``). The views'
-GDS check allows no shape past the die, so it fails the release's GDS on
-these 16 layers until they are drawn inside (Project checks, section GDS
-outline).
+around the block and not over it. No shape of the GDS may cross the
+outline at either level, so the chip needs no keep-out around the block,
+and the views' GDS check fails on any shape past the die (Project
+checks, section GDS outline). In ``top_views_3`` every shape lies inside
+the die at both levels, from (0, 0) to (323.514, 284.580) um at the top
+and to (123.498, 123.660) um in the slice. The top's rows stop one row (0.27 um)
+short of the north and south edges, and the M9 supply straps 0.261 um
+short. A routing blockage 0.06 um wide runs along the ends of both arms
+on M3 to M6, leaving out the layers of that edge's pins.
 
 ===== ===================== ===== ===== ===== ================== ================
 edge  ports                 pins  M5    M7    x span (um)        source
 ===== ===================== ===== ===== ===== ================== ================
-north ``lane*``, ``cmd_*``  1,191 677   514   124.944 to 199.008 ``top_views_2``
-south the rest              556   321   235   124.944 to 199.008 ``top_views_2``
+north ``lane*``, ``cmd_*``  1,191 680   511   124.944 to 199.008 ``release_1_1``
+south the rest              556   321   235   124.944 to 199.008 ``release_1_1``
 ===== ===================== ===== ===== ===== ================== ================
 
-The pins sit on every second track. M5 pins are 0.024 x 0.084 um at a
-0.096 um pitch and M7 pins 0.032 x 0.069 um at 0.128 um, with gaps where
-the spine's M5 straps end. ``clk`` enters on M5 at x = 157.776 um on the
-south edge, and the resets, ``lite_phase``, the regulator handshake and
-``test_mode`` lie between x = 175.1 and 179.3 um. The LEF gives the place
-of each pin.
+The pins sit on every second track and reach 0.216 um into the block. M5
+pins are 0.024 x 0.216 um at a 0.096 um pitch and M7 pins 0.032 x
+0.216 um at 0.128 um, with gaps where the spine's M5 straps end. ``clk``
+enters on M7 at x = 176.976 um on the south edge, and the resets,
+``lite_phase``, the regulator handshake and ``test_mode`` lie between
+x = 172.5 and 176.8 um. The LEF gives the place of each pin.
 
 Supplies, straps and bumps
 --------------------------
@@ -133,8 +137,8 @@ VDD_VX PD_VX  the four slices       38        34        12
 VSS    both   all cells and macros  38        33        18
 ====== ====== ===================== ========= ========= =====
 
-The straps are counted on the LEF of ``top_views_2`` and the bumps in
-the grid stage of ``top_route_10``.
+The straps are counted on the LEF of ``top_views_3``. The bumps are
+counted in the grid stage of ``release_1_1``.
 
 Both supplies run at the corner's core voltage (0.63 V at SS, 0.70 V at
 TT, 0.77 V at FF), so no signal needs a level shifter. The supply pins
@@ -150,7 +154,7 @@ each has straps of its own over it, on M5 every 1.08 um, on M6 every
 its supply on thin M4 stripes, and with the spine's straps alone its
 current had to reach the grid through a single M5 strap.
 
-The drop analysis of ``release_1_0`` fed the grid from 35 bumps on a
+The drop analysis of ``release_1_1`` fed the grid from 35 bumps on a
 50 um grid centred on the crossing of the spine's arms (161.748,
 142.290 um), each a 16 um pad that feeds the M9 straps of its net under
 it. The GDS holds no bump or pad, so the chip's bumps must stand at these
@@ -266,29 +270,54 @@ on a rising edge of its 500 MHz clock, from a register on ``clk``.
 ``clk`` edge that ends that cycle, together with the 500 MHz clock, after
 any reset. No reset touches ``lite_clk``.
 
-Clock arrival from the ``clk`` pin, in ps:
+The four slices take their clock through matched branches. One buffer
+at the die's centre drives the four slice clock gates, and each gate
+drives a chain of five buffers along its arm to the slice's clock pin,
+with the same cells and lengths of wire in each branch. Buffers ahead of
+the top's own tree then bring the mean arrival at the top's registers to
+that of the slices' registers. In the clock tree stage of
+``release_1_1`` the four slice clock pins came within 1.5 ps of each
+other at SS (404.3 to 405.8 ps).
 
-=============================================== ============== ============== ==============
-figure                                          SS             TT             FF
-=============================================== ============== ============== ==============
-registers of both levels, flat, earliest to     571.9 to 654.1 not run        313.1 to 362.7
-latest
-skew across the hierarchy (limit 100)           82.2           not run        49.5
-skew, on the sign-off parasitics                79.9           not run        48.0
-``lite_clk`` registers, earliest to latest      584.2 to 585.8 not run        321.2 to 323.0
-mean of the top's registers, no derate          547.4          391.2          303.3
-clock tree in the func views, min to max        509.3 to 672.8 366.4 to 479.0 284.4 to 369.9
-=============================================== ============== ============== ==============
+The SRAM clock pins hang on the tree apart from the registers, each at an
+aim over its level's mean register arrival. The staging SRAMs aim at that
+mean (0 ps), because the AXI4 port budgets count from it, and the slices'
+banks at about 25 ps after the slice registers' mean, which gives the
+paths into the bank pins some time. The clock tree stage of
+``release_1_1`` placed them at SS as follows:
 
-All figures come from ``top_views_2``. The flat figures come from the
-project's skew check in mode func with the 5% derate of the mode files,
-on the flow's parasitics of both levels, except the row on the sign-off
-parasitics, which reads the extraction of ``release_1_0``. The others
-carry no derate. The latest registers are those of the slices' queues,
-and the earliest those of the DMA engine and the register block. Since
-the port budgets count from the mean arrival at the block's registers,
-they hold as given when the chip's registers at the other end of a port
-path see their clock about as late.
+======================== ========= ============== ================
+SRAM clock pins          aim       registers'     SRAM clock pins
+                                   mean (ps)      (ps)
+======================== ========= ============== ================
+staging SRAMs (4 pins)   +0 ps     359.3          341.5 to 353.1
+slice banks (4 pins)     +25 ps    282.2          305.8 to 315.5
+======================== ========= ============== ================
+
+Clock arrival from the ``clk`` pin, in ps, on the layout of Release 1.1:
+
+====================================================== ============== ============== ============== ===============
+figure                                                 SS             TT             FF             source
+====================================================== ============== ============== ============== ===============
+registers of both levels, flat, earliest to latest     617.6 to 661.7 not run        330.4 to 359.0 ``release_1_1``
+skew across the hierarchy, flops only (limit 100)      44.1           not run        28.5           ``release_1_1``
+skew across the hierarchy, every clock pin (limit 100) 44.1           not run        33.0           ``release_1_1``
+``lite_clk`` registers, earliest to latest             652.8 to 654.5 not run        349.9 to 351.7 ``release_1_1``
+mean of the top's registers, no derate                 585.6          414.5          317.8          ``top_views_3``
+clock tree in the func views, min to max               525.1 to 594.1 374.6 to 424.4 287.9 to 331.6 ``top_views_3``
+====================================================== ============== ============== ============== ===============
+
+The flat figures come from the project's skew check in mode func with the
+5% derate of the mode files, on the sign-off extraction of both levels.
+It ran at SS and FF only. The flops alone give 44,856 clock pins, and
+every clock pin adds the 20 SRAM clock pins. At FF the latest of all is a
+bank's pin in ``u_slice2`` (363.5 ps), which widens that skew. The views'
+figures carry no derate. The earliest register at both corners is in the
+response unit of ``u_slice3``, and the latest is in the crossbar's return
+path at SS and in a queue of ``u_slice2`` at FF. Since the port budgets
+count from the mean arrival at the block's registers, they hold as given
+when the chip's registers at the other end of a port path see their clock
+about as late.
 
 Resets
 ------
@@ -344,6 +373,12 @@ inputs end at closed clamps and are not timed. Timing constraints and
 power intent, section Top port budgets, gives the reasons for each
 budget.
 
+The AXI4 R channel behaves as in Release 1.0 at the ports and keeps its
+rate of one beat a cycle. ``axi_rready`` now ends at the registers of the
+DMA engine's output buffer and no longer reaches the staging SRAMs' read
+enables, so no port path ends at an SRAM pin (DMA engine, section
+Size and timing).
+
 Scan
 ----
 
@@ -358,10 +393,12 @@ chains                         flops  inverts
 ============================== ====== =======
 8s + 0 to 8s + 6 of slice s    1,009  yes
 8s + 7 of slice s              1,010  no
-32 to 43                       1,034  no
+32 to 41                       1,046  no
+42 and 43                      1,047  yes
 ============================== ====== =======
 
-The lengths are traced from the netlist of ``top_views_2``.
+The lengths are those that the scan stage of ``release_1_1`` stitched at
+each level.
 
 The tester holds ``test_mode`` high for the whole test and changes it
 only while ``por_n``, ``rst_n`` and ``csr_rst_n`` are asserted. With
@@ -371,39 +408,84 @@ synchronizers and ``srst`` are bypassed, the register port runs on
 tester holds the resets inactive while it shifts, since they then reach
 the registers directly. ``scan_en`` high selects shift, which is
 constrained at 100 MHz, and no capture mode is constrained. Each
-``scan_out`` bit is 0 while ``test_mode`` is low. All 44 chains gave back
-a random pattern in netlist simulation, with ``vx_pwr_req`` high in each
-of the 1,130 shift cycles (``top_views_2``).
+``scan_out`` bit is 0 while ``test_mode`` is low. On the netlist of
+Release 1.1 all 44 chains (1,009 to 1,047 flops) gave back a random
+pattern in simulation with no wrong or unknown bit, and ``vx_pwr_req``
+stayed high in each of the 1,143 shift cycles (``release_1_1``).
+
+Spare cells and decap
+---------------------
+
+Both levels hold groups of spare cells for metal-only fixes. A group has
+18 cells: two each of INVx2, BUFx2, NAND2x1, NOR2x1 and DFFHQNx1, one
+each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1 and DFFASRHQNx1, and
+the TIELO and TIEHI that tie every input. Implementation flow, section
+Spare cells and decap, says how the groups are placed. The spare flops are
+plain flops and not scan flops. Their D and CLK sit on the group's
+tie-low net and their set and reset on the tie-high net, so they are no
+clock sinks and no chain runs through them. A fix that uses one must hang
+its CLK on a nearby leaf of the clock tree.
+
+Every spare cell is named ``spare_GROUP_CELL_N`` (``spare_xbar3_NAND2x1_6``
+is a NAND2 of the group ``xbar3`` of the top) and its ties are the nets
+``spare_GROUP_tie_low`` and ``spare_GROUP_tie_high``. ``get_cells
+spare_*`` therefore finds the top's spare cells, and
+``get_cells u_slice0/spare_*`` those of one slice. The cells are kept by
+dont_touch, so they stay in the netlist and the views with their outputs
+unconnected.
+
+=========== ================================================ ====== ===== ====== =========== ==================
+level       spare groups by unit                             groups spare decap  decap area  decap capacitance
+                                                                    cells  cells              (est.)
+=========== ================================================ ====== ===== ====== =========== ==================
+vmu_slice   queues 8, stream 4, arbiter 1, response 2,       17     306   1,994  462.7 um2   8.6 pF
+            banks 2
+yarrow_vmu  crossbar 20, burst unit 8, DMA engine 4,         35     630   12,942 3,115.4 um2 58.2 pF
+            register port 2, sequencer 1
+=========== ================================================ ====== ===== ====== =========== ==================
+
+The counts are those of ``release_1_1``, for one slice and for the top
+alone, so the block holds 1,854 spare cells. The decap stands beside the
+registers that switch most at peak, the stream logic and the banks' pins
+in the slice and the crossbar and the DMA engine in the top. The kit's
+Liberty has no decap cells, so the capacitance is counted as 0.62 fF for
+each step of strength, and the decap is left out of the netlists.
 
 Power and static drop
 ---------------------
 
-============================================== ========= ============================
-figure                                         value     source
-============================================== ========= ============================
-full load, whole block, TT (note 1)            168.6 mW  ``release_1_0``
-full load, standard cells of the flat top, TT  64.9 mW   ``top_views_2``
-parked with the rail on, standard cells, TT    0.804 mW  ``top_views_2``
-idle standard-cell power (limit 15%)           1.3%      ``release_1_0``
-parked with the rail on, SRAM leakage, TT      2.32 mW   ``top_views_2``
-============================================== ========= ============================
+================================================== ======== ===============
+figure                                             value    source
+================================================== ======== ===============
+full load, whole block, TT (note 1)                169.3 mW ``release_1_1``
+full load, standard cells of both levels, flat, TT 64.62 mW ``release_1_1``
+parked with the rail on, standard cells, TT        0.760 mW ``release_1_1``
+idle standard-cell power (limit 15%)               1.2%     ``release_1_1``
+parked with the rail on, SRAM leakage, TT          2.32 mW  ``top_views_2``
+================================================== ======== ===============
 
 Note 1: the sign-off command's power of the testbench's workload, with
-each slice at the 32.6 mW of its own sign-off, which ``release_1_0``
-gives again, and each staging SRAM at 3 mW. The SRAM leakage comes from
-the SRAMs' views.
+each slice at the 32.6 mW of its own sign-off in ``release_1_1`` and each
+staging SRAM at the 3.46 mW that its view gives. The SRAM leakage comes from the
+SRAMs' views.
+
+The standard-cell figures come from the project's power check on the
+extracted wires of both levels. The kit's Liberty has no decap cells, so
+the check adds the decap's leakage to both activities as INVx1's leakage
+at TT (51.2 pW) for each step of strength. That is an estimate of
+0.0076 mW for the 20,918 decap cells of the block (``release_1_1``).
 
 Static drop at peak power adds across the two levels. The requirement is
 3% of each supply at 1.25 times peak, which is 2.4% at peak, and the top
 was given 1.6% of it and the slice 0.8%. All figures come from the ir
-check of ``release_1_0`` at TT.
+checks of ``release_1_1`` at TT, the slice's VDD counted under VDD_VX.
 
 ======== ====== ======== ====== ====== ===============================
 supply   top    slice    summed limit  worst point of the top
 ======== ====== ======== ====== ====== ===============================
 VDD_AO   1.43%  none     1.43%  2.4%   10.0 mV at ``u_dma.g_stage[0]``
-VDD_VX   1.36%  0.147%   1.51%  2.4%   9.5 mV at ``u_slice0``
-VSS      1.36%  0.147%   1.51%  2.4%   9.5 mV at ``u_slice3``
+VDD_VX   1.36%  0.141%   1.50%  2.4%   9.5 mV at ``u_slice0``
+VSS      1.36%  0.140%   1.50%  2.4%   9.5 mV at ``u_slice3``
 ======== ====== ======== ====== ====== ===============================
 
 Estimates
@@ -414,10 +496,9 @@ slices) come with a typical view only, which each corner uses with a 10%
 derate, and they have no layout in the GDS. The figures that rest on them
 are estimates:
 
-* the timing of paths into and out of the SRAMs at each corner, among
-  them the worst setup paths of the top, which run from ``axi_rready``
-  into the read enables of the staging SRAMs (26.5 ps of slack at SS in
-  ``top_views_2``), and so the ``axi_*`` arcs of the views;
+* the timing of paths into and out of the SRAMs at each corner. No port
+  path starts or ends at an SRAM pin, so the views' arcs do not rest on
+  them;
 * the power of the SRAMs, which the drop analysis takes as 3 mW for each
   staging SRAM and 4 mW for each bank, and the power check of
   ``top_views_2`` takes from their views;
@@ -427,17 +508,16 @@ are estimates:
 Open items
 ----------
 
-============================================= ============================================== =================
-item                                          figure                                         source
-============================================= ============================================== =================
-BUFx2 cells ``_081918_`` to ``_081929_``      12 cells with no output net, fed by the tie    ``top_views_2``
-                                              cell ``_081908_``, left from synthesis's
-                                              drivers of ``scan_out[32]`` to ``[43]`` when
-                                              the scan stage took those ports
-shapes past the die                           23 nm at the north and south edges (VSS        ``top_views_2``
-                                              straps on M5 and their vias)
-============================================= ============================================== =================
+No item is open. The two items of Release 1.0 are closed in
+``release_1_1``. The scan stage now removes the drivers that synthesis
+left on ``scan_out[32]`` to ``[43]`` (and on the slice's eight scan
+outputs) when it takes those ports over, and the final stage found no
+standard-cell output that drives nothing, apart from the spare cells and
+the top carries of full adders (0 of 66,333 outputs in the top and 0 of
+28,983 in the slice). The top's rows and straps now stop short of the
+north and south edges (section Outline and pins).
 
-Both levels passed their full sign-off in ``release_1_0``
-(``SIGNOFF PASS``, 28 checks at the slice and 29 at the top). The items
-above are known and do not fail a check.
+Both levels passed their full sign-off in ``release_1_1``
+(``SIGNOFF PASS``, 28 checks at the slice and 29 at the top). The slice
+also passed the sign-off's ``--release`` run on the same databases
+(``SIGNOFF PASS``, 29 checks).
