@@ -44,6 +44,9 @@ top_route_11     yarrow_vmu final     30.3    0.0   10.3   n/r      0     9,581 
 top_route_12     yarrow_vmu final     48.4    0.0   10.3   n/r      0     9,583               ``top_route_11.rst``
 top_route_13     yarrow_vmu final     59.4    0.0   10.5   n/r      0     9,593               ``top_route_11.rst``
 drc_windows_1    both       drc                                                               ``drc_windows_1.rst``
+slice_route_7    vmu_slice  sign-off  49.1    0.0   9.5    n/r      0     5,338               ``release_1_1.rst``
+top_route_14     yarrow_vmu sign-off  37.6    0.0   10.0   n/r      0     9,634               ``release_1_1.rst``
+release_1_1      both       sign-off                                                          ``release_1_1.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -57,6 +60,7 @@ and its timing is that of the views read back at SS.
 The runs from ``slice_route_4`` and ``top_route_11`` on give the final
 stage's figures on the flow's own extraction, and their global router's
 overflow was not read (n/r). ``drc_windows_1`` runs the DRC deck on the
-release layout with further seeds.
+release layout with further seeds. ``slice_route_7`` and ``top_route_14``
+are the layouts that the full sign-off run ``release_1_1`` built.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.
