@@ -231,14 +231,19 @@ each kind is open at a time: a write is answered on B and a read on R
 before the next of its kind is accepted. When a read and a write are
 both waiting their order is free. Writes take effect on the bytes whose
 strobe is set. An address that is not in the map answers SLVERR (2), with
-read data 0, and a write to it changes nothing. All other accesses answer
-OKAY (0). Reads of a register return its value at the ``lite_clk`` edge at
-which the address was accepted or later.
+read data 0, and a write to it changes nothing. A write to a read-only
+register (RO in the table below) also answers SLVERR (2) and changes
+nothing, whatever its strobes, so that software which writes a status
+register by mistake sees an error. All other accesses answer OKAY (0),
+among them writes to PWR_CTRL, IRQ_STATUS, IRQ_ENABLE and PERF_CTRL with
+any strobes and every read of a register in the map. Reads of a register
+return its value at the ``lite_clk`` edge at which the address was
+accepted or later.
 
 ======= ============= ====== ========================================================
 offset  name          access contents
 ======= ============= ====== ========================================================
-0x00    ID            RO     0x594D5501
+0x00    ID            RO     0x594D5502: [31:8] 0x594D55, [7:0] revision
 0x04    PWR_CTRL      RW     [1:0] target: 0 off, 1 parked, 2 or 3 running;
                              reset value 2
 0x08    PWR_STATUS    RO     [2:0] state (table in Power states), [8] vx_pwr_req,
@@ -253,6 +258,10 @@ offset  name          access contents
 0x2C    PERF_STORES   RO     microthread stores accepted, all lanes
 0x30    PERF_BEATS    RO     AXI4 data beats with an OKAY response
 ======= ============= ====== ========================================================
+
+The revision in ID is 0x01 in Releases 1.0 and 1.1 and 0x02 from
+Release 1.2, which added the SLVERR answer to writes of read-only
+registers.
 
 ``csr_irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 "Target reached" is set when the sequencer enters the stable state that

@@ -87,7 +87,7 @@ module vmu_csr
   logic                  irq_clear_pulse;
   logic [1:0]            irq_clear_bits;
   logic                  perf_clear_pulse;
-  logic                  write_mapped;
+  logic                  write_allowed;
   logic                  read_mapped;
   logic [CSR_DATA_W-1:0] read_value;
 
@@ -111,12 +111,12 @@ module vmu_csr
   logic [31:0]           perf_beats;
 
   // address decode
+  // Only the writable registers accept a write. A write to a read-only
+  // register or outside the map answers SLVERR and changes nothing.
   always_comb begin
     case (csr_awaddr)
-      ADDR_ID, ADDR_PWR_CTRL, ADDR_PWR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_STATUS,
-      ADDR_PERF_CTRL, ADDR_PERF_CYCLES, ADDR_PERF_ROWS, ADDR_PERF_LOADS, ADDR_PERF_STORES,
-      ADDR_PERF_BEATS: write_mapped = 1'b1;
-      default: write_mapped = 1'b0;
+      ADDR_PWR_CTRL, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_PERF_CTRL: write_allowed = 1'b1;
+      default: write_allowed = 1'b0;
     endcase
   end
 
@@ -155,7 +155,7 @@ module vmu_csr
       write_ready <= !write_ready && !bvalid && csr_awvalid && csr_wvalid;
       if (write_fire) begin
         bvalid <= 1'b1;
-        bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+        bresp <= write_allowed ? RESP_OKAY : RESP_SLVERR;
       end else if (csr_bready) begin
         bvalid <= 1'b0;
       end

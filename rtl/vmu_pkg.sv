@@ -52,6 +52,6 @@ package vmu_pkg;
   localparam logic SRC_DMA = 1'b1;
 
   // identification register
-  localparam logic [31:0] VMU_ID = 32'h594D_5501;
+  localparam logic [31:0] VMU_ID = 32'h594D_5502;
 
 endpackage
