@@ -207,13 +207,42 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
 	@LEVEL=$(1) $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
 	  status=$$$$?; grep '^check' $(BUILD)/$(1)/logs/check_floorplan.log; exit $$$$status
 
-# A run empties its folder, so each level has its own.
-signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/synth.v $(SIGNOFF_VIEWS_$(1))
+# Sign-off judges the release build. A run empties its folder, so each
+# level has its own.
+signoff-$(1): $(RELEASE)/$(1)/final.gds $(RELEASE)/$(1)/final.def $(SIGNOFF_SYNTH_$(1)) $(SIGNOFF_VIEWS_$(1))
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) $(SIGNOFF_FLAGS)
 endef
 
+# release build
+# Release 1.2 is the routed and filled top of Release 1.1 with a metal-only
+# change from its spare cells, and the slice of Release 1.1 as it is. The
+# base is built from the files of its commit alone, in a folder of its own
+# with its own make. make gds builds both levels from the RTL instead, as
+# the next all-layer layout will be, into $(BUILD)/LEVEL.
+RELEASE_BASE := 32f84cf31736dc385c931aacc6f15978c198e43a
+RELEASE_NAME := release_1_2
+ECO_CHANGES := eco/release_1_2.txt
+ECO_GROUPS_FIRST := csr*
+BASE_DIR := $(BUILD)/base
+BASE_BUILD := $(BASE_DIR)/src/build
+RELEASE := $(BUILD)/release
+RELEASE_SLICE_FILES := final.def final.gds final.odb final.v final.spef synth.v $(SLICE).lef \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE)_$(corner).lib $(SLICE)_$(corner).insertion)
+RELEASE_SLICE_VIEWS := $(RELEASE)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(RELEASE)/$(SLICE)/$(SLICE)_$(corner).lib \
+  $(RELEASE)/$(SLICE)/$(SLICE)_$(corner).insertion)
+
+SIGNOFF_SYNTH_$(SLICE) := $(RELEASE)/$(SLICE)/synth.v
+SIGNOFF_SYNTH_$(TOP) := $(BUILD)/$(TOP)/synth.v
 SIGNOFF_VIEWS_$(SLICE) :=
-SIGNOFF_VIEWS_$(TOP) := $(SLICE_VIEWS)
+SIGNOFF_VIEWS_$(TOP) := $(RELEASE_SLICE_VIEWS)
+
+# a stage of the release build, with its logs beside its level
+define release_stage
+	@mkdir -p $(RELEASE)/$(1)/logs
+	@echo "release $(1) $(3)"
+	@LEVEL=$(1) BUILD_ROOT=$(RELEASE) SDC_FILE=$(SDC_$(1)) $(4) $(LAYOUT_RUN) flow/$(2).tcl > $(RELEASE)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(RELEASE)/$(1)/logs/$(3).log; exit 1; }
+endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -230,6 +259,69 @@ $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
 	    > $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log 2>&1 \
 	    || { tail -n 30 $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
+
+# the base: Release 1.1 from its commit
+# The sub-make decides from its own content stamps what to build again.
+$(BASE_DIR)/src/Makefile:
+	@rm -rf $(BASE_DIR)/src
+	@mkdir -p $(BASE_DIR)/src
+	git archive $(RELEASE_BASE) | tar -x -C $(BASE_DIR)/src
+
+$(BASE_BUILD)/$(TOP)/final.odb $(BASE_BUILD)/$(TOP)/final.def $(addprefix $(BASE_BUILD)/$(SLICE)/,$(RELEASE_SLICE_FILES)) &: \
+    $(BASE_DIR)/src/Makefile FORCE
+	@echo "base: Release 1.1 from commit $(RELEASE_BASE)"
+	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src gds NUM_THREADS=$(NUM_THREADS) > $(BASE_DIR)/make.log 2>&1 \
+	  || { tail -n 30 $(BASE_DIR)/make.log; exit 1; }
+	@grep -h '^final:' $(BASE_BUILD)/$(SLICE)/logs/6_final.log $(BASE_BUILD)/$(TOP)/logs/6_final.log
+
+# The slice is the base's. A file is copied only when its content differs.
+$(addprefix $(RELEASE)/$(SLICE)/,$(RELEASE_SLICE_FILES)): $(RELEASE)/$(SLICE)/%: $(BASE_BUILD)/$(SLICE)/%
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# the metal-only change on the base's routed and filled top
+$(RELEASE)/$(TOP)/stamps/eco.sha: $(BASE_BUILD)/$(TOP)/final.odb $(RELEASE_SLICE_VIEWS) $(ECO_CHANGES) $(SDC_$(TOP)) $(CONSTRAINTS) \
+    flow/common.tcl flow/settings/$(TOP).tcl flow/metal_eco.tcl flow/unloaded_outputs.tcl flow/constants.tcl flow/report.tcl FORCE
+	$(call stamp,$(ECO_GROUPS_FIRST))
+
+$(RELEASE)/$(TOP)/final.odb: $(RELEASE)/$(TOP)/stamps/eco.sha
+	$(call release_stage,$(TOP),metal_eco,6_metal_eco,$(BOTH_CORNERS) ECO_BASE=$(BASE_BUILD)/$(TOP)/final.odb \
+	  ECO_CHANGES=$(ECO_CHANGES) ECO_GROUPS_FIRST='$(ECO_GROUPS_FIRST)')
+	@grep -E '^(eco|unloaded|final):' $(RELEASE)/$(TOP)/logs/6_metal_eco.log
+
+$(RELEASE)/$(TOP)/final.def $(RELEASE)/$(TOP)/final.v $(RELEASE)/$(TOP)/final.spef: $(RELEASE)/$(TOP)/final.odb
+	@test -f $@
+
+$(RELEASE)/$(TOP)/stamps/gds.sha: $(RELEASE)/$(TOP)/final.def $(RELEASE)/$(SLICE)/final.gds $(RELEASE)/$(SLICE)/$(SLICE).lef \
+    flow/merge_gds.py FORCE
+	$(call stamp)
+
+$(RELEASE)/$(TOP)/final.gds: $(RELEASE)/$(TOP)/stamps/gds.sha
+	@echo "release gds $(TOP)"
+	@$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def $(RELEASE)/$(TOP)/final.def \
+	  $(addprefix --lef ,$(KIT_LEFS) $(foreach macro,$(MACROS_$(TOP)),$(PLATFORM)/lef/$(macro).lef) $(RELEASE)/$(SLICE)/$(SLICE).lef) \
+	  $(addprefix --gds ,$(KIT_GDS) $(RELEASE)/$(SLICE)/final.gds) \
+	  --allow-empty '$(GDS_EMPTY)' --out $@ > $(RELEASE)/$(TOP)/logs/7_gds.log 2>&1 \
+	  || { tail -n 30 $(RELEASE)/$(TOP)/logs/7_gds.log; exit 1; }
+
+# Slack of the changed paths before and after, one corner a session:
+# from csr_awaddr to the B flops and from csr_araddr to the R flops.
+ECO_PATH_CORNERS := ss ff
+$(RELEASE)/$(TOP)/eco_paths.txt: $(RELEASE)/$(TOP)/final.odb $(RELEASE)/$(TOP)/final.spef flow/eco_paths.tcl
+	@for corner in $(ECO_PATH_CORNERS); do \
+	  for layout in base:$(BASE_BUILD)/$(TOP) $(RELEASE_NAME):$(RELEASE)/$(TOP); do \
+	    name=$${layout%%:*}; \
+	    LEVEL=$(TOP) BUILD_ROOT=$(RELEASE) CORNER=$$corner SDC_FILE=constraints/$(TOP)_func.sdc PATHS_NAME=$$name PATHS_DIR=$${layout#*:} \
+	      $(LAYOUT_RUN) flow/eco_paths.tcl > $(RELEASE)/$(TOP)/logs/eco_paths_$${name}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(RELEASE)/$(TOP)/logs/eco_paths_$${name}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@grep -h '^paths:' $(RELEASE)/$(TOP)/logs/eco_paths_*.log | sort > $@
+	@cat $@
+
+.PHONY: base release release-paths
+base: $(BASE_BUILD)/$(TOP)/final.odb
+release: $(RELEASE)/$(TOP)/final.gds $(addprefix $(RELEASE)/$(SLICE)/,$(RELEASE_SLICE_FILES)) $(RELEASE)/$(TOP)/eco_paths.txt
 
 # hand-off views of the top
 include mk/views.mk
@@ -295,7 +387,7 @@ EARLY_VIEWS_$(TOP) := $(SLICE_VIEWS)
 define early_rule
 .PHONY: early-$(1)
 early-$(1): $(EARLY_INPUT_$(1)) $(EARLY_VIEWS_$(1))
-	signoff run signoff/$(1).toml --early $(EARLY_INPUT_$(1))
+	signoff run signoff/$(1).toml --early $(EARLY_INPUT_$(1)) -D layout=$(BUILD)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))

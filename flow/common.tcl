@@ -1,7 +1,12 @@
 # Kit views, level settings and libraries for every layout stage
 
 set level $env(LEVEL)
-set build_dir build/$level
+# A release build keeps its levels under a folder of its own.
+set build_root build
+if {[info exists env(BUILD_ROOT)]} {
+  set build_root $env(BUILD_ROOT)
+}
+set build_dir $build_root/$level
 set platform $env(FLOW_HOME)/platforms/asap7
 set corner ss
 if {[info exists env(CORNER)]} {
@@ -39,7 +44,7 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 foreach block $block_masters {
-  read_lef build/$block/$block.lef
+  read_lef $build_root/$block/$block.lef
 }
 
 # timing views of each corner
@@ -63,7 +68,7 @@ foreach view_corner $corners {
     read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
   }
   foreach block $block_masters {
-    read_liberty {*}$corner_option build/$block/${block}_$view_corner.lib
+    read_liberty {*}$corner_option $build_root/$block/${block}_$view_corner.lib
   }
 }
 

@@ -7,7 +7,8 @@ set unloaded_outputs_allowed {
   {FAx1_ASAP7_75t_* CON "top-bit carry of an adder"}
 }
 
-# allow: a list of {master pin reason}, where master may be a glob pattern.
+# allow: a list of {master pin reason}, where master may be a glob pattern
+# or an instance's name.
 # Spare cells (spare_*), fill, tap and decap cells are never judged. A tie
 # cell is judged like any other, so it passes only while it drives a load.
 proc check_unloaded_outputs {{allow {}}} {
@@ -71,7 +72,7 @@ proc check_unloaded_outputs {{allow {}}} {
       set reason ""
       foreach entry $allow {
         lassign $entry pattern allowed_pin why
-        if {[string match $pattern $master_name] && $pin eq $allowed_pin} {
+        if {([string match $pattern $master_name] || $pattern eq [$inst getName]) && $pin eq $allowed_pin} {
           set reason $why
           break
         }

@@ -83,9 +83,9 @@ foreach corner $corners {
 foreach mode $modes {
   lappend view_files $views_dir/${level}_$mode.sdc
 }
-lappend view_files build/$slice/$slice.lef
+lappend view_files $build_root/$slice/$slice.lef
 foreach corner $corners {
-  lappend view_files build/$slice/${slice}_$corner.lib
+  lappend view_files $build_root/$slice/${slice}_$corner.lib
 }
 set absent {}
 foreach file $view_files {
@@ -301,10 +301,10 @@ unset text reference totals
 result [expr {[read_text $views_dir/$level.upf] eq [read_text upf/$level.upf]}] "upf: the same as upf/$level.upf"
 
 # slice views
-set text [read_text build/$slice/$slice.lef]
+set text [read_text $build_root/$slice/$slice.lef]
 result [regexp "MACRO $slice\n" $text] "slice lef: MACRO $slice"
 foreach corner $corners {
-  set conditions [library_conditions [read_text build/$slice/${slice}_$corner.lib]]
+  set conditions [library_conditions [read_text $build_root/$slice/${slice}_$corner.lib]]
   result [expr {$conditions eq [kit_conditions $platform $corner]}] "slice lib $corner: [lindex $conditions 0] V and [lindex $conditions 1] C"
 }
 

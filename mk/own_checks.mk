@@ -5,8 +5,9 @@ OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 OWN_PYTHON ?= python3
 
 # latest layout of each level
-# The routed results take over from the placed ones as soon as they exist.
-own_latest = $(firstword $(wildcard $(BUILD)/$(1)/final.$(2)) $(BUILD)/$(1)/3_place.$(2))
+# The release build comes first, then the routed results of the flow from
+# the RTL, then the placed ones.
+own_latest = $(firstword $(wildcard $(RELEASE)/$(1)/final.$(2) $(BUILD)/$(1)/final.$(2)) $(BUILD)/$(1)/3_place.$(2))
 
 # Checks never name them as prerequisites, so that a check never starts a
 # layout run. A missing file fails the check that reads it.
@@ -14,6 +15,7 @@ OWN_NETLIST_$(SLICE) ?= $(call own_latest,$(SLICE),v)
 OWN_NETLIST_$(TOP) ?= $(call own_latest,$(TOP),v)
 OWN_ODB_$(SLICE) ?= $(call own_latest,$(SLICE),odb)
 OWN_ODB_$(TOP) ?= $(call own_latest,$(TOP),odb)
+OWN_SLICE_LEF ?= $(firstword $(wildcard $(RELEASE)/$(SLICE)/$(SLICE).lef $(BUILD)/$(SLICE)/$(SLICE).lef))
 
 # kit cell models
 # The kit models only the R flavour. The L and SL cells behave alike, so
@@ -226,13 +228,13 @@ own-figures:
 
 own-utilization:
 	@mkdir -p $(OWN_DIR)
-	@LEVEL=$(SLICE) OWN_LAYOUT=$(OWN_ODB_$(SLICE)) $(LAYOUT_RUN) scripts/own/layout_figures.tcl > $(OWN_DIR)/utilization.log 2>&1; \
+	@LEVEL=$(SLICE) OWN_LAYOUT=$(OWN_ODB_$(SLICE)) OWN_SLICE_LEF=$(OWN_SLICE_LEF) $(LAYOUT_RUN) scripts/own/layout_figures.tcl > $(OWN_DIR)/utilization.log 2>&1; \
 	status=$$?; grep '^figures:' $(OWN_DIR)/utilization.log || echo "figures: FAIL no result, log in $(OWN_DIR)/utilization.log"; \
 	exit $$status
 
 own-channels:
 	@mkdir -p $(OWN_DIR)
-	@LEVEL=$(TOP) OWN_LAYOUT=$(OWN_ODB_$(TOP)) $(LAYOUT_RUN) scripts/own/layout_figures.tcl > $(OWN_DIR)/channels.log 2>&1; \
+	@LEVEL=$(TOP) OWN_LAYOUT=$(OWN_ODB_$(TOP)) OWN_SLICE_LEF=$(OWN_SLICE_LEF) $(LAYOUT_RUN) scripts/own/layout_figures.tcl > $(OWN_DIR)/channels.log 2>&1; \
 	status=$$?; grep '^figures:' $(OWN_DIR)/channels.log || echo "figures: FAIL no result, log in $(OWN_DIR)/channels.log"; \
 	exit $$status
 
@@ -296,7 +298,7 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 	  --bench-log $(OWN_POWER_OUT)/full_first.log --bench-status "$$(cat $(OWN_POWER_OUT)/full_first.status)" \
 	  --window-log $(OWN_POWER_OUT)/full_sim.log --window-status "$$(cat $(OWN_POWER_OUT)/full_sim.status)" \
 	  --window $$(cat $(OWN_POWER_OUT)/window.txt) \
-	  --decap-def $(BUILD)/$(SLICE)/final.def:4 --decap-def $(BUILD)/$(TOP)/final.def:1 --leakage-lib $(OWN_DECAP_LIB)
+	  --decap-def $(call own_latest,$(SLICE),def):4 --decap-def $(call own_latest,$(TOP),def):1 --leakage-lib $(OWN_DECAP_LIB)
 
 # Each case must fail its figure: a slice core filled past 100%, a slice
 # 20 um away from the vertical arm, a level with half its cells in SLVT,
@@ -306,12 +308,12 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 # that passes while the workload run fails 4,160 ns after the window.
 own-figures-cases:
 	@mkdir -p $(OWN_DIR)/cases
-	@LEVEL=$(SLICE) OWN_LAYOUT=tests/cases/slice_overfull.def $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
+	@LEVEL=$(SLICE) OWN_LAYOUT=tests/cases/slice_overfull.def OWN_SLICE_LEF=$(OWN_SLICE_LEF) $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
 	  > $(OWN_DIR)/cases/utilization.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^figures: FAIL slice utilization' $(OWN_DIR)/cases/utilization.log; then \
 	  echo "own-figures-cases: the overfull slice is caught"; \
 	else echo "own-figures-cases: the overfull slice was not caught"; exit 1; fi
-	@LEVEL=$(TOP) OWN_LAYOUT=tests/cases/top_plain_channel.def $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
+	@LEVEL=$(TOP) OWN_LAYOUT=tests/cases/top_plain_channel.def OWN_SLICE_LEF=$(OWN_SLICE_LEF) $(LAYOUT_RUN) scripts/own/layout_figures.tcl \
 	  > $(OWN_DIR)/cases/channels.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^figures: FAIL plain channels between slices at most 20.00 um' $(OWN_DIR)/cases/channels.log; then \
 	  echo "own-figures-cases: the 20 um channel is caught"; \
@@ -361,7 +363,7 @@ own-figures-cases:
 OWN_FLAT_MODES := func vx_off shift
 OWN_FLAT_CORNERS := ss ff
 OWN_FLAT_OUT ?= $(OWN_DIR)/flat
-own_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final.spef))
+own_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(RELEASE)/$(1)/final.spef $(BUILD)/$(1)/final.spef))
 OWN_SPEF_$(SLICE)_ss ?= $(call own_spef,$(SLICE),SS)
 OWN_SPEF_$(SLICE)_ff ?= $(call own_spef,$(SLICE),FF)
 OWN_SPEF_$(TOP)_ss ?= $(call own_spef,$(TOP),SS)

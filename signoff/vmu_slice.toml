@@ -2,10 +2,15 @@
 include = "signoff/vmu_slice.limits.toml"
 design = "designs/vmu_slice.json"
 
+# The release build is judged. Runs before routing take the flow's own
+# folders with -D layout=build.
+[vars]
+layout = "build/release"
+
 [files]
-synth = "build/vmu_slice/synth.v"
-def = "build/vmu_slice/final.def"
-gds = "build/vmu_slice/final.gds"
+synth = "$layout/vmu_slice/synth.v"
+def = "$layout/vmu_slice/final.def"
+gds = "$layout/vmu_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,10 +4,24 @@ design = "designs/yarrow_vmu.json"
 # The timer audits of the top ran past 60 minutes at the default patience.
 patience = 6
 
+# The release build is judged. Runs before routing take the flow's own
+# folders with -D layout=build.
+[vars]
+layout = "build/release"
+
+# The layout is the release build: Release 1.1's top with a metal-only
+# change. The reference netlist is the synthesis of the changed RTL.
 [files]
 synth = "build/yarrow_vmu/synth.v"
-def = "build/yarrow_vmu/final.def"
-gds = "build/yarrow_vmu/final.gds"
+def = "$layout/yarrow_vmu/final.def"
+gds = "$layout/yarrow_vmu/final.gds"
+
+# Release 1.2 changes only metal and vias of Release 1.1's top, whose
+# final DEF the base build leaves.
+[frozen]
+start = "build/base/src/build/yarrow_vmu/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "Release 1.2 is a metal-only change from the spare cells of Release 1.1, whose base layers are fixed"
 
 # modes
 [[mode]]
@@ -52,9 +66,9 @@ model = ["sram/fakeram_256x64.v"]
 
 [[macro]]
 name = "vmu_slice"
-lef = "build/vmu_slice/vmu_slice.lef"
-gds = "build/vmu_slice/final.gds"
-lib = { slow = "build/vmu_slice/vmu_slice_ss.lib", typical = "build/vmu_slice/vmu_slice_tt.lib", fast = "build/vmu_slice/vmu_slice_ff.lib" }
+lef = "$layout/vmu_slice/vmu_slice.lef"
+gds = "$layout/vmu_slice/final.gds"
+lib = { slow = "$layout/vmu_slice/vmu_slice_ss.lib", typical = "$layout/vmu_slice/vmu_slice_tt.lib", fast = "$layout/vmu_slice/vmu_slice_ff.lib" }
 
 # structure
 [[allow]]

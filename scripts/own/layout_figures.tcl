@@ -18,8 +18,8 @@ if {[file extension $layout] eq ".def"} {
   }
   read_lef $platform/lef/fakeram_256x64.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
-  if {[file exists build/vmu_slice/vmu_slice.lef]} {
-    read_lef build/vmu_slice/vmu_slice.lef
+  if {[info exists env(OWN_SLICE_LEF)] && [file exists $env(OWN_SLICE_LEF)]} {
+    read_lef $env(OWN_SLICE_LEF)
   }
   read_def $layout
 } else {
