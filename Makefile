@@ -319,7 +319,27 @@ $(RELEASE)/$(TOP)/eco_paths.txt: $(RELEASE)/$(TOP)/final.odb $(RELEASE)/$(TOP)/f
 	@grep -h '^paths:' $(RELEASE)/$(TOP)/logs/eco_paths_*.log | sort > $@
 	@cat $@
 
-.PHONY: base release release-paths
+# GDS of the base and the release, layer by layer and cell by cell. Only
+# metal, via and pin layers may differ at the top, and nothing at the slice.
+RELEASE_LAYERS := $(foreach layer,M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8,$(layer) drawing,$(layer) pin,$(layer) label,)
+GDS_COMPARE_RUN = $(PYTHON_EXE) scripts/gds_compare.py --layers $(PLATFORM)/KLayout/asap7.lyp
+
+release-compare: $(RELEASE)/$(TOP)/final.gds $(RELEASE)/$(SLICE)/final.gds
+	@failed=0; \
+	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(SLICE)/final.gds $(RELEASE)/$(SLICE)/final.gds --expect "" \
+	  > $(RELEASE)/$(SLICE)/gds_compare.txt 2>&1 || failed=1; \
+	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(TOP)/final.gds $(RELEASE)/$(TOP)/final.gds --expect "$(RELEASE_LAYERS)" \
+	  > $(RELEASE)/$(TOP)/gds_compare.txt 2>&1 || failed=1; \
+	cat $(RELEASE)/$(SLICE)/gds_compare.txt $(RELEASE)/$(TOP)/gds_compare.txt; \
+	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(TOP)/final.gds $(RELEASE)/$(TOP)/final.gds --expect "M1 drawing" \
+	  > $(RELEASE)/$(TOP)/gds_compare_case.txt 2>&1 \
+	  && { echo "release-compare: a change beyond M1 was not caught"; failed=1; } \
+	  || { grep -q 'FAIL layers outside M1 drawing differ' $(RELEASE)/$(TOP)/gds_compare_case.txt \
+	       && echo "release-compare: a change beyond M1 is caught" \
+	       || { echo "release-compare: the case did not fail as it should"; failed=1; }; }; \
+	exit $$failed
+
+.PHONY: base release release-compare
 base: $(BASE_BUILD)/$(TOP)/final.odb
 release: $(RELEASE)/$(TOP)/final.gds $(addprefix $(RELEASE)/$(SLICE)/,$(RELEASE_SLICE_FILES)) $(RELEASE)/$(TOP)/eco_paths.txt
 
@@ -394,12 +414,12 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 early: $(addprefix early-,$(LEVELS))
 
-# Every level is built and judged, slice first, even when one fails, then
-# the top's views are written and the project's own checks run. The target
-# fails at the end if any run or check did.
+# The release is built, every level is judged, slice first, even when one
+# fails, then the top's views are written and the project's own checks
+# run. The target fails at the end if any run or check did.
 signoff:
 	@status=0; \
-	for target in $(addprefix signoff-,$(LEVELS)) views $(OWN_CHECKS); do \
+	for target in release release-compare $(addprefix signoff-,$(LEVELS)) views $(OWN_CHECKS); do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
