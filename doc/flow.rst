@@ -367,6 +367,93 @@ yarrow_vmu  12,942 3,115.4 um2 58.2 pF               crossbar 44.0 pF, DMA engin
 Utilization counts the logic's cells and the spare cells, but not decap,
 filler or taps.
 
+Metal-only changes
+------------------
+
+From Release 1.2 on, the base layers of Release 1.1 (commit 32f84cf) are
+fixed. A functional change is then made in metal and via layers alone,
+from the spare cells above, on the routed and filled top of that release.
+``make release`` builds it:
+
+1. The base. ``git archive`` takes the tree of commit 32f84cf into
+   ``build/base/src``, and its own make builds both levels there
+   (``make gds``), from its own files and with the same thread count. The
+   rebuild equals Release 1.1: the DEF, netlist and SPEF of both levels
+   have the same bytes, and the GDS differ only in the dates of their
+   records (``scripts/gds_compare.py``: no layer differs).
+2. The slice. Release 1.2's slice is the base's, copied into
+   ``build/release/vmu_slice`` with its LEF and timing views.
+3. The change. ``flow/metal_eco.tcl`` reads the base's ``final.odb`` and
+   the change list (``eco/release_1_2.txt``) and writes
+   ``build/release/yarrow_vmu``.
+4. The GDS, merged as at the final stage, and ``make release-compare``,
+   which compares the base's GDS with the release's cell by cell and layer
+   by layer. It fails on any change at the slice and on any change at the
+   top outside the metal, via and pin layers. A via that moved counts
+   on both metals and its cut layer. It is shown to fail when only M1 is
+   allowed.
+5. The slack of the changed paths, from ``csr_awaddr`` to the B response
+   flops and from ``csr_araddr`` to the R flops, for the base and the
+   release at SS and FF, each in a session of one corner
+   (``flow/eco_paths.tcl``, ``build/release/yarrow_vmu/eco_paths.txt``).
+
+The change list is a plain text file, a line per entry:
+
+- ``spare MASTER near INSTANCE PIN=NET ...`` takes a free spare cell of
+  that master. A spare is free while its outputs drive nothing and its
+  inputs sit on its group's tie nets. The groups are searched by their
+  distance from ``INSTANCE``, the register port's groups (``csr*``)
+  first, then all others. Each ``PIN=NET`` cuts that pin from the tie net
+  and joins it to the net, which is made if it does not exist yet. Inputs
+  that are not named stay tied, so an AO22 with B1 and B2 tied low is an
+  AND2.
+- ``move INSTANCE/PIN NET`` moves an input of an existing cell to a net.
+- ``unloaded INSTANCE/PIN REASON`` names an output that the change leaves
+  without a load. The cell stays where it is, and the stage's check of
+  unloaded outputs allows it with that reason.
+
+The stage prints each spare that it takes, with its group and its
+distance from the instance, the nets that it touched, and the spares left
+free in each group. It clears the touched nets' wires, lets the global
+router update their routes in one incremental session and routes them
+again in detail. The other wires are loaded as they are. No repair
+command runs, and nothing is placed, moved or resized, so a path that
+misses timing has to be mended in the change list, by another spare
+cell or a shorter route. The stage then checks the unloaded outputs and
+writes the database, DEF, netlist and SPEF as the final stage does.
+
+Sign-off judges the release build. ``signoff/yarrow_vmu.toml`` has a
+``[frozen]`` section that starts from the base's top DEF and keeps its
+base layers, placement, clock tree, ports, pins, pin order and outline.
+Its equivalence check compares with the synthesis of the changed RTL,
+``build/yarrow_vmu/synth.v``. ``make gds`` still builds both levels from
+the RTL into ``build/vmu_slice`` and ``build/yarrow_vmu``, as the next
+all-layer layout will be built, and sign-off reads that build with
+``-D layout=build``.
+
+To write the next change:
+
+1. Find the logic to change in the base's netlist
+   (``build/base/src/build/yarrow_vmu/final.v``). Follow the flop's D
+   input back to the gate whose input carries the old function, and list
+   the nets that already hold the terms that the new function needs.
+   Synthesis keeps register names, so the flops are found by their RTL
+   names.
+2. Build the new function from the spare masters (INV, BUF, NAND2, NOR2,
+   AOI21, OAI21, AOI22, OAI22, AO22 and the flops) and write a ``spare``
+   line for each cell and a ``move`` line for each input that takes the
+   new net. Name new nets ``eco_*``. List each output that loses its last
+   load.
+3. Change the RTL in the same way, and run ``make release`` and
+   ``signoff run signoff/yarrow_vmu.toml --only frozen,equiv,rtl`` before
+   the whole sign-off. A wrong net shows in equiv as a failed register.
+4. If the changed paths miss timing, take a spare from a nearer group
+   (a ``near`` instance closer to the endpoint) or split the load with a
+   spare buffer, and write that into the list too.
+
+A spare flop needs its CLK moved from the tie net to a leaf of the clock
+tree beside it, and its D to the new logic. It has no scan.
+
 Checks
 ------
 
