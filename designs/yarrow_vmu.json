@@ -69,6 +69,7 @@
       "+test=power",
       "+test=reset",
       "+test=lite_reset",
+      "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -22,6 +22,23 @@ bench behaves the same on RTL and on a netlist without delays. A regulator
 model raises or drops ``vx_pwr_ack`` 20 to 60 cycles after ``vx_pwr_req``
 changes, at a random point inside the cycle.
 
+Every random choice of the bench, the regulator's delays included, is
+drawn from the bench's own xorshift32 generator, which ``+seed`` seeds
+(1 when it is not given). The bench does not use ``$urandom``, because
+the simulator ignores a seed passed to it and both random runs would
+then repeat one sequence. Every run prints two lines that identify its
+stimulus, the fold of the first 1,000 draws after seeding and, at the
+end, the number of draws taken and their fold::
+
+  [0] stimulus seed 1: first 1000 draws fold to 76c197dc
+  [11405] stimulus: 132573 draws, fold 96158174
+
+The first line depends on the seed alone and is the same in both
+simulators. The second also depends on the order in which the
+simulator runs processes that draw in the same time step, so the
+simulator and Verilator reach different totals from one seed, but each
+repeats its own exactly.
+
 For every word the model holds the set of values that a load may legally
 return. Where the specification leaves the order free, the set holds
 every outcome. Lane stores of different lanes or tags to one word may
@@ -150,11 +167,18 @@ run                              what it does and checks
                                  half-cycle offset of a read of PERF_LOADS, PERF_CYCLES and
                                  STATUS, which must still complete, and ``por_n`` during a read.
                                  Then the register port phase case below.
+``+test=registers``              The register port cases below: writes to every read-only
+                                 register, to addresses outside the map, with every strobe clear
+                                 and to every writable register, a write and a read waiting
+                                 together, ``csr_rst_n`` in a refused write, and accesses in the
+                                 first cycle after ``csr_rst_n``.
 ``+test=random +seed=1`` and 2   Six phases of random lane, vector and DMA traffic with random
                                  gaps, each followed by one of: park and start, ``csr_rst_n``,
                                  ``rst_n`` in mid-traffic, power off and wake (once), or nothing.
                                  Counters are checked after each phase and the whole scratchpad
-                                 at the end.
+                                 at the end. The two seeds give different events and lengths in
+                                 both simulators (11,405 and 9,323 cycles in the simulator,
+                                 11,743 and 11,865 in Verilator).
 ================================ ===================================================================
 
 Every run but latency reads the whole scratchpad back through a vector
@@ -172,10 +196,76 @@ together). Each reset is asserted at each of the four half cycles of the
 500 MHz period and held for an even and an odd number of ``clk`` cycles,
 so it is released at both 500 MHz phases. Six register reads (ID and
 PWR_STATUS in turn) are asked for at the release and run back to back.
-Every read must complete with OKAY, ID must read 0x594D5501, and the
+Every read must complete with OKAY, ID must read 0x594D5502, and the
 register port outputs must be seen to change at least twice a read
 (``csr_rvalid`` rising and falling), so that the edge check had changes
 to judge.
+
+Register port cases
+-------------------
+
+The register run first gives known traffic (the scratchpad filled by a
+vector store, a store and a load from every lane, a 4-beat DMA write
+and read, and a refused DMA write), so that every counter is above zero
+and IRQ_STATUS holds both bits, and it sets IRQ_ENABLE to 1, so that
+``csr_irq`` is high. A write that lands where it should not then shows
+in some register. After each case every register is read back and held
+to what the run has written: ID, PWR_CTRL, PWR_STATUS (the running value
+read at the start), IRQ_STATUS, IRQ_ENABLE, STATUS (0), PERF_CTRL (0),
+and PERF_ROWS to PERF_BEATS against the bench's own counts, with
+``csr_irq`` against IRQ_STATUS AND IRQ_ENABLE. PERF_CYCLES must lie
+within the cycles since the last clear and must have grown by the
+cycles between two reads, within 8, so that a clear is seen.
+
+The last column names a bad input that each case was seen to fail on,
+a copy of the RTL changed by hand in a build folder outside the
+repository and run in the simulator. The copies with the previous
+answer, with the write given the read's answer and with the lost early
+write pass the power, reset, lite_reset and DMA runs.
+
+======================== ============================================== ========================================== ==================================
+case                     stimulus                                       what must hold                             fails on
+======================== ============================================== ========================================== ==================================
+read-only registers      each of the eight read-only registers written  SLVERR, and every register as before       the previous RTL (OKAY); a copy
+                         with all ones, then with the complement of its                                            that answers SLVERR but clears the
+                         value under full strobes and under byte 0's                                               counters on a write to PERF_ROWS
+                         strobe alone
+outside the map          20 addresses, each written with all ones and   SLVERR on both writes, SLVERR with data 0  copies that decode only bits 4 to
+                         with 1 in byte 0, and read: 0x01, 0x02, 0x03,  on the read, and every register as before  0, or only bits 7 to 2, of the
+                         0x05, 0x0E, 0x13 and 0x1A (unaligned), 0x1C                                               write address
+                         and 0x34 to 0x44 (unused), and 0x84, 0x8C,
+                         0x90, 0x98, 0xC4, 0xFC and 0xFF, which differ
+                         from a writable register's offset only in bits
+                         7 and 6
+every strobe clear       each read-only register with all ones,         SLVERR from the read-only registers, OKAY  a copy that ignores the strobes of
+                         PWR_CTRL with 3, IRQ_STATUS with 3, IRQ_ENABLE from the writable ones, and every register the writable registers
+                         with 2 and PERF_CTRL with 1, then the writable as before
+                         ones again with only byte 0's strobe clear
+writable registers       PWR_CTRL 3 and then 2, IRQ_ENABLE 2, 0 and 1,  OKAY, each register as written (IRQ_STATUS a copy whose IRQ_ENABLE keeps bit
+                         IRQ_STATUS 0, 1 and 2, PERF_CTRL 0 and then 1  one bit cleared at a time, the counters    1 at 0
+                                                                        cleared by the 1 alone), the block running
+                                                                        throughout and ``csr_irq`` following
+write and read together  a write and a read presented on one falling    both answered, the write as in the cases   a copy that gives the write the
+                         edge: PERF_CYCLES with a read of ID,           above, the read with OKAY and the          read's answer when both are taken
+                         IRQ_ENABLE with its own read, 0x1C with a read register's value (old or new for           on one edge
+                         of 0x34, PERF_ROWS with its own read, PWR_CTRL IRQ_ENABLE), or SLVERR and 0
+                         with a read of PWR_STATUS
+``csr_rst_n`` in a       all ones written to PERF_CYCLES or 0xFC, with  B holds SLVERR while ``csr_bready`` is low a copy whose ``csr_rst_n`` leaves
+refused write            ``csr_rst_n`` asserted 0 to 6 half cycles      and gives no answer after the reset; then  a waiting B valid
+                         after valid rises and before the edge that     PWR_CTRL and IRQ_ENABLE at their reset
+                         would take the write; to STATUS or 0x1C, with  values, every other register as before,
+                         the SLVERR answer held on B by a low           the same write answered SLVERR and a write
+                         ``csr_bready`` for three edges and             of IRQ_ENABLE taking effect
+                         ``csr_rst_n`` asserted 0 to 3 half cycles
+                         later
+first cycle after        ``csr_rst_n`` held for 8 and for 9 clk cycles, both accepted once ready rises and         a copy that drops the effect of a
+``csr_rst_n``            so that it ends at both 500 MHz phases; at the answered, SLVERR and ID, or OKAY and 0;    write taken in the first five
+                         release itself, or after the first 500 MHz     PWR_CTRL reads 3 and every other register  lite_clk edges after a reset
+                         rising edge, a write of all ones to            as before
+                         PERF_STORES with a read of ID, or a write of 3
+                         to PWR_CTRL with a read of IRQ_ENABLE,
+                         presented together
+======================== ============================================== ========================================== ==================================
 
 DMA write path cases
 --------------------
@@ -287,9 +377,9 @@ register                       a partial write of the same words, each
 Every R beat is also checked for data, order, RID, RRESP and RLAST, and
 "one beat a cycle" applies only while the answers are quick, so it is not
 asked for beside lane or vector traffic. In ``test=dma`` in the simulator
-(seed 1) the partial beats took 285 cycles from the address to the last
-beat beside 14 vector rows and 297 beside 27, and the full beats 257
-beside 12 and 24. A partial beat keeps one of the four strobe entries
+(seed 1) the partial beats took 283 cycles from the address to the last
+beat beside 13 vector rows and 297 beside 28, and the full beats 257
+beside 12 and 23. A partial beat keeps one of the four strobe entries
 until its row is read into the output buffer, and a refused stream
 request stops W for up to two cycles (DMA engine document, section Write
 strobes). The bench counts vector rows rather than refused requests, so
@@ -333,6 +423,8 @@ other microthread pairs free                    lane requests on one edge (three
 partial store atomic                            races with partial stores against vector loads and
                                                 stores; partial stores in every slot of every tag
                                                 queue, every byte; random runs
+store with no byte enabled changes nothing      every lane, tag and slice, loaded back with the
+                                                same tag and by a vector load
 DMA against other accesses free                 DMA racing a vector load and a vector store; a
                                                 read burst behind older lane stores that write
                                                 the bytes already held
@@ -389,7 +481,8 @@ stores'. The case then runs again with the second store of tag *t* sent to
 row *t* + 4, where the first store of tag *t* + 4 already waits, so two
 full stores of different tags from one lane meet on a held word about 20
 cycles apart. Either may land last, and in the seed 1 run the older one
-does on 20 words.
+did on 20 words (counted, like the figures in Limits of the bench, with
+the earlier ``$urandom`` draws).
 
 A last case holds one lane's loads in three slices: a vector store's
 first row waits for an older partial store behind the same kind of queue,
@@ -398,6 +491,12 @@ the slots of its return buffer, between 16 loads to the fourth slice,
 which are answered at once. When the partial store completes the three
 slices answer together. Every load must be answered once, the held ones
 with the vector data. Each lane takes each slice as the free one.
+
+Stores with no byte enabled, which must change nothing, get a case at
+the end of the run. Each lane sends one with each tag to each slice,
+every one to its own word of rows 700 to 731, which a vector store has
+just written, and loads the word back with the same tag. A vector load
+then reads the rows again.
 
 Surviving mutants
 -----------------
@@ -424,12 +523,21 @@ top 107   bit 2 of lane 3's head tag stuck at 0 in the   full tag queue of every
 slice 95  the skid's ``advance_valid`` stuck at 0        stream after a held row: 128    throughput
                                                          bits a cycle
 slice 108 ``push_blocked`` of the tag 4 queue stuck at 1 every tag: 9 cycles             latency
+top 97    ``push_we && push_be == '0`` stuck at 0 in     stores with no byte enabled:    ordering
+          ``push_skip`` of slice 2's tag 6 queue         the store's data is written
 top 93    the skid's ``advance_skip`` stuck at 0 in      cannot change an output         none
           ``next_skip`` (slice 2)
 top 101   ``head_slot[k] && slot_skip[k]`` stuck at 0 in cannot change an output         none
           ``stay_skip`` (slice 3)
 slice 6   ``|skid_valid`` stuck at 0 in ``idle``         survives, see below             none
 ========= ============================================== =============================== ==========
+
+Mutant 97 turns a store with no byte enabled, of tag 6 in slice 2,
+into a full store. Random lane traffic met it only by chance. The
+lite_reset run caught it while the bench drew from ``$urandom``, but no
+run did once the bench drew from its own generator, so the ordering run
+now ends with a case that sends such a store from every lane with every
+tag to every slice.
 
 Mutants 93 and 101 touch only the skip bit of the skid head. That bit is
 set for a stream store whose byte enables are all clear, and no such
@@ -500,10 +608,12 @@ Limits of the bench
   by the accesses of other lanes and tags. Where lane accesses of
   different lanes or tags meet on a word with no vector store between
   them, the bench accepts every order however far apart they were
-  accepted. In the ordering run 1,166 of 28,310 checked values have more
-  than one legal value for this reason or another, and 112 accept any
+  accepted. In the ordering run 1,166 of 28,310 checked values had more
+  than one legal value for this reason or another, and 112 accepted any
   value, among them the 96 words that the stream-wait cases store to
   outside their loads' rows, which the closing read-back cannot check.
+  These counts were taken while the bench still drew from ``$urandom``
+  and have not been taken again with its own generator.
 * The case that releases a queue head or skid row while another wait is
   pending provokes its faults only while the holding store keeps its row
   for about 30 cycles, which leaves about 20 cycles in hand. Faster
@@ -522,14 +632,17 @@ Limits of the bench
   read requests sent later pass, and so does a fill limit one row too low,
   which a copy of the RTL was seen to pass. The bound on partial beats
   beside vector rows is the bench's own and allows two cycles a row.
-* In the simulator the two random runs repeat one sequence (the same
-  events and 11,715 cycles), so ``+seed`` does not reach the stimulus
-  there. The bench seeds only the process that reads the plusarg, and the
-  simulator's command line gives no seed of its own. In Verilator the two
-  seeds differ.
-* No case reads or writes a register address outside the map, so the
-  SLVERR answer of the register port is unchecked, and the sign-off
-  coverage report lists those branches as uncovered.
+* One seed gives different stimulus in the simulator and in Verilator
+  once processes draw in the same time step, so a failure seen in one
+  is not replayed by the same seed in the other.
+* The register run checks PERF_CYCLES only to within 8 cycles of the
+  cycles that passed between two reads, and the other counters only with
+  no traffic running, so a write to a read-only register that costs a
+  counter fewer than 8 cycles, or an event that arrives together with
+  the write, is not seen.
+* Of the 256 addresses the register run writes the 12 registers and 20
+  addresses outside the map (every one named in the table of register
+  port cases), not all 244.
 * The register port phase is judged only where its outputs change. A
   ``lite_clk`` that stops while the port is idle, or runs on both phases
   while no transaction is open, is not seen.

@@ -19,7 +19,7 @@ module yarrow_vmu_tb;
   localparam bit [7:0] REG_PERF_LOADS = 8'h28;
   localparam bit [7:0] REG_PERF_STORES = 8'h2C;
   localparam bit [7:0] REG_PERF_BEATS = 8'h30;
-  localparam bit [31:0] ID_VALUE = 32'h594D_5501;
+  localparam bit [31:0] ID_VALUE = 32'h594D_5502;
 
   // power state codes
   localparam int ST_OFF = 0;
@@ -360,6 +360,53 @@ module yarrow_vmu_tb;
   bit regulator_hold = 1'b0;
 
   // ---------------------------------------------------------------------
+  // stimulus draws
+
+  // Every random choice of the bench comes from this xorshift32 generator
+  // and never from $urandom, because the simulator ignores a seed given to
+  // $urandom and both random runs would then repeat one sequence. The fold
+  // and count of the draws identify a run's stimulus in its log.
+  bit [31:0] draw_state = 32'h2545_F491;
+  bit [31:0] draw_fold = '0;
+  longint draw_count = 0;
+
+  function automatic bit [31:0] next_draw(bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic bit [31:0] draw();
+    draw_state = next_draw(draw_state);
+    draw_fold = {draw_fold[30:0], draw_fold[31]} ^ draw_state;
+    draw_count++;
+    return draw_state;
+  endfunction
+
+  function automatic int unsigned draw_range(int unsigned low, int unsigned high);
+    if (low > high) return high + draw() % (low - high + 1);
+    return low + draw() % (high - low + 1);
+  endfunction
+
+  // The seed is spread over the word, so that seeds 1 and 2 start far apart,
+  // and a state of 0 is avoided, since xorshift never leaves it.
+  function automatic void seed_draws(int value);
+    bit [31:0] first_fold;
+    bit [31:0] state;
+    draw_state = 32'(value) * 32'h9E37_79B9 ^ 32'h2545_F491;
+    if (draw_state == '0) draw_state = 32'h2545_F491;
+    for (int i = 0; i < 8; i++) draw_state = next_draw(draw_state);
+    state = draw_state;
+    first_fold = '0;
+    for (int i = 0; i < 1000; i++) begin
+      state = next_draw(state);
+      first_fold = {first_fold[30:0], first_fold[31]} ^ state;
+    end
+    note($sformatf("stimulus seed %0d: first 1000 draws fold to %08h", value, first_fold));
+  endfunction
+
+  // ---------------------------------------------------------------------
   // reporting
 
   function automatic void fail(string message);
@@ -375,6 +422,7 @@ module yarrow_vmu_tb;
     if (finished) return;
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
+    note($sformatf("stimulus: %0d draws, fold %08h", draw_count, draw_fold));
     if (errors == 0) begin
       $display("%s: every check passed", test_name);
       $display("BENCH PASS");
@@ -408,10 +456,10 @@ module yarrow_vmu_tb;
   // acknowledge changes away from the clock edge.
   always @(posedge clk) begin
     if (!regulator_hold && (vx_pwr_req === 1'b0 || vx_pwr_req === 1'b1) && vx_pwr_req !== vx_pwr_ack) begin
-      if (regulator_wait == 0) regulator_delay = $urandom_range(20, 60);
+      if (regulator_wait == 0) regulator_delay = draw_range(20, 60);
       regulator_wait++;
       if (regulator_wait >= regulator_delay) begin
-        vx_pwr_ack <= #(period_ns * $urandom_range(5, 95) / 100.0) vx_pwr_req;
+        vx_pwr_ack <= #(period_ns * draw_range(5, 95) / 100.0) vx_pwr_req;
         regulator_wait = 0;
       end
     end else begin
@@ -423,14 +471,14 @@ module yarrow_vmu_tb;
   // random lane requests
 
   function automatic bit [63:0] random_word();
-    return {$urandom(), $urandom()};
+    return {draw(), draw()};
   endfunction
 
   function automatic bit [7:0] random_enables();
     int pick;
-    pick = $urandom_range(0, 9);
+    pick = draw_range(0, 9);
     if (pick < 6) return 8'hff;
-    if (pick < 9) return 8'($urandom());
+    if (pick < 9) return 8'(draw());
     return 8'h00;
   endfunction
 
@@ -439,7 +487,7 @@ module yarrow_vmu_tb;
   // bank 3 are left to the DMA.
   function automatic bit [11:0] owned_address(int lane, bit [2:0] tag);
     bit [11:0] addr;
-    addr = 12'($urandom());
+    addr = 12'(draw());
     addr[6:5] = 2'(lane);
     addr[4:2] = tag;
     if (addr[11:8] == 4'hF) addr[11] = 1'b0;
@@ -450,17 +498,17 @@ module yarrow_vmu_tb;
     lane_request request;
     bit [2:0] tag;
     bit [11:0] addr;
-    tag = 3'($urandom());
+    tag = 3'(draw());
     case (lane_source[lane])
       SOURCE_MT_LOADS: begin
-        addr = {2'($urandom_range(1, 3)), 8'($urandom()), 2'($urandom())};
+        addr = {2'(draw_range(1, 3)), 8'(draw()), 2'(draw())};
         request = new(lane, addr, 1'b0, '0, '0, tag);
       end
       SOURCE_MT_STORES: begin
         // banks 1 to 3, clear of the DMA burst in bank 3 rows 0 to 127, on
         // words of this lane and tag alone, since other lanes' and tags'
         // stores to one word may land in either order
-        addr = {2'($urandom_range(1, 3)), 8'($urandom()), 2'($urandom())};
+        addr = {2'(draw_range(1, 3)), 8'(draw()), 2'(draw())};
         if (addr[11:10] == 2'd3) addr[9] = 1'b1;
         addr[6:5] = 2'(lane);
         addr[4:2] = tag;
@@ -468,11 +516,11 @@ module yarrow_vmu_tb;
       end
       default: begin
         addr = owned_address(lane, tag);
-        if ($urandom_range(0, 1) == 0) request = new(lane, addr, 1'b0, '0, '0, tag);
+        if (draw_range(0, 1) == 0) request = new(lane, addr, 1'b0, '0, '0, tag);
         else request = new(lane, addr, 1'b1, random_word(), random_enables(), tag);
       end
     endcase
-    if (lane_gap_percent > 0 && $urandom_range(0, 99) < lane_gap_percent) request.delay = $urandom_range(1, 4);
+    if (lane_gap_percent > 0 && draw_range(0, 99) < lane_gap_percent) request.delay = draw_range(1, 4);
     return request;
   endfunction
 
@@ -486,17 +534,17 @@ module yarrow_vmu_tb;
       command = new(1'b0, 10'd0, 10'd255, 4'hF);
       return command;
     end
-    rows = ($urandom_range(0, 3) == 0) ? $urandom_range(17, 96) : $urandom_range(1, 16);
-    first = 10'($urandom_range(0, 10'h3BF - rows + 1));
-    // drawn apart, as Verilator gets casts of $urandom() wrong among the arguments of new()
-    store = 1'($urandom());
-    mask = 4'($urandom());
+    rows = (draw_range(0, 3) == 0) ? draw_range(17, 96) : draw_range(1, 16);
+    first = 10'(draw_range(0, 10'h3BF - rows + 1));
+    // drawn apart, as Verilator gets casts of random calls wrong among the arguments of new()
+    store = 1'(draw());
+    mask = 4'(draw());
     command = new(store, first, 10'(rows - 1), mask);
-    if ($urandom_range(0, 4) != 0) command.mask = 4'hF;
+    if (draw_range(0, 4) != 0) command.mask = 4'hF;
     if (command.store) begin
       for (int i = 0; i < 4 * rows; i++) command.data.push_back(random_word());
     end
-    command.delay = $urandom_range(0, 30);
+    command.delay = draw_range(0, 30);
     return command;
   endfunction
 
@@ -521,7 +569,7 @@ module yarrow_vmu_tb;
       end
 
       vst_valid[l] = 1'b0;
-      if (vst_queue[l].size() > 0 && !(vst_gap_percent > 0 && $urandom_range(0, 99) < vst_gap_percent)) begin
+      if (vst_queue[l].size() > 0 && !(vst_gap_percent > 0 && draw_range(0, 99) < vst_gap_percent)) begin
         vst_valid[l] = 1'b1;
         vst_data[l] = vst_queue[l][0];
       end
@@ -895,11 +943,11 @@ module yarrow_vmu_tb;
   function automatic axi_burst dma_write_burst(bit [14:0] byte_addr, int beats, bit random_strobes = 1'b0);
     axi_burst burst;
     bit [3:0] id;
-    id = 4'($urandom());
+    id = 4'(draw());
     burst = new(1'b1, id, byte_addr, beats);
     for (int k = 0; k < beats; k++) begin
       burst.data.push_back({random_word(), random_word()});
-      burst.strb.push_back(random_strobes ? 16'($urandom()) : 16'hFFFF);
+      burst.strb.push_back(random_strobes ? 16'(draw()) : 16'hFFFF);
     end
     return burst;
   endfunction
@@ -907,13 +955,13 @@ module yarrow_vmu_tb;
   function automatic axi_burst dma_read_burst(bit [14:0] byte_addr, int beats);
     axi_burst burst;
     bit [3:0] id;
-    id = 4'($urandom());
+    id = 4'(draw());
     burst = new(1'b0, id, byte_addr, beats);
     return burst;
   endfunction
 
   function automatic int gap();
-    if (axi_gap_percent > 0 && $urandom_range(0, 99) < axi_gap_percent) return $urandom_range(1, 3);
+    if (axi_gap_percent > 0 && draw_range(0, 99) < axi_gap_percent) return draw_range(1, 3);
     return 0;
   endfunction
 
@@ -1136,12 +1184,17 @@ module yarrow_vmu_tb;
   // ---------------------------------------------------------------------
   // register port master
 
-  task automatic serve_csr_write(int epoch, bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed);
+  // With at_once the access is presented at once rather than after the
+  // next falling edge that follows a 500 MHz rising edge.
+  task automatic serve_csr_write(int epoch, bit [7:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp, output bit completed,
+                                 input bit at_once = 1'b0);
     int waited;
     completed = 1'b0;
     resp = 2'd3;
-    lite_edge_wait();
-    @(negedge clk);
+    if (!at_once) begin
+      lite_edge_wait();
+      @(negedge clk);
+    end
     csr_awvalid = 1'b1;
     csr_awaddr = addr;
     csr_wvalid = 1'b1;
@@ -1175,13 +1228,16 @@ module yarrow_vmu_tb;
     if (waited >= 400) fail($sformatf("register write to %02h got no answer", addr));
   endtask
 
-  task automatic serve_csr_read(int epoch, bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed);
+  task automatic serve_csr_read(int epoch, bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit completed,
+                                input bit at_once = 1'b0);
     int waited;
     completed = 1'b0;
     resp = 2'd3;
     data = '0;
-    lite_edge_wait();
-    @(negedge clk);
+    if (!at_once) begin
+      lite_edge_wait();
+      @(negedge clk);
+    end
     csr_arvalid = 1'b1;
     csr_araddr = addr;
     waited = 0;
@@ -1487,7 +1543,7 @@ module yarrow_vmu_tb;
     // vector load, each single lane and all lanes
     vector_latency = 0;
     for (int mask = 1; mask <= 16; mask = (mask == 8) ? 15 : mask * 2) begin
-      command = vector_load($urandom_range(0, 1023), 1, 4'(mask));
+      command = vector_load(draw_range(0, 1023), 1, 4'(mask));
       wait_accepted_command(command);
       wait_quiet();
       if (first_vld_edge < 0) fail("vector load gave no element");
@@ -1502,7 +1558,7 @@ module yarrow_vmu_tb;
     for (int lane = 0; lane < 4; lane++) begin
       for (int slice = 0; slice < 4; slice++) begin
         for (int tag = 0; tag < 8; tag++) begin
-          request = mt_load(lane, {2'($urandom()), 8'($urandom()), 2'(slice)}, 3'(tag));
+          request = mt_load(lane, {2'(draw()), 8'(draw()), 2'(slice)}, 3'(tag));
           wait_quiet();
           if (mt_latency_last != 8)
             fail($sformatf("lane %0d load from slice %0d with tag %0d answered after %0d cycles, the specification gives 8",
@@ -1571,7 +1627,7 @@ module yarrow_vmu_tb;
       for (int l = 0; l < 4; l++) begin
         for (int f = 0; f < 4; f++) begin
           if (f == 3 && i == 7) blocker[l] = mt_store(l, {10'(row), 2'(l)}, random_word(), 8'h0F, 3'd3);
-          else void'(mt_store(l, {10'(row + 20 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'(f)));
+          else void'(mt_store(l, {10'(row + 20 + f), 2'(l)}, random_word(), 8'(draw_range(1, 254)), 3'(f)));
         end
       end
     end
@@ -1794,8 +1850,8 @@ module yarrow_vmu_tb;
         for (int s = 0; s < 4; s++) begin
           bit [2:0] tag;
           tag = same_tag ? 3'd6 : 3'(s);
-          void'(mt_load(victim, {2'($urandom()), 8'($urandom()), 2'(s)}, tag));
-          for (int o = 0; o < 3 - s; o++) void'(mt_load(others[o], {2'($urandom()), 8'($urandom()), 2'(s)}, tag));
+          void'(mt_load(victim, {2'(draw()), 8'(draw()), 2'(s)}, tag));
+          for (int o = 0; o < 3 - s; o++) void'(mt_load(others[o], {2'(draw()), 8'(draw()), 2'(s)}, tag));
         end
         wait_quiet();
       end
@@ -1867,7 +1923,7 @@ module yarrow_vmu_tb;
       for (int t = 0; t < 8; t++) begin
         for (int k = 0; k < QUEUE_DEPTH; k++) begin
           for (int l = 0; l < 4; l++) begin
-            if (pass == 0) enables[t][k][l] = 8'($urandom_range(1, 254));
+            if (pass == 0) enables[t][k][l] = 8'(draw_range(1, 254));
             else enables[t][k][l] = ~enables[t][k][l];
             void'(mt_store(l, {10'(512 + 8 * t + k % 8 + 64 * (k / 8)), 2'((l + t) % 4)}, random_word(), enables[t][k][l], 3'(t)));
           end
@@ -1904,12 +1960,12 @@ module yarrow_vmu_tb;
       for (int i = 0; i < 8; i++) begin
         for (int l = 0; l < 4; l++) begin
           for (int f = 0; f < 3; f++)
-            void'(mt_store(l, {10'(base + 25 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'((l + 1 + f) % 8)));
+            void'(mt_store(l, {10'(base + 25 + f), 2'(l)}, random_word(), 8'(draw_range(1, 254)), 3'((l + 1 + f) % 8)));
         end
       end
       for (int i = 0; i < 8; i++) begin
         for (int l = 0; l < 4; l++)
-          last[l] = mt_store(l, {10'(base + i), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'((l + 7) % 8));
+          last[l] = mt_store(l, {10'(base + i), 2'(l)}, random_word(), 8'(draw_range(1, 254)), 3'((l + 7) % 8));
       end
       for (int l = 0; l < 4; l++) wait_accepted_request(last[l]);
       command = vector_load(base, 25);
@@ -1943,13 +1999,13 @@ module yarrow_vmu_tb;
       for (int i = 0; i < 8; i++) begin
         for (int l = 0; l < 4; l++) begin
           for (int f = 0; f < 3; f++)
-            void'(mt_store(l, {10'(base + 25 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'((l + shift + 1 + f) % 8)));
+            void'(mt_store(l, {10'(base + 25 + f), 2'(l)}, random_word(), 8'(draw_range(1, 254)), 3'((l + shift + 1 + f) % 8)));
         end
       end
       for (int i = 7; i >= 0; i--) begin
         for (int l = 0; l < 4; l++)
           last[l] = mt_store(l, {10'(base + 2 * i + (round / 8) % 2), 2'(l)}, random_word(),
-                             (round % 2) ? 8'hFF : 8'($urandom_range(1, 254)), 3'((l + shift + 7) % 8));
+                             (round % 2) ? 8'hFF : 8'(draw_range(1, 254)), 3'((l + shift + 7) % 8));
       end
       for (int l = 0; l < 4; l++) wait_accepted_request(last[l]);
       command = vector_load(base, 25);
@@ -1995,7 +2051,7 @@ module yarrow_vmu_tb;
             if (f == 3 && i == 7)
               blocker[l] = mt_store(l, {10'(row), 2'(l)}, random_word(), 8'h3C, 3'd3);
             else
-              void'(mt_store(l, {10'(row + 4 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'(f)));
+              void'(mt_store(l, {10'(row + 4 + f), 2'(l)}, random_word(), 8'(draw_range(1, 254)), 3'(f)));
           end
         end
       end
@@ -2040,9 +2096,9 @@ module yarrow_vmu_tb;
             bit [2:0] tag;
             tag = 3'(2 * l + round / 64 + 2 + f);
             if (f == 3 && i == 7)
-              blocker[l] = mt_store(l, {10'(held + 1), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), tag);
+              blocker[l] = mt_store(l, {10'(held + 1), 2'(l)}, random_word(), 8'(draw_range(1, 254)), tag);
             else
-              void'(mt_store(l, {10'(filler + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), tag));
+              void'(mt_store(l, {10'(filler + f), 2'(l)}, random_word(), 8'(draw_range(1, 254)), tag));
           end
         end
       end
@@ -2058,7 +2114,7 @@ module yarrow_vmu_tb;
         bit [2:0] tag_u;
         tag_t = 3'(2 * l + round / 64);
         tag_u = 3'(2 * l + round / 64 + 1);
-        void'(mt_store(l, {10'(held), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), tag_t));
+        void'(mt_store(l, {10'(held), 2'(l)}, random_word(), 8'(draw_range(1, 254)), tag_t));
         void'(mt_load(l, {10'(held + 1), 2'(l)}, tag_t));
         void'(mt_load(l, {10'(held + 2), 2'(l)}, tag_u));
         void'(mt_load(l, {10'(held + 1), 2'(l)}, tag_u));
@@ -2110,7 +2166,30 @@ module yarrow_vmu_tb;
     ordering_held_loads();
     note("ordering: queue heads and stream rows released while others still wait");
     ordering_wait_release();
+    note("ordering: stores with no byte enabled from every lane and tag to every slice");
+    ordering_empty_stores();
     check_scratchpad();
+  endtask
+
+  // A store with no byte enabled changes nothing. Each lane sends one with
+  // each tag to each slice, every one to a word of its own just written by
+  // a vector store, and loads the word back with the same tag.
+  task automatic ordering_empty_stores();
+    void'(vector_store(700, 32));
+    wait_quiet();
+    for (int t = 0; t < 8; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int l = 0; l < 4; l++) begin
+          bit [11:0] addr;
+          addr = {10'(700 + 8 * l + t), 2'(s)};
+          void'(mt_store(l, addr, random_word(), 8'h00, 3'(t)));
+          void'(mt_load(l, addr, 3'(t)));
+        end
+      end
+    end
+    wait_quiet();
+    void'(vector_load(700, 32));
+    wait_quiet();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2169,7 +2248,7 @@ module yarrow_vmu_tb;
 
     reg_write(REG_IRQ_ENABLE, 32'h2);
     for (int variant = 0; variant < 4; variant++) begin
-      burst = dma_write_burst(15'($urandom()), 3);
+      burst = dma_write_burst(15'(draw()), 3);
       if (variant == 0) burst.kind = 2'd0;
       if (variant == 1) burst.kind = 2'd2;
       if (variant == 2) burst.size = 3'd3;
@@ -2190,7 +2269,7 @@ module yarrow_vmu_tb;
       // the dropped data must not have landed
       axi_run(dma_read_burst(burst.addr, 3));
 
-      burst = dma_read_burst(15'($urandom()), 2);
+      burst = dma_read_burst(15'(draw()), 2);
       if (variant == 0) burst.kind = 2'd0;
       if (variant == 1) burst.kind = 2'd2;
       if (variant == 2) burst.size = 3'd3;
@@ -2283,7 +2362,7 @@ module yarrow_vmu_tb;
               held = model.read({row, 2'(l)});
               blocker[l] = mt_store(l, {10'(row), 2'(l)}, held.any ? '0 : held.values[0], held.any ? 8'h00 : 8'h0F, 3'd3);
             end else begin
-              void'(mt_store(l, {10'(row + 20 + f), 2'(l)}, random_word(), 8'($urandom_range(1, 254)), 3'(f)));
+              void'(mt_store(l, {10'(row + 20 + f), 2'(l)}, random_word(), 8'(draw_range(1, 254)), 3'(f)));
             end
           end
         end
@@ -2299,9 +2378,9 @@ module yarrow_vmu_tb;
   function automatic void set_strobes(axi_burst burst, int partial_percent, int empty_percent);
     foreach (burst.strb[k]) begin
       int pick;
-      pick = $urandom_range(0, 99);
+      pick = draw_range(0, 99);
       if (pick < empty_percent) burst.strb[k] = 16'h0000;
-      else if (pick < empty_percent + partial_percent) burst.strb[k] = 16'($urandom_range(1, 16'hFFFE));
+      else if (pick < empty_percent + partial_percent) burst.strb[k] = 16'(draw_range(1, 16'hFFFE));
       else burst.strb[k] = 16'hFFFF;
     end
   endfunction
@@ -2343,7 +2422,7 @@ module yarrow_vmu_tb;
     foreach (lengths[i]) begin
       for (int mixed = 0; mixed < 2; mixed++) begin
         axi_burst burst;
-        burst = dma_write_burst(15'($urandom()), lengths[i]);
+        burst = dma_write_burst(15'(draw()), lengths[i]);
         set_gaps(burst, 0);
         if (mixed) set_strobes(burst, 60, 10);
         dma_write_read(burst);
@@ -2373,7 +2452,7 @@ module yarrow_vmu_tb;
       dma_write_read(second);
       third = dma_write_burst(addr + 15'h0200, 24);
       set_gaps(third, 0);
-      foreach (third.strb[k]) third.strb[k] = (k % 3 == 0) ? 16'hFFFF : (k % 3 == 1) ? 16'($urandom_range(1, 16'hFFFE)) : 16'h0000;
+      foreach (third.strb[k]) third.strb[k] = (k % 3 == 0) ? 16'hFFFF : (k % 3 == 1) ? 16'(draw_range(1, 16'hFFFE)) : 16'h0000;
       dma_write_read(third);
       wait_quiet();
     end
@@ -2407,7 +2486,7 @@ module yarrow_vmu_tb;
     axi_burst burst;
     burst = dma_write_burst(15'h7C00, 150);
     set_strobes(burst, 20, 5);
-    for (int k = 0; k < burst.beats(); k++) burst.gap_before.push_back(($urandom_range(0, 2) == 0) ? $urandom_range(1, 4) : 0);
+    for (int k = 0; k < burst.beats(); k++) burst.gap_before.push_back((draw_range(0, 2) == 0) ? draw_range(1, 4) : 0);
     dma_write_read(burst);
     burst = dma_write_burst(15'h7FC0, 8);
     set_gaps(burst, 1);
@@ -2536,7 +2615,7 @@ module yarrow_vmu_tb;
     foreach (lengths[i]) begin
       for (int mixed = 0; mixed < 2; mixed++) begin
         axi_burst burst;
-        burst = dma_write_burst(15'($urandom()), lengths[i]);
+        burst = dma_write_burst(15'(draw()), lengths[i]);
         set_gaps(burst, 0);
         if (mixed) set_strobes(burst, 50, 10);
         axi_run(burst);
@@ -2544,7 +2623,7 @@ module yarrow_vmu_tb;
           fail($sformatf("%s: write response %0d cycles after the last W beat, expected 5",
                          burst.text(), burst.end_edge - burst.last_w_edge));
       end
-      axi_run(dma_read_burst(15'($urandom()), lengths[i]));
+      axi_run(dma_read_burst(15'(draw()), lengths[i]));
     end
   endtask
 
@@ -2575,7 +2654,7 @@ module yarrow_vmu_tb;
         begin
           while (!stop) begin
             vector_command command;
-            command = vector_load($urandom_range(0, 767), 1, 4'hF, $urandom_range(spacing[i] / 2, 3 * spacing[i] / 2));
+            command = vector_load(draw_range(0, 767), 1, 4'hF, draw_range(spacing[i] / 2, 3 * spacing[i] / 2));
             commands.push_back(command);
             while (command.accepted_at < 0 && !stop) @(negedge clk);
           end
@@ -2612,13 +2691,13 @@ module yarrow_vmu_tb;
     axi_burst burst;
 
     foreach (lengths[i]) begin
-      burst = dma_read_burst(15'($urandom()), lengths[i]);
+      burst = dma_read_burst(15'(draw()), lengths[i]);
       burst.check_rate = 1'b1;
       axi_run(burst);
     end
 
     for (int k = 0; k < 4; k++) begin
-      burst = dma_read_burst(15'($urandom()), (k == 1) ? 1 : 8 * k + 8);
+      burst = dma_read_burst(15'(draw()), (k == 1) ? 1 : 8 * k + 8);
       burst.check_rate = 1'b1;
       bursts.push_back(burst);
     end
@@ -2663,7 +2742,7 @@ module yarrow_vmu_tb;
     clear_counters();
 
     note("dma: bursts of 1, 2, 7 and 256 beats");
-    foreach (burst_lengths[i]) dma_round_trip(15'($urandom()), burst_lengths[i], 1'b0);
+    foreach (burst_lengths[i]) dma_round_trip(15'(draw()), burst_lengths[i], 1'b0);
     dma_round_trip(15'h7FE0, 4, 1'b0);
 
     note("dma: partial strobes");
@@ -2776,7 +2855,7 @@ module yarrow_vmu_tb;
   // taken until the block runs again.
   task automatic power_parked_ports();
     bit [31:0] value;
-    for (int l = 0; l < 4; l++) void'(mt_load(l, {2'($urandom()), 8'($urandom()), 2'($urandom())}, 3'(l)));
+    for (int l = 0; l < 4; l++) void'(mt_load(l, {2'(draw()), 8'(draw()), 2'(draw())}, 3'(l)));
     void'(mt_store(2, {10'(120), 2'd1}, random_word(), 8'hF0, 3'd3));
     void'(vector_load(100, 64));
     cycles(60);
@@ -2799,9 +2878,9 @@ module yarrow_vmu_tb;
         set_target(1);
         begin
           cycles(delay);
-          if (kind == 0) void'(mt_load(delay % 4, {2'($urandom()), 8'($urandom()), 2'($urandom())}, 3'(delay)));
-          else if (kind == 1) void'(vector_load($urandom_range(0, 1000), 4));
-          else void'(vector_store($urandom_range(0, 1000), 4));
+          if (kind == 0) void'(mt_load(delay % 4, {2'(draw()), 8'(draw()), 2'(draw())}, 3'(delay)));
+          else if (kind == 1) void'(vector_load(draw_range(0, 1000), 4));
+          else void'(vector_store(draw_range(0, 1000), 4));
         end
       join
       wait_state('{ST_RUNNING, ST_PARKING, ST_PARKED});
@@ -2830,7 +2909,7 @@ module yarrow_vmu_tb;
     power_off();
     expect_target_reached();
     if (vx_pwr_req !== 1'b0 || vx_pwr_ack !== 1'b0) fail("rail request or acknowledge high while off");
-    for (int l = 0; l < 4; l++) void'(mt_load(l, 12'($urandom()), 3'd0));
+    for (int l = 0; l < 4; l++) void'(mt_load(l, 12'(draw()), 3'd0));
     cycles(40);
     dma_parked_bursts();
     reg_expect(REG_ID, ID_VALUE);
@@ -2888,12 +2967,12 @@ module yarrow_vmu_tb;
       axi_burst burst;
       int beats;
       int first;
-      beats = ($urandom_range(0, 7) == 0) ? $urandom_range(9, 32) : $urandom_range(1, 8);
-      first = $urandom_range(0, 128 - beats);
-      if ($urandom_range(0, 1) == 0) burst = dma_write_burst(DMA_REGION_BYTE + 15'(16 * first), beats, $urandom_range(0, 2) == 0);
+      beats = (draw_range(0, 7) == 0) ? draw_range(9, 32) : draw_range(1, 8);
+      first = draw_range(0, 128 - beats);
+      if (draw_range(0, 1) == 0) burst = dma_write_burst(DMA_REGION_BYTE + 15'(16 * first), beats, draw_range(0, 2) == 0);
       else burst = dma_read_burst(DMA_REGION_BYTE + 15'(16 * first), beats);
       axi_run(burst);
-      cycles($urandom_range(0, 40));
+      cycles(draw_range(0, 40));
     end
   endtask
 
@@ -2942,8 +3021,8 @@ module yarrow_vmu_tb;
   // an access presented in the first cycle after a reset ends
   task automatic first_cycle_access(ref logic reset_line);
     @(posedge reset_line);
-    void'(mt_load(1, {2'($urandom()), 8'($urandom()), 2'd2}, 3'd5));
-    void'(vector_load($urandom_range(0, 900), 2));
+    void'(mt_load(1, {2'(draw()), 8'(draw()), 2'd2}, 3'd5));
+    void'(vector_load(draw_range(0, 900), 2));
     fork
       axi_run(dma_read_burst(15'h1000, 2));
     join_none
@@ -3255,6 +3334,358 @@ module yarrow_vmu_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // register run
+
+  bit [7:0] read_only_regs[8] = '{REG_ID, REG_PWR_STATUS, REG_STATUS, REG_PERF_CYCLES, REG_PERF_ROWS, REG_PERF_LOADS,
+                                  REG_PERF_STORES, REG_PERF_BEATS};
+  bit [7:0] unmapped_addrs[20] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h0E, 8'h13, 8'h1A, 8'h1C, 8'h34, 8'h38, 8'h3C, 8'h40,
+                                   8'h44, 8'h84, 8'h8C, 8'h90, 8'h98, 8'hC4, 8'hFC, 8'hFF};
+
+  // what the registers must hold, as far as the run has set them
+  bit [1:0] expect_target = 2'd2;
+  bit [1:0] expect_irq_enable = 2'd0;
+  bit [1:0] expect_irq_status = 2'd0;
+  bit [31:0] running_status = '0;
+  bit [31:0] last_perf_cycles = '0;
+  longint last_perf_cycles_read = -1;
+
+  task automatic expect_register(string step, bit [7:0] addr, bit [31:0] expected);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected) fail($sformatf("%s: register %02h reads %08h, expected %08h", step, addr, value, expected));
+  endtask
+
+  task automatic expect_write(string step, bit [7:0] addr, bit [31:0] data, bit [3:0] strb, bit [1:0] expected);
+    bit [1:0] resp;
+    bit completed;
+    csr_write(addr, data, strb, resp, completed);
+    if (!completed) fail($sformatf("%s: write to %02h not answered", step, addr));
+    else if (resp !== expected)
+      fail($sformatf("%s: write of %08h with strobes %b to %02h answered %0d, expected %0d", step, data, strb, addr, resp, expected));
+  endtask
+
+  // Every register is read back. PERF_CYCLES must lie within the cycles
+  // since the last clear and must have grown by the cycles since the last
+  // look, with 8 cycles either way for the reads' own latency.
+  task automatic check_registers(string step);
+    bit [31:0] value;
+    longint before_read;
+
+    expect_register(step, REG_ID, ID_VALUE);
+    expect_register(step, REG_PWR_CTRL, 32'(expect_target));
+    expect_register(step, REG_PWR_STATUS, running_status);
+    expect_register(step, REG_IRQ_STATUS, 32'(expect_irq_status));
+    expect_register(step, REG_IRQ_ENABLE, 32'(expect_irq_enable));
+    expect_register(step, REG_STATUS, 32'h0);
+    expect_register(step, REG_PERF_CTRL, 32'h0);
+
+    before_read = cycle;
+    reg_read(REG_PERF_CYCLES, value);
+    if (longint'(value) < before_read - clear_end - 4 || longint'(value) > cycle - clear_start + 4)
+      fail($sformatf("%s: PERF_CYCLES %0d, expected between %0d and %0d", step, value, before_read - clear_end - 4, cycle - clear_start + 4));
+    if (last_perf_cycles_read >= 0 && last_perf_cycles_read > clear_end) begin
+      longint grown;
+      grown = longint'(value) - longint'(last_perf_cycles);
+      if (grown < cycle - last_perf_cycles_read - 8 || grown > cycle - last_perf_cycles_read + 8)
+        fail($sformatf("%s: PERF_CYCLES grew by %0d over %0d cycles", step, grown, cycle - last_perf_cycles_read));
+    end
+    last_perf_cycles = value;
+    last_perf_cycles_read = cycle;
+
+    expect_register(step, REG_PERF_ROWS, 32'(count_rows - base_rows));
+    expect_register(step, REG_PERF_LOADS, 32'(count_loads - base_loads));
+    expect_register(step, REG_PERF_STORES, 32'(count_stores - base_stores));
+    expect_register(step, REG_PERF_BEATS, 32'(count_beats - base_beats));
+    if (csr_irq !== |(expect_irq_status & expect_irq_enable))
+      fail($sformatf("%s: csr_irq %b with IRQ_STATUS %b and IRQ_ENABLE %b", step, csr_irq, expect_irq_status, expect_irq_enable));
+  endtask
+
+  // A write and a read presented on the same edge. Both must be answered,
+  // in either order.
+  task automatic write_with_read(string step, bit [7:0] write_addr, bit [31:0] data, bit [7:0] read_addr,
+                                 output bit [1:0] write_resp, output bit [1:0] read_resp, output bit [31:0] read_data,
+                                 input bit at_once = 1'b0);
+    bit write_done;
+    bit read_done;
+    bit together;
+    int epoch;
+    epoch = lite_epoch;
+    together = 1'b0;
+    fork
+      serve_csr_write(epoch, write_addr, data, 4'hF, write_resp, write_done, at_once);
+      serve_csr_read(epoch, read_addr, read_data, read_resp, read_done, at_once);
+      begin
+        wait (csr_awvalid === 1'b1);
+        #(period_ns / 10.0);
+        together = csr_arvalid === 1'b1 && csr_wvalid === 1'b1;
+      end
+    join
+    if (!together) fail($sformatf("%s: the write and the read were not presented together", step));
+    if (!write_done) fail($sformatf("%s: write to %02h not answered", step, write_addr));
+    if (!read_done) fail($sformatf("%s: read of %02h not answered", step, read_addr));
+  endtask
+
+  // A write that is refused is cut by csr_rst_n, either while it waits for
+  // ready (half_cycles after valid rises) or with its SLVERR answer held on
+  // B by a low csr_bready (half_cycles after the third edge that holds it).
+  task automatic cut_refused_write(bit [7:0] addr, bit answered, int half_cycles);
+    string step;
+    int waited;
+    step = $sformatf("csr_rst_n %0d half cycles into a write to %02h %s", half_cycles, addr,
+                     answered ? "held on B" : "waiting for ready");
+    lite_edge_wait();
+    @(negedge clk);
+    csr_awaddr = addr;
+    csr_wdata = 32'hFFFF_FFFF;
+    csr_wstrb = 4'hF;
+    csr_awvalid = 1'b1;
+    csr_wvalid = 1'b1;
+    if (answered) begin
+      waited = 0;
+      do begin
+        lite_edge_wait();
+        waited++;
+      end while (!(csr_awready === 1'b1 && csr_wready === 1'b1) && waited < 50);
+      @(negedge clk);
+      csr_awvalid = 1'b0;
+      csr_wvalid = 1'b0;
+      csr_wait_b = 1'b1;
+      waited = 0;
+      do begin
+        lite_edge_wait();
+        waited++;
+      end while (csr_bvalid !== 1'b1 && waited < 50);
+      for (int k = 0; k < 3; k++) begin
+        if (csr_bvalid !== 1'b1 || csr_bresp !== RESP_SLVERR)
+          fail($sformatf("%s: B shows valid %b response %0d with bready low", step, csr_bvalid, csr_bresp));
+        lite_edge_wait();
+      end
+    end
+    #(period_ns * half_cycles / 2.0 + period_ns / 10.0);
+    fork
+      pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
+      begin
+        @(negedge clk);
+        csr_awvalid = 1'b0;
+        csr_wvalid = 1'b0;
+        csr_wait_b = 1'b0;
+      end
+    join
+    expect_target = 2'd2;
+    expect_irq_enable = 2'd0;
+    check_registers(step);
+    expect_write(step, addr, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    expect_write(step, REG_IRQ_ENABLE, 32'h1, 4'hF, RESP_OKAY);
+    expect_irq_enable = 2'd1;
+    cycles(4);
+    expect_register(step, REG_IRQ_ENABLE, 32'h1);
+  endtask
+
+  // A write and a read presented in the first lite_clk cycle after
+  // csr_rst_n, released at either phase: at the release itself or after the
+  // first 500 MHz rising edge.
+  task automatic access_after_release(int variant);
+    string step;
+    bit [1:0] write_resp;
+    bit [1:0] read_resp;
+    bit [31:0] read_data;
+    bit at_once;
+    int length;
+    at_once = variant % 2 == 0;
+    length = CSR_RST_CYCLES + (variant / 2) % 2;
+    step = $sformatf("access %s after a csr_rst_n of %0d cycles", at_once ? "at the release" : "one edge", length);
+    lite_edge_wait();
+    #(period_ns / 10.0);
+    fork
+      pulse_reset(1'b0, 1'b0, 1'b1, length);
+      begin
+        @(posedge csr_rst_n);
+        if (variant < 4) begin
+          write_with_read(step, REG_PERF_STORES, 32'hFFFF_FFFF, REG_ID, write_resp, read_resp, read_data, at_once);
+          if (write_resp !== RESP_SLVERR) fail($sformatf("%s: write to PERF_STORES answered %0d", step, write_resp));
+          if (read_resp !== RESP_OKAY || read_data !== ID_VALUE)
+            fail($sformatf("%s: ID read answered %0d with %08h", step, read_resp, read_data));
+        end else begin
+          write_with_read(step, REG_PWR_CTRL, 32'h3, REG_IRQ_ENABLE, write_resp, read_resp, read_data, at_once);
+          if (write_resp !== RESP_OKAY) fail($sformatf("%s: write to PWR_CTRL answered %0d", step, write_resp));
+          if (read_resp !== RESP_OKAY || read_data !== 32'h0)
+            fail($sformatf("%s: IRQ_ENABLE read answered %0d with %08h", step, read_resp, read_data));
+        end
+      end
+    join
+    expect_target = (variant < 4) ? 2'd2 : 2'd3;
+    expect_irq_enable = 2'd0;
+    cycles(4);
+    check_registers(step);
+    if (variant >= 4) begin
+      expect_write(step, REG_PWR_CTRL, 32'h2, 4'hF, RESP_OKAY);
+      expect_target = 2'd2;
+    end
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit [1:0] write_resp;
+    bit [1:0] read_resp;
+    bit [31:0] read_data;
+    bit completed;
+
+    // counters and interrupt status away from zero
+    fill_scratchpad();
+    for (int l = 0; l < 4; l++) begin
+      void'(mt_store(l, {10'(100 + l), 2'(l)}, random_word(), 8'hFF, 3'(l)));
+      void'(mt_load(l, {10'(100 + l), 2'(l)}, 3'(l)));
+    end
+    wait_quiet();
+    dma_round_trip(15'h4000, 4, 1'b0);
+    axi_run(refused_write(15'h4400, 2, 1'b1));
+    cycles(8);
+    if (count_rows == base_rows || count_loads == base_loads || count_stores == base_stores || count_beats == base_beats)
+      fail("registers: a counter is still at zero before the register cases");
+    reg_read(REG_PWR_STATUS, running_status);
+    check_status_bits(running_status);
+    if (running_status[2:0] != ST_RUNNING) fail($sformatf("registers: PWR_STATUS %08h, not running", running_status));
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    expect_irq_enable = 2'd1;
+    expect_irq_status = 2'd3;
+    cycles(4);
+    check_registers("registers at the start");
+
+    note("registers: writes to each read-only register");
+    foreach (read_only_regs[i]) begin
+      bit [7:0] addr;
+      string step;
+      addr = read_only_regs[i];
+      step = $sformatf("writes to read-only %02h", addr);
+      reg_read(addr, value);
+      expect_write(step, addr, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      expect_write(step, addr, ~value, 4'hF, RESP_SLVERR);
+      expect_write(step, addr, ~value, 4'h1, RESP_SLVERR);
+      cycles(4);
+      check_registers(step);
+    end
+
+    note("registers: writes and reads outside the map");
+    foreach (unmapped_addrs[i]) begin
+      bit [7:0] addr;
+      string step;
+      addr = unmapped_addrs[i];
+      step = $sformatf("write to %02h outside the map", addr);
+      expect_write(step, addr, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      expect_write(step, addr, 32'h0000_0001, 4'h1, RESP_SLVERR);
+      csr_read(addr, value, resp, completed);
+      if (!completed || resp !== RESP_SLVERR || value !== 32'h0)
+        fail($sformatf("%s: read answered %0d with %08h", step, resp, value));
+      if (i % 4 == 3) begin
+        cycles(4);
+        check_registers(step);
+      end
+    end
+
+    note("registers: writes with every strobe clear");
+    foreach (read_only_regs[i]) expect_write("write with no strobe", read_only_regs[i], 32'hFFFF_FFFF, 4'h0, RESP_SLVERR);
+    expect_write("write with no strobe", REG_PWR_CTRL, 32'h3, 4'h0, RESP_OKAY);
+    expect_write("write with no strobe", REG_IRQ_STATUS, 32'h3, 4'h0, RESP_OKAY);
+    expect_write("write with no strobe", REG_IRQ_ENABLE, 32'h2, 4'h0, RESP_OKAY);
+    expect_write("write with no strobe", REG_PERF_CTRL, 32'h1, 4'h0, RESP_OKAY);
+    cycles(4);
+    check_registers("writes with no strobe");
+    expect_write("write without byte 0", REG_PWR_CTRL, 32'hFFFF_FFFF, 4'hE, RESP_OKAY);
+    expect_write("write without byte 0", REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hE, RESP_OKAY);
+    expect_write("write without byte 0", REG_IRQ_ENABLE, 32'hFFFF_FFFE, 4'hE, RESP_OKAY);
+    expect_write("write without byte 0", REG_PERF_CTRL, 32'hFFFF_FFFF, 4'hE, RESP_OKAY);
+    cycles(4);
+    check_registers("writes without byte 0");
+
+    note("registers: writes to each writable register");
+    expect_write("PWR_CTRL", REG_PWR_CTRL, 32'h3, 4'hF, RESP_OKAY);
+    expect_target = 2'd3;
+    cycles(4);
+    check_registers("PWR_CTRL written 3");
+    expect_write("PWR_CTRL", REG_PWR_CTRL, 32'h2, 4'h1, RESP_OKAY);
+    expect_target = 2'd2;
+    cycles(4);
+    check_registers("PWR_CTRL written 2");
+    expect_write("IRQ_ENABLE", REG_IRQ_ENABLE, 32'h2, 4'hF, RESP_OKAY);
+    expect_irq_enable = 2'd2;
+    cycles(4);
+    check_registers("IRQ_ENABLE written 2");
+    expect_write("IRQ_ENABLE", REG_IRQ_ENABLE, 32'h0, 4'hF, RESP_OKAY);
+    expect_irq_enable = 2'd0;
+    cycles(4);
+    check_registers("IRQ_ENABLE written 0");
+    expect_write("IRQ_ENABLE", REG_IRQ_ENABLE, 32'h1, 4'h1, RESP_OKAY);
+    expect_irq_enable = 2'd1;
+    cycles(4);
+    check_registers("IRQ_ENABLE written 1");
+    expect_write("IRQ_STATUS", REG_IRQ_STATUS, 32'h0, 4'hF, RESP_OKAY);
+    cycles(4);
+    check_registers("IRQ_STATUS written 0");
+    expect_write("IRQ_STATUS", REG_IRQ_STATUS, 32'h1, 4'hF, RESP_OKAY);
+    expect_irq_status = 2'd2;
+    cycles(4);
+    check_registers("IRQ_STATUS written 1");
+    expect_write("IRQ_STATUS", REG_IRQ_STATUS, 32'h2, 4'h1, RESP_OKAY);
+    expect_irq_status = 2'd0;
+    cycles(4);
+    check_registers("IRQ_STATUS written 2");
+    expect_write("PERF_CTRL", REG_PERF_CTRL, 32'h0, 4'hF, RESP_OKAY);
+    cycles(4);
+    check_registers("PERF_CTRL written 0");
+    begin
+      longint start_cycle;
+      start_cycle = cycle;
+      expect_write("PERF_CTRL", REG_PERF_CTRL, 32'h1, 4'h1, RESP_OKAY);
+      counters_cleared(start_cycle);
+    end
+    cycles(4);
+    check_registers("PERF_CTRL written 1");
+
+    // an error pending and counters moving again for the cases below
+    axi_run(refused_write(15'h4400, 2, 1'b0));
+    expect_irq_status = 2'd2;
+    dma_round_trip(15'h4800, 2, 1'b0);
+    void'(mt_load(2, {10'(100), 2'd0}, 3'd1));
+    void'(mt_store(3, {10'(104), 2'd3}, random_word(), 8'h3C, 3'd2));
+    wait_quiet();
+    cycles(8);
+    check_registers("after more traffic");
+
+    note("registers: a write and a read waiting together");
+    write_with_read("together", REG_PERF_CYCLES, 32'hFFFF_FFFF, REG_ID, write_resp, read_resp, read_data);
+    if (write_resp !== RESP_SLVERR || read_resp !== RESP_OKAY || read_data !== ID_VALUE)
+      fail($sformatf("PERF_CYCLES write with ID read: answered %0d and %0d with %08h", write_resp, read_resp, read_data));
+    write_with_read("together", REG_IRQ_ENABLE, 32'h3, REG_IRQ_ENABLE, write_resp, read_resp, read_data);
+    if (write_resp !== RESP_OKAY || read_resp !== RESP_OKAY || !(read_data inside {32'h1, 32'h3}))
+      fail($sformatf("IRQ_ENABLE write with its read: answered %0d and %0d with %08h", write_resp, read_resp, read_data));
+    expect_irq_enable = 2'd3;
+    write_with_read("together", 8'h1C, 32'hFFFF_FFFF, 8'h34, write_resp, read_resp, read_data);
+    if (write_resp !== RESP_SLVERR || read_resp !== RESP_SLVERR || read_data !== 32'h0)
+      fail($sformatf("write to 1C with read of 34: answered %0d and %0d with %08h", write_resp, read_resp, read_data));
+    write_with_read("together", REG_PERF_ROWS, 32'h0, REG_PERF_ROWS, write_resp, read_resp, read_data);
+    if (write_resp !== RESP_SLVERR || read_resp !== RESP_OKAY || read_data !== 32'(count_rows - base_rows))
+      fail($sformatf("PERF_ROWS write with its read: answered %0d and %0d with %08h", write_resp, read_resp, read_data));
+    write_with_read("together", REG_PWR_CTRL, 32'h3, REG_PWR_STATUS, write_resp, read_resp, read_data);
+    if (write_resp !== RESP_OKAY || read_resp !== RESP_OKAY || read_data !== running_status)
+      fail($sformatf("PWR_CTRL write with PWR_STATUS read: answered %0d and %0d with %08h", write_resp, read_resp, read_data));
+    expect_target = 2'd3;
+    cycles(4);
+    check_registers("a write and a read together");
+    expect_write("PWR_CTRL", REG_PWR_CTRL, 32'h2, 4'hF, RESP_OKAY);
+    expect_target = 2'd2;
+
+    note("registers: csr_rst_n in a refused write, waiting for ready and with B held");
+    for (int half = 0; half < 7; half++) cut_refused_write((half % 2) ? 8'hFC : REG_PERF_CYCLES, 1'b0, half);
+    for (int half = 0; half < 4; half++) cut_refused_write((half % 2) ? 8'h1C : REG_STATUS, 1'b1, half);
+
+    note("registers: a write and a read in the first cycle after csr_rst_n");
+    for (int variant = 0; variant < 8; variant++) access_after_release(variant);
+
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
   // random runs
 
   task automatic run_random();
@@ -3268,18 +3699,18 @@ module yarrow_vmu_tb;
     for (int phase = 0; phase < 6; phase++) begin
       int event_kind;
       traffic_on();
-      cycles($urandom_range(800, 1600));
-      event_kind = $urandom_range(0, 5);
+      cycles(draw_range(800, 1600));
+      event_kind = draw_range(0, 5);
       note($sformatf("random: phase %0d, event %0d", phase, event_kind));
       case (event_kind)
         0: begin
           park();
-          cycles($urandom_range(10, 100));
+          cycles(draw_range(10, 100));
           start();
         end
         1: pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
         2: begin
-          reset_keeping_request(RST_CYCLES + $urandom_range(0, 4));
+          reset_keeping_request(RST_CYCLES + draw_range(0, 4));
           wait_goal(ST_RUNNING);
         end
         3: begin
@@ -3370,6 +3801,14 @@ module yarrow_vmu_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "random") begin
       run_random();
       run_done = 1'b1;
@@ -3380,9 +3819,9 @@ module yarrow_vmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    void'($urandom(seed));
+    seed_draws(seed);
     note($sformatf("run %s, seed %0d", test_name, seed));
-    if (!(test_name inside {"latency", "throughput", "workload", "ordering", "dma", "power", "reset", "lite_reset", "random"})) begin
+    if (!(test_name inside {"latency", "throughput", "workload", "ordering", "dma", "power", "reset", "lite_reset", "registers", "random"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
