@@ -216,7 +216,8 @@ burst is completed normally even if a park is requested during it. The
 write response is sent once every beat has been written to its slice,
 after which every later access sees the data. ``RLAST`` and ``WLAST`` follow
 AXI4. The engine does not check ``WLAST``: it counts ``awlen + 1`` beats.
-An interrupt status bit is set for every SLVERR response.
+An interrupt status bit is set for every SLVERR response of the AXI4
+port.
 
 DMA accesses use the stream port in cycles that vector rows leave free,
 and after 16 cycles of waiting a DMA access takes the next cycle.
@@ -230,13 +231,15 @@ together) and one read when ``csr_arvalid`` is high. One transaction of
 each kind is open at a time: a write is answered on B and a read on R
 before the next of its kind is accepted. When a read and a write are
 both waiting their order is free. Writes take effect on the bytes whose
-strobe is set. An address that is not in the map answers SLVERR (2), with
+strobe is set. Only the offsets in the table below are in the map. Any other
+offset, an unaligned one such as 0x05 included, answers SLVERR (2), with
 read data 0, and a write to it changes nothing. A write to a read-only
 register (RO in the table below) also answers SLVERR (2) and changes
 nothing, whatever its strobes, so that software which writes a status
 register by mistake sees an error. All other accesses answer OKAY (0),
 among them writes to PWR_CTRL, IRQ_STATUS, IRQ_ENABLE and PERF_CTRL with
-any strobes and every read of a register in the map. Reads of a register
+any strobes and every read of a register in the map. A SLVERR answer of
+the register port sets no interrupt status bit. Reads of a register
 return its value at the ``lite_clk`` edge at which the address was
 accepted or later.
 
