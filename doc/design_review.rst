@@ -329,3 +329,166 @@ full beats 257 cycles after it. The 3 cycles of row 46 are what its cases
 gave and are no bound, since the gain grows with the share of refused
 stream cycles. The DMA engine document gives the current figures in its
 sections Write buffer, Write strobes and Size and timing.
+
+Review of the SLVERR answer to read-only writes
+-----------------------------------------------
+
+From Release 1.2 the register port answers SLVERR to a write of a
+read-only register and changes nothing, as it already did for an address
+outside the map. Writes to PWR_CTRL, IRQ_STATUS, IRQ_ENABLE and PERF_CTRL
+and every read answer as before, and ID reads 0x594D5502, with the
+revision 2 in its low byte. The change was reviewed by working the cases
+below through the interface specification (section Register port and its
+register table) and the register port's RTL edge by edge, beside the
+previous RTL. A short simulation of the register port alone, which is not
+kept in the repository, wrote each of the 256 offsets under each of the
+16 strobe patterns and read each offset. The changed RTL answered SLVERR
+to the 4,032 writes outside the four writable offsets and changed no
+register and no clear pulse on any of them, while the previous RTL
+answered OKAY to the 128 writes of read-only registers.
+
+The testbench's ``test=registers`` passes on the changed RTL (8,655
+cycles in the simulator) and fails on the previous RTL with 101 errors,
+and ``test=power``, ``test=reset`` and ``test=lite_reset`` pass as well.
+Copies of the RTL changed by hand show the faults that the run misses
+(rows 61, 63 and 66). No row is a fault of the RTL. Rows 58, 66 and 71
+ask for text in the specification and the release documents, and rows 72
+and 73 concern the metal-only change list of Release 1.2, whose new
+functions were evaluated on the release netlist.
+
+=== ====================================== ======== =================================================== ======================================
+#   case                                   severity finding and fix                                     covered by
+=== ====================================== ======== =================================================== ======================================
+50  A write of all ones to ID (0x00) with  none     At the first ``lite_clk`` edge after both valids    ``test=registers`` (read-only
+    every strobe set and ``csr_bready``             rise ``write_ready`` is set, and at the next the    registers)
+    high.                                           write is taken. 0x00 falls to the default of the
+                                                    new decode, so ``bresp`` takes SLVERR as ``bvalid``
+                                                    rises, in the cycle where OKAY came before. The
+                                                    case of the writable registers also takes its
+                                                    default, so no register and no clear pulse moves.
+51  PWR_STATUS (0x08) written with the     none     SLVERR, and ``target`` keeps its value, so the      ``test=registers`` (read-only
+    complement of its running value (bits           sequencer sees no new target. PWR_STATUS has no     registers), PWR_CTRL and PWR_STATUS
+    1:0 = 3), under all strobes and under           register in the port and reads the sequencer as     read back
+    byte 0's alone.                                 before.
+52  STATUS (0x14) written with all ones.   none     SLVERR. STATUS is read straight from ``dma_busy``   ``test=registers`` (read-only
+                                                    and ``stream_busy``, and nothing is written.        registers)
+53  PERF_CYCLES (0x20) written with 1 in   none     SLVERR. ``perf_clear_pulse`` is set only for 0x18,  ``test=registers`` (read-only
+    byte 0, the value that clears the               so the counters run on.                             registers, with PERF_CYCLES held to
+    counters at 0x18.                                                                                   the cycles between two reads within 8)
+54  PERF_ROWS, PERF_LOADS, PERF_STORES and none     SLVERR for each, and each counter keeps its count.  ``test=registers`` (read-only
+    PERF_BEATS (0x24, 0x28, 0x2C, 0x30),                                                                registers, counters held to the
+    each with all ones and with the                                                                     bench's counts)
+    complement of its count.
+55  PWR_CTRL (0x04) written 3 under all    none     OKAY each time, as before. The first two set        ``test=registers`` (writable
+    strobes, 2 under byte 0's strobe, and           ``target`` at the edge that takes them. The third   registers, writes without byte 0)
+    all ones under bytes 1 to 3.                    changes nothing, because the field lies in byte 0.
+56  IRQ_STATUS (0x0C) written 0, 1 and 2   none     OKAY. A write with byte 0's strobe raises           ``test=registers`` (writable
+    with both bits set.                             ``irq_clear_pulse`` for one ``lite_clk`` cycle and  registers, ``csr_irq`` checked)
+                                                    ``clk`` clears the written bits once, so 0 clears
+                                                    nothing and a set in the same cycle still wins.
+57  IRQ_ENABLE (0x10) written 2, 0 and 1,  none     OKAY. IRQ_ENABLE takes bits 1:0 and ``csr_irq``     ``test=registers`` (writable
+    and PERF_CTRL (0x18) written 0 and              follows one edge later. PERF_CTRL with 0 clears     registers)
+    then 1.                                         nothing, and with 1 it raises ``perf_clear_pulse``
+                                                    once.
+58  Unaligned offsets: 0x01, 0x02 and 0x03 minor    Both decodes compare all eight bits, so each        ``test=registers`` (outside the map:
+    inside ID, 0x05 inside PWR_CTRL, 0x0D           answers SLVERR, a read SLVERR with data 0, and a    0x01, 0x02, 0x03, 0x05, 0x0E, 0x13,
+    and 0x0E inside IRQ_STATUS.                     write changes nothing, as before. The specification 0x1A), except 0x0D
+                                                    does not say whether 0x05 is in the map, and
+                                                    nothing stops a master from sending it. Fix: say in
+                                                    section Register port that only the listed offsets
+                                                    are in the map, so an offset that is not a multiple
+                                                    of 4 answers SLVERR.
+59  Offsets outside the map: 0x1C, 0x34,   none     SLVERR and read data 0, as before. 0x84, 0x8C,      ``test=registers`` (outside the map,
+    0x40, 0x80, 0xFC and 0xFF.                      0x90, 0x98 and 0xC4 differ from a writable offset   20 offsets), except 0x80 itself (0x84
+                                                    only in bits 7 and 6, 0x44 only in bit 6, and the   to 0x98 set bit 7)
+                                                    decode keeps them all out.
+60  Every strobe clear: each read-only     none     The read-only registers answer SLVERR, since the    ``test=registers`` (every strobe
+    register with all ones, each writable           decode does not look at ``csr_wstrb``. The writable clear)
+    register with a value that would                ones answer OKAY and keep their values, because
+    change it.                                      every write effect needs ``csr_wstrb[0]``.
+61  Only the upper strobes (``csr_wstrb``  none     A writable register answers OKAY and keeps its      ``test=registers`` (writes without
+    = 0xE).                                         value. A read-only register answers SLVERR, which   byte 0) for the writable registers.
+                                                    the review's simulation showed for all 16 strobe    Not covered for a read-only register,
+                                                    patterns.                                           which the run writes under 0xF, 0x1
+                                                                                                        and 0x0 only, and a copy that answers
+                                                                                                        OKAY to one under 0xE passes
+                                                                                                        ``test=registers``.
+62  A write and a read waiting together:   none     Each channel has its own ready register and its own ``test=registers`` (a write and a read
+    PERF_ROWS written with 0 and read on            decode, so both are taken on one edge. B answers    together, five pairs)
+    the same edge.                                  SLVERR and R answers OKAY with the count.
+63  Back-to-back writes with               none     ``write_ready`` is set only while ``bvalid`` is     Not covered. The bench's master raises
+    ``csr_bready`` low: STATUS, then at             low, so the second write waits with its valids high ``csr_bready`` after each handshake
+    once PWR_CTRL with 1.                           and B holds SLVERR. The edge that sees              and offers no write while B is held,
+                                                    ``csr_bready`` high clears ``bvalid``, the next     and a copy whose ``write_ready``
+                                                    raises ready, and the one after takes the second    ignores ``bvalid`` passes
+                                                    write with OKAY and sets ``target``. The review's   ``test=registers`` and
+                                                    simulation held B for ten edges.                    ``test=lite_reset``.
+64  ``csr_rst_n`` in a refused write:      none     The synchronizer's output falls at once, and the    ``test=registers`` (``csr_rst_n`` in a
+    while it waits for ready, on the edge           port acts on it at the next ``lite_clk`` edge. On   refused write, 0 to 6 half cycles
+    that would take it, and while B holds           the taking edge the reset branch wins, so no B      waiting and 0 to 3 with B held),
+    its SLVERR.                                     comes and nothing is written. With B held,          ``test=lite_reset``
+                                                    ``bvalid`` falls and ``bresp`` returns to OKAY, so
+                                                    the answer is dropped, as section Clocks and resets
+                                                    says of an open transaction.
+65  First cycle after ``csr_rst_n``: a     none     The synchronizer's stages rise on the first two     ``test=registers`` (first cycle after
+    write of all ones to PERF_STORES and a          ``lite_clk`` edges, ready rises on the third and    ``csr_rst_n``, eight variants)
+    read of ID offered at the release.              the write is taken on the fourth with SLVERR.
+                                                    ``bvalid`` leaves reset at 0, so no stale answer
+                                                    shows.
+66  Interrupts: refused writes with a bit  minor    IRQ_STATUS is set only by a reached target and      ``test=registers`` for bit 0 and for a
+    of IRQ_STATUS clear.                            ``dma_error``, and cleared only by a write to 0x0C  clear of either bit. Not covered for
+                                                    with byte 0's strobe, so a refused write neither    bit 1, which is set during every
+                                                    sets nor clears a bit. But section DMA and AXI4     refused write of the run, so a copy
+                                                    says that an interrupt status bit is set for every  whose register-port SLVERR sets bit 1
+                                                    SLVERR response, which can be read to include the   passes ``test=registers`` and
+                                                    register port. Fix: say there that it means the     ``test=lite_reset``. The same copy for
+                                                    AXI4 port, and say in section Register port that    bit 0 fails ``test=registers``.
+                                                    its SLVERR sets no interrupt.
+67  ID read, byte by byte.                 none     0x594D5502 gives 0x59, 0x4D, 0x55 and the revision  ``test=registers`` (every register
+                                                    0x02 from byte 3 down, as the table's [31:8]        read back after each case),
+                                                    0x594D55 says. Releases 1.0 (4e96b57) and 1.1       ``test=lite_reset`` (register port
+                                                    (32f84cf) hold 0x594D5501, as the note under the    phase), ``test=power`` and
+                                                    table says.                                         ``test=reset``
+68  The two decodes of ``csr_awaddr``.     none     ``write_allowed`` and the case of the writable      ``test=registers`` (read-only and
+                                                    registers list the same four offsets. A register    writable registers)
+                                                    added to one list and not the other would answer
+                                                    SLVERR and change, or answer OKAY and not change.
+69  The rest of the RTL and of the bench.  none     No other module reads ``csr_bresp``, ``VMU_ID`` or  ``test=power``, ``test=reset`` and
+                                                    the decode, and the top only wires the port. The    ``test=lite_reset`` pass on the
+                                                    other runs write only the four writable registers   changed RTL
+                                                    through ``reg_write``, which fails on any answer
+                                                    but OKAY.
+70  The verification plan on the register  none     Its section Register port phase now asks for        ``test=lite_reset`` (register port
+    port.                                           0x594D5502, a section describes the register run    phase), ``test=registers``
+                                                    case by case, and Limits of the bench no longer
+                                                    says that no case reaches SLVERR. It names the
+                                                    run's own limits instead (PERF_CYCLES within 8
+                                                    cycles, 20 of the 244 offsets outside the map).
+71  What a chip team and its software see. minor    A write of a read-only register answered OKAY in    Not covered.
+                                                    Release 1.1 and answers SLVERR now. An interconnect
+                                                    that turns SLVERR into a bus fault raises a new
+                                                    exception there, and software that checks the whole
+                                                    ID word against 0x594D5501 rejects the block. The
+                                                    README and the integration notes do not mention it.
+                                                    Fix: name the change in both.
+72  Metal-only change of the write answer, none     The change list takes a NOR2 (bit 5 clear, bit 2    equiv check of the Release 1.2
+    on the top of Release 1.1.                      set) and an AOI21 from spare group csr1, about 10   sign-off run
+                                                    um from the AO33 that feeds ``bresp[1]``, and joins
+                                                    them to two terms of the old decode (bits 7, 6, 4,
+                                                    1 and 0 clear, and 0x10 or 0x18). Evaluated at all
+                                                    256 write addresses, the AO33's new input in the
+                                                    release netlist asks for SLVERR everywhere but
+                                                    0x04, 0x0C, 0x10 and 0x18. Setup at SS goes from
+                                                    582.7 to 584.5 ps and hold at FF from 18.6 to 23.8
+                                                    ps on that path.
+73  Metal-only change of the ID revision.  none     An AO22 used as an AND2 clears read data bit 0, and equiv check of the Release 1.2
+                                                    a NAND2 sets bit 1, when ``csr_araddr`` is 0, from  sign-off run
+                                                    the decode's existing "address not 0" term.
+                                                    Evaluated at all 256 read addresses with either
+                                                    value of the old bit, the new inputs give bit 0
+                                                    only away from 0x00 and bit 1 always at 0x00. The
+                                                    polarity of the two old bits was taken from their
+                                                    drivers, so the whole proof rests on the
+                                                    equivalence check. Hold at FF into ``rdata[1]``
+                                                    falls from 42.3 to 29.8 ps.
+=== ====================================== ======== =================================================== ======================================
