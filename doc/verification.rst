@@ -168,10 +168,12 @@ run                              what it does and checks
                                  STATUS, which must still complete, and ``por_n`` during a read.
                                  Then the register port phase case below.
 ``+test=registers``              The register port cases below: writes to every read-only
-                                 register, to addresses outside the map, with every strobe clear
-                                 and to every writable register, a write and a read waiting
-                                 together, ``csr_rst_n`` in a refused write, and accesses in the
-                                 first cycle after ``csr_rst_n``.
+                                 register under every strobe pattern, to addresses outside the
+                                 map, with every strobe clear and to every writable register,
+                                 refused writes with IRQ_STATUS clear, a write and a read waiting
+                                 together, a second write offered while B is held, ``csr_rst_n``
+                                 in a refused write, and accesses in the first cycle after
+                                 ``csr_rst_n``.
 ``+test=random +seed=1`` and 2   Six phases of random lane, vector and DMA traffic with random
                                  gaps, each followed by one of: park and start, ``csr_rst_n``,
                                  ``rst_n`` in mid-traffic, power off and wake (once), or nothing.
@@ -209,13 +211,15 @@ vector store, a store and a load from every lane, a 4-beat DMA write
 and read, and a refused DMA write), so that every counter is above zero
 and IRQ_STATUS holds both bits, and it sets IRQ_ENABLE to 1, so that
 ``csr_irq`` is high. A write that lands where it should not then shows
-in some register. After each case every register is read back and held
-to what the run has written: ID, PWR_CTRL, PWR_STATUS (the running value
-read at the start), IRQ_STATUS, IRQ_ENABLE, STATUS (0), PERF_CTRL (0),
-and PERF_ROWS to PERF_BEATS against the bench's own counts, with
-``csr_irq`` against IRQ_STATUS AND IRQ_ENABLE. PERF_CYCLES must lie
-within the cycles since the last clear and must have grown by the
-cycles between two reads, within 8, so that a clear is seen.
+in some register. With both status bits set, a refused write that sets a
+status bit would not show, so one case clears IRQ_STATUS first. After
+each case every register is read back and held to what the run has
+written: ID, PWR_CTRL, PWR_STATUS (the running value read at the start),
+IRQ_STATUS, IRQ_ENABLE, STATUS (0), PERF_CTRL (0), and PERF_ROWS to
+PERF_BEATS against the bench's own counts, with ``csr_irq`` against
+IRQ_STATUS AND IRQ_ENABLE. PERF_CYCLES must lie within the cycles since
+the last clear and must have grown by the cycles between two reads,
+within 8, so that a clear is seen.
 
 The last column names a bad input that each case was seen to fail on,
 a copy of the RTL changed by hand in a build folder outside the
@@ -228,8 +232,9 @@ case                     stimulus                                       what mus
 ======================== ============================================== ========================================== ==================================
 read-only registers      each of the eight read-only registers written  SLVERR, and every register as before       the previous RTL (OKAY); a copy
                          with all ones, then with the complement of its                                            that answers SLVERR but clears the
-                         value under full strobes and under byte 0's                                               counters on a write to PERF_ROWS
-                         strobe alone
+                         value under full strobes, under byte 0's                                                  counters on a write to PERF_ROWS; a
+                         strobe alone and under each pattern from 0x2                                              copy that answers OKAY when byte
+                         to 0xE                                                                                    0's strobe is clear and another set
 outside the map          20 addresses, each written with all ones and   SLVERR on both writes, SLVERR with data 0  copies that decode only bits 4 to
                          with 1 in byte 0, and read: 0x01, 0x02, 0x03,  on the read, and every register as before  0, or only bits 7 to 2, of the
                          0x05, 0x0E, 0x13 and 0x1A (unaligned), 0x1C                                               write address
@@ -245,11 +250,24 @@ writable registers       PWR_CTRL 3 and then 2, IRQ_ENABLE 2, 0 and 1,  OKAY, ea
                          IRQ_STATUS 0, 1 and 2, PERF_CTRL 0 and then 1  one bit cleared at a time, the counters    1 at 0
                                                                         cleared by the 1 alone), the block running
                                                                         throughout and ``csr_irq`` following
+refused writes with      IRQ_STATUS cleared by a write of 3 and         SLVERR, IRQ_STATUS reads 0 and ``csr_irq`` a copy that sets IRQ_STATUS bit 1
+IRQ_STATUS clear         IRQ_ENABLE set to 0, then again with           is low after every write, and every        on a SLVERR of the register port
+                         IRQ_ENABLE 3; each time every read-only        register as before
+                         register and every address outside the map
+                         written with all ones, under strobes 0xF and
+                         0xE in turn, and IRQ_STATUS read after each
+                         write
 write and read together  a write and a read presented on one falling    both answered, the write as in the cases   a copy that gives the write the
                          edge: PERF_CYCLES with a read of ID,           above, the read with OKAY and the          read's answer when both are taken
                          IRQ_ENABLE with its own read, 0x1C with a read register's value (old or new for           on one edge
                          of 0x34, PERF_ROWS with its own read, PWR_CTRL IRQ_ENABLE), or SLVERR and 0
                          with a read of PWR_STATUS
+second write with B held a write taken with ``csr_bready`` low and the  both readies stay low and B holds the      a copy whose write ready ignores a
+                         next write presented from the falling edge     first answer until it is taken, with no    waiting B
+                         after, B held for 6, 3 or 8 edges: all ones to B valid again before the next write is
+                         PERF_LOADS then 2 to IRQ_ENABLE, 3 to PWR_CTRL taken; that write is then taken and
+                         then all ones to 0x38, and 3 then 1 to         answered (SLVERR or OKAY), and every
+                         IRQ_ENABLE                                     register as written
 ``csr_rst_n`` in a       all ones written to PERF_CYCLES or 0xFC, with  B holds SLVERR while ``csr_bready`` is low a copy whose ``csr_rst_n`` leaves
 refused write            ``csr_rst_n`` asserted 0 to 6 half cycles      and gives no answer after the reset; then  a waiting B valid
                          after valid rises and before the edge that     PWR_CTRL and IRQ_ENABLE at their reset
@@ -643,6 +661,12 @@ Limits of the bench
 * Of the 256 addresses the register run writes the 12 registers and 20
   addresses outside the map (every one named in the table of register
   port cases), not all 244.
+* The read channel has no counterpart of the case with B held. The
+  master always takes R at once, so a read ready that ignores a waiting R
+  is not seen (a copy of the RTL changed that way passes the registers,
+  lite_reset, reset, power and DMA runs). A write taken on the same edge
+  as the B answer before it is accepted, because the specification does
+  not say whether that edge counts as before.
 * The register port phase is judged only where its outputs change. A
   ``lite_clk`` that stops while the port is idle, or runs on both phases
   while no transaction is open, is not seen.

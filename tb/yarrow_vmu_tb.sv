@@ -3523,6 +3523,124 @@ module yarrow_vmu_tb;
     end
   endtask
 
+  // Refused writes with IRQ_STATUS clear, under IRQ_ENABLE 0 and then 3.
+  // IRQ_STATUS is read back after every write, because with IRQ_ENABLE at 0
+  // a status bit set by the register port's own SLVERR never reaches
+  // csr_irq.
+  task automatic refused_writes_status_clear();
+    bit [1:0] enables[2] = '{2'd0, 2'd3};
+    bit [31:0] status;
+
+    foreach (enables[e]) begin
+      string step;
+      step = $sformatf("refused writes with IRQ_STATUS clear and IRQ_ENABLE %0d", enables[e]);
+      expect_write(step, REG_IRQ_STATUS, 32'h3, 4'hF, RESP_OKAY);
+      expect_write(step, REG_IRQ_ENABLE, 32'(enables[e]), 4'hF, RESP_OKAY);
+      expect_irq_status = 2'd0;
+      expect_irq_enable = enables[e];
+      cycles(4);
+      check_registers(step);
+
+      for (int i = 0; i < $size(read_only_regs) + $size(unmapped_addrs); i++) begin
+        bit [7:0] addr;
+        bit [3:0] strb;
+        addr = (i < $size(read_only_regs)) ? read_only_regs[i] : unmapped_addrs[i - $size(read_only_regs)];
+        strb = (i % 2) ? 4'hE : 4'hF;
+        expect_write(step, addr, 32'hFFFF_FFFF, strb, RESP_SLVERR);
+        reg_read(REG_IRQ_STATUS, status);
+        if (status !== 32'h0 || csr_irq !== 1'b0)
+          fail($sformatf("%s: after a write to %02h IRQ_STATUS reads %08h and csr_irq is %b", step, addr, status, csr_irq));
+      end
+      cycles(4);
+      check_registers(step);
+    end
+
+    expect_write("IRQ_ENABLE back to 1", REG_IRQ_ENABLE, 32'h1, 4'hF, RESP_OKAY);
+    expect_irq_enable = 2'd1;
+  endtask
+
+  // Two writes back to back with the first answer held on B. The second
+  // write is offered from the falling edge after the first is taken, and
+  // csr_bready stays low for held edges after B rises. Neither ready may
+  // rise nor B change until the first answer is taken, and then the
+  // second write must be taken and answered in turn. Taking it on the
+  // edge that takes the first answer is allowed.
+  task automatic write_behind_held_b(string step, bit [7:0] first_addr, bit [31:0] first_data, bit [1:0] first_resp,
+                                     bit [7:0] second_addr, bit [31:0] second_data, bit [1:0] second_resp, int held);
+    int waited;
+    int held_edges;
+    bit accepted;
+
+    // first write
+    lite_edge_wait();
+    @(negedge clk);
+    csr_bready = 1'b0;
+    csr_awaddr = first_addr;
+    csr_wdata = first_data;
+    csr_wstrb = 4'hF;
+    csr_awvalid = 1'b1;
+    csr_wvalid = 1'b1;
+    waited = 0;
+    do begin
+      lite_edge_wait();
+      waited++;
+    end while (!(csr_awready === 1'b1 && csr_wready === 1'b1) && waited < 50);
+    if (waited >= 50) fail($sformatf("%s: write to %02h not taken", step, first_addr));
+
+    // second write offered, B held
+    @(negedge clk);
+    csr_awaddr = second_addr;
+    csr_wdata = second_data;
+    csr_wait_b = 1'b1;
+    waited = 0;
+    held_edges = 0;
+    while (held_edges < held && waited < 50) begin
+      lite_edge_wait();
+      waited++;
+      if (csr_awready !== 1'b0 || csr_wready !== 1'b0)
+        fail($sformatf("%s: ready %b%b for the write to %02h while B is held", step, csr_awready, csr_wready, second_addr));
+      if (held_edges > 0 && (csr_bvalid !== 1'b1 || csr_bresp !== first_resp))
+        fail($sformatf("%s: B shows valid %b response %0d with bready low, expected %0d", step, csr_bvalid, csr_bresp, first_resp));
+      if (held_edges > 0 || csr_bvalid === 1'b1) held_edges++;
+    end
+    if (held_edges < held) fail($sformatf("%s: write to %02h not answered", step, first_addr));
+
+    // first answer taken
+    @(negedge clk);
+    csr_bready = 1'b1;
+    lite_edge_wait();
+    if (csr_bvalid !== 1'b1 || csr_bresp !== first_resp)
+      fail($sformatf("%s: B shows valid %b response %0d when taken, expected %0d", step, csr_bvalid, csr_bresp, first_resp));
+    accepted = csr_awready === 1'b1 && csr_wready === 1'b1;
+    @(negedge clk);
+    csr_bready = 1'b0;
+
+    // second write taken and answered
+    waited = 0;
+    while (!accepted && waited < 50) begin
+      lite_edge_wait();
+      waited++;
+      if (csr_bvalid !== 1'b0) fail($sformatf("%s: B valid again before the write to %02h is taken", step, second_addr));
+      accepted = csr_awready === 1'b1 && csr_wready === 1'b1;
+    end
+    if (!accepted) fail($sformatf("%s: write to %02h not taken after the first answer", step, second_addr));
+    @(negedge clk);
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    csr_bready = 1'b1;
+    waited = 0;
+    do begin
+      lite_edge_wait();
+      waited++;
+    end while (csr_bvalid !== 1'b1 && waited < 50);
+    if (csr_bvalid !== 1'b1) fail($sformatf("%s: write to %02h not answered", step, second_addr));
+    else if (csr_bresp !== second_resp)
+      fail($sformatf("%s: write to %02h answered %0d, expected %0d", step, second_addr, csr_bresp, second_resp));
+    @(negedge clk);
+    csr_bready = 1'b0;
+    csr_wait_b = 1'b0;
+  endtask
+
   task automatic run_registers();
     bit [31:0] value;
     bit [1:0] resp;
@@ -3562,6 +3680,7 @@ module yarrow_vmu_tb;
       expect_write(step, addr, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
       expect_write(step, addr, ~value, 4'hF, RESP_SLVERR);
       expect_write(step, addr, ~value, 4'h1, RESP_SLVERR);
+      for (int strb = 2; strb < 15; strb++) expect_write(step, addr, ~value, 4'(strb), RESP_SLVERR);
       cycles(4);
       check_registers(step);
     end
@@ -3642,6 +3761,11 @@ module yarrow_vmu_tb;
     cycles(4);
     check_registers("PERF_CTRL written 1");
 
+    note("registers: refused writes with IRQ_STATUS clear");
+    refused_writes_status_clear();
+    cycles(4);
+    check_registers("after the refused writes with IRQ_STATUS clear");
+
     // an error pending and counters moving again for the cases below
     axi_run(refused_write(15'h4400, 2, 1'b0));
     expect_irq_status = 2'd2;
@@ -3672,6 +3796,22 @@ module yarrow_vmu_tb;
     expect_target = 2'd3;
     cycles(4);
     check_registers("a write and a read together");
+    expect_write("PWR_CTRL", REG_PWR_CTRL, 32'h2, 4'hF, RESP_OKAY);
+    expect_target = 2'd2;
+
+    note("registers: a second write offered while B is held");
+    write_behind_held_b("refused then taken", REG_PERF_LOADS, 32'hFFFF_FFFF, RESP_SLVERR, REG_IRQ_ENABLE, 32'h2, RESP_OKAY, 6);
+    expect_irq_enable = 2'd2;
+    cycles(4);
+    check_registers("refused then taken with B held");
+    write_behind_held_b("taken then refused", REG_PWR_CTRL, 32'h3, RESP_OKAY, 8'h38, 32'hFFFF_FFFF, RESP_SLVERR, 3);
+    expect_target = 2'd3;
+    cycles(4);
+    check_registers("taken then refused with B held");
+    write_behind_held_b("taken twice", REG_IRQ_ENABLE, 32'h3, RESP_OKAY, REG_IRQ_ENABLE, 32'h1, RESP_OKAY, 8);
+    expect_irq_enable = 2'd1;
+    cycles(4);
+    check_registers("two writes of IRQ_ENABLE with B held");
     expect_write("PWR_CTRL", REG_PWR_CTRL, 32'h2, 4'hF, RESP_OKAY);
     expect_target = 2'd2;
 
