@@ -492,3 +492,22 @@ functions were evaluated on the release netlist.
                                                     equivalence check. Hold at FF into ``rdata[1]``
                                                     falls from 42.3 to 29.8 ps.
 === ====================================== ======== =================================================== ======================================
+
+The findings were then closed as follows. The specification (section
+Register port) now says that only the listed offsets are in the map and
+that a SLVERR of the register port sets no interrupt status bit, and
+section DMA and AXI4 limits its interrupt to the AXI4 port (rows 58 and
+66). ``test=registers`` gained three cases, each of which fails on the
+faulty copy of its row: every strobe pattern from 0x2 to 0xE on each
+read-only register (row 61, 84 errors on the copy), a second write
+offered while B is held, in three pairs (row 63, 15 errors), and the
+refused writes repeated with IRQ_STATUS clear and IRQ_ENABLE at 0 and 3
+(row 66, 60 errors). The README and the integration notes name the new
+answer and the ID revision (row 71). Rows 72 and 73 rest on the equiv
+and frozen checks of the sign-off run ``release_1_2``.
+
+One gap of the same kind stays open: the bench takes every R answer at
+once, so a copy of the RTL whose ``read_ready`` ignores a waiting R
+passes every run. A case like the one of row 63, with ``csr_rready``
+held low while the next read is offered, would close it. The
+verification plan lists it under Limits of the bench.
