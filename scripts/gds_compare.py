@@ -78,6 +78,7 @@ def via_layers(layout, layers, name):
 # name and transformation, so that the comparison needs no flattening.
 differs = {}
 cell_faults = []
+via_boxes = []
 old_cells = {cell.name: cell for cell in old.each_cell()}
 new_cells = {cell.name: cell for cell in new.each_cell()}
 for name in sorted(set(old_cells) | set(new_cells)):
@@ -92,6 +93,12 @@ for name in sorted(set(old_cells) | set(new_cells)):
     new_vias = instances(new_cell, new, True)
     if old_vias != new_vias:
         changed_vias = set(old_vias) ^ set(new_vias)
+        for cell_entry, layout_entry, vias in ((old_cell, old, set(old_vias) - set(new_vias)),
+                                               (new_cell, new, set(new_vias) - set(old_vias))):
+            for inst in cell_entry.each_inst():
+                entry = (layout_entry.cell(inst.cell_index).name, inst.cplx_trans.to_s(), inst.size())
+                if entry in vias:
+                    via_boxes.append(inst.dbbox())
         for via in sorted(set(entry[0] for entry in changed_vias)):
             layers = via_layers(old, old_layers, via) if old.cell(via) is not None else via_layers(new, new_layers, via)
             for key in layers:
@@ -115,6 +122,21 @@ for key in sorted(differs):
         layer_name(key), len(cells), ", ".join(cell for cell, area in cells[:5]), sum(area for cell, area in cells)))
 if not differs and not cell_faults:
     print("gds compare: no layer differs")
+
+# where the differences lie, in the top cells' coordinates
+box = db.DBox()
+for key in differs:
+    for name, area in differs[key]:
+        cell_name = name.split(" ")[0]
+        if old.cell(cell_name) is None or new.cell(cell_name) is None or not old.cell(cell_name).is_top():
+            continue
+        diff = region(old.cell(cell_name), old_layers.get(key)) ^ region(new.cell(cell_name), new_layers.get(key))
+        if not diff.is_empty():
+            box += diff.bbox().to_dtype(old.dbu)
+for via_diff in via_boxes:
+    box += via_diff
+if not box.empty():
+    print("gds compare: the differences lie within (%.3f, %.3f) to (%.3f, %.3f) um" % (box.left, box.bottom, box.right, box.top))
 
 status = 0
 if cell_faults:
