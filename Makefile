@@ -428,13 +428,16 @@ signoff:
 bump-sources: $(BUILD)/$(TOP)/2_2_pdn.odb scripts/bump_sources.py
 	python3 scripts/bump_sources.py --log $(BUILD)/$(TOP)/logs/2_2_pdn.log --config signoff/$(TOP).toml
 
-# floorplan pictures for the documents, from the routed levels
-doc/layout.png: $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.def flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py --def $< --block $(BUILD)/$(SLICE)/final.def \
-	  $(addprefix --lef ,$(sort $(GDS_LEFS_$(TOP)) $(GDS_LEFS_$(SLICE)))) --out $@ --width 1000
+# floorplan pictures for the documents, from the release build, which
+# they read without naming, so that they start no layout run
+doc/layout.png: flow/layout_picture.py FORCE
+	$(PYTHON_EXE) flow/layout_picture.py --def $(RELEASE)/$(TOP)/final.def --block $(RELEASE)/$(SLICE)/final.def \
+	  $(addprefix --lef ,$(sort $(KIT_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+	  $(RELEASE)/$(SLICE)/$(SLICE).lef)) --out $@ --width 1000
 
-doc/slice_layout.png: $(BUILD)/$(SLICE)/final.def flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py --def $< $(addprefix --lef ,$(GDS_LEFS_$(SLICE))) --out $@ --width 900
+doc/slice_layout.png: flow/layout_picture.py FORCE
+	$(PYTHON_EXE) flow/layout_picture.py --def $(RELEASE)/$(SLICE)/final.def $(addprefix --lef ,$(GDS_LEFS_$(SLICE))) \
+	  --out $@ --width 900
 
 picture: doc/layout.png doc/slice_layout.png
 
