@@ -185,7 +185,7 @@ that theirs do too.
    :width: 640
    :alt: routed slice: four banks along the top edge, queues below them, the stream logic near the pins
 
-   The routed slice of run ``slice_route_3``, its cells coloured by unit and
+   The routed slice of Release 1.2 (run ``release_1_2``), its cells coloured by unit and
    its pins along the bottom edge. The store match has no registers, so its
    gates take the colour of the registers beside them.
 
@@ -252,7 +252,7 @@ spot far from every VSS bump (``top_ir_1``).
    :width: 640
    :alt: routed top: four mirrored slices around the cross-shaped spine
 
-   The routed top of run ``top_route_10``, with the spine's cells coloured by
+   The routed top of Release 1.2 (run ``release_1_2``), with the spine's cells coloured by
    unit, each slice drawn as its outline and banks, and the pins on the
    north and south edges.
 
