@@ -171,9 +171,9 @@ run                              what it does and checks
                                  register under every strobe pattern, to addresses outside the
                                  map, with every strobe clear and to every writable register,
                                  refused writes with IRQ_STATUS clear, a write and a read waiting
-                                 together, a second write offered while B is held, ``csr_rst_n``
-                                 in a refused write, and accesses in the first cycle after
-                                 ``csr_rst_n``.
+                                 together, a second write offered while B is held, a second read
+                                 offered while R is held, ``csr_rst_n`` in a refused write, and
+                                 accesses in the first cycle after ``csr_rst_n``.
 ``+test=random +seed=1`` and 2   Six phases of random lane, vector and DMA traffic with random
                                  gaps, each followed by one of: park and start, ``csr_rst_n``,
                                  ``rst_n`` in mid-traffic, power off and wake (once), or nothing.
@@ -268,6 +268,14 @@ second write with B held a write taken with ``csr_bready`` low and the  both rea
                          PERF_LOADS then 2 to IRQ_ENABLE, 3 to PWR_CTRL taken; that write is then taken and
                          then all ones to 0x38, and 3 then 1 to         answered (SLVERR or OKAY), and every
                          IRQ_ENABLE                                     register as written
+second read with R held  a read taken with ``csr_rready`` low and the   ``csr_arready`` stays low and R holds the  a copy whose read ready ignores a
+                         next read presented from the falling edge      first answer (data and response) until it  waiting R
+                         after, R held for 5, 3 or 8 edges: ID then     is taken, with no R valid again before the
+                         0x8C, 0x1C then PERF_CYCLES, PWR_CTRL then     next read is taken; that read is then
+                         IRQ_ENABLE                                     answered (SLVERR with 0, PERF_CYCLES
+                                                                        counted at or after the edge that took
+                                                                        it, or IRQ_ENABLE's value), and every
+                                                                        register as before
 ``csr_rst_n`` in a       all ones written to PERF_CYCLES or 0xFC, with  B holds SLVERR while ``csr_bready`` is low a copy whose ``csr_rst_n`` leaves
 refused write            ``csr_rst_n`` asserted 0 to 6 half cycles      and gives no answer after the reset; then  a waiting B valid
                          after valid rises and before the edge that     PWR_CTRL and IRQ_ENABLE at their reset
@@ -661,12 +669,9 @@ Limits of the bench
 * Of the 256 addresses the register run writes the 12 registers and 20
   addresses outside the map (every one named in the table of register
   port cases), not all 244.
-* The read channel has no counterpart of the case with B held. The
-  master always takes R at once, so a read ready that ignores a waiting R
-  is not seen (a copy of the RTL changed that way passes the registers,
-  lite_reset, reset, power and DMA runs). A write taken on the same edge
-  as the B answer before it is accepted, because the specification does
-  not say whether that edge counts as before.
+* A write or read taken on the same edge as the B or R answer before it
+  is accepted, because the specification does not say whether that edge
+  counts as before.
 * The register port phase is judged only where its outputs change. A
   ``lite_clk`` that stops while the port is idle, or runs on both phases
   while no transaction is open, is not seen.

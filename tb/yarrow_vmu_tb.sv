@@ -3641,6 +3641,94 @@ module yarrow_vmu_tb;
     csr_wait_b = 1'b0;
   endtask
 
+  // The read side of the case above: the first answer is held on R by a
+  // low csr_rready while the second read is offered. The cycle of the edge
+  // that took the second read is returned, so that a counter read second
+  // can be judged.
+  task automatic read_behind_held_r(string step, bit [7:0] first_addr, bit [31:0] first_data, bit [1:0] first_resp,
+                                    bit [7:0] second_addr, int held,
+                                    output bit [31:0] second_data, output bit [1:0] second_resp, output longint taken_cycle);
+    int waited;
+    int held_edges;
+    bit accepted;
+    second_data = '0;
+    second_resp = 2'd3;
+    taken_cycle = -1;
+
+    // first read
+    lite_edge_wait();
+    @(negedge clk);
+    csr_rready = 1'b0;
+    csr_araddr = first_addr;
+    csr_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      lite_edge_wait();
+      waited++;
+    end while (csr_arready !== 1'b1 && waited < 50);
+    if (waited >= 50) fail($sformatf("%s: read of %02h not taken", step, first_addr));
+
+    // second read offered, R held
+    @(negedge clk);
+    csr_araddr = second_addr;
+    csr_wait_r = 1'b1;
+    waited = 0;
+    held_edges = 0;
+    while (held_edges < held && waited < 50) begin
+      lite_edge_wait();
+      waited++;
+      if (csr_arready !== 1'b0)
+        fail($sformatf("%s: arready %b for the read of %02h while R is held", step, csr_arready, second_addr));
+      if (held_edges > 0 || csr_rvalid === 1'b1) begin
+        if (csr_rvalid !== 1'b1 || csr_rresp !== first_resp || csr_rdata !== first_data)
+          fail($sformatf("%s: R shows valid %b response %0d data %08h with rready low, expected %0d and %08h",
+                         step, csr_rvalid, csr_rresp, csr_rdata, first_resp, first_data));
+        held_edges++;
+      end
+    end
+    if (held_edges < held) fail($sformatf("%s: read of %02h not answered", step, first_addr));
+
+    // first answer taken
+    @(negedge clk);
+    csr_rready = 1'b1;
+    lite_edge_wait();
+    if (csr_rvalid !== 1'b1 || csr_rresp !== first_resp || csr_rdata !== first_data)
+      fail($sformatf("%s: R shows valid %b response %0d data %08h when taken, expected %0d and %08h",
+                     step, csr_rvalid, csr_rresp, csr_rdata, first_resp, first_data));
+    accepted = csr_arready === 1'b1;
+    if (accepted) taken_cycle = cycle;
+    @(negedge clk);
+    csr_rready = 1'b0;
+
+    // second read taken and answered
+    waited = 0;
+    while (!accepted && waited < 50) begin
+      lite_edge_wait();
+      waited++;
+      if (csr_rvalid !== 1'b0) fail($sformatf("%s: R valid again before the read of %02h is taken", step, second_addr));
+      accepted = csr_arready === 1'b1;
+      if (accepted) taken_cycle = cycle;
+    end
+    if (!accepted) fail($sformatf("%s: read of %02h not taken after the first answer", step, second_addr));
+    @(negedge clk);
+    csr_arvalid = 1'b0;
+    csr_rready = 1'b1;
+    waited = 0;
+    do begin
+      lite_edge_wait();
+      waited++;
+    end while (csr_rvalid !== 1'b1 && waited < 50);
+    if (csr_rvalid !== 1'b1) begin
+      fail($sformatf("%s: read of %02h not answered", step, second_addr));
+    end else begin
+      second_data = csr_rdata;
+      second_resp = csr_rresp;
+    end
+    @(negedge clk);
+    csr_rready = 1'b0;
+    csr_wait_r = 1'b0;
+  endtask
+
   task automatic run_registers();
     bit [31:0] value;
     bit [1:0] resp;
@@ -3814,6 +3902,30 @@ module yarrow_vmu_tb;
     check_registers("two writes of IRQ_ENABLE with B held");
     expect_write("PWR_CTRL", REG_PWR_CTRL, 32'h2, 4'hF, RESP_OKAY);
     expect_target = 2'd2;
+
+    note("registers: a second read offered while R is held");
+    begin
+      longint taken_cycle;
+      read_behind_held_r("ID then outside the map", REG_ID, ID_VALUE, RESP_OKAY, 8'h8C, 5, read_data, read_resp, taken_cycle);
+      if (read_resp !== RESP_SLVERR || read_data !== 32'h0)
+        fail($sformatf("read of 8C behind a held ID read: answered %0d with %08h", read_resp, read_data));
+      cycles(4);
+      check_registers("ID then outside the map with R held");
+
+      read_behind_held_r("outside the map then PERF_CYCLES", 8'h1C, 32'h0, RESP_SLVERR, REG_PERF_CYCLES, 3, read_data, read_resp, taken_cycle);
+      if (read_resp !== RESP_OKAY || longint'(read_data) < taken_cycle - clear_end - 4 || longint'(read_data) > cycle - clear_start + 4)
+        fail($sformatf("read of PERF_CYCLES behind a held read of 1C: answered %0d with %0d, expected between %0d and %0d",
+                       read_resp, read_data, taken_cycle - clear_end - 4, cycle - clear_start + 4));
+      cycles(4);
+      check_registers("outside the map then PERF_CYCLES with R held");
+
+      read_behind_held_r("PWR_CTRL then IRQ_ENABLE", REG_PWR_CTRL, 32'(expect_target), RESP_OKAY, REG_IRQ_ENABLE, 8,
+                         read_data, read_resp, taken_cycle);
+      if (read_resp !== RESP_OKAY || read_data !== 32'(expect_irq_enable))
+        fail($sformatf("read of IRQ_ENABLE behind a held PWR_CTRL read: answered %0d with %08h", read_resp, read_data));
+      cycles(4);
+      check_registers("PWR_CTRL then IRQ_ENABLE with R held");
+    end
 
     note("registers: csr_rst_n in a refused write, waiting for ready and with B held");
     for (int half = 0; half < 7; half++) cut_refused_write((half % 2) ? 8'hFC : REG_PERF_CYCLES, 1'b0, half);
