@@ -506,8 +506,10 @@ refused writes repeated with IRQ_STATUS clear and IRQ_ENABLE at 0 and 3
 answer and the ID revision (row 71). Rows 72 and 73 rest on the equiv
 and frozen checks of the sign-off run ``release_1_2``.
 
-One gap of the same kind stays open: the bench takes every R answer at
-once, so a copy of the RTL whose ``read_ready`` ignores a waiting R
-passes every run. A case like the one of row 63, with ``csr_rready``
-held low while the next read is offered, would close it. The
-verification plan lists it under Limits of the bench.
+One gap of the same kind was found while the cases were written: the
+bench took every R answer at once, so a copy of the RTL whose
+``read_ready`` ignores a waiting R passed every run. ``test=registers``
+now offers the next read while R is held, in three pairs, like the case
+of row 63, and fails on that copy with 20 errors. This case came after
+the sign-off run of Release 1.2 and is part of the testbench from commit
+7ce4857 on, which CI runs.
