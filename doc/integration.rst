@@ -11,21 +11,87 @@ needs to place and time the block. What is seen at the ports and registers
 is in the Yarrow-VMU interface specification, which these notes point to
 by section rather than repeat.
 
-Each figure names the run that made it. The layout is that of Release
-1.1, both levels built from the RTL in the full sign-off run
-``release_1_1`` (commit 32f84cf). The views come from ``top_views_3``,
-the views stage of that run, and the measured and sign-off figures from
-its own checks and sign-off reports. A figure that still comes from an
+Each figure names the run that made it. The block is Release 1.2, a
+metal-only change of the top of Release 1.1 (section Release 1.2). Its
+base, both levels of Release 1.1, was built from the RTL in the full
+sign-off run ``release_1_1`` (commit 32f84cf), and the figures of that
+run still hold wherever this text names it, since no cell moved. The
+views of Release 1.2 come from ``top_views_4``, the views stage of the
+full sign-off run ``release_1_2``. A figure that still comes from an
 older run says so in its source.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the answers of the register port (Yarrow-VMU
+interface specification, section Register port). A write to a read-only
+register (ID, PWR_STATUS, STATUS and the five counters) answers SLVERR
+and changes nothing, where it answered OKAY before. An interconnect that
+turns SLVERR into a bus fault will raise one on such a write, which
+software should not make. ID reads 0x594D5502, whose low byte is the
+revision (0x01 in Releases 1.0 and 1.1), so software that checks the
+whole word must accept the new value. Every other access answers as
+before.
+
+The change is in metal and vias only. Four spare cells of group
+``csr1`` of the top now hold the new logic, 14 nets were routed again,
+and no cell was added, removed, resized or moved (the sign-off command's
+frozen check in ``release_1_2``). For the chip team:
+
+* The slice is that of Release 1.1, with the same GDS, LEF and timing
+  views.
+* The top's LEF is the same file as in Release 1.1, byte for byte, so
+  the outline, every pin shape and the obstructions are unchanged. The
+  SDC and UPF views are the same files too.
+* The top's merged GDS differs from that of Release 1.1 only on the
+  layers below, all inside the top cell's own wiring. The comparison
+  (``make release-compare``, ``scripts/gds_compare.py``) reads both
+  files cell by cell and layer by layer, with the router's vias as
+  instances of their via cells. No other layer of the top and no layer
+  of the slice, the SRAM cells or the standard cells differs.
+
+  ========= ============================================================
+  layers    what differs
+  ========= ============================================================
+  M1        the M1 enclosures of the VIA12 vias added or removed
+  M2 to M6  wires and via enclosures of the rerouted nets
+  V1 to V5  28, 74, 35, 14 and 2 vias added or removed
+  ========= ============================================================
+
+* The netlist, both SPEF files of each corner and the Liberty views are
+  new and replace those of Release 1.1. The netlist holds the four spare
+  cells on their new nets. The Liberty views have the same pins and arcs
+  (``scripts/lib_compare.py``). Only the setup and hold tables of
+  ``csr_awaddr`` and ``csr_araddr`` move by more than a few ps, by up to
+  54 ps at SS on single entries. The hold of ``csr_awaddr[5]`` for a
+  falling input rises from 370.7 to 423.5 ps at SS, with the new shorter
+  path through the spare NOR2, while the pin's largest hold stays under
+  that of Release 1.1 (427.4 against 437.7 ps). Every other table moves
+  by at most 3.5 ps at SS and 1.4 ps at FF (``csr_rdata[15]``'s clock to
+  output, from the new wires beside it).
+
+The changed paths keep their slack (``release_1_2``, one corner a
+session, ``build/release/yarrow_vmu/eco_paths.txt``):
+
+=============================== ================ ===================== =====================
+path                            check            Release 1.1           Release 1.2
+=============================== ================ ===================== =====================
+``csr_awaddr`` to B flops       setup SS / FF    +582.7 / +820.9 ps    +584.5 / +824.5 ps
+``csr_awaddr`` to B flops       hold SS / FF     +54.4 / +18.6 ps      +70.3 / +23.8 ps
+``csr_araddr`` to R flops       setup SS / FF    +375.9 / +713.5 ps    +376.2 / +713.7 ps
+``csr_araddr`` to R flops       hold SS / FF     +63.8 / +22.3 ps      +63.8 / +22.2 ps
+``csr_araddr`` to R data [1:0]  setup SS / FF    +484.3 / +761.8 ps    +430.8 / +736.7 ps
+``csr_araddr`` to R data [1:0]  hold SS / FF     +96.4 / +42.3 ps      +70.9 / +29.8 ps
+=============================== ================ ===================== =====================
 
 Views
 -----
 
-``make views`` writes the top's views into ``build/yarrow_vmu/views/``
-from the routed databases that ``make gds`` leaves, and checks each one.
-It never starts a layout run, and it fails when a database or a view is
-missing or a check fails. The slice's views stay where ``make abstract``
-writes them, since the top's layout reads them there.
+``make views`` writes the top's views into
+``build/release/yarrow_vmu/views/`` from the release build that ``make
+release`` leaves, and checks each one. It never starts a layout run, and
+it fails when a database or a view is missing or a check fails. The
+slice's views are those of the base, copied into ``build/release/vmu_slice``.
 
 ====================================== ============================ ========== ======= ==================
 file                                   contents                     corner     VDD_VX  target
@@ -50,10 +116,10 @@ file                                   contents                     corner     V
 ``yarrow_vmu_vx_off.sdc``              constraints, mode vx_off     SS         off     ``make views``
 ``yarrow_vmu_shift.sdc``               constraints, scan shift      SS         on      ``make views``
 ``yarrow_vmu.upf``                     power intent                 all        both    ``make views``
-``build/vmu_slice/vmu_slice.lef``      slice abstract               all        on      ``make abstract``
-``build/vmu_slice/vmu_slice_ss.lib``   slice timing view            SS         on      ``make abstract``
-``build/vmu_slice/vmu_slice_tt.lib``   slice timing view            TT         on      ``make abstract``
-``build/vmu_slice/vmu_slice_ff.lib``   slice timing view            FF         on      ``make abstract``
+``vmu_slice.lef``                      slice abstract               all        on      ``make release``
+``vmu_slice_ss.lib``                   slice timing view            SS         on      ``make release``
+``vmu_slice_tt.lib``                   slice timing view            TT         on      ``make release``
+``vmu_slice_ff.lib``                   slice timing view            FF         on      ``make release``
 ====================================== ============================ ========== ======= ==================
 
 The timing views are written one corner to a session, because with
@@ -61,7 +127,7 @@ several corners loaded each view takes the slow clock-to-output. They
 carry no driving cell and no derate, which the chip adds itself. Their
 average clock-to-output is 822.2 ps at SS, 572.7 ps at TT and 432.0 ps at
 FF with the rail on, and 813.9, 566.4 and 426.8 ps in the vx_off views
-(``top_views_3``). The vx_off views hold the clamps closed and the slice
+(``top_views_4``, the same as in ``top_views_3``). The vx_off views hold the clamps closed and the slice
 clocks stopped, as mode vx_off does, so their lane and command inputs and
 the scan ports of chains 0 to 31 have no arc and no path runs through a
 slice.
@@ -79,23 +145,24 @@ views:
   slice's views can't pass that constant on.
 * The cell's ``area`` is the sum of its instances' areas (42,541.9 um2
   in ``top_views_3``), not the outline's 92,065.6 um2.
-* The views hold 571 drivers without a load (``top_views_3``). They are
-  the open outputs of the top's 560 spare cells other than the ties (16
-  in each of its 35 groups) and 11 unused carry outputs (``CON``) of full adders. Nine
-  of these carries drive a net with no load, and two are left
-  unconnected.
+* The views hold 569 drivers without a load (``top_views_4``). They are
+  the open outputs of the top's 556 unused spare cells other than the
+  ties (16 in each of its 35 groups, less the four that Release 1.2
+  uses), the two inverters that the change left without a load
+  (``_060863_`` and ``_060922_``), and 11 unused carry outputs (``CON``)
+  of full adders. Nine of these carries drive a net with no load, and
+  two are left unconnected.
 
 The SDCs are the sign-off mode files, resolved on the routed top at SS
 into one plain file each. Each port budget refers to the clock pin of one
 register near the mean clock arrival (for ``clk`` in every mode, that
-of ``u_dma.g_answer[1].u_fifo.entries[107]`` in ``top_views_3``), so the
+of ``u_dma.g_answer[1].u_fifo.entries[107]`` in ``top_views_3`` and
+``top_views_4``, whose SDC files are the same), so the
 SDCs go with the netlist and the SPEF, not with the Liberty views. They
 keep the driving cells, loads and derates of the mode files. ASAP7 has one set of extraction rules, so the
-three SPEF files are the same extraction. They hold the same 68,101 nets
-with the same total capacitance, and differ only in the order and last
-digits of 67 lines (TT) and 77 lines (FF) inside five nets (a clock tree
-net and a ``scan_en`` tree net among them), since the extraction does not
-repeat exactly (``top_views_3``).
+three SPEF files are the same extraction. In ``top_views_4`` they hold
+the same 68,103 nets (68,101 in ``top_views_3``, before the change) with
+the same total capacitance on every net.
 
 Outline and pins
 ----------------
@@ -508,16 +575,15 @@ are estimates:
 Open items
 ----------
 
-No item is open. The two items of Release 1.0 are closed in
-``release_1_1``. The scan stage now removes the drivers that synthesis
-left on ``scan_out[32]`` to ``[43]`` (and on the slice's eight scan
-outputs) when it takes those ports over, and the final stage found no
-standard-cell output that drives nothing, apart from the spare cells and
-the top carries of full adders (0 of 66,333 outputs in the top and 0 of
-28,983 in the slice). The top's rows and straps now stop short of the
-north and south edges (section Outline and pins).
+No item is open. The metal-only change left two inverters of the top
+without a load (``_060863_`` and ``_060922_``, the old decode of the
+write answer and the old read data bit 1). They stay in place, and the
+change list names them with their reasons, so the unloaded-output check
+of the change passes (0 of 66,333 outputs drive nothing, these two
+allowed). Every other statement of Release 1.1 on unloaded outputs,
+scan outputs and the outline holds, since no cell moved.
 
-Both levels passed their full sign-off in ``release_1_1``
-(``SIGNOFF PASS``, 28 checks at the slice and 29 at the top). The slice
-also passed the sign-off's ``--release`` run on the same databases
-(``SIGNOFF PASS``, 29 checks).
+Both levels passed their full sign-off in ``release_1_2``
+(``SIGNOFF PASS``, 28 checks at the slice and 30 at the top, with the
+frozen check). The slice also passed the sign-off's ``--release`` run on
+the same databases (``SIGNOFF PASS``, 29 checks).

@@ -47,6 +47,12 @@ drc_windows_1    both       drc                                                 
 slice_route_7    vmu_slice  sign-off  49.1    0.0   9.5    n/r      0     5,338               ``release_1_1.rst``
 top_route_14     yarrow_vmu sign-off  37.6    0.0   10.0   n/r      0     9,634               ``release_1_1.rst``
 release_1_1      both       sign-off                                                          ``release_1_1.rst``
+slice_route_8    vmu_slice  final     44.8    0.0   10.1   n/r      0     5,338               ``top_route_15.rst``
+top_route_15     yarrow_vmu sign-off  37.1    0.0   8.1    n/r      0     9,620               ``top_route_15.rst``
+top_eco_1        yarrow_vmu sign-off  37.6    0.0   9.9    n/a      0     9,634               ``release_1_2.rst``
+top_views_4      yarrow_vmu views                                                             ``release_1_2.rst``
+release_1_2      both       sign-off                                                          ``release_1_2.rst``
+drc_windows_2    yarrow_vmu drc                                                               ``drc_windows_2.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -62,5 +68,13 @@ stage's figures on the flow's own extraction, and their global router's
 overflow was not read (n/r). ``drc_windows_1`` runs the DRC deck on the
 release layout with further seeds. ``slice_route_7`` and ``top_route_14``
 are the layouts that the full sign-off run ``release_1_1`` built.
+``slice_route_8`` and ``top_route_15`` built both levels from the RTL of
+Release 1.2, which is not the release; ``top_route_15``'s timing is the
+sign-off command's slack check alone. ``top_eco_1`` is the metal-only
+change of Release 1.2 on the top of ``release_1_1``, which the full
+sign-off run ``release_1_2`` made and judged, and ``top_views_4`` its
+views. Release 1.2's slice is that of ``release_1_1``.
+``drc_windows_2`` runs the DRC deck on the top of Release 1.2 with
+further seeds.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.

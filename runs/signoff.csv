@@ -1,12 +1,12 @@
 name,figure,value
-vmu_slice,bench_cycles,6063
+vmu_slice,bench_cycles,6049
 vmu_slice,bench_mt_load_latency_cycles,8
-vmu_slice,bench_mt_loads_per_100_cycles,336
+vmu_slice,bench_mt_loads_per_100_cycles,334
 vmu_slice,bench_stream_bits_per_cycle,256
 vmu_slice,bench_vector_load_latency_cycles,8
 vmu_slice,bench_workload_cycles,3000
-vmu_slice,bench_workload_end_ns,4237
-vmu_slice,bench_workload_start_ns,1237
+vmu_slice,bench_workload_end_ns,4221
+vmu_slice,bench_workload_start_ns,1221
 vmu_slice,cell_area_um2,5337.52
 vmu_slice,core_area_um2,14742.6
 vmu_slice,die_area_um2,15271.8
@@ -14,29 +14,29 @@ vmu_slice,excepted_endpoints,0
 vmu_slice,exceptions,4
 vmu_slice,hold_slack_ns,0.009493
 vmu_slice,period_ns,1
-vmu_slice,power_mw,32.5769
+vmu_slice,power_mw,32.6296
 vmu_slice,setup_slack_ns,0.049059
 vmu_slice,synth_cells,21307
 vmu_slice,timed_endpoints,33312
 vmu_slice,wire_length_um,251997
-yarrow_vmu,bench_cycles,6063
+yarrow_vmu,bench_cycles,6049
 yarrow_vmu,bench_mt_load_latency_cycles,8
-yarrow_vmu,bench_mt_loads_per_100_cycles,336
+yarrow_vmu,bench_mt_loads_per_100_cycles,334
 yarrow_vmu,bench_stream_bits_per_cycle,256
 yarrow_vmu,bench_vector_load_latency_cycles,8
 yarrow_vmu,bench_workload_cycles,3000
-yarrow_vmu,bench_workload_end_ns,4237
-yarrow_vmu,bench_workload_start_ns,1237
+yarrow_vmu,bench_workload_end_ns,4221
+yarrow_vmu,bench_workload_start_ns,1221
 yarrow_vmu,cell_area_um2,9633.85
 yarrow_vmu,core_area_um2,91890.9
 yarrow_vmu,die_area_um2,92065.6
 yarrow_vmu,excepted_endpoints,11842
 yarrow_vmu,exceptions,16
-yarrow_vmu,hold_slack_ns,0.009982
+yarrow_vmu,hold_slack_ns,0.009935
 yarrow_vmu,max_delays_ns,1
 yarrow_vmu,period_ns,1
-yarrow_vmu,power_mw,169.279
-yarrow_vmu,setup_slack_ns,0.037603
-yarrow_vmu,synth_cells,49322
+yarrow_vmu,power_mw,169.578
+yarrow_vmu,setup_slack_ns,0.037606
+yarrow_vmu,synth_cells,49017
 yarrow_vmu,timed_endpoints,79328
-yarrow_vmu,wire_length_um,650850
+yarrow_vmu,wire_length_um,650914
