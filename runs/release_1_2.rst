@@ -177,7 +177,11 @@ Landing checks
 
 A clean clone of commit 1abb1ad passed ``.ci/run``, 6 of 6, in 1,058 s,
 beside this run. Its mutant draws caught 29 of 30 and 20 of 20 at the
-slice and 29 of 30 and 18 of 20 at the top.
+slice and 29 of 30 and 18 of 20 at the top. A clean clone of commit
+7441768, which adds this record and the testbench's case of a read
+offered while R is held, passed 6 of 6 in 1,154 s with the same figures
+(lines and branches 100% and 99.7% at the top, 100% and 98.7% at the
+slice).
 
 Building this release
 ---------------------
