@@ -19,6 +19,8 @@ yarrow_vmu    1     192       0            177,519    77
 yarrow_vmu    2     192       0            183,627    78
 yarrow_vmu    3     192       0            179,351    86
 yarrow_vmu    4     192       0            179,111    85
+yarrow_vmu    5     192       0            175,917    80
+yarrow_vmu    6     192       0            180,427    81
 ============= ===== ========= ============ ========== ============
 
 "Stock" counts the markers in the rules that stock blocks break too,
@@ -34,10 +36,11 @@ name the windows it drew. The estimate below finds three drawn windows
 over the change, and the router reported no violation on the rerouted
 nets (``6_metal_eco.log``: 0 violations).
 
-Seeds 5 and 6 were running when this was written, and seeds 7 to 10
-did not run: at about 80 minutes a seed on three cores, beside the
-release's sign-off and ``--release`` runs, the session's time allowed
-six.
+Seeds 7 to 10 did not run. At about 80 minutes a seed on three cores,
+beside the release's sign-off and ``--release`` runs, the time allowed
+six. Seed 7 was started after seed 5 and stopped after about two
+minutes, so that its cores went to the top's ``--release`` run, and its
+folder holds no result.
 
 ``scripts/drc_windows.py`` estimates the windows that each run drew from
 the clips it leaves, by the overlap of each clip's layers, which lies
@@ -52,9 +55,11 @@ seed 1                      190     71    260
 seed 2                      191     42    302
 seed 3                      190     29    331
 seed 4                      190     25    356
+seed 5                      191     19    375
+seed 6                      190     15    390
 =========================== ======= ===== ==========
 
-About 356 of the 957 windows are drawn. Each seed adds fewer, since the
+About 390 of the 957 windows are drawn. Each seed adds fewer, since the
 draws are not uniform, so this record does not show that every window
 has been drawn. Three drawn windows reach the box that holds every
 shape of the change, (171.2, 1.4) to (177.8, 19.5) um, which ``make
