@@ -585,5 +585,5 @@ scan outputs and the outline holds, since no cell moved.
 
 Both levels passed their full sign-off in ``release_1_2``
 (``SIGNOFF PASS``, 28 checks at the slice and 30 at the top, with the
-frozen check). The slice also passed the sign-off's ``--release`` run on
-the same databases (``SIGNOFF PASS``, 29 checks).
+frozen check), and the sign-off's ``--release`` run on the same
+databases (``SIGNOFF PASS``, 29 checks at the slice and 31 at the top).

@@ -170,7 +170,11 @@ figures with ``runs/signoff.csv``::
   SIGNOFF PASS vmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 At the top it started once the full run had written the top's figures,
-and had not ended when this was written.
+beside the full run's views and own checks and two DRC seeds, and
+passed in 86 minutes, its record check comparing 23 figures with
+``runs/signoff.csv``::
+
+  SIGNOFF PASS yarrow_vmu: 31 passed; not applicable: antenna, rebuilt, faults
 
 Landing checks
 --------------
