@@ -6,6 +6,14 @@ SLICE := vmu_slice
 TOP := yarrow_vmu
 LEVELS := $(SLICE) $(TOP)
 
+# speed grade
+# The 1.0 GHz grade builds under build/ and the 1.2 GHz grade under
+# build/grade_1200, both from the same RTL. GRADE is empty for the 1.0 GHz
+# grade and _1200 for the other, and names the constraint, settings and
+# sign-off files that differ between the grades; the rest is shared.
+GRADE ?=
+GRADE_SUFFIXES := _1200
+
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tb/bench.mk
@@ -19,10 +27,16 @@ RTL_FILES := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.
 # The flow SDC of each level sources the other files of constraints/, so
 # every one of them counts as an input.
 # The top's view constraints are read only when its views are written.
-CONSTRAINTS := $(filter-out constraints/yarrow_vmu_abstract_%,$(sort $(wildcard constraints/*.sdc)))
-SDC_$(SLICE) ?= constraints/vmu_slice.sdc
-SDC_$(TOP) ?= constraints/yarrow_vmu.sdc
-ABSTRACT_SDC ?= constraints/vmu_slice_abstract.sdc
+# A grade reads the shared files and its own, never another grade's.
+GRADE_SDCS := $(foreach suffix,$(GRADE_SUFFIXES),$(wildcard constraints/*$(suffix)*.sdc))
+CONSTRAINTS := $(filter-out constraints/yarrow_vmu_abstract_% $(GRADE_SDCS),$(sort $(wildcard constraints/*.sdc))) \
+  $(if $(GRADE),$(filter-out constraints/yarrow_vmu$(GRADE)_abstract_%,$(sort $(wildcard constraints/*$(GRADE)*.sdc))))
+SDC_$(SLICE) ?= constraints/vmu_slice$(GRADE).sdc
+SDC_$(TOP) ?= constraints/yarrow_vmu$(GRADE).sdc
+ABSTRACT_SDC ?= constraints/vmu_slice$(GRADE)_abstract.sdc
+
+# A grade's settings file reads the shared one and changes what differs.
+level_settings = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(GRADE).tcl)
 
 MACROS_$(SLICE) := fakeram_256x64
 MACROS_$(TOP) := fakeregfile_128x64
@@ -59,7 +73,7 @@ endef
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout $(1) $(3)"
-	@LEVEL=$(1) SDC_FILE=$(SDC_$(1)) $(4) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	@LEVEL=$(1) BUILD_ROOT=$(BUILD) GRADE=$(GRADE) SDC_FILE=$(SDC_$(1)) $(4) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -88,7 +102,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := $(if $(wildcard mk/own_checks.mk),own-checks)
 
-.PHONY: FORCE all bump-sources picture synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
+.PHONY: FORCE all signoff-grade grade-compare bump-sources picture synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
         check-floorplan check-floorplan-case early signoff versions clean-flow
 
 all: place
@@ -108,28 +122,28 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	  || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 	@grep '^synth:' $(BUILD)/$(1)/logs/1_synth.log
 
-$(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/synth.v flow/common.tcl flow/settings/$(1).tcl \
-    flow/floorplan_$(1).tcl $(EXTRA_FLOORPLAN_$(1)) FORCE
+$(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/synth.v flow/common.tcl $(call level_settings,$(1)) \
+    flow/floorplan_$(1).tcl $(EXTRA_FLOORPLAN_$(1)) $(if $(GRADE),flow/pins/$(1).tcl) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
 	$$(call layout_stage,$(1),floorplan_$(1),2_1_floorplan)
 
-$(BUILD)/$(1)/stamps/pdn.sha: $(BUILD)/$(1)/2_1_floorplan.odb flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/pdn.sha: $(BUILD)/$(1)/2_1_floorplan.odb flow/common.tcl $(call level_settings,$(1)) \
     flow/pdn_$(1).tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
 	$$(call layout_stage,$(1),pdn_$(1),2_2_pdn)
 
-$(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/2_2_pdn.odb flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/2_2_pdn.odb flow/common.tcl $(call level_settings,$(1)) \
     flow/scan_swap.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_3_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 	$$(call layout_stage,$(1),scan_swap,2_3_scan)
 
-$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) $(CONSTRAINTS) rtl/vmu_pkg.sv flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/2_3_scan.odb $(SDC_$(1)) $(CONSTRAINTS) rtl/vmu_pkg.sv flow/common.tcl $(call level_settings,$(1)) \
     flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl FORCE
 	$$(call stamp)
 
@@ -139,28 +153,28 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place.sha
 $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v: $(BUILD)/$(1)/3_place.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/3_place.odb $(EXTRA_FLOORPLAN_$(1)) $(SDC_$(1)) $(CONSTRAINTS) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/3_place.odb $(EXTRA_FLOORPLAN_$(1)) $(SDC_$(1)) $(CONSTRAINTS) flow/common.tcl $(call level_settings,$(1)) \
     flow/cts.tcl flow/arrival.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	$$(call layout_stage,$(1),cts,4_cts,$(BOTH_CORNERS))
 
-$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/4_cts.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/4_cts.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl $(call level_settings,$(1)) \
     flow/route.tcl flow/decap.tcl flow/spares.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	$$(call layout_stage,$(1),route,5_route,$(BOTH_CORNERS))
 
-$(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/5_2_route.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/5_2_route.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl $(call level_settings,$(1)) \
     flow/eco.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
 	$$(call layout_stage,$(1),eco,5_3_eco,$(BOTH_CORNERS))
 
-$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_3_eco.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_3_eco.odb $(EXTRA_FLOORPLAN_$(1)) flow/common.tcl $(call level_settings,$(1)) \
     flow/final.tcl flow/unloaded_outputs.tcl flow/constants.tcl flow/report.tcl FORCE
 	$$(call stamp)
 
@@ -210,7 +224,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
 # Sign-off judges the release build. A run empties its folder, so each
 # level has its own.
 signoff-$(1): $(RELEASE)/$(1)/final.gds $(RELEASE)/$(1)/final.def $(SIGNOFF_SYNTH_$(1)) $(SIGNOFF_VIEWS_$(1))
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(1)$(GRADE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) $(SIGNOFF_FLAGS)
 endef
 
 # release build
@@ -219,13 +233,14 @@ endef
 # base is built from the files of its commit alone, in a folder of its own
 # with its own make. make gds builds both levels from the RTL instead, as
 # the next all-layer layout will be, into $(BUILD)/LEVEL.
+# The 1.2 GHz grade's release is its flow from the RTL, in its own folder.
 RELEASE_BASE := 32f84cf31736dc385c931aacc6f15978c198e43a
 RELEASE_NAME := release_1_2
 ECO_CHANGES := eco/release_1_2.txt
 ECO_GROUPS_FIRST := csr*
 BASE_DIR := $(BUILD)/base
 BASE_BUILD := $(BASE_DIR)/src/build
-RELEASE := $(BUILD)/release
+RELEASE := $(if $(GRADE),$(BUILD),$(BUILD)/release)
 RELEASE_SLICE_FILES := final.def final.gds final.odb final.v final.spef synth.v $(SLICE).lef \
   $(foreach corner,$(SLICE_CORNERS),$(SLICE)_$(corner).lib $(SLICE)_$(corner).insertion)
 RELEASE_SLICE_VIEWS := $(RELEASE)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(RELEASE)/$(SLICE)/$(SLICE)_$(corner).lib \
@@ -240,7 +255,7 @@ SIGNOFF_VIEWS_$(TOP) := $(RELEASE_SLICE_VIEWS)
 define release_stage
 	@mkdir -p $(RELEASE)/$(1)/logs
 	@echo "release $(1) $(3)"
-	@LEVEL=$(1) BUILD_ROOT=$(RELEASE) SDC_FILE=$(SDC_$(1)) $(4) $(LAYOUT_RUN) flow/$(2).tcl > $(RELEASE)/$(1)/logs/$(3).log 2>&1 \
+	@LEVEL=$(1) BUILD_ROOT=$(RELEASE) GRADE=$(GRADE) SDC_FILE=$(SDC_$(1)) $(4) $(LAYOUT_RUN) flow/$(2).tcl > $(RELEASE)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(RELEASE)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -248,18 +263,19 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # the slice's abstract for the top, from the routed slice
 $(BUILD)/$(SLICE)/stamps/abstract.sha: $(BUILD)/$(SLICE)/final.odb $(ABSTRACT_SDC) $(CONSTRAINTS) flow/common.tcl \
-    flow/settings/$(SLICE).tcl flow/abstract.tcl flow/arrival.tcl FORCE
+    $(call level_settings,$(SLICE)) flow/abstract.tcl flow/arrival.tcl FORCE
 	$(call stamp)
 
 $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
 	@mkdir -p $(BUILD)/$(SLICE)/logs
 	@for corner in $(SLICE_CORNERS); do \
 	  echo "layout $(SLICE) abstract $$corner"; \
-	  LEVEL=$(SLICE) CORNER=$$corner SDC_FILE=$(ABSTRACT_SDC) $(LAYOUT_RUN) flow/abstract.tcl \
+	  LEVEL=$(SLICE) BUILD_ROOT=$(BUILD) GRADE=$(GRADE) CORNER=$$corner SDC_FILE=$(ABSTRACT_SDC) $(LAYOUT_RUN) flow/abstract.tcl \
 	    > $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log 2>&1 \
 	    || { tail -n 30 $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
 
+ifeq ($(GRADE),)
 # the base: Release 1.1 from its commit
 # The sub-make decides from its own content stamps what to build again.
 $(BASE_DIR)/src/Makefile:
@@ -342,6 +358,51 @@ release-compare: $(RELEASE)/$(TOP)/final.gds $(RELEASE)/$(SLICE)/final.gds
 .PHONY: base release release-compare
 base: $(BASE_BUILD)/$(TOP)/final.odb
 release: $(RELEASE)/$(TOP)/final.gds $(addprefix $(RELEASE)/$(SLICE)/,$(RELEASE_SLICE_FILES)) $(RELEASE)/$(TOP)/eco_paths.txt
+else
+# A grade's release is its flow from the RTL. Its outline and pins are
+# those of the 1.0 GHz grade, which release-compare holds it to.
+.PHONY: release release-compare grade-compare grade-compare-case
+release: $(RELEASE)/$(TOP)/final.gds $(RELEASE)/$(SLICE)/final.gds $(SLICE_VIEWS)
+release-compare: grade-compare grade-compare-case
+
+# Each level's abstract (the slice's LEF, the top's view LEF) and final
+# DEF against the 1.0 GHz grade's release: outline, every pin, and at the
+# top the M8 and M9 supply straps that the bumps land on and the sign-off
+# bump feeds. REFERENCE is that grade's release folder.
+REFERENCE ?= build/release
+GRADE_COMPARE_RUN = python3 scripts/grade_compare.py
+grade-compare: $(SLICE_VIEWS) $(RELEASE)/$(SLICE)/final.def $(RELEASE)/$(TOP)/final.def $(RELEASE)/$(TOP)/views/$(TOP).lef
+	@failed=0; \
+	$(GRADE_COMPARE_RUN) --ref-lef $(REFERENCE)/$(SLICE)/$(SLICE).lef --lef $(RELEASE)/$(SLICE)/$(SLICE).lef \
+	  --ref-def $(REFERENCE)/$(SLICE)/final.def --def $(RELEASE)/$(SLICE)/final.def || failed=1; \
+	$(GRADE_COMPARE_RUN) --ref-lef $(REFERENCE)/$(TOP)/views/$(TOP).lef --lef $(RELEASE)/$(TOP)/views/$(TOP).lef \
+	  --ref-def $(REFERENCE)/$(TOP)/final.def --def $(RELEASE)/$(TOP)/final.def --special-layers M8,M9 \
+	  --ref-config signoff/$(TOP).toml --config signoff/$(TOP)$(GRADE).toml || failed=1; \
+	exit $$failed
+
+# The case moves the slice's clk pin by 0.288 um (three M5 tracks) in a
+# copy of the reference's DEF, which must fail on that pin alone.
+grade-compare-case:
+	@mkdir -p $(BUILD)/flowcheck
+	@awk '/^ *- clk \+ NET clk/ {moved = 1} moved && /PLACED \(/ {match($$0, /PLACED \( -?[0-9]+/); \
+	  x = substr($$0, RSTART + 9, RLENGTH - 9) + 288; $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " x substr($$0, RSTART + RLENGTH); \
+	  moved = 0} {print}' $(REFERENCE)/$(SLICE)/final.def > $(BUILD)/flowcheck/moved_pin.def
+	@$(GRADE_COMPARE_RUN) --ref-lef $(REFERENCE)/$(SLICE)/$(SLICE).lef --lef $(REFERENCE)/$(SLICE)/$(SLICE).lef \
+	  --ref-def $(REFERENCE)/$(SLICE)/final.def --def $(BUILD)/flowcheck/moved_pin.def > $(BUILD)/flowcheck/moved_pin.log 2>&1; \
+	status=$$?; log=$(BUILD)/flowcheck/moved_pin.log; \
+	if [ $$status -ne 0 ] && grep -q '^compare: vmu_slice differs: DEF pin clk:' $$log \
+	    && grep -q '^compare: FAIL vmu_slice: 1 differences' $$log; then \
+	  echo "grade-compare-case: the moved clk pin is caught"; \
+	else \
+	  echo "grade-compare-case: the moved clk pin was not caught, log in $$log"; exit 1; \
+	fi
+endif
+
+# the other grade's targets
+# make grade-1200-TARGET makes TARGET of the 1.2 GHz grade in its folder.
+GRADE_1200_MAKE = $(MAKE) --no-print-directory GRADE=_1200 BUILD=$(BUILD)/grade_1200 REFERENCE=$(RELEASE)
+grade-1200-%: FORCE
+	$(GRADE_1200_MAKE) $*
 
 # hand-off views of the top
 include mk/views.mk
@@ -414,14 +475,21 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 early: $(addprefix early-,$(LEVELS))
 
-# The release is built, every level is judged, slice first, even when one
-# fails, then the top's views are written and the project's own checks
-# run. The target fails at the end if any run or check did.
-signoff:
+# The release of a grade is built, every level is judged, slice first, even
+# when one fails, then the top's views are written and the project's own
+# checks run. make signoff does so for the 1.0 GHz grade, then for the
+# 1.2 GHz grade. Each target fails at the end if any run or check did.
+signoff-grade:
 	@status=0; \
 	for target in release release-compare $(addprefix signoff-,$(LEVELS)) views $(OWN_CHECKS); do \
 	  $(MAKE) $$target || status=1; \
 	done; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-grade || status=1; \
+	$(GRADE_1200_MAKE) signoff-grade || status=1; \
 	exit $$status
 
 # The top's sign-off sources are its bumps, which the grid stage prints.

@@ -31,7 +31,13 @@ proc package_value {name} {
   return $value
 }
 
-source flow/settings/$level.tcl
+# A speed grade's settings file reads the shared one and changes what
+# differs, such as the outline and the Vt plan.
+set grade ""
+if {[info exists env(GRADE)]} {
+  set grade $env(GRADE)
+}
+source flow/settings/$level$grade.tcl
 
 set_thread_count $env(NUM_THREADS)
 

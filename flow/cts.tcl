@@ -86,7 +86,30 @@ puts [format "cts: %s moved %d block clock gates around the centre %.3f %.3f and
 # tree
 # The leaf slew aim is held at SS, the slower corner, for the whole tree.
 set_max_transition $clock_leaf_slew -clock_path [all_clocks]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr
+# A grade's settings may add options of the tree builder, and name gates
+# that it must leave as they are, such as one that a generated clock is
+# defined on.
+set tree_options {}
+if {[info exists cts_options]} {
+  set tree_options $cts_options
+}
+set kept_gates {}
+if {[info exists cts_kept_gates]} {
+  foreach name $cts_kept_gates {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      error "cts: no clock gate $name"
+    }
+    $gate setDoNotTouch 1
+    lappend kept_gates $gate
+  }
+}
+set gates_before [llength [get_cells -quiet -filter "ref_name =~ ICG*" *]]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr {*}$tree_options
+foreach gate $kept_gates {
+  $gate setDoNotTouch 0
+}
+puts "cts: $level has [llength [get_cells -quiet -filter "ref_name =~ ICG*" *]] clock gates after the tree, $gates_before before"
 
 # SRAM clock pins back on the tree
 # A net of the tree serves an SRAM if only tree buffers lie between it and
@@ -255,6 +278,29 @@ if {$macro_clock_aim ne "nearest" && [llength $macro_buffers] > 0} {
   }
 }
 
+# clock gate delays
+# A grade's settings may delay the clock of a gate, and so of every
+# register and SRAM behind it, by a number of buffers put in ahead of the
+# gate's clock pin, where that gate's branch takes late input paths and has
+# time in hand on its paths out.
+if {[info exists gate_clock_delays]} {
+  foreach entry $gate_clock_delays {
+    lassign $entry gate_name count
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      error "cts: no clock gate $gate_name"
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins $gate_name/CLK] \
+        -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+        -buffer_name gate_clock_delay -net_name gate_clock_delay
+    }
+    puts "cts: $level $gate_name clocked $count buffers later"
+  }
+  detailed_placement
+}
+
 # block clock branches
 # One buffer at the centre drives the blocks' clock gates, fed from the
 # clock port's net ahead of the tree, and each gate drives a chain of the
@@ -262,7 +308,7 @@ if {$macro_clock_aim ne "nearest" && [llength $macro_buffers] > 0} {
 # block's clock pin. The four branches then match.
 if {[llength $block_branches] > 0} {
   set block_master [[[lindex [lindex $block_branches 0] 0] getMaster] getName]
-  set channel [open build/$block_master/${block_master}_ss.insertion]
+  set channel [open $build_root/$block_master/${block_master}_ss.insertion]
   set insertion [string trim [read $channel]]
   close $channel
 

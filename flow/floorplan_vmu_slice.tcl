@@ -51,6 +51,12 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# A grade that keeps another grade's outline gives its core size.
+if {[info exists fixed_core]} {
+  lassign $fixed_core core_width core_height
+  puts [format "floorplan: %s fixed core, %.0f%% of it taken by the banks and the cells after the scan swap" $level \
+    [expr {100.0 * ($std_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -91,9 +97,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # pins
-set_io_pin_constraint -region $pin_edge:* -pin_names [get_ports *]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+# A grade that keeps another grade's pins places each where its file says.
+if {[info exists pin_file]} {
+  source $pin_file
+  puts "floorplan: $level pins from $pin_file"
+} else {
+  set_io_pin_constraint -region $pin_edge:* -pin_names [get_ports *]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+}
 
 write_db $build_dir/2_1_floorplan.odb
 write_def $build_dir/2_1_floorplan.def

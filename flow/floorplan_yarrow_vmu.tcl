@@ -169,8 +169,14 @@ for {set x [dict get $m5_strap offset]} {$x < $arm_right} {set x [expr {$x + [di
   }
 }
 set_pin_length -hor_length $pin_depth -ver_length $pin_depth
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $edge_pin_layers \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$exclusions
+# A grade that keeps another grade's pins places each where its file says.
+if {[info exists pin_file]} {
+  source $pin_file
+  puts "floorplan: $level pins from $pin_file"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $edge_pin_layers \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$exclusions
+}
 
 # edge strips
 # The router reached a few pins at their outer end, where the via's

@@ -4,6 +4,13 @@ source flow/common.tcl
 
 read_db $build_dir/2_3_scan.odb
 read_sdc $env(SDC_FILE)
+# A grade's settings may hold some inputs constant from placement on, as
+# flow/constants.tcl does from the clock tree on.
+if {[info exists place_constants]} {
+  foreach {port value} $place_constants {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -28,9 +35,20 @@ puts "place: $level has [llength $port_buffers] port buffers"
 set block [ord::get_db_block]
 set kept_cells 0
 set kept_nets 0
+set swapped_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp $clamp_cell_names [$inst getName]]} {
+    # A grade's settings may give the kept cells another Vt of the same
+    # cell, which has the same footprint and function.
+    if {[info exists kept_cell_vt] && [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] "_ASAP7_75t_$kept_cell_vt" twin]} {
+      set twin_master [[ord::get_db] findMaster $twin]
+      if {$twin_master eq "NULL"} {
+        error "place: no cell $twin"
+      }
+      $inst swapMaster $twin_master
+      incr swapped_cells
+    }
     $inst setDoNotTouch 1
     incr kept_cells
   }
@@ -43,7 +61,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "place: $level keeps $kept_cells clamp cells and $kept_nets block output nets"
+puts "place: $level keeps $kept_cells clamp cells ($swapped_cells of them given another Vt) and $kept_nets block output nets"
 
 
 # timing-driven placement

@@ -16,13 +16,13 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIE
 # them as prerequisites, so that this target starts no layout run. Their
 # content goes into the stamp, and a missing one stops the target.
 VIEW_INPUTS := $(RELEASE)/$(TOP)/final.odb $(RELEASE)/$(TOP)/final.def $(RELEASE)/$(TOP)/final.gds $(RELEASE_SLICE_VIEWS)
-VIEW_SCRIPTS := flow/common.tcl flow/settings/$(TOP).tcl flow/arrival.tcl flow/views_lef.tcl flow/views_netlist.tcl \
+VIEW_SCRIPTS := flow/common.tcl $(call level_settings,$(TOP)) flow/arrival.tcl flow/views_lef.tcl flow/views_netlist.tcl \
   flow/views_timing.tcl flow/views_sdc.tcl upf/$(TOP).upf
 VIEW_STAMP := $(RELEASE)/$(TOP)/stamps/views.sha
 
 .PHONY: views views-gds-case
 
-$(VIEW_STAMP): $(VIEW_SCRIPTS) $(CONSTRAINTS) $(wildcard constraints/$(TOP)_abstract_*.sdc) FORCE
+$(VIEW_STAMP): $(VIEW_SCRIPTS) $(CONSTRAINTS) $(wildcard constraints/$(TOP)$(GRADE)_abstract_*.sdc) FORCE
 	@for file in $(VIEW_INPUTS); do \
 	  [ -f $$file ] || { echo "views: FAIL no $$file, which make release writes"; exit 1; }; \
 	done
@@ -52,18 +52,18 @@ $(VIEW_NETLISTS) &: $(VIEW_STAMP)
 define view_corner_rules
 $(VIEWS_DIR)/$(TOP)_$(1)_func.lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(VIEW_STAMP)
 	$$(call release_stage,$(TOP),views_timing,8_views_$(1)_func,CORNER=$(1) VIEW_STATE=func \
-	  SDC_FILE=constraints/$(TOP)_abstract_func.sdc)
+	  SDC_FILE=constraints/$(TOP)$(GRADE)_abstract_func.sdc)
 
 $(VIEWS_DIR)/$(TOP)_$(1)_vx_off.lib: $(VIEWS_DIR)/$(TOP)_$(1).spef
 	$$(call release_stage,$(TOP),views_timing,8_views_$(1)_vx_off,CORNER=$(1) VIEW_STATE=vx_off \
-	  SDC_FILE=constraints/$(TOP)_abstract_vx_off.sdc)
+	  SDC_FILE=constraints/$(TOP)$(GRADE)_abstract_vx_off.sdc)
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(corner))))
 
 # SDC of each mode, resolved at SS
 $(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_STAMP)
-	$(call release_stage,$(TOP),views_sdc,8_views_sdc_$*,VIEW_MODE=$* SDC_FILE=constraints/$(TOP)_$*.sdc)
+	$(call release_stage,$(TOP),views_sdc,8_views_sdc_$*,VIEW_MODE=$* SDC_FILE=constraints/$(TOP)$(GRADE)_$*.sdc)
 
 # checks
 # Every check runs, and the target fails at the end if any of them failed.
@@ -77,11 +77,11 @@ views: $(VIEW_FILES)
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
 	  log=$(RELEASE)/$(TOP)/logs/8_views_readback_$$mode.log; \
-	  LEVEL=$(TOP) BUILD_ROOT=$(RELEASE) VIEW_MODE=$$mode $(LAYOUT_RUN) flow/views_readback.tcl > $$log 2>&1 || failed=1; \
+	  LEVEL=$(TOP) BUILD_ROOT=$(RELEASE) GRADE=$(GRADE) VIEW_MODE=$$mode $(LAYOUT_RUN) flow/views_readback.tcl > $$log 2>&1 || failed=1; \
 	  grep '^views:' $$log || { echo "views: FAIL $$mode no result, log in $$log"; failed=1; }; \
 	done; \
 	log=$(RELEASE)/$(TOP)/logs/8_views_check.log; \
-	LEVEL=$(TOP) BUILD_ROOT=$(RELEASE) $(LAYOUT_RUN) flow/views_check.tcl > $$log 2>&1 || failed=1; \
+	LEVEL=$(TOP) BUILD_ROOT=$(RELEASE) GRADE=$(GRADE) $(LAYOUT_RUN) flow/views_check.tcl > $$log 2>&1 || failed=1; \
 	grep '^views:' $$log || { echo "views: FAIL no result, log in $$log"; failed=1; }; \
 	cmp -s $(VIEWS_DIR)/$(TOP).gds $(RELEASE)/$(TOP)/final.gds \
 	  && echo "views: PASS gds: the same as $(RELEASE)/$(TOP)/final.gds" \

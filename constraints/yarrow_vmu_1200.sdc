@@ -1,0 +1,25 @@
+# Yarrow-VMU top, 1.2 GHz grade: the layout flow's constraints for every stage
+
+set here [file dirname [info script]]
+set clk_period 833
+set lite_clk_divided 1
+source $here/yarrow_vmu_clocks.sdc
+source $here/yarrow_vmu_ports.sdc
+source $here/yarrow_vmu_1200_async.sdc
+
+# test controls and scan ports
+# test_mode and scan_en stay free here, so that the flow repairs hold on the
+# shift paths too. The scan budgets are the shift mode's 30% of the period.
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max 250 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+# Each scan output leaves through an AND gate on test_mode, so that it is 0
+# outside test. test_mode is static in every mode, and sign-off holds it by
+# case analysis, so the flow leaves that gate's enable path untimed.
+set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
+set scan_budget 250
+source $here/yarrow_vmu_scan.sdc
+
+set sram_cells fakeregfile_128x64
+source $here/vmu_derates.sdc

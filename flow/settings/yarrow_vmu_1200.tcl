@@ -1,0 +1,39 @@
+# Top level settings of the 1.2 GHz grade: the shared settings, and what
+# differs from them
+
+source flow/settings/yarrow_vmu.tcl
+
+# pins
+# Every pin takes the layer, place and size that it has in Release 1.2. The
+# outline, the slices' and SRAMs' places and the grid follow from the shared
+# settings and the slice's outline, which are those of Release 1.2 too.
+set pin_file flow/pins/yarrow_vmu.tcl
+
+# placement
+# test_mode is held at 0 from placement on, not only from the clock tree
+# on: left free, its paths through the reset bypass to the outputs, which
+# no sign-off mode has, set the worst slack at placement (-295 ps in the
+# grade's first run) and drew repair's SLVT cells.
+set place_constants {test_mode 0}
+# Port buffers and the kept clamp, reset bypass and clamp enable cells are
+# SLVT, since every port path runs through them and repair may not resize
+# them.
+set port_buffer BUFx4_ASAP7_75t_SL
+set kept_cell_vt SL
+
+# clock tree
+# Every port budget counts from the registers' mean clock arrival, late,
+# and each port path is captured at an early arrival with no common clock
+# path, so the derates take about a tenth of the latency from every port
+# path. The top's tree is delayed to meet the slices' registers, so the
+# slices' branches set the latency: three BUFx12f over each branch's
+# 150 um in place of five BUFx8 take about 100 ps off it.
+set block_delay_buffer BUFx12f_ASAP7_75t_R
+set block_chain_buffers 3
+# The DMA engine's gate takes the AXI4 handshake inputs on its enable, at
+# the top of its own branch 240 ps before the registers' mean arrival, and
+# missed by 55 ps in the grade's third run. The tree builder may copy the
+# gates lower into their branches. The register port's gate is kept, since
+# lite_clk is defined on its output.
+set cts_options {-clone_clock_gates}
+set cts_kept_gates {u_clock_root.u_lite_gate.u_icg}
