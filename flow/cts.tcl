@@ -86,30 +86,7 @@ puts [format "cts: %s moved %d block clock gates around the centre %.3f %.3f and
 # tree
 # The leaf slew aim is held at SS, the slower corner, for the whole tree.
 set_max_transition $clock_leaf_slew -clock_path [all_clocks]
-# A grade's settings may add options of the tree builder, and name gates
-# that it must leave as they are, such as one that a generated clock is
-# defined on.
-set tree_options {}
-if {[info exists cts_options]} {
-  set tree_options $cts_options
-}
-set kept_gates {}
-if {[info exists cts_kept_gates]} {
-  foreach name $cts_kept_gates {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL"} {
-      error "cts: no clock gate $name"
-    }
-    $gate setDoNotTouch 1
-    lappend kept_gates $gate
-  }
-}
-set gates_before [llength [get_cells -quiet -filter "ref_name =~ ICG*" *]]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr {*}$tree_options
-foreach gate $kept_gates {
-  $gate setDoNotTouch 0
-}
-puts "cts: $level has [llength [get_cells -quiet -filter "ref_name =~ ICG*" *]] clock gates after the tree, $gates_before before"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr
 
 # SRAM clock pins back on the tree
 # A net of the tree serves an SRAM if only tree buffers lie between it and

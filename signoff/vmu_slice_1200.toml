@@ -28,7 +28,17 @@ name = "shift"
 sdc = ["constraints/vmu_slice_shift.sdc"]
 
 # boundary budgets
-# Each side of the registered boundary gets half the period, in every mode.
+# Each side of the registered boundary gets half the period, in every mode,
+# but srst, which comes from a register of the sequencer and takes at most
+# 302 ps of the top's side in the grade's flat timing.
+[[timing.port]]
+name = "srst"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -30,10 +30,10 @@ set kept_cell_vt SL
 # 150 um in place of five BUFx8 take about 100 ps off it.
 set block_delay_buffer BUFx12f_ASAP7_75t_R
 set block_chain_buffers 3
-# The DMA engine's gate takes the AXI4 handshake inputs on its enable, at
-# the top of its own branch 240 ps before the registers' mean arrival, and
-# missed by 55 ps in the grade's third run. The tree builder may copy the
-# gates lower into their branches. The register port's gate is kept, since
-# lite_clk is defined on its output.
-set cts_options {-clone_clock_gates}
-set cts_kept_gates {u_clock_root.u_lite_gate.u_icg}
+# The DMA engine's registers and gate sat at the registers' mean arrival,
+# where the AXI4 inputs into them missed by up to 55 ps on the derates of
+# the clock latency. One buffer ahead of the gate moves the branch about
+# 35 ps later, within the hold margin of those inputs (7 ps at FF after
+# it) and the branch's 60 ps on its paths to the AXI4 outputs. A second
+# buffer cost as much in hold buffers on the same inputs as it gained.
+set gate_clock_delays {{u_clock_root.u_dma_gate.u_icg 1}}
