@@ -4,13 +4,6 @@ source flow/common.tcl
 
 read_db $build_dir/2_3_scan.odb
 read_sdc $env(SDC_FILE)
-# A grade's settings may hold some inputs constant from placement on, as
-# flow/constants.tcl does from the clock tree on.
-if {[info exists place_constants]} {
-  foreach {port value} $place_constants {
-    set_case_analysis $value [get_ports $port]
-  }
-}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,6 +19,15 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set port_buffers [get_cells -quiet {input* output*}]
 set_dont_touch $port_buffers
 puts "place: $level has [llength $port_buffers] port buffers"
+
+# A grade's settings may hold some inputs constant from here on, as
+# flow/constants.tcl does from the clock tree on. They go in after the port
+# buffers, which an output that the constant holds would otherwise not get.
+if {[info exists place_constants]} {
+  foreach {port value} $place_constants {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 
 # clamps
 # Repair would remap the clamp cells and buffer the slice outputs ahead of

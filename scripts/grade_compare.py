@@ -86,9 +86,10 @@ def parse_def(path, special_layers):
                 fail_read(path, f"a PINS entry is not read: {entry[:60]}")
             continue
         name = entry.split()[1]
-        # A pin with several ports lists each as + PORT; the order of the
-        # attributes is kept as written.
-        pins[name] = entry
+        # The net on a pin is named inside the block, as the scan stitching
+        # names the top's scan outputs, and is no part of the outline. A pin
+        # with several ports lists each as + PORT in the order written.
+        pins[name] = re.sub(r" \+ NET \S+", "", entry)
     special = []
     if special_layers:
         nets = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
