@@ -38,6 +38,10 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
         own-utilization own-channels own-slvt own-ir own-idle-power own-figures own-figures-cases own-flat own-flat-case \
         own-slew own-slew-case own-resets own-resets-case own-unloaded-case
 
+# The timing sessions read the grade's mode files, which they name from
+# GRADE.
+own-flat own-slew own-idle-power: export GRADE := $(GRADE)
+
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECK_TARGETS := own-scan own-xstate own-clamp own-figures own-flat own-slew own-resets
 OWN_CASE_TARGETS := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case \
@@ -169,7 +173,7 @@ own-resets:
 	@failed=0; \
 	for mode in $(OWN_RESETS_MODES); do \
 	  $(OWN_RESETS_RUN) --netlist $(OWN_NETLIST_$(TOP)) --blackbox $(OWN_SRAM_MODELS) $(OWN_NETLIST_$(SLICE)) \
-	    --mode $$mode --sdc constraints/$(TOP)_$$mode.sdc > $(OWN_RESETS_OUT)/$$mode.log 2>&1 || failed=1; \
+	    --mode $$mode --sdc constraints/$(TOP)$(GRADE)_$$mode.sdc > $(OWN_RESETS_OUT)/$$mode.log 2>&1 || failed=1; \
 	  cat $(OWN_RESETS_OUT)/$$mode.log; \
 	done; \
 	exit $$failed
@@ -242,7 +246,8 @@ own-slvt:
 	@$(OWN_PYTHON) scripts/own/slvt_share.py --slice-netlist $(OWN_NETLIST_$(SLICE)) --top-netlist $(OWN_NETLIST_$(TOP))
 
 own-ir:
-	@$(OWN_PYTHON) scripts/own/ir_sum.py --slice-report $(OWN_SIGNOFF_REPORT_$(SLICE)) --top-report $(OWN_SIGNOFF_REPORT_$(TOP))
+	@$(OWN_PYTHON) scripts/own/ir_sum.py --slice-report $(OWN_SIGNOFF_REPORT_$(SLICE)) --top-report $(OWN_SIGNOFF_REPORT_$(TOP))$(if $(GRADE), \
+	  --grade $(GRADE))
 
 # idle power
 # Parked activity comes from the four-state bench, parked with the rail on.
@@ -252,6 +257,15 @@ own-ir:
 # activity for the power analysis at TT.
 OWN_POWER_OUT ?= $(OWN_DIR)/power
 OWN_POWER_WINDOW_CYCLES := 300 500
+
+# The bench runs at the clk period of the grade's func mode file, and the
+# window is given to it in whole ns.
+OWN_FUNC_SDC := constraints/$(TOP)$(GRADE)_func.sdc
+OWN_PERIOD_PS = $(or $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' $(OWN_FUNC_SDC) 2>/dev/null), \
+  $(error power: FAIL no clk_period in $(OWN_FUNC_SDC)))
+OWN_PERIOD_NS = $(shell awk 'BEGIN {printf "%g", $(OWN_PERIOD_PS) / 1000}')
+OWN_POWER_WINDOW_NS = $(strip $(foreach cycles,$(OWN_POWER_WINDOW_CYCLES), \
+  $(shell awk 'BEGIN {printf "%d", $(cycles) * $(OWN_PERIOD_PS) / 1000 + 0.5}')))
 OWN_POWER_CELLS = rtl/vmu_pkg.sv $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_POWER_OUT)/vmu_slice.v
 OWN_POWER_SESSION = OWN_SLICE_NETLIST=$(OWN_POWER_OUT)/vmu_slice.v OWN_TOP_NETLIST=$(OWN_POWER_OUT)/yarrow_vmu.v \
   OWN_SLICE_SPEF="$(OWN_SPEF_$(SLICE)_ss)" OWN_TOP_SPEF="$(OWN_SPEF_$(TOP)_ss)"
@@ -276,14 +290,14 @@ own-idle-power: $(OWN_FLAVOUR_MODELS)
 	@grep '^xstate: note parked' $(OWN_POWER_OUT)/parked_sim.log | sed 's/^xstate: note/power: note/'
 	@printf '%s\n' $(OWN_POWER_CELLS) $(OWN_POWER_OUT)/yarrow_vmu.v $(BENCH_FILES) tests/power/activity_window.sv \
 	  > $(OWN_POWER_OUT)/full.f
-	@$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP),) +test=workload +period_ns=1 \
+	@$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP),) +test=workload +period_ns=$(OWN_PERIOD_NS) \
 	  > $(OWN_POWER_OUT)/full_first.log 2>&1; echo $$? > $(OWN_POWER_OUT)/full_first.status; \
 	start=$$(sed -n 's/^FIGURE workload_start_ns \([0-9]*\)$$/\1/p' $(OWN_POWER_OUT)/full_first.log); \
 	[ -n "$$start" ] || { echo "power: FAIL the workload run gives no workload_start_ns, log in $(OWN_POWER_OUT)/full_first.log"; exit 1; }; \
-	set -- $(OWN_POWER_WINDOW_CYCLES); from=$$((start + $$1)); to=$$((start + $$2)); \
+	set -- $(OWN_POWER_WINDOW_NS); from=$$((start + $$1)); to=$$((start + $$2)); \
 	echo "$$from $$to" > $(OWN_POWER_OUT)/window.txt; \
 	echo "power: note full-load activity from the bench's test=workload run, $$from to $$to ns"; \
-	$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP) activity_window,) +test=workload +period_ns=1 \
+	$(call SIM_NETLIST,$(OWN_POWER_OUT)/full.f,$(BENCH_TOP) activity_window,) +test=workload +period_ns=$(OWN_PERIOD_NS) \
 	  +activity_from_ns=$$from +activity_to_ns=$$to +activity_vcd=$(OWN_POWER_OUT)/full_nets.vcd \
 	  > $(OWN_POWER_OUT)/full_sim.log 2>&1; echo $$? > $(OWN_POWER_OUT)/full_sim.status; \
 	grep -q '^activity: dumped' $(OWN_POWER_OUT)/full_sim.log \

@@ -14,7 +14,14 @@ proc result {ok text} {
   }
 }
 
-set sdc constraints/${level}_$mode.sdc
+# A grade reads its own mode file where it has one, and otherwise the file
+# that every grade shares, as the slice's shift mode does.
+set grade [expr {[info exists env(GRADE)] ? $env(GRADE) : ""}]
+set sdc constraints/${level}${grade}_$mode.sdc
+if {$grade ne "" && ![file exists $sdc]} {
+  set sdc constraints/${level}_$mode.sdc
+  puts "slew: note $level $mode $corner reads $sdc, which every grade shares"
+}
 foreach file [list $env(OWN_SLICE_NETLIST) $env(OWN_TOP_NETLIST) $sdc] {
   if {![file exists $file]} {
     puts "slew: FAIL $level $mode $corner no $file"

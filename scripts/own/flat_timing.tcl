@@ -5,6 +5,10 @@ set corner $env(OWN_CORNER)
 set skew_limit 100.0
 set failures 0
 
+# The grade's own mode file, such as yarrow_vmu_1200_func.sdc
+set grade [expr {[info exists env(GRADE)] ? $env(GRADE) : ""}]
+set sdc constraints/yarrow_vmu${grade}_$mode.sdc
+
 proc result {ok text} {
   if {$ok} {
     puts "flat: PASS $text"
@@ -14,7 +18,7 @@ proc result {ok text} {
   }
 }
 
-foreach file [list $env(OWN_SLICE_NETLIST) $env(OWN_TOP_NETLIST) constraints/yarrow_vmu_$mode.sdc] {
+foreach file [list $env(OWN_SLICE_NETLIST) $env(OWN_TOP_NETLIST) $sdc] {
   if {![file exists $file]} {
     puts "flat: FAIL $mode $corner no $file"
     exit 1
@@ -28,7 +32,7 @@ source scripts/own/timing_design.tcl
 # With the tree built, the port budgets count from the registers' mean
 # clock arrival, as in sign-off.
 set ::clock_tree_built 1
-source constraints/yarrow_vmu_$mode.sdc
+source $sdc
 set_propagated_clock [all_clocks]
 
 # The held test enable stops every clock at the ICG cells in plain OpenSTA,

@@ -11,7 +11,7 @@ SLICE_SUPPLY = {"VDD": "VDD_VX", "VSS": "VSS"}
 PEAK_SCALE = 1.25
 
 
-def drops(path, level):
+def drops(path, level, grade):
     """Drop per net in percent of the supply, from the check ir of one report."""
     try:
         with open(path) as handle:
@@ -19,7 +19,7 @@ def drops(path, level):
     except (OSError, ValueError) as error:
         print("ir: FAIL %s no readable sign-off report %s (%s)" % (level, path, error))
         return None
-    if report.get("name") != level:
+    if report.get("name") != level + grade:
         print("ir: FAIL %s %s is the report of %s" % (level, path, report.get("name")))
         return None
     if report.get("early"):
@@ -52,10 +52,11 @@ def main():
     parser.add_argument("--slice-report", required=True)
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply at 1.25 times peak")
+    parser.add_argument("--grade", default="", help="suffix of the speed grade's sign-off configurations, such as _1200")
     args = parser.parse_args()
 
-    slice_drops = drops(args.slice_report, "vmu_slice")
-    top_drops = drops(args.top_report, "yarrow_vmu")
+    slice_drops = drops(args.slice_report, "vmu_slice", args.grade)
+    top_drops = drops(args.top_report, "yarrow_vmu", args.grade)
     if slice_drops is None or top_drops is None:
         return 1
 

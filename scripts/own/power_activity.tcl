@@ -7,6 +7,8 @@ set level yarrow_vmu
 set mode func
 set corner tt
 set spef_optional 1
+set grade [expr {[info exists env(GRADE)] ? $env(GRADE) : ""}]
+set sdc constraints/yarrow_vmu${grade}_func.sdc
 
 proc result {ok text} {
   puts "power: [expr {$ok ? {PASS} : {FAIL}}] $text"
@@ -15,7 +17,7 @@ proc result {ok text} {
   }
 }
 
-foreach file [list $env(OWN_SLICE_NETLIST) $env(OWN_TOP_NETLIST) $vcd] {
+foreach file [list $env(OWN_SLICE_NETLIST) $env(OWN_TOP_NETLIST) $vcd $sdc] {
   if {![file exists $file]} {
     puts "power: FAIL $activity no $file"
     exit 1
@@ -23,7 +25,7 @@ foreach file [list $env(OWN_SLICE_NETLIST) $env(OWN_TOP_NETLIST) $vcd] {
 }
 
 source scripts/own/timing_design.tcl
-source constraints/yarrow_vmu_func.sdc
+source $sdc
 set_propagated_clock [all_clocks]
 
 # activity and power
