@@ -260,6 +260,100 @@ first. It stores domain elements as names without checking them against
 the netlist. No flow step reads the UPF; the layout joins the slices to
 VDD_VX by their supply pins.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade times the same design with a ``clk`` period of 833 ps.
+The specification gives the port budgets as times, and the uncertainties,
+derates, drivers, loads and case analysis do not depend on the period, so
+the grade shares most files with the 1.0 GHz grade. It has a file of its
+own wherever the period, the bound on the asynchronous ports or the slice
+boundary budget enters. A grade's files carry the suffix ``_1200``, and
+the make variable ``GRADE`` chooses them, so that a grade reads the shared
+files and its own but never those of the other grade. The sign-off
+configurations ``signoff/yarrow_vmu_1200.toml`` and
+``signoff/vmu_slice_1200.toml`` list the grade's mode files.
+
+======================================= ===================================== ==========================================
+grade file                              in place of                           what differs
+======================================= ===================================== ==========================================
+``yarrow_vmu_1200_func.sdc``            ``yarrow_vmu_func.sdc``               period 833 ps, handshake bound 833 ps,
+                                                                              scan ports 250 ps
+``yarrow_vmu_1200_vx_off.sdc``          ``yarrow_vmu_vx_off.sdc``             period 833 ps, handshake bound 833 ps,
+                                                                              scan ports 250 ps
+``yarrow_vmu_1200_shift.sdc``           ``yarrow_vmu_shift.sdc``              handshake bound 833 ps, while the period
+                                                                              stays 10000 ps
+``yarrow_vmu_1200.sdc``                 ``yarrow_vmu.sdc``                    period 833 ps, handshake bound 833 ps,
+                                                                              scan ports 250 ps
+``yarrow_vmu_1200_abstract_func.sdc``   ``yarrow_vmu_abstract_func.sdc``      period 833 ps
+``yarrow_vmu_1200_abstract_vx_off.sdc`` ``yarrow_vmu_abstract_vx_off.sdc``    period 833 ps
+``yarrow_vmu_1200_async.sdc``           ``yarrow_vmu_async.sdc``              ``set_max_delay 833`` on the regulator
+                                                                              handshake and the three resets
+``vmu_slice_1200_func.sdc``             ``vmu_slice_func.sdc``                period 833 ps, boundary budget 416.5 ps,
+                                                                              330 ps on ``srst``
+``vmu_slice_1200.sdc``                  ``vmu_slice.sdc``                     period 833 ps, boundary budget 416.5 ps,
+                                                                              also on ``test_mode`` and ``scan_en``
+``vmu_slice_1200_abstract.sdc``         ``vmu_slice_abstract.sdc``            period 833 ps, boundary budget 416.5 ps,
+                                                                              also on ``test_mode`` and ``scan_en``
+======================================= ===================================== ==========================================
+
+The shared files are ``yarrow_vmu_clocks.sdc``, ``yarrow_vmu_ports.sdc``,
+``yarrow_vmu_scan.sdc``, ``vmu_slice_clocks.sdc``, ``vmu_slice_ports.sdc``
+and ``vmu_derates.sdc``, which take the period and the boundary budget
+from the file that sources them. The slice's shift mode is the same at
+both grades (10000 ps, 5000 ps on each side of the boundary), so the
+grade's slice sign-off uses ``vmu_slice_shift.sdc``. ``lite_clk`` keeps
+its edges 1, 2 and 5 of ``clk``, which at this grade make a 416.5 ps pulse
+every 1666 ps.
+
+Slice boundary at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz each side of the boundary gets half the period, 500 ps, from
+the estimate of section Slice boundary. That estimate does not depend on
+the period, and at 1.2 GHz half the period is 416.5 ps, which leaves the
+top 141.5 ps on a slice input and 183.5 ps on an output for detours and
+repair. The grade's budgets were then read from the top's side of the
+boundary in its routed layout (``g1200_route_7``, func, SS, with the
+slices' timing views): for a slice input, the latest arrival at the
+slice pin after the top registers' mean clock arrival; for an output,
+the period less the pin's required time, counted from the same mean.
+
+=================== ===================== ==================== =========
+slice ports         top's part, measured  budget, 1.2 GHz      1.0 GHz
+=================== ===================== ==================== =========
+``mt_req_*`` in     up to 412.3 ps        416.5 ps             500 ps
+``st_req_*`` in     up to 348.2 ps        416.5 ps             500 ps
+``srst``            277.3 ps              330 ps (sign-off)    500 ps
+outputs but idle    up to 347.7 ps        416.5 ps             500 ps
+``idle``            426.6 ps              416.5 ps             500 ps
+=================== ===================== ==================== =========
+
+The request inputs from the crossbar take nearly the whole half, so it
+stays their budget. ``srst`` leaves a register of the sequencer and
+arrives 135 ps sooner, and the slice's worst path at half the period
+ran from ``srst`` to a bank's enable, so its sign-off budget is 330 ps
+(``vmu_slice_1200_func.sdc`` and the port entry of the grade's slice
+configuration). The flow's own constraints keep 416.5 ps on ``srst``:
+with 330 ps there, synthesis came out otherwise and the clock tree stage
+of the slice ran out of hold buffers on its stream inputs
+(``g1200_route_5``). ``idle`` takes 10 ps more than half the period on the
+top's side, on its way to the sequencer's wake logic. The slice drives it
+from a register 157 ps after the mean arrival, so the flat path keeps
++250 ps, and its budget stays at half the period.
+
+The scan ports keep 30% of the period in func and vx_off, 250 ps at this
+grade, as the shift mode's share that the 1.0 GHz grade keeps.
+
+The flow files of the grade leave ``test_mode`` and ``scan_en`` free as at
+1.0 GHz, but the grade's top settings hold ``test_mode`` at 0 by case
+analysis from placement on, where the 1.0 GHz grade holds it from the
+clock tree on. Left free, ``test_mode`` has paths through the reset
+synchronizers' bypass to the outputs, which exist in no sign-off mode
+because every mode holds ``test_mode`` constant. In the grade's first
+placement they set the worst slack and drew timing repair's SLVT cells,
+so the grade takes them out before placement.
+
 Checks
 ------
 

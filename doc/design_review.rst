@@ -513,3 +513,48 @@ now offers the next read while R is held, in three pairs, like the case
 of row 63, and fails on that copy with 20 errors. This case came after
 the sign-off run of Release 1.2 and is part of the testbench from commit
 7ce4857 on, which CI runs.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The 1.2 GHz grade builds the RTL of Release 1.2 again for a ``clk`` of
+833 ps, with the outline, pins, bumps, power intent and register map of
+Release 1.2 and the same cycle behaviour. Rows 74 to 77 are the findings
+of its review, each with the fix that the grade takes and what has
+covered it so far. The release run that signs off both grades from one
+commit has not run yet.
+
+=== ====================================== ======== =================================================== ======================================
+#   case                                   severity finding and fix                                     covered by
+=== ====================================== ======== =================================================== ======================================
+74  Port budgets of the 1.2 GHz grade      serious  Scaled, the lane, command and ``lite_phase``        The grade's SDC files and the sdc
+    scaled with the period, to 833 of               budgets would fall from 350 to 292 ps, AXI4 from    check of its sign-off runs (slice 20
+    1,000.                                          500 to 417 ps and the register port from 900 to     of 20 in ``g1200_route_5``, top in
+                                                    750 ps, below the times that the requirements give  ``g1200_route_10``), and the grade's
+                                                    the chip. Fix: the grade keeps 350, 500 and 900 ps, flat timing (own check)
+                                                    and the block's share of each period shrinks
+                                                    instead, to 453, 303 and 706 ps after the setup
+                                                    uncertainty.
+75  A 500 MHz register bus beside a        serious  No divider of ``clk`` gives 500 MHz, and a 500 MHz  The bench's check of ``lite_clk``
+    1.2 GHz ``clk``.                                bus from another source would line up with ``clk``  against ``lite_phase`` in every run
+                                                    only every 10 ns, so the register port would need a (unchanged), the top's sign-off in
+                                                    synchronizer and a new contract. Fix: the port      func and vx_off (``g1200_route_10``),
+                                                    stays synchronous on ``clk`` divided by 2 at        and the integration notes, section
+                                                    ``lite_phase``, so the grade's register bus runs at 1.2 GHz grade
+                                                    600 MHz and the chip drives ``lite_phase`` as
+                                                    before, from its 600 MHz edges.
+76  The grade's limits written over those  serious  That would have dropped the locked limits of the    The lock check in CI (both grades'
+    of the 1.0 GHz grade.                           1.0 GHz grade, and with them the sign-off of        limits), the 1.0 GHz grade's
+                                                    Release 1.2. Fix: the grade has a configuration and release build, byte for byte after the
+                                                    a limits file of its own at each level, both grades grade's changes to shared files, and
+                                                    are locked, and ``make signoff`` signs off the      the grade's own sign-off runs. The
+                                                    1.0 GHz grade and then the 1.2 GHz grade.           release run of both grades is open
+77  A regulator sized for the 16 ns        minor    The sequencer still counts ``SETTLE_CYCLES`` = 16   ``test=power`` (power off and wake,
+    settling wait of the 1.0 GHz grade.             cycles after the synchronized acknowledge, which is unchanged), the integration notes,
+                                                    13.3 ns at 833 ps, so the slices may start 2.7 ns   section 1.2 GHz grade
+                                                    sooner after the acknowledge. A rail that needs the
+                                                    full 16 ns would not be settled when they start.
+                                                    Fix: keep the count and state the 13.3 ns as a
+                                                    change for the regulator, which must delay its
+                                                    acknowledge where its rail needs longer.
+=== ====================================== ======== =================================================== ======================================

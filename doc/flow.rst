@@ -454,6 +454,43 @@ To write the next change:
 A spare flop needs its CLK moved from the tie net to a leaf of the clock
 tree beside it, and its D to the new logic. It has no scan.
 
+Speed grades
+------------
+
+The 1.2 GHz grade runs the same stages from the same RTL into
+``build/grade_1200`` (``make grade-1200-TARGET``). Make passes
+``GRADE=_1200`` and the grade's folder to every stage, which then reads
+the grade's constraint files and ``flow/settings/LEVEL_1200.tcl``. Those
+settings source the shared ones and change only this:
+
+=============================== ========================================================
+setting                         what it does at the grade
+=============================== ========================================================
+``fixed_core``                  the slice keeps Release 1.2's core of 121.338 x
+                                121.500 um, where the shared floorplan sizes it from
+                                the synthesized area
+``pin_file``                    each level places every pin from ``flow/pins/LEVEL.tcl``,
+                                written by ``scripts/pin_file.py`` from Release 1.2's
+                                DEF, in place of the pin placer, which orders pins by
+                                the netlist
+``place_constants``             ``test_mode`` held at 0 from placement on, after the
+                                port buffers
+``port_buffer``,                the top's port buffers and kept clamp, bypass and
+``kept_cell_vt``                enable cells in SLVT
+``block_chain_buffers``,        three BUFx12f on each slice's clock branch in place
+``block_delay_buffer``          of five BUFx8, for about 60 ps less latency
+``gate_clock_delays``           one buffer ahead of the DMA engine's clock gate
+=============================== ========================================================
+
+The top's outline, slice and SRAM places, grid and bumps follow from the
+shared settings and the slice's outline, so they come out as in Release
+1.2. ``make grade-1200-release-compare`` holds both levels to it: the
+slice's LEF and the top's view LEF, each level's die and pins, the top's
+M8 and M9 straps and the sign-off bump feeds (``scripts/grade_compare.py``),
+with a case that moves the slice's ``clk`` pin by 0.288 um and must fail
+on it. The grade's sign-off configurations add a frozen check of ports,
+pins, pin order and outline against Release 1.2's DEF.
+
 Checks
 ------
 

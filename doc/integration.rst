@@ -84,6 +84,183 @@ path                            check            Release 1.1           Release 1
 ``csr_araddr`` to R data [1:0]  hold SS / FF     +96.4 / +42.3 ps      +70.9 / +29.8 ps
 =============================== ================ ===================== =====================
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the RTL of Release 1.2 built again from synthesis
+for a ``clk`` of 833 ps. Every count of cycles is the same as in the
+1.0 GHz grade, and so are the outline, the pins, the bumps, the power
+intent and the register map, so the chip can place either grade in the
+same spot of its floorplan. What changes for the chip team is the time
+that a cycle takes, which moves the register bus, the bounds on the
+asynchronous ports, the sequencer's steps in ns and the power. Outside
+this section, these notes describe the 1.0 GHz grade.
+
+Clock and register bus
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.2 GHz (833 ps), with the same 30 ps of setup and 8 ps of
+hold uncertainty as the 1.0 GHz grade. ``lite_clk`` is still ``clk``
+divided by 2 at ``lite_phase``, so the register port runs at 600 MHz. It
+is high for 416.5 ps in each 1,666 ps and keeps 60 ps of setup
+uncertainty. The chip drives ``lite_phase`` as before, high for one
+``clk`` cycle in two, in the cycle that ends on a rising edge of its
+600 MHz register bus clock, from a register on ``clk``. A 500 MHz bus is
+not possible here, because no divider of 1.2 GHz gives it, and a 500 MHz
+clock from elsewhere would line up with ``clk`` only once every 10 ns.
+Scan shift stays at 100 MHz (10 ns).
+
+The minimum reset lengths are counted in cycles, so they shrink with the
+period. ``por_n`` and ``rst_n`` need 4 ``clk`` cycles (3.3 ns), and
+``csr_rst_n`` needs 4 ``lite_clk`` cycles (6.7 ns).
+
+Port budgets at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give the port budgets as times, so the chip keeps the
+same input and output delays at both grades and the block's share of
+each period shrinks. The share left in the block is the period less the
+budget and the setup uncertainty. Drivers, loads and the minimum delay
+of 0 are those of section Port budgets.
+
+================================ ============ ========== ========== ========== ==========
+ports                            clock        budget     budget     left in    left in
+                                              1.0 GHz    1.2 GHz    block,     block,
+                                                                    1.0 GHz    1.2 GHz
+================================ ============ ========== ========== ========== ==========
+``lane*`` and ``cmd_*``          ``clk``      350 ps     350 ps     620 ps     453 ps
+``lite_phase``                   ``clk``      350 ps     350 ps     620 ps     453 ps
+``axi_*``                        ``clk``      500 ps     500 ps     470 ps     303 ps
+``csr_*`` but ``csr_rst_n``      ``lite_clk`` 900 ps     900 ps     1,040 ps   706 ps
+scan ports, func and vx_off      ``clk``      300 ps     250 ps     670 ps     553 ps
+scan ports, shift                ``clk``      3,000 ps   3,000 ps   6,970 ps   6,970 ps
+resets and regulator handshake   none         1,000 ps   833 ps
+                                              maximum    maximum
+================================ ============ ========== ========== ========== ==========
+
+The bound on ``por_n``, ``rst_n``, ``csr_rst_n``, ``vx_pwr_ack`` and
+``vx_pwr_req`` follows the period, because it keeps the wire between the
+pin and the synchronizer to one cycle. It is 833 ps in every mode,
+shift included.
+
+Sequencer steps at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer counts cycles, so each of its steps takes 5/6 of its time
+at 1.0 GHz. The counts are the sequencer's step lengths (``IDLE_CYCLES`` =
+8, ``CLOCK_STOP_CYCLES`` = 4, ``SETTLE_CYCLES`` = 16, ``SRST_CYCLES`` = 8
+and ``CLAMP_DELAY`` = 2) and the two flops of the acknowledge
+synchronizer. Edge 0 is the ``clk`` edge at which the sequencer leaves
+the stable state, as in section Power sequencing.
+
+========== ============================================= ============================== ============= =============
+step       event                                         cycles after edge 0            1.0 GHz (ns)  1.2 GHz (ns)
+========== ============================================= ============================== ============= =============
+park       ``cmd_ready`` and ``laneN_req_ready`` fall    0                              0             0
+park       ``laneN_vst_ready`` falls                     once no vector store waits     as the stores as the stores
+                                                                                        drain         drain
+park       clamps close, ``srst`` rises                  8th idle edge in a row, 8      8             6.7
+                                                         with no traffic
+park       slice clocks stop, state parked               4 after the clamps, 12 with    12            10.0
+                                                         no traffic
+power off  ``vx_pwr_req`` falls                          0                              0             0
+power off  synchronized acknowledge falls                regulator's fall, then 2 to 3  2 to 3        1.7 to 2.5
+power off  state off                                     regulator's fall, then 3 to 4  3 to 4        2.5 to 3.3
+wake       ``vx_pwr_req`` rises                          0                              0             0
+wake       synchronized acknowledge rises                regulator's rise, then 2 to 3  2 to 3        1.7 to 2.5
+wake       settling wait                                 16 after the synchronized      16            13.3
+                                                         acknowledge
+wake       state parked                                  regulator's rise, then 18 to   18 to 19      15.0 to 15.8
+                                                         19
+start      slice clocks run, ``srst`` held               0                              0             0
+start      ``srst`` falls                                8                              8             6.7
+start      clamps open                                   10                             10            8.3
+start      ports open, state running                     11                             11            9.2
+========== ============================================= ============================== ============= =============
+
+The regulator's times in the power off and wake rows count from its own
+change of ``vx_pwr_ack``.
+
+The settling wait is a change for the regulator. The sequencer still waits
+16 cycles after the synchronized acknowledge before the slices may start,
+which is 13.3 ns at this grade instead of 16 ns. A rail that needs longer
+than 13.3 ns after the acknowledge to settle within its tolerance at the
+slices must delay its acknowledge by the difference. A regulator that
+counted on the full 16 ns of the 1.0 GHz grade must raise its
+acknowledge 2.7 ns later. The other rules of the handshake are as in
+section Power sequencing.
+
+Power and drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power check runs the testbench's workload at the grade's period. The
+drop analysis takes the SRAMs' power of the 1.0 GHz grade scaled with the
+clock, 4.8 mW for each bank (``fakeram_256x64``) and 3.6 mW for each
+staging SRAM (``fakeregfile_128x64``). The requirement on the static drop
+is unchanged, 2.4% of each supply at peak across both levels, but the
+grade gives the top 2.0% of it and the slice 0.4%, where the 1.0 GHz grade
+gives 1.6% and 0.8%. The figures come from the grade's sign-off runs of
+the slice (``g1200_route_5``) and the top (``g1200_route_10``), which
+counts each slice with the power of the slice's own run, and from the
+project's check of the summed drop, with the slice's VDD counted under
+VDD_VX. The top's run missed setup on its AXI4 inputs, so these are the
+figures of a layout that is not signed off yet.
+
+================================================== ============ =====================
+figure                                             value        source
+================================================== ============ =====================
+peak power, one slice                              39.0 mW      ``g1200_route_5``
+peak power, top's own logic and staging SRAMs      47.1 mW      ``g1200_route_10``
+peak power, whole block                            203.1 mW     ``g1200_route_10``
+================================================== ============ =====================
+
+At 1.0 GHz the whole block takes 169.6 mW and a slice 32.6 mW
+(``release_1_2``).
+
+======== ============ ============ ============ ======
+supply   top          slice        summed       limit
+======== ============ ============ ============ ======
+VDD_AO   1.716%       none         1.716%       2.4%
+VDD_VX   1.629%       0.168%       1.798%       2.4%
+VSS      1.623%       0.168%       1.791%       2.4%
+======== ============ ============ ============ ======
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+* The outline of both levels (15,272 um2 for the slice, 92,066 um2 for
+  the top), every pin with its layer, place and size, and the pin order.
+  The sign-off command's frozen check holds each level of the grade to the
+  release build of Release 1.2, and ``make grade-1200-release-compare``
+  compares the LEF and DEF of both levels with it, the top's M8 and M9
+  supply straps and the bump feeds included.
+* The bumps of section Supplies, straps and bumps, so the chip's bumps
+  serve either grade.
+* The UPF, with its domains, clamps and strategies.
+* The register map and every answer of the register port. ID reads
+  0x594D5502 at both grades, so software cannot tell the grades apart by
+  ID.
+* The cycle behaviour at every port, since the RTL is the same. Only the
+  regulator sees a difference, through the settling wait above.
+
+The GDS, the netlist, the SPEF and the timing views are new, because the
+grade is a layout of its own from the RTL.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make grade-1200-views`` writes the grade's views into
+``build/grade_1200/yarrow_vmu/views/``, with the file names of section
+Views. It reads the build that ``make grade-1200-release`` leaves in
+``build/grade_1200``, and like ``make views`` it starts no layout run and
+fails when a database or a view is missing or a check fails. The SDC views
+are resolved from the grade's mode files, so they carry the 833 ps period,
+the 600 MHz ``lite_clk`` and the 833 ps bounds, and the timing views are
+written with the grade's abstract constraints. The slice's views
+are those of the grade's slice build, in ``build/grade_1200/vmu_slice``.
+``make signoff`` builds and signs off the 1.0 GHz grade and then this
+grade.
+
 Views
 -----
 

@@ -367,3 +367,79 @@ SLVT                             at most 32% of cells                      per l
 skew                             at most 100 ps across the hierarchy       measured flat
 idle standard-cell power         at most 15% of full load                  parked, rail on
 ================================ ========================================= ====================================
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same RTL laid out again for a ``clk`` of 833 ps,
+on the outlines, pins, bumps and grid of Release 1.2. Its files carry the
+suffix ``_1200`` where they differ (constraints, settings, sign-off
+configurations), it builds into ``build/grade_1200`` with
+``make grade-1200-gds``, and every pin is placed from a file written from
+Release 1.2's DEF (``flow/pins``), since the pin placer follows the netlist
+and put the slice's pins in another order in the first run. The port
+budgets stay the same times, so the slice loses 167 ps on its own paths,
+the lane and command paths lose 167 ps and the AXI4 inputs, with 303 ps
+left of 833 ps, lose the most in proportion.
+
+Where the time came from, level by level (``g1200_route_1`` to
+``g1200_route_7``):
+
+================================= ==================================== ====================================
+source                            vmu_slice                            yarrow_vmu
+================================= ==================================== ====================================
+synthesis at 833 ps, all Vt       first run +19.3 ps at the final      AXI4 inputs -110 ps, lanes -45 ps
+offered with a leakage price      stage, 0.5% SLVT after synthesis     in func at SS
+repair's Vt swaps and sizing      2.2% SLVT at the end                 17 to 20% SLVT at the end
+SLVT port buffers and kept cells                                       1,688 port buffers and 1,271
+                                                                       clamp and bypass cells
+``test_mode`` held at placement                                        placement met within 7 ps, where
+                                                                       false paths had set -295 ps
+shorter slice clock branches                                           latency 652 to 596 ps, -110 to
+(three BUFx12f)                                                        -55 ps
+DMA branch one buffer later                                            -55 to -22.8 ps, and -30.0 ps at
+                                                                       sign-off once the top's own scan
+                                                                       outputs had their port buffers
+``srst`` budget from flat timing  +15.3 to +36.2 ps at sign-off
+================================= ==================================== ====================================
+
+The lesson of the grade is that the clock latency sets the port paths.
+Every port budget counts from the registers' mean clock arrival at the
+late corner, and the capturing register is timed at the early corner
+with no common path, so a port path loses about a tenth of the latency
+to the 5% derates. The top's tree is delayed until its registers meet the
+slices', so the slices' branches and their own trees decide that latency.
+Gate copies and the tree builder's useful skew gained nothing
+(``g1200_route_4``, ``g1200_route_6``). The DMA engine's branch could
+move one buffer later, but its AXI4 inputs then have 7 ps of hold at FF,
+and a second buffer cost as much in hold buffers as it gained
+(``g1200_route_2``).
+
+Vt plan. Synthesis offers every Vt with a leakage price, and repair swaps
+Vt by slack, so SLVT goes only where a path needs it. The port buffers and
+the kept clamp, reset bypass and clamp enable cells of the top are SLVT,
+since every port path runs through them and repair may not resize them.
+The ceiling is 32% of the cells per level and overall. In
+``g1200_route_7`` the slice has 26,770 R, 2,515 L and 652 SL cells
+(2.2%), the top 41,908 R, 12,172 L and 13,567 SL (20.1%), and the whole
+block (four slices and the top) 8.6% SLVT.
+
+Floorplan. Outline, pins, bumps, grid, macro places and the spine are
+those of Release 1.2. Only the slices' clock branches differ inside the
+top (three BUFx12f in place of five BUFx8 each), as ``g1200_route_3``
+called for, and the DMA engine's clock gate has a buffer ahead of it.
+
+Still open at the top, in its sign-off run (``g1200_route_10``): setup
+in func and vx_off at SS misses by 30.0 ps, every failing endpoint an
+AXI4 input into the DMA engine, the worst ``axi_arvalid`` to the engine's
+clock gate enable. Flat timing misses as well (``doc/own_checks.rst``,
+section The 1.2 GHz grade). These inputs have 303 ps inside the block,
+less 55 ps of derate, and the branch has no more hold to give. Two trials
+of an RTL change that keeps every cycle at the ports closed the paths
+from ``axi_rready`` (``g1200_route_12``) and took the address inputs off
+the gate's enable (``g1200_route_13``). The rest is the capture of the
+address payload at the handshake. The address channels hold the payload
+stable from valid to the handshake, and ready rises a cycle after valid,
+so the payload can be registered on the free clock and captured from that
+register. That change, its review and the 1.0 GHz grade laid out again
+from it are the next step.

@@ -31,3 +31,34 @@ The change of thirteen buffers moved placement and routing enough to cost
 it (``axi_arvalid`` to the clock gate's enable, -33.0 ps), and the
 command inputs (-21.5 ps) and the scan inputs into the slices in func
 (-24.2 ps) now miss as well.
+
+The layout was then judged by ``make grade-1200-signoff-yarrow_vmu
+SIGNOFF_JOBS=8`` on commit c36fb40 (80 minutes), with the slice of
+``g1200_route_5``:
+
+================================ ==========================================
+check or figure                  ``g1200_route_10``
+================================ ==========================================
+verdict                          SIGNOFF FAIL: 28 passed; slack, levels and
+                                 record failed
+setup, func and vx_off at SS     -30.0 ps, ``axi_arvalid`` to the DMA
+                                 engine's clock gate enable; 1,142 and 538
+                                 endpoints (12.45 and 5.04 ns in all)
+hold, worst mode and corner      +8.1 ps
+electrical                       19 of 19 (every port has its buffer)
+frozen                           4 of 4 (ports, pins, pin order and outline
+                                 of Release 1.2)
+power (workload at 833 ps)       203.1 mW with the four slices at 39.0 mW
+static drop (top's share 2.0%)   VDD_AO 1.72%, VDD_VX 1.63%, VSS 1.62%
+drc, lvs, routing, ir, gatesim,  pass
+mutants, clocks, sdc
+levels                           fails: the slice's own run ends FAIL on
+                                 its record check alone
+record                           fails: no recorded row for the grade yet
+================================ ==========================================
+
+The project's own checks on these layouts are in ``doc/own_checks.rst``,
+section The 1.2 GHz grade: flat timing misses setup (-49.6 ps, func SS)
+and hold (-17.0 ps, shift SS), and every other check passes, the summed
+drop among them (1.72%, 1.80% and 1.79% on VDD_AO, VDD_VX and VSS).
+

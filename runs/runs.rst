@@ -53,6 +53,21 @@ top_eco_1        yarrow_vmu sign-off  37.6    0.0   9.9    n/a      0     9,634 
 top_views_4      yarrow_vmu views                                                             ``release_1_2.rst``
 release_1_2      both       sign-off                                                          ``release_1_2.rst``
 drc_windows_2    yarrow_vmu drc                                                               ``drc_windows_2.rst``
+g1200_route_1    vmu_slice  final     19.3    0.0   11.0   n/r      0     5,296               ``g1200_route_1.rst``
+g1200_route_1    yarrow_vmu final     -110.4  -80k  4.8    n/r      0     9,736               ``g1200_route_1.rst``
+g1200_route_2    vmu_slice  final     15.3    0.0   10.1   n/r      0     5,389               ``g1200_route_2.rst``
+g1200_route_2    yarrow_vmu final     -77.0   -89k  1.1    n/r      0     9,887               ``g1200_route_2.rst``
+g1200_route_3    yarrow_vmu final     -55.1   -19k  8.7    n/r      0     9,661               ``g1200_route_3.rst``
+g1200_route_4    yarrow_vmu final     -61.3   -17k  7.0    n/r      0     9,723               ``g1200_route_4.rst``
+g1200_route_5    vmu_slice  sign-off  36.2    0.0   9.7    n/r      0     5,389               ``g1200_route_5.rst``
+g1200_route_6    yarrow_vmu cts       -69.5   -43k  8.1    n/a      n/a                       ``g1200_route_6.rst``
+g1200_route_7    yarrow_vmu sign-off  -24.2   -4.6k n/r    n/r      n/r   9,817               ``g1200_route_7.rst``
+g1200_route_8    yarrow_vmu final     -28.3   -8.7k 3.9    n/r      0     9,784               ``g1200_route_8.rst``
+g1200_route_9    yarrow_vmu eco       -66.3   -3.4k 3.1    n/r      0     9,721               ``g1200_route_9.rst``
+g1200_route_10   yarrow_vmu sign-off  -30.0   -12k  8.1    n/r      0     9,900               ``g1200_route_10.rst``
+g1200_route_11   yarrow_vmu cts       -120.9  -43k  3.1    n/a      n/a                       ``g1200_route_11.rst``
+g1200_route_12   yarrow_vmu final     -54.7   -69   4.7    n/r      0     9,735               ``g1200_route_12.rst``
+g1200_route_13   yarrow_vmu eco       -30.2   -2.1k 4.3    n/r      0     9,901               ``g1200_route_13.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -76,5 +91,12 @@ sign-off run ``release_1_2`` made and judged, and ``top_views_4`` its
 views. Release 1.2's slice is that of ``release_1_1``.
 ``drc_windows_2`` runs the DRC deck on the top of Release 1.2 with
 further seeds.
+The ``g1200_route`` runs lay out the 1.2 GHz grade (TNS in ps, k for
+thousands). Their final-stage figures are the flow's own, a sign-off row
+is the sign-off command's, and rows 6, 9, 11 and 13 stopped before the
+final stage, whose last stage they name. ``g1200_route_7`` reached the
+sign-off command up to its slack and electrical checks, and was stopped
+for ``g1200_route_10``. ``g1200_route_12`` and ``g1200_route_13`` are
+trials of an RTL change that is not in the project.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.
