@@ -23,6 +23,8 @@ setup WNS / TNS, final, flow SDC -22.8 ps / -4.6 ns  -27.3 ps / -10.9 ns
 setup WNS / TNS, final, func     -22.8 ps / -4.5 ns  -33.0 ps / -17.1 ns
 hold WNS, final, FF              +5.5 ps             +5.2 ps
 cells                            67,647              68,493
+Vt mix, final (R / L / SL)       41,908 / 12,172     46,623 / 7,383
+                                 / 13,567            / 14,487
 SLVT share                       20.1%               21.2%
 ================================ =================== ===================
 

@@ -14,3 +14,5 @@ at -120.9 ps (-42.7 ns of TNS) at SS against -48.9 ps in
 ``g1200_route_10``: the gate's branch now reached the DMA engine's
 registers from the edge of the die. The run was stopped during routing
 and the hold taken out again.
+
+The run stopped before its final stage, so it gives no Vt mix.

@@ -23,3 +23,6 @@ The paths from ``axi_rready`` closed. What was left were three: the DMA
 engine's clock gate enable from ``axi_awvalid`` (-54.7 ps), ``issued[0]``
 from ``axi_awvalid`` (-14.5 ps) and ``burst_len[0]`` from ``axi_arlen``
 (-0.2 ps).
+
+The split of this run's cells between R and L Vt was not kept; its
+SLVT share, where the table gives one, comes from the stage's report.

@@ -29,3 +29,6 @@ one cycle after valid, so the payload could be registered on the free
 clock and captured from that register at the handshake without another
 cycle at the ports. Together with the two trials above that is the RTL
 change that the top would need. It was not made in this run.
+
+The run stopped in its final stage's check, before the final netlist,
+so it gives no Vt mix.

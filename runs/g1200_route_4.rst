@@ -21,3 +21,6 @@ The builder made one copy of the DMA engine's gate and two of the lane
 gate, but at the same depth as the original, so the copies' enables
 missed as before (``axi_arvalid`` to the copy's enable -66.1 ps). The
 option was taken out again.
+
+The split of this run's cells between R and L Vt was not kept; its
+SLVT share, where the table gives one, comes from the stage's report.

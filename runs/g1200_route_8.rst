@@ -22,3 +22,6 @@ SLVT share                       20.1%               19.0%
 The clock tree stage started from far less TNS, but routing and the last
 repair ended 5.5 ps worse in WNS and twice as deep in TNS, so the added
 budgets were not kept.
+
+The split of this run's cells between R and L Vt was not kept; its
+SLVT share, where the table gives one, comes from the stage's report.

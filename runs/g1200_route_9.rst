@@ -23,3 +23,6 @@ stopped on the project's check of unloaded outputs: synthesis had left a
 full adder's sum output (``FAx1`` SN) unconnected, which the check allows
 only for the top-bit carry. The settings were not kept. The slice gained
 11 ps, which is worth another look when the slice is laid out again.
+
+The split of this run's cells between R and L Vt was not kept; its
+SLVT share, where the table gives one, comes from the stage's report.

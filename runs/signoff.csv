@@ -19,6 +19,26 @@ vmu_slice,setup_slack_ns,0.049059
 vmu_slice,synth_cells,21307
 vmu_slice,timed_endpoints,33312
 vmu_slice,wire_length_um,251997
+vmu_slice_1200,bench_cycles,6049
+vmu_slice_1200,bench_mt_load_latency_cycles,8
+vmu_slice_1200,bench_mt_loads_per_100_cycles,334
+vmu_slice_1200,bench_stream_bits_per_cycle,256
+vmu_slice_1200,bench_vector_load_latency_cycles,8
+vmu_slice_1200,bench_workload_cycles,3000
+vmu_slice_1200,bench_workload_end_ns,4221
+vmu_slice_1200,bench_workload_start_ns,1221
+vmu_slice_1200,cell_area_um2,5388.64
+vmu_slice_1200,core_area_um2,14742.6
+vmu_slice_1200,die_area_um2,15271.8
+vmu_slice_1200,excepted_endpoints,0
+vmu_slice_1200,exceptions,4
+vmu_slice_1200,hold_slack_ns,0.009676
+vmu_slice_1200,period_ns,0.833
+vmu_slice_1200,power_mw,39.0002
+vmu_slice_1200,setup_slack_ns,0.036197
+vmu_slice_1200,synth_cells,21324
+vmu_slice_1200,timed_endpoints,33312
+vmu_slice_1200,wire_length_um,243723
 yarrow_vmu,bench_cycles,6049
 yarrow_vmu,bench_mt_load_latency_cycles,8
 yarrow_vmu,bench_mt_loads_per_100_cycles,334
