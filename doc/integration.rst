@@ -259,7 +259,11 @@ the 600 MHz ``lite_clk`` and the 833 ps bounds, and the timing views are
 written with the grade's abstract constraints. The slice's views
 are those of the grade's slice build, in ``build/grade_1200/vmu_slice``.
 ``make signoff`` builds and signs off the 1.0 GHz grade and then this
-grade.
+grade. On the layout of ``g1200_route_10`` every file and LEF, Liberty,
+SPEF, UPF and GDS check of the views passed, and the timing read back
+from them missed setup at SS (-33.0 ps in func, -45.3 ps in vx_off) on
+the AXI4 inputs, as the top's sign-off did, so these views are not for
+hand-off yet.
 
 Views
 -----

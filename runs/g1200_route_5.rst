@@ -36,3 +36,13 @@ equal to Release 1.2's slice). The slice was laid out again later with
 the top's changes of ``g1200_route_7`` and came out with the same bytes
 in its final DEF, GDS, netlist and synthesis, so this sign-off stands for
 it.
+
+The slice was judged twice more on the same layout, on commit c36fb40 and
+later: ``make grade-1200-signoff-vmu_slice SIGNOFF_FLAGS=--record`` wrote
+its 20 figures to ``runs/signoff.csv`` and failed only on the pending row
+that had listed the missing record, and the run after that row was
+removed ended ``SIGNOFF PASS vmu_slice_1200: 30 passed`` (record 22 of 22,
+same figures). The top's level check, run alone afterwards
+(``signoff run signoff/yarrow_vmu_1200.toml --only levels``), then passed
+on the slice's item.
+
