@@ -29,6 +29,27 @@ The engine captures the ID, length, start address and whether the burst
 is refused, which is the case when it is not INCR with 16-byte beats or
 when ``scratch_open`` is low at the accepting edge.
 
+The address payload does not go from the ports into the burst registers
+directly. Each channel has a payload register on the free clock (ID,
+address bits 14 to 4, length, size and burst), which loads in every
+cycle with valid high and ready low, and the burst registers load from
+it at the handshake. Ready rises only in the cycle after valid was seen
+with ready low, and AXI4 holds the payload stable from valid to the
+handshake, so at the handshake the register holds exactly what the ports
+offer. For example, an address offered in cycle *n* is loaded into the
+payload register at the end of *n*, ready is high in *n* + 1, and the
+burst registers take the register's copy at the end of *n* + 1, when the
+ports still show the same payload. The address payload inputs therefore
+end at the payload registers, and the burst, issue and answer registers
+take it from there. The valid inputs still reach the load enables of
+those registers, through the handshake. A formal proof on the engine alone
+(``make proof``) shows the register equal to the ports at every
+handshake outside reset, for any reset sequence and any master that
+keeps the AXI4 rules, and shows a copy whose ready stays high for a
+second cycle failing. A handshake in a cycle in which ``rst`` is high is
+seen at the ports but not taken, as before this register was added (see
+Resets).
+
 A write burst takes W beats while the buffer has room, writes each into
 the next buffer row with the strobes as bit mask, and reads the rows back
 in order into a three-entry output buffer (a head and two skid entries),
@@ -176,15 +197,24 @@ Clock
 
 The engine's clock is gated near the clock root. ``clk_request`` drives
 the gate's enable and is high while a burst is open, while an address
-handshake or event pulse is under way, and combinationally while
-``axi_awvalid`` or ``axi_arvalid`` is high, so an offered address gets
-the clock edge that samples it. The gate samples its enable while
-``clk`` is low, so that edge comes at the end of the same cycle. The top
-ORs its reset into the enable. A taken W beat waits in its register only
+handshake or event pulse is under way. The two ready registers and the
+two payload registers run on the free clock ahead of the gate, so an
+address offered to an idle engine is seen without the engine's clock.
+The ready register that rises then raises ``clk_request``, and the gate,
+which samples its enable while ``clk`` is low, passes the edge at the end
+of the handshake cycle, at which the burst registers load. The top ORs
+its reset into the enable. A taken W beat waits in its register only
 inside an open write burst, whose write response needs the beat read
 back from the buffer, so the clock is never stopped with a write
 pending. The testbench runs the engine behind a model of this gate
 throughout.
+
+While the engine is idle, the four registers on the free clock (58 flops)
+see every clock edge. They load only while an address waits, so their
+data stays still, and the rest of the engine stays behind the gate.
+Earlier, ``axi_awvalid`` and ``axi_arvalid`` drove the gate's enable
+directly, and those inputs then had only the early clock of the gate to
+meet.
 
 Ordering
 --------
@@ -240,7 +270,10 @@ registers, the buffer fill, the answer pointers and the output buffer's
 valid bits, all of them registers. The paths into the SRAM write pins
 start at the W beat register or at an answer FIFO and pass the choice
 between the two. ``axi_rready`` and ``dma_req_ready`` end at the output
-buffer's registers. The path through ``dma_req_ready`` runs from the
+buffer's registers. Each load enable of the head and the two skid
+entries is formed for both values of the ready input from registers and
+picked by it, so the ready input passes one selection ahead of the
+load multiplexers. The path through ``dma_req_ready`` runs from the
 engine's request register through the burst unit's choice of slice pair
 and back into the engine's credit, request and output buffer registers,
 so it must be timed across both units.

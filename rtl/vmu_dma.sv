@@ -9,6 +9,7 @@ module vmu_dma
   import vmu_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          free_clk,
   input  logic                          rst,
   input  logic                          scratch_open,
 
@@ -92,6 +93,18 @@ module vmu_dma
   logic [AXI_ID_W-1:0]    burst_id;
   logic [AXI_LEN_W-1:0]   burst_len;
   logic                   first_half;
+
+  // address payloads, registered on the free clock
+  logic [AXI_ID_W-1:0]    aw_id_q;
+  logic [HALF_ADDR_W-1:0] aw_addr_q;
+  logic [AXI_LEN_W-1:0]   aw_len_q;
+  logic [2:0]             aw_size_q;
+  logic [1:0]             aw_burst_q;
+  logic [AXI_ID_W-1:0]    ar_id_q;
+  logic [HALF_ADDR_W-1:0] ar_addr_q;
+  logic [AXI_LEN_W-1:0]   ar_len_q;
+  logic [2:0]             ar_size_q;
+  logic [1:0]             ar_burst_q;
 
   // write side
   logic                   w_ready;
@@ -190,19 +203,50 @@ module vmu_dma
   assign aw_fire = aw_ready && axi_awvalid;
   assign ar_fire = ar_ready && axi_arvalid;
 
-  always_ff @(posedge clk) begin
+  // The two ready registers run on the free clock, so that an address
+  // offered to an idle engine is seen without its clock: their raised
+  // ready opens the engine's clock for the cycle of the handshake.
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       aw_ready <= 1'b0;
       ar_ready <= 1'b0;
-      last_was_write <= 1'b0;
     end else begin
       aw_ready <= engine_free && axi_awvalid && (!axi_arvalid || !last_was_write);
       ar_ready <= engine_free && axi_arvalid && (!axi_awvalid || last_was_write);
-      if (aw_fire) begin
-        last_was_write <= 1'b1;
-      end else if (ar_fire) begin
-        last_was_write <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_was_write <= 1'b0;
+    end else if (aw_fire) begin
+      last_was_write <= 1'b1;
+    end else if (ar_fire) begin
+      last_was_write <= 1'b0;
+    end
+  end
+
+  // address payloads
+  // Each channel's payload is registered on the free clock in every cycle
+  // in which its valid is high and its ready low, and the burst takes it
+  // from that register at the handshake. Ready rises only in the cycle
+  // after valid was seen with ready low, and AXI4 keeps the payload stable
+  // from valid to the handshake, so the register then holds the payload at
+  // the ports; the ports reach no register of the gated clock.
+  always_ff @(posedge free_clk) begin
+    if (axi_awvalid && !aw_ready) begin
+      aw_id_q <= axi_awid;
+      aw_addr_q <= axi_awaddr[AXI_ADDR_W-1:4];
+      aw_len_q <= axi_awlen;
+      aw_size_q <= axi_awsize;
+      aw_burst_q <= axi_awburst;
+    end
+    if (axi_arvalid && !ar_ready) begin
+      ar_id_q <= axi_arid;
+      ar_addr_q <= axi_araddr[AXI_ADDR_W-1:4];
+      ar_len_q <= axi_arlen;
+      ar_size_q <= axi_arsize;
+      ar_burst_q <= axi_arburst;
     end
   end
 
@@ -214,15 +258,15 @@ module vmu_dma
       burst_error <= 1'b0;
       first_half <= 1'b0;
     end else if (aw_fire) begin
-      burst_id <= axi_awid;
-      burst_len <= axi_awlen;
-      burst_error <= (axi_awburst != BURST_INCR) || (axi_awsize != SIZE_16) || !scratch_open;
-      first_half <= axi_awaddr[4];
+      burst_id <= aw_id_q;
+      burst_len <= aw_len_q;
+      burst_error <= (aw_burst_q != BURST_INCR) || (aw_size_q != SIZE_16) || !scratch_open;
+      first_half <= aw_addr_q[0];
     end else if (ar_fire) begin
-      burst_id <= axi_arid;
-      burst_len <= axi_arlen;
-      burst_error <= (axi_arburst != BURST_INCR) || (axi_arsize != SIZE_16) || !scratch_open;
-      first_half <= axi_araddr[4];
+      burst_id <= ar_id_q;
+      burst_len <= ar_len_q;
+      burst_error <= (ar_burst_q != BURST_INCR) || (ar_size_q != SIZE_16) || !scratch_open;
+      first_half <= ar_addr_q[0];
     end
   end
 
@@ -241,7 +285,7 @@ module vmu_dma
     end else begin
       if (aw_fire) begin
         write_active <= 1'b1;
-        w_left <= BEAT_W'(axi_awlen) + BEAT_W'(1);
+        w_left <= BEAT_W'(aw_len_q) + BEAT_W'(1);
         w_row <= '0;
       end else begin
         if (w_fire) begin
@@ -360,10 +404,10 @@ module vmu_dma
       credits_used <= credits_next;
       if (aw_fire) begin
         issued <= '0;
-        issue_addr <= axi_awaddr[AXI_ADDR_W-1:4];
+        issue_addr <= aw_addr_q;
       end else if (ar_fire) begin
         issued <= '0;
-        issue_addr <= axi_araddr[AXI_ADDR_W-1:4];
+        issue_addr <= ar_addr_q;
       end else if (req_fire) begin
         issued <= issued_next;
         issue_addr <= issue_addr + HALF_ADDR_W'(1);
@@ -419,7 +463,7 @@ module vmu_dma
       end
       for (int s = 0; s < SLICES; s++) begin
         if (ar_fire) begin
-          answered[s] <= BEAT_W'(axi_araddr[4] ^ s[1]);
+          answered[s] <= BEAT_W'(ar_addr_q[0] ^ s[1]);
         end else if (answer_pop[s]) begin
           answered[s] <= answered[s] + BEAT_W'(2);
         end
@@ -505,6 +549,22 @@ module vmu_dma
   assign head_pop = head_valid && (write_active ? dma_req_ready : axi_rready);
   assign advance = head_pop || !head_valid;
 
+  // The ready inputs arrive late, so each load enable of the head and the
+  // skid entries is prepared for both values of the ready and picked by it.
+  logic pop_ready;
+  logic head_load_ready, head_load_held, skid0_load_ready, skid0_load_held, skid1_load_ready, skid1_load_held;
+  logic head_load, skid0_load, skid1_load;
+  assign pop_ready = write_active ? dma_req_ready : axi_rready;
+  assign head_load_ready = skid_valid[0] || in_valid;
+  assign head_load_held = !head_valid && (skid_valid[0] || in_valid);
+  assign skid0_load_ready = skid_valid[1] || (skid_valid[0] && in_valid);
+  assign skid0_load_held = head_valid ? (!skid_valid[0] && in_valid) : (skid_valid[1] || (skid_valid[0] && in_valid));
+  assign skid1_load_ready = in_valid && skid_valid[1];
+  assign skid1_load_held = in_valid && (head_valid ? (skid_valid[0] && !skid_valid[1]) : skid_valid[1]);
+  assign head_load = pop_ready ? head_load_ready : head_load_held;
+  assign skid0_load = pop_ready ? skid0_load_ready : skid0_load_held;
+  assign skid1_load = pop_ready ? skid1_load_ready : skid1_load_held;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -521,7 +581,7 @@ module vmu_dma
         skid_valid[0] <= skid_valid[0] || in_valid;
         skid_valid[1] <= skid_valid[1] || (skid_valid[0] && in_valid);
       end
-      if (advance && (skid_valid[0] || in_valid)) begin
+      if (head_load) begin
         head_data <= skid_valid[0] ? skid_data[0] : in_data;
         head_be <= skid_valid[0] ? skid_be[0] : in_be;
         head_last <= skid_valid[0] ? skid_last[0] : in_last;
@@ -531,12 +591,12 @@ module vmu_dma
 
   // skid entries
   always_ff @(posedge clk) begin
-    if (advance ? (skid_valid[1] || (skid_valid[0] && in_valid)) : (!skid_valid[0] && in_valid)) begin
+    if (skid0_load) begin
       skid_data[0] <= skid_valid[1] ? skid_data[1] : in_data;
       skid_be[0] <= skid_valid[1] ? skid_be[1] : in_be;
       skid_last[0] <= skid_valid[1] ? skid_last[1] : in_last;
     end
-    if (in_valid && (advance ? skid_valid[1] : (skid_valid[0] && !skid_valid[1]))) begin
+    if (skid1_load) begin
       skid_data[1] <= in_data;
       skid_be[1] <= in_be;
       skid_last[1] <= in_last;
@@ -586,7 +646,6 @@ module vmu_dma
 
   // The clock runs while a burst or an address handshake is under way, an
   // address is offered, or an event pulse still has to be cleared.
-  assign clk_request = write_active || read_active || aw_ready || ar_ready || axi_awvalid || axi_arvalid
-                       || error_pulse || beat_pulse;
+  assign clk_request = write_active || read_active || aw_ready || ar_ready || error_pulse || beat_pulse;
 
 endmodule

@@ -609,6 +609,7 @@ module yarrow_vmu
 
   vmu_dma u_dma (
     .clk           (dma_clk),
+    .free_clk      (clk),
     .rst           (top_rst),
     .scratch_open  (scratch_open),
     .axi_awvalid   (axi_awvalid),
