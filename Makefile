@@ -103,7 +103,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := $(if $(wildcard mk/own_checks.mk),own-checks)
 
 .PHONY: FORCE all signoff-grade grade-compare bump-sources picture synth floorplan pdn scan place cts route eco final gds abstract ci-flow ci-checks ci-checks-case equiv ir-estimate \
-        check-floorplan check-floorplan-case early signoff versions clean-flow
+        check-floorplan check-floorplan-case early signoff proof versions clean-flow
 
 all: place
 
@@ -491,6 +491,11 @@ signoff:
 	$(MAKE) signoff-grade || status=1; \
 	$(GRADE_1200_MAKE) signoff-grade || status=1; \
 	exit $$status
+
+# The DMA engine's AXI4 address capture, proved on the engine alone, with
+# its broken copy seen to fail (formal/dma_capture.sby).
+proof:
+	scripts/formal_capture.sh $(BUILD)/formal_capture
 
 # The top's sign-off sources are its bumps, which the grid stage prints.
 bump-sources: $(BUILD)/$(TOP)/2_2_pdn.odb scripts/bump_sources.py

@@ -584,6 +584,36 @@ gives no cycle count from a store's acceptance to its slice, so the bench
 has no lower bound for the park to check against, and the mutant
 survives.
 
+Proof of the DMA address capture
+--------------------------------
+
+The DMA engine registers each AXI4 address payload on its free clock and
+takes the burst's fields from that register at the handshake (DMA engine,
+section Bursts). ``make proof`` proves on the engine alone that at every
+AW and AR handshake outside reset the register's ID, address bits 14 to
+4, length, size and burst equal those at the ports. The proof
+(formal/dma_capture.sv) runs the engine behind a model of its clock
+gate, with the enable taken while the free clock is low, and with every
+input free but stable through a cycle. It assumes the AXI4 master's
+rules: once valid is high with ready low, the next cycle keeps valid and
+the payload, except where reset is high in either cycle. The first cycle
+has reset, and reset may come and go at any cycle after it.
+
+=================== ==========================================================
+task                result
+=================== ==========================================================
+prove               k-induction with the SMT solver engine (yices), 12 steps
+                    of half a cycle, so 6 cycles; passes in about 2 s
+cover               both handshakes outside reset are reached
+broken              a copy whose ``aw_ready`` stays high a second cycle after
+                    a handshake, with a new address offered at once, fails an
+                    AW capture assertion in bounded model checking (the
+                    solver's trace breaks the burst field first)
+=================== ==========================================================
+
+The engine's staging SRAMs are black boxes with free read data, which the
+property does not read. CI runs the three tasks (about 10 s).
+
 Design review findings
 ----------------------
 
