@@ -58,6 +58,12 @@ SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),
 EXTRA_FLOORPLAN_$(SLICE) :=
 EXTRA_FLOORPLAN_$(TOP) := $(SLICE_VIEWS)
 
+# Pins come from a file written from Release 1.2's DEF (scripts/pin_file.py)
+# at the top of both grades and at the 1.2 GHz grade's slice. The 1.0 GHz
+# grade's slice is that of Release 1.2, built from its own floorplan.
+PIN_FILE_$(SLICE) := $(if $(GRADE),flow/pins/$(SLICE).tcl)
+PIN_FILE_$(TOP) := flow/pins/$(TOP).tcl
+
 # content stamps
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when
 # that changes, so a stage runs again on new content and never on a new date.
@@ -123,7 +129,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	@grep '^synth:' $(BUILD)/$(1)/logs/1_synth.log
 
 $(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/synth.v flow/common.tcl $(call level_settings,$(1)) \
-    flow/floorplan_$(1).tcl $(EXTRA_FLOORPLAN_$(1)) $(if $(GRADE),flow/pins/$(1).tcl) FORCE
+    flow/floorplan_$(1).tcl $(EXTRA_FLOORPLAN_$(1)) $(PIN_FILE_$(1)) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
@@ -228,26 +234,16 @@ signoff-$(1): $(RELEASE)/$(1)/final.gds $(RELEASE)/$(1)/final.def $(SIGNOFF_SYNT
 endef
 
 # release build
-# Release 1.2 is the routed and filled top of Release 1.1 with a metal-only
-# change from its spare cells, and the slice of Release 1.1 as it is. The
-# base is built from the files of its commit alone, in a folder of its own
-# with its own make. make gds builds both levels from the RTL instead, as
-# the next all-layer layout will be, into $(BUILD)/LEVEL.
-# The 1.2 GHz grade's release is its flow from the RTL, in its own folder.
-RELEASE_BASE := 32f84cf31736dc385c931aacc6f15978c198e43a
-RELEASE_NAME := release_1_2
-ECO_CHANGES := eco/release_1_2.txt
-ECO_GROUPS_FIRST := csr*
-BASE_DIR := $(BUILD)/base
-BASE_BUILD := $(BASE_DIR)/src/build
-RELEASE := $(if $(GRADE),$(BUILD),$(BUILD)/release)
-RELEASE_SLICE_FILES := final.def final.gds final.odb final.v final.spef synth.v $(SLICE).lef \
-  $(foreach corner,$(SLICE_CORNERS),$(SLICE)_$(corner).lib $(SLICE)_$(corner).insertion)
-RELEASE_SLICE_VIEWS := $(RELEASE)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(RELEASE)/$(SLICE)/$(SLICE)_$(corner).lib \
-  $(RELEASE)/$(SLICE)/$(SLICE)_$(corner).insertion)
+# Both grades are built from the RTL, the 1.0 GHz grade under $(BUILD) and
+# the 1.2 GHz grade under build/grade_1200. Both keep the outline, pins and
+# pin order of Release 1.2, which sign-off's frozen check and
+# release-compare hold them to.
+RELEASE := $(BUILD)
+RELEASE_SLICE_VIEWS := $(SLICE_VIEWS)
+RELEASE_1_2 := build/release_1_2
 
 SIGNOFF_SYNTH_$(SLICE) := $(RELEASE)/$(SLICE)/synth.v
-SIGNOFF_SYNTH_$(TOP) := $(BUILD)/$(TOP)/synth.v
+SIGNOFF_SYNTH_$(TOP) := $(RELEASE)/$(TOP)/synth.v
 SIGNOFF_VIEWS_$(SLICE) :=
 SIGNOFF_VIEWS_$(TOP) := $(RELEASE_SLICE_VIEWS)
 
@@ -275,7 +271,37 @@ $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/stamps/abstract.sha
 	    || { tail -n 30 $(BUILD)/$(SLICE)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
 
+.PHONY: release release-compare grade-compare grade-compare-case
+release: $(RELEASE)/$(TOP)/final.gds $(RELEASE)/$(SLICE)/final.gds $(SLICE_VIEWS)
+
 ifeq ($(GRADE),)
+# Release 1.2 by the metal-only change flow
+# Release 1.2 is the routed and filled top of Release 1.1 with a metal-only
+# change from its spare cells, and the slice of Release 1.1 as it is. The
+# base is built from the files of its commit alone, in a folder of its own
+# with its own make, and the change is flow/metal_eco.tcl with the list of
+# changes. This flow serves the next such change. make release-1-2 builds
+# it into $(RELEASE_1_2), whose final DEFs are the reference for the
+# outline, pins and pin order of both grades.
+RELEASE_BASE := 32f84cf31736dc385c931aacc6f15978c198e43a
+RELEASE_NAME := release_1_2
+ECO_CHANGES := eco/release_1_2.txt
+ECO_GROUPS_FIRST := csr*
+BASE_DIR := $(BUILD)/base
+BASE_BUILD := $(BASE_DIR)/src/build
+ECO_RELEASE := $(RELEASE_1_2)
+ECO_SLICE_FILES := final.def final.gds final.odb final.v final.spef synth.v $(SLICE).lef \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE)_$(corner).lib $(SLICE)_$(corner).insertion)
+ECO_SLICE_VIEWS := $(ECO_RELEASE)/$(SLICE)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(ECO_RELEASE)/$(SLICE)/$(SLICE)_$(corner).lib \
+  $(ECO_RELEASE)/$(SLICE)/$(SLICE)_$(corner).insertion)
+
+define eco_stage
+	@mkdir -p $(ECO_RELEASE)/$(1)/logs
+	@echo "release_1_2 $(1) $(3)"
+	@LEVEL=$(1) BUILD_ROOT=$(ECO_RELEASE) GRADE= SDC_FILE=$(SDC_$(1)) $(4) $(LAYOUT_RUN) flow/$(2).tcl > $(ECO_RELEASE)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(ECO_RELEASE)/$(1)/logs/$(3).log; exit 1; }
+endef
+
 # the base: Release 1.1 from its commit
 # The sub-make decides from its own content stamps what to build again.
 $(BASE_DIR)/src/Makefile:
@@ -283,7 +309,7 @@ $(BASE_DIR)/src/Makefile:
 	@mkdir -p $(BASE_DIR)/src
 	git archive $(RELEASE_BASE) | tar -x -C $(BASE_DIR)/src
 
-$(BASE_BUILD)/$(TOP)/final.odb $(BASE_BUILD)/$(TOP)/final.def $(addprefix $(BASE_BUILD)/$(SLICE)/,$(RELEASE_SLICE_FILES)) &: \
+$(BASE_BUILD)/$(TOP)/final.odb $(BASE_BUILD)/$(TOP)/final.def $(addprefix $(BASE_BUILD)/$(SLICE)/,$(ECO_SLICE_FILES)) &: \
     $(BASE_DIR)/src/Makefile FORCE
 	@echo "base: Release 1.1 from commit $(RELEASE_BASE)"
 	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src gds NUM_THREADS=$(NUM_THREADS) > $(BASE_DIR)/make.log 2>&1 \
@@ -291,85 +317,94 @@ $(BASE_BUILD)/$(TOP)/final.odb $(BASE_BUILD)/$(TOP)/final.def $(addprefix $(BASE
 	@grep -h '^final:' $(BASE_BUILD)/$(SLICE)/logs/6_final.log $(BASE_BUILD)/$(TOP)/logs/6_final.log
 
 # The slice is the base's. A file is copied only when its content differs.
-$(addprefix $(RELEASE)/$(SLICE)/,$(RELEASE_SLICE_FILES)): $(RELEASE)/$(SLICE)/%: $(BASE_BUILD)/$(SLICE)/%
+$(addprefix $(ECO_RELEASE)/$(SLICE)/,$(ECO_SLICE_FILES)): $(ECO_RELEASE)/$(SLICE)/%: $(BASE_BUILD)/$(SLICE)/%
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
 # the metal-only change on the base's routed and filled top
-$(RELEASE)/$(TOP)/stamps/eco.sha: $(BASE_BUILD)/$(TOP)/final.odb $(RELEASE_SLICE_VIEWS) $(ECO_CHANGES) $(SDC_$(TOP)) $(CONSTRAINTS) \
+$(ECO_RELEASE)/$(TOP)/stamps/eco.sha: $(BASE_BUILD)/$(TOP)/final.odb $(ECO_SLICE_VIEWS) $(ECO_CHANGES) $(SDC_$(TOP)) $(CONSTRAINTS) \
     flow/common.tcl flow/settings/$(TOP).tcl flow/metal_eco.tcl flow/unloaded_outputs.tcl flow/constants.tcl flow/report.tcl FORCE
 	$(call stamp,$(ECO_GROUPS_FIRST))
 
-$(RELEASE)/$(TOP)/final.odb: $(RELEASE)/$(TOP)/stamps/eco.sha
-	$(call release_stage,$(TOP),metal_eco,6_metal_eco,$(BOTH_CORNERS) ECO_BASE=$(BASE_BUILD)/$(TOP)/final.odb \
+$(ECO_RELEASE)/$(TOP)/final.odb: $(ECO_RELEASE)/$(TOP)/stamps/eco.sha
+	$(call eco_stage,$(TOP),metal_eco,6_metal_eco,$(BOTH_CORNERS) ECO_BASE=$(BASE_BUILD)/$(TOP)/final.odb \
 	  ECO_CHANGES=$(ECO_CHANGES) ECO_GROUPS_FIRST='$(ECO_GROUPS_FIRST)')
-	@grep -E '^(eco|unloaded|final):' $(RELEASE)/$(TOP)/logs/6_metal_eco.log
+	@grep -E '^(eco|unloaded|final):' $(ECO_RELEASE)/$(TOP)/logs/6_metal_eco.log
 
-$(RELEASE)/$(TOP)/final.def $(RELEASE)/$(TOP)/final.v $(RELEASE)/$(TOP)/final.spef: $(RELEASE)/$(TOP)/final.odb
+$(ECO_RELEASE)/$(TOP)/final.def $(ECO_RELEASE)/$(TOP)/final.v $(ECO_RELEASE)/$(TOP)/final.spef: $(ECO_RELEASE)/$(TOP)/final.odb
 	@test -f $@
 
-$(RELEASE)/$(TOP)/stamps/gds.sha: $(RELEASE)/$(TOP)/final.def $(RELEASE)/$(SLICE)/final.gds $(RELEASE)/$(SLICE)/$(SLICE).lef \
+$(ECO_RELEASE)/$(TOP)/stamps/gds.sha: $(ECO_RELEASE)/$(TOP)/final.def $(ECO_RELEASE)/$(SLICE)/final.gds $(ECO_RELEASE)/$(SLICE)/$(SLICE).lef \
     flow/merge_gds.py FORCE
 	$(call stamp)
 
-$(RELEASE)/$(TOP)/final.gds: $(RELEASE)/$(TOP)/stamps/gds.sha
-	@echo "release gds $(TOP)"
-	@$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def $(RELEASE)/$(TOP)/final.def \
-	  $(addprefix --lef ,$(KIT_LEFS) $(foreach macro,$(MACROS_$(TOP)),$(PLATFORM)/lef/$(macro).lef) $(RELEASE)/$(SLICE)/$(SLICE).lef) \
-	  $(addprefix --gds ,$(KIT_GDS) $(RELEASE)/$(SLICE)/final.gds) \
-	  --allow-empty '$(GDS_EMPTY)' --out $@ > $(RELEASE)/$(TOP)/logs/7_gds.log 2>&1 \
-	  || { tail -n 30 $(RELEASE)/$(TOP)/logs/7_gds.log; exit 1; }
+$(ECO_RELEASE)/$(TOP)/final.gds: $(ECO_RELEASE)/$(TOP)/stamps/gds.sha
+	@echo "release_1_2 gds $(TOP)"
+	@$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def $(ECO_RELEASE)/$(TOP)/final.def \
+	  $(addprefix --lef ,$(KIT_LEFS) $(foreach macro,$(MACROS_$(TOP)),$(PLATFORM)/lef/$(macro).lef) $(ECO_RELEASE)/$(SLICE)/$(SLICE).lef) \
+	  $(addprefix --gds ,$(KIT_GDS) $(ECO_RELEASE)/$(SLICE)/final.gds) \
+	  --allow-empty '$(GDS_EMPTY)' --out $@ > $(ECO_RELEASE)/$(TOP)/logs/7_gds.log 2>&1 \
+	  || { tail -n 30 $(ECO_RELEASE)/$(TOP)/logs/7_gds.log; exit 1; }
 
 # Slack of the changed paths before and after, one corner a session:
 # from csr_awaddr to the B flops and from csr_araddr to the R flops.
 ECO_PATH_CORNERS := ss ff
-$(RELEASE)/$(TOP)/eco_paths.txt: $(RELEASE)/$(TOP)/final.odb $(RELEASE)/$(TOP)/final.spef flow/eco_paths.tcl
+$(ECO_RELEASE)/$(TOP)/eco_paths.txt: $(ECO_RELEASE)/$(TOP)/final.odb $(ECO_RELEASE)/$(TOP)/final.spef flow/eco_paths.tcl
 	@for corner in $(ECO_PATH_CORNERS); do \
-	  for layout in base:$(BASE_BUILD)/$(TOP) $(RELEASE_NAME):$(RELEASE)/$(TOP); do \
+	  for layout in base:$(BASE_BUILD)/$(TOP) $(RELEASE_NAME):$(ECO_RELEASE)/$(TOP); do \
 	    name=$${layout%%:*}; \
-	    LEVEL=$(TOP) BUILD_ROOT=$(RELEASE) CORNER=$$corner SDC_FILE=constraints/$(TOP)_func.sdc PATHS_NAME=$$name PATHS_DIR=$${layout#*:} \
-	      $(LAYOUT_RUN) flow/eco_paths.tcl > $(RELEASE)/$(TOP)/logs/eco_paths_$${name}_$$corner.log 2>&1 \
-	      || { tail -n 20 $(RELEASE)/$(TOP)/logs/eco_paths_$${name}_$$corner.log; exit 1; }; \
+	    LEVEL=$(TOP) BUILD_ROOT=$(ECO_RELEASE) CORNER=$$corner SDC_FILE=constraints/$(TOP)_func.sdc PATHS_NAME=$$name PATHS_DIR=$${layout#*:} \
+	      $(LAYOUT_RUN) flow/eco_paths.tcl > $(ECO_RELEASE)/$(TOP)/logs/eco_paths_$${name}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(ECO_RELEASE)/$(TOP)/logs/eco_paths_$${name}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	@grep -h '^paths:' $(RELEASE)/$(TOP)/logs/eco_paths_*.log | sort > $@
+	@grep -h '^paths:' $(ECO_RELEASE)/$(TOP)/logs/eco_paths_*.log | sort > $@
 	@cat $@
 
-# GDS of the base and the release, layer by layer and cell by cell. Only
+# GDS of the base and Release 1.2, layer by layer and cell by cell. Only
 # metal, via and pin layers may differ at the top, and nothing at the slice.
 RELEASE_LAYERS := $(foreach layer,M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8,$(layer) drawing,$(layer) pin,$(layer) label,)
 GDS_COMPARE_RUN = $(PYTHON_EXE) scripts/gds_compare.py --layers $(PLATFORM)/KLayout/asap7.lyp
 
-release-compare: $(RELEASE)/$(TOP)/final.gds $(RELEASE)/$(SLICE)/final.gds
+.PHONY: base release-1-2 release-1-2-compare
+base: $(BASE_BUILD)/$(TOP)/final.odb
+release-1-2: $(ECO_RELEASE)/$(TOP)/final.gds $(addprefix $(ECO_RELEASE)/$(SLICE)/,$(ECO_SLICE_FILES)) $(ECO_RELEASE)/$(TOP)/eco_paths.txt
+
+release-1-2-compare: $(ECO_RELEASE)/$(TOP)/final.gds $(ECO_RELEASE)/$(SLICE)/final.gds
 	@failed=0; \
-	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(SLICE)/final.gds $(RELEASE)/$(SLICE)/final.gds --expect "" \
-	  > $(RELEASE)/$(SLICE)/gds_compare.txt 2>&1 || failed=1; \
-	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(TOP)/final.gds $(RELEASE)/$(TOP)/final.gds --expect "$(RELEASE_LAYERS)" \
-	  > $(RELEASE)/$(TOP)/gds_compare.txt 2>&1 || failed=1; \
-	cat $(RELEASE)/$(SLICE)/gds_compare.txt $(RELEASE)/$(TOP)/gds_compare.txt; \
-	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(TOP)/final.gds $(RELEASE)/$(TOP)/final.gds --expect "M1 drawing" \
-	  > $(RELEASE)/$(TOP)/gds_compare_case.txt 2>&1 \
-	  && { echo "release-compare: a change beyond M1 was not caught"; failed=1; } \
-	  || { grep -q 'FAIL layers outside M1 drawing differ' $(RELEASE)/$(TOP)/gds_compare_case.txt \
-	       && echo "release-compare: a change beyond M1 is caught" \
-	       || { echo "release-compare: the case did not fail as it should"; failed=1; }; }; \
+	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(SLICE)/final.gds $(ECO_RELEASE)/$(SLICE)/final.gds --expect "" \
+	  > $(ECO_RELEASE)/$(SLICE)/gds_compare.txt 2>&1 || failed=1; \
+	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(TOP)/final.gds $(ECO_RELEASE)/$(TOP)/final.gds --expect "$(RELEASE_LAYERS)" \
+	  > $(ECO_RELEASE)/$(TOP)/gds_compare.txt 2>&1 || failed=1; \
+	cat $(ECO_RELEASE)/$(SLICE)/gds_compare.txt $(ECO_RELEASE)/$(TOP)/gds_compare.txt; \
+	$(GDS_COMPARE_RUN) $(BASE_BUILD)/$(TOP)/final.gds $(ECO_RELEASE)/$(TOP)/final.gds --expect "M1 drawing" \
+	  > $(ECO_RELEASE)/$(TOP)/gds_compare_case.txt 2>&1 \
+	  && { echo "release-1-2-compare: a change beyond M1 was not caught"; failed=1; } \
+	  || { grep -q 'FAIL layers outside M1 drawing differ' $(ECO_RELEASE)/$(TOP)/gds_compare_case.txt \
+	       && echo "release-1-2-compare: a change beyond M1 is caught" \
+	       || { echo "release-1-2-compare: the case did not fail as it should"; failed=1; }; }; \
 	exit $$failed
 
-.PHONY: base release release-compare
-base: $(BASE_BUILD)/$(TOP)/final.odb
-release: $(RELEASE)/$(TOP)/final.gds $(addprefix $(RELEASE)/$(SLICE)/,$(RELEASE_SLICE_FILES)) $(RELEASE)/$(TOP)/eco_paths.txt
+# The 1.0 GHz grade against Release 1.2: each level's final DEF (outline
+# and every pin), the slice's LEF, and at the top the M8 and M9 supply
+# straps that the bumps land on. Release 1.2 leaves no view LEF of its
+# top; the top's view LEF is written from the DEF compared here.
+release-compare: release-1-2 $(SLICE_VIEWS) $(RELEASE)/$(SLICE)/final.def $(RELEASE)/$(TOP)/final.def
+	@failed=0; \
+	$(GRADE_COMPARE_RUN) --ref-lef $(RELEASE_1_2)/$(SLICE)/$(SLICE).lef --lef $(RELEASE)/$(SLICE)/$(SLICE).lef \
+	  --ref-def $(RELEASE_1_2)/$(SLICE)/final.def --def $(RELEASE)/$(SLICE)/final.def || failed=1; \
+	$(GRADE_COMPARE_RUN) --name $(TOP) --ref-def $(RELEASE_1_2)/$(TOP)/final.def --def $(RELEASE)/$(TOP)/final.def \
+	  --special-layers M8,M9 || failed=1; \
+	exit $$failed
 else
-# A grade's release is its flow from the RTL. Its outline and pins are
-# those of the 1.0 GHz grade, which release-compare holds it to.
-.PHONY: release release-compare grade-compare grade-compare-case
-release: $(RELEASE)/$(TOP)/final.gds $(RELEASE)/$(SLICE)/final.gds $(SLICE_VIEWS)
 release-compare: grade-compare grade-compare-case
+endif
 
 # Each level's abstract (the slice's LEF, the top's view LEF) and final
 # DEF against the 1.0 GHz grade's release: outline, every pin, and at the
 # top the M8 and M9 supply straps that the bumps land on and the sign-off
 # bump feeds. REFERENCE is that grade's release folder.
-REFERENCE ?= build/release
+REFERENCE ?= build
 GRADE_COMPARE_RUN = python3 scripts/grade_compare.py
 grade-compare: $(SLICE_VIEWS) $(RELEASE)/$(SLICE)/final.def $(RELEASE)/$(TOP)/final.def $(RELEASE)/$(TOP)/views/$(TOP).lef
 	@failed=0; \
@@ -396,7 +431,6 @@ grade-compare-case:
 	else \
 	  echo "grade-compare-case: the moved clk pin was not caught, log in $$log"; exit 1; \
 	fi
-endif
 
 # the other grade's targets
 # make grade-1200-TARGET makes TARGET of the 1.2 GHz grade in its folder.

@@ -109,22 +109,26 @@ def parse_def(path, special_layers):
 
 def compare_level(args):
     problems = []
-    ref_name, ref_outline, ref_pins = parse_lef(args.ref_lef)
-    name, outline, pins = parse_lef(args.lef)
-    if name != ref_name:
-        problems.append(f"LEF macro {name}, reference {ref_name}")
-    for key in ("size", "origin"):
-        if outline[key] != ref_outline[key]:
-            problems.append(f"LEF {key} {outline[key]}, reference {ref_outline[key]}")
-    for pin in sorted(set(ref_pins) - set(pins)):
-        problems.append(f"LEF pin {pin} is missing")
-    for pin in sorted(set(pins) - set(ref_pins)):
-        problems.append(f"LEF pin {pin} is new")
-    for pin in sorted(set(pins) & set(ref_pins)):
-        for key in ("direction", "use", "shapes"):
-            if pins[pin][key] != ref_pins[pin][key]:
-                problems.append(f"LEF pin {pin} {key} {pins[pin][key]}, reference {ref_pins[pin][key]}")
-    print(f"compare: {name} LEF: {len(pins)} pins, size {outline['size'][0]:g} x {outline['size'][1]:g} um read")
+    if args.lef:
+        ref_name, ref_outline, ref_pins = parse_lef(args.ref_lef)
+        name, outline, pins = parse_lef(args.lef)
+        if name != ref_name:
+            problems.append(f"LEF macro {name}, reference {ref_name}")
+        for key in ("size", "origin"):
+            if outline[key] != ref_outline[key]:
+                problems.append(f"LEF {key} {outline[key]}, reference {ref_outline[key]}")
+        for pin in sorted(set(ref_pins) - set(pins)):
+            problems.append(f"LEF pin {pin} is missing")
+        for pin in sorted(set(pins) - set(ref_pins)):
+            problems.append(f"LEF pin {pin} is new")
+        for pin in sorted(set(pins) & set(ref_pins)):
+            for key in ("direction", "use", "shapes"):
+                if pins[pin][key] != ref_pins[pin][key]:
+                    problems.append(f"LEF pin {pin} {key} {pins[pin][key]}, reference {ref_pins[pin][key]}")
+        print(f"compare: {name} LEF: {len(pins)} pins, size {outline['size'][0]:g} x {outline['size'][1]:g} um read")
+    else:
+        name = args.name
+        print(f"compare: {name} LEF: none given, so only the DEF is compared")
 
     layers = set(args.special_layers.split(",")) if args.special_layers else set()
     ref_def = parse_def(args.ref_def, layers)
@@ -169,16 +173,17 @@ def compare_level(args):
     if len(problems) > args.show:
         print(f"compare: {name} differs in {len(problems) - args.show} more")
     if problems:
-        print(f"compare: FAIL {name}: {len(problems)} differences from the reference grade")
+        print(f"compare: FAIL {name}: {len(problems)} differences from the reference")
         return 1
-    print(f"compare: PASS {name}: outline and pins the same as the reference grade")
+    print(f"compare: PASS {name}: outline and pins the same as the reference")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--ref-lef", required=True)
-    parser.add_argument("--lef", required=True)
+    parser.add_argument("--ref-lef")
+    parser.add_argument("--lef")
+    parser.add_argument("--name", help="the level's name where no LEF is given")
     parser.add_argument("--ref-def", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--special-layers", default="", help="supply wire layers to compare, such as M8,M9")
@@ -186,6 +191,8 @@ def main():
     parser.add_argument("--config", help="the grade's sign-off configuration")
     parser.add_argument("--show", type=int, default=20)
     args = parser.parse_args()
+    if bool(args.lef) != bool(args.ref_lef) or not (args.lef or args.name):
+        parser.error("give both --ref-lef and --lef, or neither and --name")
     sys.exit(compare_level(args))
 
 

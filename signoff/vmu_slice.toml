@@ -2,10 +2,10 @@
 include = "signoff/vmu_slice.limits.toml"
 design = "designs/vmu_slice.json"
 
-# The release build is judged. Runs before routing take the flow's own
-# folders with -D layout=build.
+# The flow from the RTL is judged. Its netlist and DEF have the same
+# bytes as those of Release 1.2 (which took the slice of Release 1.1).
 [vars]
-layout = "build/release"
+layout = "build"
 
 [files]
 synth = "$layout/vmu_slice/synth.v"

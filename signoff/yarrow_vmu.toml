@@ -4,24 +4,21 @@ design = "designs/yarrow_vmu.json"
 # The timer audits of the top ran past 60 minutes at the default patience.
 patience = 6
 
-# The release build is judged. Runs before routing take the flow's own
-# folders with -D layout=build.
+# The flow from the RTL is judged.
 [vars]
-layout = "build/release"
+layout = "build"
 
-# The layout is the release build: Release 1.1's top with a metal-only
-# change. The reference netlist is the synthesis of the changed RTL.
 [files]
 synth = "build/yarrow_vmu/synth.v"
 def = "$layout/yarrow_vmu/final.def"
 gds = "$layout/yarrow_vmu/final.gds"
 
-# Release 1.2 changes only metal and vias of Release 1.1's top, whose
-# final DEF the base build leaves.
+# Every layer is laid out again from the RTL, on the outline and pins of
+# Release 1.2, whose final DEF make release-1-2 leaves.
 [frozen]
-start = "build/base/src/build/yarrow_vmu/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "Release 1.2 is a metal-only change from the spare cells of Release 1.1, whose base layers are fixed"
+start = "build/release_1_2/yarrow_vmu/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top keeps the outline, pins and pin order of Release 1.2, so that the chip's floorplan does not change"
 
 # modes
 [[mode]]

@@ -15,11 +15,12 @@ def = "$layout/yarrow_vmu/final.def"
 gds = "$layout/yarrow_vmu/final.gds"
 
 # The grade is a drop-in for the 1.0 GHz grade: the same ports, pin shapes,
-# pin order and outline as that grade's release build.
+# pin order and outline as Release 1.2, whose final DEF make release-1-2
+# leaves.
 [frozen]
-start = "build/release/yarrow_vmu/final.def"
+start = "build/release_1_2/yarrow_vmu/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade keeps the outline and pins of the 1.0 GHz grade (Release 1.2), so that the chip's floorplan does not change"
+reason = "the 1.2 GHz grade keeps the outline and pins of Release 1.2, as the 1.0 GHz grade does, so that the chip's floorplan does not change"
 
 # modes
 [[mode]]

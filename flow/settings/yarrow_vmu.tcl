@@ -23,6 +23,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # pins
+# Every pin takes the layer, place and size that it has in Release 1.2,
+# from a file written from that release's DEF (scripts/pin_file.py). The
+# settings below placed them in the first place.
+set pin_file flow/pins/yarrow_vmu.tcl
 set pin_layer_horizontal M4
 # A pin on every track left about 200 router violations at the north and
 # south edges, where the escapes of neighbouring pins meet, so pins keep a

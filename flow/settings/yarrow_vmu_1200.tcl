@@ -1,13 +1,8 @@
 # Top level settings of the 1.2 GHz grade: the shared settings, and what
-# differs from them
+# differs from them. The outline, pins, the slices' and SRAMs' places and
+# the grid are those of the shared settings, and so of Release 1.2.
 
 source flow/settings/yarrow_vmu.tcl
-
-# pins
-# Every pin takes the layer, place and size that it has in Release 1.2. The
-# outline, the slices' and SRAMs' places and the grid follow from the shared
-# settings and the slice's outline, which are those of Release 1.2 too.
-set pin_file flow/pins/yarrow_vmu.tcl
 
 # placement
 # test_mode is held at 0 from placement on, not only from the clock tree
@@ -30,10 +25,3 @@ set kept_cell_vt SL
 # 150 um in place of five BUFx8 take about 100 ps off it.
 set block_delay_buffer BUFx12f_ASAP7_75t_R
 set block_chain_buffers 3
-# The DMA engine's registers and gate sat at the registers' mean arrival,
-# where the AXI4 inputs into them missed by up to 55 ps on the derates of
-# the clock latency. One buffer ahead of the gate moves the branch about
-# 35 ps later, within the hold margin of those inputs (7 ps at FF after
-# it) and the branch's 60 ps on its paths to the AXI4 outputs. A second
-# buffer cost as much in hold buffers on the same inputs as it gained.
-set gate_clock_delays {{u_clock_root.u_dma_gate.u_icg 1}}
