@@ -30,25 +30,28 @@ is refused, which is the case when it is not INCR with 16-byte beats or
 when ``scratch_open`` is low at the accepting edge.
 
 The address payload does not go from the ports into the burst registers
-directly. Each channel has a payload register on the free clock (ID,
-address bits 14 to 4, length, size and burst), which loads in every
-cycle with valid high and ready low, and the burst registers load from
-it at the handshake. Ready rises only in the cycle after valid was seen
-with ready low, and AXI4 holds the payload stable from valid to the
-handshake, so at the handshake the register holds exactly what the ports
-offer. For example, an address offered in cycle *n* is loaded into the
-payload register at the end of *n*, ready is high in *n* + 1, and the
-burst registers take the register's copy at the end of *n* + 1, when the
-ports still show the same payload. The address payload inputs therefore
-end at the payload registers, and the burst, issue and answer registers
-take it from there. The valid inputs still reach the load enables of
-those registers, through the handshake. A formal proof on the engine alone
+directly. One payload register on the free clock (ID, address bits 14 to
+4, length, size and burst) loads at the edge at which a ready rises, from
+the channel whose ready that is, and the burst registers load from it at
+the handshake. Ready is high for that one cycle, and AXI4 holds the
+payload stable from valid to the handshake, so at the handshake the
+register holds exactly what the ports offer. For example, an address
+offered in cycle *n* to an idle engine raises ready at the end of *n*,
+when the payload register takes the ports' payload, and the burst
+registers take the register's copy at the end of *n* + 1, when the ports
+still show the same payload. The address payload inputs therefore end at
+the payload register, and the burst, issue and answer registers take it
+from there. The valid inputs still reach the load enables of those
+registers, through the handshake. One register serves both channels,
+since only one ready rises at a time, and it keeps the top's scan chains
+within their length (28 flops, where a register per channel took 56 and
+made chains of 1,051 flops). A formal proof on the engine alone
 (``make proof``) shows the register equal to the ports at every
-handshake outside reset, for any reset sequence and any master that
-keeps the AXI4 rules, and shows a copy whose ready stays high for a
-second cycle failing. A handshake in a cycle in which ``rst`` is high is
-seen at the ports but not taken, as before this register was added (see
-Resets).
+handshake outside reset, for any reset sequence at a clock edge and any
+master that keeps the AXI4 rules, and shows a copy whose ready stays
+high for a second cycle failing. A handshake in a cycle in which ``rst``
+is high is seen at the ports but not taken, as before this register was
+added (see Resets).
 
 A write burst takes W beats while the buffer has room, writes each into
 the next buffer row with the strobes as bit mask, and reads the rows back
@@ -198,7 +201,7 @@ Clock
 The engine's clock is gated near the clock root. ``clk_request`` drives
 the gate's enable and is high while a burst is open, while an address
 handshake or event pulse is under way. The two ready registers and the
-two payload registers run on the free clock ahead of the gate, so an
+payload register run on the free clock ahead of the gate, so an
 address offered to an idle engine is seen without the engine's clock.
 The ready register that rises then raises ``clk_request``, and the gate,
 which samples its enable while ``clk`` is low, passes the edge at the end
@@ -209,9 +212,10 @@ back from the buffer, so the clock is never stopped with a write
 pending. The testbench runs the engine behind a model of this gate
 throughout.
 
-While the engine is idle, the four registers on the free clock (58 flops)
-see every clock edge. They load only while an address waits, so their
-data stays still, and the rest of the engine stays behind the gate.
+While the engine is idle, the ready and payload registers on the free
+clock (30 flops) see every clock edge. The payload register loads only
+as a ready rises, so its data stays still, and the rest of the engine
+stays behind the gate.
 Earlier, ``axi_awvalid`` and ``axi_arvalid`` drove the gate's enable
 directly, and those inputs then had only the early clock of the gate to
 meet.
@@ -239,7 +243,10 @@ Resets
 ------
 
 ``rst`` drops the burst in flight without a response, empties the
-buffers and FIFOs, and holds every ready and valid output low. Data in
+buffers and FIFOs, and holds every ready and valid output low. The
+address payload register has no reset. It is read only at a handshake,
+and a ready rises only at an edge after reset has ended, when the
+register loads too. Data in
 the staging SRAMs is not cleared, since a new burst writes a row before
 it reads it. A write burst cut by a reset may have reached the scratchpad
 in part.
@@ -262,6 +269,9 @@ Synthesis of the whole top gives 49,322 cells in the layout runs
 and the engine is the only unit whose RTL differs between them. The top
 grew by 1,545 cells, more than the engine did in that trial synthesis,
 and the difference has not been traced.
+
+The address payload register adds 28 flops to the engine, with no reset
+and on the free clock.
 
 Every AXI4 ready and valid output comes from a register, and the data
 outputs come straight from registers. No port path ends at an SRAM pin.

@@ -155,18 +155,18 @@ module dma_capture_proof
   // valid at the ports.
   always_comb begin
     if (past && !rst && axi_awvalid && axi_awready) begin
-      assert (u_dma.aw_id_q == axi_awid);
-      assert (u_dma.aw_addr_q == axi_awaddr[AXI_ADDR_W-1:4]);
-      assert (u_dma.aw_len_q == axi_awlen);
-      assert (u_dma.aw_size_q == axi_awsize);
-      assert (u_dma.aw_burst_q == axi_awburst);
+      assert (u_dma.addr_id_q == axi_awid);
+      assert (u_dma.addr_start_q == axi_awaddr[AXI_ADDR_W-1:4]);
+      assert (u_dma.addr_len_q == axi_awlen);
+      assert (u_dma.addr_size_q == axi_awsize);
+      assert (u_dma.addr_burst_q == axi_awburst);
     end
     if (past && !rst && axi_arvalid && axi_arready) begin
-      assert (u_dma.ar_id_q == axi_arid);
-      assert (u_dma.ar_addr_q == axi_araddr[AXI_ADDR_W-1:4]);
-      assert (u_dma.ar_len_q == axi_arlen);
-      assert (u_dma.ar_size_q == axi_arsize);
-      assert (u_dma.ar_burst_q == axi_arburst);
+      assert (u_dma.addr_id_q == axi_arid);
+      assert (u_dma.addr_start_q == axi_araddr[AXI_ADDR_W-1:4]);
+      assert (u_dma.addr_len_q == axi_arlen);
+      assert (u_dma.addr_size_q == axi_arsize);
+      assert (u_dma.addr_burst_q == axi_arburst);
     end
   end
 

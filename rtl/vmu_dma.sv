@@ -94,17 +94,14 @@ module vmu_dma
   logic [AXI_LEN_W-1:0]   burst_len;
   logic                   first_half;
 
-  // address payloads, registered on the free clock
-  logic [AXI_ID_W-1:0]    aw_id_q;
-  logic [HALF_ADDR_W-1:0] aw_addr_q;
-  logic [AXI_LEN_W-1:0]   aw_len_q;
-  logic [2:0]             aw_size_q;
-  logic [1:0]             aw_burst_q;
-  logic [AXI_ID_W-1:0]    ar_id_q;
-  logic [HALF_ADDR_W-1:0] ar_addr_q;
-  logic [AXI_LEN_W-1:0]   ar_len_q;
-  logic [2:0]             ar_size_q;
-  logic [1:0]             ar_burst_q;
+  // address payload, registered on the free clock
+  logic                   aw_ready_next;
+  logic                   ar_ready_next;
+  logic [AXI_ID_W-1:0]    addr_id_q;
+  logic [HALF_ADDR_W-1:0] addr_start_q;
+  logic [AXI_LEN_W-1:0]   addr_len_q;
+  logic [2:0]             addr_size_q;
+  logic [1:0]             addr_burst_q;
 
   // write side
   logic                   w_ready;
@@ -206,13 +203,16 @@ module vmu_dma
   // The two ready registers run on the free clock, so that an address
   // offered to an idle engine is seen without its clock: their raised
   // ready opens the engine's clock for the cycle of the handshake.
+  assign aw_ready_next = engine_free && axi_awvalid && (!axi_arvalid || !last_was_write);
+  assign ar_ready_next = engine_free && axi_arvalid && (!axi_awvalid || last_was_write);
+
   always_ff @(posedge free_clk) begin
     if (rst) begin
       aw_ready <= 1'b0;
       ar_ready <= 1'b0;
     end else begin
-      aw_ready <= engine_free && axi_awvalid && (!axi_arvalid || !last_was_write);
-      ar_ready <= engine_free && axi_arvalid && (!axi_awvalid || last_was_write);
+      aw_ready <= aw_ready_next;
+      ar_ready <= ar_ready_next;
     end
   end
 
@@ -226,27 +226,26 @@ module vmu_dma
     end
   end
 
-  // address payloads
-  // Each channel's payload is registered on the free clock in every cycle
-  // in which its valid is high and its ready low, and the burst takes it
-  // from that register at the handshake. Ready rises only in the cycle
-  // after valid was seen with ready low, and AXI4 keeps the payload stable
-  // from valid to the handshake, so the register then holds the payload at
-  // the ports; the ports reach no register of the gated clock.
+  // address payload
+  // One register on the free clock takes the payload of the channel whose
+  // ready rises, at the edge at which it rises, and the burst takes it from
+  // there at the handshake. Ready is high for that one cycle only, and AXI4
+  // keeps the payload stable from valid to the handshake, so the register
+  // then holds the payload at the ports; the ports reach no register of the
+  // gated clock.
   always_ff @(posedge free_clk) begin
-    if (axi_awvalid && !aw_ready) begin
-      aw_id_q <= axi_awid;
-      aw_addr_q <= axi_awaddr[AXI_ADDR_W-1:4];
-      aw_len_q <= axi_awlen;
-      aw_size_q <= axi_awsize;
-      aw_burst_q <= axi_awburst;
-    end
-    if (axi_arvalid && !ar_ready) begin
-      ar_id_q <= axi_arid;
-      ar_addr_q <= axi_araddr[AXI_ADDR_W-1:4];
-      ar_len_q <= axi_arlen;
-      ar_size_q <= axi_arsize;
-      ar_burst_q <= axi_arburst;
+    if (aw_ready_next) begin
+      addr_id_q <= axi_awid;
+      addr_start_q <= axi_awaddr[AXI_ADDR_W-1:4];
+      addr_len_q <= axi_awlen;
+      addr_size_q <= axi_awsize;
+      addr_burst_q <= axi_awburst;
+    end else if (ar_ready_next) begin
+      addr_id_q <= axi_arid;
+      addr_start_q <= axi_araddr[AXI_ADDR_W-1:4];
+      addr_len_q <= axi_arlen;
+      addr_size_q <= axi_arsize;
+      addr_burst_q <= axi_arburst;
     end
   end
 
@@ -257,16 +256,11 @@ module vmu_dma
       burst_len <= '0;
       burst_error <= 1'b0;
       first_half <= 1'b0;
-    end else if (aw_fire) begin
-      burst_id <= aw_id_q;
-      burst_len <= aw_len_q;
-      burst_error <= (aw_burst_q != BURST_INCR) || (aw_size_q != SIZE_16) || !scratch_open;
-      first_half <= aw_addr_q[0];
-    end else if (ar_fire) begin
-      burst_id <= ar_id_q;
-      burst_len <= ar_len_q;
-      burst_error <= (ar_burst_q != BURST_INCR) || (ar_size_q != SIZE_16) || !scratch_open;
-      first_half <= ar_addr_q[0];
+    end else if (aw_fire || ar_fire) begin
+      burst_id <= addr_id_q;
+      burst_len <= addr_len_q;
+      burst_error <= (addr_burst_q != BURST_INCR) || (addr_size_q != SIZE_16) || !scratch_open;
+      first_half <= addr_start_q[0];
     end
   end
 
@@ -285,7 +279,7 @@ module vmu_dma
     end else begin
       if (aw_fire) begin
         write_active <= 1'b1;
-        w_left <= BEAT_W'(aw_len_q) + BEAT_W'(1);
+        w_left <= BEAT_W'(addr_len_q) + BEAT_W'(1);
         w_row <= '0;
       end else begin
         if (w_fire) begin
@@ -404,10 +398,10 @@ module vmu_dma
       credits_used <= credits_next;
       if (aw_fire) begin
         issued <= '0;
-        issue_addr <= aw_addr_q;
+        issue_addr <= addr_start_q;
       end else if (ar_fire) begin
         issued <= '0;
-        issue_addr <= ar_addr_q;
+        issue_addr <= addr_start_q;
       end else if (req_fire) begin
         issued <= issued_next;
         issue_addr <= issue_addr + HALF_ADDR_W'(1);
@@ -463,7 +457,7 @@ module vmu_dma
       end
       for (int s = 0; s < SLICES; s++) begin
         if (ar_fire) begin
-          answered[s] <= BEAT_W'(ar_addr_q[0] ^ s[1]);
+          answered[s] <= BEAT_W'(addr_start_q[0] ^ s[1]);
         end else if (answer_pop[s]) begin
           answered[s] <= answered[s] + BEAT_W'(2);
         end

@@ -15,7 +15,7 @@ for f in rtl/vmu_pkg.sv rtl/vmu_dma.sv rtl/vmu_dma_fifo.sv rtl/vmu_stage_sram.sv
 done
 
 # the broken copy: the AW ready is raised again by the handshake itself
-sed 's/aw_ready <= engine_free \&\& axi_awvalid/aw_ready <= aw_fire || engine_free \&\& axi_awvalid/' \
+sed 's/aw_ready <= aw_ready_next;/aw_ready <= aw_ready_next || aw_fire;/' \
   "$out/vmu_dma.sv" > "$out/vmu_dma_broken.sv"
 if cmp -s "$out/vmu_dma.sv" "$out/vmu_dma_broken.sv"; then
   echo "capture proof: FAIL (the broken copy could not be made)"
