@@ -440,6 +440,7 @@ grade-1200-%: FORCE
 
 # hand-off views of the top
 include mk/views.mk
+-include mk/review.mk
 
 # stages, slice first
 synth: $(addprefix synth-,$(LEVELS))

@@ -558,3 +558,136 @@ commit has not run yet.
                                                     change for the regulator, which must delay its
                                                     acknowledge where its rail needs longer.
 === ====================================== ======== =================================================== ======================================
+
+Review of the AXI4 address capture
+----------------------------------
+
+The DMA engine's AXI4 address capture was changed for the 1.2 GHz grade
+(DMA engine, section Bursts): the output buffer's load enables are formed
+for both values of the ready input, the two ready registers run on the
+free clock and the valid inputs left the clock gate's enable, and the
+address payload is registered on the free clock and taken from there at
+the handshake. The change was reviewed by working the cases below
+through it, each in a review testbench (``tests/review/dma_capture_tb.sv``,
+``make review-dma``) that drives the changed top and the top before the
+change (commit 5dbd41a) with the same AXI4-legal stimulus and compares
+every output port in every cycle, in the simulator and in Verilator. All
+18 runs pass on the RTL as committed, and ``make review-dma-case`` shows
+a copy whose ``aw_ready`` stays high one more cycle caught in all 18.
+The review found the change as first written, with a payload register
+for each channel, one flop over the scan chain limit (row 83). It was
+fixed before the layout by one register for both channels, which rows
+78 to 88 describe.
+
+=== ====================================== ======== =================================================== ======================================
+#   failing case                           severity fix                                                 covered by
+=== ====================================== ======== =================================================== ======================================
+78  An address offered in the first cycle  none     Release in cycle R: the synchronizer's stages rise  Review bench, case a, in both
+    after ``rst_n`` or ``por_n`` is                 at edges R and R + 1, ``top_rst`` is low in R + 2,  simulators; the capture proof
+    released (case a).                              and at edge R + 2 the free-clock ``aw_ready`` and
+                                                    the payload register load under the same
+                                                    ``engine_free`` and valid, so the handshake is at
+                                                    edge R + 3, as before. With the valid raised 0 to 3
+                                                    cycles after release, AW, AR and both, after
+                                                    ``rst_n``, ``por_n`` and both (36 resets), every
+                                                    output port equals the old top's in every cycle.
+                                                    The bursts are refused, since the sequencer starts
+                                                    again.
+79  An address held, valid high, through a none     No ready rises in a reset cycle, and in the first   Review bench, case b; the capture
+    reset, before and after (case b).               cycle after it the payload register loads as ready  proof for resets at a rising edge only
+                                                    rises, so it holds what the ports show, also where
+                                                    the master changed the payload in the reset or
+                                                    dropped valid and raised it with a new address in
+                                                    the release cycle. A reset that falls in the ready
+                                                    cycle, with ``clk`` low or high, leaves ready high
+                                                    until the edge, so the ports show a handshake that
+                                                    the engine drops (5 in the run). The old top does
+                                                    the same, and the held address is taken at R + 3.
+80  AW and AR offered in the same cycle    none     Both ready terms read ``last_was_write``, which     Review bench, case c
+    (case c).                                       changes only at a handshake edge, and the gated
+                                                    clock has that edge because the ready register
+                                                    raised ``clk_request`` in the cycle.
+                                                    ``engine_free`` includes both readies, so only one
+                                                    rises. AW went first after reset and after a read,
+                                                    AR after a write, both when waiting behind a write
+                                                    or a read burst, in pairs one cycle apart each way
+                                                    and in six pairs in a row.
+81  An address waiting while a burst is in none     The payload register loads once, at the edge at     Review bench, cases d and random
+    flight (case d).                                which ready rises, in the cycle after
+                                                    ``engine_free``. Run with W gaps, B and R held
+                                                    back, a refused burst in flight and vector loads
+                                                    beside, so that both skid entries filled in 970
+                                                    write and 18 read cycles and the head was held by
+                                                    ``dma_req_ready`` in 1,146 cycles and by
+                                                    ``axi_rready`` in 110.
+82  Two addresses back to back, the next   none     After the handshake at edge H the engine is busy    Review bench, case e; the capture
+    offered in the cycle after the                  and ready is low, so the new payload is loaded only proof; the broken copy fails case e at
+    handshake with valid held high (case            when the engine is free and ready rises over the    edge 68, where its ready stays high
+    e).                                             new address. Writes, reads, both channels together
+                                                    and eight single beats in a row gave the old top's
+                                                    ports and the IDs, responses and data of the
+                                                    scoreboard.
+83  Scan with ``test_mode`` high, and the  serious  Capture in test mode matched the old top (gates     Floorplan check of both grades' tops,
+    length of the top's chains (case f).            open, synchronizers bypassed, ``scan_en``           longest chain 1,049 (own check
+                                                    toggling). But a payload register for each channel  ``own-floorplan``, ``top_route_16``
+                                                    added 56 flops, none of them with an asynchronous   and ``g1200_route_14``); the capture
+                                                    reset, so the top's scan flops went from 12,554 to  proof on the single register; the scan
+                                                    12,610 and the stitch made ten chains of 1,051 and  shift simulation of both layouts
+                                                    two of 1,050, over the limit of 1,050 (row 49 left
+                                                    room for about 46). The top's floorplan check
+                                                    failed, though CI runs that check on the slice only
+                                                    and the placement log gives only a warning. Fixed:
+                                                    one payload register for both channels, loaded at
+                                                    the edge at which either ready rises, from the
+                                                    channel that the ready terms choose (28 flops, size
+                                                    and burst kept). The top then has 12,582 scan flops
+                                                    and chains of 1,048 and 1,049. The floorplan check
+                                                    of both levels is now one of the project's own
+                                                    checks.
+84  A DMA access with VDD_VX off, parked,  none     ``scratch_open`` is a sequencer register read at    Review bench, case g
+    and across a park (case g).                     the accepting edge as before, and the new registers
+                                                    are on VDD_AO. With PWR_CTRL at 0 and at 1, with
+                                                    FIXED and 8-byte bursts while running, and with 40
+                                                    single reads while a park closes ``scratch_open``
+                                                    and 40 writes while the block starts, the run gave
+                                                    48 SLVERR and 44 OKAY answers, zero read data on
+                                                    every refused beat, and the old top's ports
+                                                    throughout.
+85  Idle power with the new registers on   minor    With a register for each channel the flops on the   Review bench, case h (gated edges);
+    the free clock (case h).                        ungated clock went from 196 to 254, and the         the idle power check of both layouts
+                                                    engine's gated tree from 1,888 to 1,886. Those      (own check)
+                                                    flops take every edge in every state, parked and
+                                                    off included, while the gate stays shut when idle
+                                                    (no gated edge in 500 idle cycles, before and
+                                                    after) and gives the engine one edge fewer for each
+                                                    address (a single-beat write 8 against 9, a read 14
+                                                    against 15). No limit is at risk (idle at 1.2% of
+                                                    full load against 15% in the last record). Fixed
+                                                    with row 83: 30 flops on the free clock (two ready
+                                                    and 28 payload), whose payload loads only as a
+                                                    ready rises.
+86  The output buffer's load enables       none     With the ready high the old ``advance`` is 1 and    Review bench, cases d and random (both
+    formed for both values of the ready             with it low it is ``!head_valid``, and each of the  skid entries full, heads held by each
+    input.                                          six new terms is the old enable with that value put ready); sign-off timing of the next
+                                                    in, so the head and skid loads are unchanged for    layout, not yet run
+                                                    every state. Whether synthesis keeps the selection
+                                                    last in the cone, which is the point of the change,
+                                                    only the timing of a layout shows.
+87  The capture proof against the top's    none     The proof lets inputs change only at rising edges   Review bench, cases b, f and random
+    resets and the rest of the change.              of the free clock, but the top asserts ``top_rst``
+                                                    asynchronously from ``rst_n`` and ``por_n`` (and
+                                                    straight from the pins in test mode), in the middle
+                                                    of a cycle. It also says nothing of the output
+                                                    buffer or the clock request. The bench covers both,
+                                                    with resets asserted with ``clk`` low and high in
+                                                    the ready cycle.
+88  Handshake edge across the gate's       none     ``aw_ready``, ``ar_ready`` and the payload register Sign-off timing of the next layout
+    insertion delay.                                on ``clk`` now feed the burst registers on the      (hold at FF into the burst registers);
+                                                    gated clock, and ``write_active``, ``read_active``  the zero-delay netlist runs of the
+                                                    and ``last_was_write`` feed the ready registers     next layout's own checks, not yet run
+                                                    back. ``aw_ready`` falls at the very edge at which
+                                                    the burst registers use it, so the hold from
+                                                    ``clk`` into the later gated clock must be met. In
+                                                    RTL both simulators agree with the old top; the
+                                                    netlist and its timing were not run.
+=== ====================================== ======== =================================================== ======================================
