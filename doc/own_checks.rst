@@ -54,6 +54,17 @@ copies of the model files under the other flavours' names into
 ``build/own/cells`` at run time. The bank and staging SRAMs use the
 project's own models under ``sram/``.
 
+Floorplan and scan targets
+--------------------------
+
+``make own-floorplan`` runs the floorplan check of CI
+(``scripts/check_floorplan.tcl``) on the placed database of both levels:
+utilization, keep-outs, pin sides, macro orientation, the scan chains
+traced with their longest length against the limit of 1,050 flops,
+routing layers and channels. CI places only the slice, so the top's
+chains are held to their limit here. Its bad input is the flipped bank of
+``make check-floorplan-case``.
+
 Scan shift
 ----------
 

@@ -43,7 +43,7 @@ $(OWN_DIR)/cells/%_SL.v: $(OWN_PLATFORM)/verilog/stdcell/%.v
 own-flat own-slew own-idle-power: export GRADE := $(GRADE)
 
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECK_TARGETS := own-scan own-xstate own-clamp own-figures own-flat own-slew own-resets
+OWN_CHECK_TARGETS := own-floorplan own-scan own-xstate own-clamp own-figures own-flat own-slew own-resets
 OWN_CASE_TARGETS := own-scan-case own-xstate-case own-clamp-case own-figures-cases own-flat-case own-slew-case \
   own-resets-case own-unloaded-case views-gds-case
 
@@ -55,6 +55,16 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi
 
 own-checks-cases: $(OWN_CASE_TARGETS)
+
+# floorplan and scan targets of both levels, the top's chain lengths among
+# them, on the placed databases (CI runs it on the slice alone)
+.PHONY: own-floorplan
+own-floorplan:
+	@failed=0; \
+	for level in $(SLICE) $(TOP); do \
+	  $(MAKE) --no-print-directory check-floorplan-$$level || failed=1; \
+	done; \
+	exit $$failed
 
 # scan shift
 # The chains are traced from the netlist, then shifted in the simulator with
