@@ -584,6 +584,39 @@ gives no cycle count from a store's acceptance to its slice, so the bench
 has no lower bound for the park to check against, and the mutant
 survives.
 
+The top's draw on the RTL with the DMA engine's single address payload
+register (commit 83eef4b) caught 28 of 30 mutants in all and 18 of 20 in
+control. Its survivors are mutant 11 (section Limits of the bench), the
+skip-bit mutants 93 and 102 (93 and 101 above, numbered anew by the
+draw) and mutant 2, which is new to this draw. None lies in the DMA
+engine's changed logic.
+
+========= ============================================== =============================== ==========
+mutant    change                                         killed by                       run
+========= ============================================== =============================== ==========
+top 2     ``u_burst.epoch_q`` inverted into entry 2 of   survives, see below             none
+          lane 2's slice 3 queue (``entry_epoch``)
+========= ============================================== =============================== ==========
+
+Mutant 2 inverts the epoch bit written into the last entry (entry 2) of
+lane 2's queue toward slice 3, so a request that enters behind two others
+carries the wrong epoch until it leaves the boundary register. It is not
+equivalent. A store accepted before a command looks younger, and the
+command's first row can reach slice 3 ahead of it, so a vector load
+returns the old word. A request accepted after the command while the
+first row still waits looks older instead, and behind a held request in
+the command's range it keeps ``old_pending[3]`` high, so the command
+never issues. The bench's runs rarely fill that queue around a command,
+and where an older request does look younger its word lies outside the
+command's rows, so the mutant only delays some first rows by a few
+cycles. The random run with seed 7 meets the second way in Verilator and
+hangs a park. A directed case outside the bench killed it in Verilator
+and in the simulator and passed on the unchanged RTL: during a 256-row
+load of bank 0, lane 2 sends 40 full stores of one tag to rows 39 down to
+0 of slice 3, and a load of rows 0 to 127 is taken while three of them
+still wait for credits in the crossbar. The testbench stays unchanged
+for Release 2.0, so that case joins the ordering run after it.
+
 Proof of the DMA address capture
 --------------------------------
 
