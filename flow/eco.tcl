@@ -23,6 +23,51 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# hold buffers on paths that miss setup
+# Hold repair adds whole buffers, so an input with a narrow window between
+# its hold and setup checks can end up with more delay than its hold
+# needs. On the worst path to each endpoint under hold_trim_setup, a hold
+# buffer goes where the hold slack of every path through it, over both
+# corners, is at least its late delay on this path plus hold_trim_hold.
+# Up to three passes, since a pass takes one buffer from each path.
+if {[info exists hold_trim_setup]} {
+  set trimmed 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set before $trimmed
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_trim_setup] {
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach endpoint $endpoints {
+      set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+      if {$path eq "" || [get_property $path slack] >= $hold_trim_setup} {
+        continue
+      }
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[get_property $pin direction] eq "output" && [string match hold* $name] && $previous ne ""} {
+          set delay [expr {$arrival - $previous}]
+          if {[get_property $pin slack_min] >= $delay + $hold_trim_hold} {
+            remove_buffers $name
+            incr trimmed
+            puts [format "eco: %s took out hold buffer %s (%.1f ps) on the path to %s" $level $name $delay $endpoint]
+            break
+          }
+        }
+        set previous $arrival
+      }
+    }
+    if {$trimmed == $before} {
+      break
+    }
+  }
+  puts "eco: $level took out $trimmed hold buffers on paths under $hold_trim_setup ps of setup"
+}
+
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -25,3 +25,20 @@ set kept_cell_vt SL
 # 150 um in place of five BUFx8 take about 100 ps off it.
 set block_delay_buffer BUFx12f_ASAP7_75t_R
 set block_chain_buffers 3
+# The AXI4 inputs into the DMA engine's output buffer (axi_rready to its
+# load enables) missed by 11.0 ps at SS with the engine's branch at the
+# registers' mean (g1200_route_14), while its outputs to axi_rdata had
+# 65 ps. One buffer ahead of the engine's gate moves its branch about
+# 35 ps later. The address inputs no longer meet the gate's enable, and
+# the free-clock ready and payload registers stay at the mean.
+set gate_clock_delays {{u_clock_root.u_dma_gate.u_icg 1}}
+
+# routed ECO
+# With the branch later, the AXI4 inputs into the DMA engine need about
+# 100 ps of hold delay and leave a window of about 90 ps up to their setup
+# limit. Hold repair's whole buffers overshot it on some bits (six BUFx2
+# on axi_wdata[86], setup -0.4 ps at SS with +30.1 ps of hold at FF), so
+# the ECO takes a hold buffer off each path under 10 ps of setup where
+# every path through it keeps its delay and 5 ps more of hold.
+set hold_trim_setup 10
+set hold_trim_hold 5
