@@ -68,6 +68,13 @@ g1200_route_10   yarrow_vmu sign-off  -30.0   -12k  8.1    n/r      0     9,900 
 g1200_route_11   yarrow_vmu cts       -120.9  -43k  3.1    n/a      n/a                       ``g1200_route_11.rst``
 g1200_route_12   yarrow_vmu final     -54.7   -69   4.7    n/r      0     9,735               ``g1200_route_12.rst``
 g1200_route_13   yarrow_vmu eco       -30.2   -2.1k 4.3    n/r      0     9,901               ``g1200_route_13.rst``
+g1200_route_14   yarrow_vmu final     1.5     0.0   -0.0   n/r      0     9,829               ``g1200_route_14.rst``
+g1200_route_15   yarrow_vmu final     -8.8    -77   10.5   n/r      0     9,688               ``g1200_route_15.rst``
+g1200_route_16   yarrow_vmu cts       -15.1   -0.8k -72.4  n/a      n/a                       ``g1200_route_16.rst``
+g1200_route_17   yarrow_vmu final     -0.4    -0.4  8.0    n/r      0     9,835               ``g1200_route_17.rst``
+g1200_route_18   yarrow_vmu final     1.7     0.0   8.2    n/r      0     9,833               ``g1200_route_18.rst``
+top_route_16     yarrow_vmu final     55.9    0.0   10.8   n/r      0     9,690               ``top_route_16.rst``
+top_route_17     yarrow_vmu final     55.8    0.0   10.3   n/r      0     9,699               ``top_route_16.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -98,5 +105,16 @@ final stage, whose last stage they name. ``g1200_route_7`` reached the
 sign-off command up to its slack and electrical checks, and was stopped
 for ``g1200_route_10``. ``g1200_route_12`` and ``g1200_route_13`` are
 trials of an RTL change that is not in the project.
+``g1200_route_14`` and ``top_route_16`` are the first form of the DMA
+engine's address capture (a payload register for each channel), whose
+scan chains came out one flop too long; the later runs are the form with
+one register. From ``g1200_route_17`` on, the WNS of the 1.2 GHz rows is
+that of the sign-off modes (func and vx_off SDC) on the flow's
+extraction; the flow's own SDC gave -5.1 ps there on a ``test_mode``
+path that the sign-off modes hold by case analysis. ``g1200_route_16``
+was stopped during routing, so its row gives the clock tree stage's
+figures. ``top_route_16`` and ``top_route_17`` lay the 1.0 GHz top out
+from the RTL on Release 1.2's outline and pins; their slice is that of
+``release_1_1``, rebuilt byte for byte.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.
