@@ -370,10 +370,12 @@ filler or taps.
 Metal-only changes
 ------------------
 
-From Release 1.2 on, the base layers of Release 1.1 (commit 32f84cf) are
-fixed. A functional change is then made in metal and via layers alone,
-from the spare cells above, on the routed and filled top of that release.
-``make release`` builds it:
+Release 1.2 kept the base layers of Release 1.1 (commit 32f84cf) and made
+its functional change in metal and via layers alone, from the spare cells
+above, on the routed and filled top of that release. Release 2.0 lays
+every layer out again, so this flow now builds Release 1.2 as the
+reference for the outline and pins of both grades, and stays for the next
+such change. ``make release-1-2`` builds it:
 
 1. The base. ``git archive`` takes the tree of commit 32f84cf into
    ``build/base/src``, and its own make builds both levels there
@@ -382,20 +384,20 @@ from the spare cells above, on the routed and filled top of that release.
    have the same bytes, and the GDS differ only in the dates of their
    records (``scripts/gds_compare.py``: no layer differs).
 2. The slice. Release 1.2's slice is the base's, copied into
-   ``build/release/vmu_slice`` with its LEF and timing views.
+   ``build/release_1_2/vmu_slice`` with its LEF and timing views.
 3. The change. ``flow/metal_eco.tcl`` reads the base's ``final.odb`` and
    the change list (``eco/release_1_2.txt``) and writes
-   ``build/release/yarrow_vmu``.
-4. The GDS, merged as at the final stage, and ``make release-compare``,
-   which compares the base's GDS with the release's cell by cell and layer
-   by layer. It fails on any change at the slice and on any change at the
-   top outside the metal, via and pin layers. A via that moved counts
-   on both metals and its cut layer. It is shown to fail when only M1 is
-   allowed.
+   ``build/release_1_2/yarrow_vmu``.
+4. The GDS, merged as at the final stage, and ``make release-1-2-compare``,
+   which compares the base's GDS with the release's cell by cell and
+   layer by layer. It fails on any change at the slice and on any change
+   at the top outside the metal, via and pin layers. A via that moved
+   counts on both metals and its cut layer. It is shown to fail when only
+   M1 is allowed.
 5. The slack of the changed paths, from ``csr_awaddr`` to the B response
    flops and from ``csr_araddr`` to the R flops, for the base and the
    release at SS and FF, each in a session of one corner
-   (``flow/eco_paths.tcl``, ``build/release/yarrow_vmu/eco_paths.txt``).
+   (``flow/eco_paths.tcl``, ``build/release_1_2/yarrow_vmu/eco_paths.txt``).
 
 The change list is a plain text file, a line per entry:
 
@@ -422,14 +424,14 @@ misses timing has to be mended in the change list, by another spare
 cell or a shorter route. The stage then checks the unloaded outputs and
 writes the database, DEF, netlist and SPEF as the final stage does.
 
-Sign-off judges the release build. ``signoff/yarrow_vmu.toml`` has a
-``[frozen]`` section that starts from the base's top DEF and keeps its
-base layers, placement, clock tree, ports, pins, pin order and outline.
-Its equivalence check compares with the synthesis of the changed RTL,
-``build/yarrow_vmu/synth.v``. ``make gds`` still builds both levels from
-the RTL into ``build/vmu_slice`` and ``build/yarrow_vmu``, as the next
-all-layer layout will be built, and sign-off reads that build with
-``-D layout=build``.
+For such a change, the sign-off configuration gets a ``[frozen]`` section
+that starts from the base's top DEF and keeps its base layers,
+placement, clock tree, ports, pins, pin order and outline, and its
+equivalence check compares with the synthesis of the changed RTL. Release
+1.2's configuration did so (commit 1abb1ad). From Release 2.0 on, the
+frozen section of every configuration starts from Release 1.2's DEF in
+``build/release_1_2`` and keeps only the ports, pins, pin order and
+outline.
 
 To write the next change:
 
@@ -444,9 +446,10 @@ To write the next change:
    line for each cell and a ``move`` line for each input that takes the
    new net. Name new nets ``eco_*``. List each output that loses its last
    load.
-3. Change the RTL in the same way, and run ``make release`` and
-   ``signoff run signoff/yarrow_vmu.toml --only frozen,equiv,rtl`` before
-   the whole sign-off. A wrong net shows in equiv as a failed register.
+3. Change the RTL in the same way, point ``RELEASE_BASE`` at the base
+   commit and the change list at the new file, and run
+   ``make release-1-2`` and ``signoff run`` with the frozen section above
+   and ``--only frozen,equiv,rtl`` before the whole sign-off. A wrong net shows in equiv as a failed register.
 4. If the changed paths miss timing, take a spare from a nearer group
    (a ``near`` instance closer to the endpoint) or split the load with a
    spare buffer, and write that into the list too.
@@ -469,22 +472,33 @@ setting                         what it does at the grade
 ``fixed_core``                  the slice keeps Release 1.2's core of 121.338 x
                                 121.500 um, where the shared floorplan sizes it from
                                 the synthesized area
-``pin_file``                    each level places every pin from ``flow/pins/LEVEL.tcl``,
-                                written by ``scripts/pin_file.py`` from Release 1.2's
-                                DEF, in place of the pin placer, which orders pins by
-                                the netlist
+``pin_file``                    the slice places every pin from
+                                ``flow/pins/vmu_slice.tcl``, written by
+                                ``scripts/pin_file.py`` from Release 1.2's DEF, in
+                                place of the pin placer, which orders pins by the
+                                netlist (the top of both grades does so too, from
+                                ``flow/pins/yarrow_vmu.tcl``)
 ``place_constants``             ``test_mode`` held at 0 from placement on, after the
                                 port buffers
 ``port_buffer``,                the top's port buffers and kept clamp, bypass and
 ``kept_cell_vt``                enable cells in SLVT
 ``block_chain_buffers``,        three BUFx12f on each slice's clock branch in place
 ``block_delay_buffer``          of five BUFx8, for about 60 ps less latency
-``gate_clock_delays``           one buffer ahead of the DMA engine's clock gate
+``gate_clock_delays``           one buffer ahead of the DMA engine's clock gate, for
+                                ``axi_rready`` into the output buffer
+                                (``g1200_route_15``)
 =============================== ========================================================
+
+The 1.0 GHz grade builds the same way into ``build/`` with the shared
+settings alone (``make release``), from the same RTL. Its slice keeps its
+own floorplan, and the flow rebuilds Release 1.2's slice byte for byte.
+``make release-compare`` holds it to Release 1.2 (the slice's LEF and
+DEF, the top's DEF with its M8 and M9 straps).
 
 The top's outline, slice and SRAM places, grid and bumps follow from the
 shared settings and the slice's outline, so they come out as in Release
-1.2. ``make grade-1200-release-compare`` holds both levels to it: the
+1.2. ``make grade-1200-release-compare`` holds the 1.2 GHz grade's levels
+to the 1.0 GHz grade's: the
 slice's LEF and the top's view LEF, each level's die and pins, the top's
 M8 and M9 straps and the sign-off bump feeds (``scripts/grade_compare.py``),
 with a case that moves the slice's ``clk`` pin by 0.288 um and must fail

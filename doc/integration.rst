@@ -71,7 +71,7 @@ frozen check in ``release_1_2``). For the chip team:
   output, from the new wires beside it).
 
 The changed paths keep their slack (``release_1_2``, one corner a
-session, ``build/release/yarrow_vmu/eco_paths.txt``):
+session, ``build/release_1_2/yarrow_vmu/eco_paths.txt``):
 
 =============================== ================ ===================== =====================
 path                            check            Release 1.1           Release 1.2
@@ -269,10 +269,12 @@ Views
 -----
 
 ``make views`` writes the top's views into
-``build/release/yarrow_vmu/views/`` from the release build that ``make
-release`` leaves, and checks each one. It never starts a layout run, and
-it fails when a database or a view is missing or a check fails. The
-slice's views are those of the base, copied into ``build/release/vmu_slice``.
+``build/yarrow_vmu/views/`` from the release build that ``make release``
+leaves, and checks each one. It never starts a layout run, and it fails
+when a database or a view is missing or a check fails. The slice's views
+are those of the slice build in ``build/vmu_slice``. Release 1.2's own
+views came from the release build of its commit (section Since Release
+1.2).
 
 ====================================== ============================ ========== ======= ==================
 file                                   contents                     corner     VDD_VX  target

@@ -26,22 +26,20 @@ Inputs
 Every check reads the latest results of the layout through make
 variables, so that a run can be pointed at other files. As soon as the
 router writes ``final.v``, ``final.odb`` or ``final.spef`` for a level,
-those take over from the placed ``3_place.*`` files, and the release
-build's (``build/release``) take over from those of the flow from the
-RTL. The checks never start a layout run themselves.
+those take over from the placed ``3_place.*`` files. The release build
+is the flow from the RTL (``build/``, and ``build/grade_1200`` for the
+1.2 GHz grade). The checks never start a layout run themselves.
 
 =============================== ===================================================== =====================================
 variable                        default                                               read by
 =============================== ===================================================== =====================================
-``OWN_NETLIST_vmu_slice``       ``build/release/vmu_slice/final.v``, else             scan, four-state, clamps, SLVT, flat
-                                ``build/vmu_slice/final.v`` or ``3_place.v``
-``OWN_NETLIST_yarrow_vmu``      ``build/release/yarrow_vmu/final.v``, else            scan, four-state, clamps, resets,
-                                ``build/yarrow_vmu/final.v`` or ``3_place.v``         SLVT, flat
+``OWN_NETLIST_vmu_slice``       ``build/vmu_slice/final.v``, else ``3_place.v``       scan, four-state, clamps, SLVT, flat
+``OWN_NETLIST_yarrow_vmu``      ``build/yarrow_vmu/final.v``, else ``3_place.v``      scan, four-state, clamps, resets,
+                                                                                      SLVT, flat
 ``OWN_ODB_vmu_slice``           the same order for ``final.odb`` and ``3_place.odb``  utilization
 ``OWN_ODB_yarrow_vmu``          the same order for ``final.odb`` and ``3_place.odb``  channels
 ``OWN_SPEF_LEVEL_ss``, ``_ff``  the sign-off run's ``parasitics/SS.spef`` (or         flat timing, slew, idle power
-                                ``FF.spef``), else the release's or the flow's
-                                ``final.spef``
+                                ``FF.spef``), else the flow's ``final.spef``
 ``OWN_SIGNOFF_REPORT_LEVEL``    ``build/signoff/LEVEL/report.json``                   summed drop
 =============================== ===================================================== =====================================
 

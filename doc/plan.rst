@@ -429,17 +429,56 @@ those of Release 1.2. Only the slices' clock branches differ inside the
 top (three BUFx12f in place of five BUFx8 each), as ``g1200_route_3``
 called for, and the DMA engine's clock gate has a buffer ahead of it.
 
-Still open at the top, in its sign-off run (``g1200_route_10``): setup
-in func and vx_off at SS misses by 30.0 ps, every failing endpoint an
-AXI4 input into the DMA engine, the worst ``axi_arvalid`` to the engine's
-clock gate enable. Flat timing misses as well (``doc/own_checks.rst``,
-section The 1.2 GHz grade). These inputs have 303 ps inside the block,
-less 55 ps of derate, and the branch has no more hold to give. Two trials
-of an RTL change that keeps every cycle at the ports closed the paths
-from ``axi_rready`` (``g1200_route_12``) and took the address inputs off
-the gate's enable (``g1200_route_13``). The rest is the capture of the
-address payload at the handshake. The address channels hold the payload
-stable from valid to the handshake, and ready rises a cycle after valid,
-so the payload can be registered on the free clock and captured from that
-register. That change, its review and the 1.0 GHz grade laid out again
-from it are the next step.
+RTL change. The top's sign-off run of ``g1200_route_10`` missed setup by
+30.0 ps, every failing end an AXI4 input into the DMA engine, and the
+layout alone had found no more time. The DMA engine's address capture
+was therefore changed, with no port seeing another cycle or value (DMA
+engine, section Bursts): the output buffer's load enables are formed for
+both values of the ready input and picked by it, the AW and AR ready
+registers run on the free clock so that the valid inputs no longer reach
+the engine's clock gate, and one payload register on the free clock takes
+the address payload as a ready rises, from which the burst registers load
+at the handshake. A first form with a register per channel made the top's
+scan chains one flop too long (design review, row 83). The change has a
+formal proof of the capture (``make proof``) and a review bench that
+compares every port with the top before the change (``make review-dma``).
+
+Clock structure at the end of the grade (``g1200_route_18``). ``clk``
+enters at the south edge and, before the top's tree, feeds one buffer at
+the die's centre that drives the four slices' clock gates, each with
+three BUFx12f to its slice's clock pin (the slices' registers about
+587 ps after the port at SS). The top's tree hangs below five delay
+buffers at the root, so that its registers' mean arrival (573 ps at the
+clock tree stage) meets the slices'. The lane and DMA gates sit in that
+tree; the DMA engine's gate has one buffer ahead of it, and the engine's
+ready and payload registers hang on the free tree ahead of the gate. The
+two staging SRAMs are clocked at the registers' mean arrival.
+
+Where the time of the top came from after the RTL change (SS, sign-off
+modes, flow's extraction):
+
+======================================== =========== ===========================================
+step                                     worst slack limiting paths
+======================================== =========== ===========================================
+``g1200_route_10``, sign-off             -30.0 ps    ``axi_arvalid`` to the DMA engine's gate
+payload and ready registers on the free  +1.5 ps     ``axi_rready`` into the skid entries
+clock, load enables (``g1200_route_14``)
+one payload register                     -8.8 ps     ``axi_rready`` into the output buffer
+(``g1200_route_15``)
+DMA branch one buffer later again        -0.4 ps     ``axi_wdata`` through six hold buffers
+(``g1200_route_17``)
+hold buffers taken off setup-critical    +1.7 ps     ``axi_rready`` into ``skid_last[0]``, lanes
+ends in the routed ECO                               +11.1 ps
+(``g1200_route_18``)
+======================================== =========== ===========================================
+
+The AXI4 inputs keep a window of about 90 ps between their hold and setup
+limits at 1.2 GHz, since their 500 ps budget counts from a register at
+the mean clock arrival, late, and the capturing register is timed early
+with no common path, which takes about 80 ps of derate on 578 ps of
+latency. The DMA engine's branch one buffer later moves that window onto
+the ``axi_rready`` paths, and hold repair fills it from below with whole
+buffers. The remaining miss of the +20 ps aim comes from there. Trying a
+hold margin on the AXI4 inputs, so that the flat check's earlier port
+reference would be met, cost the ``axi_rready`` paths a 43 ps hold
+buffer and was taken out (``g1200_route_16``).

@@ -5,8 +5,8 @@ OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 OWN_PYTHON ?= python3
 
 # latest layout of each level
-# The release build comes first, then the routed results of the flow from
-# the RTL, then the placed ones.
+# The routed results of the flow from the RTL (the release build) come
+# first, then the placed ones.
 own_latest = $(firstword $(wildcard $(RELEASE)/$(1)/final.$(2) $(BUILD)/$(1)/final.$(2)) $(BUILD)/$(1)/3_place.$(2))
 
 # Checks never name them as prerequisites, so that a check never starts a

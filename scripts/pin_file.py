@@ -3,7 +3,7 @@
 floorplan sources so that its pins take the same layer, place and size as
 those of the layout that the file was written from.
 
-    scripts/pin_file.py --def build/release/vmu_slice/final.def --out flow/pins/vmu_slice.tcl
+    scripts/pin_file.py --def build/release_1_2/vmu_slice/final.def --out flow/pins/vmu_slice.tcl
 
 Supply pins, which the grid stage draws, are left out. Every other pin must
 be a single rectangle on one layer, placed or fixed in the N
