@@ -629,8 +629,8 @@ fixed before the layout by one register for both channels, which rows
                                                     scoreboard.
 83  Scan with ``test_mode`` high, and the  serious  Capture in test mode matched the old top (gates     Floorplan check of both grades' tops,
     length of the top's chains (case f).            open, synchronizers bypassed, ``scan_en``           longest chain 1,049 (own check
-                                                    toggling). But a payload register for each channel  ``own-floorplan``, ``top_route_16``
-                                                    added 56 flops, none of them with an asynchronous   and ``g1200_route_14``); the capture
+                                                    toggling). But a payload register for each channel  ``own-floorplan``, ``top_route_17``
+                                                    added 56 flops, none of them with an asynchronous   and ``g1200_route_18``); the capture
                                                     reset, so the top's scan flops went from 12,554 to  proof on the single register; the scan
                                                     12,610 and the stitch made ten chains of 1,051 and  shift simulation of both layouts
                                                     two of 1,050, over the limit of 1,050 (row 49 left
