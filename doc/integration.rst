@@ -11,14 +11,42 @@ needs to place and time the block. What is seen at the ports and registers
 is in the Yarrow-VMU interface specification, which these notes point to
 by section rather than repeat.
 
-Each figure names the run that made it. The block is Release 1.2, a
-metal-only change of the top of Release 1.1 (section Release 1.2). Its
+Each figure names the run that made it. The block's last release is
+Release 1.2, a metal-only change of the top of Release 1.1 (section
+Release 1.2), and section Since Release 1.2 gives what has changed
+after it. Its
 base, both levels of Release 1.1, was built from the RTL in the full
 sign-off run ``release_1_1`` (commit 32f84cf), and the figures of that
 run still hold wherever this text names it, since no cell moved. The
 views of Release 1.2 come from ``top_views_4``, the views stage of the
 full sign-off run ``release_1_2``. A figure that still comes from an
 older run says so in its source.
+
+Since Release 1.2
+-----------------
+
+The tree after Release 1.2 holds one change of the RTL, in the DMA
+engine, and lays every layer of the 1.0 GHz grade's top out again from
+it. It is not a release yet, and these notes give its figures where a
+run of it has made them.
+
+* The DMA engine registers each AXI4 address payload on its free clock
+  and takes it from there at the handshake (Yarrow-VMU DMA engine,
+  section Bursts). No port sees another cycle or value, the interface
+  specification is unchanged, and ``axi_awready`` and ``axi_arready``
+  still rise in the cycle after the valid. A review bench compares every
+  output port with the top of Release 1.2's RTL in every cycle.
+* The 1.0 GHz grade's top is a new layout (``top_route_17``): every
+  layer differs from Release 1.2, while the outline, every pin with its
+  layer, place and size, the pin order, the bumps, the grid, the UPF and
+  the register map are those of Release 1.2. The sign-off command's
+  frozen check holds the top to Release 1.2's DEF. The LEF is written
+  from the new layout, so its obstructions may differ, and the netlist,
+  SPEF and Liberty views are new.
+* The slice keeps the layout of Release 1.2 (and of Release 1.1) byte
+  for byte, so its GDS, LEF and timing views are unchanged.
+* ID still reads 0x594D5502 and every register answer is that of
+  Release 1.2.
 
 Release 1.2
 -----------
@@ -87,8 +115,8 @@ path                            check            Release 1.1           Release 1
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade is the RTL of Release 1.2 built again from synthesis
-for a ``clk`` of 833 ps. Every count of cycles is the same as in the
+The 1.2 GHz grade is the RTL of this tree (section Since Release 1.2)
+built from synthesis for a ``clk`` of 833 ps. Every count of cycles is the same as in the
 1.0 GHz grade, and so are the outline, the pins, the bumps, the power
 intent and the register map, so the chip can place either grade in the
 same spot of its floorplan. What changes for the chip team is the time
