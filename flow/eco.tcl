@@ -29,8 +29,28 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 # its hold and setup checks can end up with more delay than its hold
 # needs. On the worst path to each endpoint under hold_trim_setup, a hold
 # buffer goes where the hold slack of every path through it, over both
-# corners, is at least its late delay on this path plus hold_trim_hold.
-# Up to three passes, since a pass takes one buffer from each path.
+# corners, is at least its late delay on this path plus hold_trim_hold,
+# and otherwise takes a faster Vt if that hold slack stays at least
+# hold_trim_hold.
+proc trim_by_flavour {name pin_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set faster [dict get {_R {_L _SL} _L {_SL} _SL {}} [regsub {^.*(_R|_L|_SL)$} $master {\1}]]
+  foreach flavour $faster {
+    set candidate [regsub {(_R|_L|_SL)$} $master $flavour]
+    if {[[ord::get_db] findMaster $candidate] eq "NULL"} {
+      continue
+    }
+    replace_cell $name $candidate
+    if {[get_property [get_pins $pin_name] slack_min] >= $::hold_trim_hold} {
+      return 1
+    }
+    replace_cell $name $master
+  }
+  return 0
+}
+
+# Up to three passes, since a pass changes one buffer on each path.
 if {[info exists hold_trim_setup]} {
   set trimmed 0
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -57,6 +77,14 @@ if {[info exists hold_trim_setup]} {
             puts [format "eco: %s took out hold buffer %s (%.1f ps) on the path to %s" $level $name $delay $endpoint]
             break
           }
+          # Where it must stay, a faster flavour of the same buffer may do,
+          # if every path through it keeps hold_trim_hold of hold slack.
+          if {[trim_by_flavour $name [get_full_name $pin]]} {
+            incr trimmed
+            puts [format "eco: %s made hold buffer %s %s on the path to %s" $level $name \
+              [[[[ord::get_db_block] findInst $name] getMaster] getName] $endpoint]
+            break
+          }
         }
         set previous $arrival
       }
@@ -65,7 +93,7 @@ if {[info exists hold_trim_setup]} {
       break
     }
   }
-  puts "eco: $level took out $trimmed hold buffers on paths under $hold_trim_setup ps of setup"
+  puts "eco: $level changed $trimmed hold buffers on paths under $hold_trim_setup ps of setup"
 }
 
 detailed_placement
