@@ -72,7 +72,8 @@ g1200_route_14   yarrow_vmu final     1.5     0.0   -0.0   n/r      0     9,829 
 g1200_route_15   yarrow_vmu final     -8.8    -77   10.5   n/r      0     9,688               ``g1200_route_15.rst``
 g1200_route_16   yarrow_vmu cts       -15.1   -0.8k -72.4  n/a      n/a                       ``g1200_route_16.rst``
 g1200_route_17   yarrow_vmu final     -0.4    -0.4  8.0    n/r      0     9,835               ``g1200_route_17.rst``
-g1200_route_18   yarrow_vmu final     1.7     0.0   8.2    n/r      0     9,833               ``g1200_route_18.rst``
+g1200_route_18   yarrow_vmu sign-off  -0.8    -1.2  8.2    n/r      0     9,833               ``g1200_route_18.rst``
+g1200_route_19   yarrow_vmu final     4.2     0.0   7.7    n/r      0     9,834               ``g1200_route_19.rst``
 top_route_16     yarrow_vmu final     55.9    0.0   10.8   n/r      0     9,690               ``top_route_16.rst``
 top_route_17     yarrow_vmu final     55.8    0.0   10.3   n/r      0     9,699               ``top_route_16.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
@@ -105,6 +106,8 @@ final stage, whose last stage they name. ``g1200_route_7`` reached the
 sign-off command up to its slack and electrical checks, and was stopped
 for ``g1200_route_10``. ``g1200_route_12`` and ``g1200_route_13`` are
 trials of an RTL change that is not in the project.
+``g1200_route_18``'s sign-off row is its slack check alone, from a run
+stopped after it (``g1200_route_19.rst``).
 ``g1200_route_14`` and ``top_route_16`` are the first form of the DMA
 engine's address capture (a payload register for each channel), whose
 scan chains came out one flop too long; the later runs are the form with

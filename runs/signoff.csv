@@ -47,16 +47,16 @@ yarrow_vmu,bench_vector_load_latency_cycles,8
 yarrow_vmu,bench_workload_cycles,3000
 yarrow_vmu,bench_workload_end_ns,4221
 yarrow_vmu,bench_workload_start_ns,1221
-yarrow_vmu,cell_area_um2,9633.85
+yarrow_vmu,cell_area_um2,9698.48
 yarrow_vmu,core_area_um2,91890.9
 yarrow_vmu,die_area_um2,92065.6
 yarrow_vmu,excepted_endpoints,11842
 yarrow_vmu,exceptions,16
-yarrow_vmu,hold_slack_ns,0.009935
+yarrow_vmu,hold_slack_ns,0.00965
 yarrow_vmu,max_delays_ns,1
 yarrow_vmu,period_ns,1
-yarrow_vmu,power_mw,169.578
-yarrow_vmu,setup_slack_ns,0.037606
-yarrow_vmu,synth_cells,49017
-yarrow_vmu,timed_endpoints,79328
-yarrow_vmu,wire_length_um,650914
+yarrow_vmu,power_mw,39.2423
+yarrow_vmu,setup_slack_ns,0.065624
+yarrow_vmu,synth_cells,48492
+yarrow_vmu,timed_endpoints,79496
+yarrow_vmu,wire_length_um,680351
