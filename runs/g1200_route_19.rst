@@ -41,3 +41,54 @@ SLVT share                       23.3%               23.3%
 The worst end is now ``axi_rready`` into ``u_dma.skid_data[8]`` (+4.2 ps
 on the flow's extraction), whose only hold buffer is the SLVT one at the
 input. Lane inputs follow at +11.1 ps.
+
+Sign-off
+--------
+
+``make grade-1200-signoff-yarrow_vmu SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` on commit 1304725 (94 minutes):
+
+::
+
+   FAIL  slack        69 of 70 items passed, 1342 s
+         fail pending/*: nothing fails under the pending row
+         yarrow_vmu_1200:slack: remove the row
+   ERROR power        run: macro.report: there is no file
+                      build/grade_1200/signoff/vmu_slice/report.json
+   ERROR ir           (the same)
+   ERROR levels       (the same)
+   FAIL  record       nothing fails under the pending row
+                      yarrow_vmu_1200:record: remove the row
+   SIGNOFF FAIL yarrow_vmu_1200 (not signed off): 26 passed; failed:
+   power, ir, slack, levels, record
+
+Every timing item passed: setup +2.3 ps at SS in func and vx_off
+(``axi_wdata[96]`` into ``u_dma.pending_data[96]``, then ``axi_rready``
+into ``u_dma.skid_be[14]`` at +2.4 ps), hold +10.8 ps at FF. Slack and
+record failed only on the two pending rows, which no longer had a miss
+under them and are now removed. Power, drop and levels could not run:
+the slice's own run had been stopped and started again, so its report
+was missing when the top's run began. A run of those three checks alone
+after the slice's new run (``signoff run signoff/yarrow_vmu_1200.toml
+--only power,ir,levels``, own folder) passed them all:
+
+================================ ==========================================
+figure                           ``g1200_route_19``
+================================ ==========================================
+setup, sign-off, SS              +2.3 ps (aim +20 ps)
+hold, sign-off                   +10.8 ps
+power, whole block               203.4 mW (each slice 39.0 mW)
+worst static drop, top           1.72%
+summed drop (own check)          VDD_AO 1.721%, VDD_VX 1.798%, VSS 1.789%
+levels                           pass (the slice's run: SIGNOFF PASS, 29)
+the other checks                 lock, size, structure, design, frozen,
+                                 equiv, placement, coverage, crossings,
+                                 rtl, lvs, grid, bench, parasitics,
+                                 electrical, corners, macros, gatesim,
+                                 routing, drc, mutants, exceptions,
+                                 clocks, constrained, sdc, goals: pass
+================================ ==========================================
+
+The +20 ps aim was not reached. The AXI4 inputs into the DMA engine set
+it on both sides of their window (``doc/plan.rst``, section 1.2 GHz
+grade). A full run that passes at once waits for the release run.

@@ -73,9 +73,9 @@ g1200_route_15   yarrow_vmu final     -8.8    -77   10.5   n/r      0     9,688 
 g1200_route_16   yarrow_vmu cts       -15.1   -0.8k -72.4  n/a      n/a                       ``g1200_route_16.rst``
 g1200_route_17   yarrow_vmu final     -0.4    -0.4  8.0    n/r      0     9,835               ``g1200_route_17.rst``
 g1200_route_18   yarrow_vmu sign-off  -0.8    -1.2  8.2    n/r      0     9,833               ``g1200_route_18.rst``
-g1200_route_19   yarrow_vmu final     4.2     0.0   7.7    n/r      0     9,834               ``g1200_route_19.rst``
+g1200_route_19   yarrow_vmu sign-off  2.3     0.0   10.8   n/r      0     9,834               ``g1200_route_19.rst``
 top_route_16     yarrow_vmu final     55.9    0.0   10.8   n/r      0     9,690               ``top_route_16.rst``
-top_route_17     yarrow_vmu final     55.8    0.0   10.3   n/r      0     9,699               ``top_route_16.rst``
+top_route_17     yarrow_vmu sign-off  65.6    0.0   9.7    n/r      0     9,698               ``top_route_16.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and

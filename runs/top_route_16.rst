@@ -34,3 +34,27 @@ The top meets 1.0 GHz with more setup slack than Release 1.2, whose
 base layers were laid out from older RTL and the older capture. Its Vt
 mix moves toward R: the AXI4 inputs no longer reach the DMA engine's
 gate and the payload's load enables, where repair had used SLVT.
+
+Sign-off
+--------
+
+``make signoff-yarrow_vmu SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on
+``top_route_17`` (code of commit 83eef4b, 94 minutes):
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail vmu_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL yarrow_vmu (not signed off): 29 passed; failed: levels
+
+The slice's run of that time had judged the first form of the DMA
+change, and the slice's configuration reads the whole RTL, since its
+bench is the top's. Every other check passed: setup +65.6 ps at SS, hold
++9.7 ps at FF (Release 1.2: +37.6 and +9.9 ps; the hold repair stops at
+the same 5 ps margin, and 0.3 ps less is within a hold buffer's step),
+frozen 4 of 4 against Release 1.2's DEF, drc, lvs, equiv, mutants
+(28 of 30 and 18 of 20). With the level check failing, the run counted
+no power for the slices (39.2 mW for the top alone in its record) and
+the top's share of VDD_VX read 0.000%. The slice's run on the final RTL
+then gave SIGNOFF PASS with 28 checks, and a run of the levels, power
+and drop checks alone (own folder) gave {PIL10}.
