@@ -342,6 +342,13 @@ top's side, on its way to the sequencer's wake logic. The slice drives it
 from a register 157 ps after the mean arrival, so the flat path keeps
 +250 ps, and its budget stays at half the period.
 
+On the grade's final layout (``g1200_route_19``, func, SS, with the top's
+sign-off parasitics) ``srst`` reaches the slices' pins 305.6, 287.3,
+304.2 and 256.3 ps after the top registers' mean clock arrival (573.4 ps
+at the clock tree stage). The worst, at ``u_slice0``, leaves 24.4 ps of
+the 330 ps that the slice's sign-off gives its own side, where
+``g1200_route_7`` left 52.7 ps. The flow's 416.5 ps leaves it 110.9 ps.
+
 The scan ports keep 30% of the period in func and vx_off, 250 ps at this
 grade, as the shift mode's share that the 1.0 GHz grade keeps.
 

@@ -228,29 +228,29 @@ staging SRAM (``fakeregfile_128x64``). The requirement on the static drop
 is unchanged, 2.4% of each supply at peak across both levels, but the
 grade gives the top 2.0% of it and the slice 0.4%, where the 1.0 GHz grade
 gives 1.6% and 0.8%. The figures come from the grade's sign-off runs of
-the slice (``g1200_route_5``) and the top (``g1200_route_10``), which
+the slice (``g1200_route_5``) and the top (``g1200_route_19``, its power,
+drop and level checks run on their own after the slice's run), which
 counts each slice with the power of the slice's own run, and from the
 project's check of the summed drop, with the slice's VDD counted under
-VDD_VX. The top's run missed setup on its AXI4 inputs, so these are the
-figures of a layout that is not signed off yet.
+VDD_VX.
 
 ================================================== ============ =====================
 figure                                             value        source
 ================================================== ============ =====================
 peak power, one slice                              39.0 mW      ``g1200_route_5``
-peak power, top's own logic and staging SRAMs      47.1 mW      ``g1200_route_10``
-peak power, whole block                            203.1 mW     ``g1200_route_10``
+peak power, top's own logic and staging SRAMs      47.4 mW      ``g1200_route_19``
+peak power, whole block                            203.4 mW     ``g1200_route_19``
 ================================================== ============ =====================
 
-At 1.0 GHz the whole block takes 169.6 mW and a slice 32.6 mW
-(``release_1_2``).
+At 1.0 GHz the whole block took 169.6 mW and a slice 32.6 mW in Release
+1.2 (``release_1_2``).
 
 ======== ============ ============ ============ ======
 supply   top          slice        summed       limit
 ======== ============ ============ ============ ======
-VDD_AO   1.716%       none         1.716%       2.4%
+VDD_AO   1.721%       none         1.721%       2.4%
 VDD_VX   1.629%       0.168%       1.798%       2.4%
-VSS      1.623%       0.168%       1.791%       2.4%
+VSS      1.622%       0.168%       1.789%       2.4%
 ======== ============ ============ ============ ======
 
 What stays the same
@@ -287,11 +287,11 @@ the 600 MHz ``lite_clk`` and the 833 ps bounds, and the timing views are
 written with the grade's abstract constraints. The slice's views
 are those of the grade's slice build, in ``build/grade_1200/vmu_slice``.
 ``make signoff`` builds and signs off the 1.0 GHz grade and then this
-grade. On the layout of ``g1200_route_10`` every file and LEF, Liberty,
-SPEF, UPF and GDS check of the views passed, and the timing read back
-from them missed setup at SS (-33.0 ps in func, -45.3 ps in vx_off) on
-the AXI4 inputs, as the top's sign-off did, so these views are not for
-hand-off yet.
+grade. On the layout of ``g1200_route_19`` every file and LEF, Liberty,
+SPEF, UPF and GDS check of the views passed (71 lines), and the timing
+read back from them gave setup +4.2 ps and hold +7.7 ps in func at SS,
++4.2 and +5.1 ps in vx_off, as the flow's extraction gives. The views
+are not a release until the release run has built them.
 
 Views
 -----

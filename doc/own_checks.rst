@@ -548,37 +548,66 @@ same for both grades: 100 ps of skew, 54% slice utilization, 32% SLVT and
 2.4% of summed drop at peak. The 1.0 GHz grade's commands are unchanged.
 
 Results on the grade's slice of ``g1200_route_5`` and top of
-``g1200_route_10``, with the sign-off parasitics of both levels:
+``g1200_route_19`` (commit 1304725), with the sign-off parasitics of both
+levels. The scan, four-state, clamp, reset, SLVT and idle power figures
+were read on ``g1200_route_18``, the same layout before its last ECO,
+which changed only hold buffers (``make grade-1200-own-checks``); flat
+timing and skew were run again on ``g1200_route_19``.
 
 ==================================== ============================================ ======
-figure                               ``g1200_route_10``                           target
+figure                               ``g1200_route_18`` and ``g1200_route_19``    target
 ==================================== ============================================ ======
+floorplan and scan targets           both levels, longest chain 1,049, pass       1,050
 scan, slice and top                  8 of 8 and 44 of 44 chains, pass             all
 unknown outputs after reset and off  0 in 300 and 0 in 314 cycles, pass           0
 clamps, slice outputs, lane bits     1,258 of 1,258, 0 of 616, 0 of 642, pass     all
 raw resets past their synchronizers  none in func and vx_off, pass                none
-slice utilization                    55.6% of a 14,743 um2 core, pass             54%
-plain channels between slices        0.00 um, pass                                12 um
-SLVT slice, top, overall             2.2%, 21.2%, 9.1%, pass                      32%
-idle standard-cell power             1.4% of full load, pass                      15%
-clock skew across the hierarchy      94.4 ps SS, 44.4 ps FF, pass                 100 ps
-flat setup WNS, func / vx_off SS     -49.6 / -31.8 ps, fail                       0 ps
-flat hold WNS, func / shift SS       -16.7 / -17.0 ps, fail                       0 ps
-summed static drop at peak           1.72%, 1.80%, 1.79% (AO, VX, VSS), pass      2.4%
+SLVT slice, top, overall             2.2%, 23.3%, 9.8%, pass                      32%
+idle standard-cell power             1.5% of full load, pass                      15%
+clock skew across the hierarchy      70.9 ps SS, 37.4 ps FF, pass                 100 ps
+flat setup WNS, func / vx_off SS     -6.8 / +1.9 ps, func fails                   0 ps
+flat hold WNS, func / shift SS       +1.5 / +0.3 ps, pass                         0 ps
+summed static drop at peak           {DROP12}
 ==================================== ============================================ ======
 
-Flat timing fails in func and vx_off at SS and in hold at SS. The
-worst setup paths leave the top through its outputs: the reset
-synchronizer's stage to the lane and command ready outputs (-49.6 ps),
-the burst unit's ``lane*_vld_data`` (-30.6 ps) and ``axi_rdata``
-(-21.0 ps). Counted from the mean arrival of every register, the slices'
-among them, these budgets start earlier than in the top's own sign-off,
-since the slices' registers are clocked up to 95 ps before the DMA
-engine's. The hold misses are AXI4 inputs into the DMA engine, whose
-branch is clocked one buffer late (``g1200_route_7``). The worst
-register-to-register paths are ``srst`` into a slice bank's enable in
-func (-18.3 ps), which the slice's sign-off meets with ``srst`` at 330 ps,
-and a crossbar return path in vx_off (-31.8 ps).
+Flat timing fails in func at SS alone, on the reset synchronizer's stage
+to ``cmd_ready`` (-6.8 ps) and ``lane1_vst_ready`` (-1.3 ps). In func the
+session takes its port reference from a slice register, on the slices'
+clock branch, so an output path gets no credit for a common clock path,
+about 36 ps that the top's own sign-off gives it, and the reference lies
+about 11 ps earlier. The flow reads +44.9 ps on the same path. Every
+other mode and corner passes, the hold of the AXI4 inputs included.
+
+The 1.0 GHz grade from the changed RTL
+--------------------------------------
+
+``make own-checks`` on the slice of ``release_1_1`` (the same bytes) and
+the top of ``top_route_17`` (commit 1304725), with the parasitics of the
+sign-off runs of both levels, passed every check:
+
+==================================== ============================================ ======
+figure                               ``top_route_17``                             target
+==================================== ============================================ ======
+floorplan and scan targets           both levels, longest chain 1,049, pass       1,050
+scan, slice and top                  8 of 8 and 44 of 44 chains, pass             all
+unknown outputs after reset and off  0 in 300 and 0 in 314 cycles, pass           0
+clamps, slice outputs, lane bits     1,258 of 1,258, 0 of 616, 0 of 642, pass     all
+slice utilization                    55.3% of a 14,743 um2 core, pass             54%
+plain channels between slices        0.00 um, pass                                12 um
+SLVT slice, top, overall             0.5%, 4.6%, 2.0%, pass                       32%
+idle standard-cell power             1.3% of full load, pass                      15%
+clock skew across the hierarchy      47.5 ps SS, 32.9 ps FF, pass                 100 ps
+flat setup WNS, func / vx_off SS     +38.9 / +61.5 ps, pass                       0 ps
+flat hold WNS, func SS / shift SS    +5.6 / +5.7 ps, pass                         0 ps
+summed static drop at peak           see below                                    2.4%
+==================================== ============================================ ======
+
+The summed drop read 1.439% on VDD_AO, 0.141% on VDD_VX and 0.933% on VSS,
+but the top's share of VDD_VX came out 0.000%. The top's sign-off run
+that it read failed its level check, since the slice's own run had judged
+the first form of the DMA change, and it then counted no power for the
+slices, so these drop figures are not a measurement of this layout. The
+release run gives them.
 
 Pending
 -------
@@ -586,7 +615,7 @@ Pending
 A check of ours that fails gets a row of its own in ``signoff/pending``
 with its figure and cause, and the row is removed once the check passes.
 On the 1.0 GHz grade no row is open. On the 1.2 GHz grade,
-``own_flat_timing_1200`` holds the flat misses above.
+``own_flat_timing_1200`` holds the flat miss above.
 
 Limits of these checks
 ----------------------

@@ -482,3 +482,12 @@ buffers. The remaining miss of the +20 ps aim comes from there. Trying a
 hold margin on the AXI4 inputs, so that the flat check's earlier port
 reference would be met, cost the ``axi_rready`` paths a 43 ps hold
 buffer and was taken out (``g1200_route_16``).
+
+At sign-off (``g1200_route_19``) the top's setup is +2.3 ps at SS in func
+and vx_off (``axi_wdata[96]`` and ``axi_rready`` into the DMA engine),
+hold +10.8 ps at FF, and the slice keeps +36.2 / +9.7 ps. The Vt mix of
+the top is 43,631 R, 8,043 L and 15,710 SL cells (23.3%), of the slice
+26,770, 2,515 and 652 (2.2%), and 9.8% SLVT over the whole block. Flat
+timing across the hierarchy misses by 6.8 ps in func at SS on the reset
+synchronizer's path to ``cmd_ready``, where the flat check's port
+reference lies on the slices' branch (``signoff/pending``).
