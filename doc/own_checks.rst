@@ -567,7 +567,7 @@ idle standard-cell power             1.5% of full load, pass                    
 clock skew across the hierarchy      70.9 ps SS, 37.4 ps FF, pass                 100 ps
 flat setup WNS, func / vx_off SS     -6.8 / +1.9 ps, func fails                   0 ps
 flat hold WNS, func / shift SS       +1.5 / +0.3 ps, pass                         0 ps
-summed static drop at peak           {DROP12}
+summed static drop at peak           1.72%, 1.80%, 1.79% (AO, VX, VSS), pass      2.4%
 ==================================== ============================================ ======
 
 Flat timing fails in func at SS alone, on the reset synchronizer's stage
@@ -599,15 +599,15 @@ idle standard-cell power             1.3% of full load, pass                    
 clock skew across the hierarchy      47.5 ps SS, 32.9 ps FF, pass                 100 ps
 flat setup WNS, func / vx_off SS     +38.9 / +61.5 ps, pass                       0 ps
 flat hold WNS, func SS / shift SS    +5.6 / +5.7 ps, pass                         0 ps
-summed static drop at peak           see below                                    2.4%
+summed static drop at peak           1.44%, 1.50%, 1.50% (AO, VX, VSS), pass      2.4%
 ==================================== ============================================ ======
 
-The summed drop read 1.439% on VDD_AO, 0.141% on VDD_VX and 0.933% on VSS,
-but the top's share of VDD_VX came out 0.000%. The top's sign-off run
-that it read failed its level check, since the slice's own run had judged
-the first form of the DMA change, and it then counted no power for the
-slices, so these drop figures are not a measurement of this layout. The
-release run gives them.
+The summed drop comes from the top's report of a run of the power, drop
+and level checks alone (1.439%, 1.504% and 1.498%). The top's full
+sign-off run of ``top_route_17`` failed its level check, since the
+slice's own run had judged the first form of the DMA change, and then
+counted no power for the slices, so the top's share of VDD_VX read
+0.000% there. The release run makes all of them in one piece.
 
 Pending
 -------

@@ -57,4 +57,7 @@ frozen 4 of 4 against Release 1.2's DEF, drc, lvs, equiv, mutants
 no power for the slices (39.2 mW for the top alone in its record) and
 the top's share of VDD_VX read 0.000%. The slice's run on the final RTL
 then gave SIGNOFF PASS with 28 checks, and a run of the levels, power
-and drop checks alone (own folder) gave {PIL10}.
+and drop checks alone (own folder) passed all three: 169.8 mW for the
+whole block (Release 1.2: 169.6 mW), worst static drop 1.44% at the top,
+and the project's summed drop 1.439%, 1.504% and 1.498% on VDD_AO, VDD_VX
+and VSS (Release 1.2: 1.43%, 1.51%, 1.50%).
