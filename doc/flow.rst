@@ -120,7 +120,14 @@ Routing uses M2 to M6 in the slice and M2 to M7 in the top, with M1 for
 pin access. Global routing is followed by repair on the routed estimates,
 an incremental global route, the decap cells and detailed routing. The ECO stage extracts
 the routed wires, repairs the last setup, hold and limit misses on them,
-and routes the changed nets again. The final stage fills the rest of the
+and routes the changed nets again. Where a level sets
+``hold_trim_setup``, it then looks at each path under that setup slack
+and takes off a hold buffer on it whose every path keeps the buffer's
+late delay plus ``hold_trim_hold`` of hold slack, or else gives the
+buffer a faster Vt where the hold slack stays at ``hold_trim_hold``, in
+up to three passes. Hold repair works in whole buffers, so an input with
+a narrow window between its hold and setup checks can end up with more
+delay than its hold needs. The final stage fills the rest of the
 rows with plain fillers (decap cells put in after routing can break
 spacing to the wires beside them) and fails if the output of any
 standard cell drives nothing, spare cells and a listed full adder's
@@ -487,6 +494,10 @@ setting                         what it does at the grade
 ``gate_clock_delays``           one buffer ahead of the DMA engine's clock gate, for
                                 ``axi_rready`` into the output buffer
                                 (``g1200_route_15``)
+``hold_trim_setup``,            the routed ECO takes a hold buffer off, or gives it a
+``hold_trim_hold``              faster Vt, on paths under 10 ps of setup where the
+                                hold slack through it allows, keeping 5 ps
+                                (``g1200_route_18`` and ``g1200_route_19``)
 =============================== ========================================================
 
 The 1.0 GHz grade builds the same way into ``build/`` with the shared
