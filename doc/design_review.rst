@@ -668,9 +668,9 @@ fixed before the layout by one register for both channels, which rows
                                                     ready rises.
 86  The output buffer's load enables       none     With the ready high the old ``advance`` is 1 and    Review bench, cases d and random (both
     formed for both values of the ready             with it low it is ``!head_valid``, and each of the  skid entries full, heads held by each
-    input.                                          six new terms is the old enable with that value put ready); sign-off timing of the next
-                                                    in, so the head and skid loads are unchanged for    layout, not yet run
-                                                    every state. Whether synthesis keeps the selection
+    input.                                          six new terms is the old enable with that value put ready); sign-off timing of
+                                                    in, so the head and skid loads are unchanged for    g1200_route_19, where axi_rready into
+                                                    every state. Whether synthesis keeps the selection  the skid entries has +2.4 ps at SS
                                                     last in the cone, which is the point of the change,
                                                     only the timing of a layout shows.
 87  The capture proof against the top's    none     The proof lets inputs change only at rising edges   Review bench, cases b, f and random
@@ -681,10 +681,10 @@ fixed before the layout by one register for both channels, which rows
                                                     buffer or the clock request. The bench covers both,
                                                     with resets asserted with ``clk`` low and high in
                                                     the ready cycle.
-88  Handshake edge across the gate's       none     ``aw_ready``, ``ar_ready`` and the payload register Sign-off timing of the next layout
-    insertion delay.                                on ``clk`` now feed the burst registers on the      (hold at FF into the burst registers);
-                                                    gated clock, and ``write_active``, ``read_active``  the zero-delay netlist runs of the
-                                                    and ``last_was_write`` feed the ready registers     next layout's own checks, not yet run
+88  Handshake edge across the gate's       none     ``aw_ready``, ``ar_ready`` and the payload register Sign-off timing and gate-level
+    insertion delay.                                on ``clk`` now feed the burst registers on the      simulation of top_route_17 and
+                                                    gated clock, and ``write_active``, ``read_active``  g1200_route_19: hold +9.7 and +10.8 ps
+                                                    and ``last_was_write`` feed the ready registers     at FF, gatesim 22 of 22 at both
                                                     back. ``aw_ready`` falls at the very edge at which
                                                     the burst registers use it, so the hold from
                                                     ``clk`` into the later gated clock must be met. In
