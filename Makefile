@@ -229,7 +229,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.def
 
 # Sign-off judges the release build. A run empties its folder, so each
 # level has its own.
-signoff-$(1): $(RELEASE)/$(1)/final.gds $(RELEASE)/$(1)/final.def $(SIGNOFF_SYNTH_$(1)) $(SIGNOFF_VIEWS_$(1))
+signoff-$(1): $(RELEASE)/$(1)/final.gds $(RELEASE)/$(1)/final.def $(SIGNOFF_SYNTH_$(1)) $(SIGNOFF_VIEWS_$(1)) frozen-reference
 	signoff run signoff/$(1)$(GRADE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) $(SIGNOFF_FLAGS)
 endef
 
@@ -241,6 +241,13 @@ endef
 RELEASE := $(BUILD)
 RELEASE_SLICE_VIEWS := $(SLICE_VIEWS)
 RELEASE_1_2 := build/release_1_2
+
+# The frozen checks of both grades judge against the DEFs of Release 1.2,
+# which the 1.0 GHz grade's make builds (release-1-2). A level's sign-off
+# builds them first, so that it also runs alone from a clean checkout.
+.PHONY: frozen-reference
+frozen-reference:
+	@$(MAKE) --no-print-directory GRADE= BUILD=build release-1-2
 
 SIGNOFF_SYNTH_$(SLICE) := $(RELEASE)/$(SLICE)/synth.v
 SIGNOFF_SYNTH_$(TOP) := $(RELEASE)/$(TOP)/synth.v
