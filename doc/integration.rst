@@ -12,23 +12,22 @@ is in the Yarrow-VMU interface specification, which these notes point to
 by section rather than repeat.
 
 Each figure names the run that made it. The block's last release is
-Release 1.2, a metal-only change of the top of Release 1.1 (section
-Release 1.2), and section Since Release 1.2 gives what has changed
-after it. Its
-base, both levels of Release 1.1, was built from the RTL in the full
-sign-off run ``release_1_1`` (commit 32f84cf), and the figures of that
-run still hold wherever this text names it, since no cell moved. The
-views of Release 1.2 come from ``top_views_4``, the views stage of the
-full sign-off run ``release_1_2``. A figure that still comes from an
-older run says so in its source.
+Release 2.0 (section Release 2.0), built from the RTL at two speed
+grades in the release run ``release_2_0``. Release 1.2 was a metal-only
+change of the top of Release 1.1 (section Release 1.2). Figures that
+come from the runs of Releases 1.1 and 1.2 name them; they still hold
+where they describe the outline, pins, bumps, grid, UPF or the slice,
+which Release 2.0 keeps, and the comparison table of
+``runs/release_2_0.rst`` gives the new top's own figures.
 
-Since Release 1.2
------------------
+Release 2.0
+-----------
 
-The tree after Release 1.2 holds one change of the RTL, in the DMA
-engine, and lays every layer of the 1.0 GHz grade's top out again from
-it. It is not a release yet, and these notes give its figures where a
-run of it has made them.
+Release 2.0 is commit 1a84564, judged by the release run
+``release_2_0`` (``runs/release_2_0.rst``). It is one RTL in two
+implementations, the 1.0 GHz grade and the 1.2 GHz grade, which the chip
+can place in the same spot of its floorplan. The RTL differs from
+Release 1.2 in the DMA engine alone:
 
 * The DMA engine registers each AXI4 address payload on its free clock
   and takes it from there at the handshake (Yarrow-VMU DMA engine,
@@ -36,17 +35,75 @@ run of it has made them.
   specification is unchanged, and ``axi_awready`` and ``axi_arready``
   still rise in the cycle after the valid. A review bench compares every
   output port with the top of Release 1.2's RTL in every cycle.
-* The 1.0 GHz grade's top is a new layout (``top_route_17``): every
-  layer differs from Release 1.2, while the outline, every pin with its
-  layer, place and size, the pin order, the bumps, the grid, the UPF and
-  the register map are those of Release 1.2. The sign-off command's
-  frozen check holds the top to Release 1.2's DEF. The LEF is written
-  from the new layout, so its obstructions may differ, and the netlist,
-  SPEF and Liberty views are new.
-* The slice keeps the layout of Release 1.2 (and of Release 1.1) byte
-  for byte, so its GDS, LEF and timing views are unchanged.
 * ID still reads 0x594D5502 and every register answer is that of
-  Release 1.2.
+  Release 1.2, at both grades, so software cannot tell the grades or the
+  two releases apart by ID.
+
+1.0 GHz grade
+~~~~~~~~~~~~~
+
+Every layer of the 1.0 GHz grade's top is new: the top is laid out again
+from the RTL, and is no longer a metal-only change of Release 1.1. For
+the chip team the block stays what it was:
+
+* The top's LEF has the same bytes as the LEF that the views step writes
+  from Release 1.2's top (``make release-1-2``, then ``make
+  RELEASE=build/release_1_2 build/release_1_2/yarrow_vmu/views/yarrow_vmu.lef``),
+  so the outline, every pin with its layer, place and size, the pin order
+  and the obstructions are unchanged. The sign-off command's frozen check
+  holds the top's DEF to Release 1.2's (ports, pins, pin order, outline),
+  and ``make release-compare`` compares the DEF, the slice's LEF and the
+  M8 and M9 supply straps with Release 1.2's.
+* The slice keeps the layout of Releases 1.1 and 1.2 byte for byte, so
+  its GDS, LEF and timing views are unchanged.
+* The UPF, the bumps, the grid's straps, the register map and the cycle
+  behaviour at every port are those of Release 1.2.
+* The GDS, the netlist, the SPEF and the Liberty views of the top are new.
+  The top holds 65,865 cells (66,864 in Release 1.2) with all 560 spare
+  logic cells free and 12,584 decap cells (section Spare cells and decap
+  gives Release 1.1's counts). Its sign-off slack is +65.6 ps setup and
+  +9.7 ps hold (Release 1.2: +37.6 and +9.9 ps), and the whole block takes
+  169.8 mW at peak (169.6 mW).
+
+Sections Outline and pins to Estimates below describe this grade. Where
+a figure there comes from an older run it says so, and the comparison
+table of ``runs/release_2_0.rst`` gives this layout's own figures.
+
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+Section 1.2 GHz grade below gives what changes for the chip team: the
+clock, the register bus at 600 MHz with ``lite_phase``, the port
+budgets, the sequencer's steps in ns with the 13.3 ns settling wait
+(a change for the regulator), and the power and drop.
+
+Views of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes each grade's views into a folder of its own,
+``build/yarrow_vmu/views/`` and ``build/grade_1200/yarrow_vmu/views/``,
+with the file names of section Views. In the release run:
+
+* Both grades' views passed every check of ``make views`` (21 of 21
+  written). The timing read back from them in func at SS gave +55.8 ps
+  setup and +25.5 ps hold at 1.0 GHz and +4.2 and +7.7 ps at 1.2 GHz.
+* The same at both grades, byte for byte: the LEF (outline, every pin and
+  the obstructions, also the same as the LEF written from Release 1.2's
+  top) and the UPF (the same as ``upf/yarrow_vmu.upf``). ``make
+  grade-1200-release-compare`` compares the LEF and DEF of both levels,
+  with the top's M8 and M9 supply straps and the bump feeds, between
+  the grades; it passed, and its case with a moved ``clk`` pin failed as
+  it should.
+* The same pins and arcs, other values: the Liberty views have the same
+  1,747 pins and the same arcs at both grades (9,826 tables in each func
+  view and 6,874 in each vx_off view, ``scripts/lib_compare.py``); the
+  values differ with the layout and the period, and so do the sizes of
+  some tables.
+* Different: the SDC views (the 833 ps period, ``lite_clk`` at 600 MHz
+  and the 833 ps bounds at 1.2 GHz), the netlists, the SPEF and the GDS,
+  which are the two layouts' own. The slices' views differ too, since
+  the 1.2 GHz slice is a layout of its own; its LEF has the same pins and
+  outline (the comparison above).
 
 Release 1.2
 -----------
@@ -115,7 +172,7 @@ path                            check            Release 1.1           Release 1
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade is the RTL of this tree (section Since Release 1.2)
+The 1.2 GHz grade is the RTL of Release 2.0 (section Release 2.0)
 built from synthesis for a ``clk`` of 833 ps. Every count of cycles is the same as in the
 1.0 GHz grade, and so are the outline, the pins, the bumps, the power
 intent and the register map, so the chip can place either grade in the
@@ -228,22 +285,21 @@ staging SRAM (``fakeregfile_128x64``). The requirement on the static drop
 is unchanged, 2.4% of each supply at peak across both levels, but the
 grade gives the top 2.0% of it and the slice 0.4%, where the 1.0 GHz grade
 gives 1.6% and 0.8%. The figures come from the grade's sign-off runs of
-the slice (``g1200_route_5``) and the top (``g1200_route_19``, its power,
-drop and level checks run on their own after the slice's run), which
-counts each slice with the power of the slice's own run, and from the
-project's check of the summed drop, with the slice's VDD counted under
-VDD_VX.
+the slice and the top in the release run ``release_2_0`` (the layouts of
+``g1200_route_5`` and ``g1200_route_19``), which counts each slice with
+the power of the slice's own run, and from the project's check of the
+summed drop, with the slice's VDD counted under VDD_VX.
 
 ================================================== ============ =====================
 figure                                             value        source
 ================================================== ============ =====================
-peak power, one slice                              39.0 mW      ``g1200_route_5``
-peak power, top's own logic and staging SRAMs      47.4 mW      ``g1200_route_19``
-peak power, whole block                            203.4 mW     ``g1200_route_19``
+peak power, one slice                              39.0 mW      ``release_2_0``
+peak power, top's own logic and staging SRAMs      47.4 mW      ``release_2_0``
+peak power, whole block                            203.4 mW     ``release_2_0``
 ================================================== ============ =====================
 
-At 1.0 GHz the whole block took 169.6 mW and a slice 32.6 mW in Release
-1.2 (``release_1_2``).
+At 1.0 GHz the whole block takes 169.8 mW and a slice 32.6 mW in the
+same run (169.6 mW in Release 1.2, ``release_1_2``).
 
 ======== ============ ============ ============ ======
 supply   top          slice        summed       limit
@@ -287,11 +343,11 @@ the 600 MHz ``lite_clk`` and the 833 ps bounds, and the timing views are
 written with the grade's abstract constraints. The slice's views
 are those of the grade's slice build, in ``build/grade_1200/vmu_slice``.
 ``make signoff`` builds and signs off the 1.0 GHz grade and then this
-grade. On the layout of ``g1200_route_19`` every file and LEF, Liberty,
-SPEF, UPF and GDS check of the views passed (71 lines), and the timing
-read back from them gave setup +4.2 ps and hold +7.7 ps in func at SS,
-+4.2 and +5.1 ps in vx_off, as the flow's extraction gives. The views
-are not a release until the release run has built them.
+grade. In the release run ``release_2_0`` every file and LEF, Liberty,
+SPEF, UPF and GDS check of the grade's views passed (21 of 21 views
+written), and the timing read back from them gave setup +4.2 ps and hold
++7.7 ps in func at SS, +4.2 and +5.1 ps in vx_off, as the flow's
+extraction gives. These are Release 2.0's views of the grade.
 
 Views
 -----
@@ -300,9 +356,9 @@ Views
 ``build/yarrow_vmu/views/`` from the release build that ``make release``
 leaves, and checks each one. It never starts a layout run, and it fails
 when a database or a view is missing or a check fails. The slice's views
-are those of the slice build in ``build/vmu_slice``. Release 1.2's own
-views came from the release build of its commit (section Since Release
-1.2).
+are those of the slice build in ``build/vmu_slice``. Release 2.0's views
+are those of its release run (section Release 2.0), and Release 1.2's
+came from the release build of its commit.
 
 ====================================== ============================ ========== ======= ==================
 file                                   contents                     corner     VDD_VX  target
@@ -786,15 +842,24 @@ are estimates:
 Open items
 ----------
 
-No item is open. The metal-only change left two inverters of the top
-without a load (``_060863_`` and ``_060922_``, the old decode of the
-write answer and the old read data bit 1). They stay in place, and the
-change list names them with their reasons, so the unloaded-output check
-of the change passes (0 of 66,333 outputs drive nothing, these two
-allowed). Every other statement of Release 1.1 on unloaded outputs,
-scan outputs and the outline holds, since no cell moved.
+* At the 1.2 GHz grade, flat timing across both levels misses setup by
+  6.8 ps in func at SS, from the reset synchronizer ``u_por_sync`` to
+  ``cmd_ready`` (``release_2_0``), where the block's own sign-off gives
+  that path slack. The flat check takes its port reference from a slice
+  register, so an output path gets no common-path credit there. Every
+  other mode and corner passes. A chip that times the block flat should
+  expect this path to be the worst output at that grade.
+* The sign-off command's release bars (``signoff run --release``) have
+  been applied at both slices and passed; at the 1.2 GHz top they have
+  not been run yet (``runs/release_2_0.rst``, section Release bars).
 
-Both levels passed their full sign-off in ``release_1_2``
-(``SIGNOFF PASS``, 28 checks at the slice and 30 at the top, with the
-frozen check), and the sign-off's ``--release`` run on the same
-databases (``SIGNOFF PASS``, 29 checks at the slice and 31 at the top).
+Release 1.2's metal-only change left two inverters of the top without a
+load. Release 2.0's 1.0 GHz top is laid out anew from the RTL, with all
+560 spare logic cells free; its views name 573 drivers without a net or
+a load (566 at 1.2 GHz; ``release_2_0``, the views' netlist note), where section Views
+gives Release 1.2's 569 and their kinds.
+
+Both levels of both grades passed their full sign-off in
+``release_2_0`` (``SIGNOFF PASS``, 28 and 30 checks at the 1.0 GHz slice
+and top, 29 and 30 at the 1.2 GHz slice and top, with the frozen checks
+against Release 1.2).

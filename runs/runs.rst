@@ -76,6 +76,7 @@ g1200_route_18   yarrow_vmu sign-off  -0.8    -1.2  8.2    n/r      0     9,833 
 g1200_route_19   yarrow_vmu sign-off  2.3     0.0   10.8   n/r      0     9,834               ``g1200_route_19.rst``
 top_route_16     yarrow_vmu final     55.9    0.0   10.8   n/r      0     9,690               ``top_route_16.rst``
 top_route_17     yarrow_vmu sign-off  65.6    0.0   9.7    n/r      0     9,698               ``top_route_16.rst``
+release_2_0      both       sign-off                                                          ``release_2_0.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -119,5 +120,8 @@ was stopped during routing, so its row gives the clock tree stage's
 figures. ``top_route_16`` and ``top_route_17`` lay the 1.0 GHz top out
 from the RTL on Release 1.2's outline and pins; their slice is that of
 ``release_1_1``, rebuilt byte for byte.
+``release_2_0`` is the release run of Release 2.0 (commit 1a84564): it
+built both grades from the RTL, with the layouts of ``top_route_17`` and
+``g1200_route_19`` byte for byte, and judged all four levels.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.

@@ -55,7 +55,7 @@ yarrow_vmu,exceptions,16
 yarrow_vmu,hold_slack_ns,0.00965
 yarrow_vmu,max_delays_ns,1
 yarrow_vmu,period_ns,1
-yarrow_vmu,power_mw,39.2423
+yarrow_vmu,power_mw,169.761
 yarrow_vmu,setup_slack_ns,0.065624
 yarrow_vmu,synth_cells,48492
 yarrow_vmu,timed_endpoints,79496
@@ -76,6 +76,7 @@ yarrow_vmu_1200,exceptions,16
 yarrow_vmu_1200,hold_slack_ns,0.010839
 yarrow_vmu_1200,max_delays_ns,0.833
 yarrow_vmu_1200,period_ns,0.833
+yarrow_vmu_1200,power_mw,203.362
 yarrow_vmu_1200,setup_slack_ns,0.002258
 yarrow_vmu_1200,synth_cells,49230
 yarrow_vmu_1200,timed_endpoints,79497
