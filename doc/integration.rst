@@ -101,9 +101,8 @@ with the file names of section Views. In the release run:
   some tables.
 * Different: the SDC views (the 833 ps period, ``lite_clk`` at 600 MHz
   and the 833 ps bounds at 1.2 GHz), the netlists, the SPEF and the GDS,
-  which are the two layouts' own. The slices' views differ too, since
-  the 1.2 GHz slice is a layout of its own; its LEF has the same pins and
-  outline (the comparison above).
+  which are the two layouts' own. The slice's LEF is the same file at
+  both grades; its timing views and GDS are each grade's slice's own.
 
 Release 1.2
 -----------

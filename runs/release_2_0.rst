@@ -201,8 +201,9 @@ same arcs (9,826 tables in each func view, 6,874 in each vx_off view,
 ``scripts/lib_compare.py``), with other values and, for some arcs, table
 sizes. The SDC views differ in the period, ``lite_clk`` and the 833 ps
 bounds, and the GDS, netlists and SPEF are the two layouts' own. The
-1.0 GHz views have the bytes of those of ``top_route_17``, the GDS
-aside.
+slice's LEF is the same file at both grades too. The views of each grade
+have the bytes of those written from ``top_route_17`` and
+``g1200_route_19``, the GDS aside.
 
 Building this release
 ---------------------
