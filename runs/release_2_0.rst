@@ -205,6 +205,20 @@ slice's LEF is the same file at both grades too. The views of each grade
 have the bytes of those written from ``top_route_17`` and
 ``g1200_route_19``, the GDS aside.
 
+Landing checks
+--------------
+
+A clean clone of commit a85a52a, which adds this record to the release
+commit's tree with the make file's change of ae57b65, passed
+``.ci/run``, 8 of 8, in 1,487 s, beside the locked files and beside the
+1.0 GHz top's ``--release`` run. Its mutant draws caught 29 of 30 and
+20 of 20 at the slice and 28 of 30 and 18 of 20 at the top, with lines
+and branches at 100% and 98.7% at the slice and 100% and 99.7% at the
+top. The surviving mutants are the slice's 6 and the top's 2, 11, 93 and
+102 (``doc/verification.rst``, section Surviving mutants); mutant 2's
+killing case joins the testbench's ordering run once its lock lifts
+after this release.
+
 Building this release
 ---------------------
 
