@@ -849,8 +849,8 @@ Open items
   other mode and corner passes. A chip that times the block flat should
   expect this path to be the worst output at that grade.
 * The sign-off command's release bars (``signoff run --release``) have
-  been applied at both slices and passed; at the 1.2 GHz top they have
-  not been run yet (``runs/release_2_0.rst``, section Release bars).
+  been applied at both slices and passed; at the tops they have given no
+  verdict yet (``runs/release_2_0.rst``, section Release bars).
 
 Release 1.2's metal-only change left two inverters of the top without a
 load. Release 2.0's 1.0 GHz top is laid out anew from the RTL, with all

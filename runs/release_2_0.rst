@@ -94,10 +94,17 @@ written to ``runs/signoff.csv``::
   SIGNOFF PASS vmu_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults           (1,600 s)
 
 At the 1.0 GHz top it started once the 1.2 GHz top's run had ended
-(00:01:32), since two top-level runs do not fit in memory together.
+(00:01:32), since two top-level runs do not fit in memory together. It
+was stopped at 01:55, 6,210 s in, unfinished, so that this record could
+land: every check that had ended had passed (among them slack, power,
+ir, routing, drc at 5,231 s and mutants at 5,365 s), and the timing
+audits, levels, goals and record had not ended. It ran slower than the
+release run's own top run (5,064 s), beside the landing checks' CI run
+for its first 25 minutes. It gave no verdict, so the release bars are
+not applied at the 1.0 GHz top.
 
 At the 1.2 GHz top it has not been run: after the release run there was
-room for one top-level run of 85 to 100 minutes before this record had
+room for one top-level run of 85 to 105 minutes before this record had
 to land.
 
 The comparison of the grades
