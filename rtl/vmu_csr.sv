@@ -281,11 +281,13 @@ module vmu_csr
     end
   end
 
-  assign csr_awready = write_ready;
-  assign csr_wready = write_ready;
+  // The reset register closes the channels from the lite_clk edge at which
+  // it rises, so no handshake falls on an edge at which the port is in reset.
+  assign csr_awready = write_ready && !lite_rst;
+  assign csr_wready = write_ready && !lite_rst;
   assign csr_bvalid = bvalid;
   assign csr_bresp = bresp;
-  assign csr_arready = read_ready;
+  assign csr_arready = read_ready && !lite_rst;
   assign csr_rvalid = rvalid;
   assign csr_rdata = rdata;
   assign csr_rresp = rresp;

@@ -1,4 +1,12 @@
-module vmu_reset_sync (
+// Two-flop reset synchronizer. The logic's resets are asserted and released
+// at clk edges (ASYNC_ASSERT = 0): the pin's fall enters the first stage as
+// data, so the reset reaches the logic behind it only at an edge, two or
+// three edges after the fall. With ASYNC_ASSERT = 1 both stages clear at
+// once on the pin's fall and release at an edge; only the power-on reset's
+// path to the rail request and the clamps is built that way.
+module vmu_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -11,12 +19,19 @@ module vmu_reset_sync (
   logic bypass_n;
   logic held_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
+  if (ASYNC_ASSERT) begin : g_async
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stage1_n <= 1'b0;
+        stage2_n <= 1'b0;
+      end else begin
+        stage1_n <= 1'b1;
+        stage2_n <= stage1_n;
+      end
+    end
+  end else begin : g_sync
+    always_ff @(posedge clk) begin
+      stage1_n <= rst_in_n;
       stage2_n <= stage1_n;
     end
   end

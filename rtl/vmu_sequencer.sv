@@ -103,9 +103,14 @@ module vmu_sequencer
     scratch_d = scratch_q;
 
     case (state_q)
+      // A reset may have cut a wake short, so with the rail requested the
+      // settling count of WAKING runs again in full before PARKED.
       RESET_WAIT: begin
-        if (ack_sync == req_q) begin
-          state_d = req_q ? PARKED : OFF;
+        if (req_q) begin
+          state_d = WAKING;
+          count_d = '0;
+        end else if (!ack_sync) begin
+          state_d = OFF;
         end
       end
 

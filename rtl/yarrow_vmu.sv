@@ -153,6 +153,11 @@ module yarrow_vmu
 );
 
   // resets
+  // Each reset reaches the logic behind its synchronizer only at an edge of
+  // the synchronizer's clock. The power-on reset also clears the rail
+  // request and the clamp register at once, through a synchronizer of its
+  // own that asserts asynchronously.
+  logic por_rail_n;
   logic por_sync_n;
   logic rst_sync_n;
   logic csr_sync_n;
@@ -160,6 +165,13 @@ module yarrow_vmu
   logic top_rst;
   logic lite_rst;
   logic lite_clk;
+
+  vmu_reset_sync #(.ASYNC_ASSERT(1'b1)) u_por_rail_sync (
+    .clk       (clk),
+    .rst_in_n  (por_n),
+    .test_mode (test_mode),
+    .rst_out_n (por_rail_n)
+  );
 
   vmu_reset_sync u_por_sync (
     .clk       (clk),
@@ -229,7 +241,7 @@ module yarrow_vmu
   vmu_sequencer u_sequencer (
     .clk          (clk),
     .rst          (top_rst),
-    .por_rst_n    (por_sync_n),
+    .por_rst_n    (por_rail_n),
     .test_mode    (test_mode),
     .target       (pwr_target),
     .vx_pwr_ack   (vx_pwr_ack),
