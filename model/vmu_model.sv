@@ -105,6 +105,7 @@ package vmu_model;
     longint accepted_at;
     word_values expected;
     bit answered;
+    bit [63:0] response;
 
     function new(int lane_index, bit [11:0] address, bit write, bit [63:0] data, bit [7:0] enables, bit [2:0] tag_value);
       lane = lane_index;
@@ -116,6 +117,7 @@ package vmu_model;
       delay = 0;
       accepted_at = -1;
       answered = 1'b0;
+      response = '0;
     endfunction
 
     function bit same_thread(lane_request other);

@@ -292,11 +292,16 @@ module yarrow_vmu_tb;
   typedef enum int {PORTS_UNKNOWN, PORTS_RUNNING, PORTS_CLOSING, PORTS_CLOSED} port_view_t;
   port_view_t port_view = PORTS_UNKNOWN;
 
-  // reset windows: from the assertion to the second edge after the release
+  // Reset windows run from the assertion to the second edge after the
+  // release. A reset reaches the logic at the third edge of its clock after
+  // the pin falls: readies are low from that edge and response valids from
+  // the one after. Transfers taken at the first two edges are in flight.
   bit clk_reset_window = 1'b0;
-  bit clk_reset_edge_seen = 1'b0;
+  int clk_reset_edges = 0;
   bit lite_reset_window = 1'b0;
-  bit lite_reset_edge_seen = 1'b0;
+  int lite_reset_edges = 0;
+  realtime clk_reset_fall = 0.0;
+  realtime last_rise_time = 0.0;
   int clk_epoch = 0;
   int lite_epoch = 0;
 
@@ -349,10 +354,13 @@ module yarrow_vmu_tb;
   bit csr_snapshot_valid = 1'b0;
   longint csr_changes = 0;
 
-  // A W beat taken on the edge before a reset's first edge waits in the DMA
-  // engine's register when the reset arrives.
-  bit w_taken_last_edge = 1'b0;
+  // A W beat taken on the edge before the reset reaches the DMA engine
+  // waits in the engine's register when the reset arrives.
   int resets_meeting_w_beat = 0;
+
+  // transfers taken with the logic in reset, and outputs moved between edges
+  int reset_handshakes = 0;
+  int mid_cycle_changes = 0;
 
   // regulator
   int regulator_wait = 0;
@@ -412,6 +420,12 @@ module yarrow_vmu_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= 40) $display("BENCH FAIL cycle %0d time %0.3f ns: %s", cycle, $realtime, message);
+  endfunction
+
+  // A case's closing verdict is printed even past the cap on messages.
+  function automatic void fail_summary(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d time %0.3f ns: %s", cycle, $realtime, message);
   endfunction
 
   function automatic void note(string message);
@@ -657,9 +671,9 @@ module yarrow_vmu_tb;
     end
   endfunction
 
-  function automatic void check_responses(bit first_reset_edge);
+  function automatic void check_responses(bit in_reset);
     for (int l = 0; l < 4; l++) begin
-      if (rsp_valid[l] === 1'b1 && !first_reset_edge) begin
+      if (rsp_valid[l] === 1'b1 && !in_reset) begin
         lane_request request;
         int tag;
         int slice;
@@ -672,6 +686,7 @@ module yarrow_vmu_tb;
         end else begin
           request = pending_loads[l][tag][slice].pop_front();
           request.answered = 1'b1;
+          request.response = rsp_data[l];
           loads_outstanding--;
           mt_latency_last = cycle - request.accepted_at;
           if (mt_latency_last > mt_latency_max) mt_latency_max = mt_latency_last;
@@ -682,7 +697,7 @@ module yarrow_vmu_tb;
         end
       end
 
-      if (vld_valid[l] === 1'b1 && !first_reset_edge) begin
+      if (vld_valid[l] === 1'b1 && !in_reset) begin
         stream_element element;
         count_elements++;
         if (l == 0) count_lane0_elements++;
@@ -705,20 +720,43 @@ module yarrow_vmu_tb;
     end
   endfunction
 
-  function automatic void check_quiet_ports(bit clk_in_reset);
-    if (clk_in_reset || port_view == PORTS_CLOSED) begin
+  function automatic void check_quiet_ports(bit readies_reset, bit valids_reset);
+    if (readies_reset || port_view == PORTS_CLOSED) begin
       if (req_ready !== 4'b0 || cmd_ready !== 1'b0 || vst_ready !== 4'b0)
         fail($sformatf("ready high while not running: lanes %b, vector store %b, command %b%s",
-                       req_ready, vst_ready, cmd_ready, clk_in_reset ? " (clk domain in reset)" : ""));
-      if (rsp_valid !== 4'b0 || vld_valid !== 4'b0)
-        fail($sformatf("lane output valid while not running: responses %b, vector loads %b", rsp_valid, vld_valid));
+                       req_ready, vst_ready, cmd_ready, readies_reset ? " (clk domain in reset)" : ""));
     end else if (port_view == PORTS_CLOSING) begin
       if (req_ready !== 4'b0 || cmd_ready !== 1'b0)
         fail($sformatf("request or command ready high while parking: lanes %b, command %b", req_ready, cmd_ready));
     end
-    if (clk_in_reset && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
-                         || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
-      fail("AXI4 ready or valid high while the clk domain is in reset");
+    if ((valids_reset || port_view == PORTS_CLOSED) && (rsp_valid !== 4'b0 || vld_valid !== 4'b0))
+      fail($sformatf("lane output valid while not running: responses %b, vector loads %b", rsp_valid, vld_valid));
+    if (readies_reset && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+      fail("AXI4 ready high while the clk domain is in reset");
+    if (valids_reset && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+      fail("AXI4 valid high while the clk domain is in reset");
+  endfunction
+
+  // No port may take a transfer at an edge at which the logic behind it is
+  // in reset, since nothing would answer it.
+  function automatic void check_reset_handshakes(bit lite_edge);
+    if (dut.top_rst === 1'b1) begin
+      if (|(req_valid & req_ready) || (cmd_valid && cmd_ready === 1'b1) || |(vst_valid & vst_ready)
+          || (axi_awvalid && axi_awready === 1'b1) || (axi_wvalid && axi_wready === 1'b1) || (axi_arvalid && axi_arready === 1'b1))
+        reset_handshakes++;
+      if (|(req_valid & req_ready) || (cmd_valid && cmd_ready === 1'b1) || |(vst_valid & vst_ready))
+        fail($sformatf("lane or command port took a transfer with the clk domain in reset: lanes %b, vector store %b, command %b",
+                       req_valid & req_ready, vst_valid & vst_ready, cmd_valid && cmd_ready === 1'b1));
+      if ((axi_awvalid && axi_awready === 1'b1) || (axi_wvalid && axi_wready === 1'b1) || (axi_arvalid && axi_arready === 1'b1))
+        fail($sformatf("AXI4 port took a transfer with the DMA engine in reset: AW %b W %b AR %b",
+                       axi_awvalid && axi_awready === 1'b1, axi_wvalid && axi_wready === 1'b1, axi_arvalid && axi_arready === 1'b1));
+    end
+    if (lite_edge && dut.lite_rst === 1'b1
+        && ((csr_awvalid && csr_wvalid && csr_awready === 1'b1 && csr_wready === 1'b1) || (csr_arvalid && csr_arready === 1'b1))) begin
+      reset_handshakes++;
+      fail($sformatf("register port took a transfer while it is in reset: write %b read %b",
+                     csr_awvalid && csr_wvalid && csr_awready === 1'b1 && csr_wready === 1'b1, csr_arvalid && csr_arready === 1'b1));
+    end
   endfunction
 
   // Data outputs may be unknown while their valid is low, except with the
@@ -767,18 +805,18 @@ module yarrow_vmu_tb;
     end
     csr_snapshot = now;
     csr_snapshot_valid = 1'b1;
-    if (lite_edge && lite_reset_window && lite_reset_edge_seen
-        && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0 || csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
+    if (lite_edge && lite_reset_window
+        && ((lite_reset_edges >= 3 && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0))
+            || (lite_reset_edges >= 4 && (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))))
       fail($sformatf("register port ready or valid high while it is in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                      csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
-    if (lite_edge && csr_bvalid === 1'b1 && !csr_wait_b && !(lite_reset_window && !lite_reset_edge_seen))
+    if (lite_edge && csr_bvalid === 1'b1 && !csr_wait_b && !lite_reset_window)
       fail("register write response with no write open");
-    if (lite_edge && csr_rvalid === 1'b1 && !csr_wait_r && !(lite_reset_window && !lite_reset_edge_seen))
+    if (lite_edge && csr_rvalid === 1'b1 && !csr_wait_r && !lite_reset_window)
       fail("register read response with no read open");
   endfunction
 
   always @(posedge clk) begin
-    bit first_reset_edge;
     bit lite_edge;
     cycle++;
     lite_edge = slow_rise;
@@ -787,19 +825,31 @@ module yarrow_vmu_tb;
       finish_run();
     end
     if (checking) begin
-      first_reset_edge = clk_reset_window && !clk_reset_edge_seen;
+      if (clk_reset_window) clk_reset_edges++;
+      if (lite_edge && lite_reset_window) lite_reset_edges++;
       check_known_outputs();
-      accept_lane_requests(first_reset_edge);
-      accept_command(first_reset_edge);
-      check_responses(first_reset_edge);
-      check_quiet_ports(clk_reset_window && !first_reset_edge);
+      check_reset_handshakes(lite_edge);
+      accept_lane_requests(clk_reset_window);
+      accept_command(clk_reset_window);
+      check_responses(clk_reset_window);
+      check_quiet_ports(clk_reset_window && clk_reset_edges >= 3, clk_reset_window && clk_reset_edges >= 4);
       check_lite_edges(lite_edge);
-      if (axi_bvalid === 1'b1 && !axi_wait_b && !first_reset_edge) fail("AXI4 write response with no write burst open");
-      if (axi_rvalid === 1'b1 && !axi_wait_r && !first_reset_edge) fail("AXI4 read data with no read burst open");
-      if (first_reset_edge && w_taken_last_edge) resets_meeting_w_beat++;
-      w_taken_last_edge = axi_wvalid && axi_wready === 1'b1 && !clk_reset_window;
-      if (clk_reset_window) clk_reset_edge_seen = 1'b1;
-      if (lite_edge && lite_reset_window) lite_reset_edge_seen = 1'b1;
+      if (axi_bvalid === 1'b1 && !axi_wait_b && !clk_reset_window) fail("AXI4 write response with no write burst open");
+      if (axi_rvalid === 1'b1 && !axi_wait_r && !clk_reset_window) fail("AXI4 read data with no read burst open");
+      if (clk_reset_window && clk_reset_edges == 2 && axi_wvalid && axi_wready === 1'b1) resets_meeting_w_beat++;
+    end
+  end
+
+  // Every ready and valid output comes from a register, so it may change
+  // only in the time step of a rising clk edge, never when a reset pin falls.
+  always @(posedge clk) last_rise_time = $realtime;
+
+  always @(req_ready or vst_ready or cmd_ready or rsp_valid or vld_valid or axi_awready or axi_wready or axi_arready
+           or axi_bvalid or axi_rvalid or csr_awready or csr_wready or csr_arready or csr_bvalid or csr_rvalid) begin
+    if (checking && $realtime - last_rise_time > 0.001 && $realtime - last_rise_time < period_ns - 0.001) begin
+      mid_cycle_changes++;
+      fail($sformatf("ready or valid output changed %0.3f ns after a rising clk edge: lanes %b, vector store %b, command %b, responses %b, AXI4 ready %b%b%b",
+                     $realtime - last_rise_time, req_ready, vst_ready, cmd_ready, rsp_valid, axi_awready, axi_wready, axi_arready));
     end
   end
 
@@ -965,17 +1015,25 @@ module yarrow_vmu_tb;
     return 0;
   endfunction
 
+  // rising clk edges since the last clk-side reset pin fell
+  function automatic int edges_since_reset();
+    return $rtoi(($realtime - clk_reset_fall) / period_ns + 0.001);
+  endfunction
+
+  // W goes on until the reset reaches the engine, so that a beat can be
+  // taken at the edge before and wait in the engine's register.
   task automatic axi_write_data(axi_burst burst, int epoch);
     for (int k = 0; k < burst.beats(); k++) begin
       @(negedge clk);
       axi_wvalid = 1'b0;
       repeat ((k < burst.gap_before.size()) ? burst.gap_before[k] : gap()) @(negedge clk);
+      if (epoch != clk_epoch && edges_since_reset() >= 2) break;
       axi_wvalid = 1'b1;
       axi_wdata = burst.data[k];
       axi_wstrb = burst.strb[k];
       axi_wlast = k == burst.beats() - 1;
-      do @(posedge clk); while (axi_wready !== 1'b1 && epoch == clk_epoch);
-      if (epoch != clk_epoch) break;
+      do @(posedge clk); while (axi_wready !== 1'b1 && (epoch == clk_epoch || edges_since_reset() < 2));
+      if (epoch != clk_epoch && edges_since_reset() >= 2) break;
       if (k == burst.beats() - 1) burst.last_w_edge = cycle;
     end
     @(negedge clk);
@@ -995,6 +1053,10 @@ module yarrow_vmu_tb;
       while (axi_read_busy) @(negedge clk);
       axi_read_busy = 1'b1;
     end
+
+    // A transfer presented while rst_n is low could be taken before the
+    // reset reaches the engine and then be cut, so the master waits.
+    while (rst_n !== 1'b1 || por_n !== 1'b1) @(negedge clk);
     epoch = clk_epoch;
     @(negedge clk);
     if (burst.write) begin
@@ -1278,6 +1340,7 @@ module yarrow_vmu_tb;
       register_access access;
       while (csr_queue.size() == 0) @(negedge clk);
       access = csr_queue[0];
+      while (csr_rst_n !== 1'b1 || por_n !== 1'b1) @(negedge clk);
       if (access.write) serve_csr_write(access.epoch, access.addr, access.data, access.strb, access.resp, access.completed);
       else serve_csr_read(access.epoch, access.addr, access.rdata, access.resp, access.completed);
       access.done = 1'b1;
@@ -1460,7 +1523,8 @@ module yarrow_vmu_tb;
     if (clk_side) begin
       clk_epoch++;
       clk_reset_window = 1'b1;
-      clk_reset_edge_seen = 1'b0;
+      clk_reset_edges = 0;
+      clk_reset_fall = last_rise_time;
       port_view = PORTS_UNKNOWN;
       forget_recent_writes();
       if (por) model.forget_all();
@@ -1470,7 +1534,7 @@ module yarrow_vmu_tb;
       lite_epoch++;
       port_view = PORTS_UNKNOWN;
       lite_reset_window = 1'b1;
-      lite_reset_edge_seen = 1'b0;
+      lite_reset_edges = 0;
     end
     drive_resets(por, rst, csr, 1'b0);
     if (trace) note($sformatf("reset asserted:%s%s%s", por ? " por_n" : "", rst ? " rst_n" : "", csr ? " csr_rst_n" : ""));
@@ -1511,9 +1575,9 @@ module yarrow_vmu_tb;
     repeat (CSR_RST_CYCLES) @(posedge clk);
     @(negedge clk);
     clk_reset_window = 1'b1;
-    clk_reset_edge_seen = 1'b1;
+    clk_reset_edges = 4;
     lite_reset_window = 1'b1;
-    lite_reset_edge_seen = 1'b1;
+    lite_reset_edges = 4;
     checking = 1'b1;
     repeat (2) @(posedge clk);
     @(negedge clk);
@@ -2608,8 +2672,9 @@ module yarrow_vmu_tb;
     if (power) check_counters();
   endtask
 
-  // With the stream port free, the write response comes 5 cycles after the
-  // last W beat is taken (DMA engine, Timing at the ports).
+  // With the stream port free, the write response comes 13 cycles after the
+  // last W beat is taken, once the fence reads behind the last beat are
+  // answered (DMA engine, Timing at the ports).
   task automatic dma_response_timing();
     int lengths[5] = '{1, 2, 5, 16, 64};
     foreach (lengths[i]) begin
@@ -2619,8 +2684,8 @@ module yarrow_vmu_tb;
         set_gaps(burst, 0);
         if (mixed) set_strobes(burst, 50, 10);
         axi_run(burst);
-        if (burst.end_edge - burst.last_w_edge != 5)
-          fail($sformatf("%s: write response %0d cycles after the last W beat, expected 5",
+        if (burst.end_edge - burst.last_w_edge != 13)
+          fail($sformatf("%s: write response %0d cycles after the last W beat, expected 13",
                          burst.text(), burst.end_edge - burst.last_w_edge));
       end
       axi_run(dma_read_burst(15'(draw()), lengths[i]));
@@ -3938,6 +4003,397 @@ module yarrow_vmu_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // write response then reset run
+
+  // Lane 1 reads back both words of a one-beat write, which must hold the
+  // written data whatever the model knows.
+  task automatic expect_written(string step, axi_burst burst, output bit lost);
+    lane_request read_back[2];
+    lost = 1'b0;
+    for (int half = 0; half < 2; half++)
+      read_back[half] = mt_load(1, 12'(vmu_model::dma_word(burst.addr, 0, half)), 3'(half));
+    wait_quiet();
+    for (int half = 0; half < 2; half++) begin
+      if (!read_back[half].answered)
+        fail($sformatf("reset_write: %s: read of word %03h not answered", step, read_back[half].addr));
+      else if (read_back[half].response !== burst.data[0][64 * half +: 64]) begin
+        lost = 1'b1;
+        fail($sformatf("reset_write: %s: write to word %03h answered OKAY at cycle %0d lost, word reads %016h, written %016h",
+                       step, read_back[half].addr, burst.end_edge, read_back[half].response, burst.data[0][64 * half +: 64]));
+      end
+    end
+  endtask
+
+  // the verdict of one sweep, with the delays of the lost writes
+  function automatic void report_lost(string sweep, int lost_delays[$], int total);
+    string delays;
+    delays = "";
+    foreach (lost_delays[i]) delays = {delays, $sformatf(" %0d", lost_delays[i])};
+    if (lost_delays.size() == 0) note($sformatf("reset_write: %s: 0 of %0d writes lost to an rst_n after their response", sweep, total));
+    else fail_summary($sformatf("reset_write: %s: %0d of %0d writes lost to an rst_n after their response, rst_n cycles after it:%s",
+                                sweep, lost_delays.size(), total, delays));
+  endfunction
+
+  // The burst is queued and rst_n falls delay cycles and offset_ps after
+  // the edge of its B handshake, held for RST_CYCLES.
+  task automatic reset_after_response(axi_burst burst, int delay, int offset_ps);
+    axi_write_queue.push_back(burst);
+    do begin
+      @(posedge clk);
+      #0.001;
+    end while (!burst.done && !burst.dropped);
+    if (!burst.done || burst.resp != RESP_OKAY) begin
+      fail($sformatf("reset_write: %s not answered OKAY", burst.text()));
+      return;
+    end
+    #(delay * period_ns + (offset_ps - 1) / 1000.0);
+    pulse_reset(1'b0, 1'b1, 1'b0, RST_CYCLES);
+    wait_goal(ST_RUNNING);
+  endtask
+
+  // Case a: the block is idle, so the beat has long landed when the reset
+  // comes unless the response ran ahead of it.
+  task automatic reset_write_idle();
+    int index;
+    int lost_delays[$];
+    int offsets[3] = '{100, 500, 900};
+    index = 0;
+    for (int delay = 0; delay <= 8; delay++) begin
+      foreach (offsets[o]) begin
+        axi_burst burst;
+        string step;
+        bit lost;
+        burst = dma_write_burst({2'd3, 8'(128 + index), 2'd0, 3'd0}, 1);
+        set_gaps(burst, 0);
+        reset_after_response(burst, delay, offsets[o]);
+        step = $sformatf("idle, rst_n %0d cycles %0d ps after the response", delay, offsets[o]);
+        expect_written(step, burst, lost);
+        if (lost) lost_delays.push_back(delay);
+        index++;
+      end
+    end
+    report_lost("idle", lost_delays, index);
+  endtask
+
+  // Case b: lane 0 holds the bank of the written word with seven partial
+  // stores and a load of that word, all of one tag, so the beat lands long
+  // after its stream request is accepted. The burst is offered offer cycles
+  // after the first store.
+  task automatic reset_write_held(int offer, int delay, int offset_ps, int index, output bit lost);
+    axi_burst burst;
+    lane_request first;
+    bit [11:0] word;
+    bit [2:0] tag;
+    string step;
+
+    word = {2'(index % 4), 8'(16 * (index / 8)), 2'(2 * ((index / 4) % 2))};
+    tag = 3'(index);
+    burst = dma_write_burst({word, 3'd0}, 1);
+    set_gaps(burst, 0);
+
+    // the queued load may see the word before or after the beat
+    model.forget(word);
+    model.forget(word + 1);
+
+    @(posedge clk);
+    for (int k = 0; k < 7; k++) begin
+      lane_request store;
+      store = mt_store(0, {word[11:10], 8'(word[9:2] + 1 + k), word[1:0]}, random_word(), 8'h0F, tag);
+      if (k == 0) first = store;
+    end
+    void'(mt_load(0, word, tag));
+
+    // AW is offered two negative edges after the push
+    @(negedge clk);
+    if (offer > 2) cycles(offer - 2);
+    @(posedge clk);
+    reset_after_response(burst, delay, offset_ps);
+    step = $sformatf("bank held, AW taken %0d cycles after the first store, rst_n %0d cycles %0d ps after the response",
+                     burst.address_edge - first.accepted_at, delay, offset_ps);
+    if (delay == 0 && offset_ps == 300)
+      note($sformatf("reset_write: bank held: AW offered %0d cycles after the first store, taken %0d cycles after it, response %0d cycles after it",
+                     offer, burst.address_edge - first.accepted_at, burst.end_edge - first.accepted_at));
+    expect_written(step, burst, lost);
+  endtask
+
+  task automatic run_reset_write();
+    int index;
+    int lost_delays[$];
+    fill_scratchpad();
+
+    note("reset_write: rst_n 0 to 8 cycles after the response of a one-beat write, block idle");
+    reset_write_idle();
+
+    note("reset_write: rst_n 0 to 8 cycles after the response of a one-beat write, bank held by lane 0");
+    index = 0;
+    for (int offer = 2; offer <= 4; offer++) begin
+      for (int delay = 0; delay <= 8; delay++) begin
+        for (int offset = 300; offset <= 800; offset += 500) begin
+          bit lost;
+          reset_write_held(offer, delay, offset, index, lost);
+          if (lost) lost_delays.push_back(delay);
+          index++;
+        end
+      end
+    end
+    report_lost("bank held", lost_delays, index);
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // reset edges run
+
+  // Readies are sampled just after each rising edge from the fall of rst_n.
+  // They must hold until the second edge and be low after it.
+  task automatic reset_ready_edges(int offset_ps, output bit early);
+    bit [3:0] high_at_fall;
+    int fell_at[4];
+    early = 1'b0;
+    @(posedge clk);
+    #(offset_ps / 1000.0);
+    high_at_fall = {cmd_ready === 1'b1, vst_ready[0] === 1'b1, req_ready[3] === 1'b1, req_ready[0] === 1'b1};
+    foreach (fell_at[i]) fell_at[i] = -1;
+    fork
+      pulse_reset(1'b0, 1'b1, 1'b0, RST_CYCLES);
+      begin
+        #0.001;
+        for (int edge_index = 0; edge_index <= 4; edge_index++) begin
+          bit [3:0] now;
+          if (edge_index > 0) begin
+            @(posedge clk);
+            #0.01;
+          end
+          now = {cmd_ready === 1'b1, vst_ready[0] === 1'b1, req_ready[3] === 1'b1, req_ready[0] === 1'b1};
+          foreach (fell_at[i]) if (high_at_fall[i] && !now[i] && fell_at[i] < 0) fell_at[i] = edge_index;
+        end
+      end
+    join
+    note($sformatf("reset_edges: rst_n %0d ps after a rising edge: lane 0 ready fell after edge %0d, lane 3 %0d, vector store %0d, command %0d",
+                   offset_ps, fell_at[0], fell_at[1], fell_at[2], fell_at[3]));
+    if (high_at_fall != 4'hF) fail($sformatf("reset_edges: readies %b with the block running and idle", high_at_fall));
+    foreach (fell_at[i]) if (high_at_fall[i] && fell_at[i] != 2) early = 1'b1;
+    wait_goal(ST_RUNNING);
+  endtask
+
+  // The DMA master offers a one-beat write or a read and keeps it offered
+  // through an rst_n that falls delay cycles and offset_ps after the offer.
+  // The handshake check then sees whether a channel was taken at an edge
+  // with the engine in reset.
+  task automatic axi_offer_through_reset(bit write, int delay, int offset_ps);
+    bit [14:0] addr;
+    addr = DMA_REGION_BYTE + 15'(16 * draw_range(0, 127));
+    model.forget(vmu_model::dma_word(addr, 0, 0));
+    model.forget(vmu_model::dma_word(addr, 0, 1));
+    @(negedge clk);
+    axi_wait_b = write;
+    axi_wait_r = !write;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    if (write) begin
+      axi_awvalid = 1'b1;
+      axi_awid = 4'(delay);
+      axi_awaddr = addr;
+      axi_awlen = 8'd0;
+      axi_awsize = 3'd4;
+      axi_awburst = 2'd1;
+      axi_wvalid = 1'b1;
+      axi_wdata = {random_word(), random_word()};
+      axi_wstrb = 16'hFFFF;
+      axi_wlast = 1'b1;
+    end else begin
+      axi_arvalid = 1'b1;
+      axi_arid = 4'(delay);
+      axi_araddr = addr;
+      axi_arlen = 8'd0;
+      axi_arsize = 3'd4;
+      axi_arburst = 2'd1;
+    end
+    #(delay * period_ns + offset_ps / 1000.0);
+    fork
+      pulse_reset(1'b0, 1'b1, 1'b0, RST_CYCLES);
+      begin
+        @(posedge rst_n);
+        @(negedge clk);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_wlast = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+    join
+    cycles(4);
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_wait_b = 1'b0;
+    axi_wait_r = 1'b0;
+    wait_goal(ST_RUNNING);
+  endtask
+
+  // The register master offers a write or a read, waits for its one-cycle
+  // ready and keeps the access offered through a csr_rst_n that falls
+  // half_cycles clk half cycles after that lite_clk edge.
+  task automatic register_offer_through_reset(bit write, int half_cycles);
+    int waited;
+    lite_edge_wait();
+    @(negedge clk);
+    csr_wait_b = write;
+    csr_wait_r = !write;
+    csr_bready = 1'b1;
+    csr_rready = 1'b1;
+    if (write) begin
+      csr_awvalid = 1'b1;
+      csr_awaddr = REG_IRQ_ENABLE;
+      csr_wvalid = 1'b1;
+      csr_wdata = 32'h3;
+      csr_wstrb = 4'hF;
+    end else begin
+      csr_arvalid = 1'b1;
+      csr_araddr = REG_ID;
+    end
+    waited = 0;
+    do begin
+      lite_edge_wait();
+      #0.01;
+      waited++;
+    end while ((write ? csr_awready : csr_arready) !== 1'b1 && waited < 20);
+    if (waited >= 20) fail("reset_edges: register port ready did not rise");
+    #(half_cycles * period_ns / 2.0 + 0.09);
+    fork
+      pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
+      begin
+        @(posedge csr_rst_n);
+        @(negedge clk);
+        csr_awvalid = 1'b0;
+        csr_wvalid = 1'b0;
+        csr_arvalid = 1'b0;
+      end
+    join
+    repeat (2) lite_edge_wait();
+    @(negedge clk);
+    csr_bready = 1'b0;
+    csr_rready = 1'b0;
+    csr_wait_b = 1'b0;
+    csr_wait_r = 1'b0;
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic run_reset_edges();
+    int early_resets;
+    int taken_before;
+    int moved_before;
+    fill_scratchpad();
+
+    note("reset_edges: rst_n 100 to 900 ps after a rising edge with the block idle");
+    early_resets = 0;
+    moved_before = mid_cycle_changes;
+    for (int offset = 100; offset <= 900; offset += 100) begin
+      bit early;
+      reset_ready_edges(offset, early);
+      if (early) early_resets++;
+    end
+    if (early_resets > 0 || mid_cycle_changes > moved_before)
+      fail_summary($sformatf("reset_edges: rst_n alone: readies left edge 2 in %0d of 9 resets, outputs moved between edges %0d times",
+                             early_resets, mid_cycle_changes - moved_before));
+    else note("reset_edges: rst_n alone: readies fell after edge 2 in 9 of 9 resets, no output moved between edges");
+
+    note("reset_edges: AW, W and AR kept offered through rst_n");
+    taken_before = reset_handshakes;
+    for (int kind = 1; kind >= 0; kind--) begin
+      for (int delay = 0; delay <= 3; delay++) begin
+        axi_offer_through_reset(kind[0], delay, 200);
+        axi_offer_through_reset(kind[0], delay, 700);
+      end
+    end
+    if (reset_handshakes > taken_before)
+      fail_summary($sformatf("reset_edges: AXI4 offers through rst_n: %0d transfers taken with the engine in reset", reset_handshakes - taken_before));
+    else note("reset_edges: AXI4 offers through rst_n: no transfer taken with the engine in reset in 16 resets");
+
+    note("reset_edges: register write and read kept offered through csr_rst_n");
+    taken_before = reset_handshakes;
+    for (int kind = 1; kind >= 0; kind--) begin
+      for (int half = 0; half < 4; half++) register_offer_through_reset(kind[0], half);
+    end
+    if (reset_handshakes > taken_before)
+      fail_summary($sformatf("reset_edges: register offers through csr_rst_n: %0d transfers taken with the port in reset",
+                             reset_handshakes - taken_before));
+    else note("reset_edges: register offers through csr_rst_n: no transfer taken with the port in reset in 8 resets");
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // reset during wake run
+
+  // With the regulator held, the rail is powered off by hand: the
+  // acknowledge falls 20 cycles after the request.
+  task automatic manual_power_off();
+    set_target(0);
+    wait (vx_pwr_req === 1'b0);
+    cycles(20);
+    #(period_ns * 0.3);
+    vx_pwr_ack = 1'b0;
+    wait_goal(ST_OFF);
+    model.forget_all();
+    rail_off = 1'b1;
+  endtask
+
+  // Wake from off with the acknowledge ack_delay cycles after the rail
+  // request, and with rst_n reset_delay cycles after it unless negative.
+  // Gives the first rising edge that samples the lane readies high,
+  // counted from the acknowledge.
+  task automatic timed_wake(int reset_delay, int ack_delay, output int edges);
+    realtime ack_edge;
+    realtime ready_time;
+    fork
+      set_target(2);
+      begin
+        @(posedge vx_pwr_req);
+        fork
+          if (reset_delay >= 0) begin
+            #(reset_delay * period_ns + 0.3);
+            pulse_reset(1'b0, 1'b1, 1'b0, RST_CYCLES);
+          end
+          begin
+            #(ack_delay * period_ns + 0.4);
+            vx_pwr_ack = 1'b1;
+            ack_edge = last_rise_time;
+          end
+        join
+      end
+    join
+    wait (req_ready === 4'hF);
+    ready_time = $realtime;
+    edges = $rtoi((ready_time - ack_edge) / period_ns + 0.5) + 1;
+    wait_goal(ST_RUNNING);
+  endtask
+
+  task automatic run_reset_wake();
+    int plain;
+    int edges;
+    fill_scratchpad();
+    power_off();
+    regulator_hold = 1'b1;
+
+    note("reset_wake: plain wake with the acknowledge 140 cycles after the request");
+    timed_wake(-1, 140, plain);
+    note($sformatf("reset_wake: plain wake: lane readies high at edge %0d after vx_pwr_ack", plain));
+
+    note("reset_wake: rst_n 2 to 10 cycles into a wake, acknowledge 120 to 160 cycles after the request");
+    for (int delay = 2; delay <= 10; delay++) begin
+      int ack_delay;
+      ack_delay = 120 + 5 * (delay - 2);
+      manual_power_off();
+      timed_wake(delay, ack_delay, edges);
+      if (edges < plain)
+        fail($sformatf("reset_wake: rst_n %0d cycles into the wake, acknowledge after %0d: lane readies high at edge %0d after vx_pwr_ack, a plain wake takes %0d",
+                       delay, ack_delay, edges, plain));
+      else note($sformatf("reset_wake: rst_n %0d cycles into the wake, acknowledge after %0d: lane readies high at edge %0d after vx_pwr_ack",
+                          delay, ack_delay, edges));
+    end
+    regulator_hold = 1'b0;
+    fill_scratchpad();
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
   // random runs
 
   task automatic run_random();
@@ -4061,6 +4517,30 @@ module yarrow_vmu_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "reset_write") begin
+      run_reset_write();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_edges") begin
+      run_reset_edges();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_wake") begin
+      run_reset_wake();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "random") begin
       run_random();
       run_done = 1'b1;
@@ -4073,7 +4553,8 @@ module yarrow_vmu_tb;
     trace = $test$plusargs("trace");
     seed_draws(seed);
     note($sformatf("run %s, seed %0d", test_name, seed));
-    if (!(test_name inside {"latency", "throughput", "workload", "ordering", "dma", "power", "reset", "lite_reset", "registers", "random"})) begin
+    if (!(test_name inside {"latency", "throughput", "workload", "ordering", "dma", "power", "reset", "lite_reset", "registers",
+                            "reset_write", "reset_edges", "reset_wake", "random"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
