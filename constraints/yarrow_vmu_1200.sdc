@@ -7,6 +7,19 @@ source $here/yarrow_vmu_clocks.sdc
 source $here/yarrow_vmu_ports.sdc
 source $here/yarrow_vmu_1200_async.sdc
 
+# flow margins
+# Flat timing across both levels takes its port reference from a slice
+# register, so an output path gets about 52 ps less there than here. The
+# ready outputs, which the registered reset gates, get that much more
+# output delay in the flow.
+set_output_delay {*}$outside -max [expr {350 + 55}] [get_ports {cmd_ready lane*_req_ready lane*_vst_ready}]
+
+# axi_rready selects the load enables of every bit of the DMA engine's
+# output buffer and carries the hold delay that its shortest branch needs.
+# The flow's extraction reads about 2.5 ps more on these ends than
+# sign-off's, so the flow gets 20 ps more input delay on it.
+set_input_delay {*}$outside -max [expr {500 + 20}] [get_ports axi_rready]
+
 # test controls and scan ports
 # test_mode and scan_en stay free here, so that the flow repairs hold on the
 # shift paths too. The scan budgets are the shift mode's 30% of the period.

@@ -7,6 +7,11 @@ set unloaded_outputs_allowed {
   {FAx1_ASAP7_75t_* CON "top-bit carry of an adder"}
 }
 
+# A level's settings may add outputs that its own layout leaves open.
+if {[info exists unloaded_outputs_more]} {
+  set unloaded_outputs_allowed [concat $unloaded_outputs_allowed $unloaded_outputs_more]
+}
+
 # allow: a list of {master pin reason}, where master may be a glob pattern
 # or an instance's name.
 # Spare cells (spare_*), fill, tap and decap cells are never judged. A tie

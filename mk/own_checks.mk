@@ -197,7 +197,7 @@ own-resets-case:
 	@$(OWN_RESETS_RUN) --netlist tests/cases/reset_nand_register.v --mode func --hold test_mode=0 --hold scan_en=0 \
 	  > $(OWN_RESETS_OUT)/case_nand_register.log 2>&1; status=$$?; \
 	log=$(OWN_RESETS_OUT)/case_nand_register.log; \
-	if [ $$status -ne 0 ] && grep -q '^resets: FAIL func rst_n reaches 3 pins, 2 of them on 1 synchronizer (u_rst_sync), 1 elsewhere$$' $$log \
+	if [ $$status -ne 0 ] && grep -q '^resets: FAIL func rst_n reaches 2 pins, 1 of them on 1 synchronizer (u_rst_sync), 1 elsewhere$$' $$log \
 	    && grep -qF 'resets: func rst_n reaches u_burst.start_q$$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R, data) through rst_n, u_burst.start_gate (A to Y)' $$log \
 	    && [ $$(grep -c '^resets: FAIL' $$log) -eq 1 ]; then \
 	  echo "own-resets-case: rst_n reaching a register through a NAND is caught"; \

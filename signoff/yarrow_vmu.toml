@@ -103,7 +103,7 @@ reason = "test_mode bypasses the reset synchronizers, so in scan the resets reac
 scheme = "reset"
 from = ["por_n", "rst_n", "csr_rst_n"]
 modes = ["func", "vx_off"]
-reason = "each reset is asserted asynchronously and released through a two-stage vmu_reset_sync on the clock it resets"
+reason = "each reset is taken as data into a two-stage vmu_reset_sync on the clock it resets, and por_n also clears the stages of u_por_rail_sync at once for the rail request and the clamps"
 
 [[crossing]]
 scheme = "synchroniser"

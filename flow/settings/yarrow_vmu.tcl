@@ -83,7 +83,9 @@ set scan_max_length 1050
 set scan_port_first [expr {[package_value SLICES] * [package_value SLICE_CHAINS]}]
 set scan_port_in scan_in
 set scan_port_out scan_out
-set scan_exclude {}
+# The reset synchronizers take their pin as data and have no reset of
+# their own, so they are kept out of the chains by name.
+set scan_exclude {u_por_sync.stage* u_rst_sync.stage* u_csr_rst_sync.stage* u_por_lite_sync.stage*}
 set scan_no_chain_end {*.stage1}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_gate_cell AND2x2_ASAP7_75t_R

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
 RESET_PORTS = ("por_n", "rst_n", "csr_rst_n")
-SYNCHRONIZERS = ("u_por_sync", "u_rst_sync", "u_csr_rst_sync", "u_por_lite_sync")
+SYNCHRONIZERS = ("u_por_rail_sync", "u_por_sync", "u_rst_sync", "u_csr_rst_sync", "u_por_lite_sync")
 STAGE = re.compile(r"^(%s)\.stage([12])_n(?![A-Za-z0-9])" % "|".join(SYNCHRONIZERS))
 ROLES = {"clocked_on": "clock", "enable": "clock", "next_state": "data", "data_in": "data",
          "clear": "asynchronous", "preset": "asynchronous"}
