@@ -59,9 +59,6 @@
       "+test=reset",
       "+test=lite_reset",
       "+test=registers",
-      "+test=reset_write",
-      "+test=reset_edges",
-      "+test=reset_wake",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

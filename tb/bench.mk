@@ -11,7 +11,7 @@ BENCH_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS := $(BENCH_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(BENCH_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # one entry per run, in the order of the sign-off configuration; NAME:SEED adds a seed
-BENCH_RUNS ?= latency throughput workload ordering dma power reset lite_reset registers reset_write reset_edges reset_wake random:1 random:2
+BENCH_RUNS ?= latency throughput workload ordering dma power reset lite_reset registers random:1 random:2
 
 BENCH_RTL := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_SRAMS) $(BENCH_CELLS) $(BENCH_FILES)

@@ -738,9 +738,10 @@ module yarrow_vmu_tb;
   endfunction
 
   // No port may take a transfer at an edge at which the logic behind it is
-  // in reset, since nothing would answer it.
+  // in reset, since nothing would answer it. That is the third edge of its
+  // clock after the pin falls up to the second after it rises.
   function automatic void check_reset_handshakes(bit lite_edge);
-    if (dut.top_rst === 1'b1) begin
+    if (clk_reset_window && clk_reset_edges >= 3) begin
       if (|(req_valid & req_ready) || (cmd_valid && cmd_ready === 1'b1) || |(vst_valid & vst_ready)
           || (axi_awvalid && axi_awready === 1'b1) || (axi_wvalid && axi_wready === 1'b1) || (axi_arvalid && axi_arready === 1'b1))
         reset_handshakes++;
@@ -751,7 +752,7 @@ module yarrow_vmu_tb;
         fail($sformatf("AXI4 port took a transfer with the DMA engine in reset: AW %b W %b AR %b",
                        axi_awvalid && axi_awready === 1'b1, axi_wvalid && axi_wready === 1'b1, axi_arvalid && axi_arready === 1'b1));
     end
-    if (lite_edge && dut.lite_rst === 1'b1
+    if (lite_edge && lite_reset_window && lite_reset_edges >= 3
         && ((csr_awvalid && csr_wvalid && csr_awready === 1'b1 && csr_wready === 1'b1) || (csr_arvalid && csr_arready === 1'b1))) begin
       reset_handshakes++;
       fail($sformatf("register port took a transfer while it is in reset: write %b read %b",
@@ -4495,6 +4496,9 @@ module yarrow_vmu_tb;
     wait (run_started);
     if (test_name == "reset") begin
       run_reset();
+      run_reset_write();
+      run_reset_edges();
+      run_reset_wake();
       run_done = 1'b1;
     end
   end
@@ -4517,30 +4521,6 @@ module yarrow_vmu_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "reset_write") begin
-      run_reset_write();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "reset_edges") begin
-      run_reset_edges();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "reset_wake") begin
-      run_reset_wake();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
     if (test_name == "random") begin
       run_random();
       run_done = 1'b1;
@@ -4554,7 +4534,7 @@ module yarrow_vmu_tb;
     seed_draws(seed);
     note($sformatf("run %s, seed %0d", test_name, seed));
     if (!(test_name inside {"latency", "throughput", "workload", "ordering", "dma", "power", "reset", "lite_reset", "registers",
-                            "reset_write", "reset_edges", "reset_wake", "random"})) begin
+                            "random"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
