@@ -104,10 +104,11 @@ ports                          constraint                                       
                                ``set_false_path -hold``                         enters the two-flop ``vmu_sync2`` in the sequencer
 ``vx_pwr_req``                 the same, to the port                            leaves a register, and the regulator samples it
                                                                                 with no clock of ours
-``por_n``, ``rst_n``,          the same, from the ports                         each is asserted asynchronously in a
-``csr_rst_n``                                                                   ``vmu_reset_sync`` and released through its two
-                                                                                stages; in test mode the bound covers the
-                                                                                bypassed reset pins
+``por_n``, ``rst_n``,          the same, from the ports                         each enters the first stage of a
+``csr_rst_n``                                                                   ``vmu_reset_sync`` as data, and ``por_n`` also
+                                                                                the asynchronous clear of ``u_por_rail_sync``;
+                                                                                in test mode the bound covers the bypassed
+                                                                                reset pins
 ============================== ================================================ ==================================================
 
 The 1000 ps bound is the specification's longest maximum delay. It holds
@@ -379,10 +380,10 @@ yarrow_vmu  32 of 32  26 of 26    3 of 3      77,659           25,810
 =========== ========= =========== =========== ================ ==========
 
 At the top, 16 exceptions cover 25,810 endpoints, nearly all through the
-reset bounds. An asserting reset clears a synchronizer's stages at once,
-and the synchronized reset then reaches the synchronous reset logic of
-every register in the same cycle, so these paths are bounded to 1000 ps
-from the pin rather than timed from a clock. Port budgets that depend on
+reset bounds. A reset pin reaches the first stage of its synchronizer
+and, through the test-mode bypass, the synchronous reset logic of every
+register in the same cycle, so these paths are bounded to 1000 ps from
+the pin rather than timed from a clock. Port budgets that depend on
 the built clock tree (the reference register of ``at_mean_arrival``) are
 only judged in a whole sign-off run.
 

@@ -24,8 +24,8 @@ to the others, because every slice has its own queue.
 the queue fill after this cycle's push and pop, and a lane is ready only if
 every one of its four queues will have room, since the next request may go
 to any slice. The register is ANDed with ``ports_open`` and the inverted
-reset on its way out, so ready is low in the first cycle of a park or a
-reset.
+reset on its way out, so ready is low from the first cycle of a park or
+of the synchronized reset.
 
 Each slice has a round-robin arbiter over the four lane heads and takes at
 most one request a cycle into its boundary register, which drives the
@@ -130,7 +130,9 @@ Vector burst unit
 -----------------
 
 A command is accepted when ``cmd_valid`` and ``cmd_ready`` are both high,
-and it is in flight until its last row is issued. ``cmd_ready`` is a
+and it is in flight until its last row is issued. ``busy``, which STATUS[0]
+shows, is high from the acceptance until then and, for a load, until its
+last element has been delivered. ``cmd_ready`` is a
 register, high while no command is in flight, and it is ANDed with
 ``ports_open`` and the inverted reset like the lane ready. It rises in the
 cycle after the last row enters the issue register, so one cycle without a

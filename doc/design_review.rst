@@ -80,8 +80,11 @@ written.
                                                     request falls.
 17  An asynchronous assertion of           serious  Every reset is synchronized on both edges and used  ``test=lite_reset`` (resets in each
     ``csr_rst_n`` or ``rst_n`` could                as a synchronous reset. Only the rail request and   cycle of a register transaction);
-    upset clk-domain registers that stay            the clamp register take ``por_n`` asynchronously.   the crossing check at sign-off
-    out of reset.
+    upset clk-domain registers that stay            the clamp register take ``por_n`` asynchronously,   ``test=reset`` and the checks
+    out of reset.                                   through a synchronizer of their own                 in every run that outputs move only
+                                                    (``u_por_rail_sync``).                              at edges and no transfer is taken
+                                                                                                        under reset; the crossing check at
+                                                                                                        sign-off
 === ====================================== ======== =================================================== ======================================
 
 Review of the changes after RTL freeze

@@ -49,9 +49,9 @@ made chains of 1,051 flops). A formal proof on the engine alone
 (``make proof``) shows the register equal to the ports at every
 handshake outside reset, for any reset sequence at a clock edge and any
 master that keeps the AXI4 rules, and shows a copy whose ready stays
-high for a second cycle failing. A handshake in a cycle in which ``rst``
-is high is seen at the ports but not taken, as before this register was
-added (see Resets).
+high for a second cycle failing. The ready outputs are gated by ``rst``,
+so no address or W handshake falls in a cycle in which ``rst`` is high
+(see Resets).
 
 A write burst takes W beats while the buffer has room, writes each into
 the next buffer row with the strobes as bit mask, and reads the rows back
@@ -59,9 +59,15 @@ in order into a three-entry output buffer (a head and two skid entries),
 whose head drives the stream request. A beat is held for one cycle in a
 register (write enable, row, data and strobes) and written into the
 buffer from there, in the cycle after it is taken, so that no AXI4 input
-reaches an SRAM write pin. The write response is raised in the cycle
-after the stream port has accepted the request of the last beat. The
-engine counts ``awlen + 1`` beats and does not look at ``WLAST``.
+reaches an SRAM write pin. The engine counts ``awlen + 1`` beats and does
+not look at ``WLAST``.
+
+Once the stream port has accepted the request of the last beat, the
+engine sends a fence read to each half, one after the other, so that
+every slice gets one. A slice serves its stream requests in order, and a read answers
+only after every earlier write has reached its bank. The engine counts
+the four answers without keeping them, and raises the write response at
+the edge at which the last of them arrives.
 
 A read burst sends half-row read requests in beat order. Each slice
 returns its answers in order on ``dma_rsp_valid[s]``, and the engine
@@ -97,23 +103,28 @@ and R still sends a beat in every following cycle. The write drain side uses the
 Timing at the ports
 -------------------
 
-The figures below come from the unit testbench with an always-ready
-stream port and master, and with answers that return 6 cycles after the
-request is accepted, which is the latency of the stream path through the
-burst unit and a slice without conflicts.
+The figures below hold with an always-ready stream port and master, and
+with answers that return 6 cycles after the request is accepted, which is
+the latency of the stream path through the burst unit and a slice without
+conflicts.
 
-==================================================== ========
-interval                                             cycles
-==================================================== ========
-address offered to address accepted                  1
-write address accepted to first W beat taken         2
-W beat taken to its stream request offered           4
-last stream request accepted to ``axi_bvalid``       1
-last W beat taken to ``axi_bvalid``, stream free   5
-read address accepted to first read request offered  2
-answer of both slices to R beat offered              4
-read address offered to first R beat (4-beat burst)  13
-==================================================== ========
+====================================================== ========
+interval                                               cycles
+====================================================== ========
+address offered to address accepted                    1
+write address accepted to first W beat taken           2
+W beat taken to its stream request offered             4
+last beat's stream request accepted to ``axi_bvalid``  9
+last W beat taken to ``axi_bvalid``, stream free       13
+read address accepted to first read request offered    2
+answer of both slices to R beat offered                4
+read address offered to first R beat (4-beat burst)    13
+====================================================== ========
+
+The two fence reads are accepted in the two cycles after the last beat's
+request, the answers to the second come back 6 cycles later, and
+``axi_bvalid`` is first sampled at the next edge, 9 cycles after the last
+beat's request.
 
 A long burst moves one beat a cycle. A 256-beat write takes 256 cycles
 from the first W beat to the last, and a 256-beat read 256 cycles from
@@ -191,9 +202,10 @@ burst. ``perf_beat`` pulses for every beat of a burst that is answered
 OKAY, when the W beat is taken or the R beat is accepted. Both are
 registers, and the engine keeps its clock on until they have fallen.
 
-``busy`` is high from the acceptance of a burst while ``scratch_open``
-was high until its write response or its last R beat is accepted. The
-sequencer waits for it before it closes the clamps.
+``busy`` (STATUS[1]) is high from the acceptance of a supported burst
+while ``scratch_open`` is high until its write response or its last R
+beat is accepted. A refused burst does not raise it. The sequencer waits
+for it before it closes the clamps.
 
 Clock
 -----
@@ -225,12 +237,11 @@ Ordering
 
 Bursts are served one at a time in the order of their acceptance, so two
 DMA accesses take effect in that order. The write response is raised only
-after the stream port has accepted the request of every beat, and the
-burst unit passes DMA requests on in order behind any vector row already
-issued, so every access accepted after the response sees the data. DMA
-and vector accesses to one doubleword take effect in the order in which
-they reach the stream port. Against microthread accesses the order is
-free.
+after the fence reads have returned from all four slices, when every beat
+is in its bank, so every access accepted after the response sees the
+data, after an ``rst_n`` too. DMA and vector accesses to one doubleword
+take effect in the order in which they reach the stream port. Against
+microthread accesses the order is free.
 
 The burst unit gives the DMA request the stream port in any cycle that no
 vector row takes, and after 16 cycles of waiting it gives the DMA request
@@ -242,14 +253,14 @@ whenever its slices can take it, and a burst of *n* beats needs at most
 Resets
 ------
 
-``rst`` drops the burst in flight without a response, empties the
-buffers and FIFOs, and holds every ready and valid output low. The
-address payload register has no reset. It is read only at a handshake,
-and a ready rises only at an edge after reset has ended, when the
-register loads too. Data in
-the staging SRAMs is not cleared, since a new burst writes a row before
-it reads it. A write burst cut by a reset may have reached the scratchpad
-in part.
+``rst`` drops the burst in flight without a response and empties the
+buffers and FIFOs. The ready outputs are gated by ``rst`` and fall at the
+edge at which it rises, and the valid outputs fall at the next edge, when
+the engine is first reset. The address payload register has no reset. It
+is read only at a handshake, and a ready rises only at an edge after
+reset has ended, when the register loads too. Data in the staging SRAMs
+is not cleared, since a new burst writes a row before it reads it. A write burst cut by a reset may have reached the scratchpad
+in part, and one whose write response has been sent is there in full.
 
 Size and timing
 ---------------

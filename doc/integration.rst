@@ -572,7 +572,11 @@ Running to off takes a park, one cycle in parked and a power off, and off
 to running a wake, one cycle in parked and a start. With a regulator that
 answers 20 ns after each change of the request, the example in Power
 sequencer, section Example, parks in 18 cycles with traffic, powers off
-in 23 and wakes in 38.
+in 23 and wakes in 38. After ``rst_n`` alone with the rail on, the
+sequencer passes waking again with the full settling wait, so the ports
+open 28 cycles after the first edge at which the synchronized reset is
+low (16 of settling, one in parked and 11 of the start; 23.3 ns at
+1.2 GHz).
 
 The regulator handshake is asynchronous:
 
@@ -655,10 +659,16 @@ about as late.
 Resets
 ------
 
-Each reset is active low, asserted asynchronously and released through a
-two-flop synchronizer on the clock it resets (interface specification,
-section Clocks and resets, which also says what a reset of one domain
-alone does).
+Each reset is active low and enters a two-flop synchronizer on the clock
+it resets as data, so the logic behind it sees the reset asserted and
+released only at that clock's edges. With the pin falling between edges
+*e* and *e* + 1, the ready outputs of the domain fall at edge *e* + 2
+(*e* + 3 if the fall comes within the first stage's setup window), and no
+port of the domain accepts a transfer from edge *e* + 3 (*e* + 4) until
+the release (interface specification, section Clocks and resets, which
+also says what a reset of one domain alone does). ``por_n`` also clears
+``vx_pwr_req`` and the clamp register at once, through a synchronizer of
+its own.
 
 ============= ================================================ ================================
 reset         scope                                            minimum length
@@ -672,7 +682,10 @@ reset         scope                                            minimum length
               AXI4-Lite handshake                              cycles)
 ============= ================================================ ================================
 
-Each reset is bounded to 1,000 ps from its pin, with no hold check.
+Each reset is bounded to 1,000 ps from its pin to the first stage of its
+synchronizers (and to both stages of the rail request's synchronizer for
+``por_n``), with no hold check. A fall that misses an edge is taken at the
+next one, one cycle later.
 ``test_mode`` may change only while all three resets are asserted.
 
 Port budgets

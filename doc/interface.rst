@@ -88,7 +88,7 @@ port         dir   width  meaning
 ============ ===== ====== =========================================================
 clk          in    1      core clock, 1.0 GHz
 lite_phase   in    1      high in the clk cycle that ends on a 500 MHz rising edge
-por_n        in    1      power-on reset, active low, asynchronous assertion
+por_n        in    1      power-on reset, active low
 rst_n        in    1      reset of the clk domain, active low
 csr_rst_n    in    1      reset of the register port, active low
 vx_pwr_req   out   1      request for VDD_VX to the package regulator
@@ -104,7 +104,8 @@ Microthread accesses
 
 A lane sends one request a cycle at most. The request is accepted in the
 cycle in which ``laneN_req_valid`` and ``laneN_req_ready`` are both high,
-and the lane may change the request in the next cycle. A store writes the
+and the lane may change the request in the next cycle. A request that has
+not been accepted may be changed or withdrawn. A store writes the
 bytes whose enable bit is set and leaves the others unchanged. A store
 with no byte enable set is accepted and changes nothing. A store gets no
 response.
@@ -116,9 +117,10 @@ requests. The order of all other responses is free, and the lane tells
 them apart by tag and slice. The response port takes no back-pressure.
 
 ``laneN_req_ready`` may be low in any cycle. It is low whenever the block
-is not running (section Power states) and during any reset. With no
-conflict, a load accepted at rising edge *e* is seen as
-``laneN_rsp_valid`` at edge *e* + 8 (section Performance).
+is not running (section Power states) and while the ``clk`` domain is in
+reset (section Clocks and resets). With no conflict, a load accepted at
+rising edge *e* is seen as ``laneN_rsp_valid`` at edge *e* + 8 (section
+Performance).
 
 Vector stream
 -------------
@@ -178,6 +180,36 @@ two DMA accesses                               in AXI4 acceptance order (one bur
 word either before or after the other one, never a mixture of their
 bytes. Microthread requests of different lanes, or of different tags,
 may complete in any order.
+
+Accesses to one doubleword take effect one at a time, in one order that
+every access sees, so a value once read never goes back for a later
+access.
+
+Free order ends within a bounded time. While no vector command has rows
+left to issue and no DMA burst is open, once no lane request has been
+presented for 200 cycles and every load has been answered, every
+accepted microthread store has taken effect, and every later access of
+any lane, tag, vector command or DMA burst sees it. The figure comes from
+the worst case, all four lanes sending partial stores to one bank of one
+slice, with every queue on the way full when the last store is accepted.
+
+=================================================== ======
+partial stores still to be written                  count
+=================================================== ======
+crossbar queues for the slice, 4 lanes of 3 entries 12
+credited to the slice, 8 tags of 8 slots            64
+total                                               76
+=================================================== ======
+
+A tag's credits count its requests from the crossbar's boundary register
+until the slice dequeues them (Crossbar and vector burst unit, section
+Credits), so no more can be in the slice. A partial store holds its bank
+for two cycles, the read and the merged write, and here the bank starts
+the next one in the following cycle, so the 76 stores are written within
+152 cycles of the last acceptance. The rest of the 200 cycles covers the
+trip of the last store into its slice and up to 9 stream accesses still
+in a slice's input register and skid. Stores spread over several banks or
+slices, full stores and loads finish sooner.
 
 The block keeps these rules as follows, so the testbench needs no inside
 knowledge. A request accepted after a command whose word lies in that
@@ -239,9 +271,15 @@ nothing, whatever its strobes, so that software which writes a status
 register by mistake sees an error. All other accesses answer OKAY (0),
 among them writes to PWR_CTRL, IRQ_STATUS, IRQ_ENABLE and PERF_CTRL with
 any strobes and every read of a register in the map. A SLVERR answer of
-the register port sets no interrupt status bit. Reads of a register
-return its value at the ``lite_clk`` edge at which the address was
-accepted or later.
+the register port sets no interrupt status bit. Bits outside the fields
+in the table below read 0, and writes to them are ignored.
+
+A write takes effect at the ``lite_clk`` edge that accepts it, and every
+read accepted at a later edge sees it. ``csr_bvalid`` and ``csr_rvalid``
+rise at the ``lite_clk`` edge that accepts the transfer. The edges of
+events are ``clk`` edges, and every ``lite_clk`` edge is also one. A read
+accepted at edge *a* shows the IRQ_STATUS events of edges up to
+*a* − 2, and a counter read counts the events of edges up to *a* − 3.
 
 ======= ============= ====== ========================================================
 offset  name          access contents
@@ -253,7 +291,12 @@ offset  name          access contents
                              [9] vx_pwr_ack after its synchronizer, [10] clamps closed
 0x0C    IRQ_STATUS    RW1C   [0] target reached, [1] DMA error response
 0x10    IRQ_ENABLE    RW     [1:0] enables for IRQ_STATUS; reset value 0
-0x14    STATUS        RO     [0] vector command in flight, [1] DMA burst in flight
+0x14    STATUS        RO     [0] high from the acceptance of a vector command until
+                             its last row is issued and, for a load, its last
+                             element delivered; [1] high from the acceptance of a
+                             supported burst while running until its write
+                             response or its last R beat is taken (a refused
+                             burst does not set it)
 0x18    PERF_CTRL     WO     [0] write 1 to clear every counter; reads 0
 0x20    PERF_CYCLES   RO     clk cycles since the last clear
 0x24    PERF_ROWS     RO     vector rows issued
@@ -266,11 +309,17 @@ The revision in ID is 0x01 in Releases 1.0 and 1.1 and 0x02 from
 Release 1.2, which added the SLVERR answer to writes of read-only
 registers.
 
-``csr_irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
-"Target reached" is set when the sequencer enters the stable state that
-PWR_CTRL asks for (off, parked or running). Counters are 32 bits, wrap,
-count on ``clk`` and are cleared by ``rst_n`` and ``por_n``. A status bit
-that is set in the same cycle as a write clears it stays set.
+``csr_irq`` is a register on ``lite_clk`` and follows IRQ_STATUS AND
+IRQ_ENABLE at the next ``lite_clk`` edge. "Target reached" (bit 0) is set
+at the edge at which the sequencer enters the stable state that PWR_CTRL
+asks for (off, parked or running), and bit 1 by the handshake of each
+SLVERR response of the AXI4 port (the B handshake, or each R beat). A
+write of 1 to an IRQ_STATUS bit clears the events of edges before the
+``lite_clk`` edge that accepts the write, and an event at that edge or
+later sets the bit again. Counters are 32 bits, wrap, count on ``clk``
+and are cleared by ``rst_n`` and ``por_n``. A PERF_CTRL clear acts on
+them in the same way: events before the accepting edge are cleared, and
+those at it or later are counted.
 
 Power states
 ------------
@@ -288,7 +337,8 @@ code  state         meaning
 4     running       ports open
 5     parking       ports closed, traffic draining, then clamps and srst
 6     powering off  vx_pwr_req low, waiting for the acknowledge to fall
-7     reset wait    after a reset, until the acknowledge equals the request
+7     reset wait    after a reset, followed by waking if vx_pwr_req is high, or by
+                    off once the acknowledge is low
 ===== ============= ===================================================================
 
 The steps and their cycle counts (the sequencer's timing) are:
@@ -332,10 +382,33 @@ the lane ports' 350 ps budget, so the chip drives it from a register on
 ``clk``. No reset touches ``lite_clk``. The register port's
 signals are sampled and driven on ``lite_clk``.
 
-Every reset is active low and asserted asynchronously. Each goes through
-its own two-flop synchronizer, so the logic behind it leaves reset on
-the second edge of its clock after the release, and sees the reset only
-as a synchronous one.
+Every reset is active low. Each passes a two-flop synchronizer that
+takes the pin as data, so the logic behind it sees the reset asserted and
+released only at edges of its clock: ``clk`` for ``rst_n`` and ``por_n``,
+``lite_clk`` for ``csr_rst_n`` and ``por_n``. With the pin falling between
+edges *e* and *e* + 1 of that clock, the synchronized reset rises at edge
+*e* + 2, or at *e* + 3 if the fall comes within the first stage's setup
+window of edge *e* + 1. The ready outputs of the domain are gated by the
+synchronized reset and fall at that edge, and the logic is first reset at
+the next edge. No port therefore accepts a transfer from edge *e* + 3
+(*e* + 4) until the reset is released, and every output but
+``vx_pwr_req`` changes only at a clock edge. The synchronized reset falls
+at the second edge after the pin rises. ``por_n`` also clears
+``vx_pwr_req`` and the clamp register at once, through a synchronizer of
+its own that asserts asynchronously.
+
+================ ========== ===================================================
+pins             clock      ready outputs that fall at edge *e* + 2 (*e* + 3)
+================ ========== ===================================================
+rst_n, por_n     clk        laneN_req_ready, laneN_vst_ready, cmd_ready,
+                            axi_awready, axi_wready, axi_arready
+csr_rst_n, por_n lite_clk   csr_awready, csr_wready, csr_arready
+================ ========== ===================================================
+
+The response valids of the domain (``laneN_rsp_valid``,
+``laneN_vld_valid``, ``axi_bvalid`` and ``axi_rvalid`` on ``clk``,
+``csr_bvalid`` and ``csr_rvalid`` on ``lite_clk``) fall at the edge at
+which the logic is first reset.
 
 =========== ===================================== =============================================
 reset       clears                                minimum length
@@ -353,23 +426,29 @@ csr_rst_n   the register port: PWR_CTRL,          4 lite_clk cycles (8 clk cycle
 A reset of one domain alone does as follows.
 
 * ``rst_n`` alone: every transfer in flight on the lane, command and AXI4
-  ports is dropped without a response, and their ready outputs are low
-  from the first edge of the reset. After it the sequencer is in reset
-  wait with the clamps closed, then parked or off as ``vx_pwr_req`` says,
-  and then moves to the target in PWR_CTRL, which the reset does not
-  change. The slices are reset by ``srst`` when they start. Scratchpad
-  data is kept when the rail stays on, but a write in flight may or may
-  not have taken effect.
+  ports is dropped without a response. After it the sequencer is in reset
+  wait with the clamps closed. With ``vx_pwr_req`` high it then passes
+  waking, with the full 16 settling cycles once the synchronized
+  acknowledge is high, and enters parked. With ``vx_pwr_req`` low it
+  enters off once the acknowledge is low. It then moves to the target in
+  PWR_CTRL, which the reset does not change. The slices are reset by
+  ``srst`` when they start. Scratchpad data is kept when the rail stays
+  on, but a write in flight may or may not have taken effect. A write
+  burst whose write response has been sent is no longer in flight, and its
+  data is kept.
 * ``csr_rst_n`` alone: an open register transaction is dropped, PWR_CTRL
   returns to 2 (running) and IRQ_ENABLE to 0. The clk domain goes on, so
   a parked block starts again.
 * ``por_n``: as ``rst_n`` and ``csr_rst_n`` together, and ``vx_pwr_req``
-  falls at once, together with the clamps closing. After it the block
-  powers VDD_VX up and starts, since PWR_CTRL is 2.
+  falls at once, together with the clamps closing. The lane and command
+  readies stay high until edge *e* + 2 as under ``rst_n``, but with the
+  clamps closed a request taken at the pins in those edges never reaches
+  the block, and PWR_STATUS may show running with the clamps closed for
+  those two cycles. After it the block powers VDD_VX up and starts, since
+  PWR_CTRL is 2.
 
-No port accepts a transfer while the logic behind it is in reset or in
-the two cycles of the synchronizer's release. An access presented in the
-first cycle after a reset ends is accepted once ready rises.
+An access presented in the first cycle after a reset ends is accepted
+once ready rises.
 
 Test mode
 ---------

@@ -171,12 +171,14 @@ Resets
 ------
 
 ``por_n``, ``rst_n`` and ``csr_rst_n`` each go through a
-``vmu_reset_sync`` (asynchronous assertion, synchronous release). Behind
-the synchronizers every flop sees its reset only as a synchronous one, so
-a reset asserted close to a clock edge can never upset logic that stays
-out of reset. ``por_n`` resets everything. Only two registers take it
-asynchronously: the rail request ``vx_pwr_req`` and the clamp register,
-so that the clamps close in the same instant as the rail request falls.
+``vmu_reset_sync``, which takes the pin as data, so that the reset is
+asserted and released at clock edges. Behind the synchronizers every flop
+sees its reset only as a synchronous one, so a reset asserted close to a
+clock edge can never upset logic that stays out of reset. ``por_n``
+resets everything. Only two registers take it asynchronously, through a
+synchronizer of their own that asserts asynchronously: the rail request
+``vx_pwr_req`` and the clamp register, so that the clamps close in the
+same instant as the rail request falls.
 The slices see only ``srst``, a synchronous reset from the sequencer,
 held for 8 cycles with their clocks running on every start.
 

@@ -29,8 +29,8 @@ code  state         what the sequencer does in it
 5     parking       ports closed, drains the top and the slices, then
                     clamps, ``srst`` and clock stop
 6     powering off  request low, waits for the acknowledge to fall
-7     reset wait    after ``rst``, waits until the acknowledge equals the
-                    request
+7     reset wait    after ``rst``, goes to waking if the request is high,
+                    otherwise waits for the acknowledge to fall
 ===== ============= ========================================================
 
 The target is read only in the three stable states. A step that has begun
@@ -43,7 +43,10 @@ Steps and timing
 The table below is the sequencer's timing, which is handed over with the
 block. Edge 0 of a step is the ``clk`` edge at which the sequencer leaves
 the stable state, in other words the first edge at which it samples the
-new target there. Every count is in ``clk`` cycles of 1 ns.
+new target there. When the sequencer is in a stable state as the
+PWR_CTRL write is accepted, edge 0 is the ``clk`` edge after the
+``lite_clk`` edge that accepts it. After a reset, edge 0 is the first
+edge that samples ``rst`` low. Every count is in ``clk`` cycles of 1 ns.
 
 ========== ================================================== ==========================================
 step       event                                              edge
@@ -64,6 +67,11 @@ start      state 3; ``slice_clk_en`` rises                    0
            clamps open                                        10
            state 4; ``lanes_open``, ``vst_open`` and          11
            ``scratch_open`` rise
+reset      request high: state 1, count cleared               0
+           request high: state 2                              16th edge after 0 that samples the
+                                                              synchronized acknowledge high
+           request low: state 0                               first edge from 0 on that samples the
+                                                              synchronized acknowledge low
 ========== ================================================== ==========================================
 
 The synchronized acknowledge is ``vx_pwr_ack`` after the two flops of
@@ -72,7 +80,10 @@ traffic and idle slices a park takes 12 cycles and a start 11. A wake
 takes the regulator's own time plus 2 to 3 cycles of synchronizer and 16
 of settling. Going from running straight to off runs park and then power
 off, and going from off to running runs wake and then start, each with
-one cycle spent in parked between them.
+one cycle spent in parked between them. A reset while running with the
+rail on returns through waking, parked and starting, and the ports open
+again 28 cycles after edge 0 of the reset: 16 cycles of settling, one in
+parked and 11 of the start.
 
 The slice clock gate samples its enable while ``clk`` is low, so a slice
 sees a clock edge at the end of every cycle in which ``slice_clk_en`` is
@@ -117,11 +128,15 @@ Resets
 ``rst`` is the top's synchronous reset (``rst_n`` or ``por_n`` after
 their synchronizers). It puts the sequencer in reset wait with the clamps
 closed, ``srst`` high, the slice clocks stopped and every port closed,
-whatever step was under way. It does not touch ``vx_pwr_req``. Once
-``rst`` is released the sequencer stays in reset wait until the
-synchronized acknowledge equals the request, and then enters parked if
-the request is high or off if it is low. From there it moves toward the
-target as usual, and PWR_CTRL keeps its value through ``rst_n``.
+whatever step was under way. It does not touch ``vx_pwr_req``. At the
+first edge that samples ``rst`` low, with the request high, the sequencer
+enters waking with its count cleared. It then waits for the synchronized
+acknowledge and the full 16 settling cycles before parked, whether the
+reset came during a wake, while parked or while running, because a reset
+may have cut a wake short. With the request low it stays in reset wait
+until the synchronized acknowledge is low, and then enters off. From
+there it moves toward the target as usual, and PWR_CTRL keeps its value
+through ``rst_n``.
 
 The rail request survives ``rst_n`` because a reset can come in the
 middle of a regulator handshake. If ``rst_n`` cleared the request, a
@@ -132,19 +147,17 @@ that followed could open the clamps on a rail that was still falling.
 Keeping the request and waiting for the acknowledge to agree with it
 avoids both cases.
 
-Only ``por_rst_n``, the power-on reset after its synchronizer, clears the
-request. It does so asynchronously, and the same reset closes the clamp
+Only ``por_rst_n`` clears the request. It comes from a synchronizer of
+its own (``u_por_rail_sync``), whose two stages clear as soon as ``por_n``
+falls and release at the second ``clk`` edge after it rises. The request
+register clears asynchronously on it, and the same reset closes the clamp
 register asynchronously, so the clamps close in the same instant as the
-request falls. These two registers are the only flops of the top, apart
-from the reset synchronizers, with an asynchronous reset, and they are
-kept out of the scan chains. After ``por_n`` the sequencer waits for the
-acknowledge to fall, enters off, and then wakes and starts, since
-PWR_CTRL returns to 2.
-
-A reset during waking leaves the request high, so reset wait ends when
-the acknowledge rises and the sequencer enters parked without the 16
-settling cycles. A start from there still holds ``srst`` for 8 cycles
-before the clamps open.
+request falls, while ``rst`` reaches the rest of the sequencer two or
+three edges later. These two registers and the two stages of
+``u_por_rail_sync`` are the only flops of the top with an asynchronous
+reset, and the two registers are kept out of the scan chains. After
+``por_n`` the sequencer waits for the acknowledge to fall, enters off,
+and then wakes and starts, since PWR_CTRL returns to 2.
 
 Test mode
 ---------

@@ -174,7 +174,17 @@ beside the stream, as in the throughput run, never lose a cycle to it.
 A head that is not granted stays where it is and competes again in the
 next cycle. Stores are not limited, so all four banks can be busy in
 one cycle. The rotating order gives every tag the first
-place once in eight cycles, so no head waits forever for other heads.
+place once in eight cycles. That alone does not bound the wait of a
+head, because a bank that serves back-to-back partial stores grants only
+every second cycle (the merged write owns it in the cycle after the
+read), so with the order moving by one tag each cycle the tags of one
+parity can take every grant of that bank while the others wait. With
+lanes 0 and 1 storing partial words under tag 0 and lanes 2 and 3 under
+tag 1, all to one bank, tag 1's first store completed only after tag 0's
+traffic stopped, about 800 cycles later, in a short directed simulation
+outside the testbench. Under sustained traffic of that shape a head can
+wait without bound. This is an open weakness of the arbiter (README,
+section Status).
 
 A store whose byte enables are all zero completes as soon as it is the
 head of its queue or of the skid, without a grant and without touching

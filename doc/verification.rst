@@ -76,14 +76,19 @@ The checkers run in every cycle after the power-on reset has acted:
   write's data enters the model when its OKAY response arrives
 * register reads are checked against known values, and counters against
   the bench's own counts
-* while the bench knows the block is parked or off, and from the first
-  edge of a ``clk`` domain reset to the second edge after its release,
-  every lane ready, ``cmd_ready``, ``laneN_rsp_valid`` and
-  ``laneN_vld_valid`` must be low; while parking, ``laneN_req_ready`` and
-  ``cmd_ready`` must be low
-* AXI4 and register port handshake outputs must be low while their
-  domain is in reset, and no write response or read data may come for a
-  transaction that is not open
+* while the bench knows the block is parked or off, and from the second
+  edge after a ``clk`` domain reset pin falls to the second edge after its
+  release, every lane ready and ``cmd_ready`` must be low, and from the
+  third edge on ``laneN_rsp_valid`` and ``laneN_vld_valid`` too; while
+  parking, ``laneN_req_ready`` and ``cmd_ready`` must be low
+* AXI4 and register port readies must be low from the second edge of
+  their clock after their reset pin falls, their response valids from the
+  third, and no write response or read data may come for a transaction
+  that is not open
+* no ready or response valid output may change except at a rising
+  ``clk`` edge, and no transfer may be taken at an edge at which the
+  synchronized reset of its domain (``top_rst`` on ``clk``, ``lite_rst``
+  on ``lite_clk``) is high
 * register port outputs may change only just after a 500 MHz rising edge.
   A ``lite_clk`` that rises one ``clk`` cycle late (``lite_phase``
   registered before the divider gate) or one cycle early moves them after
@@ -161,6 +166,23 @@ run                              what it does and checks
                                  Data not written near the reset must be kept. Then ``rst_n`` at
                                  each cycle of an 8-beat write and at three points of a 64-beat
                                  read (section Timing cases).
+                                 Then the lone-reset cases: one-beat writes with every strobe,
+                                 each followed by ``rst_n`` 0 to 8 cycles after its B handshake
+                                 at several points of the cycle and held for 4 cycles, then a
+                                 lane load of both doublewords, which must return the written
+                                 data, on an idle block (27 points) and behind seven partial
+                                 stores of one tag to the same bank and slice and a load of the
+                                 written word with that tag, the burst offered 2, 3 or 4 cycles
+                                 after the first store (54 points). ``rst_n`` alone 100 to 900
+                                 ps after a rising edge (9 points), where the lane, vector store
+                                 and command readies must fall just after the second edge. AW
+                                 with W, and AR, held offered through ``rst_n`` (16 points), and
+                                 register writes and reads held offered through ``csr_rst_n``
+                                 (8 points). A plain wake from off with the acknowledge 140
+                                 cycles after the request, then nine wakes with ``rst_n`` 2 to
+                                 10 cycles after ``vx_pwr_req`` rises and the acknowledge 120 to
+                                 160 cycles after it, where the lane readies may rise no sooner
+                                 after the acknowledge than in the plain wake (31 edges).
 ``+test=lite_reset``             ``csr_rst_n`` at every half-cycle offset over ten cycles from a
                                  ``lite_clk`` edge while a register write or read is open, then a
                                  read in the first cycle after the release. ``rst_n`` at every
@@ -179,8 +201,8 @@ run                              what it does and checks
                                  ``rst_n`` in mid-traffic, power off and wake (once), or nothing.
                                  Counters are checked after each phase and the whole scratchpad
                                  at the end. The two seeds give different events and lengths in
-                                 both simulators (11,405 and 9,323 cycles in the simulator,
-                                 11,743 and 11,865 in Verilator).
+                                 both simulators (9,809 and 11,655 cycles in the simulator,
+                                 10,293 and 12,511 in Verilator).
 ================================ ===================================================================
 
 Every run but latency reads the whole scratchpad back through a vector
@@ -373,7 +395,7 @@ held head                      own slice, the first partial, and all are    1 in
                                from the first to the last); eight rounds
                                cover every tag of every slice
 write response      dma        with the stream port free, ``axi_bvalid``    a copy that raises the response
-                               comes 5 cycles after the last W beat, for    a cycle later, 6 cycles
+                               comes 13 cycles after the last W beat, for   a cycle later, 14 cycles
                                1, 2, 5, 16 and 64 beats, full and mixed
                                strobes
 partial beats       dma        256 beats with W back to back beside         a copy with the strobe limit one
@@ -664,7 +686,9 @@ finding                                          case
                                                  port phase after a reset of each domain
 7, park dropping accepted requests               power: park in every cycle of a load and a command
 9, ``rst_n`` in mid-transition                   reset: ``rst_n`` in every step of park, power off, wake
-21, write response one cycle later               dma: write response 5 cycles after the last W beat
+17, a reset asserted between edges               reset: the lone-reset cases; the check of edges and
+                                                 of transfers under reset in every run
+21, write response one cycle later               dma: write response 13 cycles after the last W beat
 22, partial beats beside a refusing stream port  dma: partial beats beside vector rows
 37, ``rst_n`` with a beat in the W register      reset: ``rst_n`` at each cycle of an 8-beat write
 ================================================ ==========================================================
