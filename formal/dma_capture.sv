@@ -170,6 +170,14 @@ module dma_capture_proof
     end
   end
 
+  // No ready is high in a cycle with reset high, so no handshake falls on
+  // an edge at which the engine is in reset.
+  always_comb begin
+    if (past && rst) begin
+      assert (!axi_awready && !axi_wready && !axi_arready);
+    end
+  end
+
   // the handshakes are reached
   always_comb begin
     if (past) begin

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Runs the DMA engine's capture proof (formal/dma_capture.sby) in OUT:
-# the proof, the cover of both handshakes, and the broken copy, whose AW
-# ready stays high for a second cycle after a handshake and which must fail.
-# Prints one line a task and exits non-zero unless prove and cover pass
-# and the broken copy fails on the capture assertion.
+# the proof, the cover of both handshakes, the broken copy, whose AW
+# ready stays high for a second cycle after a handshake, and the unreset
+# copy, whose ready outputs are not closed by the reset register. Prints
+# one line a task and exits non-zero unless prove and cover pass and each
+# copy fails on an assertion.
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 out="${1:?usage: formal_capture.sh OUT}"
@@ -22,9 +23,17 @@ if cmp -s "$out/vmu_dma.sv" "$out/vmu_dma_broken.sv"; then
   exit 1
 fi
 
+# the unreset copy: the address ready is not gated by rst
+sed 's/assign axi_awready = aw_ready \&\& !rst;/assign axi_awready = aw_ready;/' \
+  "$out/vmu_dma.sv" > "$out/vmu_dma_unreset.sv"
+if cmp -s "$out/vmu_dma.sv" "$out/vmu_dma_unreset.sv"; then
+  echo "capture proof: FAIL (the unreset copy could not be made)"
+  exit 1
+fi
+
 status=0
 cd "$out"
-for task in prove cover broken; do
+for task in prove cover broken unreset; do
   start=$SECONDS
   timeout 1200 sby -f dma_capture.sby "$task" > "$task.log" 2>&1
   rc=$?
@@ -46,6 +55,15 @@ for task in prove cover broken; do
         echo "capture proof: broken copy fails as it should ($step, $seconds s)"
       else
         echo "capture proof: broken copy FAIL (it was not caught: ${verdict:-no verdict}, rc $rc; see $out/$task.log)"
+        status=1
+      fi
+      ;;
+    unreset)
+      if [ "$verdict" = "FAIL" ] && grep -q 'Assert failed in dma_capture_proof' "$task.log"; then
+        step=$(grep -o 'Assert failed in dma_capture_proof: [^ ]*' "$task.log" | head -n 1)
+        echo "capture proof: unreset copy fails as it should ($step, $seconds s)"
+      else
+        echo "capture proof: unreset copy FAIL (it was not caught: ${verdict:-no verdict}, rc $rc; see $out/$task.log)"
         status=1
       fi
       ;;

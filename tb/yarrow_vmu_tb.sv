@@ -298,6 +298,9 @@ module yarrow_vmu_tb;
   // the one after. Transfers taken at the first two edges are in flight.
   bit clk_reset_window = 1'b0;
   int clk_reset_edges = 0;
+  int register_taken = 0;
+  int register_answered = 0;
+  int register_unanswered = 0;
   bit lite_reset_window = 1'b0;
   int lite_reset_edges = 0;
   realtime clk_reset_fall = 0.0;
@@ -830,6 +833,11 @@ module yarrow_vmu_tb;
       if (lite_edge && lite_reset_window) lite_reset_edges++;
       check_known_outputs();
       check_reset_handshakes(lite_edge);
+      if (lite_edge && ((csr_awvalid && csr_wvalid && csr_awready === 1'b1 && csr_wready === 1'b1)
+                        || (csr_arvalid && csr_arready === 1'b1)))
+        register_taken++;
+      if (lite_edge && ((csr_bvalid === 1'b1 && csr_bready) || (csr_rvalid === 1'b1 && csr_rready)))
+        register_answered++;
       accept_lane_requests(clk_reset_window);
       accept_command(clk_reset_window);
       check_responses(clk_reset_window);
@@ -4234,6 +4242,8 @@ module yarrow_vmu_tb;
   // half_cycles clk half cycles after that lite_clk edge.
   task automatic register_offer_through_reset(bit write, int half_cycles);
     int waited;
+    int taken_before;
+    int answered_before;
     lite_edge_wait();
     @(negedge clk);
     csr_wait_b = write;
@@ -4257,6 +4267,8 @@ module yarrow_vmu_tb;
       waited++;
     end while ((write ? csr_awready : csr_arready) !== 1'b1 && waited < 20);
     if (waited >= 20) fail("reset_edges: register port ready did not rise");
+    taken_before = register_taken;
+    answered_before = register_answered;
     #(half_cycles * period_ns / 2.0 + 0.09);
     fork
       pulse_reset(1'b0, 1'b0, 1'b1, CSR_RST_CYCLES);
@@ -4270,6 +4282,13 @@ module yarrow_vmu_tb;
     join
     repeat (2) lite_edge_wait();
     @(negedge clk);
+    // With the response channels ready, every transfer that the port takes
+    // is answered, because it stops taking them before its reset.
+    if (register_taken - taken_before != register_answered - answered_before) begin
+      register_unanswered += (register_taken - taken_before) - (register_answered - answered_before);
+      fail($sformatf("reset_edges: register %s taken %0d half cycles before csr_rst_n and never answered",
+                     write ? "write" : "read", half_cycles));
+    end
     csr_bready = 1'b0;
     csr_rready = 1'b0;
     csr_wait_b = 1'b0;
@@ -4310,13 +4329,14 @@ module yarrow_vmu_tb;
 
     note("reset_edges: register write and read kept offered through csr_rst_n");
     taken_before = reset_handshakes;
+    register_unanswered = 0;
     for (int kind = 1; kind >= 0; kind--) begin
       for (int half = 0; half < 4; half++) register_offer_through_reset(kind[0], half);
     end
-    if (reset_handshakes > taken_before)
-      fail_summary($sformatf("reset_edges: register offers through csr_rst_n: %0d transfers taken with the port in reset",
-                             reset_handshakes - taken_before));
-    else note("reset_edges: register offers through csr_rst_n: no transfer taken with the port in reset in 8 resets");
+    if (reset_handshakes > taken_before || register_unanswered > 0)
+      fail_summary($sformatf("reset_edges: register offers through csr_rst_n: %0d transfers taken with the port in reset, %0d never answered",
+                             reset_handshakes - taken_before, register_unanswered));
+    else note("reset_edges: register offers through csr_rst_n: no transfer taken with the port in reset and every one answered in 8 resets");
     check_scratchpad();
   endtask
 

@@ -40,11 +40,8 @@ set gate_clock_delays {{u_clock_root.u_dma_gate.u_icg 1}}
 # on axi_wdata[86], setup -0.4 ps at SS with +30.1 ps of hold at FF), so
 # the ECO takes a hold buffer off each path under 10 ps of setup where
 # every path through it keeps its delay and 5 ps more of hold.
-# The ECO's incremental routes read up to about 5 ps more hold than the
-# detailed routes that follow (axi_rready into u_dma.head_be[10], +0.4 ps
-# at SS after a trim to 5 ps), so a trim keeps 8 ps.
 set hold_trim_setup 10
-set hold_trim_hold 8
+set hold_trim_hold 5
 
 # final
 # Repair on the global routes rebuilt the sum of one full adder from
