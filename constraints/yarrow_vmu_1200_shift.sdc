@@ -10,6 +10,10 @@ source $here/yarrow_vmu_clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 # The chains shift in every cycle of this mode.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the resets inactive for the whole shift. With the
+# synchronizers bypassed, a reset pin would otherwise reach the registers
+# and the reset-gated ready outputs directly.
+set_case_analysis 1 [get_ports {por_n rst_n csr_rst_n}]
 
 source $here/yarrow_vmu_ports.sdc
 source $here/yarrow_vmu_1200_async.sdc

@@ -94,12 +94,6 @@ reason = "the slave answers only OKAY (0) and SLVERR (2), so the low response bi
 
 # crossings
 [[crossing]]
-scheme = "other"
-from = ["por_n", "rst_n", "csr_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in scan the resets reach the registers directly and the tester holds them inactive while shifting"
-
-[[crossing]]
 scheme = "reset"
 from = ["por_n", "rst_n", "csr_rst_n"]
 modes = ["func", "vx_off"]
