@@ -677,10 +677,10 @@ fixed before the layout by one register for both channels, which rows
                                                     last in the cone, which is the point of the change,
                                                     only the timing of a layout shows.
 87  The capture proof against the top's    none     The proof lets inputs change only at rising edges   Review bench, cases b, f and random
-    resets and the rest of the change.              of the free clock, but the top asserts ``top_rst``
-                                                    asynchronously from ``rst_n`` and ``por_n`` (and
-                                                    straight from the pins in test mode), in the middle
-                                                    of a cycle. It also says nothing of the output
+    resets and the rest of the change.              of the free clock, and ``top_rst`` changes only at
+                                                    ``clk`` edges (straight from the pins only in test
+                                                    mode, row 90). It also says nothing of the
+                                                    output
                                                     buffer or the clock request. The bench covers both,
                                                     with resets asserted with ``clk`` low and high in
                                                     the ready cycle.
@@ -693,4 +693,65 @@ fixed before the layout by one register for both channels, which rows
                                                     ``clk`` into the later gated clock must be met. In
                                                     RTL both simulators agree with the old top; the
                                                     netlist and its timing were not run.
+=== ====================================== ======== =================================================== ======================================
+
+Review of the reset and write-response changes
+----------------------------------------------
+
+Rows 89 to 92 are the faults that the reset and write-response changes
+after Release 2.0 mend, each with the case that fails before the change
+and passes after it. Rows 93 and 94 are weaknesses found on the way,
+which stay as they are.
+
+=== ====================================== ======== =================================================== ======================================
+#   case                                   severity finding and fix                                     covered by
+=== ====================================== ======== =================================================== ======================================
+89  A DMA write answered OKAY and then an  serious  The engine raised BVALID as the stream port took    ``test=reset`` (lone-reset cases, 81
+    ``rst_n`` alone.                                the last beat's request, which could still wait in  resets 0 to 8 cycles after the
+                                                    the burst unit's issue register and the slice's     response); ``test=dma`` (response 13
+                                                    input register and skid, where the slice's ordering cycles after the last W beat)
+                                                    rules can hold it. The reset then stopped the slice
+                                                    clocks and ``srst`` cleared it at the next start,
+                                                    so the answered write was lost (3 of 27 resets on
+                                                    an idle block, 42 of 54 behind partial stores of
+                                                    one tag). A fixed delay of the response mends the
+                                                    idle case only. Fix: a fence read to each half
+                                                    after the last beat, and the response once all four
+                                                    slices have answered.
+90  ``rst_n`` or ``csr_rst_n`` alone       serious  The synchronizers cleared both stages at once, so   ``test=reset`` (``rst_n`` 100 to 900
+    falling between edges.                          the synchronized reset rose with the pin, and the   ps after an edge; outputs may move
+                                                    lane, vector store and command readies, gated by    only at edges in every run); the
+                                                    it, fell mid-cycle. The rail request, the clamp     crossing check at sign-off
+                                                    register and the PWR_CTRL target, which stay out of
+                                                    that reset, took it at their data inputs between
+                                                    edges. Fix: each synchronizer takes its pin as
+                                                    data; only ``por_n`` keeps an asynchronous path,
+                                                    through ``u_por_rail_sync``, to the rail request
+                                                    and the clamps.
+91  An AXI4 or register transfer held      serious  The engine's and the register port's readies were   ``test=reset`` (register offers with
+    offered through a reset of its domain.          registers that fell one edge after the reset        the response channels ready: 8 of 8
+                                                    reached the logic, so a transfer was taken at that  unanswered before the fix, none
+                                                    edge and never answered. Fix: each ready output is  after); ``make proof`` (no AXI4 ready
+                                                    gated by the registered reset, which reaches the    with reset high; an unreset copy
+                                                    logic one edge later.                               fails)
+92  ``rst_n`` 2 to 10 cycles into a wake,  serious  Reset wait entered parked as soon as the            ``test=reset`` (nine wakes against a
+    before the acknowledge.                         synchronized acknowledge equalled the request, so   plain wake)
+                                                    the 16 settling cycles of waking never ran and the
+                                                    readies rose 16 edges after the acknowledge instead
+                                                    of 31. Fix: after a reset with the request high the
+                                                    sequencer passes waking with its count cleared.
+93  Lane and command requests in the two   minor    ``por_n`` closes the clamps at once, but the lane   Not covered by a case of its own;
+    edges before ``por_n`` reaches the              and command readies stay high until the             ``test=reset`` (``por_n`` alone in
+    logic.                                          synchronized reset rises, so a request taken at the mid-traffic) passes with such requests
+                                                    pins in those edges never reaches the block.        counted as in flight
+                                                    ``por_n`` is the chip's power-on reset, which also
+                                                    resets the lanes. Left as it is and stated in the
+                                                    interface specification.
+94  Two tags storing partial words to one  minor    A bank that serves back-to-back read-modify-writes  Not covered; Yarrow-VMU slice, section
+    bank without a break.                           grants every second cycle while the tag order moves Arbitration and replay
+                                                    by one each cycle, so the tags of one parity can
+                                                    take every grant. In a short directed simulation
+                                                    outside the testbench, tag 1's first store waited
+                                                    about 800 cycles, until tag 0's traffic stopped.
+                                                    Open, the slice arbiter stays as it is.
 === ====================================== ======== =================================================== ======================================

@@ -13,12 +13,42 @@ by section rather than repeat.
 
 Each figure names the run that made it. The block's last release is
 Release 2.0 (section Release 2.0), built from the RTL at two speed
-grades in the release run ``release_2_0``. Release 1.2 was a metal-only
+grades in the release run ``release_2_0``. The design after it changes
+the RTL at resets and the write response (section After Release 2.0). Release 1.2 was a metal-only
 change of the top of Release 1.1 (section Release 1.2). Figures that
 come from the runs of Releases 1.1 and 1.2 name them; they still hold
 where they describe the outline, pins, bumps, grid, UPF or the slice,
 which Release 2.0 keeps, and the comparison table of
 ``runs/release_2_0.rst`` gives the new top's own figures.
+
+After Release 2.0
+-----------------
+
+The design after Release 2.0 mends four faults of the RTL at a reset of
+one domain or at a wake, and both grades are laid out again from it
+(``top_route_18`` and ``g1200_route_21``) on the same outline, pins, pin
+order, bumps, grid, UPF and register map. A chip sees these changes at
+the ports:
+
+* The write response of an AXI4 write burst comes after a fence read has
+  returned from all four slices, 13 cycles after the last W beat with
+  the stream port free (9 cycles after the last beat's stream request;
+  Yarrow-VMU DMA engine, section Timing at the ports). A burst that has been
+  answered is in the scratchpad, also across an ``rst_n`` alone.
+* Each reset is taken as data by its synchronizer. With the pin falling
+  between edges *e* and *e* + 1 of its clock, the domain's readies fall
+  at edge *e* + 2 and no port accepts a transfer from edge *e* + 3 until
+  the release. Every output but ``vx_pwr_req`` changes only at a clock
+  edge (interface specification, section Clocks and resets). ``por_n``
+  still drops ``vx_pwr_req`` and closes the clamps at once.
+* After ``rst_n`` with the rail requested, the sequencer passes waking
+  with the full settling wait, so the ports open again 28 cycles after
+  the first edge at which the synchronized reset is low (section Power
+  sequencing), 16 more than before.
+* In scan shift the three resets must be held inactive, as the shift
+  mode's constraints assume.
+
+VERDICTS_AFTER_RELEASE_2_0
 
 Release 2.0
 -----------

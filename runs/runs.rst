@@ -77,6 +77,10 @@ g1200_route_19   yarrow_vmu sign-off  2.3     0.0   10.8   n/r      0     9,834 
 top_route_16     yarrow_vmu final     55.9    0.0   10.8   n/r      0     9,690               ``top_route_16.rst``
 top_route_17     yarrow_vmu sign-off  65.6    0.0   9.7    n/r      0     9,698               ``top_route_16.rst``
 release_2_0      both       sign-off                                                          ``release_2_0.rst``
+g1200_route_20   yarrow_vmu final     -5.0    -34   1.2    n/r      0     9,664               ``g1200_route_20.rst``
+g1200_route_21   yarrow_vmu final     9.0     0.0   0.4    n/r      0     9,738               ``g1200_route_21.rst``
+g1200_route_22   yarrow_vmu final     9.0     0.0   0.4    n/r      0     9,736               ``g1200_route_22.rst``
+top_route_18     yarrow_vmu final     51.9    0.0   11.2   n/r      0     9,670               ``top_route_18.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -123,5 +127,11 @@ from the RTL on Release 1.2's outline and pins; their slice is that of
 ``release_2_0`` is the release run of Release 2.0 (commit 1a84564): it
 built both grades from the RTL, with the layouts of ``top_route_17`` and
 ``g1200_route_19`` byte for byte, and judged all four levels.
+``g1200_route_20`` to ``g1200_route_22`` and ``top_route_18`` lay both
+grades' tops out from the RTL with synchronized resets and the write
+fence (commit c341375 on); ``g1200_route_20``'s WNS is the flow's own
+SDC, whose ends all lie in the sign-off modes too, and the later 1.2 GHz
+rows give the sign-off modes on the flow's extraction, since the flow's
+SDC there carries margins of its own.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.
