@@ -1,5 +1,5 @@
 name,figure,value
-vmu_slice,bench_cycles,6049
+vmu_slice,bench_cycles,6057
 vmu_slice,bench_mt_load_latency_cycles,8
 vmu_slice,bench_mt_loads_per_100_cycles,334
 vmu_slice,bench_stream_bits_per_cycle,256
@@ -14,12 +14,12 @@ vmu_slice,excepted_endpoints,0
 vmu_slice,exceptions,4
 vmu_slice,hold_slack_ns,0.009493
 vmu_slice,period_ns,1
-vmu_slice,power_mw,32.6296
+vmu_slice,power_mw,32.6283
 vmu_slice,setup_slack_ns,0.049059
 vmu_slice,synth_cells,21307
 vmu_slice,timed_endpoints,33312
 vmu_slice,wire_length_um,251997
-vmu_slice_1200,bench_cycles,6049
+vmu_slice_1200,bench_cycles,6057
 vmu_slice_1200,bench_mt_load_latency_cycles,8
 vmu_slice_1200,bench_mt_loads_per_100_cycles,334
 vmu_slice_1200,bench_stream_bits_per_cycle,256
@@ -34,7 +34,7 @@ vmu_slice_1200,excepted_endpoints,0
 vmu_slice_1200,exceptions,4
 vmu_slice_1200,hold_slack_ns,0.009676
 vmu_slice_1200,period_ns,0.833
-vmu_slice_1200,power_mw,39.0002
+vmu_slice_1200,power_mw,38.9989
 vmu_slice_1200,setup_slack_ns,0.036197
 vmu_slice_1200,synth_cells,21324
 vmu_slice_1200,timed_endpoints,33312
