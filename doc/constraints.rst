@@ -171,7 +171,7 @@ top         func      ``test_mode`` = 0, ``scan_en`` = 0
 top         vx_off    as func, and 0 on ``ENA`` of the four slice clock gates
                       (``u_clock_root.g_slice_gate[N].u_gate.u_icg``) and on ``B`` of every clamp gate
                       (``g_slice[N].u_clamp``, ``g_lane_clamp[N].u_clamp``, ``u_cmd_clamp``)
-top         shift     ``test_mode`` = 1, ``scan_en`` = 1
+top         shift     ``test_mode`` = 1, ``scan_en`` = 1, ``por_n`` = ``rst_n`` = ``csr_rst_n`` = 1
 slice       func      ``test_mode`` = 0, ``scan_en`` = 0
 slice       shift     ``test_mode`` = 1, ``scan_en`` = 1
 =========== ========= ================================================================================
@@ -182,6 +182,12 @@ no slice register launches or captures, and with the clamps' enables at 0
 every slice output, lane input and command input reaches the always-on
 logic as a constant, so no path out of the slices or the lanes is timed.
 The AXI4 slave, the register port and the sequencer are timed as in func.
+
+In shift mode the tester holds the three resets inactive. With the
+synchronizers bypassed, a reset pin would otherwise reach the registers
+and the reset-gated ready outputs directly, and ``por_n`` to
+``csr_wready`` could not meet the register port's 900 ps output budget
+within the pins' 1,000 ps bound.
 
 In shift mode ``test_mode`` opens every clock gate. OpenSTA propagates no
 clock edge through an ICG whose test enable is held at 1, so a plain
@@ -285,7 +291,7 @@ grade file                              in place of                           wh
 ``yarrow_vmu_1200_shift.sdc``           ``yarrow_vmu_shift.sdc``              handshake bound 833 ps, while the period
                                                                               stays 10000 ps
 ``yarrow_vmu_1200.sdc``                 ``yarrow_vmu.sdc``                    period 833 ps, handshake bound 833 ps,
-                                                                              scan ports 250 ps
+                                                                              scan ports 250 ps, flow margins below
 ``yarrow_vmu_1200_abstract_func.sdc``   ``yarrow_vmu_abstract_func.sdc``      period 833 ps
 ``yarrow_vmu_1200_abstract_vx_off.sdc`` ``yarrow_vmu_abstract_vx_off.sdc``    period 833 ps
 ``yarrow_vmu_1200_async.sdc``           ``yarrow_vmu_async.sdc``              ``set_max_delay 833`` on the regulator
@@ -297,6 +303,14 @@ grade file                              in place of                           wh
 ``vmu_slice_1200_abstract.sdc``         ``vmu_slice_abstract.sdc``            period 833 ps, boundary budget 416.5 ps,
                                                                               also on ``test_mode`` and ``scan_en``
 ======================================= ===================================== ==========================================
+
+The grade's flow file adds two margins that no sign-off mode reads:
+55 ps more output delay on ``cmd_ready``, ``laneN_req_ready`` and
+``laneN_vst_ready``, since flat timing across both levels takes its port
+reference from a slice register and gives an output path about 52 ps
+less, and 20 ps more input delay on ``axi_rready``, whose select tree
+into the DMA engine's output buffer sets the grade's worst setup ends
+(``g1200_route_21``).
 
 The shared files are ``yarrow_vmu_clocks.sdc``, ``yarrow_vmu_ports.sdc``,
 ``yarrow_vmu_scan.sdc``, ``vmu_slice_clocks.sdc``, ``vmu_slice_ports.sdc``

@@ -50,8 +50,11 @@ layout reads the slice through its abstract.
 
 The scan stage turns each DFFHQN into its SDFH twin of the same drive and
 Vt, with SE on ``scan_en``. Flops with an asynchronous reset or set (the
-reset synchronizers, the sequencer's ``vx_pwr_req`` and clamp registers)
-have no scan twin and stay out of the chains.
+rail request's synchronizer ``u_por_rail_sync``, the sequencer's
+``vx_pwr_req`` and clamp registers) have no scan twin and stay out of the
+chains. The four other reset synchronizers take their pins as data and
+are plain DFFHQN, so the top's settings keep their stages out by name
+(``scan_exclude``).
 
 Placement first spreads the cells without timing, so that the chains can
 be stitched by location. The flops are cut into as many vertical strips as
@@ -131,7 +134,10 @@ delay than its hold needs. The final stage fills the rest of the
 rows with plain fillers (decap cells put in after routing can break
 spacing to the wires beside them) and fails if the output of any
 standard cell drives nothing, spare cells and a listed full adder's
-unused carry aside (``flow/unloaded_outputs.tcl``). It then writes the
+unused carry aside (``flow/unloaded_outputs.tcl``), and at the 1.2 GHz
+top one full adder's sum, named in the grade's settings, which repair on
+the global routes rebuilt from other cells while the carry stayed in use
+(``g1200_route_21``). It then writes the
 database, the DEF, the netlist and the SPEF, and reports timing on
 extracted wires. The scan stage removes the cells that drove the scan
 outputs before it took them over (a buffer and the tie cell behind it),

@@ -154,8 +154,9 @@ Reset structure
 ``make own-resets`` follows the three raw resets (``por_n``, ``rst_n`` and
 ``csr_rst_n``) through the top's netlist in modes func and vx_off
 (``scripts/own/reset_structure.py``). A raw reset may only enter the clear
-and data pins of its two-stage synchronizers (``u_por_sync``,
-``u_rst_sync``, ``u_csr_rst_sync`` and ``u_por_lite_sync``). It was
+and data pins of its two-stage synchronizers (``u_por_rail_sync``,
+``u_por_sync``, ``u_rst_sync``, ``u_csr_rst_sync`` and
+``u_por_lite_sync``). It was
 written while the sign-off command's reset crossing check failed the top
 in vx_off, and it stays as a second reading of the same structure.
 
@@ -187,7 +188,7 @@ reach            every pin that a raw reset reaches is a data or asynchronous pi
                  synchronizer flop, and at least one synchronizer is reached
 first stage      the output of each synchronizer's first stage reaches, through buffers and
                  inverters only, exactly one load, the data pin of its own second stage
-names            both stages of all four synchronizers are found, and every held pattern
+names            both stages of all five synchronizers are found, and every held pattern
                  matches a port or pin
 ================ ==========================================================================
 
@@ -200,27 +201,33 @@ The bad inputs are ``tests/cases/reset_nand_register.v``, in which
 ``rst_n`` also reaches the D pin of an ordinary register through a NAND
 beside its synchronizer, and ``tests/cases/reset_split_first_stage.v``, in
 which the first stage of ``u_csr_rst_sync`` also feeds a second register
-through a buffer. Both hold ``test_mode`` and ``scan_en`` at 0, and each
-must fail on that one port alone.
+through a buffer. Both are built in the structure of the RTL (the
+logic resets' synchronizers taking the pin as data, ``u_por_rail_sync``
+clearing at once), hold ``test_mode`` and ``scan_en`` at 0, and each must
+fail on that one port alone.
 
-The last run read the routed top in ``build/yarrow_vmu/final.v``, whose
-synthesis started from commit bda2258, and passed in both modes.
+The last run read the routed 1.0 GHz top of ``top_route_18`` in
+``build/yarrow_vmu/final.v`` and passed in both modes.
 
-====== =========== ============= ========================================= ======
-mode   raw reset   pins reached  synchronizers                             result
-====== =========== ============= ========================================= ======
-func   por_n       4             ``u_por_sync``, ``u_por_lite_sync``       pass
-func   rst_n       2             ``u_rst_sync``                            pass
-func   csr_rst_n   2             ``u_csr_rst_sync``                        pass
-vx_off por_n       4             ``u_por_sync``, ``u_por_lite_sync``       pass
-vx_off rst_n       2             ``u_rst_sync``                            pass
-vx_off csr_rst_n   2             ``u_csr_rst_sync``                        pass
-====== =========== ============= ========================================= ======
+====== =========== ============= ================================================= ======
+mode   raw reset   pins reached  synchronizers                                     result
+====== =========== ============= ================================================= ======
+func   por_n       4             ``u_por_rail_sync``, ``u_por_sync``,              pass
+                                 ``u_por_lite_sync``
+func   rst_n       1             ``u_rst_sync``                                    pass
+func   csr_rst_n   1             ``u_csr_rst_sync``                                pass
+vx_off por_n       4             ``u_por_rail_sync``, ``u_por_sync``,              pass
+                                 ``u_por_lite_sync``
+vx_off rst_n       1             ``u_rst_sync``                                    pass
+vx_off csr_rst_n   1             ``u_csr_rst_sync``                                pass
+====== =========== ============= ================================================= ======
 
-Every pin reached is the RESETN pin of a synchronizer stage, and each first
-stage reaches its second stage alone. The holds covered 2 ports in func
-and 1,264 ports and pins in vx_off, which left 1,030 and 5,477 nets
-constant. A run by hand with the shift mode file, which holds
+``rst_n`` and ``csr_rst_n`` reach the data pin of their first stage
+alone, and ``por_n`` the data pins of the first stages of ``u_por_sync``
+and ``u_por_lite_sync`` and the RESETN pins of both stages of
+``u_por_rail_sync``. Each first stage reaches its second stage alone. The
+holds covered 2 ports in func and 1,264 ports and pins in vx_off, which
+left 1,290 and 4,552 nets constant. An earlier run by hand with the shift mode file, which holds
 ``test_mode`` at 1, failed all three resets with the registers that they
 clear through the open bypasses (5,882 pins beyond the synchronizers for
 ``por_n``), so the walk does see through a bypass when it is open. Both bad
@@ -444,9 +451,11 @@ instance or an output port of the block. These are never judged:
 
 A tie cell is judged like any other cell, so it passes only while it
 drives something. The file also sets ``unloaded_outputs_allowed``, which
-holds the one entry that the release needs: the inverted carry ``CON`` of
+holds the one entry that every level needs: the inverted carry ``CON`` of
 ``FAx1``, which synthesis leaves open where a full adder forms the top bit
-of an adder or counter and only its sum is used. The proc prints one line
+of an adder or counter and only its sum is used. A level's settings may
+add entries (``unloaded_outputs_more``); the 1.2 GHz top adds the sum of
+one full adder by name (``g1200_route_21``). The proc prints one line
 that begins with ``unloaded:``, with the count of judged outputs, every
 offender with its master and fault, and the allowed outputs per entry.
 
