@@ -39,7 +39,7 @@ vmu_slice_1200,setup_slack_ns,0.036197
 vmu_slice_1200,synth_cells,21324
 vmu_slice_1200,timed_endpoints,33312
 vmu_slice_1200,wire_length_um,243723
-yarrow_vmu,bench_cycles,6049
+yarrow_vmu,bench_cycles,6057
 yarrow_vmu,bench_mt_load_latency_cycles,8
 yarrow_vmu,bench_mt_loads_per_100_cycles,334
 yarrow_vmu,bench_stream_bits_per_cycle,256
@@ -47,19 +47,19 @@ yarrow_vmu,bench_vector_load_latency_cycles,8
 yarrow_vmu,bench_workload_cycles,3000
 yarrow_vmu,bench_workload_end_ns,4221
 yarrow_vmu,bench_workload_start_ns,1221
-yarrow_vmu,cell_area_um2,9698.48
+yarrow_vmu,cell_area_um2,9669.46
 yarrow_vmu,core_area_um2,91890.9
 yarrow_vmu,die_area_um2,92065.6
-yarrow_vmu,excepted_endpoints,11842
-yarrow_vmu,exceptions,16
-yarrow_vmu,hold_slack_ns,0.00965
+yarrow_vmu,excepted_endpoints,54
+yarrow_vmu,exceptions,17
+yarrow_vmu,hold_slack_ns,0.008884
 yarrow_vmu,max_delays_ns,1
 yarrow_vmu,period_ns,1
-yarrow_vmu,power_mw,169.761
-yarrow_vmu,setup_slack_ns,0.065624
-yarrow_vmu,synth_cells,48492
-yarrow_vmu,timed_endpoints,79496
-yarrow_vmu,wire_length_um,680351
+yarrow_vmu,power_mw,169.439
+yarrow_vmu,setup_slack_ns,0.051577
+yarrow_vmu,synth_cells,47781
+yarrow_vmu,timed_endpoints,79517
+yarrow_vmu,wire_length_um,671221
 yarrow_vmu_1200,bench_cycles,6049
 yarrow_vmu_1200,bench_mt_load_latency_cycles,8
 yarrow_vmu_1200,bench_mt_loads_per_100_cycles,334

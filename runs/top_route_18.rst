@@ -34,3 +34,39 @@ func at SS and hold +9.2 ps in shift at FF. A first flat run, before the
 shift mode held the resets inactive, was not made at this grade; at the
 1.2 GHz grade it showed ``por_n`` reaching the register port's readies
 through the bypassed synchronizer (``g1200_route_21``).
+
+Sign-off
+--------
+
+``signoff run signoff/yarrow_vmu.toml -j 8 --record`` (into
+``build/signoff/yarrow_vmu``) on the design files of commit 9fd66db,
+after the slice's own run on the same RTL and testbench (SIGNOFF PASS
+with 28 checks), 55 minutes (10:27 to 11:22):
+
+::
+
+   PASS  frozen       4 of 4 items passed, 253 s
+   PASS  slack        66 of 66 items passed, 1115 s
+   PASS  mutants      2 of 2 items passed, 2269 s
+         note: survivor 11 (all): rtl/vmu_reset_sync.sv:44: u_por_sync.test_mode_n stuck at 1
+         note: survivor 93 (control): ... u_slice2.u_stream.advance_skip stuck at 0 ...
+         note: survivor 102 (control): ... 'head_slot[k] && slot_skip[k]' stuck at 0 ...
+   PASS  levels
+   SIGNOFF PASS yarrow_vmu: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================ =================== ===================
+figure (sign-off)                top_route_17        top_route_18
+                                 (``release_2_0``)
+================================ =================== ===================
+setup, SS, func and vx_off       +65.6 ps            +51.6 ps
+hold, worst (FF, shift)          +9.7 ps             +8.9 ps
+power, whole block               169.8 mW            169.4 mW
+static drop, top's worst share   1.44%               1.43%
+mutants, all / control           28 of 30, 18 of 20  29 of 30, 18 of 20
+lines / branches                 100% / 99.7%        100% / 99.7%
+timed / excepted endpoints       79,496 / 11,842     79,517 / 54
+================================ =================== ===================
+
+The excepted endpoints fall from 11,842 to 54 because shift mode holds
+the resets inactive, so the bounds on the reset pins no longer reach the
+registers through the bypassed synchronizers in that mode.
