@@ -48,7 +48,28 @@ the ports:
 * In scan shift the three resets must be held inactive, as the shift
   mode's constraints assume.
 
-VERDICTS_AFTER_RELEASE_2_0
+Both levels of both grades gave ``SIGNOFF PASS`` on the design files of
+commit 9fd66db (README, section After Release 2.0). The slices keep the
+bytes of Release 2.0's layouts, and the slice's LEF is Release 1.2's.
+The top's LEF is one file at both grades, with Release 1.2's outline,
+pins and M8 and M9 straps (``make release-compare`` and the grade
+comparison), and the UPF is unchanged, so the floorplan stays as it was;
+the netlists, SPEF, timing views and GDS of the tops are new. The
+sign-off figures that the chip sees:
+
+=================================== =================== ===================
+figure                              1.0 GHz grade       1.2 GHz grade
+=================================== =================== ===================
+top setup / hold (sign-off)         +51.6 / +8.9 ps     +0.5 / +5.6 ps
+whole block at peak (sign-off)      169.4 mW            202.8 mW
+summed static drop, VDD_AO /        1.43% / 1.50% /     1.72% / 1.80% /
+VDD_VX / VSS (own)                  1.50%               1.79%
+views' timing read back, func SS    +51.9 / +40.5 ps    +8.9 / +0.4 ps
+setup / hold
+=================================== =================== ===================
+
+At the 1.2 GHz grade, flat timing across both levels misses on the DMA
+engine's AXI4 ports (section Open items).
 
 Release 2.0
 -----------
@@ -885,15 +906,16 @@ Open items
 ----------
 
 * At the 1.2 GHz grade, flat timing across both levels misses setup by
-  6.8 ps in func at SS, from the reset synchronizer ``u_por_sync`` to
-  ``cmd_ready`` (``release_2_0``), where the block's own sign-off gives
-  that path slack. The flat check takes its port reference from a slice
-  register, so an output path gets no common-path credit there. Every
-  other mode and corner passes. A chip that times the block flat should
-  expect this path to be the worst output at that grade.
-* The sign-off command's release bars (``signoff run --release``) have
-  been applied at both slices and passed; at the tops they have given no
-  verdict yet (``runs/release_2_0.rst``, section Release bars).
+  18.1 ps in func at SS, from the DMA engine's output buffer to
+  ``axi_rdata[27]`` (``axi_rvalid`` -12.9 ps), and hold by 3.7 ps in func
+  at SS (``axi_rready`` into the output buffer) and 1.9 ps in shift at FF
+  (``csr_irq``), where the block's own sign-off gives those paths slack
+  (``g1200_route_21``). The flat check takes its port reference from a
+  slice register, so a port path gets no common-path credit there. A
+  chip that times the block flat should expect the AXI4 read channel's
+  outputs to be the worst ports at that grade.
+* The sign-off command's release bars (``signoff run --release``) passed
+  at both slices of Release 2.0 and have not been run at either top.
 
 Release 1.2's metal-only change left two inverters of the top without a
 load. Release 2.0's 1.0 GHz top is laid out anew from the RTL, with all

@@ -60,3 +60,44 @@ and neither was kept:
   left the +0.4 ps end as it was, because no hold buffer remains on it;
 - hold repair in the ECO against the real 500 ps budget of
   ``axi_rready`` (``g1200_route_22``).
+
+Sign-off
+--------
+
+``signoff run signoff/yarrow_vmu_1200.toml -j 8 --record`` (into
+``build/grade_1200/signoff/yarrow_vmu``) on the design files of commit
+9fd66db, after the slice's own run on the same RTL and testbench
+(SIGNOFF PASS with 29 checks), 53 minutes (11:27 to 12:20). A first
+start beside the 1.0 GHz top's run was stopped after 25 minutes, when
+free memory fell to 2 GB, and its folder emptied by this run.
+
+::
+
+   PASS  slack        66 of 66 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 11 (all): rtl/vmu_reset_sync.sv:44: u_por_sync.test_mode_n stuck at 1
+         note: survivor 93 (control): ... u_slice2.u_stream.advance_skip stuck at 0 ...
+         note: survivor 102 (control): ... 'head_slot[k] && slot_skip[k]' stuck at 0 ...
+   SIGNOFF PASS yarrow_vmu_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.000473 hold_slack_ns=0.005609 ...
+
+================================ =================== ===================
+figure (sign-off)                g1200_route_19      g1200_route_21
+                                 (``release_2_0``)
+================================ =================== ===================
+setup, SS, func and vx_off       +2.3 ps             +0.5 ps
+worst setup end                  ``axi_wdata[96]``   ``axi_wdata[53]``
+                                 into ``u_dma``      into ``u_dma``
+                                 ``.pending_data``   ``.pending_data``
+hold, worst (FF)                 +10.8 ps            +5.6 ps (shift)
+hold, SS                         n/r                 +8.4 ps (shift)
+power, whole block               203.4 mW            202.8 mW
+static drop, top's worst share   1.72%               1.72%
+mutants, all / control           28 of 30, 18 of 20  29 of 30, 18 of 20
+================================ =================== ===================
+
+Sign-off reads 8.5 ps less setup than the flow's extraction on the AXI4
+write data inputs into the DMA engine's W register, which carry hold
+buffers. At SS its worst hold is +8.4 ps, so the ``axi_rready`` ends
+that had +0.4 ps in the flow have at least 8 ps more there. The aim of
++20 ps of setup is missed.

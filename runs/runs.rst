@@ -78,9 +78,9 @@ top_route_16     yarrow_vmu final     55.9    0.0   10.8   n/r      0     9,690 
 top_route_17     yarrow_vmu sign-off  65.6    0.0   9.7    n/r      0     9,698               ``top_route_16.rst``
 release_2_0      both       sign-off                                                          ``release_2_0.rst``
 g1200_route_20   yarrow_vmu final     -5.0    -34   1.2    n/r      0     9,664               ``g1200_route_20.rst``
-g1200_route_21   yarrow_vmu final     9.0     0.0   0.4    n/r      0     9,738               ``g1200_route_21.rst``
+g1200_route_21   yarrow_vmu sign-off  0.5     0.0   5.6    n/r      0     9,738               ``g1200_route_21.rst``
 g1200_route_22   yarrow_vmu final     9.0     0.0   0.4    n/r      0     9,736               ``g1200_route_22.rst``
-top_route_18     yarrow_vmu final     51.9    0.0   11.2   n/r      0     9,670               ``top_route_18.rst``
+top_route_18     yarrow_vmu sign-off  51.6    0.0   8.9    n/r      0     9,670               ``top_route_18.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and

@@ -60,7 +60,7 @@ yarrow_vmu,setup_slack_ns,0.051577
 yarrow_vmu,synth_cells,47781
 yarrow_vmu,timed_endpoints,79517
 yarrow_vmu,wire_length_um,671221
-yarrow_vmu_1200,bench_cycles,6049
+yarrow_vmu_1200,bench_cycles,6057
 yarrow_vmu_1200,bench_mt_load_latency_cycles,8
 yarrow_vmu_1200,bench_mt_loads_per_100_cycles,334
 yarrow_vmu_1200,bench_stream_bits_per_cycle,256
@@ -68,16 +68,16 @@ yarrow_vmu_1200,bench_vector_load_latency_cycles,8
 yarrow_vmu_1200,bench_workload_cycles,3000
 yarrow_vmu_1200,bench_workload_end_ns,4221
 yarrow_vmu_1200,bench_workload_start_ns,1221
-yarrow_vmu_1200,cell_area_um2,9834.36
+yarrow_vmu_1200,cell_area_um2,9738.32
 yarrow_vmu_1200,core_area_um2,91890.9
 yarrow_vmu_1200,die_area_um2,92065.6
-yarrow_vmu_1200,excepted_endpoints,11844
-yarrow_vmu_1200,exceptions,16
-yarrow_vmu_1200,hold_slack_ns,0.010839
+yarrow_vmu_1200,excepted_endpoints,54
+yarrow_vmu_1200,exceptions,17
+yarrow_vmu_1200,hold_slack_ns,0.005609
 yarrow_vmu_1200,max_delays_ns,0.833
 yarrow_vmu_1200,period_ns,0.833
-yarrow_vmu_1200,power_mw,203.362
-yarrow_vmu_1200,setup_slack_ns,0.002258
-yarrow_vmu_1200,synth_cells,49230
-yarrow_vmu_1200,timed_endpoints,79497
-yarrow_vmu_1200,wire_length_um,680535
+yarrow_vmu_1200,power_mw,202.766
+yarrow_vmu_1200,setup_slack_ns,0.000473
+yarrow_vmu_1200,synth_cells,49233
+yarrow_vmu_1200,timed_endpoints,79517
+yarrow_vmu_1200,wire_length_um,683329
