@@ -118,12 +118,6 @@ module vmu_dma
   logic                   b_valid;
   logic                   b_fire;
 
-  // write fence
-  logic [1:0]             fence_left;
-  logic [2:0]             fence_wait;
-  logic                   fence_req;
-  logic [2:0]             fence_answers;
-
   // strobe FIFO
   logic [STROBE_DEPTH-1:0][ROW_BITS-1:0]   strobe_row;
   logic [STROBE_DEPTH-1:0][AXI_STRB_W-1:0] strobe_bits;
@@ -304,43 +298,17 @@ module vmu_dma
                  && (burst_error || (fill + 8'(pending_write) < 8'd127
                                      && strobe_count + 3'(strobe_push) < 3'(STROBE_DEPTH - 1)));
 
-      // Write response once the fence reads have returned from all four
-      // slices, or once the last beat of a refused burst is taken.
+      // Write response once every beat has its stream request, or once the
+      // last beat of a refused burst is taken. A slice finishes every stream
+      // request that it has taken, also across a reset, since the sequencer
+      // flushes the slices before it stops their clocks; and every later
+      // access to a beat's doubleword waits behind its write in the slice.
       if (b_fire) begin
         b_valid <= 1'b0;
       end else if (write_active && burst_error && w_fire && w_left == BEAT_W'(1)) begin
         b_valid <= 1'b1;
-      end else if (fence_wait != '0 && fence_wait == fence_answers) begin
+      end else if (write_active && req_fire && issued == {1'b0, burst_len}) begin
         b_valid <= 1'b1;
-      end
-    end
-  end
-
-  // write fence
-  // Once the last beat of a write burst has its stream request, the engine
-  // sends a read to each half, that is to all four slices. A slice serves its
-  // stream requests in the order it takes them, and a read answers only
-  // after every write before it has reached its bank, so the write response
-  // waits for the four answers. A reset after the response then finds every
-  // beat in the banks.
-  assign fence_req = fence_left != '0;
-  assign fence_answers = 3'(dma_rsp_valid[0]) + 3'(dma_rsp_valid[1]) + 3'(dma_rsp_valid[2]) + 3'(dma_rsp_valid[3]);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fence_left <= '0;
-      fence_wait <= '0;
-    end else begin
-      if (write_active && req_fire && !fence_req && issued == {1'b0, burst_len}) begin
-        fence_left <= 2'd2;
-        fence_wait <= 3'(SLICES);
-      end else begin
-        if (req_fire && fence_req) begin
-          fence_left <= fence_left - 2'd1;
-        end
-        if (fence_wait != '0) begin
-          fence_wait <= fence_wait - fence_answers;
-        end
       end
     end
   end
@@ -401,10 +369,10 @@ module vmu_dma
   end
 
   // stream requests
-  // A write burst offers the head of the output buffer and then its two
-  // fence reads. A read burst offers the next beat while its row in the
-  // buffer is free and both slices of its half have a credit.
-  assign dma_req_valid = write_active ? (head_valid || fence_req) : read_req_valid;
+  // A write burst offers the head of the output buffer. A read burst offers
+  // the next beat while its row in the buffer is free and both slices of
+  // its half have a credit.
+  assign dma_req_valid = write_active ? head_valid : read_req_valid;
   assign req_fire = dma_req_valid && dma_req_ready;
   assign issued_next = issued + BEAT_W'(req_fire);
   assign next_half = first_half ^ issued_next[0];
@@ -444,7 +412,7 @@ module vmu_dma
     end
   end
 
-  assign dma_req_we = write_active && !fence_req;
+  assign dma_req_we = write_active;
   assign dma_req_row = issue_addr[HALF_ADDR_W-1:1];
   assign dma_req_half = issue_addr[0];
   assign dma_req_wdata = head_data;
@@ -458,7 +426,7 @@ module vmu_dma
     ) u_fifo (
       .clk       (clk),
       .rst       (rst),
-      .push      (dma_rsp_valid[s] && !write_active),
+      .push      (dma_rsp_valid[s]),
       .push_data (dma_rsp_data[s]),
       .pop       (answer_pop[s]),
       .not_empty (answer_ready[s]),

@@ -2,8 +2,10 @@
 // parked and running toward the target in PWR_CTRL, one step at a time:
 // park drains the top and the slices before it clamps them, power off and
 // wake handshake with the package regulator, and start releases the slices
-// from reset before the clamps and ports open. Every output is a register,
-// and only test_mode overrides three of them on the way out.
+// from reset before the clamps and ports open. A reset that finds the slices
+// running with the rail on lets them flush before it stops their clocks.
+// Every output is a register, and only test_mode overrides four of them on
+// the way out.
 module vmu_sequencer
   import vmu_pkg::*;
 (
@@ -25,6 +27,7 @@ module vmu_sequencer
   // controls
   output logic              clamp_pass,
   output logic              slice_srst,
+  output logic              slice_flush,
   output logic              slice_clk_en,
   output logic              lane_clk_en,
   output logic              lanes_open,
@@ -49,6 +52,7 @@ module vmu_sequencer
   localparam int SETTLE_CYCLES = 16;
   localparam int SRST_CYCLES = 8;
   localparam int CLAMP_DELAY = 2;
+  localparam int FLUSH_CYCLES = 20;
 
   localparam logic [4:0] IDLE_LAST = 5'(IDLE_CYCLES - 1);
   localparam logic [4:0] CLOCK_STOP_LAST = 5'(CLOCK_STOP_CYCLES - 1);
@@ -76,6 +80,12 @@ module vmu_sequencer
   logic       scratch_q;
   logic       scratch_d;
   logic       drained;
+  logic [4:0] flush_count;
+  logic [4:0] flush_count_d;
+  logic       flush_start;
+  logic       flushing;
+  logic       flush_end;
+  logic       flush_q;
   logic       want_off;
   logic       want_running;
 
@@ -132,8 +142,12 @@ module vmu_sequencer
         end
       end
 
+      // A flush keeps the slice clock running until it ends, and parked
+      // is left at the earliest at the edge that ends it.
       PARKED: begin
-        if (want_off) begin
+        if (flush_count > 5'd1) begin
+          state_d = PARKED;
+        end else if (want_off) begin
           state_d = POWERING_OFF;
           req_d = 1'b0;
         end else if (want_running) begin
@@ -199,21 +213,57 @@ module vmu_sequencer
     endcase
   end
 
+  // slice flush
+  // A reset that finds the slices out of reset with their clock running and
+  // the rail requested keeps the clock on and srst low for FLUSH_CYCLES
+  // edges, with flush high: the slices drop their queued microthread
+  // requests and finish every stream request that they have taken, which
+  // then cannot be lost. The clamps close at once as before. After the
+  // shortest reset the flush ends no later than the edge at which the
+  // sequencer can first leave parked, so the restart keeps its timing.
+  assign flushing = flush_count != '0;
+  assign flush_start = rst && !flushing && clk_en_q && !srst_q && req_q;
+  assign flush_end = flushing && flush_count_d == '0;
+
+  always_comb begin
+    if (!req_q) begin
+      flush_count_d = '0;
+    end else if (flush_start) begin
+      flush_count_d = 5'(FLUSH_CYCLES);
+    end else if (flushing) begin
+      flush_count_d = flush_count - 5'd1;
+    end else begin
+      flush_count_d = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_count <= flush_count_d;
+    flush_q <= flush_count_d != '0;
+  end
+
   // state and controls
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= RESET_WAIT;
       count_q <= '0;
-      srst_q <= 1'b1;
-      clk_en_q <= 1'b0;
+      srst_q <= flush_count_d == '0;
+      clk_en_q <= flush_count_d != '0;
       lanes_q <= 1'b0;
       vst_q <= 1'b0;
       scratch_q <= 1'b0;
     end else begin
       state_q <= state_d;
       count_q <= count_d;
-      srst_q <= srst_d;
-      clk_en_q <= clk_en_d;
+      // A start that begins at the end of a flush keeps the clock on and
+      // gives the slices srst from the next edge, as any start does.
+      if (flush_end) begin
+        srst_q <= 1'b1;
+        clk_en_q <= state_d == STARTING;
+      end else begin
+        srst_q <= srst_d;
+        clk_en_q <= clk_en_d;
+      end
       lanes_q <= lanes_d;
       vst_q <= vst_d;
       scratch_q <= scratch_d;
@@ -254,6 +304,7 @@ module vmu_sequencer
     .Y (clamp_pass)
   );
   assign slice_srst = srst_q && !test_mode;
+  assign slice_flush = flush_q && !test_mode;
 
   assign slice_clk_en = clk_en_q;
   assign lane_clk_en = (state_q == STARTING) || (state_q == RUNNING) || (state_q == PARKING);

@@ -3,12 +3,16 @@
 // register, where the store match runs, and is offered to the bank arbiter
 // from the head of its queue or of the skid in the next cycle, so the SRAM
 // address is driven two cycles after the request reaches the pins and the
-// read data leaves from the output registers two cycles later.
+// read data leaves from the output registers two cycles later. After a
+// reset the sequencer holds flush high for a while with the clock running:
+// the queues then drop their requests and the stream finishes the requests
+// it has taken.
 module vmu_slice
   import vmu_pkg::*;
 (
   input  logic                    clk,
   input  logic                    srst,
+  input  logic                    flush,
 
   // microthread requests from the crossbar
   input  logic                    mt_req_valid,
@@ -46,6 +50,17 @@ module vmu_slice
   input  logic [SLICE_CHAINS-1:0] scan_in,
   output logic [SLICE_CHAINS-1:0] scan_out
 );
+
+  // flush, registered at the pin
+  logic flush_q;
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= flush;
+    end
+  end
 
   // microthread input register
   logic               thread_valid;
@@ -215,6 +230,7 @@ module vmu_slice
   vmu_slice_arbiter u_arbiter (
     .clk          (clk),
     .srst         (srst),
+    .flush        (flush_q),
     .head_valid   (head_valid),
     .head_bank    (head_bank),
     .head_we      (head_we),

@@ -1,13 +1,18 @@
 // Bank arbiter. The stream head takes its bank first, then the queue heads
-// share the other banks in a priority order that rotates by one tag every
-// cycle, and a read-modify-write owns its bank for the cycle after its read.
-// A head that has lost its bank to the stream STARVE_LIMIT cycles in a row
-// reserves that bank for one cycle, which stalls the stream.
+// share the other banks in a least-recently-granted order: a tag that is
+// granted goes behind every tag that was not, so a head that can be
+// granted waits for at most seven grants to other tags. A read-modify-write
+// owns its bank for the cycle after its read. A head that has lost its bank
+// to the stream STARVE_LIMIT cycles in a row reserves that bank for one
+// cycle, which stalls the stream. While flush is high every queue head is
+// dropped without a bank access, and the stream head no longer waits for
+// older queue entries.
 module vmu_slice_arbiter
   import vmu_pkg::*;
 (
   input  logic                              clk,
   input  logic                              srst,
+  input  logic                              flush,
 
   // queue heads
   input  logic [TAGS-1:0]                   head_valid,
@@ -44,32 +49,41 @@ module vmu_slice_arbiter
 
   localparam int STARVE_W = $clog2(STARVE_LIMIT + 1);
 
-  // rotating priority
-  logic [TAGS-1:0]           first;
-  logic [TAGS-1:0]           next_first;
+  // least-recently-granted order
+  // Head j is ahead of head i when ahead[i][j] is set. Granted tags move
+  // behind every tag that was not granted and keep their order among
+  // themselves, so the matrix stays a total order. It is a register, so
+  // that the arbitration reads flops.
   logic [TAGS-1:0][TAGS-1:0] ahead;
   logic [TAGS-1:0][TAGS-1:0] next_ahead;
+  logic [TAGS-1:0]           grant;
 
-  assign next_first = srst ? TAGS'(1) : {first[TAGS-2:0], first[TAGS-1]};
-
-  // Head j is ahead of head i when j comes before i counting from the first
-  // tag. The matrix is registered so that the arbitration reads flops.
   always_comb begin
-    next_ahead = '0;
-    for (int p = 0; p < TAGS; p++) begin
-      for (int i = 0; i < TAGS; i++) begin
-        for (int j = 0; j < TAGS; j++) begin
-          if ((j - p + TAGS) % TAGS < (i - p + TAGS) % TAGS) begin
-            next_ahead[i][j] |= next_first[p];
-          end
+    for (int i = 0; i < TAGS; i++) begin
+      for (int j = 0; j < TAGS; j++) begin
+        if (i == j) begin
+          next_ahead[i][j] = 1'b0;
+        end else if (grant[i] && !grant[j]) begin
+          next_ahead[i][j] = 1'b1;
+        end else if (grant[j] && !grant[i]) begin
+          next_ahead[i][j] = 1'b0;
+        end else begin
+          next_ahead[i][j] = ahead[i][j];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    first <= next_first;
-    ahead <= next_ahead;
+    if (srst) begin
+      for (int i = 0; i < TAGS; i++) begin
+        for (int j = 0; j < TAGS; j++) begin
+          ahead[i][j] <= j < i;
+        end
+      end
+    end else begin
+      ahead <= next_ahead;
+    end
   end
 
   // read-modify-write lock
@@ -95,7 +109,7 @@ module vmu_slice_arbiter
   // stream grant
   logic stream_go;
 
-  assign stream_go = stream_valid && !stream_skip && stream_clear && !(|(stream_bank & (lock | stall_bank)));
+  assign stream_go = stream_valid && !stream_skip && (stream_clear || flush) && !(|(stream_bank & (lock | stall_bank)));
 
   // head eligibility
   logic [TAGS-1:0]           ready;
@@ -107,11 +121,10 @@ module vmu_slice_arbiter
   logic [TAGS-1:0]           load_winner;
   logic [TAGS-1:0][TAGS-1:0] same_bank;
   logic [TAGS-1:0]           pick;
-  logic [TAGS-1:0]           grant;
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      ready[t] = head_valid[t] && !head_skip[t] && !head_blocked[t];
+      ready[t] = head_valid[t] && !head_skip[t] && !head_blocked[t] && !flush;
       lock_at[t] = |(head_bank[t] & lock);
       stream_at[t] = |(head_bank[t] & stream_bank);
       reserved_at[t] = |(head_bank[t] & reserved);
@@ -139,7 +152,7 @@ module vmu_slice_arbiter
   assign stream_read = stream_go && !stream_we;
 
   // completions
-  assign queue_pop = (head_valid & head_skip) | (grant & ~head_merge) | lock_done[TAGS-1:0];
+  assign queue_pop = (head_valid & (head_skip | {TAGS{flush}})) | (grant & ~head_merge) | lock_done[TAGS-1:0];
   assign stream_pop = (stream_valid && stream_skip) || (stream_go && !stream_merge) || lock_done[TAGS];
 
   // bank control

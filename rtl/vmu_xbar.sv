@@ -1,7 +1,7 @@
 // Lane crossbar for microthread accesses. Each lane writes an accepted
 // request into its queue for the destination slice, and each slice takes at
-// most one queue head a cycle, round robin over the lanes, into its boundary
-// register. A head goes only with a credit for its slice and tag, with a
+// most one queue head a cycle, in least-recently-granted order of the lanes,
+// into its boundary register. A head goes only with a credit for its slice and tag, with a
 // reserved return slot if it is a load, and not while the vector command in
 // flight still has to issue its word. Responses come back through a return
 // buffer per lane that takes one response from every slice in a cycle.
@@ -241,7 +241,6 @@ module vmu_xbar
     logic [LANES-1:0]               grant;
     logic [LANES-1:0][TAG_W-1:0]    tag;
     logic [LANES-1:0]               we;
-    logic [1:0]                     first;
     logic [LANES-1:0][LANES-1:0]    ahead;
     logic [WADDR_W-1:0]             word_sel;
     logic [PAYLOAD_W-1:0]           payload_sel;
@@ -254,12 +253,12 @@ module vmu_xbar
       assign request[l] = head_valid[l][s] && !head_held[l][s] && credit_ok[s][tag[l]] && (we[l] || slot_ok[l][s]);
     end
 
-    // round robin: lane first has priority, then first + 1 and so on
+    // least-recently-granted order
+    // Lane k is ahead of lane l when ahead[l][k] is set, and the lane that
+    // is granted goes behind the other three. A lane keeps its place while
+    // its tag waits for a credit, since the credits of two tags can come
+    // back in alternate cycles.
     for (genvar l = 0; l < LANES; l++) begin : g_ahead
-      for (genvar k = 0; k < LANES; k++) begin : g_other
-        assign ahead[l][k] = 2'(k - first) < 2'(l - first);
-      end
-
       assign grant[l] = request[l] && !(|(request & ahead[l]));
       assign pop[l][s] = grant[l];
       assign load_sent[l][s] = grant[l] && !we[l];
@@ -289,11 +288,21 @@ module vmu_xbar
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        first <= '0;
+        for (int l = 0; l < LANES; l++) begin
+          for (int k = 0; k < LANES; k++) begin
+            ahead[l][k] <= k < l;
+          end
+        end
         mt_req_valid[s] <= 1'b0;
       end else begin
-        if (|grant) begin
-          first <= lane_sel + 2'd1;
+        for (int l = 0; l < LANES; l++) begin
+          for (int k = 0; k < LANES; k++) begin
+            if (grant[l] && k != l) begin
+              ahead[l][k] <= 1'b1;
+            end else if (grant[k]) begin
+              ahead[l][k] <= 1'b0;
+            end
+          end
         end
         mt_req_valid[s] <= |grant;
       end

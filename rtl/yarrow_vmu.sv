@@ -213,6 +213,7 @@ module yarrow_vmu
   logic              dma_clk;
   logic              clamp_pass;
   logic              slice_srst;
+  logic              slice_flush;
   logic              lanes_open;
   logic              vst_open;
   logic              scratch_open;
@@ -252,6 +253,7 @@ module yarrow_vmu
     .slice_idle   (slice_idle),
     .clamp_pass   (clamp_pass),
     .slice_srst   (slice_srst),
+    .slice_flush  (slice_flush),
     .slice_clk_en (slice_clk_en),
     .lane_clk_en  (lane_clk_en),
     .lanes_open   (lanes_open),
@@ -368,6 +370,7 @@ module yarrow_vmu
   vmu_slice u_slice0 (
     .clk          (slice_clk[0]),
     .srst         (slice_srst),
+    .flush        (slice_flush),
     .mt_req_valid (mt_req_valid[0]),
     .mt_req_addr  (mt_req_addr[0]),
     .mt_req_wdata (mt_req_wdata[0]),
@@ -400,6 +403,7 @@ module yarrow_vmu
   vmu_slice u_slice1 (
     .clk          (slice_clk[1]),
     .srst         (slice_srst),
+    .flush        (slice_flush),
     .mt_req_valid (mt_req_valid[1]),
     .mt_req_addr  (mt_req_addr[1]),
     .mt_req_wdata (mt_req_wdata[1]),
@@ -432,6 +436,7 @@ module yarrow_vmu
   vmu_slice u_slice2 (
     .clk          (slice_clk[2]),
     .srst         (slice_srst),
+    .flush        (slice_flush),
     .mt_req_valid (mt_req_valid[2]),
     .mt_req_addr  (mt_req_addr[2]),
     .mt_req_wdata (mt_req_wdata[2]),
@@ -464,6 +469,7 @@ module yarrow_vmu
   vmu_slice u_slice3 (
     .clk          (slice_clk[3]),
     .srst         (slice_srst),
+    .flush        (slice_flush),
     .mt_req_valid (mt_req_valid[3]),
     .mt_req_addr  (mt_req_addr[3]),
     .mt_req_wdata (mt_req_wdata[3]),
