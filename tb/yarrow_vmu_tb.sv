@@ -344,6 +344,11 @@ module yarrow_vmu_tb;
   longint mt_latency_max = 0;
   longint mt_latency_last = 0;
 
+  // longest run of edges at which a lane's request found ready low, since
+  // the last clear
+  int ready_wait[4] = '{0, 0, 0, 0};
+  int ready_wait_longest[4] = '{0, 0, 0, 0};
+
   // AXI4 and register port
   bit axi_write_busy = 1'b0;
   axi_burst axi_write_current;
@@ -846,6 +851,14 @@ module yarrow_vmu_tb;
       if (axi_bvalid === 1'b1 && !axi_wait_b && !clk_reset_window) fail("AXI4 write response with no write burst open");
       if (axi_rvalid === 1'b1 && !axi_wait_r && !clk_reset_window) fail("AXI4 read data with no read burst open");
       if (clk_reset_window && clk_reset_edges == 2 && axi_wvalid && axi_wready === 1'b1) resets_meeting_w_beat++;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (req_valid[l] && req_ready[l] !== 1'b1) ready_wait[l]++;
+      else ready_wait[l] = 0;
+      if (ready_wait[l] > ready_wait_longest[l]) ready_wait_longest[l] = ready_wait[l];
     end
   end
 
@@ -1986,6 +1999,90 @@ module yarrow_vmu_tb;
     wait_quiet();
   endtask
 
+  // Partial stores hold their bank for two cycles, the read and the merged
+  // write. A queue head that can take its bank is granted within eight
+  // cycles in which it can, so beside one other tag's partial stores a head
+  // waits at most one of them, two cycles, before its own access. A tag 1
+  // load has at most 13 older tag 1 entries ahead of it (the other 7 queue
+  // slots and the crossbar queues of lanes 2 and 3), so it is answered
+  // within 14 * 4 + 8 = 64 cycles of its acceptance, and a lane waits for
+  // ready about as long. The bound below leaves three times that.
+  localparam int BANK_SHARE_BOUND = 200;
+
+  // Lane 0 sends 1,500 partial stores of tag 0 over 64 rows of bank 2 of
+  // slice 2. From 60 cycles on, lane 2 sends four partial stores of tag 1
+  // to other words of that bank, each followed by a load of its word, and
+  // lane 3 four partial stores of tag 1. Each load must be answered within
+  // the bound, not once lane 0's traffic ends.
+  task automatic ordering_bank_share_one_lane();
+    lane_request first;
+    lane_request loads[4];
+    longint waited[4];
+    longint longest;
+    bit all_answered;
+
+    for (int i = 0; i < 1500; i++) begin
+      lane_request store;
+      store = mt_store(0, {2'd2, 8'(i % 64), 2'd2}, random_word(), 8'h0F, 3'd0);
+      if (i == 0) first = store;
+    end
+    wait_accepted_request(first);
+    while (cycle < first.accepted_at + 60) @(negedge clk);
+    ready_wait_longest = '{0, 0, 0, 0};
+    for (int j = 0; j < 4; j++) begin
+      void'(mt_store(2, {2'd2, 8'(100 + j), 2'd2}, random_word(), 8'hF0, 3'd1));
+      loads[j] = mt_load(2, {2'd2, 8'(100 + j), 2'd2}, 3'd1);
+      void'(mt_store(3, {2'd2, 8'(120 + j), 2'd2}, random_word(), 8'h3C, 3'd1));
+      waited[j] = -1;
+    end
+
+    // every load answered, or lane 0's traffic long over
+    do begin
+      @(negedge clk);
+      all_answered = 1'b1;
+      foreach (loads[j]) begin
+        if (loads[j].answered && waited[j] < 0) waited[j] = cycle - loads[j].accepted_at;
+        if (waited[j] < 0) all_answered = 1'b0;
+      end
+    end while (!all_answered && cycle < first.accepted_at + 8000);
+
+    longest = 0;
+    foreach (loads[j]) begin
+      if (waited[j] < 0) fail($sformatf("%s not answered in 8000 cycles beside lane 0's partial stores", loads[j].text()));
+      else if (waited[j] > BANK_SHARE_BOUND)
+        fail($sformatf("%s answered %0d cycles after its acceptance at cycle %0d beside lane 0's partial stores to its bank, expected at most %0d",
+                       loads[j].text(), waited[j], loads[j].accepted_at, BANK_SHARE_BOUND));
+      if (waited[j] > longest) longest = waited[j];
+    end
+    for (int l = 2; l < 4; l++) begin
+      if (ready_wait_longest[l] > BANK_SHARE_BOUND)
+        fail($sformatf("lane %0d request waited %0d cycles for ready beside lane 0's partial stores to its bank, expected at most %0d",
+                       l, ready_wait_longest[l], BANK_SHARE_BOUND));
+    end
+    note($sformatf("ordering: beside one lane's partial stores: lane 2 loads answered within %0d cycles, lanes 2 and 3 waited at most %0d and %0d cycles for ready",
+                   longest, ready_wait_longest[2], ready_wait_longest[3]));
+    wait_quiet(10000);
+  endtask
+
+  // Lanes 0 and 1 with tag 0 and lanes 2 and 3 with tag 1 send 600 partial
+  // stores each to bank 2 of slice 2, each lane to 16 words of its own. No
+  // lane may wait for ready longer than the bound.
+  task automatic ordering_bank_share_two_tags();
+    for (int i = 0; i < 600; i++) begin
+      for (int l = 0; l < 4; l++)
+        void'(mt_store(l, {2'd2, 8'(16 * l + i % 16), 2'd2}, random_word(), (l < 2) ? 8'h0F : 8'hF0, 3'(l / 2)));
+    end
+    ready_wait_longest = '{0, 0, 0, 0};
+    wait_quiet(10000);
+    for (int l = 0; l < 4; l++) begin
+      if (ready_wait_longest[l] > BANK_SHARE_BOUND)
+        fail($sformatf("lane %0d request waited %0d cycles for ready with two tags' partial stores on one bank, expected at most %0d",
+                       l, ready_wait_longest[l], BANK_SHARE_BOUND));
+    end
+    note($sformatf("ordering: two tags on one bank: lanes waited at most %0d, %0d, %0d and %0d cycles for ready",
+                   ready_wait_longest[0], ready_wait_longest[1], ready_wait_longest[2], ready_wait_longest[3]));
+  endtask
+
   // Each lane sends QUEUE_DEPTH partial stores of every tag, each tag to
   // another slice, so that every slot of every tag queue in every slice
   // holds a partial store in turn, then a vector load reads their words.
@@ -2227,6 +2324,10 @@ module yarrow_vmu_tb;
     ordering_same_edge();
     note("ordering: lane access behind a long stream");
     ordering_starvation();
+    note("ordering: lane accesses beside one lane's partial stores to their bank");
+    ordering_bank_share_one_lane();
+    note("ordering: two tags' partial stores on one bank");
+    ordering_bank_share_two_tags();
     note("ordering: partial stores in every queue slot");
     ordering_partial_every_slot();
     note("ordering: stream accesses waiting for older stores at every slot");
@@ -2681,9 +2782,9 @@ module yarrow_vmu_tb;
     if (power) check_counters();
   endtask
 
-  // With the stream port free, the write response comes 13 cycles after the
-  // last W beat is taken, once the fence reads behind the last beat are
-  // answered (DMA engine, Timing at the ports).
+  // With the stream port free, the write response comes 5 cycles after the
+  // last W beat is taken: the beat's stream request is offered and accepted
+  // 4 cycles after it, and BVALID rises at the edge that accepts it.
   task automatic dma_response_timing();
     int lengths[5] = '{1, 2, 5, 16, 64};
     foreach (lengths[i]) begin
@@ -2693,11 +2794,50 @@ module yarrow_vmu_tb;
         set_gaps(burst, 0);
         if (mixed) set_strobes(burst, 50, 10);
         axi_run(burst);
-        if (burst.end_edge - burst.last_w_edge != 13)
-          fail($sformatf("%s: write response %0d cycles after the last W beat, expected 13",
+        if (burst.end_edge - burst.last_w_edge != 5)
+          fail($sformatf("%s: write response %0d cycles after the last W beat, expected 5",
                          burst.text(), burst.end_edge - burst.last_w_edge));
       end
       axi_run(dma_read_burst(15'(draw()), lengths[i]));
+    end
+  endtask
+
+  // A 16-beat write offered at several points of a 1,024-row vector load,
+  // which takes the stream port in every cycle. Each beat's request then
+  // waits 16 cycles and takes the next, so the burst needs at most 17 * 16
+  // cycles of the stream port, and about 7 cycles pass from the address
+  // offer to the first request and 1 from the last request to BVALID: the
+  // bench allows 17 * 16 + 16 cycles from the offer. The burst's words race
+  // the load, and they are read back once the load is over.
+  task automatic dma_write_beside_long_load();
+    int points[3] = '{200, 450, 680};
+    foreach (points[p]) begin
+      axi_burst burst;
+      vector_command command;
+      longint delay;
+      bit stream_busy;
+      burst = dma_write_burst(15'h5000 + 15'(p * 15'h0400), 16);
+      set_gaps(burst, 0);
+      for (int k = 0; k < 16; k++) begin
+        model.write_either(vmu_model::dma_word(burst.addr, k, 0), burst.data[k][63:0], 8'hFF);
+        model.write_either(vmu_model::dma_word(burst.addr, k, 1), burst.data[k][127:64], 8'hFF);
+      end
+      command = vector_load(0, 1024);
+      wait_accepted_command(command);
+      while (cycle < command.accepted_at + points[p]) @(negedge clk);
+      axi_run(burst);
+      stream_busy = cmd_ready !== 1'b1;
+
+      // the address is offered one edge before it is accepted
+      delay = burst.end_edge - burst.address_edge + 1;
+      note($sformatf("dma: 16-beat write %0d cycles into a 1,024-row load: BVALID %0d cycles after the address offer",
+                     points[p], delay));
+      if (!stream_busy) fail($sformatf("the 1,024-row load ended before the write response %0d cycles into it", points[p]));
+      if (delay > 17 * 16 + 16)
+        fail($sformatf("%s beside a 1,024-row vector load: BVALID %0d cycles after the address offer, expected at most %0d",
+                       burst.text(), delay, 17 * 16 + 16));
+      wait_quiet();
+      axi_run(dma_read_burst(burst.addr, 16));
     end
   endtask
 
@@ -2859,6 +2999,8 @@ module yarrow_vmu_tb;
     check_counters();
     note("dma: write response timing");
     dma_response_timing();
+    note("dma: 16-beat write beside a 1,024-row vector load");
+    dma_write_beside_long_load();
     note("dma: partial beats beside vector rows");
     dma_partial_beside_rows();
     note("dma: R channel");
@@ -4150,6 +4292,103 @@ module yarrow_vmu_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // vector store then reset run
+
+  // Lane s sends seven partial stores of tag t to other rows of the bank of
+  // word A = {row, s} in slice s, then a load of A of tag t. Once the load
+  // is accepted, a one-row vector store over row is accepted, and from the
+  // same cycle the other three lanes send 16 partial stores each, of three
+  // other tags, to that bank. The row waits in slice s for the load, which
+  // waits behind its tag's stores, so cmd_ready rises again at edge k long
+  // before A is written. rst_n falls delay cycles and offset_ps after edge k,
+  // and once the block runs again every word of the row must hold the
+  // vector data. Held tells that the load of A was still unanswered when
+  // rst_n fell, so the row was still waiting a few cycles before.
+  task automatic reset_store_held(int lane, int delay, int offset_ps, int index, output bit lost, output bit held);
+    vector_command command;
+    lane_request load;
+    lane_request read_back[4];
+    bit [9:0] row;
+    bit [2:0] tag;
+    longint ready_edge;
+
+    row = {2'(index % 4), 8'(20 * (index / 4))};
+    tag = 3'(index);
+    lost = 1'b0;
+
+    for (int k = 0; k < 7; k++)
+      void'(mt_store(lane, {row[9:8], 8'(row[7:0] + 1 + k), 2'(lane)}, random_word(), 8'h0F, tag));
+    load = mt_load(lane, {row, 2'(lane)}, tag);
+    wait_accepted_request(load);
+    command = vector_store(row, 1);
+    for (int m = 1; m < 4; m++) begin
+      for (int j = 0; j < 16; j++)
+        void'(mt_store((lane + m) % 4, {row[9:8], 8'(row[7:0] + 4 + 4 * m + j % 4), 2'(lane)}, random_word(), 8'hF0, 3'(tag + m)));
+    end
+    wait_accepted_command(command);
+
+    // edge k: the first edge after which cmd_ready is high again
+    do begin
+      @(posedge clk);
+      #0.001;
+    end while (cmd_ready !== 1'b1);
+    ready_edge = cycle;
+    #(delay * period_ns + (offset_ps - 1) / 1000.0);
+    held = !load.answered;
+    pulse_reset(1'b0, 1'b1, 1'b0, RST_CYCLES);
+    wait_goal(ST_RUNNING);
+
+    for (int n = 0; n < 4; n++) read_back[n] = mt_load((lane + 1) % 4, {row, 2'(n)}, 3'(n));
+    wait_quiet();
+    for (int n = 0; n < 4; n++) begin
+      if (!read_back[n].answered) begin
+        fail($sformatf("reset_store: read of word %03h not answered", read_back[n].addr));
+        continue;
+      end
+      if (read_back[n].response !== command.element(0, n)) begin
+        lost = 1'b1;
+        fail($sformatf("reset_store: lane %0d: vector store to row %0d accepted at cycle %0d, cmd_ready high again at cycle %0d, lost to rst_n %0d cycles %0d ps later: word %03h reads %016h, stored %016h",
+                       lane, row, command.accepted_at, ready_edge, delay, offset_ps, read_back[n].addr,
+                       read_back[n].response, command.element(0, n)));
+      end
+      model.write(read_back[n].addr, read_back[n].response, 8'hFF);
+    end
+  endtask
+
+  task automatic run_reset_store();
+    int index;
+    int lost_delays[$];
+    int offsets[3] = '{100, 500, 900};
+    int held_count;
+    string delays;
+    fill_scratchpad();
+
+    note("reset_store: rst_n 0 to 8 cycles after a held one-row vector store ends, in each lane's slice");
+    index = 0;
+    held_count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int delay = 0; delay <= 8; delay++) begin
+        foreach (offsets[o]) begin
+          bit lost;
+          bit held;
+          reset_store_held(lane, delay, offsets[o], index, lost, held);
+          if (lost) lost_delays.push_back(delay);
+          if (held) held_count++;
+          index++;
+        end
+      end
+    end
+    note($sformatf("reset_store: the load of the held word was still unanswered at %0d of %0d resets", held_count, index));
+    if (held_count == 0) fail_summary("reset_store: no reset came while the load of the held word was unanswered");
+    delays = "";
+    foreach (lost_delays[i]) delays = {delays, $sformatf(" %0d", lost_delays[i])};
+    if (lost_delays.size() == 0) note($sformatf("reset_store: 0 of %0d vector stores lost to an rst_n after cmd_ready rose", index));
+    else fail_summary($sformatf("reset_store: %0d of %0d vector stores lost to an rst_n after cmd_ready rose, rst_n cycles after it:%s",
+                                lost_delays.size(), index, delays));
+    check_scratchpad();
+  endtask
+
+  // ---------------------------------------------------------------------
   // reset edges run
 
   // Readies are sampled just after each rising edge from the fall of rst_n.
@@ -4517,6 +4756,7 @@ module yarrow_vmu_tb;
     if (test_name == "reset") begin
       run_reset();
       run_reset_write();
+      run_reset_store();
       run_reset_edges();
       run_reset_wake();
       run_done = 1'b1;

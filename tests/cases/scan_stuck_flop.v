@@ -1,7 +1,8 @@
 // Slice whose chain 5 has a flop with SE tied low
-module vmu_slice (clk, srst, test_mode, scan_en, scan_in, scan_out);
+module vmu_slice (clk, srst, flush, test_mode, scan_en, scan_in, scan_out);
  input clk;
  input srst;
+ input flush;
  input test_mode;
  input scan_en;
  input [7:0] scan_in;

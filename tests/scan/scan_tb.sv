@@ -49,6 +49,7 @@ module scan_tb;
   vmu_slice dut (
     .clk       (clk),
     .srst      (1'b0),
+    .flush     (1'b0),
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in),

@@ -6,6 +6,7 @@ module vmu_slice
 (
   input  logic                    clk,
   input  logic                    srst,
+  input  logic                    flush,
   input  logic                    mt_req_valid,
   input  logic [WADDR_W-1:0]      mt_req_addr,
   input  logic [DATA_W-1:0]       mt_req_wdata,
@@ -50,6 +51,7 @@ module vmu_slice
   vmu_slice_core u_core (
     .clk          (clk),
     .srst         (srst),
+    .flush        (flush),
     .mt_req_valid (mt_req_valid),
     .mt_req_addr  (mt_req_addr),
     .mt_req_wdata (mt_req_wdata),
