@@ -59,9 +59,9 @@ EXTRA_FLOORPLAN_$(SLICE) :=
 EXTRA_FLOORPLAN_$(TOP) := $(SLICE_VIEWS)
 
 # Pins come from a file written from Release 1.2's DEF (scripts/pin_file.py)
-# at the top of both grades and at the 1.2 GHz grade's slice. The 1.0 GHz
-# grade's slice is that of Release 1.2, built from its own floorplan.
-PIN_FILE_$(SLICE) := $(if $(GRADE),flow/pins/$(SLICE).tcl)
+# at both levels of both grades. The slice's flush pin, which came later,
+# has a file of its own.
+PIN_FILE_$(SLICE) := flow/pins/$(SLICE).tcl flow/pins/$(SLICE)_flush.tcl
 PIN_FILE_$(TOP) := flow/pins/$(TOP).tcl
 
 # content stamps
@@ -393,13 +393,13 @@ release-1-2-compare: $(ECO_RELEASE)/$(TOP)/final.gds $(ECO_RELEASE)/$(SLICE)/fin
 	exit $$failed
 
 # The 1.0 GHz grade against Release 1.2: each level's final DEF (outline
-# and every pin), the slice's LEF, and at the top the M8 and M9 supply
+# and every pin, where the slice may add flush), the slice's LEF, and at the top the M8 and M9 supply
 # straps that the bumps land on. Release 1.2 leaves no view LEF of its
 # top; the top's view LEF is written from the DEF compared here.
 release-compare: release-1-2 $(SLICE_VIEWS) $(RELEASE)/$(SLICE)/final.def $(RELEASE)/$(TOP)/final.def
 	@failed=0; \
 	$(GRADE_COMPARE_RUN) --ref-lef $(RELEASE_1_2)/$(SLICE)/$(SLICE).lef --lef $(RELEASE)/$(SLICE)/$(SLICE).lef \
-	  --ref-def $(RELEASE_1_2)/$(SLICE)/final.def --def $(RELEASE)/$(SLICE)/final.def || failed=1; \
+	  --ref-def $(RELEASE_1_2)/$(SLICE)/final.def --def $(RELEASE)/$(SLICE)/final.def --new-pins flush || failed=1; \
 	$(GRADE_COMPARE_RUN) --name $(TOP) --ref-def $(RELEASE_1_2)/$(TOP)/final.def --def $(RELEASE)/$(TOP)/final.def \
 	  --special-layers M8,M9 || failed=1; \
 	exit $$failed

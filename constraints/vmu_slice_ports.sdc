@@ -13,7 +13,7 @@ set outside [at_mean_arrival clk]
 
 # boundary
 # Both sides of the boundary are registered, and each side gets half the period.
-set boundary_inputs [get_ports {srst mt_req_* st_req_valid st_req_we st_req_addr st_req_wdata st_req_be st_req_src scan_in}]
+set boundary_inputs [get_ports {srst flush mt_req_* st_req_valid st_req_we st_req_addr st_req_wdata st_req_be st_req_src scan_in}]
 set boundary_outputs [all_outputs]
 set_input_delay {*}$outside -max $boundary_delay $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs

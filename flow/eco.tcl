@@ -60,7 +60,12 @@ if {[info exists hold_trim_setup]} {
       lappend endpoints [get_full_name [get_property $path endpoint]]
     }
     foreach endpoint $endpoints {
-      set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+      # An endpoint is a register pin or an output port.
+      set to [get_pins -quiet $endpoint]
+      if {$to eq ""} {
+        set to [get_ports $endpoint]
+      }
+      set path [lindex [find_timing_paths -path_delay max -to $to] 0]
       if {$path eq "" || [get_property $path slack] >= $hold_trim_setup} {
         continue
       }

@@ -99,8 +99,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # pins
 # A grade that keeps another grade's pins places each where its file says.
 if {[info exists pin_file]} {
-  source $pin_file
-  puts "floorplan: $level pins from $pin_file"
+  foreach file $pin_file {
+    source $file
+    puts "floorplan: $level pins from $file"
+  }
 } else {
   set_io_pin_constraint -region $pin_edge:* -pin_names [get_ports *]
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

@@ -4,7 +4,8 @@ grade: the abstract's outline and pins, the layout's die, pins, supply
 straps on the bump layers, and the sign-off bump feeds.
 
 A grade is a drop-in for the reference only if all of these are the same, so
-any difference fails. Each line starts with 'compare:', and the last says
+any difference fails, but for pins named with --new-pins, which may be new
+(a pin that a later design added) and are reported. Each line starts with 'compare:', and the last says
 PASS or FAIL for the level.
 """
 
@@ -109,6 +110,7 @@ def parse_def(path, special_layers):
 
 def compare_level(args):
     problems = []
+    allowed = set(args.new_pins.split(",")) if args.new_pins else set()
     if args.lef:
         ref_name, ref_outline, ref_pins = parse_lef(args.ref_lef)
         name, outline, pins = parse_lef(args.lef)
@@ -120,7 +122,10 @@ def compare_level(args):
         for pin in sorted(set(ref_pins) - set(pins)):
             problems.append(f"LEF pin {pin} is missing")
         for pin in sorted(set(pins) - set(ref_pins)):
-            problems.append(f"LEF pin {pin} is new")
+            if pin in allowed:
+                print(f"compare: {name} LEF pin {pin} is new, which --new-pins allows")
+            else:
+                problems.append(f"LEF pin {pin} is new")
         for pin in sorted(set(pins) & set(ref_pins)):
             for key in ("direction", "use", "shapes"):
                 if pins[pin][key] != ref_pins[pin][key]:
@@ -139,7 +144,10 @@ def compare_level(args):
     for pin in sorted(set(ref_def["pins"]) - set(layout["pins"])):
         problems.append(f"DEF pin {pin} is missing")
     for pin in sorted(set(layout["pins"]) - set(ref_def["pins"])):
-        problems.append(f"DEF pin {pin} is new")
+        if pin in allowed:
+            print(f"compare: {name} DEF pin {pin} is new, which --new-pins allows")
+        else:
+            problems.append(f"DEF pin {pin} is new")
     for pin in sorted(set(layout["pins"]) & set(ref_def["pins"])):
         if layout["pins"][pin] != ref_def["pins"][pin]:
             problems.append(f"DEF pin {pin}: '{layout['pins'][pin]}', reference '{ref_def['pins'][pin]}'")
@@ -189,6 +197,7 @@ def main():
     parser.add_argument("--special-layers", default="", help="supply wire layers to compare, such as M8,M9")
     parser.add_argument("--ref-config", help="the reference grade's sign-off configuration, for its bump feeds")
     parser.add_argument("--config", help="the grade's sign-off configuration")
+    parser.add_argument("--new-pins", default="", help="pins that may be new, such as flush")
     parser.add_argument("--show", type=int, default=20)
     args = parser.parse_args()
     if bool(args.lef) != bool(args.ref_lef) or not (args.lef or args.name):

@@ -14,11 +14,13 @@ gds = "$layout/vmu_slice/final.gds"
 
 # The grade is a drop-in for the 1.0 GHz grade: the same ports, pin shapes,
 # pin order and outline as Release 1.2, whose final DEF make release-1-2
-# leaves.
+# leaves. The slice's flush pin came later, on a free track between
+# mt_rsp_data[44] and mt_req_wdata[6], so those two names change.
 [frozen]
 start = "build/release_1_2/vmu_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade keeps the outline and pins of Release 1.2, as the 1.0 GHz grade does, so that the chip's floorplan does not change"
+except = ["flush", "mt_req_wdata[6]"]
+reason = "the 1.2 GHz grade keeps the outline and pins of Release 1.2, as the 1.0 GHz grade does, but for the flush pin that the slice gained after it, which sits inside the block, so that the chip's floorplan does not change"
 
 [[mode]]
 name = "func"

@@ -11,7 +11,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHLx
 # more width. Placement, the clock tree and hold repair add about 8% of
 # cell area after the outline is fixed (7,575 um2 placed and 8,181 um2
 # routed at commit 9e09dff), so the outline allows 9% for them and the
-# routed slice lands near 54%.
+# routed slice lands near 54%. Both grades now keep the outline of
+# Release 1.2, so that the chip's floorplan does not change: a core of
+# 121.338 x 121.500 um inside a 1.08 um margin, 15,272 um2 of die.
 set core_utilization 0.54
 set core_growth 0.09
 set core_margin 1.08
@@ -20,6 +22,7 @@ set bank_column 15.0
 set macro_halo {1.08 1.08}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set fixed_core {121.338 121.500}
 
 # pins
 # Every port is on the bottom edge, which faces the spine's horizontal arm
@@ -28,7 +31,9 @@ set pin_edge bottom
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_spacing_tracks 2
-
+# Every pin of Release 1.2 takes the layer, place and size that it had
+# there, and flush, which came later, a free track beside them.
+set pin_file {flow/pins/vmu_slice.tcl flow/pins/vmu_slice_flush.tcl}
 
 # routing
 set signal_layers M2-M6
