@@ -1,10 +1,12 @@
 // Lane crossbar for microthread accesses. Each lane writes an accepted
 // request into its queue for the destination slice, and each slice takes at
-// most one queue head a cycle, in least-recently-granted order of the lanes,
-// into its boundary register. A head goes only with a credit for its slice and tag, with a
+// most one queue head a cycle, round robin over the lanes, into its boundary
+// register. A head goes only with a credit for its slice and tag, with a
 // reserved return slot if it is a load, and not while the vector command in
-// flight still has to issue its word. Responses come back through a return
-// buffer per lane that takes one response from every slice in a cycle.
+// flight still has to issue its word. The lane with first place keeps it
+// while its head waits only for a credit or a return slot. Responses come
+// back through a return buffer per lane that takes one response from every
+// slice in a cycle.
 module vmu_xbar
   import vmu_pkg::*;
 (
@@ -241,7 +243,9 @@ module vmu_xbar
     logic [LANES-1:0]               grant;
     logic [LANES-1:0][TAG_W-1:0]    tag;
     logic [LANES-1:0]               we;
+    logic [1:0]                     first;
     logic [LANES-1:0][LANES-1:0]    ahead;
+    logic [LANES-1:0]               waiting;
     logic [WADDR_W-1:0]             word_sel;
     logic [PAYLOAD_W-1:0]           payload_sel;
     logic                           epoch_sel;
@@ -250,15 +254,16 @@ module vmu_xbar
     for (genvar l = 0; l < LANES; l++) begin : g_request
       assign tag[l] = head_payload[l][s][TAG_W-1:0];
       assign we[l] = head_payload[l][s][TAG_W];
-      assign request[l] = head_valid[l][s] && !head_held[l][s] && credit_ok[s][tag[l]] && (we[l] || slot_ok[l][s]);
+      assign waiting[l] = head_valid[l][s] && !head_held[l][s];
+      assign request[l] = waiting[l] && credit_ok[s][tag[l]] && (we[l] || slot_ok[l][s]);
     end
 
-    // least-recently-granted order
-    // Lane k is ahead of lane l when ahead[l][k] is set, and the lane that
-    // is granted goes behind the other three. A lane keeps its place while
-    // its tag waits for a credit, since the credits of two tags can come
-    // back in alternate cycles.
+    // round robin: lane first has priority, then first + 1 and so on
     for (genvar l = 0; l < LANES; l++) begin : g_ahead
+      for (genvar k = 0; k < LANES; k++) begin : g_other
+        assign ahead[l][k] = 2'(k - first) < 2'(l - first);
+      end
+
       assign grant[l] = request[l] && !(|(request & ahead[l]));
       assign pop[l][s] = grant[l];
       assign load_sent[l][s] = grant[l] && !we[l];
@@ -286,23 +291,17 @@ module vmu_xbar
       end
     end
 
+    // First place moves on once its lane is granted or has nothing that
+    // could go. Jumping past each winner would let two lanes of one tag lose
+    // every turn when two tags' credits come back in alternate cycles, as
+    // they do beside a bank that two tags share.
     always_ff @(posedge clk) begin
       if (rst) begin
-        for (int l = 0; l < LANES; l++) begin
-          for (int k = 0; k < LANES; k++) begin
-            ahead[l][k] <= k < l;
-          end
-        end
+        first <= '0;
         mt_req_valid[s] <= 1'b0;
       end else begin
-        for (int l = 0; l < LANES; l++) begin
-          for (int k = 0; k < LANES; k++) begin
-            if (grant[l] && k != l) begin
-              ahead[l][k] <= 1'b1;
-            end else if (grant[k]) begin
-              ahead[l][k] <= 1'b0;
-            end
-          end
+        if (grant[first] || !waiting[first]) begin
+          first <= first + 2'd1;
         end
         mt_req_valid[s] <= |grant;
       end
