@@ -8,24 +8,20 @@ source $here/yarrow_vmu_ports.sdc
 source $here/yarrow_vmu_1200_async.sdc
 
 # flow margins
-# Flat timing across both levels takes its port reference from a slice
-# register, so an output path gets about 52 ps less there than here, and
-# an input's hold about 5 ps less. The ready outputs, which the registered
-# reset gates, and the AXI4 outputs get 55 ps more output delay in the flow.
+# Flat timing across both levels takes its port reference from a register
+# near the mean clock arrival of all registers, the slices' among them, so
+# an output path gets less time there than here. The ready outputs, which
+# the registered reset gates, get 55 ps more output delay in the flow.
 set_output_delay {*}$outside -max [expr {350 + 55}] [get_ports {cmd_ready lane*_req_ready lane*_vst_ready}]
-set_output_delay {*}$outside -max [expr {500 + 55}] $axi_outputs
 
-# The DMA engine's branch is clocked about 35 ps late, so its AXI4 inputs
-# need about 100 ps of hold delay in a window of about 90 ps up to their
-# setup limit. The flow's extraction reads about 2.5 ps more on these ends
-# than sign-off's, and the grade aims at 20 ps of setup slack, so
-# axi_rready, which selects the load enables of every bit of the engine's
-# output buffer, and the write data and strobes, which end at the beat
-# register, get 20 ps more input delay. Flat timing gives axi_rready and
-# axi_arvalid up to 4 ps less hold than sign-off, so the flow repairs
-# their hold with 8 ps of margin.
-set_input_delay {*}$outside -max [expr {500 + 20}] [get_ports {axi_rready axi_wdata* axi_wstrb*}]
-set_input_delay {*}$outside -min -8 [get_ports {axi_rready axi_arvalid}]
+# axi_rready selects the load enables of every bit of the DMA engine's
+# output buffer and carries the hold delay that its shortest branch needs.
+# The flow's extraction reads about 2.5 ps more on these ends than
+# sign-off's, so the flow gets 20 ps more input delay on it. The AXI4
+# outputs leave the same late branch of the engine, and every ps given to
+# them is taken from these inputs, so they get only 12 ps more.
+set_input_delay {*}$outside -max [expr {500 + 20}] [get_ports axi_rready]
+set_output_delay {*}$outside -max [expr {500 + 12}] $axi_outputs
 
 # The register port's outputs miss hold by up to 2 ps in flat timing in
 # shift mode at FF, so the flow repairs them with 15 ps of margin.

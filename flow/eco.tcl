@@ -22,7 +22,89 @@ stage_report route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# hold delay at the ends of wide input fanouts
+# Hold repair puts its buffers right behind an input port where that fixes
+# the most ends at once, and so delays every branch of a wide fanout for
+# the sake of its shortest ones. Where such a port's worst setup slack is
+# under hold_trim_setup, the chain of hold buffers behind it takes the fast
+# cell hold_root_cell. Each end from the port that then has less than
+# hold_margin of hold gets a buffer of hold_leaf_cell on its own branch: at
+# the input pin nearest to it on the path whose setup slack is at least
+# hold_leaf_setup, so that only paths with room to spare are slowed.
+proc hold_chain {port} {
+  set chain {}
+  set net [get_nets -of_objects $port]
+  while 1 {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects [lindex $loads 0]]
+    if {![string match hold* [get_full_name $cell]]} {
+      break
+    }
+    lappend chain [get_full_name $cell]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  return $chain
+}
+
+if {[info exists hold_root_cell]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port [get_ports -filter "direction == input" *] {
+    set path [lindex [find_timing_paths -path_delay max -from $port] 0]
+    if {$path eq "" || [get_property $path slack] >= $hold_trim_setup} {
+      continue
+    }
+    set chain [hold_chain $port]
+    if {$chain eq ""} {
+      continue
+    }
+    foreach name $chain {
+      replace_cell $name $hold_root_cell
+    }
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set before $added
+      set ends {}
+      foreach end_path [find_timing_paths -path_delay min -from $port -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        lappend ends [get_property $end_path endpoint]
+      }
+      foreach end $ends {
+        set end_path [lindex [find_timing_paths -path_delay min -from $port -to $end] 0]
+        if {$end_path eq "" || [get_property $end_path slack] >= $hold_margin} {
+          continue
+        }
+        foreach point [lreverse [get_property $end_path points]] {
+          set pin [get_property $point pin]
+          if {[catch {get_property $pin direction} direction] || $direction ne "input"
+              || [get_cells -quiet -of_objects $pin] eq ""} {
+            continue
+          }
+          if {[get_property $pin slack_max] < $hold_leaf_setup} {
+            continue
+          }
+          set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+          lassign [$inst getLocation] x y
+          insert_buffer -buffer_cell $hold_leaf_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_leaf -net_name hold_leaf
+          incr added
+          break
+        }
+      }
+      if {$added == $before} {
+        break
+      }
+    }
+    set worst [lindex [find_timing_paths -path_delay min -from $port] 0]
+    puts [format "eco: %s gave the hold buffers behind %s (%s) the cell %s and %d branches a hold buffer of their own, hold now %.1f ps" \
+      $level [get_full_name $port] [join $chain ,] $hold_root_cell $added [get_property $worst slack]]
+  }
+}
 
 # hold buffers on paths that miss setup
 # Hold repair adds whole buffers, so an input with a narrow window between

@@ -68,6 +68,10 @@ set horizontal_arm [snap_up [expr {2 * $slice_signals / $horizontal_density}] 0.
 puts [format "floorplan: %d north pins, %d south pins, %d signals a slice" $north_count $south_count $slice_signals]
 puts [format "floorplan: vertical arm %.3f um (pins %.1f, routes %.1f), horizontal arm %.3f um" \
   $vertical_arm $arm_for_pins $arm_for_routes $horizontal_arm]
+if {[info exists fixed_arms]} {
+  lassign $fixed_arms vertical_arm horizontal_arm
+  puts [format "floorplan: arms kept at %.3f and %.3f um" $vertical_arm $horizontal_arm]
+}
 
 # outline
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]

@@ -15,6 +15,10 @@ set edge_pin_layers {M5 M7}
 set arm_vertical_layers {M3 M5 M7}
 set arm_horizontal_layers {M4 M6}
 set arm_usable_share 0.5
+# Both grades keep Release 1.2's outline: arms of 76.518 and 37.260 um.
+# The slice's flush pin, which came later, would add a row to the
+# horizontal arm by the count.
+set fixed_arms {76.518 37.260}
 set slice_halo 1.08
 set slice_pin_layer M5
 set sram_halo {1.08 1.08}
