@@ -28,9 +28,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 # hold delay at the ends of wide input fanouts
 # Hold repair puts its buffers right behind an input port where that fixes
 # the most ends at once, and so delays every branch of a wide fanout for
-# the sake of its shortest ones. Where such a port's worst setup slack is
-# under hold_trim_setup, the chain of hold buffers behind it takes the fast
-# cell hold_root_cell. Each end from the port that then has less than
+# the sake of its shortest ones. Where such a port, one of hold_root_ports,
+# has a worst setup slack under hold_trim_setup, the chain of hold buffers
+# behind it takes the fast cell hold_root_cell. Each end from the port that then has less than
 # hold_margin of hold gets a buffer of hold_leaf_cell on its own branch: at
 # the input pin nearest to it on the path whose setup slack is at least
 # hold_leaf_setup, so that only paths with room to spare are slowed.
@@ -55,7 +55,7 @@ proc hold_chain {port} {
 if {[info exists hold_root_cell]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  foreach port [get_ports -filter "direction == input" *] {
+  foreach port [get_ports $hold_root_ports] {
     set path [lindex [find_timing_paths -path_delay max -from $port] 0]
     if {$path eq "" || [get_property $path slack] >= $hold_trim_setup} {
       continue

@@ -43,12 +43,17 @@ set gate_clock_delays {{u_clock_root.u_dma_gate.u_icg 1}}
 set hold_trim_setup 10
 set hold_trim_hold 5
 # A hold buffer right behind axi_rready delayed all of its select tree by
-# 44 ps at SS for the hold of its shortest branches (g1200_route_28). Such
-# a buffer takes a fast cell, and the short branches' ends get their own
-# hold buffers where they have 10 ps of setup slack.
+# 44 ps at SS for the hold of its shortest branches (g1200_route_28), and
+# the AXI4 valids into the engine's address and length registers had the
+# same. Such buffers take a fast cell, and the short branches get their own
+# hold buffers where they have 20 ps of setup slack, so that a buffer of
+# about 10 ps leaves them 10 ps. With 10 ps the address registers lost
+# their setup (g1200_route_35), and with 30 ps axi_rready's short branches
+# found no place (g1200_route_34).
+set hold_root_ports {axi_rready axi_awvalid axi_arvalid axi_wvalid}
 set hold_root_cell BUFx6f_ASAP7_75t_SL
-set hold_leaf_cell BUFx2_ASAP7_75t_R
-set hold_leaf_setup 10
+set hold_leaf_cell BUFx2_ASAP7_75t_SL
+set hold_leaf_setup 20
 
 # final
 # Repair on the global routes can rebuild the sum of a full adder from
