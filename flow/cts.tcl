@@ -366,6 +366,11 @@ if {[llength $block_branches] > 0} {
       [$inst getName] $arrival [expr {$block_chain_buffers + 2}] [expr {$arrival + $insertion}]]
   }
   set block_arrival [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $insertion}]
+  # A level may aim the top's registers off the blocks' estimate, where the
+  # routed blocks' registers came out earlier or later than it.
+  if {[info exists block_arrival_offset]} {
+    set block_arrival [expr {$block_arrival + $block_arrival_offset}]
+  }
 
   # top tree delay
   # The top's own tree is shorter than a block's branch and insertion

@@ -32,6 +32,11 @@ set block_chain_buffers 3
 # 35 ps later. The address inputs no longer meet the gate's enable, and
 # the free-clock ready and payload registers stay at the mean.
 set gate_clock_delays {{u_clock_root.u_dma_gate.u_icg 1}}
+# Routed and extracted, the slices' registers came out 16 ps earlier than
+# the blocks' estimate here, and the top's registers 19 ps after them
+# (g1200_route_29), which flat timing charges to every port of the top.
+# The top's registers aim 18 ps before the estimate.
+set block_arrival_offset -18
 
 # routed ECO
 # With the branch later, the AXI4 inputs into the DMA engine need about
