@@ -106,6 +106,81 @@ if {[info exists hold_root_cell]} {
   }
 }
 
+# hold buffers in front of an end that misses setup
+# The same holds at an end: hold buffers on the net into a register's pin
+# delay its long paths with its short ones. Where an end misses setup and
+# such a chain stands in front of it, the chain takes the fast cell, and
+# its short paths get hold buffers on their own branches as above.
+proc end_chain {pin} {
+  set chain {}
+  while 1 {
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match hold* [get_full_name $cell]]
+        || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+      break
+    }
+    lappend chain [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $chain
+}
+
+proc hold_on_branches {from_to object} {
+  global hold_margin hold_leaf_setup hold_leaf_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set before $added
+    foreach path [find_timing_paths -path_delay min $from_to $object -group_path_count 5000 -endpoint_path_count 50 \
+        -unique_paths_to_endpoint -slack_max $hold_margin] {
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[catch {get_property $pin direction} direction] || $direction ne "input"
+            || [get_cells -quiet -of_objects $pin] eq ""} {
+          continue
+        }
+        if {[get_property $pin slack_max] < $hold_leaf_setup || [get_property $pin slack_min] >= $hold_margin} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $hold_leaf_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name hold_leaf -net_name hold_leaf
+        incr added
+        break
+      }
+    }
+    if {$added == $before} {
+      break
+    }
+  }
+  return $added
+}
+
+if {[info exists hold_root_cell]} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path endpoint]
+    set chain [end_chain $end]
+    if {$chain eq ""} {
+      continue
+    }
+    foreach name $chain {
+      replace_cell $name $hold_root_cell
+    }
+    set added [hold_on_branches -to $end]
+    set worst [lindex [find_timing_paths -path_delay min -to $end] 0]
+    set late [lindex [find_timing_paths -path_delay max -to $end] 0]
+    puts [format "eco: %s gave the hold buffers in front of %s (%s) the cell %s and %d branches a hold buffer of their own, setup now %.1f ps, hold %.1f ps" \
+      $level [get_full_name $end] [join $chain ,] $hold_root_cell $added [get_property $late slack] [get_property $worst slack]]
+  }
+}
+
 # hold buffers on paths that miss setup
 # Hold repair adds whole buffers, so an input with a narrow window between
 # its hold and setup checks can end up with more delay than its hold
