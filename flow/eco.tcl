@@ -109,8 +109,8 @@ if {[info exists hold_root_cell]} {
 # hold buffers in front of an end that misses setup
 # The same holds at an end: hold buffers on the net into a register's pin
 # delay its long paths with its short ones. Where an end misses setup and
-# such a chain stands in front of it, the chain takes the fast cell, and
-# its short paths get hold buffers on their own branches as above.
+# such a chain stands in front of it, the chain goes, and its short paths
+# get hold buffers on their own branches as above.
 proc end_chain {pin} {
   set chain {}
   while 1 {
@@ -130,12 +130,12 @@ proc end_chain {pin} {
   return $chain
 }
 
-proc hold_on_branches {from_to object} {
+proc hold_on_branches {from_to object passes} {
   global hold_margin hold_leaf_setup hold_leaf_cell
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set before $added
     foreach path [find_timing_paths -path_delay min $from_to $object -group_path_count 5000 -endpoint_path_count 50 \
         -unique_paths_to_endpoint -slack_max $hold_margin] {
@@ -170,14 +170,12 @@ if {[info exists hold_root_cell]} {
     if {$chain eq ""} {
       continue
     }
-    foreach name $chain {
-      replace_cell $name $hold_root_cell
-    }
-    set added [hold_on_branches -to $end]
+    remove_buffers {*}$chain
+    set added [hold_on_branches -to $end 8]
     set worst [lindex [find_timing_paths -path_delay min -to $end] 0]
     set late [lindex [find_timing_paths -path_delay max -to $end] 0]
-    puts [format "eco: %s gave the hold buffers in front of %s (%s) the cell %s and %d branches a hold buffer of their own, setup now %.1f ps, hold %.1f ps" \
-      $level [get_full_name $end] [join $chain ,] $hold_root_cell $added [get_property $late slack] [get_property $worst slack]]
+    puts [format "eco: %s took the hold buffers in front of %s (%s) out and gave %d branches a hold buffer of their own, setup now %.1f ps, hold %.1f ps" \
+      $level [get_full_name $end] [join $chain ,] $added [get_property $late slack] [get_property $worst slack]]
   }
 }
 
