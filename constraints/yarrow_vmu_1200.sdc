@@ -18,10 +18,11 @@ set_output_delay {*}$outside -max [expr {350 + 55}] [get_ports {cmd_ready lane*_
 # output buffer and carries the hold delay that its shortest branch needs.
 # The flow's extraction reads about 2.5 ps more on these ends than
 # sign-off's, so the flow gets 20 ps more input delay on it. The AXI4
-# outputs leave the same late branch of the engine, and every ps given to
-# them is taken from these inputs, so they get only 12 ps more.
+# outputs leave the registers that axi_rready loads, and they get 25 ps
+# more, which with the top's registers aimed at the slices' (flow settings)
+# brings their flat timing within a few ps of the top's own.
 set_input_delay {*}$outside -max [expr {500 + 20}] [get_ports axi_rready]
-set_output_delay {*}$outside -max [expr {500 + 12}] $axi_outputs
+set_output_delay {*}$outside -max [expr {500 + 25}] $axi_outputs
 
 # The register port's outputs miss hold by up to 2 ps in flat timing in
 # shift mode at FF, so the flow repairs them with 15 ps of margin.
