@@ -304,13 +304,19 @@ grade file                              in place of                           wh
                                                                               also on ``test_mode`` and ``scan_en``
 ======================================= ===================================== ==========================================
 
-The grade's flow file adds two margins that no sign-off mode reads:
-55 ps more output delay on ``cmd_ready``, ``laneN_req_ready`` and
-``laneN_vst_ready``, since flat timing across both levels takes its port
-reference from a slice register and gives an output path about 52 ps
-less, and 20 ps more input delay on ``axi_rready``, whose select tree
-into the DMA engine's output buffer sets the grade's worst setup ends
-(``g1200_route_21``).
+The grade's flow file adds margins that no sign-off mode reads. Flat
+timing across both levels takes its port reference from a register near
+the mean clock arrival of all registers, the slices' among them, and
+gives an output path less time than the top's own timing. The ready
+outputs ``cmd_ready``, ``laneN_req_ready`` and ``laneN_vst_ready`` get
+55 ps more output delay, and the AXI4 outputs 12 ps. ``axi_rready``, whose
+select tree into the DMA engine's output buffer sets the grade's worst
+setup ends, gets 20 ps more input delay (``g1200_route_21``). The AXI4
+outputs leave the same registers that ``axi_rready`` loads, so time given
+to one side is taken from the other, and 25 or 55 ps on the outputs cost
+the inputs their setup (``g1200_route_25`` and ``g1200_route_26``). The
+register port's outputs are repaired for hold with 15 ps of margin, for
+the flat check in shift mode at FF.
 
 The shared files are ``yarrow_vmu_clocks.sdc``, ``yarrow_vmu_ports.sdc``,
 ``yarrow_vmu_scan.sdc``, ``vmu_slice_clocks.sdc``, ``vmu_slice_ports.sdc``

@@ -31,8 +31,16 @@ Each slice has a round-robin arbiter over the four lane heads and takes at
 most one request a cycle into its boundary register, which drives the
 ``mt_req_*`` pins. A head takes part when it is valid, is not held for the
 vector command (section Age), has a credit for its slice and tag, and, if
-it is a load, has a return slot in its lane. The arbiter pointer moves to
-the lane after the winner.
+it is a load, has a return slot in its lane. The lane with first place
+wins whenever it takes part, and the others follow in lane order after
+it. First place moves to the next lane when its lane is granted or has
+no head that could go, and stays while that head waits only for a credit
+or a return slot, which the slice and the lane give back within a bounded
+time. A lane with a head to send therefore gets first place within three
+turns of the others, however its tag's credits come and go. A pointer
+that jumped past each winner would let two lanes of one tag lose every
+turn when the credits of two tags come back in alternate cycles, as they
+do beside a bank that the slice shares fairly between two tags.
 
 Pipeline and latency
 --------------------

@@ -700,24 +700,25 @@ Review of the reset and write-response changes
 
 Rows 89 to 92 are the faults that the reset and write-response changes
 after Release 2.0 mend, each with the case that fails before the change
-and passes after it. Rows 93 and 94 are weaknesses found on the way,
-which stay as they are.
+and passes after it. Row 93 is a weakness found on the way, which stays
+as it is.
 
 === ====================================== ======== =================================================== ======================================
 #   case                                   severity finding and fix                                     covered by
 === ====================================== ======== =================================================== ======================================
 89  A DMA write answered OKAY and then an  serious  The engine raised BVALID as the stream port took    ``test=reset`` (lone-reset cases, 81
     ``rst_n`` alone.                                the last beat's request, which could still wait in  resets 0 to 8 cycles after the
-                                                    the burst unit's issue register and the slice's     response); ``test=dma`` (response 13
-                                                    input register and skid, where the slice's ordering cycles after the last W beat)
+                                                    the burst unit's issue register and the slice's     response)
+                                                    input register and skid, where the slice's ordering
                                                     rules can hold it. The reset then stopped the slice
                                                     clocks and ``srst`` cleared it at the next start,
                                                     so the answered write was lost (3 of 27 resets on
                                                     an idle block, 42 of 54 behind partial stores of
                                                     one tag). A fixed delay of the response mends the
-                                                    idle case only. Fix: a fence read to each half
-                                                    after the last beat, and the response once all four
-                                                    slices have answered.
+                                                    idle case only. Fix: the slices finish every stream
+                                                    request they hold before a reset stops them (row
+                                                    94), and the response stays at the last beat's
+                                                    request.
 90  ``rst_n`` or ``csr_rst_n`` alone       serious  The synchronizers cleared both stages at once, so   ``test=reset`` (``rst_n`` 100 to 900
     falling between edges.                          the synchronized reset rose with the pin, and the   ps after an edge; outputs may move
                                                     lane, vector store and command readies, gated by    only at edges in every run); the
@@ -747,11 +748,60 @@ which stay as they are.
                                                     ``por_n`` is the chip's power-on reset, which also
                                                     resets the lanes. Left as it is and stated in the
                                                     interface specification.
-94  Two tags storing partial words to one  minor    A bank that serves back-to-back read-modify-writes  Not covered; Yarrow-VMU slice, section
-    bank without a break.                           grants every second cycle while the tag order moves Arbitration and replay
-                                                    by one each cycle, so the tags of one parity can
-                                                    take every grant. In a short directed simulation
-                                                    outside the testbench, tag 1's first store waited
-                                                    about 800 cycles, until tag 0's traffic stopped.
-                                                    Open, the slice arbiter stays as it is.
+=== ====================================== ======== =================================================== ======================================
+
+Review of the flush, arbitration and write-fence changes
+--------------------------------------------------------
+
+Rows 94 to 97 are the faults that the next change mends. Each of rows 94
+to 96 has a case that fails on the RTL of commit 5bee16d and passes after
+the change. Row 97 is judged by the layout runs.
+
+=== ====================================== ======== =================================================== ======================================
+#   case                                   severity finding and fix                                     covered by
+=== ====================================== ======== =================================================== ======================================
+94  A vector store whose command has       serious  The burst unit raised ``cmd_ready`` once the last   ``test=reset`` (108 resets 0 to 8
+    ended, then ``rst_n`` alone.                    row was in its issue register, but the row could    cycles after ``cmd_ready`` rose: 76
+                                                    still wait in the slice's skid behind an older      lost before the fix, none after)
+                                                    load to its word. The reset stopped the slice
+                                                    clocks and ``srst`` dropped the row at the next
+                                                    start. Fix: a reset that finds the slices running
+                                                    with the rail on holds their clock on for 20
+                                                    cycles with ``flush`` high, in which the queues
+                                                    drop their requests and the skid finishes every
+                                                    stream request. The restart keeps its timing.
+95  One tag's or lane's back-to-back       serious  The slice arbiter rotated the tag order by one      ``test=ordering`` (one lane's and two
+    partial stores to one bank.                     each cycle, and a bank that serves                  tags' partial stores on one bank:
+                                                    read-modify-writes is free every second cycle, so   loads answered within 200 cycles and
+                                                    the tags of one parity took every grant (loads      no lane held for longer; up to 2,955
+                                                    waited up to 2,955 cycles). Behind it, the          and 3,180 cycles before the fix, 36
+                                                    crossbar's pointer, which moved to the lane after   and 7 after)
+                                                    the winner, let two lanes of one tag lose every
+                                                    turn while two tags' credits came back in turn.
+                                                    Fix: the slice arbiter orders the tags by their
+                                                    last grant, which grants an eligible head
+                                                    within eight cycles in which it can go, and the
+                                                    crossbar's first place stays on a lane while its
+                                                    head waits only for a credit or a return slot.
+96  A DMA write beside a busy vector       moderate The write fence of row 89's first fix sent two      ``test=dma`` (16-beat write beside a
+    stream.                                         more stream requests after the last beat, and       1,024-row load: 319 cycles from the
+                                                    beside a busy stream each waited up to 17 cycles,   offer to BVALID before the fix, 279
+                                                    so a burst of n beats took up to 17 (n + 2) cycles  after, 288 allowed)
+                                                    of the stream port against the stated 17 n. Fix:
+                                                    the fence goes, since row 94's flush keeps every
+                                                    taken write across a reset.
+97  The 1.2 GHz grade's timing after the   moderate Flat timing missed setup by 18.1 ps on the AXI4     ``g1200_route_42`` (README, section
+    reset changes' layout.                          read outputs and hold by 3.7 ps on ``axi_rready``   After Release 2.0)
+                                                    and by 1.9 ps on ``csr_irq`` in shift, and the
+                                                    top's setup was +0.5 ps, against the stated -6.8,
+                                                    met and +2.3 ps. Cause: the slices' registers came
+                                                    out 16 ps earlier than the clock tree's estimate
+                                                    and the top's 19 ps after them, which flat timing
+                                                    charges to every port, and hold repair delayed the
+                                                    AXI4 handshake inputs' whole select trees. Fix: the
+                                                    top's registers aim 18 ps before the estimate, the
+                                                    AXI4 outputs get 25 ps of flow margin, and the
+                                                    routed ECO moves hold buffers from the inputs'
+                                                    roots and from an end's own pin onto the short
+                                                    branches.
 === ====================================== ======== =================================================== ======================================

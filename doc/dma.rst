@@ -59,15 +59,9 @@ in order into a three-entry output buffer (a head and two skid entries),
 whose head drives the stream request. A beat is held for one cycle in a
 register (write enable, row, data and strobes) and written into the
 buffer from there, in the cycle after it is taken, so that no AXI4 input
-reaches an SRAM write pin. The engine counts ``awlen + 1`` beats and does
-not look at ``WLAST``.
-
-Once the stream port has accepted the request of the last beat, the
-engine sends a fence read to each half, one after the other, so that
-every slice gets one. A slice serves its stream requests in order, and a read answers
-only after every earlier write has reached its bank. The engine counts
-the four answers without keeping them, and raises the write response at
-the edge at which the last of them arrives.
+reaches an SRAM write pin. The write response is raised in the cycle
+after the stream port has accepted the request of the last beat. The
+engine counts ``awlen + 1`` beats and does not look at ``WLAST``.
 
 A read burst sends half-row read requests in beat order. Each slice
 returns its answers in order on ``dma_rsp_valid[s]``, and the engine
@@ -114,17 +108,12 @@ interval                                               cycles
 address offered to address accepted                    1
 write address accepted to first W beat taken           2
 W beat taken to its stream request offered             4
-last beat's stream request accepted to ``axi_bvalid``  9
-last W beat taken to ``axi_bvalid``, stream free       13
+last beat's stream request accepted to ``axi_bvalid``  1
+last W beat taken to ``axi_bvalid``, stream free       5
 read address accepted to first read request offered    2
 answer of both slices to R beat offered                4
 read address offered to first R beat (4-beat burst)    13
 ====================================================== ========
-
-The two fence reads are accepted in the two cycles after the last beat's
-request, the answers to the second come back 6 cycles later, and
-``axi_bvalid`` is first sampled at the next edge, 9 cycles after the last
-beat's request.
 
 A long burst moves one beat a cycle. A 256-beat write takes 256 cycles
 from the first W beat to the last, and a 256-beat read 256 cycles from
@@ -237,11 +226,15 @@ Ordering
 
 Bursts are served one at a time in the order of their acceptance, so two
 DMA accesses take effect in that order. The write response is raised only
-after the fence reads have returned from all four slices, when every beat
-is in its bank, so every access accepted after the response sees the
-data, after an ``rst_n`` too. DMA and vector accesses to one doubleword
-take effect in the order in which they reach the stream port. Against
-microthread accesses the order is free.
+after the stream port has accepted the request of every beat, and the
+burst unit passes DMA requests on in order behind any vector row already
+issued, so every access accepted after the response sees the data. A
+slice finishes every stream request that it has taken, also when
+``rst_n`` comes, since the sequencer flushes the slices before it stops
+them (Power sequencer, section Resets), so an answered burst is in the
+scratchpad after an ``rst_n`` that leaves the rail on. DMA and vector
+accesses to one doubleword take effect in the order in which they reach
+the stream port. Against microthread accesses the order is free.
 
 The burst unit gives the DMA request the stream port in any cycle that no
 vector row takes, and after 16 cycles of waiting it gives the DMA request

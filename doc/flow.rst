@@ -124,13 +124,20 @@ pin access. Global routing is followed by repair on the routed estimates,
 an incremental global route, the decap cells and detailed routing. The ECO stage extracts
 the routed wires, repairs the last setup, hold and limit misses on them,
 and routes the changed nets again. Where a level sets
-``hold_trim_setup``, it then looks at each path under that setup slack
-and takes off a hold buffer on it whose every path keeps the buffer's
+``hold_trim_setup``, it then looks at the worst path to each endpoint (a
+register or an output port) under that setup slack and takes off a hold buffer on it whose every path keeps the buffer's
 late delay plus ``hold_trim_hold`` of hold slack, or else gives the
 buffer a faster Vt where the hold slack stays at ``hold_trim_hold``, in
 up to three passes. Hold repair works in whole buffers, so an input with
 a narrow window between its hold and setup checks can end up with more
-delay than its hold needs. The final stage fills the rest of the
+delay than its hold needs. Hold repair also puts its buffers right behind
+an input port where that fixes the most ends at once, which delays every
+branch of a wide fanout for the sake of its shortest ones. For the ports
+in ``hold_root_ports`` whose setup slack is under ``hold_trim_setup``, the
+ECO therefore gives the chain of hold buffers behind the port a fast cell
+(``hold_root_cell``) and then puts a buffer (``hold_leaf_cell``) on each
+short branch that misses ``hold_margin``, at the input pin nearest its end
+whose setup slack is at least ``hold_leaf_setup``, in up to four passes. The final stage fills the rest of the
 rows with plain fillers (decap cells put in after routing can break
 spacing to the wires beside them) and fails if the output of any
 standard cell drives nothing, spare cells and a listed full adder's
@@ -228,12 +235,15 @@ counts and the layers' track pitches:
 - All 1,747 north and south signals run along the vertical arm on M3, M5
   and M7 (64.2 tracks a um). With half of the tracks usable for these
   routes the arm needs 54.4 um, so the pins set it at 76.52 um.
-- Each slice has 339 signal pins. The 678 of one side run along the
+- Each slice had 339 signal pins. The 678 of one side run along the
   horizontal arm on M4 and M6 (36.5 tracks a um), half usable, which gives
   37.26 um.
 
 With slices of 123.5 x 123.7 um this gives a die of 323.5 x 284.6 um
-(323.514 x 284.580 um in run ``top_route_10``).
+(323.514 x 284.580 um in run ``top_route_10``). The slice's ``flush`` pin,
+which came after Release 1.2, would take the horizontal arm one row
+higher by the count, so both grades now keep the arms of Release 1.2
+(``fixed_arms``, 76.518 and 37.260 um), and with them its outline.
 
 Nothing of the top's GDS may cross that outline, so that the chip needs no
 keep-out around the block. The cells of an edge row draw their gate cut
@@ -482,15 +492,6 @@ settings source the shared ones and change only this:
 =============================== ========================================================
 setting                         what it does at the grade
 =============================== ========================================================
-``fixed_core``                  the slice keeps Release 1.2's core of 121.338 x
-                                121.500 um, where the shared floorplan sizes it from
-                                the synthesized area
-``pin_file``                    the slice places every pin from
-                                ``flow/pins/vmu_slice.tcl``, written by
-                                ``scripts/pin_file.py`` from Release 1.2's DEF, in
-                                place of the pin placer, which orders pins by the
-                                netlist (the top of both grades does so too, from
-                                ``flow/pins/yarrow_vmu.tcl``)
 ``place_constants``             ``test_mode`` held at 0 from placement on, after the
                                 port buffers
 ``port_buffer``,                the top's port buffers and kept clamp, bypass and
@@ -504,13 +505,27 @@ setting                         what it does at the grade
 ``hold_trim_hold``              faster Vt, on paths under 10 ps of setup where the
                                 hold slack through it allows, keeping 5 ps
                                 (``g1200_route_18`` and ``g1200_route_19``)
+``hold_root_ports``,            behind ``axi_rready``, the routed ECO speeds up the
+``hold_root_cell``,             hold buffers and gives the short branches their own,
+``hold_leaf_cell``,             where they have 10 ps of setup slack
+``hold_leaf_setup``             (``g1200_route_28`` to ``g1200_route_36``)
+``unloaded_outputs_more``       the sum output of a full adder that repair rebuilt
+                                from other cells may stay open
 =============================== ========================================================
 
 The 1.0 GHz grade builds the same way into ``build/`` with the shared
-settings alone (``make release``), from the same RTL. Its slice keeps its
-own floorplan, and the flow rebuilds Release 1.2's slice byte for byte.
-``make release-compare`` holds it to Release 1.2 (the slice's LEF and
-DEF, the top's DEF with its M8 and M9 straps).
+settings alone (``make release``), from the same RTL. At both grades the
+slice keeps Release 1.2's core of 121.338 x 121.500 um (``fixed_core``)
+and places every pin from ``flow/pins/vmu_slice.tcl``, written by
+``scripts/pin_file.py`` from Release 1.2's DEF, in place of the pin
+placer, which orders pins by the netlist. The ``flush`` pin, which the
+slice gained after Release 1.2, has a file of its own
+(``flow/pins/vmu_slice_flush.tcl``), on the free M5 track between
+``mt_rsp_data[44]`` and ``mt_req_wdata[6]``. The top of both grades
+places its pins from ``flow/pins/yarrow_vmu.tcl``. ``make
+release-compare`` holds the 1.0 GHz grade to Release 1.2 (the slice's
+LEF and DEF, where only ``flush`` may be new, and the top's DEF with its
+M8 and M9 straps).
 
 The top's outline, slice and SRAM places, grid and bumps follow from the
 shared settings and the slice's outline, so they come out as in Release

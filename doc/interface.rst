@@ -433,8 +433,9 @@ A reset of one domain alone does as follows.
   enters off once the acknowledge is low. It then moves to the target in
   PWR_CTRL, which the reset does not change. The slices are reset by
   ``srst`` when they start. Scratchpad data is kept when the rail stays
-  on, but a write in flight may or may not have taken effect. A write
-  burst whose write response has been sent is no longer in flight, and its
+  on, but a write in flight may or may not have taken effect. A vector
+  store command for which ``cmd_ready`` has risen again and a write burst
+  whose write response has been sent are no longer in flight, and their
   data is kept.
 * ``csr_rst_n`` alone: an open register transaction is dropped, PWR_CTRL
   returns to 2 (running) and IRQ_ENABLE to 0. The clk domain goes on, so

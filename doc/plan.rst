@@ -180,7 +180,10 @@ synchronizer of their own that asserts asynchronously: the rail request
 ``vx_pwr_req`` and the clamp register, so that the clamps close in the
 same instant as the rail request falls.
 The slices see only ``srst``, a synchronous reset from the sequencer,
-held for 8 cycles with their clocks running on every start.
+held for 8 cycles with their clocks running on every start, and
+``flush``, which the sequencer raises for 20 cycles after a reset that
+finds them running, so that they finish every stream request they have
+taken before ``srst`` (Power sequencer, section Resets).
 
 Power intent
 ------------

@@ -72,6 +72,9 @@ reset      request high: state 1, count cleared               0
                                                               synchronized acknowledge high
            request low: state 0                               first edge from 0 on that samples the
                                                               synchronized acknowledge low
+           slices running: ``slice_flush`` rises              first edge that samples ``rst`` high
+           ``slice_flush`` falls, ``srst`` rises and          20 edges after that, and no later than 16
+           ``slice_clk_en`` falls                             after a reset of four edges
 ========== ================================================== ==========================================
 
 The synchronized acknowledge is ``vx_pwr_ack`` after the two flops of
@@ -107,8 +110,9 @@ port         off waking parked starting running parking  powering     reset
 ============ === ====== ====== ======== ======= ======== ============ ==========
 vx_pwr_req   0   1      1      1        1       1        0            held
 clamp_pass   0   0      0      0 then 1 1       1 then 0 0            0
-slice_srst   1   1      1      1 then 0 0       0 then 1 1            1
-slice_clk_en 0   0      0      1        1       1 then 0 0            0
+slice_srst   1   1      1      1 then 0 0       0 then 1 1            1 (0 in a flush)
+slice_flush  0   0      0      0        0       0        0            0 (1 in a flush)
+slice_clk_en 0   0      0      1        1       1 then 0 0            0 (1 in a flush)
 lane_clk_en  0   0      0      1        1       1        0            0
 lanes_open   0   0      0      0        1       0        0            0
 vst_open     0   0      0      0        1       1 then 0 0            0
@@ -127,8 +131,27 @@ Resets
 
 ``rst`` is the top's synchronous reset (``rst_n`` or ``por_n`` after
 their synchronizers). It puts the sequencer in reset wait with the clamps
-closed, ``srst`` high, the slice clocks stopped and every port closed,
-whatever step was under way. It does not touch ``vx_pwr_req``. At the
+closed and every port closed, whatever step was under way. It does not
+touch ``vx_pwr_req``. When the slices are stopped or in ``srst``, or the
+request is low, ``srst`` rises and the slice clocks stop at the same
+edge.
+
+A reset that finds the slices running, with the clock on, ``srst`` low
+and the request high, flushes them first. For 20 edges from the first
+that samples ``rst`` the slice clock stays on, ``srst`` stays low and
+``slice_flush`` is high. The slices drop their queued microthread
+requests and finish every stream request that they have taken, including
+the one that the burst unit's issue register held at that edge (Scratchpad
+slice, section Flush). At the 20th edge ``srst`` rises and the clock
+stops. The clamps are closed throughout, so the top sees nothing of the
+flush. A vector store whose command has ended and a DMA write burst that
+has been answered are therefore in the scratchpad after any ``rst_n``
+that leaves the rail on. The count runs on whether or not ``rst`` is
+still high, and parked is left no earlier than the edge at which the
+flush ends, at which a start keeps the clock on and raises ``srst``.
+After the shortest reset (four edges) the flush ends at edge 16 after
+edge 0, the edge at which the sequencer enters parked, so the restart
+keeps its timing. At the
 first edge that samples ``rst`` low, with the request high, the sequencer
 enters waking with its count cleared. It then waits for the synchronized
 acknowledge and the full 16 settling cycles before parked, whether the
@@ -162,8 +185,9 @@ and then wakes and starts, since PWR_CTRL returns to 2.
 Test mode
 ---------
 
-With ``test_mode`` high, three outputs are forced after their registers:
-``clamp_pass`` and ``vx_pwr_req`` to 1 and ``slice_srst`` to 0. The rail
+With ``test_mode`` high, four outputs are forced after their registers:
+``clamp_pass`` and ``vx_pwr_req`` to 1 and ``slice_srst`` and
+``slice_flush`` to 0. The rail
 is then on and the slices are free of the sequencer during scan, while
 the state register and counter shift like any other flops.
 

@@ -22,8 +22,8 @@ stream input register and skid   ``vmu_slice_stream``      one request in the in
                                                            ``ST_SKID_DEPTH`` slots: word, byte enables, write
                                                            flag, source, data and the conflict mask
 store match                      ``vmu_slice_match``       comparators of both input registers
-bank arbiter                     ``vmu_slice_arbiter``     grants, rotating priority, read-modify-write lock,
-                                                           starvation counters
+bank arbiter                     ``vmu_slice_arbiter``     grants, least-recently-granted order, read-modify-write
+                                                           lock, starvation counters
 banks                            ``vmu_slice_bank``        address and data select, merge, ``vmu_bank_sram``
 response registers               ``vmu_slice_response``    the read in flight and the output registers
 ================================ ========================= =====================================================
@@ -49,6 +49,7 @@ Ports
 port               dir   width  meaning
 ================== ===== ====== ====================================================
 clk, srst          in    1      slice clock and synchronous reset
+flush              in    1      drop queued requests and finish the stream (section Flush)
 mt_req_valid       in    1      microthread request, taken every cycle it is high
 mt_req_addr        in    10     word address ``W``
 mt_req_wdata       in    64     store data
@@ -160,8 +161,10 @@ and the eight queue heads.
 #. The skid head takes its bank when its mask is clear and the bank is
    neither locked nor reserved for a starving head.
 #. The queue heads that are valid, not blocked and whose bank is still
-   free compete in a priority order of tags that rotates by one every
-   cycle. The first head in that order wins its bank.
+   free compete in a least-recently-granted order of tags. The first
+   head in that order wins its bank. Every tag that is granted moves
+   behind every tag that is not, and the granted tags keep their order
+   among themselves.
 #. At most one load is granted a cycle: the first load head in the same
    order. A bank whose winner in step 3 is a different load stays idle
    for the cycle.
@@ -173,18 +176,20 @@ beside the stream, as in the throughput run, never lose a cycle to it.
 
 A head that is not granted stays where it is and competes again in the
 next cycle. Stores are not limited, so all four banks can be busy in
-one cycle. The rotating order gives every tag the first
-place once in eight cycles. That alone does not bound the wait of a
-head, because a bank that serves back-to-back partial stores grants only
-every second cycle (the merged write owns it in the cycle after the
-read), so with the order moving by one tag each cycle the tags of one
-parity can take every grant of that bank while the others wait. With
-lanes 0 and 1 storing partial words under tag 0 and lanes 2 and 3 under
-tag 1, all to one bank, tag 1's first store completed only after tag 0's
-traffic stopped, about 800 cycles later, in a short directed simulation
-outside the testbench. Under sustained traffic of that shape a head can
-wait without bound. This is an open weakness of the arbiter (README,
-section Status).
+one cycle.
+
+The order bounds the wait of a head. In every cycle the first eligible
+head in the order is granted, since no eligible head comes before it in
+its bank or for the load slot, and it then moves behind every head that
+waits. A tag that is behind a waiting head can pass it again only when
+that head is granted. An eligible head that is not granted therefore
+sees at most seven other tags granted before it, and it is granted
+within eight of the cycles in which it is eligible. This holds for every
+mix of loads, stores and banks. A bank that serves back-to-back partial
+stores of one tag is free every second cycle (the merged write owns it
+in the cycle after the read), and a waiting head of another tag takes
+the next free cycle, so one tag's traffic cannot hold back another's for
+longer than that traffic lasts.
 
 A store whose byte enables are all zero completes as soon as it is the
 head of its queue or of the skid, without a grant and without touching
@@ -212,9 +217,9 @@ A queue head counts the cycles in a row in which it could have been
 granted but the stream took its bank. At ``STARVE_LIMIT`` it is starving.
 In the next cycle its bank is reserved: the stream is not granted, and
 only starving heads may take that bank. The head keeps its count until
-it is granted, which the rotating priority brings within eight cycles
-even when several heads starve on one bank or the head is a load that
-loses the load slot. The reservation is a register, set from the
+it is granted, which the order brings within eight cycles even when
+several heads starve on one bank or the head is a load that loses the
+load slot. The reservation is a register, set from the
 counts of the cycle before, so it adds no logic to the stream's grant.
 
 Skid and ready
@@ -244,12 +249,34 @@ read or response was in flight, and no dequeue pulse was on
 ``mt_q_deq``.
 
 ``srst`` clears every valid bit, pointer, count, mask and wait vector, the
-lock, the starvation state and the rotating priority. The SRAMs are not
+lock, the starvation state and ``flush``'s register, and puts the order
+back to tag 0 first. The SRAMs are not
 selected while ``srst`` is high, and their contents are kept. Slot
 contents, head data and response data are not reset. After ``srst`` every
 queue slot is free, as the top's credit counters assume. ``idle`` and
 ``st_req_ready`` are low while ``srst`` is high and rise in the second
 cycle after it falls.
+
+Flush
+-----
+
+``flush`` is registered at the pin. While the register is high, every
+queue head leaves its queue without a grant, one a cycle for each tag,
+as an all-zero store does, and the skid head no longer waits for its
+mask to clear. A read-modify-write that has had its read finishes its
+write. The skid's requests keep their order and take their banks as
+usual, so every stream request that the slice has taken reaches its
+bank. Since no queue head is granted once the register is high, no
+dropped request can write after a later stream write to its word.
+
+The sequencer raises ``flush`` for 20 cycles after a reset that finds
+the slices running with the rail on, with the clock running and
+``srst`` low, and gives ``srst`` after it (Power sequencer, section
+Resets). The register is high for the last 19 of those edges. A lock or
+a reservation for a starving head can hold the stream's bank at the
+first of them only, and the skid and the input register hold at most
+``ST_SKID_DEPTH`` requests, each of which needs at most two bank cycles,
+so the last stream write reaches its bank by the 17th edge.
 
 Example
 -------

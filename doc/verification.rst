@@ -143,9 +143,10 @@ run                              what it does and checks
                                  unsupported burst types and sizes (SLVERR, zero data, nothing
                                  written), the DMA error interrupt through IRQ_ENABLE,
                                  IRQ_STATUS and ``csr_irq``, the write path cases listed below,
-                                 the write response, partial beats beside vector rows and the R
-                                 channel (section Timing cases), a park requested during a burst
-                                 and bursts while parked, and PERF_BEATS.
+                                 the write response, a write beside a long vector load, partial
+                                 beats beside vector rows and the R channel (section Timing
+                                 cases), a park requested during a burst and bursts while
+                                 parked, and PERF_BEATS.
 ``+test=power``                  Park with a 64-row vector store 20 rows in, which must finish
                                  first. Lanes, command port and AXI4 while parked, and the
                                  register port in every state. A park requested in each of 24
@@ -182,7 +183,14 @@ run                              what it does and checks
                                  cycles after the request, then nine wakes with ``rst_n`` 2 to
                                  10 cycles after ``vx_pwr_req`` rises and the acknowledge 120 to
                                  160 cycles after it, where the lane readies may rise no sooner
-                                 after the acknowledge than in the plain wake (31 edges).
+                                 after the acknowledge than in the plain wake (31 edges). Last,
+                                 a vector store whose command has ended: for each lane, seven
+                                 partial stores of one tag to its bank and slice and a load of
+                                 the word with that tag, then a one-row store command, while
+                                 the other lanes send 16 partial stores each to that bank;
+                                 ``rst_n`` comes 0 to 8 cycles after ``cmd_ready`` rises again,
+                                 100, 500 or 900 ps into the cycle (108 points), and the row
+                                 must hold the stored data after the restart.
 ``+test=lite_reset``             ``csr_rst_n`` at every half-cycle offset over ten cycles from a
                                  ``lite_clk`` edge while a register write or read is open, then a
                                  read in the first cycle after the release. ``rst_n`` at every
@@ -394,10 +402,15 @@ held head                      own slice, the first partial, and all are    1 in
                                accepted on consecutive cycles (47 cycles
                                from the first to the last); eight rounds
                                cover every tag of every slice
-write response      dma        with the stream port free, ``axi_bvalid``    a copy that raises the response
-                               comes 13 cycles after the last W beat, for   a cycle later, 14 cycles
+write response      dma        with the stream port free, ``axi_bvalid``    the RTL of commit 5bee16d, 13
+                               comes 5 cycles after the last W beat, for    cycles
                                1, 2, 5, 16 and 64 beats, full and mixed
                                strobes
+write beside a      dma        a 16-beat write offered 200, 450 and 680     the RTL of commit 5bee16d, 319
+long vector load               cycles into a 1,024-row vector load is       cycles
+                               answered within 17 x 16 + 16 = 288 cycles
+                               of the offer (279 seen), while the load
+                               still runs
 partial beats       dma        256 beats with W back to back beside         a copy with the strobe limit one
 beside vector rows             single-row vector loads in about one cycle   entry lower, 427 cycles beside
                                in 20 and one in 10: full beats are all      20 rows
@@ -489,6 +502,22 @@ cycle, and a lane load to the stream's bank behind a 256-row stream, which
 must be answered within 64 cycles and before the stream ends: once in
 slice 3, then once for each tag in slice 0, behind three stores of that
 tag to the same bank.
+
+Two cases hold one bank busy with partial stores. In the first, lane 0
+sends 1,500 partial stores of tag 0 over 64 rows of bank 2 of slice 2,
+and from 60 cycles on lane 2 sends four partial stores of tag 1 to that
+bank, each followed by a load of its word, and lane 3 four more. Each
+load must be answered within 200 cycles of its acceptance (36 seen) and
+lanes 2 and 3 may not find ready low for longer. In the second, lanes 0
+and 1 store under tag 0 and lanes 2 and 3 under tag 1, 600 partial
+stores a lane to one bank, and no lane may find ready low for more than
+200 cycles (7 seen). The bound comes from the slice's arbiter, which
+grants an eligible head within eight cycles, and from the at most 13
+older entries of a tag ahead of a load, at four cycles each. The RTL of
+commit 5bee16d failed both: loads waited up to 2,955 cycles, and lane 3
+found ready low for 3,180 cycles. With the slice's arbiter mended alone,
+the crossbar's pointer still held lanes 1 and 3 for about 2,400 cycles
+in the second case.
 
 Two cases reach every slot of the slices' queues and skid. In the first,
 each lane sends QUEUE_DEPTH partial stores of every tag, each tag to
@@ -646,6 +675,31 @@ caught, and the survivors are mutant 11 and the skip-bit mutants 93 and
 102. The directed case for the epoch bit above has not joined the
 ordering run.
 
+The draws on the RTL with the slice flush and the fair arbiters (commit
+c7bec80 and the flow after it, sign-off runs ``slice_route_9`` and
+``top_route_22``) caught every mutant at the slice (30 of 30 and 20 of
+20) and 28 of 30 and 18 of 20 at the top. The top's survivors are mutant
+12 (mutant 11 above, numbered anew), the skip-bit mutant 102, and two new
+ones that no port can tell from the design:
+
+========= ============================================== =============================== ==========
+mutant    change                                         killed by                       run
+========= ============================================== =============================== ==========
+top 10    ``flush_count_d != '0`` stuck at 1 in the      survives, see below             none
+          sequencer's ``clk_en_q`` under ``rst``
+top 100   the reset value of slice 0's round-robin       survives, see below             none
+          ``first`` in the crossbar starts at lane 1
+========= ============================================== =============================== ==========
+
+Mutant 10 keeps the slice clocks running through every reset and the
+steps after it until the next start. ``srst`` is still high in those
+cycles and the clamps are closed, so the slices sit in reset and nothing
+reaches a port; only power changes, which the bench does not measure.
+Mutant 100 gives slice 0's first place after a reset to lane 1 instead of
+lane 0. Requests of different lanes accepted at one edge are unordered
+(interface specification, section Ordering), so no legal outcome
+changes, and the bench checks no grant order among lanes.
+
 Proof of the DMA address capture
 --------------------------------
 
@@ -695,7 +749,7 @@ finding                                          case
 9, ``rst_n`` in mid-transition                   reset: ``rst_n`` in every step of park, power off, wake
 17, a reset asserted between edges               reset: the lone-reset cases; the check of edges and
                                                  of transfers under reset in every run
-21, write response one cycle later               dma: write response 13 cycles after the last W beat
+21, write response one cycle later               dma: write response 5 cycles after the last W beat
 22, partial beats beside a refusing stream port  dma: partial beats beside vector rows
 37, ``rst_n`` with a beat in the W register      reset: ``rst_n`` at each cycle of an 8-beat write
 ================================================ ==========================================================
