@@ -81,6 +81,31 @@ g1200_route_20   yarrow_vmu final     -5.0    -34   1.2    n/r      0     9,664 
 g1200_route_21   yarrow_vmu sign-off  0.5     0.0   5.6    n/r      0     9,738               ``g1200_route_21.rst``
 g1200_route_22   yarrow_vmu final     9.0     0.0   0.4    n/r      0     9,736               ``g1200_route_22.rst``
 top_route_18     yarrow_vmu sign-off  51.6    0.0   8.9    n/r      0     9,670               ``top_route_18.rst``
+slice_route_9    vmu_slice  sign-off  74.5    0.0   9.7    n/r      0     5,376               ``slice_route_9.rst``
+g1200_route_23   vmu_slice  sign-off  42.2    0.0   10.1   n/r      0     5,345               ``slice_route_9.rst``
+top_route_19     yarrow_vmu final     45.8    0.0   11.3   n/r      0     9,723               ``top_route_19.rst``
+top_route_20     yarrow_vmu final     47.7    0.0   12.2   n/r      0     9,719               ``top_route_19.rst``
+top_route_21     yarrow_vmu final     49.0    0.0   12.9   n/r      0     9,595               ``top_route_19.rst``
+top_route_22     yarrow_vmu sign-off  40.9    0.0   11.6   n/r      0     9,630               ``top_route_19.rst``
+g1200_route_24   yarrow_vmu routing   -144.7  -29k  2.3    n/r      n/a   n/r                 ``g1200_route_24.rst``
+g1200_route_25   yarrow_vmu final     -45.0   n/r   11.1   n/r      0     9,916               ``g1200_route_24.rst``
+g1200_route_26   yarrow_vmu final     -24.2   n/r   8.7    n/r      0     9,718               ``g1200_route_24.rst``
+g1200_route_27   yarrow_vmu eco       -22.6   n/r   5.8    n/r      n/a   n/r                 ``g1200_route_24.rst``
+g1200_route_28   yarrow_vmu final     -13.7   n/r   8.0    n/r      0     9,701               ``g1200_route_24.rst``
+g1200_route_29   yarrow_vmu final     -5.8    n/r   9.8    n/r      0     9,716               ``g1200_route_24.rst``
+g1200_route_30   yarrow_vmu eco       -19.1   n/r   8.8    n/r      n/a   n/r                 ``g1200_route_24.rst``
+g1200_route_31   yarrow_vmu final     -19.1   n/r   6.2    n/r      0     9,782               ``g1200_route_24.rst``
+g1200_route_32   yarrow_vmu final     1.7     n/r   -3.9   n/r      0     9,765               ``g1200_route_24.rst``
+g1200_route_33   yarrow_vmu final     -13.0   n/r   4.3    n/r      0     n/r                 ``g1200_route_24.rst``
+g1200_route_34   yarrow_vmu final     1.7     n/r   -3.9   n/r      0     n/r                 ``g1200_route_24.rst``
+g1200_route_35   yarrow_vmu final     -1.4    n/r   10.4   n/r      0     9,769               ``g1200_route_24.rst``
+g1200_route_36   yarrow_vmu final     -12.5   n/r   10.5   n/r      0     9,763               ``g1200_route_24.rst``
+g1200_route_37   yarrow_vmu final     0.4     n/r   8.0    n/r      0     9,768               ``g1200_route_24.rst``
+g1200_route_38   yarrow_vmu final     0.7     n/r   2.1    n/r      0     9,835               ``g1200_route_24.rst``
+g1200_route_39   yarrow_vmu final     1.9     n/r   9.2    n/r      0     n/r                 ``g1200_route_24.rst``
+g1200_route_40   yarrow_vmu final     -18.0   n/r   6.2    n/r      0     9,799               ``g1200_route_24.rst``
+g1200_route_41   yarrow_vmu final     4.8     n/r   6.3    n/r      0     9,799               ``g1200_route_24.rst``
+g1200_route_42   yarrow_vmu sign-off  5.8     0.0   7.4    n/r      0     9,760               ``g1200_route_24.rst``
 ================ ========== ========= ======= ===== ====== ======== ===== =================== ========================
 
 ``slice_route_1`` reached the sign-off command's timing group only, and
@@ -133,5 +158,13 @@ fence (commit c341375 on); ``g1200_route_20``'s WNS is the flow's own
 SDC, whose ends all lie in the sign-off modes too, and the later 1.2 GHz
 rows give the sign-off modes on the flow's extraction, since the flow's
 SDC there carries margins of its own.
+``slice_route_9`` to ``g1200_route_42`` lay both grades out from the RTL
+with the slice flush, the fair arbiters and no write fence (commit
+c7bec80 on). From ``g1200_route_25`` on, the 1.2 GHz rows give the
+sign-off modes on the flow's extraction, at SS for setup and over SS and
+FF for hold, and runs 26 to 37 and 39 came from a synthesis that could
+not read their flow SDC (``g1200_route_24.rst``). ``g1200_route_24``'s
+row is the flow's own SDC at the routing stage; runs 27 and 30 stopped
+at the final stage, so their rows give the ECO's database.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run
 of each level, as the sign-off command writes them with ``--record``.

@@ -60,24 +60,24 @@ yarrow_vmu,setup_slack_ns,0.040914
 yarrow_vmu,synth_cells,48013
 yarrow_vmu,timed_endpoints,79527
 yarrow_vmu,wire_length_um,669475
-yarrow_vmu_1200,bench_cycles,6057
+yarrow_vmu_1200,bench_cycles,6047
 yarrow_vmu_1200,bench_mt_load_latency_cycles,8
-yarrow_vmu_1200,bench_mt_loads_per_100_cycles,334
+yarrow_vmu_1200,bench_mt_loads_per_100_cycles,332
 yarrow_vmu_1200,bench_stream_bits_per_cycle,256
 yarrow_vmu_1200,bench_vector_load_latency_cycles,8
 yarrow_vmu_1200,bench_workload_cycles,3000
 yarrow_vmu_1200,bench_workload_end_ns,4221
 yarrow_vmu_1200,bench_workload_start_ns,1221
-yarrow_vmu_1200,cell_area_um2,9738.32
+yarrow_vmu_1200,cell_area_um2,9760.14
 yarrow_vmu_1200,core_area_um2,91890.9
 yarrow_vmu_1200,die_area_um2,92065.6
 yarrow_vmu_1200,excepted_endpoints,54
 yarrow_vmu_1200,exceptions,17
-yarrow_vmu_1200,hold_slack_ns,0.005609
+yarrow_vmu_1200,hold_slack_ns,0.007401
 yarrow_vmu_1200,max_delays_ns,0.833
 yarrow_vmu_1200,period_ns,0.833
-yarrow_vmu_1200,power_mw,202.766
-yarrow_vmu_1200,setup_slack_ns,0.000473
-yarrow_vmu_1200,synth_cells,49233
-yarrow_vmu_1200,timed_endpoints,79517
-yarrow_vmu_1200,wire_length_um,683329
+yarrow_vmu_1200,power_mw,202.448
+yarrow_vmu_1200,setup_slack_ns,0.005752
+yarrow_vmu_1200,synth_cells,48639
+yarrow_vmu_1200,timed_endpoints,79527
+yarrow_vmu_1200,wire_length_um,675705
