@@ -14,7 +14,8 @@ by section rather than repeat.
 Each figure names the run that made it. The block's last release is
 Release 2.0 (section Release 2.0), built from the RTL at two speed
 grades in the release run ``release_2_0``. The design after it changes
-the RTL at resets and the write response (section After Release 2.0). Release 1.2 was a metal-only
+the RTL at resets, in the arbiters and at the write response (section
+After Release 2.0). Release 1.2 was a metal-only
 change of the top of Release 1.1 (section Release 1.2). Figures that
 come from the runs of Releases 1.1 and 1.2 name them; they still hold
 where they describe the outline, pins, bumps, grid, UPF or the slice,
@@ -24,17 +25,26 @@ which Release 2.0 keeps, and the comparison table of
 After Release 2.0
 -----------------
 
-The design after Release 2.0 mends four faults of the RTL at a reset of
-one domain or at a wake, and both grades are laid out again from it
-(``top_route_18`` and ``g1200_route_21``) on the same outline, pins, pin
-order, bumps, grid, UPF and register map. A chip sees these changes at
-the ports:
+The design after Release 2.0 mends faults of the RTL at resets and wakes,
+in the bank and lane arbitration and in the DMA engine's write response,
+and both grades are laid out again from it (``slice_route_9`` and
+``top_route_22``; ``g1200_route_23`` and ``g1200_route_42``) on the same outline, pins,
+pin order, bumps, grid, UPF and register map. A chip sees these changes
+at the ports:
 
-* The write response of an AXI4 write burst comes after a fence read has
-  returned from all four slices, 13 cycles after the last W beat with
-  the stream port free (9 cycles after the last beat's stream request;
-  Yarrow-VMU DMA engine, section Timing at the ports). A burst that has been
-  answered is in the scratchpad, also across an ``rst_n`` alone.
+* The write response of an AXI4 write burst comes one cycle after the
+  last beat's stream request, 5 cycles after the last W beat with the
+  stream port free, as in Release 2.0 (Yarrow-VMU DMA engine, section
+  Timing at the ports). A burst that has been answered is in the
+  scratchpad, also across an ``rst_n`` alone, and so is a vector store
+  whose command has ended (``cmd_ready`` high again): a reset that finds
+  the slices running lets them finish every stream request they hold
+  before it stops them.
+* A lane's microthread accesses are served while other lanes and tags
+  keep a bank busy: the slices grant their queue heads in
+  least-recently-granted order, and the crossbar keeps a lane's turn
+  while it waits for a credit. The testbench's microthread load figure
+  beside the stream is 332 loads per 100 cycles (334 before).
 * Each reset is taken as data by its synchronizer. With the pin falling
   between edges *e* and *e* + 1 of its clock, the domain's readies fall
   at edge *e* + 2 and no port accepts a transfer from edge *e* + 3 until
@@ -44,32 +54,32 @@ the ports:
 * After ``rst_n`` with the rail requested, the sequencer passes waking
   with the full settling wait, so the ports open again 28 cycles after
   the first edge at which the synchronized reset is low (section Power
-  sequencing), 16 more than before.
+  sequencing), 16 more than in Release 2.0.
 * In scan shift the three resets must be held inactive, as the shift
   mode's constraints assume.
 
 Both levels of both grades gave ``SIGNOFF PASS`` on the design files of
-commit 9fd66db (README, section After Release 2.0). The slices keep the
-bytes of Release 2.0's layouts, and the slice's LEF is Release 1.2's.
-The top's LEF is one file at both grades, with Release 1.2's outline,
-pins and M8 and M9 straps (``make release-compare`` and the grade
-comparison), and the UPF is unchanged, so the floorplan stays as it was;
-the netlists, SPEF, timing views and GDS of the tops are new. The
-sign-off figures that the chip sees:
+commit c7bec80 for the slices, 48bdac2 for the 1.0 GHz top and 4c83e3d
+for the 1.2 GHz top (README, section After Release 2.0). The slice gained
+one pin, ``flush``, inside the block; the top's LEF is one file at both
+grades, with Release 1.2's outline, pins and M8 and M9 straps (``make
+release-compare`` and the grade comparison), and the UPF is unchanged,
+so the floorplan stays as it was. The netlists, SPEF, timing views and
+GDS are new. The sign-off figures that the chip sees:
 
 =================================== =================== ===================
 figure                              1.0 GHz grade       1.2 GHz grade
 =================================== =================== ===================
-top setup / hold (sign-off)         +51.6 / +8.9 ps     +0.5 / +5.6 ps
-whole block at peak (sign-off)      169.4 mW            202.8 mW
-summed static drop, VDD_AO /        1.43% / 1.50% /     1.72% / 1.80% /
-VDD_VX / VSS (own)                  1.50%               1.79%
-views' timing read back, func SS    +51.9 / +40.5 ps    +8.9 / +0.4 ps
+top setup / hold (sign-off)         +40.9 / +11.6 ps    +5.8 / +7.4 ps
+whole block at peak (sign-off)      169.5 mW            202.4 mW
+summed static drop, VDD_AO /        1.43% / 1.50% /     1.72% / 1.79% /
+VDD_VX / VSS (own)                  1.50%               1.78%
+views' timing read back, func SS    +36.5 / +37.7 ps    +9.3 / +4.0 ps
 setup / hold
 =================================== =================== ===================
 
-At the 1.2 GHz grade, flat timing across both levels misses on the DMA
-engine's AXI4 ports (section Open items).
+At the 1.2 GHz grade, flat timing across both levels misses setup by
+6.5 ps on the AXI4 write data and meets hold (section Open items).
 
 Release 2.0
 -----------
@@ -906,14 +916,11 @@ Open items
 ----------
 
 * At the 1.2 GHz grade, flat timing across both levels misses setup by
-  18.1 ps in func at SS, from the DMA engine's output buffer to
-  ``axi_rdata[27]`` (``axi_rvalid`` -12.9 ps), and hold by 3.7 ps in func
-  at SS (``axi_rready`` into the output buffer) and 1.9 ps in shift at FF
-  (``csr_irq``), where the block's own sign-off gives those paths slack
-  (``g1200_route_21``). The flat check takes its port reference from a
-  slice register, so a port path gets no common-path credit there. A
-  chip that times the block flat should expect the AXI4 read channel's
-  outputs to be the worst ports at that grade.
+  6.5 ps in func at SS, from ``axi_wdata[73]`` into the DMA engine's beat
+  register, where the block's own sign-off gives +5.8 ps; hold is met in
+  every mode and corner (``g1200_route_42``). A chip that times the block
+  flat should expect the AXI4 write data to be the worst ports at that
+  grade.
 * The sign-off command's release bars (``signoff run --release``) passed
   at both slices of Release 2.0 and have not been run at either top.
 

@@ -188,8 +188,8 @@ within eight of the cycles in which it is eligible. This holds for every
 mix of loads, stores and banks. A bank that serves back-to-back partial
 stores of one tag is free every second cycle (the merged write owns it
 in the cycle after the read), and a waiting head of another tag takes
-the next free cycle, so one tag's traffic cannot hold back another's for
-longer than that traffic lasts.
+the next free cycle, so one tag's traffic holds another tag's head back
+for at most one of its own accesses, however long it lasts.
 
 A store whose byte enables are all zero completes as soon as it is the
 head of its queue or of the skid, without a grant and without touching
