@@ -309,12 +309,14 @@ timing across both levels takes its port reference from a register near
 the mean clock arrival of all registers, the slices' among them, and
 gives an output path less time than the top's own timing. The ready
 outputs ``cmd_ready``, ``laneN_req_ready`` and ``laneN_vst_ready`` get
-55 ps more output delay, and the AXI4 outputs 12 ps. ``axi_rready``, whose
+55 ps more output delay, and the AXI4 outputs 25 ps. ``axi_rready``, whose
 select tree into the DMA engine's output buffer sets the grade's worst
 setup ends, gets 20 ps more input delay (``g1200_route_21``). The AXI4
 outputs leave the same registers that ``axi_rready`` loads, so time given
-to one side is taken from the other, and 25 or 55 ps on the outputs cost
-the inputs their setup (``g1200_route_25`` and ``g1200_route_26``). The
+to one side can be taken from the other: 25 or 55 ps on the outputs cost
+the inputs their setup while the top's registers were clocked after the
+slices' (``g1200_route_25`` and ``g1200_route_26``), and 25 ps did not
+once the clock tree aimed them at the slices' (``g1200_route_42``). The
 register port's outputs are repaired for hold with 15 ps of margin, for
 the flat check in shift mode at FF.
 

@@ -137,7 +137,10 @@ in ``hold_root_ports`` whose setup slack is under ``hold_trim_setup``, the
 ECO therefore gives the chain of hold buffers behind the port a fast cell
 (``hold_root_cell``) and then puts a buffer (``hold_leaf_cell``) on each
 short branch that misses ``hold_margin``, at the input pin nearest its end
-whose setup slack is at least ``hold_leaf_setup``, in up to four passes. The final stage fills the rest of the
+whose setup slack is at least ``hold_leaf_setup``, in up to four passes.
+Where an end misses setup behind a chain of hold buffers on its own pin,
+the chain goes and the end's short paths get such buffers instead, in up
+to eight passes. The final stage fills the rest of the
 rows with plain fillers (decap cells put in after routing can break
 spacing to the wires beside them) and fails if the output of any
 standard cell drives nothing, spare cells and a listed full adder's
@@ -501,6 +504,9 @@ setting                         what it does at the grade
 ``gate_clock_delays``           one buffer ahead of the DMA engine's clock gate, for
                                 ``axi_rready`` into the output buffer
                                 (``g1200_route_15``)
+``block_arrival_offset``        the top's registers aim 18 ps before the slices'
+                                estimated arrival, which came out 16 ps late once
+                                routed (``g1200_route_39``)
 ``hold_trim_setup``,            the routed ECO takes a hold buffer off, or gives it a
 ``hold_trim_hold``              faster Vt, on paths under 10 ps of setup where the
                                 hold slack through it allows, keeping 5 ps
